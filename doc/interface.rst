@@ -1,0 +1,602 @@
+Hamamelis-CDR interface
+=======================
+
+This note specifies what is seen at the ports and registers of ``cdr_top`` and of
+the channel partition ``cdr_chan``. It is written so that the block can be verified
+from it alone. Loop behaviour (phase, frequency, lock) is given in the loop section
+of the Hamamelis-CDR specification; the bit-level rules of the alignment search and
+the compare are given here, because the testbench checks them.
+
+All clocks are derived from ``wclk`` (175 MHz). ``lclk`` (87.5 MHz) and ``hclk``
+(43.75 MHz) rise with ``wclk``, and every ``hclk`` rising edge is also an ``lclk``
+rising edge. Every register in the block is clocked on a rising edge and reset
+synchronously.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``wclk``
+     - in
+     - 1
+     -
+     - Word clock, 175 MHz, enters at the southwest corner
+   * - ``div_rst_n``
+     - in
+     - 1
+     - wclk
+     - Divider reset, active low. Clears the divider and holds ``lclk`` and ``hclk`` low
+   * - ``wrst_n``
+     - in
+     - 1
+     - wclk
+     - wclk domain reset, active low
+   * - ``lrst_n``
+     - in
+     - 1
+     - lclk_out
+     - lclk domain reset, active low
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk_out
+     - hclk domain reset, active low (AHB reset)
+   * - ``cmp_data``
+     - in
+     - 128
+     - wclk
+     - Comparator words, channel n in bits 32n+31 to 32n, bit 0 the earliest sample
+   * - ``cmp_valid``
+     - in
+     - 4
+     - wclk
+     - Word valid, one bit a channel
+   * - ``feed_data``
+     - in
+     - 256
+     - lclk_out
+     - Pattern feed, 64-bit slice n in bits 64n+63 to 64n
+   * - ``feed_valid``
+     - in
+     - 4
+     - lclk_out
+     - Slice valid, one bit a channel
+   * - ``feed_ready``
+     - out
+     - 4
+     - lclk_out
+     - Slice ready, one bit a channel
+   * - ``flag_lock``
+     - out
+     - 4
+     - lclk_out
+     - Channel loop locked
+   * - ``flag_pass``
+     - out
+     - 4
+     - lclk_out
+     - Pattern completed with no fail and no error
+   * - ``flag_fail``
+     - out
+     - 4
+     - lclk_out
+     - Sticky: a fail or an error was seen since the channel was enabled
+   * - ``lclk_out``
+     - out
+     - 1
+     -
+     - Forwarded lclk for the north interface
+   * - ``hclk_out``
+     - out
+     - 1
+     -
+     - Forwarded hclk, clocks the AHB bridge
+   * - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - hclk_out
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - hclk_out
+     - AHB-Lite slave outputs
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - scan_clk
+     - Scan chains. Chains 4n to 4n+3 pass through ``u_chan``\ n, chains 16 to 19 are the top's own
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan_clk
+     - Scan shift enable, and test mode (opens every clock gate). Both must be low in functional mode
+
+Feed slice
+~~~~~~~~~~
+
+Slice n carries one expected word in bits 31 to 0 and its care word in bits 63 to 32
+(a care bit of 1 means the bit is compared). Bit 0 of a word is the earliest bit in
+time. A slice is transferred at a rising edge of ``lclk_out`` at which both
+``feed_valid[n]`` and ``feed_ready[n]`` are high. The four slices are independent:
+each channel accepts its own slice at its own rate, so the pattern source must
+present each slice with its own valid. The first slice accepted after a channel is
+enabled is expected word 0 of that channel.
+
+While channel n is disabled, timed out or done, ``feed_ready[n]`` stays high and
+every accepted slice is discarded. While the channel runs, ``feed_ready[n]`` is high
+while its expected buffer has room, so a channel that is still searching never
+holds another channel's slice.
+
+Flags
+~~~~~
+
+The flags are registered on ``lclk`` and change only when a channel's state changes.
+
+- ``flag_lock[n]`` is high while the loop of channel n reports lock.
+- ``flag_fail[n]`` is set by any failing compared bit, an elastic-buffer overflow or
+  underflow, a starved expected buffer, an alignment time-out or a lost fail record.
+  It clears when the channel is enabled again or by ``lrst_n``.
+- ``flag_pass[n]`` is set when the last bit of a pattern of ``PATTERN_WORDS`` words
+  has been compared and ``flag_fail[n]`` is low. It clears as ``flag_fail``.
+
+Partition ports
+---------------
+
+Every data port of ``cdr_chan`` is registered at the pin. The clock ports, ``scan_en``
+and ``test_mode`` are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``wclk``, ``lclk``, ``hclk``
+     - in
+     - 1 each
+     -
+     - The partition's clocks, from its clock leaf at the top
+   * - ``wrst_n``, ``lrst_n``, ``hrst_n``
+     - in
+     - 1 each
+     - own domain
+     - Domain resets, registered copies from the top
+   * - ``cmp_data``, ``cmp_valid``
+     - in
+     - 32, 1
+     - wclk
+     - Comparator word and its valid
+   * - ``feed_data``, ``feed_valid``
+     - in
+     - 64, 1
+     - lclk
+     - Feed slice from the top's skid stage
+   * - ``feed_ready``
+     - out
+     - 1
+     - lclk
+     - Throttle: the partition can take at least four more slices
+   * - ``flag_lock``, ``flag_pass``, ``flag_fail``
+     - out
+     - 1 each
+     - lclk
+     - Channel flags
+   * - ``fail_valid``, ``fail_data``
+     - out
+     - 1, 72
+     - lclk
+     - Fail record to the top's record queue
+   * - ``fail_ready``
+     - in
+     - 1
+     - lclk
+     - Throttle from the record queue
+   * - ``reg_sel``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 8, 32
+     - hclk
+     - Register request
+   * - ``reg_ready``, ``reg_error``, ``reg_rdata``
+     - out
+     - 1, 1, 32
+     - hclk
+     - Register response
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - scan_clk
+     - The partition's four scan chains
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - scan_clk
+     - Scan enable and test mode
+
+Partition feed
+~~~~~~~~~~~~~~
+
+``feed_valid`` is a push. The partition writes every slice that arrives with
+``feed_valid`` high, and it keeps ``feed_ready`` high only while at least four
+expected-buffer words are free, which covers the registers on both sides of the
+boundary. The top's skid stage sends a slice only while its registered copy of
+``feed_ready`` is high.
+
+Fail records
+~~~~~~~~~~~~
+
+``fail_valid`` is also a push, one record a cycle at most. The partition sends a
+record only while its registered copy of ``fail_ready`` is high. The compare never
+waits for ``fail_ready``: a record that finds the throttle low is dropped and counted
+in ``LOST_RECORDS``, and the fail counters count its bits as usual. The top's record
+queue holds eight records and asserts ``fail_ready`` while at least four are free.
+
+.. list-table:: ``fail_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:0
+     - Expected-stream bit index of the first bit of the compared half-word
+   * - 39:24
+     - Received bits
+   * - 55:40
+     - Expected bits
+   * - 71:56
+     - Care bits
+
+Register bus
+~~~~~~~~~~~~
+
+The top raises ``reg_sel`` for exactly one ``hclk`` cycle with ``reg_write``,
+``reg_addr`` (a word address) and ``reg_wdata``. The partition answers with
+``reg_ready`` high for exactly one ``hclk`` cycle, with ``reg_rdata`` and
+``reg_error``, some cycles later. At most one request is outstanding. A write
+answers with ``reg_rdata`` at zero.
+
+Behaviour
+---------
+
+Received bits
+~~~~~~~~~~~~~
+
+Each channel receives four samples a unit interval, so a word of ``cmp_data``
+holds eight unit intervals, and one ``lclk`` cycle brings two words, or 16 bits at
+1.4 Gb/s. The loop picks 15, 16 or 17 bits from each pair of words. A pair in
+which either word has ``cmp_valid`` low gives no bits and does not move the loop.
+The data rate must not exceed 16 unit intervals a ``lclk`` cycle at any instant.
+
+The received bits enter an elastic buffer of 48 bits. The compare takes 16 bits a
+cycle whenever the buffer holds at least 16.
+
+- A cycle that would fill the buffer beyond 48 bits drops the excess and sets
+  ``OVERFLOW``.
+- A cycle without 16 bits is normal at rates below 16 bits a cycle and is only
+  skipped. Two such cycles in a row, while the channel searches or compares, set
+  ``UNDERFLOW``.
+
+Channel sequence
+~~~~~~~~~~~~~~~~
+
+A channel starts when ``CTRL.ENABLE`` is written from 0 to 1, and after ``lrst_n``
+while ``ENABLE`` is 1. The start clears the channel's status, counters, capture and
+expected buffer. The loop runs whenever words are valid, enabled or not.
+
+1. The channel waits for lock and for eight expected words (or the whole pattern,
+   if shorter). Received bits are counted from the first bit delivered after both
+   hold. That bit is received bit 0.
+2. The channel searches for the alignment offset and sets ``ALIGNED``.
+3. It compares received bits against the expected stream until the pattern ends.
+4. It sets ``DONE``, and ``PASS`` if ``flag_fail`` is low. It then discards received
+   bits and feed slices until it is started again.
+
+Alignment search
+~~~~~~~~~~~~~~~~
+
+The received bits are r[0], r[1], ... in order of arrival. The expected stream is
+e[j] with care c[j], where j = 32w + b for bit b of expected word w. The channel is
+aligned at offset q when r[q + j] equals e[j] for every j with c[j] = 1.
+
+- The search examines blocks of ``ALIGN_OFFSETS`` candidate offsets (32 unless the
+  integration notes say otherwise). The first block is q = 0 to ``ALIGN_OFFSETS``-1.
+- A candidate is eliminated at its first cared mismatch. Each candidate counts the
+  cared bits that it has checked.
+- The search declares alignment at the lowest surviving candidate as soon as that
+  candidate has checked at least ``MIN_CARE`` cared bits. ``ALIGN_OFFSET`` then
+  reads q.
+- When every candidate of a block has been eliminated, the next block starts at
+  q = max(B + ``ALIGN_OFFSETS``, H), where B is the first offset of the old block and
+  H is the number of received bits already consumed. The expected stream starts
+  again from bit 0 for the new block.
+- If ``ALIGN_TIMEOUT`` cycles pass from the start of the search without alignment,
+  the channel sets ``TIMEOUT`` and ``flag_fail``, stops, and discards its feed.
+
+Care bits therefore decide alignment. A masked field never eliminates a candidate,
+and a masked idle prefix gives no cared bits, so no offset is chosen until the
+cared part of the pattern has been checked.
+
+Compare
+~~~~~~~
+
+After alignment at q the compare continues from the next received bit. Up to 15
+received bits are dropped so that each compared group is one 16-bit half-word of the
+expected stream (expected bits 16h to 16h+15). Each cycle with a half-word to compare:
+
+- the mismatch is (received XOR expected) AND care, bit by bit;
+- ``FAIL_BITS`` counts the mismatching bits, ``FAIL_CYCLES`` the half-words with
+  at least one, and ``COMPARED_BITS`` adds 16;
+- a half-word with a mismatch sends a fail record;
+- while capture runs, the capture buffer is written with {expected, received}.
+
+The pattern ends after the half-word that holds expected bit 32 x ``PATTERN_WORDS``
+- 1. ``PATTERN_WORDS`` of zero means no end: the channel compares until disabled.
+
+If the expected buffer has no word when the compare needs one, the channel sets
+``STARVE`` and ``flag_fail``, and the missing half-words count as compared with no
+fail, so that the stream stays aligned. A starved pattern never passes.
+
+Capture
+~~~~~~~
+
+The capture buffer (256 entries of 32 bits) is written in a ring, one entry a
+compared half-word, from the start of the compare. Entry bits 15 to 0 hold the
+received bits and bits 31 to 16 the expected bits. At the first failing half-word,
+``CAP_STATUS.FIRST`` records its entry address, and capture stops after ``CAP_POST``
+further entries. ``CAP_STATUS.STOPPED`` is then set, and ``CAP_STATUS.NEXT`` holds
+the address that would have been written next.
+
+The capture buffer is read through ``CAP_DATA`` only after capture has stopped, so a
+read never meets a capture write. A read of ``CAP_DATA`` before then returns zero
+with an error response. A read returns the entry at ``CAP_ADDR`` and adds one to
+``CAP_ADDR``.
+
+Resets
+------
+
+Each clock domain has its own reset, and no reset touches another domain's
+registers. A domain reset never stops or shifts a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - ``div_rst_n``
+     - Clears the divider. ``lclk`` and ``hclk`` stay low while it is asserted. It
+       forces ``feed_ready`` and ``hreadyout`` low at once, and they stay low until
+       the reset of their own domain has ended. After release the lclk and hclk
+       domains stay in reset until two of their own rising edges have passed.
+   * - ``wrst_n``
+     - Clears the comparator input registers and detectors. Words arriving during it
+       are invalid, so the loop holds its state and no bits are delivered.
+   * - ``lrst_n``
+     - Clears the loops, aligners, expected buffers' pointers, compares, counters,
+       status, capture, feed skid stages, record queues, fail log count and the
+       timestamp. ``feed_ready`` is low and the flags are low. An AHB read of the fail
+       log or of ``CAP_DATA`` during it, or outstanding when it starts, ends with an
+       error response. Channels with ``ENABLE`` set start again when it ends.
+   * - ``hresetn``
+     - Clears the AHB slave, every control register (so every channel is disabled)
+       and the register bus. ``hreadyout`` is low during it. A register or memory
+       read outstanding when it starts is cancelled, and its answer is never
+       delivered to a later access.
+
+An access in the first cycle after a reset ends is served normally.
+
+AHB-Lite slave
+--------------
+
+Only 32-bit accesses (``hsize`` = 2) are supported. A byte or halfword access, an
+access to an unmapped address, and a write to a read-only register get a two-cycle
+ERROR response. Reads of registers take a few wait states; writes are accepted
+without wait states unless a previous access is still in progress.
+
+.. list-table:: Address map
+   :header-rows: 1
+
+   * - Address
+     - Contents
+   * - 0x0000 to 0x001C
+     - Global registers
+   * - 0x1000 + 0x400 n + 4 a
+     - Channel n register at word address a
+   * - 0x8000 + 16 r + 4 k
+     - Fail log record r, word k
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - ro
+     - 0x48434452
+     - Block identifier
+   * - 0x04
+     - ``GSTATUS``
+     - ro
+     - 0
+     - Bits 3:0 lock, 7:4 pass, 11:8 fail (one bit a channel), bit 16 fail log full
+   * - 0x08
+     - ``LOG_CTRL``
+     - rw
+     - 1
+     - Bit 0 enables the fail log. Writing 1 to bit 1 clears ``LOG_COUNT`` and ``LOG_LOST``
+   * - 0x0C
+     - ``LOG_COUNT``
+     - ro
+     - 0
+     - Records written to the fail log, 0 to 512
+   * - 0x10
+     - ``LOG_LOST``
+     - ro
+     - 0
+     - Records that found the fail log full or disabled
+   * - 0x14
+     - ``TIMESTAMP``
+     - ro
+     - 0
+     - lclk cycles since ``lrst_n`` ended
+   * - 0x18
+     - ``SCRATCH``
+     - rw
+     - 0
+     - Free register for bus tests
+
+Fail log
+~~~~~~~~
+
+Records enter the fail log in arrival order. Each channel has an eight-record queue;
+the writer takes one record a cycle from the queues in round-robin order, so records
+of several channels that fail in one cycle are written in channel order from the
+channel after the last one served. A record is stamped with ``TIMESTAMP`` when it
+enters its queue. When the log holds 512 records, further records are counted in
+``LOG_LOST`` and dropped.
+
+.. list-table:: Fail log record
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 23:0
+     - Expected-stream bit index of the compared half-word
+   * - 0
+     - 25:24
+     - Channel
+   * - 1
+     - 15:0, 31:16
+     - Received bits, expected bits
+   * - 2
+     - 15:0
+     - Care bits
+   * - 3
+     - 31:0
+     - Time stamp
+
+The log is one single-port memory. An AHB read of the log takes the port, and a
+write due in the same cycle waits one cycle in its queue. A read of a record at or
+above ``LOG_COUNT`` returns zero. Unused bits read as zero.
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+Word addresses on the register bus; each is at 0x1000 + 0x400 n + 4 a on AHB.
+Status and counters are cleared by the channel start and by ``lrst_n``. Counters
+saturate at their maximum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - a
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``CTRL``
+     - rw
+     - 0
+     - Bit 0 ``ENABLE``
+   * - 0x01
+     - ``STATUS``
+     - ro
+     - 0
+     - Bit 0 ``LOCK``, 1 ``SEARCHING``, 2 ``ALIGNED``, 3 ``DONE``, 4 ``PASS``, 5 ``FAIL``, 6 ``TIMEOUT``, 7 ``OVERFLOW``, 8 ``UNDERFLOW``, 9 ``STARVE``, 10 ``LOST``, 11 ``CAP_STOPPED``
+   * - 0x02
+     - ``ALIGN_OFFSET``
+     - ro
+     - 0
+     - Offset q found by the search
+   * - 0x03
+     - ``MIN_CARE``
+     - rw
+     - 32
+     - Bits 7:0, cared bits needed before alignment (0 acts as 1)
+   * - 0x04
+     - ``ALIGN_TIMEOUT``
+     - rw
+     - 0x10000
+     - Bits 19:0, lclk cycles allowed for the search
+   * - 0x05
+     - ``PATTERN_WORDS``
+     - rw
+     - 0
+     - Bits 18:0, pattern length in expected words, 0 for no end
+   * - 0x06
+     - ``LOOP_CFG``
+     - rw
+     - see loop section
+     - Loop gains and lock settings
+   * - 0x07
+     - ``FAIL_BITS``
+     - ro
+     - 0
+     - Mismatching cared bits
+   * - 0x08
+     - ``FAIL_CYCLES``
+     - ro
+     - 0
+     - Compared half-words with a mismatch
+   * - 0x09
+     - ``COMPARED_BITS``
+     - ro
+     - 0
+     - Compared bits, 16 a half-word
+   * - 0x0A
+     - ``PHASE``
+     - ro
+     - 0
+     - Loop phase register
+   * - 0x0B
+     - ``FREQ``
+     - ro
+     - 0
+     - Loop frequency integrator, sign-extended
+   * - 0x0C
+     - ``CAP_POST``
+     - rw
+     - 128
+     - Bits 7:0, entries captured after the first fail
+   * - 0x0D
+     - ``CAP_STATUS``
+     - ro
+     - 0
+     - Bit 0 ``STOPPED``, bits 15:8 ``FIRST``, bits 23:16 ``NEXT``
+   * - 0x0E
+     - ``CAP_ADDR``
+     - rw
+     - 0
+     - Bits 7:0, next entry to read
+   * - 0x0F
+     - ``CAP_DATA``
+     - ro
+     - 0
+     - Entry at ``CAP_ADDR``; the read adds one to ``CAP_ADDR``
+   * - 0x10
+     - ``LOST_RECORDS``
+     - ro
+     - 0
+     - Fail records dropped at the partition
+   * - 0x11
+     - ``SLIPS``
+     - ro
+     - 0
+     - Bits 15:0 cycles with 15 bits, bits 31:16 cycles with 17 bits
