@@ -145,7 +145,8 @@ The flags are registered on ``lclk`` and change only when a channel's state chan
   underflow, a starved expected buffer, an alignment time-out or a lost fail record.
   It clears when the channel is enabled again or by ``lrst_n``.
 - ``flag_pass[n]`` is set when the last bit of a pattern of ``PATTERN_WORDS`` words
-  has been compared and ``flag_fail[n]`` is low. It clears as ``flag_fail``.
+  has been compared, at least one half-word was compared, and ``flag_fail[n]`` is
+  low. It clears as ``flag_fail``.
 
 Partition ports
 ---------------
@@ -308,11 +309,12 @@ aligned at offset q when r[q + j] equals e[j] for every j with c[j] = 1.
 
 - The search examines blocks of ``ALIGN_OFFSETS`` candidate offsets (32 unless the
   integration notes say otherwise). The first block is q = 0 to ``ALIGN_OFFSETS``-1.
-- A candidate is eliminated at its first cared mismatch. Each candidate counts the
-  cared bits that it has checked.
-- The search declares alignment at the lowest surviving candidate as soon as that
-  candidate has checked at least ``MIN_CARE`` cared bits. ``ALIGN_OFFSET`` then
-  reads q.
+- Received bits are checked in groups of 16 as they leave the elastic buffer. A
+  candidate with a cared mismatch anywhere in a group is eliminated at the end of
+  that group. Each candidate counts the cared bits that it has checked.
+- At the end of each group, the search declares alignment at the lowest surviving
+  candidate if that candidate has checked at least ``MIN_CARE`` cared bits.
+  ``ALIGN_OFFSET`` then reads q.
 - When every candidate of a block has been eliminated, the next block starts at
   q = max(B + ``ALIGN_OFFSETS``, H), where B is the first offset of the old block and
   H is the number of received bits already consumed. The expected stream starts
@@ -322,7 +324,14 @@ aligned at offset q when r[q + j] equals e[j] for every j with c[j] = 1.
 
 Care bits therefore decide alignment. A masked field never eliminates a candidate,
 and a masked idle prefix gives no cared bits, so no offset is chosen until the
-cared part of the pattern has been checked.
+cared part of the pattern has been checked. Expected words that have not arrived yet
+count as not cared during the search.
+
+A block restart skips the received bits that were consumed while the old block was
+checked, so an offset beyond the first block is found only where the pattern
+recurs in the received stream (a repeating pattern, or a device that starts again).
+A single pattern that starts beyond the first block is not found, and the channel
+times out.
 
 Compare
 ~~~~~~~
@@ -339,6 +348,9 @@ expected stream (expected bits 16h to 16h+15). Each cycle with a half-word to co
 
 The pattern ends after the half-word that holds expected bit 32 x ``PATTERN_WORDS``
 - 1. ``PATTERN_WORDS`` of zero means no end: the channel compares until disabled.
+The part of the pattern that the search checked before alignment is not compared
+again, so ``COMPARED_BITS`` at the end of a pattern is less than 32 x
+``PATTERN_WORDS`` by the bits the search consumed.
 
 If the expected buffer has no word when the compare needs one, the channel sets
 ``STARVE`` and ``flag_fail``, and the missing half-words count as compared with no
@@ -351,13 +363,15 @@ The capture buffer (256 entries of 32 bits) is written in a ring, one entry a
 compared half-word, from the start of the compare. Entry bits 15 to 0 hold the
 received bits and bits 31 to 16 the expected bits. At the first failing half-word,
 ``CAP_STATUS.FIRST`` records its entry address, and capture stops after ``CAP_POST``
-further entries. ``CAP_STATUS.STOPPED`` is then set, and ``CAP_STATUS.NEXT`` holds
-the address that would have been written next.
+further entries, or when the pattern ends (``DONE``), whichever comes first.
+``CAP_STATUS.STOPPED`` is then set, and ``CAP_STATUS.NEXT`` holds the address that
+would have been written next. Before the stop, ``NEXT`` shows the live write
+address.
 
 The capture buffer is read through ``CAP_DATA`` only after capture has stopped, so a
 read never meets a capture write. A read of ``CAP_DATA`` before then returns zero
-with an error response. A read returns the entry at ``CAP_ADDR`` and adds one to
-``CAP_ADDR``.
+with an error response and leaves ``CAP_ADDR`` unchanged. A read after the stop
+returns the entry at ``CAP_ADDR`` and adds one to ``CAP_ADDR``.
 
 Resets
 ------
@@ -499,8 +513,10 @@ Channel registers
 ~~~~~~~~~~~~~~~~~
 
 Word addresses on the register bus; each is at 0x1000 + 0x400 n + 4 a on AHB.
-Status and counters are cleared by the channel start and by ``lrst_n``. Counters
-saturate at their maximum.
+Status and counters are cleared by the channel start and by ``lrst_n``. They hold
+their values while the channel is disabled, and counters saturate at their maximum.
+``SLIPS`` counts only while ``ENABLE`` is set. Word addresses 0x12 to 0xFF are
+unmapped and answer with an error, as does a write to a read-only register.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +559,7 @@ saturate at their maximum.
    * - 0x06
      - ``LOOP_CFG``
      - rw
-     - see loop section
+     - 0x002A0022
      - Loop gains and lock settings
    * - 0x07
      - ``FAIL_BITS``

@@ -1,0 +1,273 @@
+Hamamelis-CDR design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it (area and pins
+against the floorplan, budgets across the boundary and the corners, the clock and
+power plans, and the design's own hazards) and kept only faults they could show
+with a failing case. A second review covered the plan's feed, reset and compare
+behaviour at the ports. Every fix below is written into the specification, the
+Hamamelis-CDR interface, or both.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 25 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The skew budget had no room for the 5% derates. With the clocks divided at
+       the hub, a wclk vote register and the lclk pair-sum register in
+       ``u_chan3`` share nothing below the hub, about 2.9 ns on each side, so the
+       derates add 0.29 ns to the 0.35 ns planned (0.64 ns against 0.6 ns). A
+       top feed slice register to a partition feed register reached 0.75 ns.
+     - serious
+     - Only wclk is distributed. A leaf of three clock gates beside each
+       partition's clock pins makes its wclk, lclk and hclk from enables
+       registered again at the leaf, and the top's per-channel logic runs from
+       that leaf. The skew split gives 0.2 ns to the derates.
+     - Flat timing script at the slow corner with 5% derates and common-path
+       removal, reporting skew per clock pair at every crossing endpoint, on the
+       first top database with a clock tree.
+   * - R2
+     - The fail log macros covered the partitions' north pins. The 512x64 macro
+       is 784.48 um wide and the pin-free span above ``u_chan1`` was 705.5 um
+       (the 685.49 um expected buffer and a 20 um channel), so 79 um of pins lay
+       under a macro that blocks Metal1 to Metal4.
+     - serious
+     - The north pins start at least 820 um from the partition's west edge (830 um
+       in the floorplan).
+     - Floorplan check in CI, which compares each top macro with its halo against
+       every partition pin, and the top's global-route congestion map.
+   * - R3
+     - Resets were captured in the wrong domain. ``hresetn`` (12.5 ns after
+       ``hclk_out``) into a wclk register 5.71 ns later gives -7.2 ns of setup
+       slack, and ``lrst_n`` at half an lclk period gives -0.3 ns.
+     - serious
+     - Each reset is registered at the top in its own domain, and the partitions
+       get registered copies in the same domain.
+     - Top functional-mode setup from the reset ports in sign-off timing.
+       Testbench runs with each reset alone in mid-traffic and an access in the
+       first cycle after it ends.
+   * - R4
+     - The divider counter was held by the domain resets. Then lclk and hclk
+       either have no edge during reset, so their flops never reset and
+       ``flag_*``, ``feed_ready`` and ``hreadyout`` come out unknown, or they run
+       at 175 MHz on ``lclk_out`` and ``hclk_out``. Holding it on the raw lclk
+       and hclk resets deadlocks, since their registers stop with the clock.
+     - serious
+     - A separate ``div_rst_n`` (wclk) clears the counter, and no domain reset
+       touches it. The lclk and hclk domains stay in reset for two of their own
+       edges after the counter starts.
+     - Four-state simulation from unknown through ``div_rst_n`` and the domain
+       resets, released together and in every order. It checks the divided
+       edges, the shortest ``lclk_out`` and ``hclk_out`` periods, and that no
+       control output is unknown after reset.
+   * - R5
+     - Pin registers on ``scan_en`` and ``test_mode`` broke shift. A stitched
+       ``scan_en`` pin flop loads shift data and turns the partition's flops to
+       capture. Left out of the chains, it lags the top's by one shift cycle, so
+       the two levels capture on different edges.
+     - serious
+     - ``scan_en`` and ``test_mode`` reach the flops through buffer trees and are
+       never registered or stitched.
+     - Scan shift simulation of the stitched netlist through every chain (load,
+       one capture, unload), and a check that no flop drives ``scan_en``.
+   * - R6
+     - The elastic buffer overflowed above 16 bits a cycle. At +300 ppm with SSC
+       off over a 1.4 Gb/s nominal rate the mean input is 16.0048 bits a cycle,
+       and 32 spare bits overflow in about 6,700 lclk cycles.
+     - moderate
+     - The rate is at most 16 UI per lclk cycle at every instant, the offset
+       included. The buffer is sized for the worst profile in that range, SSC off
+       included, and overflow above it sets ``OVERFLOW``.
+     - Testbench runs at the top of the range with SSC off and with SSC, at least
+       50,000 lclk cycles each, with no overflow and no fail, and one run above
+       the range that must set ``OVERFLOW``.
+   * - R7
+     - The alignment search ignored care bits. A pattern with a masked 4-bit
+       counter field never aligns, and a masked idle prefix matches at every
+       offset, so the search picks the lowest and every later word fails.
+     - moderate
+     - Each offset's comparison is masked with the care word, and alignment needs
+       ``MIN_CARE`` cared bits.
+     - Testbench runs with a masked field and with a masked idle prefix, the device
+       at bit offset 13. Both align at 13 with no fail.
+   * - R8
+     - One dead channel stalled the shared feed. Channel 2 never aligns, its
+       buffer fills and the one ``feed_ready`` drops. The other three drain their
+       16,384 buffered bits in 1,024 lclk cycles and then report false fails.
+     - moderate
+     - Each channel has an enable and an alignment time-out. A disabled or
+       timed-out channel keeps its ready high and discards its slices. The feed
+       handshake is now per channel as well (S1, S2).
+     - Testbench run with channel 2 held at a constant word for 5,000 lclk
+       cycles, in which channels 0, 1 and 3 pass with no underflow or overflow.
+   * - R9
+     - The TopMetal1 straps missed the partitions' supply pins. With a 75.6 um
+       strap pitch and a 1,200 um partition pitch, straps continued from
+       ``u_chan0`` miss the other partitions by 66.0, 56.4 and 46.8 um, and
+       TopMetal2 is not there to join them.
+     - moderate
+     - The partition pitch is a whole multiple of the strap pitch. The strap pitch
+       is 60 um, so the 1,200 um pitch holds 20 of them and leaves 19.92 um
+       channels.
+     - Sign-off grid check and ``check_power_grid`` at the top, and the floorplan
+       check in CI that the pitch divides evenly.
+   * - R10
+     - A hold failure was claimed on the comparator inputs at the slow corner,
+       taking the 2.6 ns input delay to count from the wclk pin.
+     - rejected
+     - None to the design. Port budgets count from the mean register arrival, so
+       the chip's launching registers are clocked with the block's insertion
+       delay, which the integration notes state.
+     - Sign-off port budget check at both corners, and the flat timing script's
+       hold report on the ``cmp_*`` endpoints.
+   * - S1
+     - A shared feed starves the faster channel. Channel 0 at 16 bits a cycle
+       takes 0.5 expected words a cycle and channel 1 with 5,000 ppm down-spread
+       0.49875 on average. With one ready the feed settles at channel 1's rate,
+       and channel 0's 512-word buffer drains at 0.00125 words a cycle until it
+       starves, about 410,000 lclk cycles (4.7 ms) into a long pattern.
+     - serious
+     - One ``feed_valid`` and ``feed_ready`` a channel. Each channel accepts its
+       own slice at its own rate.
+     - Testbench run in which the pattern source holds one channel's
+       ``feed_valid`` low for 2,000 lclk cycles and feeds the others at full rate.
+       The other channels pass, and the held channel's ready stays high with
+       room in its buffer.
+   * - S2
+     - A searching channel stalls the feed. The search restarts the expected
+       stream from bit 0 for every block of offsets, so a searching channel frees
+       no words and its buffer fills. With one ready, channels that aligned early
+       drain their 512 words in 1,024 lclk cycles and starve, while the search may
+       run to ``ALIGN_TIMEOUT`` (65,536 cycles after reset).
+     - serious
+     - The per-channel handshake of S1. A disabled, timed-out or finished channel
+       also keeps its ready high and discards its slices.
+     - Testbench run in which channel 2's device sends an idle word for 5,000 lclk
+       cycles while searching, then the pattern. Channels 0, 1 and 3 pass with no
+       ``STARVE``, and channel 2 aligns afterwards. A second part lets channel 2
+       time out and checks that its ready stays high.
+   * - S3
+     - Ready outputs go stale after ``div_rst_n``. lclk and hclk stop low, so
+       ``feed_ready`` and ``hreadyout`` hold whatever they were. At the first edge
+       after release a ready left high accepts a slice or an AHB access while the
+       logic behind it is still in reset, and the transfer is lost (an AHB read
+       is never answered).
+     - serious
+     - ``div_rst_n`` sets a wclk register that forces ``feed_ready`` and
+       ``hreadyout`` low at the outputs. It clears only when the internal reset of
+       the port's domain has ended (lclk for ``feed_ready``, hclk for
+       ``hreadyout``).
+     - The four-state simulation of R4, which also checks that both readies are
+       low from the first wclk edge of ``div_rst_n`` until their domain reset
+       ends. Testbench run with ``div_rst_n`` in mid-traffic and a transfer in the
+       first cycle after each reset ends.
+   * - S4
+     - The compare against a full fail log. When all four channels fail on every
+       half-word, four records a cycle meet a writer that takes one, and each
+       queue's throttle drops after about five cycles. A compare that waited for
+       ``fail_ready`` would stop while 15 to 17 bits a cycle still arrive, and the
+       48-bit elastic buffer overflows within two cycles.
+     - serious
+     - The compare never waits. A record that finds the throttle low is dropped
+       and counted in ``LOST_RECORDS``, and sets ``STATUS.LOST`` and
+       ``flag_fail``. The fail counters keep counting, and the log counts what it
+       cannot take in ``LOG_LOST``.
+     - Testbench run with a wrong pattern on all four channels for at least
+       1,000 lclk cycles. ``FAIL_BITS`` matches the reference model exactly, no
+       ``OVERFLOW`` is set, records written plus ``LOST_RECORDS`` equal failing
+       half-words, and ``LOG_COUNT`` stops at 512 with the rest in ``LOG_LOST``.
+   * - S5
+     - The end of a pattern cannot be told from a starved feed. Without a length,
+       a source that pauses for more than 1,024 lclk cycles empties the expected
+       buffer, and the channel either stops (the elastic buffer overflows) or
+       calls the pattern done, so a pattern whose later part was never compared
+       can pass.
+     - serious
+     - ``PATTERN_WORDS`` gives the length. Pass comes only after the last bit is
+       compared with no fail. An empty buffer when the compare needs a word sets
+       ``STARVE``, which is sticky and blocks the pass, and the missing half-words
+       count as compared with no fail so that alignment holds.
+     - Testbench runs with a feed pause that starves the channel (``STARVE`` and
+       ``flag_fail``, no pass, later half-words still compared in place), a
+       pattern of ``PATTERN_WORDS`` words that passes exactly after its last
+       half-word, and ``PATTERN_WORDS`` of zero, which never ends.
+   * - S6
+     - A domain reset meets an outstanding memory read. ``lrst_n`` asserted while
+       a fail log or ``CAP_DATA`` read waits for the lclk side clears the request,
+       the answer never comes, and ``hreadyout`` stays low for good. ``hresetn``
+       during such a read clears the hclk side, and the lclk side's late answer is
+       taken by the next read.
+     - serious
+     - ``lrst_n`` ends an outstanding or new fail log or ``CAP_DATA`` read with an
+       ERROR response. ``hresetn`` cancels the lclk-side request, and a stale
+       answer is never delivered.
+     - Testbench runs that assert ``lrst_n`` in the cycle after a fail log read and
+       after a ``CAP_DATA`` read are accepted (ERROR), read during ``lrst_n``
+       (ERROR), and assert ``hresetn`` in mid-read and then read another record in
+       the first cycle after it ends (its own data).
+   * - S7
+     - The forcing register of S3 launches in wclk into outputs timed against the
+       forwarded clocks. A wclk launch is followed by an ``hclk_out`` edge
+       5.71 ns later, against an output delay of 12.5 ns, so the path from the
+       register to ``hreadyout`` misses setup by about 6.8 ns before any cell
+       delay. The same path to ``feed_ready`` has 5.71 - 5.1 - 0.17 = 0.44 ns for
+       the register, the gate and the output buffer, which is likely short.
+     - serious
+     - Open, no fix decided. The candidates are a multicycle path of four wclk
+       cycles resting on the register's RTL enable (it changes only on wclk edges
+       that carry an hclk edge), which the clock rule of this project excludes
+       today, and stopping lclk and hclk only after the domain resets have
+       reached the ready registers, which removes the wclk register.
+     - Top functional-mode setup on ``hreadyout`` and ``feed_ready`` in sign-off
+       timing and in the flat timing script.
+
+Found sound
+-----------
+
+The first review also recomputed these and found no fault: the loop latency
+(about three lclk cycles against six), the SRAM read paths (6.6 ns clock-to-output
+in an 11.43 ns period, and a 0.4 ns minimum pulse against a 2.86 ns high time),
+the south pin gap, the outline sizes, the port budgets against the forwarded
+clocks, the insertion delay budget and the IR-drop split.
+
+What covers each finding
+------------------------
+
+No covering test or run has passed yet, so every row above is still open. The
+testbench plan has not been written, so the testbench runs are named by their
+scenario.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Covering test or run
+     - Rows
+     - State
+   * - Testbench runs named above
+     - R3, R6, R7, R8, S1 to S6
+     - not written (the testbench is in progress)
+   * - Flat timing script
+     - R1, R10, S7
+     - not written
+   * - Floorplan check in CI
+     - R2, R9
+     - the partition's check exists and has not run on a placed design, the
+       top's check (macros against partition pins, pitch) is not written
+   * - Four-state simulation through the resets
+     - R4, S3
+     - not written
+   * - Scan shift simulation
+     - R5
+     - not written
+   * - Sign-off timing, port budgets and grid check
+     - R1, R3, R9, R10, S7
+     - not run (no routed database yet)

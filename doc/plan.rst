@@ -1,0 +1,865 @@
+Hamamelis-CDR specification
+===========================
+
+Hamamelis-CDR recovers data from four oversampled comparator channels of a
+serial-device tester and compares it with expected data. Each channel takes one
+32-bit comparator word per ``wclk`` cycle (175 MHz) at four samples per unit
+interval. Two words make one ``lclk`` cycle of 64 samples, or 16 bits at
+1.4 Gb/s, and the compare consumes 16 bits per channel per ``lclk`` cycle.
+
+The block is built in IHP SG13G2 as the top ``cdr_top`` with four copies of one
+hardened partition ``cdr_chan`` and 14 SRAM macros. About 77,000 cells are
+placed in all (16,000 in each partition and 13,000 at the top).
+
+What is seen at the ports and registers is specified in the Hamamelis-CDR
+interface note. The loop's gains and ``LOOP_CFG`` fields are in the loop section
+of this specification, and the elastic buffer depth and the aligner's sequence
+are in its alignment section.
+
+The names below are fixed, because the sign-off limits, the constraints and the
+scripts use them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level, module and sign-off configuration
+     - ``cdr_top``
+   * - Channel partition
+     - ``cdr_chan``, instances ``u_chan0`` to ``u_chan3`` from west to east
+   * - Clocks in mode ``func``
+     - ``wclk`` (port), ``lclk`` and ``hclk`` (generated), ``lclk_out`` and
+       ``hclk_out`` (forwarded)
+   * - Clock in mode ``shift``
+     - ``scan_clk``, on the ``wclk`` port at the top and on the three clock
+       ports of a partition
+   * - Sizing parameter
+     - ``ALIGN_OFFSETS``, 32 planned, 16 to 48 allowed
+
+
+Units and pipeline
+------------------
+
+A comparator word enters the partition at its south edge and is registered at
+the pin. The front end finds the edges and per-phase votes of each word, the
+loop turns the votes of each pair of words into a sample phase, and the sampler
+picks 15, 16 or 17 bits from the pair's 64 samples. The aligner collects these
+bits in an elastic buffer, finds the offset of the received stream against the
+expected stream, and then hands the compare one 16-bit half-word per cycle. The
+compare masks it with the care bits, counts fails, writes the capture buffer,
+and sends a fail record to the top for each failing half-word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Level
+     - Clock
+     - Cells (estimate)
+   * - Comparator pin register, edge and phase detectors
+     - ``chan_front``
+     - ``cdr_chan``
+     - wclk
+     - 1,500
+   * - Vote pair sum, loop filter, phase register, lock detector
+     - ``chan_loop``
+     - ``cdr_chan``
+     - lclk
+     - 2,000
+   * - Bit sampler
+     - ``chan_sampler``
+     - ``cdr_chan``
+     - lclk
+     - 1,000
+   * - Elastic buffer, aligner, ``ALIGN_OFFSETS``-wide search
+     - ``chan_elastic``, ``chan_aligner``, ``chan_align_search``
+     - ``cdr_chan``
+     - lclk
+     - 6,000
+   * - Expected and care buffer control, read prefetch
+     - ``chan_pattern_buf``
+     - ``cdr_chan``
+     - lclk
+     - 1,500
+   * - Mask and compare, fail counters and records, capture
+     - ``chan_compare``, ``chan_capture``
+     - ``cdr_chan``
+     - lclk
+     - 2,500
+   * - Register slice
+     - ``chan_regs``
+     - ``cdr_chan``
+     - hclk
+     - 1,500
+   * - AHB-Lite slave, global registers, register bus master
+     - ``top_ahb``
+     - ``cdr_top``
+     - hclk
+     - 3,500
+   * - Per-channel feed skid stage and flag driver
+     - ``top_feed_slice``
+     - ``cdr_top``
+     - lclk
+     - 3,000
+   * - Record queues, fail log writer, timestamp, macro interface
+     - ``top_fail_queue``, ``top_fail_log``
+     - ``cdr_top``
+     - lclk
+     - 6,000
+   * - Clock hub, clock leaves, reset registers
+     - ``top_clock_hub``, ``top_clock_leaf``, ``top_resets``
+     - ``cdr_top``
+     - all three
+     - 400
+
+The units add up to 16,000 cells a partition and 12,900 at the top. The
+alignment search compares the received stream with the expected stream at
+``ALIGN_OFFSETS`` offsets in parallel, so it is the unit that the parameter
+scales. The first synthesis counts the cells, and the parameter's default is
+then set within 16 to 48 to come nearest 16,000 cells a partition. The top
+never overrides it.
+
+Loop latency is a fixed budget, because added delay eats SSC tracking margin.
+The word is registered at the pin (wclk), its edges and votes are registered in
+the next wclk cycle and held for one more word so that lclk sees the pair, the
+pair is summed on the following lclk edge, and the loop filter turns the summed
+votes into the new phase in exactly one lclk cycle. That is about three lclk
+cycles against the limit of six. The spare must not be spent on pipelining
+inside the loop. The sampler uses the new phase in the cycle after it is
+written.
+
+The elastic buffer takes 15 to 17 bits a cycle and the compare 16, so the data
+rate must stay at or below 16 UI per lclk cycle at every instant, with the
+300 ppm offset and the SSC profile (5,000 ppm down-spread, 30 to 33 kHz) inside
+that range. The alignment section derives the buffer depth from the worst
+profile in the range, SSC off included.
+
+
+Pattern feed
+------------
+
+The feed handshake is per channel. The first version of this plan had one
+``feed_valid`` and one ``feed_ready`` for all four slices, and they are now
+widened to ``feed_valid[3:0]`` and ``feed_ready[3:0]`` under the same names. Slice
+n of ``feed_data`` (bits 64n+63 to 64n) is transferred at a rising edge of
+``lclk_out`` at which both ``feed_valid[n]`` and ``feed_ready[n]`` are high, so
+each channel accepts its own slice at its own rate. A channel with SSC, or one
+still searching, never starves or stalls another.
+
+With one shared pair, the feed could move no faster than the channel whose
+buffer is fullest. Two cases showed that this fails in ordinary use, and both
+are recorded in the Hamamelis-CDR design review (S1, S2).
+
+- A channel at 16 bits a cycle takes 0.5 expected words a cycle. A channel with
+  5,000 ppm down-spread takes 0.49875 on average, so with one ready the feed
+  settles at the slower rate and the faster channel's 512-word buffer drains at
+  0.00125 words a cycle. It starves after about 410,000 lclk cycles (4.7 ms).
+- The search restarts the expected stream from bit 0 for every block of offsets,
+  so a searching channel frees no words. Its buffer fills, and the aligned
+  channels drain their 512 words in 1,024 lclk cycles, far less than the search
+  may take (``ALIGN_TIMEOUT`` resets to 65,536 cycles).
+
+At the top, ``top_feed_slice`` n is clocked from its partition's leaf. It takes
+slice n at the pin, keeps it in a skid stage, and pushes it to the partition. The
+partition writes every slice that arrives with ``feed_valid`` high and holds its
+``feed_ready`` high only while at least four expected-buffer words are free, which
+covers the slices already on their way through the registers on both sides of
+the boundary. The top sends a slice only while its registered copy of that
+ready is high.
+
+A disabled, timed-out or finished channel keeps its ready high and discards its
+slices, so the pattern source is never held by a channel that will not use them.
+At full rate the source can offer a slice every cycle, twice what a channel
+consumes, so each buffer refills after a pause.
+
+
+Compare, fail records and the end of a pattern
+----------------------------------------------
+
+Each failing half-word sends one 72-bit fail record to the top's record queue of
+its channel (eight records, ready while at least four are free). A record is
+stamped with ``TIMESTAMP`` when it enters its queue. The fail log writer takes one
+record a cycle from the four queues in round-robin order and writes it as one
+128-bit word across the two 512x64 macros. When all four channels fail on every
+half-word, four records a cycle meet a writer that takes one, so a queue's
+throttle drops after about five cycles.
+
+The compare never waits for ``fail_ready``. Waiting would stop the compare while
+the loop still delivers 15 to 17 bits a cycle, and the elastic buffer overflows
+within two cycles. A record that finds the throttle low is dropped and counted in
+``LOST_RECORDS``, and sets ``STATUS.LOST`` and ``flag_fail``. The fail counters
+count its bits as usual, so the counts stay exact when records are lost.
+
+``PATTERN_WORDS`` gives the pattern length in expected words. A channel passes
+only after the last bit of the pattern has been compared with no fail and no
+error. If the expected buffer is empty when the compare needs a word, the channel
+sets ``STARVE``, which is sticky, sets ``flag_fail`` and blocks the pass. The
+missing half-words count as compared with no fail, so the stream stays aligned
+for the rest of the pattern. Without a length, a feed that runs dry could not be
+told from a finished pattern. The bit-level rules are in the Hamamelis-CDR
+interface, sections Compare and Channel sequence.
+
+
+Memories
+--------
+
+All 14 macros are IHP SRAMs on lclk, each behind a wrapper module whose macro
+instance is ``u_macro``. ``A_DLY`` and ``B_DLY`` are tied high, bit masks are all
+ones, and the BIST ports are tied off. Read data appears after the rising edge
+that samples the read and is held until the next read. It is registered in the
+first flop after the macro with no logic in between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Wrapper
+     - Macro
+     - Size (um, from the LEF)
+     - Written by
+     - Read by
+   * - ``u_expected_buf`` (each partition)
+     - ``sram_2p_512x32``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - feed (port A)
+     - aligner and compare (port B)
+   * - ``u_care_buf`` (each partition)
+     - ``sram_2p_512x32``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - feed (port A)
+     - aligner and compare (port B)
+   * - ``u_capture_buf`` (each partition)
+     - ``sram_1p_256x32``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - compare, around the first fail
+     - register slice, after capture has stopped
+   * - ``u_log_low``, ``u_log_high`` (top)
+     - ``sram_1p_512x64``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - fail log writer (bits 63:0 and 127:64)
+     - AHB read
+
+The two single-port uses are shared resources. The capture buffer is read only
+after capture has stopped, so a register read never meets a capture write. At the
+fail log an AHB read takes the port, and a write due in the same cycle waits one
+cycle in its queue. Both rules are given in the Hamamelis-CDR interface.
+
+The read path binds these memories to lclk. The slow-corner Liberty gives a
+clock-to-output of 6.56 to 6.86 ns for the 2P 512x32 over its slew and load range,
+and 6.6 ns at the load of one flop beside the pins. The budget of that path in one
+lclk period is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 2P 512x32 (ns)
+     - 1P 256x32 (ns)
+     - 1P 512x64 (ns)
+   * - Clock to output, slow corner
+     - 6.6
+     - 5.2
+     - 6.5
+   * - With the 5% late derate
+     - 6.93
+     - 5.46
+     - 6.83
+   * - Wire to the first flop
+     - 0.1
+     - 0.1
+     - 0.1
+   * - Flop setup (scan flop, slow corner)
+     - 0.3
+     - 0.3
+     - 0.3
+   * - Setup uncertainty
+     - 0.34
+     - 0.34
+     - 0.34
+   * - Skew between macro and flop, at most
+     - 0.6
+     - 0.6
+     - 0.6
+   * - Left of 11.43 ns
+     - 3.16
+     - 4.63
+     - 3.26
+
+None of them can run on wclk, whose 5.71 ns period is shorter than the
+clock-to-output alone. The minimum clock pulse of the macros is 0.4 ns against an
+lclk high time of 2.86 ns. The macros' control inputs need up to 0.94 ns of hold
+at the slow corner, so the flow repairs hold into them with a margin.
+
+
+Clocks
+------
+
+Only ``wclk`` is distributed. It enters at the southwest corner, and a trunk takes
+it to the clock hub ``u_hub`` in the north strip. The hub holds the divider
+counter and makes two registered enables, ``lclk_enable`` and ``hclk_enable``. It
+sits at the centre of the four partitions' clock pins, so one wclk H-tree reaches
+them over four equal legs.
+
+At the end of each leg, beside a partition's clock pins, a leaf
+(``top_clock_leaf``, instances ``u_leaf0`` to ``u_leaf3``) registers both enables
+once more on wclk and gates three clocks through ``clock_gate`` wrappers, each
+holding one ``sg13g2_slgcp_1`` named ``u_cell``. ``u_gate_w`` (enable tied high)
+makes the partition's wclk, ``u_gate_l`` its lclk and ``u_gate_h`` its hclk. The
+generated clocks lclk and hclk are defined at the ``GCLK`` pins of every
+``u_gate_l/u_cell`` and ``u_gate_h/u_cell``. Every leaf has the same enable depth,
+so all leaves divide in phase.
+
+The top's per-channel logic (feed slice, flag driver, record queue) runs from its
+partition's leaf. The rest of the top has two leaves of its own on the same tree,
+``u_leaf_log`` (fail log, centre north) and ``u_leaf_ahb`` (AHB slave and
+registers, east), padded to the partition leaves' latency. ``lclk_out`` is driven
+from ``u_leaf_log``'s lclk and ``hclk_out`` from ``u_leaf_ahb``'s hclk. Their
+arrival at the pins is matched to the mean register arrival of their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period (ns)
+     - High time (ns)
+     - Rises
+   * - wclk
+     - 175 MHz
+     - 5.714
+     - 2.857
+     - every wclk cycle
+   * - lclk
+     - 87.5 MHz
+     - 11.429
+     - 2.857
+     - with every second wclk edge
+   * - hclk
+     - 43.75 MHz
+     - 22.857
+     - 2.857
+     - with every fourth wclk edge, which is also an lclk edge
+   * - scan_clk (shift)
+     - 25 MHz
+     - 40.0
+     - 20.0
+     - on the wclk pin, through open gates
+
+All paths among wclk, lclk and hclk are single-cycle synchronous paths in the
+faster clock of the two. There are no multicycle paths, no false paths and no
+clock groups among them. A value that crosses from a faster domain into a slower
+one is held long enough in RTL (an lclk pulse meant for hclk is held two lclk
+cycles, or sent as a level or a toggle). A partition knows the hclk phase only by
+sampling an hclk-domain toggle in lclk.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The target is at most 5.1 ns from the wclk pin to every sink, SRAM clock pins and
+the dividers included, at the slow corner with the 5% derates. We split it along
+the path of the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - From, to
+     - Length
+     - Budget (ns)
+   * - Trunk
+     - wclk pin to the hub
+     - about 4.2 mm
+     - 1.3
+   * - H-tree and leaf
+     - hub to a gate output, gate included
+     - about 2.0 mm a leg
+     - 1.0
+   * - Partition tree
+     - partition clock pin to registers and SRAM clock pins
+     - within 1,180.08 um
+     - 1.6
+   * - Sum
+     -
+     -
+     - 3.9
+   * - With the 5% late derate
+     -
+     -
+     - 4.1
+
+This leaves 1.0 ns of the 5.1 ns. The trunk runs from the corner to the hub at
+about (2,768, 1,452) um, and each H-tree leg runs 1.5 partition pitches
+(1,800 um) across and about 210 um down to its leaf. Both budgets therefore ask
+for about 0.3 to 0.4 ns a millimetre of repeated clock wire, which the first top
+clock tree run must show. The partition's tree latency is what its Liberty view
+gives at the clock pins, and the top's tree is balanced to it.
+
+Skew
+~~~~
+
+The target is at most 0.6 ns within each clock, and between the two clocks at the
+ends of every crossing path, with the 5% derates and common-path removal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Budget (ns)
+     - Covers
+   * - Derates
+     - 0.2
+     - 5% late on one side and 5% early on the other, over the clock path that
+       two registers do not share
+   * - Inside a partition
+     - 0.2
+     - spread of register arrivals in the partition's trees
+   * - Between clocks at one partition
+     - 0.1
+     - mean arrivals of wclk, lclk and hclk behind one leaf
+   * - Top against partitions
+     - 0.1
+     - mean arrival of the top's registers against the partitions'
+   * - Sum
+     - 0.6
+     - equal to the limit, with no reserve
+
+Because only wclk is distributed, two registers behind one leaf share the clock
+path down to the leaf. What they do not share is the gate and the partition tree,
+about 0.2 + 1.6 = 1.8 ns, and the derates cost 1.8 x 0.10 = 0.18 ns of it. Paths
+between two leaves share the tree only above the branch point, so their unshared
+path is about 2.6 ns and their derates cost 0.26 ns. Such a path that stays in one
+clock does not need the share between clocks. The one that changes clock (the AHB
+read request into the fail log) lies between two top leaves, whose registers
+stand in small groups, so their spread is held to 0.1 ns in place of the
+partition's 0.2 ns. Both still close.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Example
+     - Unshared (ns)
+     - Derates (ns)
+     - Other shares (ns)
+     - Total (ns)
+   * - Within one partition
+     - wclk vote register to lclk pair sum
+     - 1.8
+     - 0.18
+     - 0.2 + 0.1
+     - 0.48
+   * - Top to partition, same leaf
+     - feed skid stage to the feed pin register
+     - 1.8
+     - 0.18
+     - 0.2 + 0.1 + 0.1
+     - 0.58
+   * - Between leaves, one clock
+     - register bus from ``u_leaf_ahb`` to ``chan_regs``
+     - 2.6
+     - 0.26
+     - 0.2 + 0.1
+     - 0.56
+   * - Between leaves, two clocks
+     - AHB read request into the fail log
+     - 2.6
+     - 0.26
+     - 0.1 + 0.1 + 0.1
+     - 0.56
+
+The project's own flat timing script measures every line of both tables at the
+slow corner. Its figures are left for that run.
+
+
+Resets
+------
+
+Each clock domain has its own synchronous active-low reset. ``top_resets``
+registers ``wrst_n`` in wclk, ``lrst_n`` in lclk and ``hresetn`` in hclk, and makes
+one registered copy for each partition, clocked by that partition's leaf. They
+reach ``cdr_chan`` as ``wrst_n``, ``lrst_n`` and ``hrst_n``, and the partition
+registers each once more at its pin in its own clock. A reset of one domain never
+touches another domain's registers and never stops or shifts a clock. What each
+reset does at the ports is specified in the Hamamelis-CDR interface, section
+Resets.
+
+The divider has a reset of its own, ``div_rst_n`` (wclk). It clears the hub
+counter, and lclk and hclk stay low while it is asserted. After its release the
+lclk and hclk domains stay in reset until two of their own rising edges have
+passed. The hub counts those edges and holds a wclk-domain signal that is ANDed
+into the lclk and hclk reset registers, so every flop sees clock edges while in
+reset.
+
+Because lclk and hclk stop during ``div_rst_n``, their own registers cannot take a
+new value then. ``div_rst_n`` therefore forces ``feed_ready`` and ``hreadyout`` low
+at the top's outputs through a wclk register that it sets. That register clears
+only when the internal reset of the port's domain has ended (lclk for
+``feed_ready``, hclk for ``hreadyout``). Without it, a ready left high when the
+clocks stopped would accept a transfer at the first edge after release, while the
+logic behind it is still in reset. Note that this register launches in wclk into
+outputs timed against ``lclk_out`` and ``hclk_out``. The Hamamelis-CDR design
+review (S7) keeps the timing of that path as an open finding.
+
+A reset may also meet an AHB read that waits for the lclk side (a fail log record
+or ``CAP_DATA``). ``lrst_n`` ends such a read, outstanding or new, with an AHB
+ERROR response, because the lclk side that would answer has been cleared.
+``hresetn`` cancels the lclk-side request, and a stale answer is never delivered
+to a later access.
+
+Every control flop has a reset. Flops with no functional need for one may go
+without, and so may data registers that a valid bit qualifies.
+
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift`` the scan clock (25 MHz) enters
+on the wclk pin, and ``test_mode`` drives the SCE pin of every leaf gate, so all
+gates are open and every flop sees the scan clock undivided.
+
+Every flop is a scan flop. Reset is synchronous, so the flop's own reset pin is
+tied off. ``scan_en`` and ``test_mode`` reach the flops through buffer trees from
+the pins and are never registered or stitched. Each partition has four chains and
+the top four of its own, so the top has ``scan_in[19:0]`` and ``scan_out[19:0]``
+(chains 4n to 4n+3 through ``u_chan``\ n). Chains are ordered by clock domain with
+a lockup latch where a chain changes domain, are stitched by location after the
+first global placement, and never end on a synchronizer stage. The scan ports are
+declared in the RTL of both levels, with ``scan_out`` tied low until stitching.
+
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is a square at 52% utilization to start. We count utilization as
+the area of the cells and macros over the core, as the placer reports it. The core
+lies 1 um inside the outline on every side, for the ends of the supply straps.
+
+.. code-block:: text
+
+   A_macros = 2 x (685.49 x 219.77) + 416.64 x 118.78
+            = 2 x 150,650.1 + 49,488.5 = 350,788.8 um2
+   core     = sqrt((A_cells + A_macros) / 0.52)
+   side     = core + 2 x 1.0
+
+``A_cells`` is the cell area of the first synthesis run of ``cdr_chan``, taken from
+the run table when that run exists, plus 14.51 um2 for every flop that the scan
+swap enlarges (``sg13g2_dfrbpq_1`` at 48.99 um2 becomes ``sg13g2_sdfrbpq_1`` at
+63.50 um2). Until then we estimate it from the plan's count with the kit's cell
+sizes, taking one cell in four to be a flop and the rest at a mean of 10 um2
+(``sg13g2_nand2_1`` is 7.26 um2 and ``sg13g2_xor2_1`` 14.52 um2).
+
+.. code-block:: text
+
+   A_cells  = 4,000 x 63.50 + 12,000 x 10.0 = 374,016 um2   (estimate)
+   core     = sqrt(724,805 / 0.52) = 1,180.6 um
+
+The floorplan uses a side of 1,180.08 um, which is 52.2% of its 1,178.08 um core
+with the estimate. The clock tree and timing repair typically add 15 to 20% to the
+cell area after placement.
+
+The first synthesis replaces the estimate. Its side is then rounded up to the next
+value that keeps the partition pitch a whole multiple of the strap pitch (below),
+which can only lower the starting utilization.
+
+Partition contents
+~~~~~~~~~~~~~~~~~~
+
+- The expected buffer stands in the northwest corner of the core, R0, with its
+  pins facing south.
+- The care buffer stands in the southeast corner and the capture buffer in the
+  southwest corner, both MX, with their pins facing north.
+- The comparator pins lie on the south edge in the gap between the two southern
+  macros, with the front end above them.
+- The loop, sampler, aligner and compare fill the middle band between the
+  macros' pin edges.
+- The register slice and the feed registers sit under the north pins.
+- The west and east edges carry no pins.
+
+Every signal pin of these SRAMs lies on Metal2 along one long edge, so facing the
+pin edges into the middle band puts the buffers' address and data wires inside
+the logic. Each macro keeps a 12 um halo free of cells.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The north pins lie at least 820 um from the partition's west edge. A fail log
+macro (784.48 um) placed 10 um east of a partition's west edge, with its 20 um
+halo, ends at 10 + 784.48 + 20 = 814.48 um, so it fits over the pin-free span. The
+north segment runs from 830 um to 1,170.08 um (10 um short of the northeast
+corner), 340.08 um in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - North pins of ``cdr_chan``, west to east
+     - Count
+   * - ``feed_data[63:0]``, ``feed_valid``, ``feed_ready``
+     - 66
+   * - ``wclk``, ``lclk``, ``hclk``, ``wrst_n``, ``lrst_n``, ``hrst_n``
+     - 6
+   * - ``flag_lock``, ``flag_pass``, ``flag_fail``
+     - 3
+   * - ``fail_valid``, ``fail_data[71:0]``, ``fail_ready``
+     - 74
+   * - ``reg_sel``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``
+     - 42
+   * - ``reg_ready``, ``reg_error``, ``reg_rdata[31:0]``
+     - 34
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``, ``test_mode``
+     - 10
+   * - Sum
+     - 235
+
+Pins on the north and south edges use the vertical layers Metal2 and Metal4,
+whose track pitch is 0.48 um. The north segment holds 340.08 / 0.48 = 708 tracks
+a layer, or 1,416 on both, and its 235 pins take 17% of them (one pin every
+1.45 um). The clock pins follow the feed group, about 928 um from the west edge.
+
+The south gap between the capture buffer and the care buffer is
+1,178.08 - 416.64 - 685.49 = 75.95 um. Keeping 4 um clear of each macro leaves
+67.95 um, or 141 tracks a layer, for the 33 comparator pins (``cmp_data[31:0]`` and
+``cmp_valid``), one every 2.06 um.
+
+Top outline
+~~~~~~~~~~~
+
+The four partitions stand in a row along the south edge, all R0, at the partition
+pitch of 1,200 um (below), which leaves 19.92 um channels. The margin to the die
+edge is 40.32 um, a multiple of both track pitches (0.48 and 0.42 um), so that the
+partitions' pins stay on the top's tracks. A north strip of 320 um holds the top's
+logic.
+
+.. code-block:: text
+
+   width  = 2 x 40.32 + 3 x 1,200 + 1,180.08 = 4,860.72 um
+   height = 40.32 + 1,180.08 + 320 = 1,540.40 um
+   u_chan n origin = (40.32 + 1,200 n, 40.32)
+
+- The two fail log macros sit at the strip's south side, 20 um above the
+  partitions, MX with their pins facing north to the fail log writer, over the
+  pin-free western parts of ``u_chan1`` and ``u_chan2``. ``u_log_low`` spans
+  x = 1,250.32 to 2,034.80 um and ``u_log_high`` x = 2,450.32 to 3,234.80 um.
+- The AHB slave and registers sit at the east end of the strip.
+- The clock hub sits at the centre of the partitions' clock pins,
+  x = 40.32 + 1.5 x 1,200 + 928 = 2,768 um. That lies over ``u_log_high``, so the
+  hub stands north of the macro's halo, at about y = 1,452 um.
+- Each feed skid stage, flag driver and record queue sits above its own
+  partition's pin segment.
+
+The strip has 4,860.72 x 320 = 1,555,430 um2, of which the two macros with their
+halos take 381,470 um2. At the partition's mean cell size (23.4 um2), the top's
+13,000 cells need about 304,000 um2, about a quarter of what is left. The strip is
+sized by the macros and the wiring, not by the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top edge
+     - Pins
+     - Count
+     - Space
+   * - South
+     - ``cmp_data[127:0]``, ``cmp_valid[3:0]``, in four groups of 33 below each
+       partition's gap
+     - 132
+     - 67.95 um a group
+   * - West, near the southwest corner
+     - ``wclk``
+     - 1
+     -
+   * - North
+     - ``feed_data[255:0]``, ``feed_valid[3:0]``, ``feed_ready[3:0]``,
+       ``flag_*[3:0]`` in four groups above each partition, ``lclk_out``,
+       ``lrst_n``
+     - 278
+     - 69 pins a group
+   * - East, along the strip
+     - AHB-Lite, ``hresetn``, ``hclk_out``
+     - 92
+     - 290 um, 690 Metal3 tracks
+   * - West, along the strip
+     - ``div_rst_n``, ``wrst_n``, ``scan_in[19:0]``, ``scan_out[19:0]``,
+       ``scan_en``, ``test_mode``
+     - 44
+     - 290 um, 690 Metal3 tracks
+
+Power grid and strap pitch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route signals on Metal1 to Metal5. Their grid has Metal1 rails and
+TopMetal1 straps, which are the block's supply pins, and over each SRAM a macro
+grid of Metal5 straps at a 20 um pitch that crosses the macro's Metal4 supply pins
+and climbs to TopMetal1. The top routes signals up to TopMetal1, with Metal5
+straps at a 40.32 um pitch in the strip. TopMetal2 belongs to the chip and is
+never used.
+
+TopMetal1 runs vertically, so the top's straps can land on every partition's
+straps only if the partition pitch is a whole multiple of the strap pitch. We take
+a strap pitch of 60 um.
+
+.. code-block:: text
+
+   strap pitch       p = 60 um
+   partition pitch   P = 20 x 60 = 1,200 um
+   channel             = 1,200 - 1,180.08 = 19.92 um   (at most 30)
+
+In each partition the VDD straps stand at 15 + 60 k um from the west edge
+(k = 0 to 19) and the VSS straps half a pitch later, at 45 + 60 k um. The
+twentieth VSS position (1,185 um) falls in the channel, so a partition has 20 VDD
+and 19 VSS straps, and the top's strap there carries VSS past it. In the top the
+straps continue at the same pitch, with VDD at 55.32 um and VSS at 85.32 um from
+the die's west edge. Partition n's VDD straps are then at 55.32 + 60 (20 n + k) um,
+so every one of them has a top strap over it. The straps are 2.2 um wide to start,
+and the first IR run sets the final width.
+
+If the first synthesis moves the side, the channel must stay at most 30 um, so the
+side must lie within 30 um below a multiple of 60 um. A side that does not is
+raised to the next such value, by at most 30 um, which lowers the starting
+utilization from 52% to about 49.5% at worst.
+
+Static IR drop is at most 3% a rail, shared as 1.5% in the partition (from its
+TopMetal1 pins to its cells and macros) and 1.5% at the top (from the top's
+TopMetal1 straps to the partitions' pins and the top's own cells). The two drops
+add, because each partition is fed through the top's grid. At the nominal 1.2 V
+each share is 18 mV. The currents and drops come from the workload run and the
+sign-off grid check and are left for those runs.
+
+
+Port budgets
+------------
+
+Port budgets count from the mean arrival of the clock at the registers, not from
+the clock pin, and the chip balances its own registers to that arrival. The
+integration notes give the insertion delay at each clock pin.
+
+.. list-table:: Top (``cdr_top``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+     - Left inside the block (ns)
+   * - ``cmp_data``, ``cmp_valid``
+     - wclk
+     - 2.6
+     -
+     - 5.71 - 2.6 - 0.17 = 2.94
+   * - ``feed_data``, ``feed_valid`` / ``feed_ready``
+     - lclk_out
+     - 5.1
+     - 5.1
+     - 11.43 - 5.1 - 0.34 = 5.99
+   * - ``flag_*``
+     - lclk_out
+     -
+     - 5.7
+     - 11.43 - 5.7 - 0.34 = 5.39
+   * - AHB-Lite, ``hresetn``
+     - hclk_out
+     - 12.5
+     - 12.5
+     - 22.86 - 12.5 - 0.69 = 9.67
+   * - ``div_rst_n``, ``wrst_n``
+     - wclk
+     - half a period
+     -
+     - 2.69
+   * - ``lrst_n``
+     - lclk_out
+     - half a period
+     -
+     - 5.37
+   * - ``scan_*``, ``test_mode``
+     - scan_clk
+     - half a period
+     - half a period
+     - 18.8
+
+The partition's budgets are derived from the top's. The top keeps 60% of each
+period for its part of every boundary path (its launching register, the wire
+across the top and its buffers), and the partition gets the other 40%. Every
+data port of the partition is registered at the pin, so 40% is ample inside it.
+
+.. list-table:: Partition (``cdr_chan``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Period (ns)
+     - Input and output delay, 60% (ns)
+     - Partition's share less uncertainty (ns)
+   * - ``cmp_*``, ``wrst_n``, ``scan_in`` and ``scan_out`` in ``func``
+     - wclk
+     - 5.714
+     - 3.43
+     - 2.29 - 0.17 = 2.12
+   * - ``feed_*``, ``flag_*``, ``fail_*``, ``lrst_n``
+     - lclk
+     - 11.429
+     - 6.86
+     - 4.57 - 0.34 = 4.23
+   * - ``reg_*``, ``hrst_n``
+     - hclk
+     - 22.857
+     - 13.71
+     - 9.14 - 0.69 = 8.45
+   * - every data port in ``shift``
+     - scan_clk
+     - 40.0
+     - 24.0
+     - 16.0 - 1.2 = 14.8
+
+The top's share covers its own part. For ``cmp_*`` the 3.43 ns hold the 2.6 ns
+outside the block and leave 0.83 ns for the 40.32 um from the south pins to the
+partition. For the feed, flags and records the top launches or captures in a
+register above the partition's pin segment, a few hundred micrometres from the
+pins, so 6.86 ns is ample.
+
+
+Decisions on open questions
+---------------------------
+
+The second review of the plan raised six cases, and each was decided as follows.
+The failing cases and the tests that cover them are in the Hamamelis-CDR design
+review, and the behaviour at the ports is in the Hamamelis-CDR interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Decision
+     - Section here
+   * - S1, a shared feed starves the faster channel
+     - One ``feed_valid`` and ``feed_ready`` a channel, each slice taken at its
+       channel's rate
+     - Pattern feed
+   * - S2, a searching channel stalls the feed
+     - The same, and a disabled, timed-out or finished channel keeps its ready
+       high and discards its slices
+     - Pattern feed
+   * - S3, stale ready outputs after ``div_rst_n``
+     - ``div_rst_n`` sets a wclk register that forces ``feed_ready`` and
+       ``hreadyout`` low until the port's own domain reset has ended
+     - Resets
+   * - S4, the compare against a full fail log
+     - The compare never waits. A record that finds the throttle low is dropped
+       and counted, and the counters keep counting
+     - Compare, fail records and the end of a pattern
+   * - S5, the end of a pattern against a starved feed
+     - ``PATTERN_WORDS`` sets the length. Pass only after its last bit is compared
+       with no fail, and an empty buffer sets ``STARVE``, which blocks the pass
+     - Compare, fail records and the end of a pattern
+   * - S6, a domain reset during an outstanding memory read
+     - ``lrst_n`` ends the read with an ERROR response, and ``hresetn`` cancels the
+       lclk-side request so that no stale answer is delivered
+     - Resets
