@@ -1,0 +1,57 @@
+// Eight-record fail queue of one channel, stamped on entry.
+module top_fail_queue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         fail_valid,
+  input  logic [71:0]  fail_data,
+  output logic         fail_ready,
+  input  logic [31:0]  timestamp,
+  output logic         record_valid,
+  output logic [103:0] record_data,
+  input  logic         record_take
+);
+
+  logic [103:0] entries [8];
+  logic [2:0]   write_pointer;
+  logic [2:0]   read_pointer;
+  logic [3:0]   count;
+  logic [3:0]   count_next;
+  logic         push;
+
+  // The partition stops at the throttle, so a push into a full queue only
+  // happens if it ignores fail_ready, and that record is dropped.
+  assign push = fail_valid & ~count[3];
+
+  assign count_next = count + {3'd0, push} - {3'd0, record_take};
+
+  // POINTERS AND THROTTLE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 3'd0;
+      read_pointer  <= 3'd0;
+      count         <= 4'd0;
+      record_valid  <= 1'b0;
+      fail_ready    <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (record_take) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      count        <= count_next;
+      record_valid <= (count_next != 4'd0);
+      fail_ready   <= (count_next <= 4'd4);
+    end
+  end
+
+  // STORAGE
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= {timestamp, fail_data};
+    end
+  end
+
+  assign record_data = entries[read_pointer];
+
+endmodule
