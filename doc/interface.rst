@@ -307,8 +307,8 @@ The received bits are r[0], r[1], ... in order of arrival. The expected stream i
 e[j] with care c[j], where j = 32w + b for bit b of expected word w. The channel is
 aligned at offset q when r[q + j] equals e[j] for every j with c[j] = 1.
 
-- The search examines blocks of ``ALIGN_OFFSETS`` candidate offsets (32 unless the
-  integration notes say otherwise). The first block is q = 0 to ``ALIGN_OFFSETS``-1.
+- The search examines blocks of ``ALIGN_OFFSETS`` candidate offsets (43, set from
+  the first synthesis). The first block is q = 0 to 42.
 - Received bits are checked in groups of 16 as they leave the elastic buffer. A
   candidate with a cared mismatch anywhere in a group is eliminated at the end of
   that group. Each candidate counts the cared bits that it has checked.

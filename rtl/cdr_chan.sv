@@ -1,6 +1,6 @@
 // Channel partition: clock recovery, alignment, compare, capture and register slice.
 module cdr_chan #(
-  parameter int ALIGN_OFFSETS = 32
+  parameter int ALIGN_OFFSETS = 43
 ) (
   input  logic        wclk,
   input  logic        lclk,
