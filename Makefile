@@ -1,0 +1,95 @@
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth-chan floorplan-chan pdn-chan place-chan check-floorplan-chan \
+    check-floorplan-chan-bad early-chan ci-chan clean-chan
+
+# A stage runs again only when the content of its inputs changes. Each stage
+# keeps a list of checksums of its inputs, which is rewritten (and so becomes
+# newer than the stage's results) only when a sum differs.
+define content_sums
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# A log that holds one of the listed messages fails its stage, and the stage's
+# results are removed so that the next call runs it again.
+define clean_log
+	@if grep -E -n -A4 $(2) $(1); then rm -f $@ $(@:.odb=.def); echo "$(1): stopped on the lines above"; exit 1; fi
+endef
+
+# PARTITION cdr_chan
+CHAN_BUILD ?= build/cdr_chan
+CHAN_RTL ?= $(sort $(wildcard rtl/chan_*.sv)) rtl/cdr_chan.sv rtl/sram_2p_512x32.sv rtl/sram_1p_256x32.sv
+CHAN_FLOW := flow/cdr_chan
+CHAN_SDC := constraints/cdr_chan_func.sdc constraints/cdr_chan_shift.sdc constraints/cdr_chan_common.sdc
+CHAN_SETUP := $(CHAN_FLOW)/config.tcl $(CHAN_FLOW)/libraries.tcl tools/tools.mk
+export CHAN_BUILD
+
+synth-chan: $(CHAN_BUILD)/synth.v $(CHAN_BUILD)/reports/synth_cells.txt
+floorplan-chan: $(CHAN_BUILD)/floorplan.odb $(CHAN_BUILD)/reports/synth_cells.txt
+pdn-chan: $(CHAN_BUILD)/pdn.odb
+place-chan: $(CHAN_BUILD)/place.odb $(CHAN_BUILD)/reports/synth_cells.txt
+
+$(CHAN_BUILD)/synth.sums: FORCE
+	$(call content_sums,$(CHAN_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(CHAN_SDC))
+
+$(CHAN_BUILD)/synth.v: $(CHAN_BUILD)/synth.sums
+	@mkdir -p $(CHAN_BUILD)/logs
+	$(SYNTH) $(SYNTH_SCRIPT) cdr_chan $(CHAN_BUILD) constraints/cdr_chan_func.sdc $(CHAN_RTL) \
+	    > $(CHAN_BUILD)/logs/synth.log 2>&1 || { tail -30 $(CHAN_BUILD)/logs/synth.log; exit 1; }
+	$(call clean_log,$(CHAN_BUILD)/logs/synth.log,$(SYNTH_LOG_FAILURES))
+
+$(CHAN_BUILD)/reports/synth_cells.txt: $(CHAN_BUILD)/synth.v scripts/cell_counts.py
+	@mkdir -p $(dir $@)
+	python3 scripts/cell_counts.py $(CHAN_BUILD)/synth.v > $@
+	@cat $@
+
+$(CHAN_BUILD)/floorplan.sums: FORCE
+	$(call content_sums,$(CHAN_BUILD)/synth.v $(CHAN_SETUP) $(CHAN_SDC) $(CHAN_FLOW)/floorplan.tcl)
+
+$(CHAN_BUILD)/pdn.sums: FORCE
+	$(call content_sums,$(CHAN_BUILD)/floorplan.def $(CHAN_SETUP) $(CHAN_FLOW)/pdn.tcl)
+
+$(CHAN_BUILD)/place.sums: FORCE
+	$(call content_sums,$(CHAN_BUILD)/pdn.def $(CHAN_SETUP) $(CHAN_SDC) $(CHAN_FLOW)/place.tcl)
+
+$(CHAN_BUILD)/floorplan.sums: $(CHAN_BUILD)/synth.v
+$(CHAN_BUILD)/pdn.sums: $(CHAN_BUILD)/floorplan.odb
+$(CHAN_BUILD)/place.sums: $(CHAN_BUILD)/pdn.odb
+
+# Each layout stage writes a database and a DEF of the same name.
+$(CHAN_BUILD)/%.odb: $(CHAN_BUILD)/%.sums
+	@mkdir -p $(CHAN_BUILD)/logs
+	$(PNR) $(CHAN_FLOW)/$*.tcl > $(CHAN_BUILD)/logs/$*.log 2>&1 \
+	    || { tail -30 $(CHAN_BUILD)/logs/$*.log; exit 1; }
+	$(call clean_log,$(CHAN_BUILD)/logs/$*.log,$(PNR_LOG_FAILURES))
+
+# CHECKS
+check-floorplan-chan: $(CHAN_BUILD)/place.odb
+	python3 scripts/check_floorplan.py --def $(CHAN_BUILD)/place.def --config $(CHAN_FLOW)/config.tcl --pending signoff/pending
+
+# The same check on a copy of the placed DEF with the care buffer turned and a
+# pin moved to the west edge, which must fail on both (exit status 1; a crash
+# gives 2).
+check-floorplan-chan-bad: $(CHAN_BUILD)/place.odb
+	python3 scripts/check_floorplan.py --def $(CHAN_BUILD)/place.def --config $(CHAN_FLOW)/config.tcl \
+	    --spoil $(CHAN_BUILD)/place_spoiled.def > $(CHAN_BUILD)/reports/check_floorplan_spoiled.txt; \
+	    status=$$?; cat $(CHAN_BUILD)/reports/check_floorplan_spoiled.txt; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL  macro care' $(CHAN_BUILD)/reports/check_floorplan_spoiled.txt \
+	        && grep -q '^FAIL  west and east edges' $(CHAN_BUILD)/reports/check_floorplan_spoiled.txt; \
+	    then echo "spoiled floorplan failed as it must"; else echo "spoiled floorplan was not caught"; exit 1; fi
+
+early-chan: $(CHAN_BUILD)/place.odb
+	$(SIGNOFF) run signoff/cdr_chan.toml --early $(CHAN_BUILD)/place.def --out $(CHAN_BUILD)/signoff_early \
+	    -j $(FLOW_THREADS)
+
+ci-chan: check-floorplan-chan check-floorplan-chan-bad early-chan
+
+clean-chan:
+	rm -rf $(CHAN_BUILD)
+
+# TOP cdr_top
+# The top's targets live in flow/cdr_top/top.mk.
+-include flow/cdr_top/top.mk

@@ -1,0 +1,45 @@
+# FLOORPLAN
+# The outline is the smallest square of whole 30.24 um steps (rows and sites
+# fit exactly) that holds the capture and care buffers side by side on the
+# south edge with the comparator pin gap between them; runs/ holds the
+# derivation. The core keeps three sites and one row from the edge, for the
+# ends of the supply straps.
+set partition_side 1179.36
+set core_margin_x 1.44
+set core_margin_y 3.78
+set macro_halo 12.0
+set expected_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set expected_pattern *expected_buf*
+set care_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set care_pattern *care_buf*
+set capture_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set capture_pattern *capture_buf*
+
+# PINS
+# North pins keep 820 um clear from the west edge for a fail log macro above.
+set north_pin_start 830.0
+set north_pin_end_margin 10.0
+set south_pin_margin 4.0
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+
+# ROUTING
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+
+# GRID
+# TopMetal1 straps are the supply pins. The top continues them, so its
+# partition pitch must be a whole multiple of strap_pitch. The offset is the
+# centre of the first VDD strap from the west edge, and each VSS strap lies
+# half a pitch east of its VDD strap.
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 60.0
+set strap_offset 15.0
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 6.0
+
+# PLACEMENT
+set place_density 0.60

@@ -1,0 +1,104 @@
+source flow/cdr_chan/config.tcl
+source flow/cdr_chan/libraries.tcl
+set build_dir $::env(CHAN_BUILD)
+
+read_verilog $build_dir/synth.v
+link_design cdr_chan
+read_sdc constraints/cdr_chan_func.sdc
+check_setup -verbose
+source $platform_dir/setRC.tcl
+
+# OUTLINE
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $partition_side $partition_side] \
+    -core_area [list $core_margin_x $core_margin_y \
+        [expr {$partition_side - $core_margin_x}] [expr {$partition_side - $core_margin_y}]]
+
+# TRACKS
+# Metal1 to Metal5 take the cells' own grid in x (0.48) and y (0.42).
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+
+# MACROS
+proc find_macro {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master matching $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# Macros are placed exactly at the core corners, without snapping to tracks.
+proc place_at {inst x y orientation} {
+    $inst setOrient $orientation
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set expected [find_macro $expected_master $expected_pattern]
+set care [find_macro $care_master $care_pattern]
+set capture [find_macro $capture_master $capture_pattern]
+proc width_um {inst} { expr {[[$inst getMaster] getWidth] / double($::dbu)} }
+proc height_um {inst} { expr {[[$inst getMaster] getHeight] / double($::dbu)} }
+
+# Expected buffer in the northwest corner with its pins facing south, care and
+# capture buffers in the southern corners mirrored so that their pins face north.
+set core [[ord::get_db_block] getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set core_north [expr {[$core yMax] / double($dbu)}]
+place_at $expected $core_west [expr {$core_north - [height_um $expected]}] R0
+place_at $care [expr {$core_east - [width_um $care]}] $core_south MX
+place_at $capture $core_west $core_south MX
+foreach inst [list $expected $care $capture] {
+    set box [$inst getBBox]
+    puts [format "macro %s %s at %.3f %.3f to %.3f %.3f" [$inst getName] [$inst getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# Rows under the macros and their halos are removed, which keeps cells out of the halo.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+# Comparator pins lie in the south gap between the capture and care buffers.
+set gap_west [expr {$core_west + [width_um $capture] + $south_pin_margin}]
+set gap_east [expr {$core_east - [width_um $care] - $south_pin_margin}]
+set_io_pin_constraint -pin_names [get_ports {cmp_data[*] cmp_valid}] -region bottom:$gap_west-$gap_east
+
+# The remaining signal pins go to the north edge east of north_pin_start, in
+# groups from west to east: feed, clocks and resets, flags and fail records,
+# register bus, scan.
+set north_groups [list \
+    [get_ports {feed_data[*] feed_valid feed_ready}] \
+    [get_ports {wclk lclk hclk wrst_n lrst_n hrst_n}] \
+    [get_ports {flag_lock flag_pass flag_fail fail_valid fail_data[*] fail_ready}] \
+    [get_ports {reg_sel reg_write reg_addr[*] reg_wdata[*] reg_ready reg_error reg_rdata[*]}] \
+    [get_ports {scan_in[*] scan_out[*] scan_en test_mode}]]
+set north_count 0
+foreach group $north_groups { incr north_count [llength $group] }
+set north_end [expr {$partition_side - $north_pin_end_margin}]
+set north_step [expr {($north_end - $north_pin_start) / $north_count}]
+set group_start $north_pin_start
+foreach group $north_groups {
+    set group_end [expr {$group_start + [llength $group] * $north_step}]
+    set_io_pin_constraint -pin_names $group -region top:$group_start-$group_end
+    set group_start $group_end
+}
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -exclude left:* -exclude right:*
+
+# RESULTS
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def
+report_design_area

@@ -1,0 +1,42 @@
+include = "signoff/cdr_chan.limits.toml"
+design = "designs/cdr_chan.json"
+
+[files]
+synth = "build/cdr_chan/synth.v"
+def = "build/cdr_chan/place.def"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cdr_chan_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdr_chan_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# PORT BUDGETS
+# The top keeps 60% of each period for its part of a boundary path, so the
+# partition's port delays are 60% of the period of their clock.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["cmp_*", "feed_*", "fail_*", "flag_*", "reg_*", "wrst_n", "lrst_n", "hrst_n", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["cmp_*", "feed_*", "fail_*", "flag_*", "reg_*", "wrst_n", "lrst_n", "hrst_n", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
