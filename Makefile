@@ -1,7 +1,9 @@
 include tools/tools.mk
+include tools/fourstate.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-chan floorplan-chan pdn-chan place-chan check-floorplan-chan \
+.PHONY: FORCE synth-chan floorplan-chan pdn-chan place-chan cts-chan grt-chan route-chan \
+    final-chan gds-chan views-chan pictures-chan signoff-chan check-floorplan-chan \
     check-floorplan-chan-bad early-chan ci-chan clean-chan
 
 # A stage runs again only when the content of its inputs changes. Each stage
@@ -24,13 +26,22 @@ CHAN_BUILD ?= build/cdr_chan
 CHAN_RTL ?= $(sort $(wildcard rtl/chan_*.sv)) rtl/cdr_chan.sv rtl/sram_2p_512x32.sv rtl/sram_1p_256x32.sv
 CHAN_FLOW := flow/cdr_chan
 CHAN_SDC := constraints/cdr_chan_func.sdc constraints/cdr_chan_shift.sdc constraints/cdr_chan_common.sdc
-CHAN_SETUP := $(CHAN_FLOW)/config.tcl $(CHAN_FLOW)/libraries.tcl tools/tools.mk
+CHAN_SETUP := $(CHAN_FLOW)/config.tcl $(CHAN_FLOW)/libraries.tcl tools/tools.mk tools/pnr_hooks.tcl
+CHAN_SCAN := flow/scan/scan_replace.tcl flow/scan/scan_stitch.tcl
+CHAN_CORNERS := slow typ fast
 export CHAN_BUILD
 
 synth-chan: $(CHAN_BUILD)/synth.v $(CHAN_BUILD)/reports/synth_cells.txt
 floorplan-chan: $(CHAN_BUILD)/floorplan.odb $(CHAN_BUILD)/reports/synth_cells.txt
 pdn-chan: $(CHAN_BUILD)/pdn.odb
 place-chan: $(CHAN_BUILD)/place.odb $(CHAN_BUILD)/reports/synth_cells.txt
+cts-chan: $(CHAN_BUILD)/cts.odb
+grt-chan: $(CHAN_BUILD)/grt.odb
+route-chan: $(CHAN_BUILD)/route.odb
+final-chan: $(CHAN_BUILD)/final.def
+gds-chan: $(CHAN_BUILD)/final.gds
+views-chan: $(CHAN_BUILD)/views/cdr_chan.lef $(foreach corner,$(CHAN_CORNERS),$(CHAN_BUILD)/views/cdr_chan_$(corner).lib)
+pictures-chan: doc/figures/cdr_chan_placed.png doc/figures/cdr_chan_routed.png
 
 $(CHAN_BUILD)/synth.sums: FORCE
 	$(call content_sums,$(CHAN_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(CHAN_SDC))
@@ -47,17 +58,34 @@ $(CHAN_BUILD)/reports/synth_cells.txt: $(CHAN_BUILD)/synth.v scripts/cell_counts
 	@cat $@
 
 $(CHAN_BUILD)/floorplan.sums: FORCE
-	$(call content_sums,$(CHAN_BUILD)/synth.v $(CHAN_SETUP) $(CHAN_SDC) $(CHAN_FLOW)/floorplan.tcl)
+	$(call content_sums,$(CHAN_BUILD)/synth.v $(CHAN_SETUP) $(CHAN_SDC) $(CHAN_FLOW)/floorplan.tcl \
+	    flow/scan/scan_replace.tcl)
 
 $(CHAN_BUILD)/pdn.sums: FORCE
 	$(call content_sums,$(CHAN_BUILD)/floorplan.def $(CHAN_SETUP) $(CHAN_FLOW)/pdn.tcl)
 
 $(CHAN_BUILD)/place.sums: FORCE
-	$(call content_sums,$(CHAN_BUILD)/pdn.def $(CHAN_SETUP) $(CHAN_SDC) $(CHAN_FLOW)/place.tcl)
+	$(call content_sums,$(CHAN_BUILD)/pdn.def $(CHAN_SETUP) $(CHAN_SDC) $(CHAN_FLOW)/place.tcl \
+	    flow/scan/scan_stitch.tcl)
+
+$(CHAN_BUILD)/cts.sums: FORCE
+	$(call content_sums,$(CHAN_BUILD)/place.def $(CHAN_SETUP) $(CHAN_SDC) $(CHAN_FLOW)/cts.tcl \
+	    $(CHAN_FLOW)/clock_arrivals.tcl)
+
+$(CHAN_BUILD)/grt.sums: FORCE
+	$(call content_sums,$(CHAN_BUILD)/cts.def $(CHAN_SETUP) $(CHAN_SDC) $(CHAN_FLOW)/grt.tcl \
+	    $(CHAN_FLOW)/clock_arrivals.tcl)
+
+$(CHAN_BUILD)/route.sums: FORCE
+	$(call content_sums,$(CHAN_BUILD)/grt.def $(CHAN_SETUP) $(CHAN_SDC) $(CHAN_FLOW)/route.tcl \
+	    $(CHAN_FLOW)/clock_arrivals.tcl)
 
 $(CHAN_BUILD)/floorplan.sums: $(CHAN_BUILD)/synth.v
 $(CHAN_BUILD)/pdn.sums: $(CHAN_BUILD)/floorplan.odb
 $(CHAN_BUILD)/place.sums: $(CHAN_BUILD)/pdn.odb
+$(CHAN_BUILD)/cts.sums: $(CHAN_BUILD)/place.odb
+$(CHAN_BUILD)/grt.sums: $(CHAN_BUILD)/cts.odb
+$(CHAN_BUILD)/route.sums: $(CHAN_BUILD)/grt.odb
 
 # Each layout stage writes a database and a DEF of the same name.
 $(CHAN_BUILD)/%.odb: $(CHAN_BUILD)/%.sums
@@ -65,6 +93,41 @@ $(CHAN_BUILD)/%.odb: $(CHAN_BUILD)/%.sums
 	$(PNR) $(CHAN_FLOW)/$*.tcl > $(CHAN_BUILD)/logs/$*.log 2>&1 \
 	    || { tail -30 $(CHAN_BUILD)/logs/$*.log; exit 1; }
 	$(call clean_log,$(CHAN_BUILD)/logs/$*.log,$(PNR_LOG_FAILURES))
+
+# FINAL LAYOUT
+# Sign-off and the GDS read a DEF written from the saved routed database.
+$(CHAN_BUILD)/final.def: $(CHAN_BUILD)/route.odb $(CHAN_FLOW)/final.tcl
+	$(PNR) $(CHAN_FLOW)/final.tcl > $(CHAN_BUILD)/logs/final.log 2>&1 \
+	    || { tail -30 $(CHAN_BUILD)/logs/final.log; exit 1; }
+
+$(CHAN_BUILD)/final.gds: $(CHAN_BUILD)/final.def $(CHAN_FLOW)/stream_gds.py
+	$(LAYOUT_PYTHON) $(CHAN_FLOW)/stream_gds.py --def $(CHAN_BUILD)/final.def --out $@ \
+	    > $(CHAN_BUILD)/logs/gds.log 2>&1 || { tail -30 $(CHAN_BUILD)/logs/gds.log; exit 1; }
+
+# VIEWS FOR THE TOP
+# Each corner's Liberty view is written in a session of its own, with that
+# corner alone loaded. The LEF comes with the slow corner's session.
+$(CHAN_BUILD)/views/cdr_chan_%.lib: $(CHAN_BUILD)/route.odb $(CHAN_FLOW)/views.tcl $(CHAN_SDC) $(CHAN_SETUP)
+	@mkdir -p $(CHAN_BUILD)/views
+	VIEW_CORNER=$* $(PNR) $(CHAN_FLOW)/views.tcl > $(CHAN_BUILD)/logs/views_$*.log 2>&1 \
+	    || { tail -30 $(CHAN_BUILD)/logs/views_$*.log; exit 1; }
+
+$(CHAN_BUILD)/views/cdr_chan.lef: $(CHAN_BUILD)/views/cdr_chan_slow.lib
+
+# PICTURES
+doc/figures/cdr_chan_placed.png: $(CHAN_BUILD)/place.def $(CHAN_FLOW)/picture.tcl
+	@mkdir -p doc/figures
+	PICTURE_DEF=$(CHAN_BUILD)/place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(LAYOUT_VIEWER) $(CHAN_FLOW)/picture.tcl > $(CHAN_BUILD)/logs/picture_placed.log 2>&1
+
+doc/figures/cdr_chan_routed.png: $(CHAN_BUILD)/final.def $(CHAN_FLOW)/picture.tcl
+	@mkdir -p doc/figures
+	PICTURE_DEF=$(CHAN_BUILD)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(LAYOUT_VIEWER) $(CHAN_FLOW)/picture.tcl > $(CHAN_BUILD)/logs/picture_routed.log 2>&1
+
+# SIGN-OFF
+signoff-chan: $(CHAN_BUILD)/final.def $(CHAN_BUILD)/final.gds
+	$(SIGNOFF) run signoff/cdr_chan.toml --out $(CHAN_BUILD)/signoff_full -j $(FLOW_THREADS)
 
 # CHECKS
 check-floorplan-chan: $(CHAN_BUILD)/place.odb

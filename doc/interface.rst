@@ -385,7 +385,8 @@ registers. A domain reset never stops or shifts a clock.
    * - Reset
      - What it does
    * - ``div_rst_n``
-     - Clears the divider. ``lclk`` and ``hclk`` stay low while it is asserted. It
+     - Clears the divider. ``lclk`` and ``hclk`` stay low while it is asserted, and
+       for at least three wclk cycles after a shorter pulse begins. It
        forces ``feed_ready`` and ``hreadyout`` low at once, and they stay low until
        the reset of their own domain has ended. After release the lclk and hclk
        domains stay in reset until two of their own rising edges have passed.

@@ -74,7 +74,11 @@ lclk first rises at r+2 and then every second wclk edge (25% duty), hclk at r+2 
 then every fourth (12.5% duty), so every hclk edge is an lclk edge. While the
 divider reset is low both stay low. Because ``div_rst_n`` and the enables pass
 registers, the last divided edge can come up to two wclk edges after the edge at
-which ``div_rst_n`` is sampled low.
+which ``div_rst_n`` is sampled low. The divider reset is held for at least three
+wclk cycles, so that after a one-cycle ``div_rst_n`` pulse the divided clocks
+restart no sooner than one hclk period after that last edge (a one-cycle pulse
+with no minimum gave an ``hclk_out`` period of three wclk periods in the
+four-state reset simulation).
 
 ``lclk_out`` is the lclk of ``u_leaf_log`` and ``hclk_out`` the hclk of
 ``u_leaf_ahb``. The wclk and hclk gates of ``u_leaf_log`` and the lclk gate of

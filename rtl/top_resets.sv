@@ -31,8 +31,28 @@ module top_resets (
   logic hrst_q;
 
   always_ff @(posedge chan_wclk[0]) begin
-    divider_reset_n <= div_rst_n;
-    wrst_q          <= wrst_n;
+    wrst_q <= wrst_n;
+  end
+
+  // MINIMUM DIVIDER RESET
+  // The divider reset is held for at least three wclk cycles. A divided edge
+  // that was already enabled when a one-cycle div_rst_n pulse arrived would
+  // otherwise be followed by a restart less than one hclk period later.
+  logic [1:0] low_count;
+
+  always_ff @(posedge chan_wclk[0]) begin
+    if (!div_rst_n) begin
+      divider_reset_n <= 1'b0;
+      if (divider_reset_n) begin
+        low_count <= 2'd1;
+      end else if (low_count != 2'd3) begin
+        low_count <= low_count + 2'd1;
+      end
+    end else if (low_count != 2'd3) begin
+      low_count <= low_count + 2'd1;
+    end else begin
+      divider_reset_n <= 1'b1;
+    end
   end
 
   always_ff @(posedge log_lclk) begin
