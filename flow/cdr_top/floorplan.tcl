@@ -1,0 +1,280 @@
+source flow/cdr_top/config.tcl
+source flow/cdr_top/libraries.tcl
+source flow/cdr_top/straps.tcl
+set build_dir $::env(TOP_BUILD)
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $sram_dir/lef/$log_master.lef
+read_lef $chan_views/cdr_chan.lef
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner(slow).lib
+read_liberty $sram_dir/lib/${log_master}_$sram_corner(slow).lib
+read_liberty $chan_views/cdr_chan_slow.lib
+
+read_verilog $build_dir/synth.v
+link_design cdr_top
+read_sdc constraints/cdr_top_func.sdc
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+proc instances_of {master} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Centre of a master's pin, in microns from the master's origin.
+proc pin_centre {master name} {
+    set box [[lindex [[$master findMTerm $name] getMPins] 0] getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_layer {master name} {
+    set mpin [lindex [[$master findMTerm $name] getMPins] 0]
+    [[lindex [$mpin getGeometry] 0] getTechLayer] getName
+}
+
+# PARTITION PITCH
+set chans [instances_of cdr_chan]
+if {[llength $chans] != 4} { error "expected four cdr_chan instances, found [llength $chans]" }
+set chan_master [[lindex $chans 0] getMaster]
+set chan_width [um [$chan_master getWidth]]
+set chan_height [um [$chan_master getHeight]]
+lassign [strap_grid $chan_master $strap_layer $strap_width] chan_strap_pitch
+set chan_pitch [expr {ceil($chan_width / $chan_strap_pitch) * $chan_strap_pitch}]
+set channel [expr {$chan_pitch - $chan_width}]
+if {$channel > $chan_channel_max} { error "channel of $channel um is wider than $chan_channel_max um" }
+puts [format "partition %.2f x %.2f um, pitch %.2f um (%d straps), channel %.2f um" \
+    $chan_width $chan_height $chan_pitch [expr {round($chan_pitch / $chan_strap_pitch)}] $channel]
+
+# OUTLINE
+set die_width [expr {2 * $die_margin + 3 * $chan_pitch + $chan_width}]
+set die_height [expr {$die_margin + $chan_height + $strip_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+puts [format "die %.2f x %.2f um" $die_width $die_height]
+
+# TRACKS
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+
+# PARTITIONS
+# u_chan0 to u_chan3 from west to east, all R0.
+set chan_west {}
+foreach chan $chans {
+    set x [expr {$die_margin + [llength $chan_west] * $chan_pitch}]
+    $chan setOrient R0
+    $chan setLocation [dbu $x] [dbu $die_margin]
+    $chan setPlacementStatus FIRM
+    lappend chan_west $x
+    puts [format "partition %s at %.2f %.2f" [$chan getName] $x $die_margin]
+}
+set chan_north [expr {$die_margin + $chan_height}]
+
+# FAIL LOG MACROS
+# The low and high halves of the log stand over the pin-free western parts of
+# u_chan1 and u_chan2, mirrored so that their pins face north to the writer.
+set logs [instances_of $log_master]
+if {[llength $logs] != 2} { error "expected two $log_master instances, found [llength $logs]" }
+set log_by_half {}
+foreach log $logs {
+    if {[string match *u_log_low* [$log getName]]} { dict set log_by_half low $log }
+    if {[string match *u_log_high* [$log getName]]} { dict set log_by_half high $log }
+}
+set log_y [expr {$chan_north + $log_halo}]
+set log_width [um [[[lindex $logs 0] getMaster] getWidth]]
+set log_height [um [[[lindex $logs 0] getMaster] getHeight]]
+foreach {half chan_index} {low 1 high 2} {
+    set x [expr {[lindex $chan_west $chan_index] + $log_inset}]
+    if {$x + $log_width + $log_halo > [lindex $chan_west $chan_index] + $chan_pin_clear} {
+        error "the $half log macro and its halo reach the pins of u_chan$chan_index"
+    }
+    set log [dict get $log_by_half $half]
+    $log setOrient MX
+    $log setLocation [dbu $x] [dbu $log_y]
+    $log setPlacementStatus FIRM
+    puts [format "log macro %s at %.2f %.2f" [$log getName] $x $log_y]
+}
+set log_north [expr {$log_y + $log_height}]
+
+# KEEP-OUTS
+# Cells stay in the north strip, out of the fail log halos. The strip starts one
+# halo above the partitions, whose channels and side margins carry only wires.
+# A band of rows along the south edge holds the comparator input buffers.
+set row_orient {}
+foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set site [[lindex [$block getRows] 0] getSite]
+set core [$block getCoreArea]
+
+cut_rows -halo_width_x $log_halo -halo_width_y $log_halo
+set strip_south [expr {$chan_north + $log_halo}]
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] < [dbu $strip_south]} { odb::dbRow_destroy $row }
+}
+
+set sites [expr {[$core dx] / [$site getWidth]}]
+set row_index 0
+dict for {y orient} $row_orient {
+    if {$y + [$site getHeight] > [dbu [expr {$die_margin - $south_halo}]]} continue
+    odb::dbRow_create $block SOUTH_$row_index $site [$core xMin] $y $orient HORIZONTAL $sites [$site getWidth]
+    incr row_index
+}
+
+# CHANNEL LOGIC
+# The feed slice, flag driver and record queue of each channel are fenced in
+# above their own partition's pins, in the south part of the strip. The rest
+# of the strip (fail log writer, AHB slave, resets) stays free around them.
+foreach chan $chans x $chan_west index {0 1 2 3} {
+    set west [expr {$x + $chan_pin_clear}]
+    set east [expr {$x + $chan_width}]
+    set region [odb::dbRegion_create $block "channel$index"]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [dbu $west] [dbu $strip_south] [dbu $east] [dbu [expr {$strip_south + $fence_height}]]
+    set group [odb::dbGroup_create $region "channel$index"]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match "u_feed$index.*" [$inst getName]] || [string match "u_queue$index.*" [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts [format "fence channel%d: %d cells over %.2f to %.2f" $index $members $west $east]
+}
+
+# The AHB slave and the global registers are fenced in at the east end, north
+# of the last channel's fence and next to the AHB pins.
+set ahb_west [expr {[lindex $chan_west 3] + $chan_pin_clear}]
+set ahb_south [expr {$strip_south + $fence_height}]
+set region [odb::dbRegion_create $block ahb]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [dbu $ahb_west] [dbu $ahb_south] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region ahb]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match "u_ahb.*" [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts [format "fence ahb: %d cells east of %.2f and north of %.2f" $members $ahb_west $ahb_south]
+
+# PINS
+# Each top pin lies straight across the margin or strip from the partition pin
+# that it serves, on the same layer.
+set die_north [dbu $die_height]
+proc place_over {port x layer edge} {
+    set y [expr {$edge eq "south" ? 0.0 : [um $::die_north]}]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+
+foreach chan $chans x $chan_west index {0 1 2 3} {
+    for {set bit 0} {$bit < 32} {incr bit} {
+        set name "cmp_data\[$bit\]"
+        place_over "cmp_data\[[expr {32 * $index + $bit}]\]" \
+            [expr {$x + [lindex [pin_centre $chan_master $name] 0]}] [pin_layer $chan_master $name] south
+    }
+    place_over "cmp_valid\[$index\]" [expr {$x + [lindex [pin_centre $chan_master cmp_valid] 0]}] \
+        [pin_layer $chan_master cmp_valid] south
+
+    for {set bit 0} {$bit < 64} {incr bit} {
+        set name "feed_data\[$bit\]"
+        place_over "feed_data\[[expr {64 * $index + $bit}]\]" \
+            [expr {$x + [lindex [pin_centre $chan_master $name] 0]}] [pin_layer $chan_master $name] north
+    }
+    foreach name {feed_valid feed_ready flag_lock flag_pass flag_fail} {
+        place_over "$name\[$index\]" [expr {$x + [lindex [pin_centre $chan_master $name] 0]}] \
+            [pin_layer $chan_master $name] north
+    }
+}
+
+# The forwarded lclk and lrst_n leave near the fail log leaf, at the centre of the north edge.
+set centre [expr {$die_width / 2}]
+place_over lclk_out [expr {$centre - 2.4}] Metal2 north
+place_over lrst_n [expr {$centre + 2.4}] Metal2 north
+
+# wclk enters at the southwest corner, on the west edge beside the first partition.
+place_pin -pin_name wclk -layer Metal3 -location [list 0 [expr {$die_margin / 2}]] -force_to_die_boundary
+
+# AHB on the east edge and test ports on the west edge, both within the strip.
+set strip_pins [format "%.2f-%.2f" $strip_south [expr {$die_height - $core_margin}]]
+set_io_pin_constraint -pin_names [get_ports {hclk_out hresetn hsel haddr[*] htrans[*] hwrite hsize[*]
+    hwdata[*] hready hrdata[*] hreadyout hresp}] -region right:$strip_pins
+set_io_pin_constraint -pin_names [get_ports {div_rst_n wrst_n scan_in[*] scan_out[*] scan_en test_mode}] \
+    -region left:$strip_pins
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1 -min_distance_in_tracks
+
+# CLOCK LEAVES AND HUB
+# The leaf of each partition stands beside its clock pins, the fail log leaf
+# between the two log macros north of their pins, and the AHB leaf at the east
+# end north of the channel fence. The hub stands at the centre of the four
+# partitions' clock pins, in the first free rows north of the partitions.
+proc clock_pins_x {master} {
+    set sum 0.0
+    foreach name {wclk lclk hclk} { set sum [expr {$sum + [lindex [pin_centre $master $name] 0]}] }
+    expr {$sum / 3}
+}
+set leaf_sites {}
+foreach x $chan_west index {0 1 2 3} {
+    dict set leaf_sites u_leaf$index [list [expr {$x + [clock_pins_x $chan_master]}] $strip_south]
+}
+set log_centre [expr {([lindex $chan_west 1] + [lindex $chan_west 2]) / 2 + $log_inset + $log_width / 2}]
+dict set leaf_sites u_leaf_log [list $log_centre [expr {$log_north + $log_halo}]]
+dict set leaf_sites u_leaf_ahb [list [expr {$die_width - $core_margin - 60.0}] \
+    [expr {($strip_south + $fence_height + $die_height) / 2}]]
+set hub_x [expr {[tcl::mathop::+ {*}$chan_west] / 4 + [clock_pins_x $chan_master]}]
+set hub_y $strip_south
+foreach log $logs {
+    set box [$log getBBox]
+    if {$hub_x > [um [$box xMin]] - $log_halo && $hub_x < [um [$box xMax]] + $log_halo} {
+        set hub_y [expr {$log_north + $log_halo}]
+    }
+}
+dict set leaf_sites u_hub [list $hub_x $hub_y]
+
+# Cells of a group are set side by side in rows from the given point, on the
+# site grid, and fixed, so that the placer builds the rest around them.
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set core_south [um [[$block getCoreArea] yMin]]
+set core_west [um [[$block getCoreArea] xMin]]
+proc place_group {prefix x y} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        if {[string match "$prefix.*" [$inst getName]] && ![[$inst getMaster] isBlock]} { lappend cells $inst }
+    }
+    set row [expr {ceil(($y - $::core_south) / $::row_height)}]
+    set start [expr {$::core_west + round(($x - $::core_west) / $::site_width) * $::site_width}]
+    set cursor $start
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells] {
+        set width [um [[$inst getMaster] getWidth]]
+        if {$cursor + $width > $start + 40.0} {
+            set cursor $start
+            set row [expr {$row + 1}]
+        }
+        set row_y [dbu [expr {$::core_south + $row * $::row_height}]]
+        $inst setOrient [dict get $::row_orient $row_y]
+        $inst setLocation [dbu $cursor] $row_y
+        $inst setPlacementStatus FIRM
+        set cursor [expr {$cursor + $width}]
+    }
+    puts [format "%s: %d cells at %.2f %.2f" $prefix [llength $cells] $x $y]
+}
+dict for {prefix point} $leaf_sites {
+    place_group $prefix {*}$point
+}
+
+# RESULTS
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def
+report_design_area

@@ -1,0 +1,71 @@
+source flow/cdr_top/config.tcl
+source flow/cdr_top/libraries.tcl
+set build_dir $::env(TOP_BUILD)
+
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner(slow).lib
+read_liberty $sram_dir/lib/${log_master}_$sram_corner(slow).lib
+read_liberty $chan_views/cdr_chan_slow.lib
+read_db $build_dir/pdn.odb
+read_sdc constraints/cdr_top_func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# The layout leaves the scan enable free, so that repair sees the shift paths
+# too. Sign-off holds it by case analysis in each mode.
+unset_case_analysis [get_ports scan_en]
+
+# PORT BUFFERS
+# The comparator inputs are buffered in the band of rows along the south edge,
+# which is fenced for those buffers alone, so that no other logic strays there.
+buffer_ports
+set block [ord::get_db_block]
+set south [odb::dbRegion_create $block south_band]
+$south setRegionType EXCLUSIVE
+set band_north 0
+foreach row [$block getRows] {
+    if {[string match SOUTH_* [$row getName]]} {
+        set band_north [expr {max($band_north, [[$row getBBox] yMax])}]
+    }
+}
+set core [$block getCoreArea]
+odb::dbBox_create $south [$core xMin] [$core yMin] [$core xMax] $band_north
+set south_group [odb::dbGroup_create $south south_band]
+foreach cell [get_cells -of_objects [get_nets -of_objects [get_ports {cmp_data[*] cmp_valid[*]}]]] {
+    $south_group addInst [sta::sta_to_db_inst $cell]
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ELECTRICAL AND SETUP REPAIR
+# Wires across the strip run up to 4.8 mm, so setup is repaired here already,
+# on ideal clocks, ahead of the clock tree.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement
+
+# TIMING
+# Slow corner, ideal clocks, 5% derates and the setup uncertainty of each clock.
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach clock {wclk lclk hclk lclk_out hclk_out} {
+    puts "worst setup slack to $clock"
+    report_checks -path_delay max -to [get_clocks $clock] -format end
+}
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# RESULTS
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v

@@ -1,0 +1,68 @@
+# PARTITION VIEWS
+# One session per corner: with several corners loaded, every view would get the
+# slow corner's clock-to-output and hide hold misses at the top.
+source flow/cdr_top/libraries.tcl
+set corner $::env(VIEW_CORNER)
+set out $chan_views
+file mkdir $out
+
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
+foreach master $chan_srams {
+    read_liberty $sram_dir/lib/${master}_$sram_corner($corner).lib
+}
+read_db $::env(CHAN_VIEW_SOURCE)
+
+# CONSTRAINTS
+# set_driving_cell names the slow library and would count a port driver into
+# every arc of every corner's view, so the views are written without it.
+proc copy_constraints {path target} {
+    set source [open $path]
+    foreach line [split [read $source] "\n"] {
+        set words [string trim $line]
+        if {[regexp {^source\s+(constraints/\S+)$} $words -> nested]} {
+            copy_constraints $nested $target
+        } elseif {![string match "set_driving_cell*" $words]} {
+            puts $target $line
+        }
+    }
+    close $source
+}
+set constraints [file join $out cdr_chan_views_$corner.sdc]
+set target [open $constraints w]
+copy_constraints constraints/cdr_chan_func.sdc $target
+close $target
+read_sdc $constraints
+
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name cdr_chan_$corner -cell_name cdr_chan [file join $out cdr_chan_$corner.lib]
+
+# LAYOUT VIEW
+# The partition holds nothing but its supply straps on TopMetal1, and those are
+# its pins. The view keeps no obstruction on that layer, so that the top's straps
+# can land on the pins.
+if {$corner eq "slow"} {
+    set view [file join $out cdr_chan.lef]
+    write_abstract_lef $view
+    set source [open $view]
+    set lines [split [read $source] "\n"]
+    close $source
+    set target [open $view w]
+    set in_obs 0
+    set skip 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        } elseif {[regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+            set skip 0
+        } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set skip [expr {$in_obs && $layer eq "TopMetal1"}]
+        }
+        if {!$skip} {
+            puts $target $line
+        }
+    }
+    close $target
+}
