@@ -386,10 +386,16 @@ registers. A domain reset never stops or shifts a clock.
      - What it does
    * - ``div_rst_n``
      - Clears the divider. ``lclk`` and ``hclk`` stay low while it is asserted, and
-       for at least three wclk cycles after a shorter pulse begins. It
-       forces ``feed_ready`` and ``hreadyout`` low at once, and they stay low until
-       the reset of their own domain has ended. After release the lclk and hclk
-       domains stay in reset until two of their own rising edges have passed.
+       for at least three wclk cycles after a shorter pulse begins. The wclk edge
+       that samples it low is edge 0. The divided clocks can still rise at edge 1,
+       and never later until the release. ``feed_ready`` and ``hreadyout`` fall at
+       edge 1, so they are low at every later edge, and stay low until the reset
+       of their own domain has ended.
+       After release the lclk and hclk domains stay in reset until two of their own
+       rising edges have passed. A transfer taken at a divided edge at edge 1 is
+       taken by logic that is not yet in reset and is then lost in the domain reset
+       that follows, so a source must count its traffic as ended when it asserts
+       ``div_rst_n``.
    * - ``wrst_n``
      - Clears the comparator input registers and detectors. Words arriving during it
        are invalid, so the loop holds its state and no bits are delivered.
@@ -477,12 +483,14 @@ Global registers
 Fail log
 ~~~~~~~~
 
-Records enter the fail log in arrival order. Each channel has an eight-record queue;
-the writer takes one record a cycle from the queues in round-robin order, so records
-of several channels that fail in one cycle are written in channel order from the
-channel after the last one served. A record is stamped with ``TIMESTAMP`` when it
-enters its queue. When the log holds 512 records, further records are counted in
-``LOG_LOST`` and dropped.
+Each channel has an eight-record queue, and the records of one channel enter the
+fail log in their own order. The writer takes one record a cycle from the queues in
+round-robin order, so records of several channels that fail in one cycle are
+written in channel order from the channel after the last one served. While queues
+are backlogged, records of different channels are interleaved by the round-robin
+and not by time. A record is stamped with ``TIMESTAMP`` when it enters its queue,
+and the stamps give the order across channels. When the log holds 512 records,
+further records are counted in ``LOG_LOST`` and dropped.
 
 .. list-table:: Fail log record
    :header-rows: 1

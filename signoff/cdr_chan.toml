@@ -3,7 +3,8 @@ design = "designs/cdr_chan.json"
 
 [files]
 synth = "build/cdr_chan/synth.v"
-def = "build/cdr_chan/place.def"
+def = "build/cdr_chan/final.def"
+gds = "build/cdr_chan/final.gds"
 
 # MODES
 [[mode]]
@@ -20,6 +21,10 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The partition is tested where it stands, in the top's bench, which builds the fail log.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # PORT BUDGETS
 # The top keeps 60% of each period for its part of a boundary path, so the
@@ -40,3 +45,10 @@ name = ["cmp_*", "feed_*", "fail_*", "flag_*", "reg_*", "wrst_n", "lrst_n", "hrs
 modes = ["shift"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and the four chains are stitched by location after the first global placement"
