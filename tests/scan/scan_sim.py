@@ -1,0 +1,349 @@
+#!/usr/bin/env python3
+
+import argparse
+import csv
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+LIBERTY = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / \
+    "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+SRAM_MODELS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+CLOCK_GATE_MODEL = Path("tb/cells/sg13g2_slgcp_1.v")
+FLOP = re.compile(r"^sg13g2_dfrbpq?_\d$")
+INSTANCE = re.compile(r"^(\s*)(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+\s|[\w$]+)\s*\(", re.M)
+
+
+def plain(name):
+    """Instance name without Verilog or database escapes."""
+    return name.strip().lstrip("\\").replace("\\", "")
+
+
+def read_chains(path):
+    chains = {}
+    with open(path) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            if row["kind"] == "flop":
+                chains.setdefault(int(row["chain"]), []).append((int(row["position"]), plain(row["instance"])))
+    return {chain: [name for _, name in sorted(rows)] for chain, rows in chains.items()}
+
+
+def ports(netlist, module):
+    text = Path(netlist).read_text()
+    body = re.search(r"^module\s+%s\b(.*?)^endmodule" % module, text, re.S | re.M).group(1)
+    found = []
+    for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
+        for name in names.split(","):
+            found.append((direction, width or "", name.strip()))
+    return found
+
+
+# MODELS
+def cell_models(build, skip):
+    """Cells from the kit's Liberty, without the modules in skip."""
+    full = build / "liberty_cells.v"
+    if not full.exists():
+        subprocess.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {LIBERTY}; write_verilog -noattr {full}"],
+                       check=True, env={**os.environ, "TMPDIR": "/tmp"})
+    text = full.read_text()
+    kept = []
+    for module in re.findall(r"^module .*?^endmodule\n", text, re.S | re.M):
+        name = re.match(r"module\s+(\w+)", module).group(1)
+        if name not in skip:
+            kept.append(module)
+    path = build / "cells.v"
+    path.write_text("".join(kept))
+    return path
+
+
+def sram_stubs(build, masters):
+    """SRAMs held quiet: every output low."""
+    lines = []
+    for master in sorted(masters):
+        text = (SRAM_MODELS / f"{master}.v").read_text()
+        declarations = re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*(\w+)\s*;", text, re.M)
+        names = ", ".join(name for _, _, name in declarations)
+        lines.append(f"module {master} ({names});")
+        for direction, width, name in declarations:
+            lines.append(f"  {direction} {width} {name};")
+            if direction == "output":
+                lines.append(f"  assign {name} = '0;")
+        lines.append("endmodule\n")
+    path = build / "sram_stubs.v"
+    path.write_text("\n".join(lines))
+    return path
+
+
+def reference_netlist(source):
+    """The synthesized netlist with its module renamed and each flop given an
+    index into the deposit package."""
+    names = []
+
+    def number(match):
+        indent, master, name = match.groups()
+        if not FLOP.match(master):
+            return match.group(0)
+        names.append(plain(name))
+        return f"{indent}{master} #(.INDEX({len(names) - 1})) {name}("
+
+    text = INSTANCE.sub(number, Path(source).read_text())
+    text = re.sub(r"^module\s+(\w+)", r"module \1_reference", text, flags=re.M)
+    return text, {name: index for index, name in enumerate(names)}
+
+
+REFERENCE_FLOP = """
+module {master} #(parameter int INDEX = 0) ({ports});
+  input CLK, D, RESET_B;
+  output Q;{extra_declaration}
+  reg state = 1'b0;
+  always @(posedge CLK or posedge scan_state::deposit)
+    if (scan_state::deposit)
+      state <= scan_state::loaded[INDEX];
+    else
+      state <= D;
+  always @(state)
+    scan_state::reference[INDEX] = state;
+  assign Q = state;{extra_assign}
+endmodule
+"""
+
+
+def reference_flops(masters):
+    text = ""
+    for master in sorted(masters):
+        has_complement = "dfrbp_" in master
+        text += REFERENCE_FLOP.format(
+            master=master,
+            ports="CLK, D, RESET_B, Q" + (", Q_N" if has_complement else ""),
+            extra_declaration="\n  output Q_N;" if has_complement else "",
+            extra_assign="\n  assign Q_N = ~state;" if has_complement else "")
+    return text
+
+
+# TESTBENCH
+def testbench(top, port_list, chains, indices, clocks, seed):
+    generator = random.Random(seed)
+    lengths = [len(chains[chain]) for chain in sorted(chains)]
+    chain_ids = sorted(chains)
+    longest = max(lengths)
+    flop_total = len(indices)
+    lines = [f"package scan_state;", f"  bit [{flop_total - 1}:0] loaded;", f"  bit [{flop_total - 1}:0] reference;",
+             "  bit deposit;", "endpackage", "", "module scan_tb;", "  logic scan_clock = 1'b0;",
+             "  logic reference_clock = 1'b0;", "  logic scan_en = 1'b1;", "  int failures = 0;", "  int changed;"]
+    connections = []
+    reference_connections = []
+    for direction, width, name in port_list:
+        if name in clocks:
+            connections.append(f".{name}(scan_clock)")
+            reference_connections.append(f".{name}(reference_clock)")
+        elif name == "scan_en":
+            connections.append(".scan_en(scan_en)")
+            reference_connections.append(".scan_en(1'b0)")
+        elif name == "test_mode":
+            connections.append(".test_mode(1'b1)")
+            reference_connections.append(".test_mode(1'b1)")
+        elif name == "scan_in":
+            lines.append(f"  logic {width} scan_in = '0;")
+            connections.append(".scan_in(scan_in)")
+            reference_connections.append(".scan_in(scan_in)")
+        elif direction == "input":
+            bits = int(re.match(r"\[(\d+):", width).group(1)) + 1 if width else 1
+            value = generator.getrandbits(bits)
+            lines.append(f"  logic {width} {name} = {bits}'h{value:x};")
+            connections.append(f".{name}({name})")
+            reference_connections.append(f".{name}({name})")
+        else:
+            lines.append(f"  wire {width} {name};")
+            lines.append(f"  wire {width} reference_{name};")
+            connections.append(f".{name}({name})")
+            reference_connections.append(f".{name}(reference_{name})")
+    lines.append(f"  {top} dut ({', '.join(connections)});")
+    lines.append(f"  {top}_reference reference ({', '.join(reference_connections)});")
+    lines.append("")
+
+    # Streams: flush bits, then the pattern in chain order.
+    flush = {chain: [generator.getrandbits(1) for _ in range(2 * longest)] for chain in chain_ids}
+    pattern = {chain: [generator.getrandbits(1) for _ in chains[chain]] for chain in chain_ids}
+    lines.append(f"  bit flush [{len(chain_ids)}][{2 * longest}];")
+    lines.append(f"  bit pattern [{len(chain_ids)}][{longest}];")
+    lines.append(f"  int length [{len(chain_ids)}];")
+    lines.append(f"  int index [{len(chain_ids)}][{longest}];")
+    lines.append(f"  int port [{len(chain_ids)}];")
+    lines.append("  initial begin")
+    for slot, chain in enumerate(chain_ids):
+        lines.append(f"    length[{slot}] = {len(chains[chain])};")
+        lines.append(f"    port[{slot}] = {chain};")
+        for position, bit in enumerate(flush[chain]):
+            lines.append(f"    flush[{slot}][{position}] = 1'b{bit};")
+        for position, (bit, name) in enumerate(zip(pattern[chain], chains[chain])):
+            lines.append(f"    pattern[{slot}][{position}] = 1'b{bit};")
+            lines.append(f"    index[{slot}][{position}] = {indices[name]};")
+            lines.append(f"    scan_state::loaded[{indices[name]}] = 1'b{bit};")
+    lines.append("  end")
+    lines.append(f"""
+  localparam int CHAINS = {len(chain_ids)};
+  localparam int LONGEST = {longest};
+
+  task automatic pulse();
+    #10 scan_clock = 1'b1;
+    #10 scan_clock = 1'b0;
+  endtask
+
+  initial begin
+    #1;
+    // FLUSH
+    scan_en = 1'b1;
+    for (int cycle = 0; cycle < 2 * LONGEST; cycle++) begin
+      for (int slot = 0; slot < CHAINS; slot++) begin
+        scan_in[port[slot]] = flush[slot][cycle];
+        if (cycle >= length[slot] && scan_out[port[slot]] !== flush[slot][cycle - length[slot]]) begin
+          if (failures < 10) $display("FAIL flush chain %0d cycle %0d: %b, expected %b", port[slot], cycle,
+                                      scan_out[port[slot]], flush[slot][cycle - length[slot]]);
+          failures++;
+        end
+      end
+      pulse();
+    end
+
+    // LOAD
+    for (int cycle = 0; cycle < LONGEST; cycle++) begin
+      for (int slot = 0; slot < CHAINS; slot++) begin
+        int position;
+        position = LONGEST - 1 - cycle;
+        scan_in[port[slot]] = position < length[slot] ? pattern[slot][position] : 1'b0;
+      end
+      pulse();
+    end
+
+    // CAPTURE
+    scan_state::deposit = 1'b1;
+    #1 scan_state::deposit = 1'b0;
+    scan_en = 1'b0;
+    #10 scan_clock = 1'b1;
+    reference_clock = 1'b1;
+    #10 scan_clock = 1'b0;
+    reference_clock = 1'b0;
+    scan_en = 1'b1;
+
+    // UNLOAD
+    for (int cycle = 0; cycle < LONGEST; cycle++) begin
+      for (int slot = 0; slot < CHAINS; slot++) begin
+        int position;
+        position = length[slot] - 1 - cycle;
+        if (position >= 0 && scan_out[port[slot]] !== scan_state::reference[index[slot][position]]) begin
+          if (failures < 10) $display("FAIL capture chain %0d position %0d: %b, expected %b", port[slot], position,
+                                      scan_out[port[slot]], scan_state::reference[index[slot][position]]);
+          failures++;
+        end
+      end
+      pulse();
+    end
+
+    changed = 0;
+    for (int slot = 0; slot < CHAINS; slot++)
+      for (int position = 0; position < length[slot]; position++)
+        if (scan_state::reference[index[slot][position]] != pattern[slot][position]) changed++;
+    $display("SCAN chains %0d, longest %0d, flops changed by the capture %0d, mismatches %0d", CHAINS, LONGEST,
+             changed, failures);
+    if (failures == 0) $display("SCAN PASS");
+    else $display("SCAN FAIL");
+    $finish;
+  end
+endmodule
+""")
+    return "\n".join(lines)
+
+
+# SPOILED COPY
+def spoil(netlist, chains, out):
+    """Swap the scan data inputs of two flops in the middle of the first chain."""
+    members = chains[sorted(chains)[0]]
+    first, second = members[len(members) // 2], members[len(members) // 2 + 2]
+    text = Path(netlist).read_text()
+    found = {}
+    for match in re.finditer(r"(\\\S+\s|[\w$]+)\s*\((.*?)\);", text, re.S):
+        name = plain(match.group(1))
+        if name in (first, second):
+            found[name] = match
+    scan_data = {name: re.search(r"\.SCD\(([^)]*)\)", match.group(2)) for name, match in found.items()}
+    edits = []
+    for name, other in ((first, second), (second, first)):
+        match = found[name]
+        start = match.start(2) + scan_data[name].start(1)
+        edits.append((start, start + len(scan_data[name].group(1)), scan_data[other].group(1)))
+    for start, end, replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    Path(out).write_text(text)
+    return first, second
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True, help="stitched netlist")
+    parser.add_argument("--chains", required=True, help="chain order written by the stitch")
+    parser.add_argument("--reference", required=True, help="synthesized netlist before scan")
+    parser.add_argument("--clocks", default="wclk lclk hclk")
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spoil", action="store_true", help="swap two scan connections in a copy, which must fail")
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    build = Path(args.build)
+    build.mkdir(parents=True, exist_ok=True)
+    chains = read_chains(args.chains)
+    netlist = args.netlist
+    if args.spoil:
+        netlist = build / "spoiled.v"
+        first, second = spoil(args.netlist, chains, netlist)
+        print(f"spoiled copy {netlist}: SCD of {first} and {second} swapped")
+
+    text, indices = reference_netlist(args.reference)
+    reference_path = build / "reference.v"
+    reference_path.write_text(text)
+    reference_masters = set(match.group(2) for match in INSTANCE.finditer(Path(args.reference).read_text())
+                            if FLOP.match(match.group(2)))
+    flop_models = build / "reference_flops.v"
+    flop_models.write_text(reference_flops(reference_masters))
+    masters = set()
+    for path in (netlist, reference_path):
+        masters |= set(match.group(2) for match in INSTANCE.finditer(Path(path).read_text()))
+    srams = sram_stubs(build, [master for master in masters if master.startswith("RM_IHPSG13")])
+    cells = cell_models(build, reference_masters | {"sg13g2_slgcp_1"})
+
+    bench = build / "scan_tb.sv"
+    bench.write_text(testbench(args.top, ports(netlist, args.top), chains, indices, set(args.clocks.split()), args.seed))
+
+    obj = build / "obj"
+    if obj.exists():
+        shutil.rmtree(obj)
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
+               "--top-module", "scan_tb", "--Mdir", str(obj), "--build-jobs", str(args.threads), "-O1",
+               str(bench), str(flop_models), str(cells), str(srams), str(reference_path), str(netlist)]
+    if CLOCK_GATE_MODEL.exists():
+        command.append(str(CLOCK_GATE_MODEL))
+    build_log = build / "verilator.log"
+    with open(build_log, "w") as log:
+        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            print(f"build failed, see {build_log}")
+            sys.exit(2)
+    run = subprocess.run([str(obj / "Vscan_tb")], capture_output=True, text=True)
+    (build / "run.log").write_text(run.stdout + run.stderr)
+    print(run.stdout.strip())
+    passed = run.returncode == 0 and "SCAN PASS" in run.stdout
+    if args.spoil:
+        if passed or "SCAN FAIL" not in run.stdout:
+            print("spoiled netlist was not caught")
+            sys.exit(1)
+        print("spoiled netlist failed as it must")
+        sys.exit(0)
+    sys.exit(0 if passed else 1)
+
+
+if __name__ == "__main__":
+    main()
