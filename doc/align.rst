@@ -205,30 +205,68 @@ compare reads the window at that depth from then on and the prefetch carries on
 without a break.
 
 Each later group gives one pair: ``pair_received`` the group, ``pair_expected`` and
-``pair_care`` the expected half-word h, and ``pair_index`` 16h. A half-word that the
-buffer did not hold when it was read gives a pair with ``pair_care`` zero and sets
-``starve``. The compare ends after the pair with h = 2 x ``PATTERN_WORDS`` - 1, and
-``done`` is set with it. When the first half-word h is already beyond that, the
-channel sets ``done`` without a pair.
+``pair_care`` the expected half-word h, and ``pair_index`` 16h. The compare ends
+after the pair with h = 2 x ``PATTERN_WORDS`` - 1, and ``done`` is set with it. When
+the first half-word h is already beyond that, the channel sets ``done`` without a
+pair.
+
+Starved half-words
+~~~~~~~~~~~~~~~~~~
+
+The compare never waits for expected data. A half-word that the prefetch does not
+hold when the compare takes it still gives a pair, with ``pair_care`` zero and
+``pair_index`` 16h, and sets ``starve``. The index therefore keeps pace with the
+received stream, and every later pair stays in place.
+
+- Words that arrive after the compare has passed both their half-words are written
+  and freed in the same cycle. They are never read.
+- The prefetch moves ahead of the compare as the pattern buffer section states, and
+  the compare takes real expected data again from the first half-word whose word
+  the prefetch holds when the compare takes it. With a group every cycle and the
+  words already written, that is four or five half-words after the one taken in
+  the cycle in which the prefetch issues its first read.
+- The pattern still ends with h = 2 x ``PATTERN_WORDS`` - 1, and ``starve`` stays set
+  until the next start, so the pattern does not pass.
 
 Pattern buffer
 --------------
 
 A slice that arrives with ``feed_valid`` while the channel runs is written to word
-address ``written`` modulo 512 in both macros. ``feed_ready`` is registered. It is
-high in the cycle after one in which, after that cycle's write and frees, at most
-508 words are held, and it is always high while the channel does not run. During
-the search no word is freed, since every block starts again from word 0. In the
-compare, every word below the newest half-word that the compare has taken is
-free. A slice that finds 512 words held is not written.
+address ``written`` modulo 512 in both macros, where ``written`` counts the slices
+written since the start. In the wait state and the search every written word is
+held, since every block starts again from word 0. In the compare, the words held
+are ``written`` minus the word of the newest half-word that the compare has taken,
+or none when the compare is ahead of the feed. A slice that finds 512 words held is
+not written.
+
+``feed_ready`` is registered. It is high in the cycle after one in which, after that
+cycle's write and free, at most 508 words are held, and it is always high while the
+channel does not run. The count of held words is kept in a register that changes
+by one at most a cycle, and the throttle compares it with 507, 508 or 509 as the
+cycle writes, frees or does neither. No adder therefore lies between the elastic
+buffer's group decision and ``feed_ready``.
 
 The read port prefetches one word at a time into a read register (the first flop
 after the macro) and from there into the head word, from which the consumer takes
-the low half-word and then the high one. A read is issued only when no other read
-is in flight and the read register will be free when its data lands, which
-sustains one half-word a cycle. A word is read only once it has been written.
-After a starved half-word the prefetch moves on to the word that the compare
-needs next.
+the low half-word and then the high one. A read reaches the head three cycles after
+it is issued. Words are read in order, and a read of word w is issued only when:
+
+- no other read is in flight, and the read register will be free when its data
+  lands;
+- w has been written (w is below ``written``);
+- w is below ``PATTERN_WORDS``, or ``PATTERN_WORDS`` is zero.
+
+This sustains one half-word a cycle. In a cycle in which the consumer takes
+half-word h while the head does not hold it, the next word to read becomes
+h / 2 + 3 (rounded down) if it was lower. Word h / 2 + 2 is the first that a read in
+the next cycle can bring to the head in time at one half-word a cycle, and reading
+one word beyond it leaves the head a word ahead of the consumer, which the read
+register needs to keep pace afterwards. Words skipped in this way are never read.
+The same rule applies in the search, where a half-word that the head does not hold
+counts as not cared.
+
+The word counters run modulo 2^19 and are ordered by the sign of their difference,
+so a starve must end before the compare runs 2^18 words ahead of the feed.
 
 Cost against ``ALIGN_OFFSETS``
 ------------------------------

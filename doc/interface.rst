@@ -354,7 +354,11 @@ again, so ``COMPARED_BITS`` at the end of a pattern is less than 32 x
 
 If the expected buffer has no word when the compare needs one, the channel sets
 ``STARVE`` and ``flag_fail``, and the missing half-words count as compared with no
-fail, so that the stream stays aligned. A starved pattern never passes.
+fail, so that the stream stays aligned. Expected words that arrive after the compare
+has passed their half-words are discarded, and the compare takes real expected data
+again, in place, from the first half-word whose word the channel holds when that
+half-word is compared (the alignment section gives the timing). A starved pattern
+never passes.
 
 Capture
 ~~~~~~~

@@ -16,6 +16,11 @@ def _is_behind(a, b):
     return ((a - b) & WORD_MASK) >= 0x40000
 
 
+def _signed(value):
+    value &= WORD_MASK
+    return value - (1 << 19) if value & 0x40000 else value
+
+
 def _ones(value):
     return bin(value).count("1")
 
@@ -72,6 +77,7 @@ class _PatternBuffer:
     read_care: int = 0
     feed_ready: int = 0
     written: int = 0
+    lead: int = 0
     half_index: int = 0
     read_word: int = 0
     issued: int = 0
@@ -169,28 +175,32 @@ class Aligner:
         p = self.pattern
         n = _PatternBuffer(**vars(p))
         pattern_words = settings.pattern_words
+        head_valid = self._head()[0]
+
+        # occupancy and throttle, from the lead of the write count over the head word
+        lead = _signed(p.lead)
+        held = lead if free_enable else _signed(p.written)
+        full = held >= BUFFER_WORDS
+        write = int(running and feed_valid and not full)
+        passed = int(consume and (p.half_index & 1))
+        change = write - passed if free_enable else write
+        n.feed_ready = int((not running) or held <= BUFFER_WORDS - 4 - change)
+
+        # prefetch
         half_next = (p.half_index + consume) & HALF_MASK
         word_next = half_next >> 1
-        freed = (p.half_index >> 1) if free_enable else 0
-        occupancy = 0 if _is_behind(p.written, freed) else (p.written - freed) & WORD_MASK
-        full = occupancy >= BUFFER_WORDS
-        write = running and feed_valid and not full
-        written_after = (p.written + write) & WORD_MASK
-        freed_after = word_next if free_enable else 0
-        if _is_behind(written_after, freed_after):
-            occupancy_next = 0
-        else:
-            occupancy_next = (written_after - freed_after) & WORD_MASK
-        n.feed_ready = int((not running) or occupancy_next <= BUFFER_WORDS - 4)
-
         current_keep = p.current_valid and not _is_behind(p.current_word, word_next)
         slot_usable = p.slot_valid and not _is_behind(p.slot_word, word_next)
         slot_moves = slot_usable and not current_keep
         slot_free = (not p.slot_valid) or slot_moves or (not slot_usable)
-        half_word = p.half_index >> 1
-        target = half_word if _is_behind(p.read_word, half_word) else p.read_word
+        target = p.read_word
         available = _is_behind(target, p.written) and (pattern_words == 0 or target < pattern_words)
         read_enable = running and not restart and not p.issued and slot_free and available
+        missed = consume and not head_valid
+        chase = ((p.half_index >> 1) + 3) & WORD_MASK
+        read_next = (p.read_word + 1) & WORD_MASK if read_enable else p.read_word
+        if missed and _is_behind(read_next, chase):
+            read_next = chase
 
         # memories and the first flops after them
         n.read_expected = p.macro_expected
@@ -204,7 +214,15 @@ class Aligner:
             n.expected_mem[p.written & 511] = feed_data & 0xFFFFFFFF
             n.care_mem[p.written & 511] = (feed_data >> 32) & 0xFFFFFFFF
 
-        n.written = 0 if not running else written_after
+        if not running:
+            n.written = 0
+            n.lead = 0
+        elif restart:
+            n.written = (p.written + write) & WORD_MASK
+            n.lead = n.written
+        else:
+            n.written = (p.written + write) & WORD_MASK
+            n.lead = (p.lead + write - passed) & WORD_MASK
         if (not running) or restart:
             n.half_index = 0
             n.read_word = 0
@@ -213,11 +231,10 @@ class Aligner:
             n.current_valid = 0
         else:
             n.half_index = half_next
+            n.read_word = read_next
             n.issued = int(read_enable)
             n.slot_valid = int(p.issued or (p.slot_valid and not slot_moves and slot_usable))
             n.current_valid = int(current_keep or slot_moves)
-            if read_enable:
-                n.read_word = (target + 1) & WORD_MASK
         if read_enable:
             n.issued_word = target
         if p.issued:

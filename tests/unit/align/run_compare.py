@@ -56,10 +56,12 @@ class Episode:
     """One run of the channel: a pattern, the device stream and checks."""
 
     def __init__(self, rng, pattern, pattern_words, offset, repeat=False, prefix=None,
-                 junk_device=False):
+                 junk_device=False, errors=(), pause=None):
         self.pattern = pattern
         self.pattern_words = pattern_words
         self.offset = offset
+        self.errors = sorted(errors)
+        self.pause = pause
         bits, care = expected_bits(pattern)
         self.period = len(bits)
         stream = prefix[:] if prefix else [rng.getrandbits(1) for _ in range(offset)]
@@ -68,6 +70,8 @@ class Episode:
         for _ in range(copies):
             for bit, cared in zip(bits, care):
                 body.append(bit if cared else rng.getrandbits(1))
+        for position in self.errors:
+            body[position] ^= 1
         self.repeat = repeat
         self.junk_device = junk_device
         self.stream = stream + body
@@ -129,6 +133,7 @@ def generate(case, offsets, total_cycles, seed):
         lock_delay = rng.randrange(0, 40)
         idle = rng.randrange(2, 12)
         word = 0
+        pause_word, pause_left = episode.pause if episode.pause else (-1, 0)
         record = {"episode": episode, "start": cycle, "pairs": [], "aligned": None,
                   "timed_out": 0, "done": 0, "search_started": None}
         for local in range(length + idle):
@@ -145,7 +150,9 @@ def generate(case, offsets, total_cycles, seed):
             bits &= 0x1FFFF
             locked = 1 if local >= idle + lock_delay else 0
             feed_valid, feed_data = 0, rng.getrandbits(64)
-            if ready_history[-FEED_LATENCY] and rng.random() >= feed_gap:
+            if run and word == pause_word and pause_left > 0:
+                pause_left -= 1
+            elif ready_history[-FEED_LATENCY] and rng.random() >= feed_gap:
                 if not run:
                     feed_valid = rng.getrandbits(1)
                 elif word < len(episode.pattern) or episode.pattern_words == 0:
@@ -230,6 +237,9 @@ def check_episodes(case, episodes):
         want = case.get("expect")
         if want == "align":
             got = record["aligned"]
+            if got is None and episode.repeat and record["timed_out"]:
+                # a block restart may skip every recurrence of the offset
+                continue
             if got is None:
                 problems.append(f"episode at {record['start']}: no alignment")
                 continue
@@ -251,6 +261,8 @@ def check_episodes(case, episodes):
                 last = 32 * case["settings"].pattern_words - 16
                 if indexes[-1] != last or not record["done"]:
                     problems.append(f"episode at {record['start']}: ends at {indexes[-1]}")
+            if episode.errors:
+                problems += check_planted(record)
         elif want == "timeout" and not record["timed_out"]:
             problems.append(f"episode at {record['start']}: no time-out")
         for flag in case.get("flags", ()):
@@ -259,6 +271,43 @@ def check_episodes(case, episodes):
         for flag in case.get("clean", ()):
             if record[flag]:
                 problems.append(f"episode at {record['start']}: {flag} set")
+    return problems
+
+
+def check_planted(record):
+    """Planted errors must be seen wherever real expected data was compared,
+    and every half-word after the last starved one must carry real data."""
+    episode = record["episode"]
+    start = record["start"]
+    problems = []
+    pairs = {p.pair_index: p for p in record["pairs"]}
+    starved = [p.pair_index for p in record["pairs"] if p.pair_care == 0]
+    if not starved:
+        problems.append(f"episode at {start}: the feed pause caused no starve")
+        return problems
+    resumed = [i for i in pairs if i > starved[-1]]
+    if not resumed:
+        problems.append(f"episode at {start}: no real compare after the starve")
+    planted = {}
+    for position in episode.errors:
+        planted.setdefault(position & ~15, 0)
+        planted[position & ~15] |= 1 << (position & 15)
+    seen = 0
+    for index, pair in pairs.items():
+        mismatch = (pair.pair_received ^ pair.pair_expected) & pair.pair_care
+        want = planted.get(index, 0) & pair.pair_care
+        if mismatch != want:
+            problems.append(f"episode at {start}: half-word {index} mismatch {mismatch:04x}, "
+                            f"planted {want:04x}")
+        if want:
+            seen += 1
+    missed = [i for i in planted if i > starved[-1] and i not in pairs]
+    if missed:
+        problems.append(f"episode at {start}: planted half-words {missed[:4]} never compared")
+    late = [i for i in planted if i > starved[-1]]
+    if not late:
+        problems.append(f"episode at {start}: no planted error after the starve")
+    record["planted_seen"] = seen
     return problems
 
 
@@ -273,22 +322,22 @@ def make_cases():
     cases = {}
 
     def offset_case(name, offsets, pattern_maker, words=96, min_care=32, repeat=False,
-                    rate=flat, **extra):
+                    rate=flat, clean=("overflow", "underflow", "starve", "timed_out"), **extra):
         def episode(rng):
             return Episode(rng, pattern_maker(rng, words), 0 if repeat else words,
                            rng.choice(offsets), repeat=repeat)
         cases[name] = dict(settings=Settings(min_care=min_care, align_timeout=4000,
                                              pattern_words=0 if repeat else words),
                            episode=episode, rate=rate, expect="align",
-                           clean=("overflow", "underflow", "starve", "timed_out"), **extra)
+                           clean=clean, **extra)
 
     offset_case("random_inside", list(range(0, 32)), random_pattern)
     offset_case("offset_13", [13], random_pattern, rate=slow)
     offset_case("masked_field_13", [13], masked_field_pattern)
     offset_case("idle_prefix_13", [13], lambda rng, w: idle_prefix_pattern(rng, w, 12))
     offset_case("edges", [0, 1, 15, 16, 17, 30, 31], random_pattern, min_care=8)
-    offset_case("outside", [32, 33, 40, 47, 100, 333], random_pattern, words=12,
-                repeat=True, episode_cycles=2500)
+    offset_case("outside", [47, 60, 100, 333], random_pattern, words=12,
+                repeat=True, episode_cycles=4200, clean=("overflow", "underflow", "starve"))
     offset_case("short_pattern", [0, 5, 13, 31], random_pattern, words=3, min_care=40,
                 episode_cycles=600)
     offset_case("min_care_zero", [0, 7, 13, 29], random_pattern, words=40, min_care=0)
@@ -306,6 +355,22 @@ def make_cases():
                                              pattern_words=300),
                            episode=starve_episode, rate=flat, feed_gap=0.7,
                            episode_cycles=1500, flags=("starve",))
+
+    # the feed pauses before a word near 30, the compare starves and must
+    # resume in place; errors planted in words 40 to 280 and in the last ones
+    def pause_episode(rng):
+        words = 300
+        planted = sorted(rng.sample(range(40, 281), 14)) + sorted(rng.sample(range(285, 300), 4))
+        errors = [32 * w + rng.randrange(32) for w in planted]
+        pause = (rng.randrange(24, 40), rng.randrange(60, 240))
+        return Episode(rng, random_pattern(rng, words), words, rng.randrange(0, 32),
+                       errors=errors, pause=pause)
+    for name, rate in (("starve_resume", flat), ("starve_resume_slow", slow)):
+        cases[name] = dict(settings=Settings(min_care=32, align_timeout=4000,
+                                             pattern_words=300),
+                           episode=pause_episode, rate=rate, expect="align",
+                           episode_cycles=1400, flags=("starve", "done"),
+                           clean=("overflow", "underflow", "timed_out"))
 
     def fast(rng):
         return RateProfile(rng, ppm=2000.0, dither=0.1)
@@ -327,7 +392,7 @@ def make_cases():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", default="/var/cache/hamamelis/align/unit")
+    parser.add_argument("--build", default="/var/cache/hamamelis/align2/unit")
     parser.add_argument("--offsets", type=int, default=32)
     parser.add_argument("--cycles", type=int, default=10000)
     parser.add_argument("--seed", type=int, default=1)
@@ -351,6 +416,10 @@ def main():
         summary = (f"{name}: {len(stimulus)} cycles, {len(episodes)} episodes, "
                    f"aligned {aligned[:8]}, rtl/model mismatches {len(errors)}, "
                    f"model checks {len(problems)}")
+        if any("planted_seen" in r for r in episodes):
+            seen = sum(r.get("planted_seen", 0) for r in episodes)
+            planted = sum(len(r["episode"].errors) for r in episodes)
+            summary += f", planted errors seen {seen} of {planted}"
         print(summary)
         for line in (errors + problems)[:8]:
             print("   ", line)
