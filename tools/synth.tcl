@@ -31,7 +31,8 @@ read_rtl -top $top {*}$rtl_files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $out_dir/stages
 
 # RESULTS
 file mkdir $out_dir
