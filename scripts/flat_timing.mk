@@ -1,0 +1,28 @@
+# FLAT TIMING
+# Both levels' netlists and parasitics timed as one design in OpenSTA, one
+# corner a session. {corner} in a SPEF path stands for the corner's name.
+FLAT_BUILD ?= build/flat_timing
+FLAT_CORNERS ?= slow fast
+FLAT_THREADS ?= 2
+FLAT_CHAN_NETLIST ?= $(CHAN_BUILD)/final.v
+FLAT_CHAN_SPEF ?= $(CHAN_BUILD)/{corner}.spef
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/{corner}.spef
+FLAT_SDC ?= constraints/cdr_top_func.sdc
+
+.PHONY: flat-timing
+
+# Every corner runs, and the target fails if any of them failed.
+flat-timing:
+	@mkdir -p $(FLAT_BUILD)
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	    FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_BUILD) FLAT_SDC=$(FLAT_SDC) \
+	    FLAT_CHAN_NETLIST=$(FLAT_CHAN_NETLIST) FLAT_CHAN_SPEF='$(FLAT_CHAN_SPEF)' \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' \
+	    sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
+	        > $(FLAT_BUILD)/flat_timing_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|NOT JUDGED) |^FLAT TIMING' $(FLAT_BUILD)/flat_timing_$$corner.log \
+	        || tail -5 $(FLAT_BUILD)/flat_timing_$$corner.log; \
+	done; \
+	exit $$status
