@@ -13,6 +13,9 @@ import align
 from compare import Compare, Record
 from loop import LOOP_CFG_RESET, Recovery
 
+# The search width of rtl/cdr_chan.sv
+ALIGN_OFFSETS = 43
+
 # Channel register word addresses
 CTRL = 0x00
 STATUS = 0x01
@@ -68,7 +71,7 @@ class Channel:
     def __init__(self):
         self.control = dict(RESET_VALUES)
         self.recovery = Recovery(self.control[LOOP_CFG])
-        self.aligner = align.Aligner()
+        self.aligner = align.Aligner(ALIGN_OFFSETS)
         self.compare = Compare(self.control[CAP_POST])
         self.run = False
         self.locked = False
@@ -80,7 +83,7 @@ class Channel:
     def lclk_reset(self) -> None:
         """lrst_n: the lclk domain restarts, and an enabled channel starts again."""
         self.recovery.reset_loop()
-        self.aligner = align.Aligner()
+        self.aligner = align.Aligner(ALIGN_OFFSETS)
         self.compare.start()
         self.run = False
         self.locked = False
@@ -163,17 +166,13 @@ class Channel:
     # ALIGNER CALL POINTS
     def _align_cycle(self, recovered, feed_slice: int, feed_valid: bool):
         """One cycle of the aligner model, with the inputs of chan_aligner."""
-        self.align_outputs = self.aligner.cycle(
-            run=self.run,
-            bits=recovered.bits,
-            bit_count=recovered.count,
-            locked=recovered.locked,
-            min_care=self.control[MIN_CARE],
-            align_timeout=self.control[ALIGN_TIMEOUT],
-            pattern_words=self.control[PATTERN_WORDS],
-            feed_data=feed_slice,
-            feed_valid=feed_valid,
-        )
+        cycle_input = align.CycleInput(run=int(self.run), bits=recovered.bits,
+                                       bit_count=recovered.count, locked=int(recovered.locked),
+                                       feed_valid=int(feed_valid), feed_data=feed_slice)
+        settings = align.Settings(min_care=self.control[MIN_CARE],
+                                  align_timeout=self.control[ALIGN_TIMEOUT],
+                                  pattern_words=self.control[PATTERN_WORDS])
+        self.align_outputs = self.aligner.step(cycle_input, settings)
         return self.align_outputs
 
     def _searching(self) -> bool:
