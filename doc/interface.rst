@@ -377,6 +377,24 @@ read never meets a capture write. A read of ``CAP_DATA`` before then returns zer
 with an error response and leaves ``CAP_ADDR`` unchanged. A read after the stop
 returns the entry at ``CAP_ADDR`` and adds one to ``CAP_ADDR``.
 
+Register writes during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every control register can be written at any time, and the channel uses each value
+as it stands in every lclk cycle from a few cycles after the write.
+
+- ``MIN_CARE``, ``ALIGN_TIMEOUT`` and ``PATTERN_WORDS`` act on a search or compare
+  in progress. A ``PATTERN_WORDS`` at or below the half-word being compared ends the
+  pattern at that half-word.
+- ``LOOP_CFG`` acts from the next lclk edge, with no restart of the loop.
+- ``CAP_POST`` is taken at the first failing half-word, and ``CAP_ADDR`` at the next
+  ``CAP_DATA`` read.
+- ``ENABLE`` written from 1 to 0 stops the channel: it discards received bits and
+  feed slices, keeps ``feed_ready`` high, and its status and counters hold. Written
+  from 0 to 1 it starts the channel again.
+- Writing 1 to ``LOG_CTRL`` bit 1 takes the fail log's port for one cycle, as a read
+  does. Records due in that cycle wait in their queues and count from zero.
+
 Resets
 ------
 
