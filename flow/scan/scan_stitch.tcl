@@ -86,20 +86,31 @@ if {[dict size $domains] == 0} { error "no scan flops; scan_replace.tcl must run
 
 # CHAIN PORTS
 # A chain of this level runs from a scan_in port that feeds nothing yet to the
-# scan_out port of the same index, which is still held at a constant. Ports that
-# already pass a partition's chain are left alone.
+# scan_out port of the same index, which is still held at a constant. A pair
+# of ports that already passes a partition's chain is kept apart, since it
+# only gets its port gates below.
 set chain_ports {}
+set passing_ports {}
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\\?\[(\d+)\\?\]$} [$bterm getName] -> index]} continue
     set net [$bterm getNet]
-    if {$net ne "NULL" && [llength [loads_of $net]] > 0} continue
     set out [$block findBTerm [string map {scan_in scan_out} [$bterm getName]]]
+    if {$net ne "NULL" && [llength [loads_of $net]] > 0} {
+        set loads [loads_of $net]
+        set driver [source_of [$out getNet]]
+        if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]
+            && $driver ne "NULL" && ![string match *dbBTerm $driver] && [[[$driver getInst] getMaster] isBlock]} {
+            dict set passing_ports $index [list $bterm $out [lindex $loads 0] $driver]
+        }
+        continue
+    }
     set driver [source_of [$out getNet]]
     if {$driver eq "NULL" || [string match *dbBTerm $driver]} continue
     if {[llength [signal_iterms [$driver getInst] in]] > 0} continue
     dict set chain_ports $index [list $bterm $out]
 }
 set chain_ports [lsort -integer -stride 2 -index 0 $chain_ports]
+set passing_ports [lsort -integer -stride 2 -index 0 $passing_ports]
 set chain_count [dict size $chain_ports]
 if {$chain_count == 0} { error "no free scan_in and scan_out ports" }
 
@@ -240,40 +251,86 @@ proc entry_net {bterm} {
     return $net
 }
 
-# Each scan_out port gets a buffer of its own after the chain's last Q. The
-# repeaters and tie cell that held it at a constant are removed once they
-# drive nothing, since synthesis may have shared them among the ports.
-set port_buffer_master [$db findMaster sg13g2_buf_2]
+# PORT GATES
+# Each scan_in port passes an AND gate with scan_en right after the port, and
+# each scan_out port one right before it. Functional mode holds scan_en at 0
+# by case analysis, so both ends of every chain are constant there and the
+# timer drops the port paths of the chains, which carry nothing in that mode.
+# Each gate is put beside its port.
+set gate_master [$db findMaster sg13g2_and2_1]
+set scan_enable_net [entry_net [$block findBTerm scan_en]]
+set port_gates {}
 
-proc drive_port {bterm net index} {
+proc place_beside {inst bterm} {
+    set box [$bterm getBBox]
+    set core [$::block getCoreArea]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc port_gate {name input bterm} {
+    set gate [odb::dbInst_create $::block $::gate_master $name]
+    set output [odb::dbNet_create $::block "${name}_x"]
+    [$gate findITerm A] connect $input
+    [$gate findITerm B] connect $::scan_enable_net
+    [$gate findITerm X] connect $output
+    place_beside $gate $bterm
+    dict set ::port_gates $name 1
+    return $output
+}
+
+# The gate takes every load of the scan_in port's net, past any port buffer,
+# and its output net is returned.
+proc gate_input {bterm index} {
+    set net [entry_net $bterm]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set output [port_gate "scan_in_gate_$index" $net $bterm]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    return $output
+}
+
+# The gate drives the scan_out port from the given net. The repeaters and tie
+# cell that held the port at a constant are removed once they drive nothing,
+# since synthesis may have shared them among the ports.
+proc gate_output {bterm net index} {
     set old_net [$bterm getNet]
     $bterm disconnect
-    set buffer [odb::dbInst_create $::block $::port_buffer_master "scan_out_buffer_$index"]
-    set out_net [odb::dbNet_create $::block "scan_chain_${index}_out"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out_net
-    $bterm connect $out_net
-    set driver [net_driver $net]
-    $buffer setLocation {*}[[$driver getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    while {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    $bterm connect [port_gate "scan_out_gate_$index" $net $bterm]
+    while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
         set inst [[lindex [$old_net getITerms] 0] getInst]
         set inputs [signal_iterms $inst in]
         if {[llength $inputs] > 1 || [[$inst getMaster] isBlock]} break
         set next [expr {[llength $inputs] ? [[lindex $inputs 0] getNet] : "NULL"}]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $old_net
-        if {$next eq "NULL"} break
         set old_net $next
     }
 }
 
+# Chains that pass a partition get their gates between the ports and the
+# partition's pins. The partition gates its own ports as well.
+dict for {index ports} $passing_ports {
+    lassign $ports scan_in scan_out
+    gate_input $scan_in $index
+    gate_output $scan_out [$scan_out getNet] $index
+}
+
+# Chains of this level
 set lockups 0
 set records {}
 foreach members $chains {index ports} $chain_ports {
     lassign $ports scan_in scan_out
     set previous NULL
-    set net [entry_net $scan_in]
+    set net [gate_input $scan_in $index]
     set position 0
     foreach inst $members {
         if {$previous ne "NULL" && [dict get $domain_of $previous] ne [dict get $domain_of $inst]} {
@@ -299,19 +356,46 @@ foreach members $chains {index ports} $chain_ports {
         set previous $inst
         incr position
     }
-    drive_port $scan_out $net $index
+    gate_output $scan_out $net $index
 }
 
 # CHECKS
-# Every chain is read back from its scan_out port through SCD and the lockup
-# latches' D, and must give the order above.
+# A port gate is one of the AND gates above with its B input from the scan_en
+# port. The walk steps through it to the driver of its A input.
+proc is_port_gate {inst} {
+    expr {[dict exists $::port_gates [$inst getName]]
+        && [source_name [source_of [pin_net $inst B]]] eq "scan_en"}
+}
+
+proc through_gate {driver what} {
+    if {$driver eq "NULL" || [string match *dbBTerm $driver] || ![is_port_gate [$driver getInst]]} {
+        error "$what has no scan_en gate"
+    }
+    source_of [pin_net [$driver getInst] A]
+}
+
+proc check_entry {scan_in gate_output what} {
+    set loads [loads_of [$scan_in getNet]]
+    set load [lindex $loads 0]
+    if {[llength $loads] != 1 || [[$load getMTerm] getName] ne "A" || ![is_port_gate [$load getInst]]} {
+        error "$what: [$scan_in getName] feeds more than its scan_en gate"
+    }
+    if {[through_gate $gate_output $what] ne $scan_in} {
+        error "$what does not start at [$scan_in getName]"
+    }
+}
+
+# Every chain is read back from its scan_out port through the port gate, SCD
+# and the lockup latches' D, and must give the order above.
 foreach members $chains {index ports} $chain_ports {
     lassign $ports scan_in scan_out
     set found {}
-    set driver [source_of [$scan_out getNet]]
-    while {![string match *dbBTerm $driver]} {
+    set driver [through_gate [source_of [$scan_out getNet]] "chain $index"]
+    while {1} {
         if {$driver eq "NULL"} { error "chain $index is cut" }
+        if {[string match *dbBTerm $driver]} { error "chain $index has no scan_en gate at [$scan_in getName]" }
         set inst [$driver getInst]
+        if {[is_port_gate $inst]} break
         if {[$inst findITerm SCD] ne "NULL"} {
             set found [linsert $found 0 $inst]
             set driver [source_of [pin_net $inst SCD]]
@@ -321,14 +405,26 @@ foreach members $chains {index ports} $chain_ports {
             error "chain $index runs into [$inst getName]"
         }
     }
-    if {$driver ne $scan_in || $found ne $members} {
+    check_entry $scan_in $driver "chain $index"
+    if {$found ne $members} {
         error "chain $index does not read back as stitched"
     }
 }
 
+# A chain that passes a partition runs from the scan_in port through its gate
+# to the partition's pin, and from the partition's pin through its gate to
+# the scan_out port.
+dict for {index ports} $passing_ports {
+    lassign $ports scan_in scan_out block_in block_out
+    if {[through_gate [source_of [$scan_out getNet]] "chain $index"] ne $block_out} {
+        error "chain $index does not reach [$scan_out getName] from [[$block_out getInst] getName]"
+    }
+    check_entry $scan_in [source_of [$block_in getNet]] "chain $index"
+}
+
 # The scan controls come straight from their ports through buffers alone, and
-# reach only scan enables and clock gate test pins, so no flop holds or shifts
-# them.
+# reach only scan enables, clock gate test pins and the port gates, so no flop
+# holds or shifts them.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCE] eq "NULL" || [$master isBlock]} continue
@@ -345,6 +441,7 @@ foreach port {scan_en test_mode} {
         set pin [[$load getMTerm] getName]
         set inst [$load getInst]
         if {$pin eq "SCE" || ([[$inst getMaster] isBlock] && $pin eq $port)} continue
+        if {$port eq "scan_en" && $pin eq "B" && [dict exists $port_gates [$inst getName]]} continue
         error "$port reaches [$inst getName]/$pin"
     }
 }
@@ -367,3 +464,5 @@ foreach members $chains {index ports} $chain_ports {
         [llength $members] $changes $wire [[lindex $ports 0] getName] [[lindex $ports 1] getName]]
 }
 puts "scan: $flop_count flops in $chain_count chains, $lockups lockup latches, [dict size $domains] clock domains"
+puts "scan: [dict size $port_gates] scan_en gates at the scan ports, [expr {2 * [dict size $passing_ports]}] of them\
+    on [dict size $passing_ports] chains through partitions"

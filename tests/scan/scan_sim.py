@@ -133,7 +133,8 @@ def testbench(top, port_list, chains, indices, clocks, seed):
     flop_total = len(indices)
     lines = [f"package scan_state;", f"  bit [{flop_total - 1}:0] loaded;", f"  bit [{flop_total - 1}:0] reference;",
              "  bit deposit;", "endpackage", "", "module scan_tb;", "  logic scan_clock = 1'b0;",
-             "  logic reference_clock = 1'b0;", "  logic scan_en = 1'b1;", "  int failures = 0;", "  int changed;"]
+             "  logic reference_clock = 1'b0;", "  logic scan_en = 1'b1;", "  int failures = 0;", "  int changed;",
+             "  int gated = 0;"]
     connections = []
     reference_connections = []
     for direction, width, name in port_list:
@@ -168,6 +169,10 @@ def testbench(top, port_list, chains, indices, clocks, seed):
     # Streams: flush bits, then the pattern in chain order.
     flush = {chain: [generator.getrandbits(1) for _ in range(2 * longest)] for chain in chain_ids}
     pattern = {chain: [generator.getrandbits(1) for _ in chains[chain]] for chain in chain_ids}
+    # The last flop of each chain is loaded with 1, so that the scan_out gate
+    # shows itself when scan_en falls.
+    for chain in chain_ids:
+        pattern[chain][-1] = 1
     lines.append(f"  bit flush [{len(chain_ids)}][{2 * longest}];")
     lines.append(f"  bit pattern [{len(chain_ids)}][{longest}];")
     lines.append(f"  int length [{len(chain_ids)}];")
@@ -220,16 +225,36 @@ def testbench(top, port_list, chains, indices, clocks, seed):
     end
 
     // CAPTURE
+    // The scan_out gates pass the last flop of each chain while scan_en is
+    // high and hold the port low once it falls.
+    for (int slot = 0; slot < CHAINS; slot++)
+      if (scan_out[port[slot]] !== pattern[slot][length[slot] - 1]) begin
+        if (failures < 10) $display("FAIL load chain %0d last flop: %b, expected %b", port[slot],
+                                    scan_out[port[slot]], pattern[slot][length[slot] - 1]);
+        failures++;
+      end
     scan_state::deposit = 1'b1;
     #1 scan_state::deposit = 1'b0;
     scan_en = 1'b0;
-    #10 scan_clock = 1'b1;
+    #1;
+    for (int slot = 0; slot < CHAINS; slot++) begin
+      if (scan_out[port[slot]] === 1'b0) gated++;
+      else begin
+        if (failures < 10) $display("FAIL chain %0d: scan_out is %b with scan_en low", port[slot],
+                                    scan_out[port[slot]]);
+        failures++;
+      end
+    end
+    #9 scan_clock = 1'b1;
     reference_clock = 1'b1;
     #10 scan_clock = 1'b0;
     reference_clock = 1'b0;
     scan_en = 1'b1;
+    #1;
 
     // UNLOAD
+    // The chains are read through the scan_out gates, which open one step
+    // after scan_en rises.
     for (int cycle = 0; cycle < LONGEST; cycle++) begin
       for (int slot = 0; slot < CHAINS; slot++) begin
         int position;
@@ -249,6 +274,7 @@ def testbench(top, port_list, chains, indices, clocks, seed):
         if (scan_state::reference[index[slot][position]] != pattern[slot][position]) changed++;
     $display("SCAN chains %0d, longest %0d, flops changed by the capture %0d, mismatches %0d", CHAINS, LONGEST,
              changed, failures);
+    $display("SCAN scan_out held low by scan_en on %0d of %0d chains, each over a last flop at 1", gated, CHAINS);
     if (failures == 0) $display("SCAN PASS");
     else $display("SCAN FAIL");
     $finish;
