@@ -222,13 +222,29 @@ Findings
        delay. The same path to ``feed_ready`` has 5.71 - 5.1 - 0.17 = 0.44 ns for
        the register, the gate and the output buffer, which is likely short.
      - serious
-     - Open, no fix decided. The candidates are a multicycle path of four wclk
-       cycles resting on the register's RTL enable (it changes only on wclk edges
-       that carry an hclk edge), which the clock rule of this project excludes
-       today, and stopping lclk and hclk only after the domain resets have
-       reached the ready registers, which removes the wclk register.
+     - The forcing register sets while the divided clocks stop and clears only in
+       a wclk cycle that ends with an edge of the port's own clock. The release
+       path therefore gets four wclk cycles to ``hreadyout`` and two to
+       ``feed_ready``, as two multicycle paths in the top's functional
+       constraints, each resting on an RTL assertion in ``top_resets``
+       (``release_at_hclk_edge``, ``release_at_lclk_edge``) that the testbench
+       runs check on every release.
      - Top functional-mode setup on ``hreadyout`` and ``feed_ready`` in sign-off
-       timing and in the flat timing script.
+       timing and in the flat timing script. The assertions in every testbench
+       run that releases ``div_rst_n``.
+   * - S8
+     - The scan flop's data-in checks carry no condition in the kit's Liberty,
+       so functional timing with ``scan_en`` held low still timed ``scan_in`` to
+       the first flop of each chain and the last flop to ``scan_out``. At the top
+       ``scan_in[12]`` to ``u_chan3`` missed setup by 3.45 ns against half a wclk
+       period over about 4 mm.
+     - moderate
+     - An AND gate with ``scan_en`` after every ``scan_in`` port and before every
+       ``scan_out`` port at both levels, added by the stitch. With ``scan_en`` low
+       the paths are constant, and ``scan_out`` reads 0.
+     - Timing of the stitched partition in both modes (no scan port path in
+       ``func``, all of them in ``shift``), the scan shift simulation (which also
+       checks ``scan_out`` at 0 with ``scan_en`` low) and the flat timing script.
 
 Found sound
 -----------

@@ -205,7 +205,9 @@ In ``shift`` the scan clock (25 MHz) enters on the ``wclk`` pin, and
 20 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 4n to 4n+3 run through
 channel partition n, and chains 16 to 19 are the top's own. Each chain's length is
 to be measured after stitching. ``scan_en`` and ``test_mode`` must both be low in
-functional operation.
+functional operation. Every scan port passes an AND gate with ``scan_en``, so
+``scan_out`` reads 0 while ``scan_en`` is low, and the chip's test controller must
+raise ``scan_en`` one scan clock before it samples the first bit of an unload.
 
 Parameters
 ----------

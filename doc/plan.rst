@@ -532,6 +532,13 @@ a lockup latch where a chain changes domain, are stitched by location after the
 first global placement, and never end on a synchronizer stage. The scan ports are
 declared in the RTL of both levels, with ``scan_out`` tied low until stitching.
 
+Each scan port passes an AND gate with ``scan_en`` at both levels, after each
+``scan_in`` port and before each ``scan_out`` port. The scan flop's data-in checks
+carry no condition in the kit's Liberty, so without the gates the functional mode
+timed the path from ``scan_in`` to the first flop of a chain across the top, and
+missed by 3.45 ns against half a wclk period. With ``scan_en`` low the gates hold
+these paths constant, and ``scan_out`` reads 0.
+
 
 Floorplan
 ---------
