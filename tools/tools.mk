@@ -11,6 +11,9 @@ SYNTH_SCRIPT := tools/synth.tcl
 # Floorplan, grid and placement: OpenROAD's Tcl commands, one script a stage.
 PNR := laypnr -threads $(FLOW_THREADS) -exit
 
+# Options of the layout tool's own, which the flow scripts take from here.
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
 # Messages that stop the flow although the tools only warn: a constraint that
 # matches nothing, and the gaps that check_setup finds (unconstrained
 # endpoints, ports without delays, unclocked registers).
@@ -19,5 +22,8 @@ PNR_LOG_FAILURES := 'STA-036[0-9]\]|STA-0471\]|^Warning: There (is|are) '
 
 # Pictures and DEF reading for the checks.
 LAYOUT_VIEWER := openroad -threads $(FLOW_THREADS) -exit
+
+# The GDS merge runs in KLayout's Python module.
+LAYOUT_PYTHON := $(PYTHON_EXE)
 
 SIGNOFF := signoff

@@ -3,7 +3,7 @@
 # The partition's RTL list comes from the Makefile, so this file is included
 # after the partition's section.
 ifndef CHAN_RTL
-$(error tools/eqcheck.mk needs CHAN_RTL; include it after the partition's variables)
+$(error tools/equivalence.mk needs CHAN_RTL; include it after the partition's variables)
 endif
 
 PDK_ROOT ?= /opt/pdk
@@ -34,7 +34,7 @@ $(CHAN_EQUIV)/in/compared.v: $(CHAN_BUILD)/place.odb tools/eqcheck_netlist.tcl
 	@grep '^equivalence netlist' $(CHAN_EQUIV)/netlist.log
 
 # REFERENCE
-$(CHAN_EQUIV)/in/ref.v: $(CHAN_RTL) $(CHAN_EQUIV)/in/compared.v tools/eqcheck.mk
+$(CHAN_EQUIV)/in/ref.v: $(CHAN_RTL) $(CHAN_EQUIV)/in/compared.v tools/equivalence.mk
 	$(EQUIV_REFERENCE) --top cdr_chan $(addprefix --lib ,$(CHAN_EQUIV_LIBS)) \
 	    $$(sed 's/^/--remove-port /' $(CHAN_EQUIV)/in/removed_ports.txt) \
 	    --findings $(CHAN_EQUIV)/ref_findings.txt -o $@ $(CHAN_RTL) \
