@@ -96,19 +96,31 @@ $(CHAN_BUILD)/%.odb: $(CHAN_BUILD)/%.sums
 
 # FINAL LAYOUT
 # Sign-off and the GDS read a DEF written from the saved routed database.
-$(CHAN_BUILD)/final.def: $(CHAN_BUILD)/route.odb $(CHAN_FLOW)/final.tcl
+$(CHAN_BUILD)/final.sums: FORCE
+	$(call content_sums,$(CHAN_BUILD)/route.def $(CHAN_FLOW)/libraries.tcl $(CHAN_FLOW)/final.tcl)
+
+$(CHAN_BUILD)/gds.sums: FORCE
+	$(call content_sums,$(CHAN_BUILD)/final.def $(CHAN_FLOW)/stream_gds.py)
+
+$(CHAN_BUILD)/views/views.sums: FORCE
+	$(call content_sums,$(CHAN_BUILD)/route.def $(CHAN_SETUP) $(CHAN_SDC) $(CHAN_FLOW)/views.tcl)
+
+$(CHAN_BUILD)/final.sums: $(CHAN_BUILD)/route.odb
+$(CHAN_BUILD)/gds.sums: $(CHAN_BUILD)/final.def
+$(CHAN_BUILD)/views/views.sums: $(CHAN_BUILD)/route.odb
+
+$(CHAN_BUILD)/final.def: $(CHAN_BUILD)/final.sums
 	$(PNR) $(CHAN_FLOW)/final.tcl > $(CHAN_BUILD)/logs/final.log 2>&1 \
 	    || { tail -30 $(CHAN_BUILD)/logs/final.log; exit 1; }
 
-$(CHAN_BUILD)/final.gds: $(CHAN_BUILD)/final.def $(CHAN_FLOW)/stream_gds.py
+$(CHAN_BUILD)/final.gds: $(CHAN_BUILD)/gds.sums
 	$(LAYOUT_PYTHON) $(CHAN_FLOW)/stream_gds.py --def $(CHAN_BUILD)/final.def --out $@ \
 	    > $(CHAN_BUILD)/logs/gds.log 2>&1 || { tail -30 $(CHAN_BUILD)/logs/gds.log; exit 1; }
 
 # VIEWS FOR THE TOP
 # Each corner's Liberty view is written in a session of its own, with that
 # corner alone loaded. The LEF comes with the slow corner's session.
-$(CHAN_BUILD)/views/cdr_chan_%.lib: $(CHAN_BUILD)/route.odb $(CHAN_FLOW)/views.tcl $(CHAN_SDC) $(CHAN_SETUP)
-	@mkdir -p $(CHAN_BUILD)/views
+$(CHAN_BUILD)/views/cdr_chan_%.lib: $(CHAN_BUILD)/views/views.sums
 	VIEW_CORNER=$* $(PNR) $(CHAN_FLOW)/views.tcl > $(CHAN_BUILD)/logs/views_$*.log 2>&1 \
 	    || { tail -30 $(CHAN_BUILD)/logs/views_$*.log; exit 1; }
 
@@ -153,6 +165,23 @@ ci-chan: check-floorplan-chan check-floorplan-chan-bad early-chan
 clean-chan:
 	rm -rf $(CHAN_BUILD)
 
+# EQUIVALENCE
+include tools/equivalence.mk
+
 # TOP cdr_top
 # The top's targets live in flow/cdr_top/top.mk.
 -include flow/cdr_top/top.mk
+
+# FLAT TIMING ACROSS THE HIERARCHY
+include scripts/flat_timing.mk
+
+# CONTINUOUS INTEGRATION
+# The top's constraints are held to its limits on the synthesized netlist, so
+# that CI need not place the top.
+.PHONY: early-top-synth ci
+early-top-synth: $(TOP_BUILD)/synth.v
+	$(SIGNOFF) run signoff/cdr_top.toml --early $(TOP_BUILD)/synth.v --out $(TOP_BUILD)/signoff_early_synth \
+	    -j $(FLOW_THREADS)
+
+ci:
+	bash scripts/ci.sh

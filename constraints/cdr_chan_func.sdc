@@ -73,8 +73,8 @@ set_output_delay {*}$hclk_outside -max [expr {$outside_share * $hclk_period}] $h
 set_output_delay {*}$hclk_outside -min 0.0 $hclk_outputs
 
 # scan chain ends
-# While scan is off they are timed against the fastest clock, since a chain
-# may begin or end in any domain.
+# Each scan port passes an AND gate with scan_en, so while scan_en is held low
+# these delays time no path; they stay so that every port has a budget.
 set_input_delay {*}$wclk_outside -max [expr {$outside_share * $wclk_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$wclk_outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$wclk_outside -max [expr {$outside_share * $wclk_period}] [get_ports {scan_out[*]}]

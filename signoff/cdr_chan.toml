@@ -1,6 +1,10 @@
 include = "signoff/cdr_chan.limits.toml"
 design = "designs/cdr_chan.json"
 
+# lclk and hclk come from clock gates on wclk at the top, rise with wclk and
+# are timed with it as one synchronous family.
+related_clocks = [["hclk", "lclk"], ["hclk", "wclk"], ["lclk", "wclk"]]
+
 [files]
 synth = "build/cdr_chan/synth.v"
 def = "build/cdr_chan/final.def"
@@ -52,3 +56,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and the four chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next; each is open while the earlier domain's clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition holds no clock gate, so test mode has nothing to open here; the port keeps the partition's scan interface the same on every copy"

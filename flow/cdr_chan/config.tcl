@@ -43,3 +43,35 @@ set sram_strap_offset 6.0
 
 # PLACEMENT
 set place_density 0.60
+set port_buffer sg13g2_buf_2
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the leaf clusters. The skew limit leaves
+# 0.05 ns of the partition's 0.2 ns for routing and the hold buffers after it.
+# wclk and hclk get delay cells at their roots until their mean register
+# arrival lies within clock_mean_tolerance of clock_mean_aim before lclk's.
+# The aim is not zero because lclk's 40 mm of tree wire read 0.05 to 0.08 ns
+# slower on placement estimates, against extracted routes, than hclk's short
+# tree does (chan-route-1, chan-route-3).
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set clock_mean_aim 0.05
+set clock_mean_tolerance 0.04
+
+# TIMING REPAIR
+# Hold into the SRAMs needs about 0.1 ns of margin to survive extraction.
+set setup_margin 0.0
+set hold_margin 0.1
+
+# GLOBAL ROUTE
+# Metal2 and Metal3 keep room for pin access and the rails' vias.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+
+# DETAILED ROUTE AND FILL
+# Decap cells break rule M1.b beside some cells, so the rows get plain fill.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules IHP_rcx_patterns.rules

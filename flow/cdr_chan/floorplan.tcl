@@ -98,6 +98,11 @@ foreach group $north_groups {
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -exclude left:* -exclude right:*
 
+# SCAN FLOPS
+# The scan twins go in before the grid is built, since the swap is not
+# possible on a database with a grid.
+source flow/scan/scan_replace.tcl
+
 # RESULTS
 write_db $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def

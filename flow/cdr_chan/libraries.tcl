@@ -9,8 +9,26 @@ foreach master $sram_masters {
     read_lef $sram_dir/lef/$master.lef
 }
 
-# Setup is judged at the slow corner.
-read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master $sram_masters {
-    read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
+# TIMING CORNERS
+# Setup is judged at the slow corner. Stages that repair hold set
+# flow_corners to {slow fast} before sourcing this file, and each view of the
+# partition loads its own corner alone.
+if {![info exists flow_corners]} {
+    set flow_corners {slow}
+}
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+set corner_option {}
+if {[llength $flow_corners] > 1} {
+    define_corners {*}$flow_corners
+}
+foreach corner $flow_corners {
+    if {[llength $flow_corners] > 1} {
+        set corner_option [list -corner $corner]
+    }
+    read_liberty {*}$corner_option $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
+    foreach master $sram_masters {
+        read_liberty {*}$corner_option $sram_dir/lib/${master}_$sram_corner($corner).lib
+    }
 }

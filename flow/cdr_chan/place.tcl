@@ -1,20 +1,44 @@
 source flow/cdr_chan/config.tcl
 source flow/cdr_chan/libraries.tcl
 set build_dir $::env(CHAN_BUILD)
+source $::env(PNR_HOOKS)
 
 read_db $build_dir/pdn.odb
 read_sdc constraints/cdr_chan_func.sdc
 check_setup -verbose
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $dont_use_cells
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SCAN CHAINS
+# The chains are stitched by location on the first placement, and the cells
+# are placed again from there with the chain wires in view.
+source flow/scan/scan_stitch.tcl
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that the top sees one
+# known load and drive at each pin.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# The scan outputs leave through gates with scan_en, so they are constant in
+# functional mode and buffer_ports passes them by. Each gets its buffer here.
+foreach port [get_ports {scan_out[*]}] {
+    set net [get_nets -of_objects $port]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[string match sg13g2_buf_* [get_property [get_cells -of_objects $drivers] ref_name]]} continue
+    set index [regsub -all {\D} [get_name $port] ""]
+    insert_buffer -net $net -buffer_cell $port_buffer \
+        -buffer_name scan_out_port_buffer_$index -net_name scan_out_port_$index
+    set_dont_touch [get_cells scan_out_port_buffer_${index}*]
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design {*}[tool_options repair_design]
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -45,8 +69,7 @@ write_def $build_dir/place.def
 # ROUTABILITY
 # A trial global route, not saved, gives the overflow at placement. Metal2
 # and Metal3 keep room for pin access and the rails' vias.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -allow_congestion -verbose

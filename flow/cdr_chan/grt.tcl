@@ -1,0 +1,62 @@
+set flow_corners {slow fast}
+source flow/cdr_chan/config.tcl
+source flow/cdr_chan/libraries.tcl
+source flow/cdr_chan/clock_arrivals.tcl
+set build_dir $::env(CHAN_BUILD)
+source $::env(PNR_HOOKS)
+
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/cdr_chan_func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+set_dont_use $dont_use_cells
+
+# GLOBAL ROUTE
+# Without -allow_congestion the stage stops on any overflow.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+file mkdir $build_dir/reports
+global_route -congestion_report_file $build_dir/reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "timing on global routes before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# TIMING REPAIR
+global_route -start_incremental
+repair_design {*}[tool_options repair_design]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+# Diodes go on the nets that the global routes show to break the ratio, with
+# a margin for the detailed routes to come.
+repair_antennas $antenna_diode -ratio_margin 10
+check_placement
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_clock_arrivals $flow_corners
+report_clock_skew
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner $flow_corners {
+    puts "corner $corner"
+    report_checks -path_delay max -scene $corner -group_path_count 1 -format end
+    report_checks -path_delay min -scene $corner -group_path_count 1 -format end
+}
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# RESULTS
+write_db $build_dir/grt.odb
+write_def $build_dir/grt.def
