@@ -186,7 +186,7 @@ and ``test_mode`` are not.
      - out
      - 1
      - lclk
-     - Throttle: the partition can take at least four more slices
+     - Throttle: the partition can take at least five more slices
    * - ``flag_lock``, ``flag_pass``, ``flag_fail``
      - out
      - 1 each
@@ -227,9 +227,9 @@ Partition feed
 ~~~~~~~~~~~~~~
 
 ``feed_valid`` is a push. The partition writes every slice that arrives with
-``feed_valid`` high, and it keeps ``feed_ready`` high only while at least four
-expected-buffer words are free, which covers the registers on both sides of the
-boundary. The top's skid stage sends a slice only while its registered copy of
+``feed_valid`` high, and it keeps ``feed_ready`` high only while at least five
+expected-buffer words are free. That covers the four slices that can still arrive
+after ``feed_ready`` falls, through the registers on both sides of the boundary. The top's skid stage sends a slice only while its registered copy of
 ``feed_ready`` is high.
 
 Fail records

@@ -184,7 +184,7 @@ class Aligner:
         write = int(running and feed_valid and not full)
         passed = int(consume and (p.half_index & 1))
         change = write - passed if free_enable else write
-        n.feed_ready = int((not running) or held <= BUFFER_WORDS - 4 - change)
+        n.feed_ready = int((not running) or held <= BUFFER_WORDS - 5 - change)
 
         # prefetch
         half_next = (p.half_index + consume) & HALF_MASK

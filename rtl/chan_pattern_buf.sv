@@ -19,7 +19,10 @@ module chan_pattern_buf (
 
   localparam int Words = 512;
   localparam logic signed [18:0] Capacity = 19'(Words);
-  localparam logic signed [18:0] ReadyLimit = 19'(Words - 4);
+  // After the count passes the limit, four more slices can still be written:
+  // feed_ready passes this register, the pin register and the top's copy before
+  // the top stops sending, and slices already sent pass two more registers.
+  localparam logic signed [18:0] ReadyLimit = 19'(Words - 5);
 
   // Word counters run modulo 2^19. The sign of a difference orders two
   // counters while they are less than 2^18 apart, which a starve must not
