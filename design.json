@@ -65,7 +65,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 12,
+    "seconds": 14,
     "plusargs": [
       "+test=workload",
       "+test=ssc",
@@ -75,7 +75,8 @@
       "+test=burst",
       "+test=dead",
       "+test=pattern",
-      "+test=resets"
+      "+test=resets",
+      "+test=offsets"
     ]
   },
   "spec": "doc/interface.rst",

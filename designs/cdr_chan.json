@@ -71,7 +71,7 @@
     ],
     "data": [],
     "instance": "dut.u_chan0",
-    "seconds": 12,
+    "seconds": 14,
     "plusargs": [
       "+test=workload",
       "+test=ssc",
@@ -81,7 +81,8 @@
       "+test=burst",
       "+test=dead",
       "+test=pattern",
-      "+test=resets"
+      "+test=resets",
+      "+test=offsets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,9 +21,11 @@ so a transfer is judged on the values seen before the edge that takes it.
   in units of 2^-32 UI. Every wclk cycle gives 32 samples, bit 0 the earliest. The
   step per sample is (rate / 1400 Mb/s) x 0.25 UI, scaled by the ppm offset and a
   triangular down-spread of the given depth and frequency, so rates are stated
-  against the 175 MHz word clock. Optional jitter moves each sample by a uniform
-  amount of up to the given fraction of a UI. A dead channel sends one constant
-  word.
+  against the 175 MHz word clock. A negative depth spreads upward. Optional
+  jitter moves each sample by a uniform amount of up to the given fraction of a
+  UI. A dead channel sends one constant word, and a noisy one random samples. A
+  given share of words can be sent with ``cmp_valid`` low, and their unit
+  intervals are lost.
 - Device. Before its pattern the device sends an idle word over and over
   (0x2D4F9A63, which differs from all of its rotations). The pattern starts at a
   chosen device bit. Single bits, given in pattern or device bit numbers, and
@@ -41,8 +43,19 @@ so a transfer is judged on the values seen before the edge that takes it.
   and fourth edge, and are low while wclk is low. ``flag_pass`` and ``flag_fail``
   are never high together, ``flag_fail`` rises only on a channel that the run lets
   fail and falls only on a restart, ``flag_lock`` stays up once a run holds it, and
-  ``flag_pass`` never rises before the device has sent the last pattern bit. The
-  port checks under reset are listed with the resets run below.
+  ``flag_pass`` never rises before the device has sent the last pattern bit.
+  ``flag_lock`` never rises within 67 lclk cycles of the last edge at which the
+  loops could be in reset, because the reset lock level is 64 pairs and the reset
+  reaches the loop three edges after the port.
+- Divider reset, every cycle. Edge 0 is the wclk edge that samples ``div_rst_n``
+  low, and a pulse shorter than three wclk cycles counts as three. No divided
+  edge comes from edge 2 until the release. ``feed_ready`` and ``hreadyout`` are
+  low after edge 1, and stay low until two edges of their own clock have passed
+  after the release. The other port checks under reset are listed with the resets
+  run below.
+- The registers start unknown at power-on, so the clock shape is judged once
+  ``div_rst_n`` has stopped the clocks, and the flags once ``lrst_n`` has cleared
+  them.
 - A watchdog ends every run after a run-specific number of lclk cycles.
 
 Offset checks
@@ -73,10 +86,41 @@ reference model.
   repeats an eight-word pattern from offset 40 (and 53), and ``ALIGN_OFFSET`` must
   equal the offset modulo 256 bits, at or above it, with no fail.
 
+Search model
+------------
+
+At 0 ppm with a known bit 0, the bench repeats the alignment search bit by bit as
+the alignment section of the specification times it. Blocks of 43 candidates
+judge groups of 16 received bits with the care bits and ``MIN_CARE``. The
+decision on group m acts when 16 (m + 4) bits of the block have been consumed, and
+a block that loses every candidate is followed by one that starts 112 bits after
+its group m, or 43 bits after its own start if that is later. The model gives
+``ALIGN_OFFSET`` exactly, also beyond the first block, and the first compared
+half-word h, so a finished pattern of W words must show ``COMPARED_BITS`` of
+16 (2W - h). Every targeted start without feed gaps or pauses is checked this way.
+
+Fail log order
+--------------
+
+The records of one channel must appear in the log in their own order, with rising
+indexes and stamps that never fall. Across channels the log follows the
+round-robin, and only the stamps give the order in time. We check the one rule
+that the round-robin sets whatever the queues hold: while a record waits in its
+queue, the writer serves every other channel at most once before it. A record
+stamped no earlier than the waiting one entered its queue after it, so it was
+written while that record waited. The bench looks back from each record to the
+previous record of its channel and fails when another channel appears twice among
+the records stamped at or after it.
+
+Records that fail in one cycle carry one stamp and follow each other in channel
+order, from the channel after the last one served. A log clear changes only
+``LOG_COUNT`` and ``LOG_LOST``, so a group that follows the calibration's four
+records starts at the channel that the calibration's group started with.
+
 Runs
 ----
 
-The runs take about 10 s of simulation in all (Verilator, one thread).
+The runs take about 13 s of simulation in all (Verilator, one thread).
 
 .. list-table::
    :header-rows: 1
@@ -87,11 +131,13 @@ The runs take about 10 s of simulation in all (Verilator, one thread).
      - Covers
    * - ``test=workload``
      - Calibration, then random patterns of 1,300 words on all four channels at
-       1.4 Gb/s with the feed at full rate, aligned at 3, 11, 19 and 27.
+       1.4 Gb/s with the feed at full rate, aligned at 42, 2, 19 and 35.
        ``COMPARED_BITS`` is read twice, 2,100 lclk cycles apart, with the same
        access, and the lowest rate over the channels is printed as
-       ``FIGURE compared_bits_per_cycle``, which must be at least 16. Pass, zero
-       fails, offsets. This run gives the activity for power.
+       ``FIGURE compared_bits_per_cycle``, which must be at least 16. Channel 3
+       runs 1,000 ppm fast for 600 cycles in between, which the elastic buffer
+       absorbs, and ``SLIPS`` must show cycles of 17 bits. Pass, zero fails,
+       offsets and the search model. This run gives the activity for power.
      - Throughput requirement
    * - ``test=ssc``
      - Down-spread of 5,000 ppm at 30 and 33 kHz, with +300 ppm (nominal rate
@@ -99,30 +145,42 @@ The runs take about 10 s of simulation in all (Verilator, one thread).
        two with 0.06 UI jitter and two with 25% feed gaps, 3,200 words (6,400
        cycles, one SSC period or more). Lock is held, pass with zero fails and no
        ``OVERFLOW`` or ``UNDERFLOW``, and ``SLIPS`` shows cycles of 15 bits.
+       ``FREQ`` is read seven times a channel, sign-extended and within 1,000
+       (about 480 ppm) of 64 x (16 / r - 1) x 2^15 for the rate r at that moment.
      - SSC tracking requirement, R6
    * - ``test=range``
      - 50,400 lclk cycles of compare at the top of the range: 16 UI a cycle with
        SSC off, the same with 0.08 UI jitter, and 33 kHz SSC at +300 ppm. Each
        passes with at least 800,000 compared bits and no ``OVERFLOW``,
-       ``UNDERFLOW`` or fail. Channel 3 runs above the range (+3,000 ppm, SSC off)
-       and must set ``OVERFLOW`` and ``flag_fail`` and not pass.
+       ``UNDERFLOW`` or fail. Channel 2 runs above the range (+3,000 ppm, SSC
+       off) and must set ``OVERFLOW`` 280 to 720 lclk cycles after the start of
+       its search, set ``flag_fail`` and not pass. The level climbs 0.048 bits a
+       cycle, so the first overflow needs 17 bits of growth from the 32 bits
+       left after a cycle without output (333 cycles) and at most 33 from an
+       empty buffer (688 cycles), with margin for polling.
      - R6
    * - ``test=align``
      - Calibration, then two starts. First: a masked 4-bit counter field at 13, a
-       masked 4-word idle prefix at 13, random data at 0 and at 31. Second: the
-       repeated pattern at 40 and 53, a counter field at 30 and a 2-word prefix at
-       16. Every channel aligns, passes and has zero fails.
+       masked 4-word idle prefix at 13, random data at 0 with ``MIN_CARE`` 0 and
+       at 42 with ``MIN_CARE`` 255. Second: the repeated pattern at 40 and 53, a
+       counter field at 30 and a 2-word prefix at 16. Every channel aligns,
+       passes and has zero fails, and the search model gives every offset (309
+       for the pattern repeated from 53) and ``COMPARED_BITS``.
      - R7, alignment search
    * - ``test=fails``
      - Calibration (four records in one cycle, round-robin order, one stamp),
        then random patterns with planted bit errors: half-word 125 fails on all
        four channels in one cycle, channel 1 then fails every other half-word for
-       40 half-words while the bench reads the fail log. Exact ``FAIL_BITS`` and
-       ``FAIL_CYCLES``, ``LOG_COUNT``, every record's index, bits, care and
-       channel, order and stamps, reads among log writes returning zero or the
-       record, a record at ``LOG_COUNT`` reading zero, ``CAP_DATA`` before the stop
-       giving ERROR and zero, and the capture buffer around the first fail
-       (``FIRST``, ``NEXT``, every entry, ``CAP_ADDR`` after the reads).
+       40 half-words while the bench reads all four words of the log records.
+       Exact ``FAIL_BITS`` and ``FAIL_CYCLES``, ``LOG_COUNT``, every record's
+       index, bits, care and channel, the log order (the half-word 125 group with
+       one stamp, in channel order from the calibration group's first channel,
+       and the rules above for every record), reads among log writes returning
+       zero or the record, a record at ``LOG_COUNT`` reading zero, ``CAP_DATA``
+       before the stop giving ERROR and zero, and the capture buffer around the
+       first fail read back to back (``FIRST``, ``NEXT``, every entry,
+       ``CAP_ADDR`` after the reads). A log read, a ``LOG_COUNT`` read and a
+       ``LOG_CTRL`` write right behind a posted clear see the cleared log.
      - Fail log and capture order, S6 (CAP_DATA)
    * - ``test=burst``
      - Every half-word of all four channels fails in all 16 bits, 250 half-words
@@ -130,29 +188,42 @@ The runs take about 10 s of simulation in all (Verilator, one thread).
        exact, no ``OVERFLOW`` or ``UNDERFLOW`` (the compare never waits),
        ``LOST_RECORDS`` above zero with ``STATUS.LOST``, and records logged plus
        ``LOG_LOST`` plus ``LOST_RECORDS`` equal the failing half-words. The log
-       stops at 512 with ``GSTATUS`` bit 16. Records are in order per channel. A
-       cleared and disabled log then counts a record in ``LOG_LOST``.
+       stops at 512 with ``GSTATUS`` bit 16. The first 48 and the last 8
+       records of the first burst follow the log order rules, with all four
+       queues backlogged. A cleared and disabled log then counts a record in
+       ``LOG_LOST``.
      - S4
    * - ``test=dead``
      - Channel 2 sends a constant word for 5,000 lclk cycles (no lock, no search),
-       then an idle word that never matches for 5,000 cycles of search, then the
-       expected word, and aligns. Channel 1's source holds its valid low for
-       2,000 cycles, with its ready high throughout. Channels 0, 1 and 3 pass with
-       all 3,000 slices taken and no ``STARVE``, ``UNDERFLOW`` or ``OVERFLOW``.
-       Channel 2 then times out (``ALIGN_TIMEOUT`` 1,500) and keeps its ready high
-       for 300 cycles while it discards slices.
+       then an idle word that never matches for 5,000 cycles of search, then an
+       eight-word pattern that it expects, and aligns. Its buffer is full during
+       the search, so 509 to 515 slices are taken with ``feed_ready`` low, and no
+       slice may be lost, which a compare of 1,200 cycles past the held words
+       shows. Channel 1's source holds its valid low for 2,000 cycles, with its
+       ready high throughout. Channels 0, 1 and 3 pass with all 3,000 slices
+       taken and no ``STARVE``, ``UNDERFLOW`` or ``OVERFLOW``. Channel 2 then
+       times out (``ALIGN_TIMEOUT`` 1,500) with 30% of its words invalid and
+       ``UNDERFLOW``, and keeps its ready high for 300 cycles while it discards
+       slices. Random samples then drop its lock. Rates ramped at the slope of
+       33 kHz SSC beyond 16.25 UI a cycle (channel 0) and below 15.75 (channel 2)
+       hold ``FREQ`` at 0xFFFF8000 and 0x00007FFF. Last, channel 2 aligns on
+       the repeated idle word with 30% of its words invalid and ``UNDERFLOW``.
      - R8, S1, S2
    * - ``test=pattern``
-     - Register reset values, field widths, ``SCRATCH``, ERROR for a byte, a
-       halfword, an unmapped and a read-only access, a write with no wait state
-       and one right behind it. Calibration, then: an error in the last pattern
-       bit fails, an error in the bit after the pattern does not, a source that
-       stops after 60 of 100 words gives ``STARVE`` with its missing half-words
-       counted, a 4-word pattern passes, ``PATTERN_WORDS`` of zero never ends and
-       counts 16 bits a cycle, an error in the last half-word fails, a source
-       with 40% gaps passes, a disabled channel takes a slice every cycle, and a
-       source that pauses 150 cycles starves and then has a planted error
-       found at its own index.
+     - Register reset values (``LOOP_CFG`` 0x002A0022 included), field widths,
+       ``LOOP_CFG`` written and read, ``CAP_ADDR`` kept across writes to other
+       registers, ``SCRATCH``, ERROR for a byte, a halfword, an unmapped and a
+       read-only access, a write with no wait state and one right behind it, and
+       17 accesses back to back that pair every kind of access (global, channel,
+       log, ERROR) with every other. ``FREQ`` within 600 of zero at 16 UI a cycle
+       and ``PHASE`` bits 31:16 zero. Calibration, then: an error in the last
+       pattern bit fails, an error in the bit after the pattern does not, a
+       source that stops after 60 of 100 words gives ``STARVE`` with its missing
+       half-words counted, a 4-word pattern passes, ``PATTERN_WORDS`` of zero
+       never ends and counts 16 bits a cycle, an error in the last half-word
+       fails, a source with 40% gaps passes, a disabled channel takes a slice
+       every cycle, and a source that pauses 150 cycles starves and then has a
+       planted error found at its own index.
      - S5, register map
    * - ``test=resets``
      - Each reset alone in mid-traffic, on the repeated idle word. ``hresetn``
@@ -164,12 +235,20 @@ The runs take about 10 s of simulation in all (Verilator, one thread).
        and ``LOG_COUNT`` 0 at the first read after it, and ``CTRL`` kept. The
        source offers word 0 from the start of the reset. ``wrst_n`` for 8 wclk
        cycles: lock held, ``UNDERFLOW`` and ``flag_fail``, and a register read
-       served. ``div_rst_n`` for 12 wclk cycles at each of the four wclk phases of
-       hclk: no lclk edge after the third wclk edge, no lclk or hclk edge from the
-       second wclk edge on with ``feed_ready`` or ``hreadyout`` high before it,
-       both low from the third edge, and an ID read in the first cycle after.
-       Every reset is followed by a restart that aligns with zero fails.
+       served. ``div_rst_n`` for 12 wclk cycles and for one wclk cycle at each of
+       the four wclk phases of hclk, and for two cycles, under the divider reset
+       monitor above, with an ID read in the first cycle after (after edge 2 for
+       the short pulses, because a transfer taken at edge 1 is lost). The same monitor holds at
+       power-on, where ``div_rst_n`` is low from time zero. Every reset is
+       followed by a restart that aligns with zero fails.
      - R3, R4 (clock shape only), S3, S6, reset requirement
+   * - ``test=offsets``
+     - Calibration, then 43 starts of 24-word random patterns, with
+       ``MIN_CARE`` 32 or 200, in which channel n aligns at offset
+       (s + 11 n) modulo 43 in start s, so every channel aligns once at every
+       offset of the first block. Each start passes with zero fails, and the
+       search model gives ``ALIGN_OFFSET`` and ``COMPARED_BITS``.
+     - Alignment search, every candidate
 
 Results on the RTL as it stands
 -------------------------------
@@ -185,44 +264,105 @@ clock gate model, outside sign-off.
      - CPU time
    * - ``test=workload``
      - pass, 16.0000 compared bits a cycle on every channel
-     - 0.43 s
+     - 0.50 s
    * - ``test=ssc``
-     - pass
+     - pass, ``FREQ`` at most 440 from the rate's value
      - 0.79 s
    * - ``test=range``
-     - pass
-     - 5.15 s
+     - pass, ``OVERFLOW`` 500 cycles after the start of the search
+     - 4.66 s
    * - ``test=align``
      - pass
-     - 0.30 s
+     - 0.32 s
    * - ``test=fails``
      - pass
-     - 0.84 s
+     - 0.75 s
    * - ``test=burst``
      - pass
-     - 0.78 s
+     - 0.83 s
    * - ``test=dead``
-     - pass
-     - 0.99 s
+     - fails: channel 2 took 515 slices with its buffer full during the search,
+       and once the compare passes the held words, expected word 512 is missing
+       (the record at index 16,384 carries the expected bits of word 513), so
+       210 half-words fail
+     - 1.79 s
    * - ``test=pattern``
-     - fails: after a feed pause has starved channel 2, a planted error at
-       pattern bit 8,005 is not found (``FAIL_BITS`` 0 with all 300 slices taken)
-     - 0.37 s
+     - pass
+     - 0.51 s
    * - ``test=resets``
-     - fails: after ``div_rst_n`` falls, an lclk edge (and at one phase an hclk
-       edge) comes on the second wclk edge while ``feed_ready`` and ``hreadyout``
-       are still high
-     - 0.45 s
+     - pass, ``flag_lock`` first 70 lclk cycles after a loop reset
+     - 0.89 s
+   * - ``test=offsets``
+     - pass
+     - 1.94 s
 
 Calibration found bit 0 136 device bits after the device position at the feed
 release in every run.
 
+Reset simulation
+----------------
+
+The reset simulation runs ``cdr_top`` in four states with every register starting
+unknown. The memories use the kit's functional models and the clock gate uses the
+kit's cell model. wclk runs at 175 MHz, and every input other than the clocks and
+resets is held at a constant value, with every channel disabled and the bus idle.
+Each case is a run of its own from time zero, and ``make fourstate`` starts them
+all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Resets
+   * - ``together``
+     - All four resets low from time zero and released at one edge
+   * - ``order0`` to ``order23``
+     - Released one at a time in each of the 24 orders, 3 to 6 wclk cycles apart
+   * - ``div_pulse``
+     - After a normal release, ``div_rst_n`` alone low for 7 wclk cycles, once
+       at each phase of the divider
+   * - ``div_single``
+     - As ``div_pulse``, for one wclk cycle
+
+Every case checks the following.
+
+- ``lclk_out`` and ``hclk_out`` rise only at a wclk rising edge and are low while
+  wclk is low, and every ``hclk_out`` edge is an ``lclk_out`` edge.
+- No ``lclk_out`` period is shorter than two wclk periods and no ``hclk_out``
+  period shorter than four, and after the resets they are exactly two and four.
+- The divided clocks stop by the third wclk edge after ``div_rst_n`` is sampled
+  low, and first rise at the third wclk edge after the divider reset ends.
+- ``feed_ready`` and ``hreadyout`` are a known low from the second wclk edge after
+  ``div_rst_n`` is sampled low until the fourth edge of their own clock after its
+  release. They are low at the second edge of their clock after ``lrst_n`` or
+  ``hresetn`` is sampled low, and the flags are low after that edge.
+- From 48 wclk cycles after the last release, no flag, ``feed_ready``,
+  ``hreadyout``, ``hresp``, ``lclk_out`` or ``hclk_out`` is unknown, and
+  ``feed_ready`` and ``hreadyout`` are high.
+
+Note that four-state simulation treats the unknown clock pulses of the first two
+wclk cycles as rising edges. The check that every register sees two clean reset
+edges therefore rests on the reset hold after ``div_rst_n`` is released.
+
 What is not covered
 -------------------
 
-- Absolute offsets rest on the calibration, not on the reference model. An
-  offset beyond the first block is checked only modulo the repeat of its pattern.
-- Under a throttled burst, the round-robin writer takes records of one channel
-  after later-stamped records of another. The bench checks order and stamps per
-  channel only, and prints where the log order departs from the stamps.
+- Absolute offsets rest on the calibration and on the bench's own search model,
+  not on the reference model.
+- The exact order of the log across backlogged channels depends on the cycle in
+  which a record reaches the writer, which the interface leaves open. The bench
+  checks the round-robin bound above, not a predicted order.
+- A transfer taken at a divided edge at edge 1 of ``div_rst_n`` is lost, as the
+  interface allows. The bench drops its own traffic at ``div_rst_n`` and does not
+  check what such a transfer leaves behind.
+- The edge votes of each phase class are judged only through lock, ``FREQ``,
+  ``SLIPS`` and the compared bits, not one by one.
+- The 32-bit counters would saturate only after 2^28 lclk cycles or more, which
+  no run reaches.
+- The search model covers starts at 0 ppm only. Runs with SSC, jitter, feed gaps
+  or invalid words are judged by their results and status bits.
+- The elastic buffer never has a start-of-compare drop larger than the bits it
+  holds in these runs, and no ``CAP_DATA`` read reaches a partition while the
+  answer to the previous one is still being withdrawn.
 - Scan (``scan_en``, ``test_mode``) is held low in every run.
