@@ -84,6 +84,9 @@ set_output_delay -clock hclk_out -max 12.5 $ahb_outputs
 set_output_delay -clock hclk_out -min 0.0 $ahb_outputs
 
 # SCAN PORTS
+# Each scan port passes an AND gate with scan_en, so while scan_en is held low
+# the scan_in and scan_out delays time no path; they stay so that every port
+# has a budget.
 set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay {*}$outside -max [expr {$wclk_period / 2}] $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
@@ -101,6 +104,7 @@ set feed_release [get_cells {u_resets.g_feed_block[*].block*}]
 set_multicycle_path -setup -start 2 -from $feed_release -to [get_ports {feed_ready[*]}]
 set_multicycle_path -hold -start 1 -from $feed_release -to [get_ports {feed_ready[*]}]
 
+# hreadyout clears at an hclk edge, four wclk periods after the launch.
 set hready_release [get_cells {u_resets.hready_block*}]
 set_multicycle_path -setup -start 4 -from $hready_release -to [get_ports hreadyout]
 set_multicycle_path -hold -start 3 -from $hready_release -to [get_ports hreadyout]

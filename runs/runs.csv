@@ -1,5 +1,33 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 chan-synth-1,cdr_chan,synthesis,0.02,,,,,596875.8,cdr_chan_outline.rst
 chan-place-1,cdr_chan,placement,1.78,0.00,-0.57,0,,604416,cdr_chan_place_1.rst
-top-synth-1,cdr_top,synthesis,-8.67,,,,,358920,cdr_top_place_1.rst
-top-place-1,cdr_top,placement,-8.18,-9.92,-0.72,,,412068,cdr_top_place_1.rst
+top-synth-1,cdr_top,synthesis,-8.67,,,,,359126,cdr_top_place_1.rst
+top-place-1,cdr_top,placement,-8.15,-9.82,-0.72,,,395309,cdr_top_place_1.rst
+chan-route-1,cdr_chan,detailed route,1.10,0.00,0.06,0,0,660360,cdr_chan_route_1.rst
+chan-route-2,cdr_chan,detailed route,0.93,0.00,0.07,0,0,660558,cdr_chan_route_1.rst
+chan-signoff-1,cdr_chan,sign-off,0.94,0.00,0.05,0,0,660558,cdr_chan_signoff_1.rst
+chan-place-3,cdr_chan,placement,1.39,0.00,-0.51,0,,646311,cdr_chan_route_1.rst
+chan-cts-3,cdr_chan,clock tree,1.19,0.00,0.10,,,655938,cdr_chan_route_1.rst
+chan-grt-3,cdr_chan,global route,1.21,0.00,0.10,0,,657090,cdr_chan_route_1.rst
+chan-route-3,cdr_chan,detailed route,1.24,0.00,0.05,0,0,657090,cdr_chan_route_1.rst
+chan-signoff-2,cdr_chan,sign-off,1.24,0.00,0.03,0,0,657090,cdr_chan_signoff_1.rst
+top-place-2,cdr_top,placement,-0.43,-3.07,-0.63,,,477822,cdr_top_clock_tree_1.rst
+top-grt-1,cdr_top,global route,,,,460422,,,cdr_top_global_route_1.rst
+top-grt-a,cdr_top,global route,,,,75339,,,cdr_top_global_route_1.rst
+top-grt-b,cdr_top,global route,-0.40,-1.15,0.06,0,,,cdr_top_global_route_1.rst
+top-cts-1,cdr_top,clock tree,-0.31,-2.36,0.10,,,500125,cdr_top_clock_tree_1.rst
+top-grt-2,cdr_top,global route,0.04,0.00,0.07,0,,518294,cdr_top_global_route_1.rst
+top-route-1,cdr_top,detailed route,0.10,0.00,0.08,0,36,,cdr_top_route_1.rst
+top-route-2,cdr_top,detailed route,0.03,0.00,0.06,0,0,518419,cdr_top_route_1.rst
+chan-signoff-3,cdr_chan,sign-off,1.24,0.00,0.03,0,0,657090,cdr_chan_signoff_1.rst
+chan-place-4,cdr_chan,placement,1.51,0.00,-0.50,0,,645883,cdr_chan_route_1.rst
+chan-cts-4,cdr_chan,clock tree,1.30,0.00,0.10,,,655773,cdr_chan_route_1.rst
+chan-grt-4,cdr_chan,global route,1.30,0.00,0.10,0,,656815,cdr_chan_route_1.rst
+chan-route-4,cdr_chan,detailed route,1.31,0.00,0.06,0,0,656815,cdr_chan_route_1.rst
+chan-signoff-4,cdr_chan,sign-off (stopped),1.31,0.00,,0,,656815,cdr_chan_signoff_1.rst
+chan-place-5,cdr_chan,placement,1.51,0.00,-0.50,0,,645919,cdr_chan_route_1.rst
+chan-cts-5,cdr_chan,clock tree,1.30,0.00,0.10,,,655985,cdr_chan_route_1.rst
+chan-grt-5,cdr_chan,global route,1.31,0.00,0.10,0,,656873,cdr_chan_route_1.rst
+chan-route-5,cdr_chan,detailed route,1.31,0.00,0.05,0,0,656878,cdr_chan_route_1.rst
+chan-signoff-5,cdr_chan,sign-off,1.31,0.00,0.03,0,0,656878,cdr_chan_signoff_1.rst
+top-signoff-1,cdr_top,sign-off,-0.05,-0.05,-0.03,0,,518419,cdr_top_signoff_1.rst

@@ -11,6 +11,11 @@ def = "build/cdr_chan/final.def"
 gds = "build/cdr_chan/final.gds"
 
 # MODES
+# The kit's extra rules are left out, as a release run leaves them out above
+# 10,000 cells.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cdr_chan_func.sdc"]

@@ -31,3 +31,45 @@ set signal_layer_max TopMetal1
 
 # PLACEMENT
 set place_density 0.55
+
+# CLOCK TREE
+# The trunk and the H-tree are strings of strong buffers no more than
+# tree_step apart, on the rows of the south band and of the strip; the run up
+# the west margin, which has no rows, is the one longer span. The trunk runs
+# trunk_rise north of the H-tree so that the two do not share tracks. Clock
+# nets keep to Metal4 and above, where the wires are alike in resistance, and
+# the trunk and H-tree get twice the width and spacing.
+set tree_buffer sg13g2_buf_16
+set leaf_driver sg13g2_buf_8
+set tree_step 400.0
+set trunk_rise 40.0
+set clock_layer_min Metal4
+set clock_layer_max TopMetal1
+
+# Below the leaf gates the tree builder makes the top's trees. The fanout
+# limit of 8 binds their clusters.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+
+# The top's registers on a leaf are padded to the arrival of the partitions'
+# registers, which the partition's view gives as a tree delay behind its clock
+# pin. Padding stops within clock_pad_tolerance of that aim.
+set clock_pad_cells {sg13g2_buf_4 0.08 sg13g2_dlygate4sd1_1 0.31 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd3_1 0.75}
+set clock_pad_tolerance 0.05
+
+# TIMING REPAIR
+# Hold into the fail log SRAMs needs about 0.1 ns of margin to survive
+# extraction.
+set setup_margin 0.0
+set hold_margin 0.1
+
+# GLOBAL ROUTE
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+
+# DETAILED ROUTE AND FILL
+# Decap cells break rule M1.b beside some cells, so the rows get plain fill.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules IHP_rcx_patterns.rules

@@ -16,6 +16,11 @@ link_design cdr_top
 read_sdc constraints/cdr_top_func.sdc
 source $platform_dir/setRC.tcl
 
+# SCAN FLOPS
+# The scan twins are larger than the flops, so they take their place before
+# anything is fixed around them.
+source flow/scan/scan_replace.tcl
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} { expr {$value / double($::dbu)} }
@@ -131,10 +136,66 @@ dict for {y orient} $row_orient {
     incr row_index
 }
 
+# Synthesis names registers after their module but not the gates between
+# them. A gate joins a fence when every input comes from the fence's own cells
+# or a constant, so that a unit's read multiplexers (the feed slice's two
+# entries) stand beside their registers and only the selected word leaves.
+proc net_drivers {} {
+    set drivers {}
+    foreach inst [$::block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set drivers [[$iterm getNet] getName] $inst
+            }
+        }
+    }
+    return $drivers
+}
+proc fence_members {patterns drivers} {
+    set members {}
+    foreach inst [$::block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} { dict set members [$inst getName] $inst }
+        }
+    }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach inst [$::block getInsts] {
+            if {[dict exists $members [$inst getName]] || [[$inst getMaster] isBlock]} continue
+            if {[$inst isDoNotTouch] || [string match *slgcp* [[$inst getMaster] getName]]} continue
+            set inputs 0
+            set inside 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set net [[$iterm getNet] getName]
+                if {![dict exists $drivers $net]} { set inside 0; break }
+                set driver [dict get $drivers $net]
+                if {[dict exists $members [$driver getName]]} {
+                    incr inputs
+                } elseif {![string match *tielo* [[$driver getMaster] getName]] && ![string match *tiehi* [[$driver getMaster] getName]]} {
+                    set inside 0
+                    break
+                }
+            }
+            if {$inside && $inputs > 0} {
+                dict set members [$inst getName] $inst
+                set grown 1
+            }
+        }
+    }
+    dict values $members
+}
+set drivers [net_drivers]
+
 # CHANNEL LOGIC
-# The feed slice, flag driver and record queue of each channel are fenced in
-# above their own partition's pins, in the south part of the strip. The rest
-# of the strip (fail log writer, AHB slave, resets) stays free around them.
+# The feed slice and flag driver of each channel are fenced in above their own
+# partition's pins, in the south part of the strip. The record queues stay
+# free: synthesis merges each queue's read multiplexer with the writer's
+# channel select, and a fenced queue sent all 832 entry bits across the strip
+# to the writer (27% of the die over capacity at global route, against 4%
+# with the queues free). The rest of the strip (fail log writer, AHB slave,
+# resets) stays free around the fences.
 foreach chan $chans x $chan_west index {0 1 2 3} {
     set west [expr {$x + $chan_pin_clear}]
     set east [expr {$x + $chan_width}]
@@ -142,14 +203,9 @@ foreach chan $chans x $chan_west index {0 1 2 3} {
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region [dbu $west] [dbu $strip_south] [dbu $east] [dbu [expr {$strip_south + $fence_height}]]
     set group [odb::dbGroup_create $region "channel$index"]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[string match "u_feed$index.*" [$inst getName]] || [string match "u_queue$index.*" [$inst getName]]} {
-            $group addInst $inst
-            incr members
-        }
-    }
-    puts [format "fence channel%d: %d cells over %.2f to %.2f" $index $members $west $east]
+    set members [fence_members [list "u_feed$index.*"] $drivers]
+    foreach inst $members { $group addInst $inst }
+    puts [format "fence channel%d: %d cells over %.2f to %.2f" $index [llength $members] $west $east]
 }
 
 # The AHB slave and the global registers are fenced in at the east end, north
@@ -160,14 +216,9 @@ set region [odb::dbRegion_create $block ahb]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region [dbu $ahb_west] [dbu $ahb_south] [$core xMax] [$core yMax]
 set group [odb::dbGroup_create $region ahb]
-set members 0
-foreach inst [$block getInsts] {
-    if {[string match "u_ahb.*" [$inst getName]]} {
-        $group addInst $inst
-        incr members
-    }
-}
-puts [format "fence ahb: %d cells east of %.2f and north of %.2f" $members $ahb_west $ahb_south]
+set members [fence_members {u_ahb.*} $drivers]
+foreach inst $members { $group addInst $inst }
+puts [format "fence ahb: %d cells east of %.2f and north of %.2f" [llength $members] $ahb_west $ahb_south]
 
 # PINS
 # Each top pin lies straight across the margin or strip from the partition pin

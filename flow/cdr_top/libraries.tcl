@@ -14,3 +14,19 @@ set sram_corner(fast) fast_1p32V_m55C
 
 # PARTITION VIEWS
 set chan_views $::env(TOP_VIEWS)
+
+# CORNER LIBRARIES
+# Stages that repair hold load the slow and the fast corner together. The
+# partition enters by its view of each corner.
+proc read_corner_libraries {corners} {
+    global platform_dir sram_dir log_master chan_views cell_corner sram_corner
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_liberty {*}$option $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
+        read_liberty {*}$option $sram_dir/lib/${log_master}_$sram_corner($corner).lib
+        read_liberty {*}$option $chan_views/cdr_chan_$corner.lib
+    }
+}

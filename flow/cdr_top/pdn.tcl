@@ -67,6 +67,9 @@ pdngen
 # strap of the top over its whole length and across the partition's edges, so
 # that it joins the straps of the strip above and of the margin below.
 set tech_layer [[ord::get_db_tech] findLayer $strap_layer]
+# Each strap runs a strap width past the partition's edges, into the straps of
+# the strip and of the south margin, so that no sliver is left between them.
+set overlap [expr {round($strap_width * $dbu)}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] ne "cdr_chan"} continue
@@ -82,7 +85,8 @@ foreach inst [$block getInsts] {
                 if {[$box getDY] < [$master getHeight] / 2} continue
                 set rect [$box getBox]
                 $transform apply $rect
-                odb::dbSBox_create $swire $tech_layer [$rect xMin] [$outline yMin] [$rect xMax] [$outline yMax] STRIPE
+                odb::dbSBox_create $swire $tech_layer [$rect xMin] [expr {[$outline yMin] - $overlap}] \
+                    [$rect xMax] [expr {[$outline yMax] + $overlap}] STRIPE
             }
         }
     }

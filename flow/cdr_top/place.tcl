@@ -10,10 +10,7 @@ read_sdc constraints/cdr_top_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-
-# The layout leaves the scan enable free, so that repair sees the shift paths
-# too. Sign-off holds it by case analysis in each mode.
-unset_case_analysis [get_ports scan_en]
+source $::env(PNR_HOOKS)
 
 # PORT BUFFERS
 # The comparator inputs are buffered in the band of rows along the south edge,
@@ -38,11 +35,17 @@ foreach cell [get_cells -of_objects [get_nets -of_objects [get_ports {cmp_data[*
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SCAN CHAINS
+# The top's four chains are stitched by location on the first placement, and
+# the cells are placed again from there with the chain wires in view.
+source flow/scan/scan_stitch.tcl
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
 # ELECTRICAL AND SETUP REPAIR
 # Wires across the strip run up to 4.8 mm, so setup is repaired here already,
 # on ideal clocks, ahead of the clock tree.
 estimate_parasitics -placement
-repair_design
+repair_design {*}[tool_options repair_design]
 repair_timing -setup
 
 # DETAILED PLACEMENT

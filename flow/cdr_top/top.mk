@@ -1,15 +1,21 @@
-.PHONY: views-top synth-top floorplan-top pdn-top place-top early-top clean-top
+.PHONY: views-top synth-top floorplan-top pdn-top place-top cts-top grt-top route-top final-top gds-top \
+    pictures-top signoff-top early-top check-floorplan-top check-floorplan-top-bad clean-top
 
 TOP_BUILD ?= build/cdr_top
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
 TOP_FLOW := flow/cdr_top
 TOP_SDC := constraints/cdr_top_func.sdc constraints/cdr_top_shift.sdc
-TOP_SETUP := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/straps.tcl tools/tools.mk
+TOP_SETUP := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/straps.tcl tools/tools.mk tools/pnr_hooks.tcl
+TOP_LAYOUT := $(TOP_FLOW)/cells.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/balance.tcl
+TOP_SCAN := flow/scan/scan_replace.tcl flow/scan/scan_stitch.tcl
 export TOP_BUILD
 
 # PARTITION VIEWS
-# The top is built on views of the placed partition, one Liberty file per corner.
-CHAN_VIEW_SOURCE ?= $(CHAN_BUILD)/place.odb
+# The top is built on views of the routed and stitched partition, one Liberty
+# file per corner, and they are written again whenever its database changes.
+# The partition's results enter only through content sums, never as
+# prerequisites, so that no target of the top rebuilds the partition.
+CHAN_VIEW_SOURCE ?= $(CHAN_BUILD)/route.odb
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_VIEW_FILES := $(TOP_VIEWS)/cdr_chan.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/cdr_chan_$(corner).lib)
 export TOP_VIEWS
@@ -18,8 +24,6 @@ views-top: $(TOP_VIEW_FILES)
 
 $(TOP_VIEWS)/views.sums: FORCE
 	$(call content_sums,$(CHAN_VIEW_SOURCE) $(CHAN_SDC) $(TOP_FLOW)/views.tcl $(TOP_SETUP))
-
-$(TOP_VIEWS)/views.sums: $(CHAN_VIEW_SOURCE)
 
 $(TOP_VIEWS)/cdr_chan_%.lib: $(TOP_VIEWS)/views.sums
 	@mkdir -p $(TOP_BUILD)/logs
@@ -45,29 +49,102 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sums
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 pdn-top: $(TOP_BUILD)/pdn.odb
 place-top: $(TOP_BUILD)/place.odb
+cts-top: $(TOP_BUILD)/cts.odb
+grt-top: $(TOP_BUILD)/grt.odb
+route-top: $(TOP_BUILD)/route.odb
+final-top: $(TOP_BUILD)/final.def
 
 $(TOP_BUILD)/floorplan.sums: FORCE
-	$(call content_sums,$(TOP_BUILD)/synth.v $(TOP_VIEWS)/cdr_chan.lef $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/floorplan.tcl)
+	$(call content_sums,$(TOP_BUILD)/synth.v $(TOP_VIEWS)/cdr_chan.lef $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/floorplan.tcl \
+	    flow/scan/scan_replace.tcl)
 
 $(TOP_BUILD)/pdn.sums: FORCE
 	$(call content_sums,$(TOP_BUILD)/floorplan.def $(TOP_SETUP) $(TOP_FLOW)/pdn.tcl)
 
 $(TOP_BUILD)/place.sums: FORCE
-	$(call content_sums,$(TOP_BUILD)/pdn.def $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/place.tcl)
+	$(call content_sums,$(TOP_BUILD)/pdn.def $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/place.tcl flow/scan/scan_stitch.tcl)
+
+$(TOP_BUILD)/cts.sums: FORCE
+	$(call content_sums,$(TOP_BUILD)/place.def $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(TOP_LAYOUT))
+
+$(TOP_BUILD)/grt.sums: FORCE
+	$(call content_sums,$(TOP_BUILD)/cts.def $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/grt.tcl $(TOP_LAYOUT))
+
+$(TOP_BUILD)/route.sums: FORCE
+	$(call content_sums,$(TOP_BUILD)/grt.def $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/route.tcl $(TOP_LAYOUT))
 
 $(TOP_BUILD)/floorplan.sums: $(TOP_BUILD)/synth.v $(TOP_VIEW_FILES)
 $(TOP_BUILD)/pdn.sums: $(TOP_BUILD)/floorplan.odb
 $(TOP_BUILD)/place.sums: $(TOP_BUILD)/pdn.odb
+$(TOP_BUILD)/cts.sums: $(TOP_BUILD)/place.odb
+$(TOP_BUILD)/grt.sums: $(TOP_BUILD)/cts.odb
+$(TOP_BUILD)/route.sums: $(TOP_BUILD)/grt.odb
 
 # Each layout stage writes a database and a DEF of the same name.
 $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.sums
 	@mkdir -p $(TOP_BUILD)/logs
 	$(PNR) $(TOP_FLOW)/$*.tcl > $(TOP_BUILD)/logs/$*.log 2>&1 \
 	    || { tail -30 $(TOP_BUILD)/logs/$*.log; exit 1; }
+	$(call clean_log,$(TOP_BUILD)/logs/$*.log,$(PNR_LOG_FAILURES))
 
-# EARLY SIGN-OFF
+# FINAL LAYOUT
+# Sign-off and the GDS read a DEF written from the saved routed database.
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/route.odb $(TOP_FLOW)/final.tcl
+	$(PNR) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/logs/final.log; exit 1; }
+
+# The partition's own GDS goes into the top's in place of its abstract.
+gds-top: $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/gds.sums: FORCE
+	$(call content_sums,$(TOP_BUILD)/final.def $(TOP_FLOW)/stream_gds.py $(TOP_VIEWS)/cdr_chan.lef $(CHAN_BUILD)/final.gds)
+
+$(TOP_BUILD)/gds.sums: $(TOP_BUILD)/final.def
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sums
+	$(LAYOUT_PYTHON) $(TOP_FLOW)/stream_gds.py --def $(TOP_BUILD)/final.def --lef $(TOP_VIEWS)/cdr_chan.lef \
+	    --block-gds $(CHAN_BUILD)/final.gds --out $@ \
+	    > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/gds.log; exit 1; }
+
+# PICTURES
+pictures-top: doc/figures/cdr_top_placed.png doc/figures/cdr_top_routed.png
+
+doc/figures/cdr_top_placed.png: $(TOP_BUILD)/place.def $(TOP_FLOW)/picture.tcl
+	@mkdir -p doc/figures
+	PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(LAYOUT_VIEWER) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_placed.log 2>&1
+
+doc/figures/cdr_top_routed.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
+	@mkdir -p doc/figures
+	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(LAYOUT_VIEWER) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_routed.log 2>&1
+
+# SIGN-OFF
+signoff-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
+	$(SIGNOFF) run signoff/cdr_top.toml --out $(TOP_BUILD)/signoff_full -j $(FLOW_THREADS)
+
 early-top: $(TOP_BUILD)/place.odb
-	$(SIGNOFF) run signoff/cdr_top.toml --early $(TOP_BUILD)/place.def --out $(TOP_BUILD)/signoff_early
+	$(SIGNOFF) run signoff/cdr_top.toml --early $(TOP_BUILD)/place.def --out $(TOP_BUILD)/signoff_early \
+	    -j $(FLOW_THREADS)
+
+# FLOORPLAN CHECK
+check-floorplan-top: $(TOP_BUILD)/floorplan.odb
+	@mkdir -p $(TOP_BUILD)/reports
+	python3 scripts/check_top_floorplan.py --def $(TOP_BUILD)/floorplan.def --lef $(TOP_VIEWS)/cdr_chan.lef \
+	    --config $(TOP_FLOW)/config.tcl
+
+# The same check on a copy of the floorplan DEF with the low fail log macro moved
+# east over u_chan1's north pins, which must fail (exit status 1; a crash
+# gives 2).
+check-floorplan-top-bad: $(TOP_BUILD)/floorplan.odb
+	@mkdir -p $(TOP_BUILD)/reports
+	python3 scripts/check_top_floorplan.py --def $(TOP_BUILD)/floorplan.def --lef $(TOP_VIEWS)/cdr_chan.lef \
+	    --config $(TOP_FLOW)/config.tcl --spoil $(TOP_BUILD)/floorplan_spoiled.def \
+	    > $(TOP_BUILD)/reports/check_floorplan_spoiled.txt; \
+	    status=$$?; cat $(TOP_BUILD)/reports/check_floorplan_spoiled.txt; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL  macro halos clear of partition pins' \
+	        $(TOP_BUILD)/reports/check_floorplan_spoiled.txt; \
+	    then echo "spoiled floorplan failed as it must"; else echo "spoiled floorplan was not caught"; exit 1; fi
 
 clean-top:
 	rm -rf $(TOP_BUILD)

@@ -31,10 +31,30 @@ set constraints [file join $out cdr_chan_views_$corner.sdc]
 set target [open $constraints w]
 copy_constraints constraints/cdr_chan_func.sdc $target
 close $target
-read_sdc $constraints
 
+# The partition's clock trees are built, so the view carries their insertion
+# delay (clock tree path arcs) and the port budgets count from the mean
+# register arrival.
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+
+# A routed partition is extracted; a placed one has estimated wires.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    write_spef [file join $out cdr_chan_$corner.spef]
+    read_spef [file join $out cdr_chan_$corner.spef]
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name cdr_chan_$corner -cell_name cdr_chan [file join $out cdr_chan_$corner.lib]
 

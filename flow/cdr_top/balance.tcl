@@ -1,0 +1,134 @@
+# CLOCK BALANCE
+# Every register of the top and of the partitions is brought to the arrival of
+# the latest group. A group is a partition (its registers arrive at its clock
+# pins plus the tree inside it, from its view) or one of the top's head
+# buffers with the tree below it. Delay cells go in front of a partition's
+# three clock pins alike, or in front of a head, so a whole group moves at
+# once and its own tree stays as built.
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+proc partition_arrival {index corner} {
+    mean [lmap clock {wclk lclk hclk} {
+        expr {[clock_arrival $clock [get_pins u_chan$index/$clock] $corner] + [internal_latency $clock $corner]}
+    }]
+}
+
+# Clock pins of registers and SRAMs below a cell, through the buffers of the tree.
+proc sinks_below {inst} {
+    set found {}
+    set net [[$inst findITerm X] getNet]
+    foreach iterm [input_loads $net] {
+        set load [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$load getMaster] getName]]} {
+            lappend found {*}[sinks_below $load]
+        } else {
+            lappend found [list [$load getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    return $found
+}
+
+# The head buffers that the tree stage put in, with the clock of each.
+proc clock_heads {} {
+    set heads {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^(leaf\d|leaf_log|leaf_ahb)_(w|l|h)clk_top$} $name -> leaf clock]} {
+            dict set heads $name ${clock}clk
+        } elseif {[regexp {^(leaf\d|leaf_log|leaf_ahb|hub)_registers$} $name]} {
+            dict set heads $name wclk
+        } elseif {$name eq "lclk_out_driver"} {
+            dict set heads $name lclk
+        } elseif {$name eq "hclk_out_driver"} {
+            dict set heads $name hclk
+        }
+    }
+    return $heads
+}
+
+proc head_arrival {name clock corner} {
+    set inst [$::block findInst $name]
+    set sinks [expr {[string match *_driver $name] ? [list [list $name X]] : [sinks_below $inst]}]
+    set times {}
+    foreach sink $sinks {
+        set time [clock_arrival $clock [get_pins [string map {[ \\[ ] \\]} [lindex $sink 0]]/[lindex $sink 1]] $corner]
+        if {$time ne ""} { lappend times $time }
+    }
+    mean $times
+}
+
+proc pad_cell_for {gap} {
+    set pad_cell ""
+    set best $gap
+    dict for {cell delay} $::clock_pad_cells {
+        if {abs($gap - $delay) < $best} {
+            set pad_cell $cell
+            set best [expr {abs($gap - $delay)}]
+        }
+    }
+    return $pad_cell
+}
+
+# One round at the slow corner: pads the partitions first, then each head, up
+# to the latest group. Returns the aim.
+proc balance_clocks {tag} {
+    set heads [clock_heads]
+    set arrivals {}
+    for {set index 0} {$index < 4} {incr index} {
+        dict set arrivals chan$index [partition_arrival $index slow]
+    }
+    dict for {name clock} $heads {
+        dict set arrivals $name [head_arrival $name $clock slow]
+    }
+    set aim [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts [format "clock balance %s: aim %.3f ns, set by %s" $tag $aim \
+        [lindex [lsort -stride 2 -index 1 -real -decreasing $arrivals] 0]]
+
+    for {set index 0} {$index < 4} {incr index} {
+        for {set pad 0} {$pad < 3} {incr pad} {
+            set gap [expr {$aim - [partition_arrival $index slow]}]
+            set cell [expr {$gap > $::clock_pad_tolerance ? [pad_cell_for $gap] : ""}]
+            if {$cell eq ""} break
+            foreach clock {wclk lclk hclk} {
+                set pin [[$::block findInst u_chan$index] findITerm $clock]
+                set gate [[lindex [lmap iterm [[$pin getNet] getITerms] {
+                    expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+                }] 0] getInst]
+                lassign [extent [list $gate]] x y
+                drive_loads $cell chan${index}_${clock}_pad_${tag}$pad $x $y [list $pin]
+            }
+            puts [format "clock balance %s: u_chan%d %.3f ns early, %s before its clock pins" $tag $index $gap $cell]
+            detailed_placement
+            estimate_parasitics {*}$::parasitics_source
+        }
+    }
+
+    dict for {name clock} $heads {
+        for {set pad 0} {$pad < 4} {incr pad} {
+            set gap [expr {$aim - [head_arrival $name $clock slow]}]
+            set cell [expr {$gap > $::clock_pad_tolerance ? [pad_cell_for $gap] : ""}]
+            if {$cell eq ""} break
+            set head [$::block findInst $name]
+            lassign [extent [list $head]] x y
+            drive_loads $cell ${name}_pad_${tag}$pad $x $y [list [$head findITerm A]]
+            puts [format "clock balance %s: %s %.3f ns early, %s added" $tag $name $gap $cell]
+            detailed_placement
+            estimate_parasitics {*}$::parasitics_source
+        }
+    }
+    for {set index 0} {$index < 4} {incr index} {
+        puts [format "clock balance %s: u_chan%d registers at %.3f ns" $tag $index [partition_arrival $index slow]]
+    }
+    dict for {name clock} $heads {
+        puts [format "clock balance %s: %s at %.3f ns" $tag $name [head_arrival $name $clock slow]]
+    }
+
+    # Heads and delay cells stay as they are from here on.
+    foreach inst [$::block getInsts] {
+        if {[dict exists $heads [$inst getName]] || [string match *_pad* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    return $aim
+}

@@ -1,0 +1,117 @@
+source flow/cdr_top/config.tcl
+source flow/cdr_top/libraries.tcl
+source flow/cdr_top/clock_report.tcl
+source flow/cdr_top/balance.tcl
+set build_dir $::env(TOP_BUILD)
+source $::env(PNR_HOOKS)
+
+set flow_corners {slow fast}
+read_corner_libraries $flow_corners
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/cdr_top_func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+source flow/cdr_top/cells.tcl
+
+# PARTITION ANTENNAS
+# The checker sees only the partition's abstract, while the layout under it
+# adds metal to every net that crosses its edge. A diode stands beside each
+# input of a partition and beside each gate input that a partition drives.
+set diodes 0
+foreach chan [$block getInsts] {
+    if {[[$chan getMaster] getName] ne "cdr_chan"} continue
+    foreach iterm [$chan getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$iterm isInputSignal]} {
+            set targets [list $iterm]
+        } else {
+            set targets [input_loads $net]
+        }
+        foreach target $targets {
+            set box [[$target getMTerm] getBBox]
+            lassign [[$target getInst] getLocation] x y
+            set pin_x [um [expr {$x + ([$box xMin] + [$box xMax]) / 2}]]
+            set pin_y [um [expr {$y + ([$box yMin] + [$box yMax]) / 2}]]
+            if {[[$target getInst] getName] eq [$chan getName]} {
+                set box [$target getBBox]
+                set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+                set pin_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+            set diode [odb::dbInst_create $block [$db findMaster $antenna_diode] partition_diode_$diodes]
+            [$diode findITerm A] connect $net
+            place_cell $diode $pin_x $pin_y
+            incr diodes
+        }
+    }
+}
+global_connect
+detailed_placement
+puts "partition antennas: $diodes diodes"
+
+# GLOBAL ROUTE
+# Without -allow_congestion the stage stops on any overflow.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+file mkdir $build_dir/reports
+global_route -congestion_report_file $build_dir/reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "timing on global routes before repair"
+report_clock_arrivals $flow_corners
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# CLOCK BALANCE ON GLOBAL ROUTES
+# The trunk, the H-tree and the trees below the leaves come out longer and less
+# even on global routes than on placement estimates, so the groups are brought
+# together once more before repair.
+global_route -start_incremental
+set parasitics_source {-global_routing}
+balance_clocks grt
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_arrivals $flow_corners
+
+# TIMING REPAIR
+global_route -start_incremental
+repair_design {*}[tool_options repair_design]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+# Diodes go on the nets that the global routes show to break the ratio, with
+# a margin for the detailed routes to come. A 10% margin left one register bus
+# net to u_chan0 at a ratio of 214 against 200 in sign-off's check.
+repair_antennas $antenna_diode -ratio_margin 20
+check_placement
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_clock_arrivals $flow_corners
+report_clock_skew
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner $flow_corners {
+    puts "corner $corner"
+    foreach clock {wclk lclk hclk lclk_out hclk_out} {
+        puts "worst setup slack to $clock at $corner"
+        report_checks -path_delay max -scene $corner -to [get_clocks $clock] -format end
+    }
+    report_checks -path_delay min -scene $corner -group_path_count 1 -format end
+}
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# RESULTS
+write_db $build_dir/grt.odb
+write_def $build_dir/grt.def
