@@ -185,3 +185,24 @@ early-top-synth: $(TOP_BUILD)/synth.v
 
 ci:
 	bash scripts/ci.sh
+
+# SIGN-OFF OF BOTH LEVELS
+# Rebuilds both levels to GDS and runs the sign-off command on each, the flat
+# timing across the hierarchy, the floorplan checks, the scan shift simulation
+# and the four-state reset simulation.
+.PHONY: signoff scan-chan scan-chan-bad
+signoff:
+	bash scripts/signoff_all.sh
+
+# SCAN SHIFT SIMULATION
+# Through every chain of the routed partition, and on a copy with two scan
+# inputs swapped, which must fail.
+scan-chan: $(CHAN_BUILD)/final.def
+	python3 tests/scan/scan_sim.py --top cdr_chan --netlist $(CHAN_BUILD)/final.v \
+	    --chains $(CHAN_BUILD)/scan_chains.tsv --reference $(CHAN_BUILD)/synth.v \
+	    --build $(CHAN_BUILD)/scan_sim --threads $(FLOW_THREADS)
+
+scan-chan-bad: $(CHAN_BUILD)/final.def
+	python3 tests/scan/scan_sim.py --top cdr_chan --netlist $(CHAN_BUILD)/final.v \
+	    --chains $(CHAN_BUILD)/scan_chains.tsv --reference $(CHAN_BUILD)/synth.v \
+	    --build $(CHAN_BUILD)/scan_sim_spoiled --spoil --threads $(FLOW_THREADS)

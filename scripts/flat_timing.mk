@@ -4,10 +4,12 @@
 FLAT_BUILD ?= build/flat_timing
 FLAT_CORNERS ?= slow fast
 FLAT_THREADS ?= 2
-FLAT_CHAN_NETLIST ?= $(CHAN_BUILD)/final.v
-FLAT_CHAN_SPEF ?= $(CHAN_BUILD)/{corner}.spef
-FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
-FLAT_TOP_SPEF ?= $(TOP_BUILD)/{corner}.spef
+# The netlists and parasitics are those that each level's sign-off run wrote
+# from its final layout, so the flat timing sees what sign-off timed.
+FLAT_CHAN_NETLIST ?= $(CHAN_BUILD)/signoff_full/layout/final.v
+FLAT_CHAN_SPEF ?= $(CHAN_BUILD)/signoff_full/parasitics/{library}.spef
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/signoff_full/layout/final.v
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/signoff_full/parasitics/{library}.spef
 FLAT_SDC ?= constraints/cdr_top_func.sdc
 
 .PHONY: flat-timing

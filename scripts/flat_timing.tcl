@@ -53,8 +53,10 @@ foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist 
 }
 set chan_netlist $::env(FLAT_CHAN_NETLIST)
 set top_netlist $::env(FLAT_TOP_NETLIST)
-set chan_spef [string map [list "{corner}" $corner] $::env(FLAT_CHAN_SPEF)]
-set top_spef [string map [list "{corner}" $corner] $::env(FLAT_TOP_SPEF)]
+# {library} stands for the kit's corner name, as sign-off names its parasitics.
+set spef_names [list "{corner}" $corner "{library}" $cell_corner($corner)]
+set chan_spef [string map $spef_names $::env(FLAT_CHAN_SPEF)]
+set top_spef [string map $spef_names $::env(FLAT_TOP_SPEF)]
 set sdc_file $::env(FLAT_SDC)
 foreach file [concat $liberty_files [list $chan_netlist $top_netlist $chan_spef $top_spef $sdc_file]] {
     if {![file isfile $file] || [file size $file] == 0} {

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Both levels from the committed files to GDS, then every sign-off step.
+# Each step runs even when an earlier one fails; the summary line counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${SIGNOFF_THREADS:-12}
+logs=build/signoff_all
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+        tail -15 "$logs/$name.log"
+    fi
+}
+
+# The sign-off command exits 0 for an open run too, so its verdict line is read.
+verdict() {
+    local level=$1
+    make "signoff-$level" FLOW_THREADS="$threads"
+    tail -1 "build/cdr_$level/signoff_full/report.json" > /dev/null || return 1
+    grep -q '"verdict": *"PASS"' "build/cdr_$level/signoff_full/report.json"
+}
+
+# PARTITION
+step build-chan make gds-chan views-chan pictures-chan FLOW_THREADS="$threads"
+step signoff-chan verdict chan
+step floorplan-check-chan make check-floorplan-chan check-floorplan-chan-bad FLOW_THREADS="$threads"
+step scan-chan make scan-chan scan-chan-bad FLOW_THREADS="$threads"
+
+# TOP
+step build-top make gds-top pictures-top FLOW_THREADS="$threads"
+step signoff-top verdict top
+step floorplan-check-top make check-floorplan-top check-floorplan-top-bad FLOW_THREADS="$threads"
+
+# ACROSS THE HIERARCHY
+step flat-timing make flat-timing
+step fourstate make fourstate
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+    echo "failed steps: ${failures[*]}"
+    exit 1
+fi
