@@ -258,9 +258,9 @@ clocks, the insertion delay budget and the IR-drop split.
 What covers each finding
 ------------------------
 
-No covering test or run has passed yet, so every row above is still open. The
-testbench plan has not been written, so the testbench runs are named by their
-scenario.
+The state below is that of the commit which last changed this table. The
+testbench runs are those of the test plan, and each passed on the RTL of that
+commit in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -268,22 +268,30 @@ scenario.
    * - Covering test or run
      - Rows
      - State
-   * - Testbench runs named above
+   * - Testbench runs ``resets`` (R3, S3, S6), ``range`` (R6), ``align`` and
+       ``offsets`` (R7), ``dead`` (R8, S1, S2), ``ssc`` (S1), ``burst`` (S4),
+       ``pattern`` (S5), ``fails`` (S6)
      - R3, R6, R7, R8, S1 to S6
-     - not written (the testbench is in progress)
-   * - Flat timing script
-     - R1, R10, S7
-     - not written
-   * - Floorplan check in CI
-     - R2, R9
-     - the partition's check exists and has not run on a placed design, the
-       top's check (macros against partition pins, pitch) is not written
-   * - Four-state simulation through the resets
+     - all ten runs pass
+   * - Four-state simulation through the resets (``make fourstate``)
      - R4, S3
-     - not written
-   * - Scan shift simulation
-     - R5
-     - not written
+     - all 27 cases pass; it failed on five broken copies of the RTL
+   * - Ready-release assertions in ``top_resets``
+     - S7
+     - hold in every testbench run; one fired on a broken release
+   * - Scan shift simulation and the stitch's own checks
+     - R5, S8
+     - pass on the stitched partition, fail on a copy with two scan inputs
+       swapped; the top's chains are checked by the stitch's read-back only
+   * - Floorplan checks of both levels
+     - R2, R9
+     - pass on both placed levels, and fail on spoiled copies
+   * - Flat timing script
+     - R1, R10, S7, S8
+     - written and seen to fail on bad inputs; not yet run on both routed
+       levels together
    * - Sign-off timing, port budgets and grid check
      - R1, R3, R9, R10, S7
-     - not run (no routed database yet)
+     - the partition's whole run is clean on timing and grid; the top's first
+       whole run failed only on scan-port paths that the port gates remove, and
+       is being repeated

@@ -35,8 +35,8 @@ signoff_verdict() {
 }
 
 # FUNCTION
-step lock-design-bench-chan signoff_verdict "$logs/signoff_chan" signoff/cdr_chan.toml --only lock,design,bench
-step lock-design-bench-top signoff_verdict "$logs/signoff_top" signoff/cdr_top.toml --only lock,design,bench
+step function-chan signoff_verdict "$logs/signoff_chan" signoff/cdr_chan.toml --only lock,design,bench,coverage,mutants
+step function-top signoff_verdict "$logs/signoff_top" signoff/cdr_top.toml --only lock,design,bench,coverage,mutants
 step fourstate make fourstate
 
 # PARTITION FLOW THROUGH PLACEMENT
@@ -47,8 +47,12 @@ step early-chan make early-chan FLOW_THREADS="$threads"
 # PLACED PARTITION AGAINST ITS RTL
 step equiv-chan make equiv-chan FLOW_THREADS="$threads"
 
-# TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
-step early-top make early-top-synth FLOW_THREADS="$threads"
+# TOP CONSTRAINTS AND FLOORPLAN
+# CI places only the partition, so the top is synthesized on views of the
+# placed partition.
+placed_views=CHAN_VIEW_SOURCE=build/cdr_chan/place.odb
+step early-top make early-top-synth "$placed_views" FLOW_THREADS="$threads"
+step floorplan-check-top make check-floorplan-top check-floorplan-top-bad "$placed_views" FLOW_THREADS="$threads"
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
