@@ -41,6 +41,8 @@ module cdr_top (
   logic       lclk_edge;
   logic       hclk_edge;
   logic       divider_reset_n;
+  logic [15:0] chan_scan_in;
+  logic [15:0] chan_scan_out;
   logic [3:0] chan_wclk;
   logic [3:0] chan_lclk;
   logic [3:0] chan_hclk;
@@ -218,8 +220,8 @@ module cdr_top (
     .reg_ready  (reg_ready[0]),
     .reg_error  (reg_error[0]),
     .reg_rdata  (reg_rdata[31:0]),
-    .scan_in    (scan_in[3:0]),
-    .scan_out   (scan_out[3:0]),
+    .scan_in    (chan_scan_in[3:0]),
+    .scan_out   (chan_scan_out[3:0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode)
   );
@@ -280,8 +282,8 @@ module cdr_top (
     .reg_ready  (reg_ready[1]),
     .reg_error  (reg_error[1]),
     .reg_rdata  (reg_rdata[63:32]),
-    .scan_in    (scan_in[7:4]),
-    .scan_out   (scan_out[7:4]),
+    .scan_in    (chan_scan_in[7:4]),
+    .scan_out   (chan_scan_out[7:4]),
     .scan_en    (scan_en),
     .test_mode  (test_mode)
   );
@@ -342,8 +344,8 @@ module cdr_top (
     .reg_ready  (reg_ready[2]),
     .reg_error  (reg_error[2]),
     .reg_rdata  (reg_rdata[95:64]),
-    .scan_in    (scan_in[11:8]),
-    .scan_out   (scan_out[11:8]),
+    .scan_in    (chan_scan_in[11:8]),
+    .scan_out   (chan_scan_out[11:8]),
     .scan_en    (scan_en),
     .test_mode  (test_mode)
   );
@@ -404,8 +406,8 @@ module cdr_top (
     .reg_ready  (reg_ready[3]),
     .reg_error  (reg_error[3]),
     .reg_rdata  (reg_rdata[127:96]),
-    .scan_in    (scan_in[15:12]),
-    .scan_out   (scan_out[15:12]),
+    .scan_in    (chan_scan_in[15:12]),
+    .scan_out   (chan_scan_out[15:12]),
     .scan_en    (scan_en),
     .test_mode  (test_mode)
   );
@@ -510,7 +512,12 @@ module cdr_top (
   );
 
   // SCAN
-  // Chains 16 to 19 are the top's own and are stitched after placement.
+  // The partitions' chains pass AND gates with scan_en on the way in and out.
+  // Functional mode holds scan_en low, so it times no path across the top to or
+  // from a partition's chain. Chains 16 to 19 are the top's own and are
+  // stitched, and gated the same way, after placement.
+  assign chan_scan_in = scan_in[15:0] & {16{scan_en}};
+  assign scan_out[15:0] = chan_scan_out & {16{scan_en}};
   assign scan_out[19:16] = 4'd0;
 
 endmodule
