@@ -63,3 +63,4 @@ reason = "lockup latches where one of the top's scan chains passes from one cloc
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the AHB-Lite slave tells a transfer (NONSEQ or SEQ) from none (IDLE or BUSY) by htrans[1] alone, and serves NONSEQ and SEQ alike"
+

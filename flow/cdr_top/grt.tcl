@@ -79,7 +79,10 @@ report_clock_arrivals $flow_corners
 
 # TIMING REPAIR
 global_route -start_incremental
-repair_design {*}[tool_options repair_design]
+# Margins keep the fail log SRAMs' 64 fF output limit and the long strip
+# wires inside their limits after routing, which the first routed top broke
+# by 7 fF and 17 ps.
+repair_design -slew_margin 10 -cap_margin 15 {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -45,7 +45,10 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 # Wires across the strip run up to 4.8 mm, so setup is repaired here already,
 # on ideal clocks, ahead of the clock tree.
 estimate_parasitics -placement
-repair_design {*}[tool_options repair_design]
+# Margins keep the fail log SRAMs' 64 fF output limit and the long strip
+# wires inside their limits after routing, which the first routed top broke
+# by 7 fF and 17 ps.
+repair_design -slew_margin 10 -cap_margin 15 {*}[tool_options repair_design]
 repair_timing -setup
 
 # DETAILED PLACEMENT

@@ -14,14 +14,18 @@ read_db $::env(CHAN_VIEW_SOURCE)
 
 # CONSTRAINTS
 # set_driving_cell names the slow library and would count a port driver into
-# every arc of every corner's view, so the views are written without it.
+# every arc of every corner's view, so the views are written without it. The
+# views also serve the top's shift mode, so scan_en is left free: the scan
+# ports then keep their arcs, and the top's own case analysis on scan_en
+# chooses the mode.
 proc copy_constraints {path target} {
     set source [open $path]
     foreach line [split [read $source] "\n"] {
         set words [string trim $line]
         if {[regexp {^source\s+(constraints/\S+)$} $words -> nested]} {
             copy_constraints $nested $target
-        } elseif {![string match "set_driving_cell*" $words]} {
+        } elseif {![string match "set_driving_cell*" $words]
+                  && ![regexp {^set_case_analysis\s+0\s+\[get_ports scan_en\]} $words]} {
             puts $target $line
         }
     }

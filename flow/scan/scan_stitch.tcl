@@ -256,8 +256,10 @@ proc entry_net {bterm} {
 # each scan_out port one right before it. Functional mode holds scan_en at 0
 # by case analysis, so both ends of every chain are constant there and the
 # timer drops the port paths of the chains, which carry nothing in that mode.
-# Each gate is put beside its port.
-set gate_master [$db findMaster sg13g2_and2_1]
+# Each gate is put beside its port. The gate drives the whole wire to the
+# chain's first or from its last flop, up to 4 mm at the top, so it has the
+# stronger output.
+set gate_master [$db findMaster sg13g2_and2_2]
 set scan_enable_net [entry_net [$block findBTerm scan_en]]
 set port_gates {}
 
@@ -283,14 +285,23 @@ proc port_gate {name input bterm} {
 }
 
 # The gate takes every load of the scan_in port's net, past any port buffer,
-# and its output net is returned.
+# and its output net is returned. A delay cell ahead of the gate holds the
+# shift-mode hold check at the chain's first flop, which counts from the mean
+# clock arrival and which the top's first chain missed by 0.09 ns without it.
+set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
+
 proc gate_input {bterm index} {
     set net [entry_net $bterm]
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
-    set output [port_gate "scan_in_gate_$index" $net $bterm]
+    set delay [odb::dbInst_create $::block $::delay_master "scan_in_delay_$index"]
+    set delayed [odb::dbNet_create $::block "scan_in_delay_${index}_x"]
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $delayed
+    place_beside $delay $bterm
+    set output [port_gate "scan_in_gate_$index" $delayed $bterm]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $output
@@ -316,13 +327,9 @@ proc gate_output {bterm net index} {
     }
 }
 
-# Chains that pass a partition get their gates between the ports and the
-# partition's pins. The partition gates its own ports as well.
-dict for {index ports} $passing_ports {
-    lassign $ports scan_in scan_out
-    gate_input $scan_in $index
-    gate_output $scan_out [$scan_out getNet] $index
-}
+# Chains that pass a partition are gated inside the partition, at its own
+# ports, and get no second gate here: a gate at the top would also change the
+# partition's inputs in functional mode against the synthesized netlist.
 
 # Chains of this level
 set lockups 0
@@ -411,15 +418,18 @@ foreach members $chains {index ports} $chain_ports {
     }
 }
 
-# A chain that passes a partition runs from the scan_in port through its gate
-# to the partition's pin, and from the partition's pin through its gate to
-# the scan_out port.
+# A chain that passes a partition runs from the scan_in port to the
+# partition's pin and from the partition's pin to the scan_out port, through
+# buffers alone.
 dict for {index ports} $passing_ports {
     lassign $ports scan_in scan_out block_in block_out
-    if {[through_gate [source_of [$scan_out getNet]] "chain $index"] ne $block_out} {
+    if {[source_of [$scan_out getNet]] ne $block_out} {
         error "chain $index does not reach [$scan_out getName] from [[$block_out getInst] getName]"
     }
-    check_entry $scan_in [source_of [$block_in getNet]] "chain $index"
+    set loads [loads_of [$scan_in getNet]]
+    if {[llength $loads] != 1 || [lindex $loads 0] ne $block_in} {
+        error "chain $index: [$scan_in getName] does not reach [[$block_in getInst] getName] alone"
+    }
 }
 
 # The scan controls come straight from their ports through buffers alone, and
@@ -464,5 +474,4 @@ foreach members $chains {index ports} $chain_ports {
         [llength $members] $changes $wire [[lindex $ports 0] getName] [[lindex $ports 1] getName]]
 }
 puts "scan: $flop_count flops in $chain_count chains, $lockups lockup latches, [dict size $domains] clock domains"
-puts "scan: [dict size $port_gates] scan_en gates at the scan ports, [expr {2 * [dict size $passing_ports]}] of them\
-    on [dict size $passing_ports] chains through partitions"
+puts "scan: [dict size $port_gates] scan_en gates at the scan ports, [dict size $passing_ports] chains through partitions"
