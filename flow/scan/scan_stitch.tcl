@@ -285,23 +285,14 @@ proc port_gate {name input bterm} {
 }
 
 # The gate takes every load of the scan_in port's net, past any port buffer,
-# and its output net is returned. A delay cell ahead of the gate holds the
-# shift-mode hold check at the chain's first flop, which counts from the mean
-# clock arrival and which the top's first chain missed by 0.09 ns without it.
-set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
-
+# and its output net is returned.
 proc gate_input {bterm index} {
     set net [entry_net $bterm]
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
-    set delay [odb::dbInst_create $::block $::delay_master "scan_in_delay_$index"]
-    set delayed [odb::dbNet_create $::block "scan_in_delay_${index}_x"]
-    [$delay findITerm A] connect $net
-    [$delay findITerm X] connect $delayed
-    place_beside $delay $bterm
-    set output [port_gate "scan_in_gate_$index" $delayed $bterm]
+    set output [port_gate "scan_in_gate_$index" $net $bterm]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $output
@@ -331,13 +322,34 @@ proc gate_output {bterm net index} {
 # ports, and get no second gate here: a gate at the top would also change the
 # partition's inputs in functional mode against the synthesized netlist.
 
+# A delay cell beside the chain's first flop holds the shift-mode hold check
+# there, which counts from the mean clock arrival and which the top's first
+# chain missed by 0.09 ns without it. It sits away from the port, where the
+# port buffers would replace it.
+set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
+
+proc hold_delay {net index first} {
+    set delay [odb::dbInst_create $::block $::delay_master "scan_in_delay_$index"]
+    set delayed [odb::dbNet_create $::block "scan_in_delay_${index}_x"]
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $delayed
+    set box [$first getBBox]
+    $delay setLocation [$box xMin] [$box yMin]
+    $delay setPlacementStatus PLACED
+
+    # Functional mode holds its input constant, and design repair removes
+    # buffers on constant nets unless they are kept.
+    $delay setDoNotTouch 1
+    return $delayed
+}
+
 # Chains of this level
 set lockups 0
 set records {}
 foreach members $chains {index ports} $chain_ports {
     lassign $ports scan_in scan_out
     set previous NULL
-    set net [gate_input $scan_in $index]
+    set net [hold_delay [gate_input $scan_in $index] $index [lindex $members 0]]
     set position 0
     foreach inst $members {
         if {$previous ne "NULL" && [dict get $domain_of $previous] ne [dict get $domain_of $inst]} {
