@@ -446,7 +446,38 @@ dict for {index ports} $passing_ports {
 
 # The scan controls come straight from their ports through buffers alone, and
 # reach only scan enables, clock gate test pins and the port gates, so no flop
-# holds or shifts them.
+# holds or shifts them. At the top, the RTL's own gates between the scan ports
+# and the partitions' scan pins take scan_en as well: a two-input cell whose
+# output reaches only a partition's scan_in pin or a scan_out port.
+proc chain_gate_ends {net} {
+    set ends {}
+    foreach bterm [$net getBTerms] { lappend ends [$bterm getName] }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            lappend ends {*}[chain_gate_ends [[lindex [signal_iterms $inst out] 0] getNet]]
+        } elseif {[[$inst getMaster] isBlock]} {
+            lappend ends "block:[[$iterm getMTerm] getName]"
+        } else {
+            lappend ends "cell:[$inst getName]"
+        }
+    }
+    return $ends
+}
+
+proc is_chain_gate {inst} {
+    if {[$inst getMaster] isBlock} { return 0 }
+    set outputs [signal_iterms $inst out]
+    if {[llength [signal_iterms $inst in]] != 2 || [llength $outputs] != 1} { return 0 }
+    set ends [chain_gate_ends [[lindex $outputs 0] getNet]]
+    if {[llength $ends] == 0} { return 0 }
+    foreach end $ends {
+        if {![string match "block:scan_in*" $end] && ![string match "scan_out*" $end]} { return 0 }
+    }
+    return 1
+}
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCE] eq "NULL" || [$master isBlock]} continue
@@ -464,6 +495,7 @@ foreach port {scan_en test_mode} {
         set inst [$load getInst]
         if {$pin eq "SCE" || ([[$inst getMaster] isBlock] && $pin eq $port)} continue
         if {$port eq "scan_en" && $pin eq "B" && [dict exists $port_gates [$inst getName]]} continue
+        if {$port eq "scan_en" && [is_chain_gate $inst]} continue
         error "$port reaches [$inst getName]/$pin"
     }
 }
