@@ -477,7 +477,7 @@ proc is_chain_gate {inst} {
     }
     return 1
 }
-}
+
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCE] eq "NULL" || [$master isBlock]} continue
