@@ -467,7 +467,7 @@ proc chain_gate_ends {net} {
 }
 
 proc is_chain_gate {inst} {
-    if {[$inst getMaster] isBlock} { return 0 }
+    if {[[$inst getMaster] isBlock]} { return 0 }
     set outputs [signal_iterms $inst out]
     if {[llength [signal_iterms $inst in]] != 2 || [llength $outputs] != 1} { return 0 }
     set ends [chain_gate_ends [[lindex $outputs 0] getNet]]
