@@ -1,7 +1,7 @@
 source flow/cdr_top/libraries.tcl
 set build_dir $::env(TOP_BUILD)
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 
 # ROWS FOR THE PLACEMENT CHECK

@@ -80,6 +80,12 @@ $(TOP_BUILD)/cts.sums: $(TOP_BUILD)/place.odb
 $(TOP_BUILD)/grt.sums: $(TOP_BUILD)/cts.odb
 $(TOP_BUILD)/route.sums: $(TOP_BUILD)/grt.odb
 
+# The antenna repair on the routed wires is a stage of its own after routing.
+$(TOP_BUILD)/eco.sums: FORCE
+	$(call content_sums,$(TOP_BUILD)/route.def $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_LAYOUT))
+
+$(TOP_BUILD)/eco.sums: $(TOP_BUILD)/route.odb
+
 # Each layout stage writes a database and a DEF of the same name.
 $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.sums
 	@mkdir -p $(TOP_BUILD)/logs
@@ -89,7 +95,7 @@ $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.sums
 
 # FINAL LAYOUT
 # Sign-off and the GDS read a DEF written from the saved routed database.
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/route.odb $(TOP_FLOW)/final.tcl
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl
 	$(PNR) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1 \
 	    || { tail -30 $(TOP_BUILD)/logs/final.log; exit 1; }
 
