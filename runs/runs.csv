@@ -31,3 +31,8 @@ chan-grt-5,cdr_chan,global route,1.31,0.00,0.10,0,,656873,cdr_chan_route_1.rst
 chan-route-5,cdr_chan,detailed route,1.31,0.00,0.05,0,0,656878,cdr_chan_route_1.rst
 chan-signoff-5,cdr_chan,sign-off,1.31,0.00,0.03,0,0,656878,cdr_chan_signoff_1.rst
 top-signoff-1,cdr_top,sign-off,-0.05,-0.05,-0.03,0,,518419,cdr_top_signoff_1.rst
+chan-signoff-6,cdr_chan,sign-off,1.32,0.00,0.04,0,0,657070,release_1.rst
+chan-signoff-7,cdr_chan,sign-off,1.31,0.00,0.04,0,0,659908,release_1.rst
+chan-signoff-8,cdr_chan,sign-off,1.31,0.00,0.04,0,0,659908,release_1.rst
+top-signoff-2,cdr_top,sign-off,,,-0.03,0,0,,release_1.rst
+top-eco-1,cdr_top,eco,0.66,0.00,0.10,0,0,,release_1.rst

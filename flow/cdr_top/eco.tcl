@@ -22,6 +22,8 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 # - 24 scan ports meeting a gate with no buffer;
 # - one fail log SRAM output at 65 fF against 64, and two hold misses of
 #   0.03 ns into its data inputs at the fast corner.
+# The first ECO run left the SRAM output, two strip nets 17% over their slew
+# limit at sign-off's maximum RC, and 0.003 ns of hold.
 extract_parasitics -ext_model_file $platform_dir/$extraction_rules
 remove_fillers
 global_route -start_incremental
@@ -40,15 +42,48 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
         -buffer_name scan_${kind}_port_buffer_$index -net_name scan_${kind}_port_$index
 }
 
+# FAIL LOG READ DATA
+# The SRAM outputs allow 64 fF, and design repair leaves a net that a macro
+# drives as it is, so each read data net whose register lies more than 100 um
+# from the pin gets a buffer at the pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set read_buffers 0
+foreach macro_name {u_fail_log.u_log_low.u_macro u_fail_log.u_log_high.u_macro} {
+    set macro [$block findInst $macro_name]
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set far 0
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            lassign [[$load getInst] getLocation] x y
+            if {abs($x - $pin_x) + abs($y - $pin_y) > 100 * $dbu} { set far 1 }
+        }
+        if {!$far} continue
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+            -buffer_name log_read_buffer_$read_buffers -net_name log_read_$read_buffers
+        incr read_buffers
+    }
+}
+puts "fail log read data: $read_buffers buffers"
+
 # SHIFT-MODE REPAIR
 # With scan_en free, the scan nets are no longer constant, so design repair
 # buffers them for shift mode; the functional constraints come back after it.
+# The margins cover the sign-off extraction, which takes the maximum RC as
+# 1.12 times the nominal that this session uses: with 20% the long strip nets
+# still came out 17% over their slew limit there.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20 {*}[tool_options repair_design]
+repair_design -slew_margin 40 -cap_margin 40 {*}[tool_options repair_design]
 set_case_analysis 0 [get_ports scan_en]
 
 # HOLD INTO THE FAIL LOG
-repair_timing -hold -hold_margin 0.05
+# The sign-off extraction takes the minimum RC as 0.88 times the nominal, which
+# left 0.003 ns of hold missing with a 0.05 ns margin.
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
 
