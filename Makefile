@@ -206,3 +206,18 @@ scan-chan-bad: $(CHAN_BUILD)/final.def
 	python3 tests/scan/scan_sim.py --top cdr_chan --netlist $(CHAN_BUILD)/final.v \
 	    --chains $(CHAN_BUILD)/scan_chains.tsv --reference $(CHAN_BUILD)/synth.v \
 	    --build $(CHAN_BUILD)/scan_sim_spoiled --spoil --threads $(FLOW_THREADS)
+
+# The top's own chains, with the partitions and the SRAMs as black boxes whose
+# outputs are held low; the partitions' chains are simulated at their level.
+.PHONY: scan-top scan-top-bad
+scan-top: $(TOP_BUILD)/final.def
+	python3 tests/scan/scan_sim.py --top cdr_top --netlist $(TOP_BUILD)/final.v \
+	    --chains $(TOP_BUILD)/scan_chains.tsv --reference $(TOP_BUILD)/synth.v \
+	    --black-box cdr_chan,RM_IHPSG13_1P_512x64_c2_bm_bist --black-box-ports $(TOP_VIEWS)/cdr_chan_slow.lib \
+	    --chains-only 16,17,18,19 --build $(TOP_BUILD)/scan_sim --threads $(FLOW_THREADS)
+
+scan-top-bad: $(TOP_BUILD)/final.def
+	python3 tests/scan/scan_sim.py --top cdr_top --netlist $(TOP_BUILD)/final.v \
+	    --chains $(TOP_BUILD)/scan_chains.tsv --reference $(TOP_BUILD)/synth.v \
+	    --black-box cdr_chan,RM_IHPSG13_1P_512x64_c2_bm_bist --black-box-ports $(TOP_VIEWS)/cdr_chan_slow.lib \
+	    --chains-only 16,17,18,19 --build $(TOP_BUILD)/scan_sim_spoiled --spoil --threads $(FLOW_THREADS)

@@ -45,6 +45,7 @@ step scan-chan make scan-chan scan-chan-bad FLOW_THREADS="$threads"
 step build-top make gds-top pictures-top FLOW_THREADS="$threads"
 step signoff-top verdict top
 step floorplan-check-top make check-floorplan-top check-floorplan-top-bad FLOW_THREADS="$threads"
+step scan-top make scan-top scan-top-bad FLOW_THREADS="$threads"
 
 # ACROSS THE HIERARCHY
 step flat-timing make flat-timing

@@ -78,6 +78,34 @@ def sram_stubs(build, masters):
     return path
 
 
+def black_box_stubs(build, names, sources):
+    """Other modules held quiet, with their ports taken from a netlist or a
+    Liberty view of the block: every output low, every input ignored."""
+    declared = []
+    for source in map(Path, sources):
+        if source.suffix == ".lib":
+            converted = build / f"{source.stem}_ports.v"
+            subprocess.run(["yosys", "-q", "-p", f"read_liberty -lib {source}; write_verilog -noattr -blackboxes {converted}"],
+                           check=True, env={**os.environ, "TMPDIR": "/tmp"})
+            source = converted
+        declared.append(source)
+    lines = []
+    for name in sorted(names):
+        source = next((path for path in declared if re.search(r"^module\s+%s\b" % name, path.read_text(), re.M)), None)
+        if source is None:
+            sys.exit(f"no port list for the black box {name}; give its netlist or Liberty view with --black-box-ports")
+        declarations = ports(source, name)
+        lines.append(f"module {name} ({', '.join(port for _, _, port in declarations)});")
+        for direction, width, port in declarations:
+            lines.append(f"  {direction} {width} {port};")
+            if direction == "output":
+                lines.append(f"  assign {port} = '0;")
+        lines.append("endmodule\n")
+    path = build / "black_box_stubs.v"
+    path.write_text("\n".join(lines))
+    return path
+
+
 def reference_netlist(source):
     """The synthesized netlist with its module renamed and each flop given an
     index into the deposit package."""
@@ -317,12 +345,22 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--spoil", action="store_true", help="swap two scan connections in a copy, which must fail")
+    parser.add_argument("--black-box", default="", help="modules simulated as their ports alone, outputs low")
+    parser.add_argument("--black-box-ports", action="append", default=[],
+                        help="netlist or Liberty view that declares the ports of a black box")
+    parser.add_argument("--chains-only", default="", help="chain indices to shift, all in the chain file if empty")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
     chains = read_chains(args.chains)
+    if args.chains_only:
+        wanted = [int(index) for index in args.chains_only.split(",")]
+        missing = [index for index in wanted if index not in chains]
+        if missing:
+            sys.exit(f"chains {missing} are not in {args.chains}")
+        chains = {index: chains[index] for index in wanted}
     netlist = args.netlist
     if args.spoil:
         netlist = build / "spoiled.v"
@@ -340,6 +378,16 @@ def main():
     for path in (netlist, reference_path):
         masters |= set(match.group(2) for match in INSTANCE.finditer(Path(path).read_text()))
     srams = sram_stubs(build, [master for master in masters if master.startswith("RM_IHPSG13")])
+    stubs = [srams]
+    black_boxes = [name for name in args.black_box.split(",") if name]
+    for name in black_boxes:
+        counts = [len(re.findall(r"^\s*%s\s" % name, Path(path).read_text(), re.M)) for path in (netlist, reference_path)]
+        print(f"black box {name}: {counts[0]} instances in the netlist, {counts[1]} in the reference")
+
+    # The SRAMs are already held quiet above, with the ports of the kit's models.
+    black_boxes = [name for name in black_boxes if not name.startswith("RM_IHPSG13")]
+    if black_boxes:
+        stubs.append(black_box_stubs(build, black_boxes, args.black_box_ports))
     cells = cell_models(build, reference_masters | {"sg13g2_slgcp_1"})
 
     bench = build / "scan_tb.sv"
@@ -350,7 +398,7 @@ def main():
         shutil.rmtree(obj)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
                "--top-module", "scan_tb", "--Mdir", str(obj), "--build-jobs", str(args.threads), "-O1",
-               str(bench), str(flop_models), str(cells), str(srams), str(reference_path), str(netlist)]
+               str(bench), str(flop_models), str(cells), *map(str, stubs), str(reference_path), str(netlist)]
     if CLOCK_GATE_MODEL.exists():
         command.append(str(CLOCK_GATE_MODEL))
     build_log = build / "verilator.log"
