@@ -70,66 +70,6 @@ foreach macro_name {u_fail_log.u_log_low.u_macro u_fail_log.u_log_high.u_macro} 
 }
 puts "fail log read data: $read_buffers buffers"
 
-# FAR AND SHARED PARTITION INPUTS
-# Sign-off's antenna check counts each partition input pin as a gate on the
-# whole of its net, and read two register-bus nets 2.5 and 4% over the ratio
-# where the router's check passed them: one shared among partitions, one from
-# a driver far away. A buffer beside each partition pin of a shared net, or of
-# a net whose driver lies over 500 um away, keeps the pin's own net short.
-set pin_buffers 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set chan_pins {}
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "cdr_chan"} {
-            lappend chan_pins $iterm
-        }
-    }
-    if {[llength $chan_pins] == 0 || $driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
-    if {[llength $chan_pins] == 1} {
-        lassign [$driver getAvgXY] found dx dy
-        lassign [[lindex $chan_pins 0] getAvgXY] found px py
-        if {abs($dx - $px) + abs($dy - $py) < 500 * $dbu} continue
-    }
-    foreach iterm $chan_pins {
-        lassign [$iterm getAvgXY] found x y
-        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        insert_buffer -load_pins [get_pins $pin] -buffer_cell sg13g2_buf_2 \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 8.0}]] \
-            -buffer_name partition_input_buffer_$pin_buffers -net_name partition_input_$pin_buffers
-        incr pin_buffers
-    }
-}
-puts "shared partition inputs: $pin_buffers buffers"
-
-# LONG TWO-PIN NETS
-# A net from one driver to one load over 3 mm of the strip came out 1.3% over
-# its slew limit at sign-off's maximum RC; design repair does not cut a routed
-# net for length, so each such net gets a buffer halfway.
-set long_buffers 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    if {$driver eq "" || [llength $loads] != 1 || [[[$driver getInst] getMaster] isBlock]} continue
-    set load [lindex $loads 0]
-    if {[[[$load getInst] getMaster] isBlock]} continue
-    lassign [$driver getAvgXY] found dx dy
-    lassign [$load getAvgXY] found lx ly
-    if {abs($dx - $lx) + abs($dy - $ly) < 3000 * $dbu} continue
-    set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
-    insert_buffer -load_pins [get_pins $pin] -buffer_cell sg13g2_buf_4 \
-        -location [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]] \
-        -buffer_name long_net_buffer_$long_buffers -net_name long_net_$long_buffers
-    incr long_buffers
-}
-puts "long two-pin nets: $long_buffers buffers"
-
 # SHIFT-MODE REPAIR
 # With scan_en free, the scan nets are no longer constant, so design repair
 # buffers them for shift mode; the functional constraints come back after it.
@@ -140,21 +80,15 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 40 -cap_margin 40 {*}[tool_options repair_design]
 set_case_analysis 0 [get_ports scan_en]
 
-# SETUP AND HOLD
-# The buffers above lengthen some wclk paths across the top, which missed setup
-# by 0.007 ns at sign-off once. The sign-off extraction takes the minimum RC as
-# 0.88 times the nominal, which left 0.003 ns of hold missing with a 0.05 ns
-# margin.
-repair_timing -setup -setup_margin 0.1
+# HOLD INTO THE FAIL LOG
+# The sign-off extraction takes the minimum RC as 0.88 times the nominal, which
+# left 0.003 ns of hold missing with a 0.05 ns margin.
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
 
 # ANTENNAS
-# A diode can land on a long tie net of reset pins, which then missed its slew
-# limit by 3%, so design repair runs once more after the diodes.
 repair_antennas $antenna_diode -ratio_margin 15
-repair_design -slew_margin 40 -cap_margin 40 {*}[tool_options repair_design]
 detailed_placement
 detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
 
