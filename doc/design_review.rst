@@ -288,10 +288,12 @@ commit in Verilator.
      - pass on both placed levels, and fail on spoiled copies
    * - Flat timing script
      - R1, R10, S7, S8
-     - written and seen to fail on bad inputs; not yet run on both routed
-       levels together
+     - run on both routed levels: insertion delay 4.71 ns, every setup and hold
+       check met at both corners, ``cmp_*`` hold +0.12 ns at the fast corner (R10);
+       path skew reads up to 3.24 ns on crossings against 0.6 ns, which is open
+       for R1 and in doubt as a measurement (see the flat timing run record)
    * - Sign-off timing, port budgets and grid check
      - R1, R3, R9, R10, S7
-     - the partition's whole run is clean on timing and grid; the top's first
-       whole run failed only on scan-port paths that the port gates remove, and
-       is being repeated
+     - both levels' whole runs meet every slack, clock, port-skew, grid and IR
+       item; the partition signs off, the top is open on two antenna nets and
+       one slew pin

@@ -870,3 +870,12 @@ review, and the behaviour at the ports is in the Hamamelis-CDR interface.
      - ``lrst_n`` ends the read with an ERROR response, and ``hresetn`` cancels the
        lclk-side request so that no stale answer is delivered
      - Resets
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e9fb3d8, the last change to ``rtl/`` before both
+levels were taken through a whole sign-off run. From here on a change to the RTL
+needs a reason from a report, a review or a failing test, and its commit says
+which.

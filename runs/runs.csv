@@ -36,3 +36,5 @@ chan-signoff-7,cdr_chan,sign-off,1.31,0.00,0.04,0,0,659908,release_1.rst
 chan-signoff-8,cdr_chan,sign-off,1.31,0.00,0.04,0,0,659908,release_1.rst
 top-signoff-2,cdr_top,sign-off,,,-0.03,0,0,,release_1.rst
 top-eco-1,cdr_top,eco,0.66,0.00,0.10,0,0,,release_1.rst
+top-eco-2,cdr_top,eco,0.66,0.00,0.10,0,0,,release_1.rst
+top-signoff-7,cdr_top,sign-off,0.06,0.00,0.00,0,0,,release_1.rst
