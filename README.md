@@ -19,8 +19,7 @@ is signed off (`SIGNOFF PASS`, run chan-signoff-8 on the layout of commit
 the layout of commit 2b1489a, whose ECO stage is the one kept today) passed 28
 checks, levels among them, and failed two antenna nets and one slew pin, now
 listed in `signoff/pending`, and the record check, since the top had no
-recorded figures yet. The RTL is
-frozen at commit e9fb3d8. The figures below come from those runs; `runs/` has
+recorded figures yet. The RTL is frozen at commit e9fb3d8. The figures below come from those runs; `runs/` has
 the table and a record of each run that decided something.
 
 | Target (specification) | Limit | Partition `cdr_chan` | Top `cdr_top` |
@@ -28,7 +27,7 @@ the table and a record of each run that decided something.
 | Setup slack, slow corner, 5% OCV, every mode | >= 0 | +1.306 ns | +0.061 ns |
 | Hold slack, every corner | >= 0 | +0.045 ns | +0.002 ns |
 | Insertion delay, wclk pin to any sink (flat) | 5.1 ns | 0.96 ns (own) | 4.71 ns |
-| Skew within each clock, sink spread (flat, slow) | 0.6 ns | 0.11 ns | 0.46, 0.34, 0.21 ns |
+| Skew within each clock, sink spread (flat, slow) | 0.6 ns | 0.11 ns (sign-off's own) | 0.46, 0.34, 0.21 ns |
 | Skew on crossing paths (flat script) | 0.6 ns | | 3.24 ns slow, 1.48 ns fast: open, see below |
 | Static IR drop per level | 1.5% | 0.12% | 0.21% |
 | DRC, LVS (kit decks, no extra rules) | clean | clean | clean |
@@ -43,8 +42,9 @@ the table and a record of each run that decided something.
 
 What is open:
 
-- The top's two antenna nets and one slew pin above. Three ECO forms were
-  tried; the one kept leaves the fewest misses and meets every timing check.
+- The top's two antenna nets and one slew pin above. Four forms of the ECO
+  stage were tried; the one kept leaves the fewest misses and meets every
+  timing check. `make signoff` therefore ends with the top's step failed.
 - The flat timing script reads path skew up to 3.24 ns on crossing paths,
   against 0.6 ns, while every setup and hold check of the flat design is met.
   Its readings inside one partition disagree with the partition's own
@@ -54,6 +54,10 @@ What is open:
   (1,179.36 um), so the start utilization is 43.3%, not 52%.
 - The top's first synthesis has about 19,000 cells against the planned 13,000;
   the fail log's record queues hold full 32-bit stamps.
+- The scan shift simulation covers the partition's four chains and the top's
+  own four. The top's path from `scan_in[15:0]` through its gates to the
+  partitions' scan pins and back is covered only by the equivalence and RTL
+  checks with `scan_en` low, not by a shift simulation.
 
 
 ## Repository
