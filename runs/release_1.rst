@@ -102,5 +102,10 @@ second form (commit 2b1489a's layout). Its whole run, ``top-signoff-7``::
      - 99.1%, 98.0%, 90.0%, 95.0%
 
 The antenna nets and the slew pin are in ``signoff/pending``. The record check
-failed because the top had no figures in ``runs/signoff.csv``; a run with
-``--record`` was started on the same layout to write them.
+failed because the top had no figures in ``runs/signoff.csv``. The same layout
+was run again whole with ``--record`` (``top-signoff-8``)::
+
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF OPEN cdr_top (not signed off): 28 passed; open: antenna, electrical; not applicable: frozen, rebuilt, faults, record

@@ -38,3 +38,4 @@ top-signoff-2,cdr_top,sign-off,,,-0.03,0,0,,release_1.rst
 top-eco-1,cdr_top,eco,0.66,0.00,0.10,0,0,,release_1.rst
 top-eco-2,cdr_top,eco,0.66,0.00,0.10,0,0,,release_1.rst
 top-signoff-7,cdr_top,sign-off,0.06,0.00,0.00,0,0,,release_1.rst
+top-signoff-8,cdr_top,sign-off,0.06,0.00,0.00,0,0,,release_1.rst

@@ -15,11 +15,11 @@ the pattern-feed distributor, the clock hub and leaves, and a fail log.
 
 Both levels are taken from RTL to GDS at full size. The partition `cdr_chan`
 is signed off (`SIGNOFF PASS`, run chan-signoff-8 on the layout of commit
-1e1085e). The top `cdr_top` is not signed off: its whole run (top-signoff-7, on
-the layout of commit 2b1489a, whose ECO stage is the one kept today) passed 28
-checks, levels among them, and failed two antenna nets and one slew pin, now
-listed in `signoff/pending`, and the record check, since the top had no
-recorded figures yet. The RTL is frozen at commit e9fb3d8. The figures below come from those runs; `runs/` has
+1e1085e). The top `cdr_top` is not signed off: its whole run on the layout of
+commit 2b1489a, whose ECO stage is the one kept today, ends `SIGNOFF OPEN
+cdr_top: 28 passed; open: antenna, electrical` (top-signoff-8, with `--record`),
+levels among the passed checks. The open items are two antenna nets and one
+slew pin, listed in `signoff/pending`. The RTL is frozen at commit e9fb3d8. The figures below come from those runs; `runs/` has
 the table and a record of each run that decided something.
 
 | Target (specification) | Limit | Partition `cdr_chan` | Top `cdr_top` |
