@@ -178,6 +178,7 @@ include scripts/flat_timing.mk
 # CONTINUOUS INTEGRATION
 # The top's constraints are held to its limits on the synthesized netlist, so
 # that CI need not place the top.
+include tests/unit/latency/latency.mk
 .PHONY: early-top-synth ci
 early-top-synth: $(TOP_BUILD)/synth.v $(TOP_VIEW_FILES)
 	$(SIGNOFF) run signoff/cdr_top.toml --early $(TOP_BUILD)/synth.v --out $(TOP_BUILD)/signoff_early_synth \

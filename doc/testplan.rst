@@ -345,6 +345,91 @@ Note that four-state simulation treats the unknown clock pulses of the first two
 wclk cycles as rising edges. The check that every register sees two clean reset
 edges therefore rests on the reset hold after ``div_rst_n`` is released.
 
+Loop latency
+------------
+
+The requirements fix the loop latency. A word registered at the partition pin
+must reach the sample phase that it updates within 6 lclk cycles, and the phase
+update itself, from the summed votes to the new phase, takes exactly one lclk
+cycle. ``make loop-latency`` measures both on ``cdr_chan`` in Verilator
+(tests/unit/latency/latency_tb.sv), with the kit's SRAM models and every register
+starting at a random value.
+
+The bench raises lclk and hclk with every second and fourth wclk edge. After a
+reset of the word and loop domains it sends valid words without edges until the
+phase and the vote sums have held for 16 wclk cycles. It then sends one step word
+(0x0000FFFF) between zero words. Its two edges both fall in phase class 0, so the
+phase error is two votes and the phase must move. The step is sent once as the
+early word of a pair and once as the late word. The bench counts wclk edges from
+the edge that samples the step at ``cmp_data`` to the first change of each of
+these registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Signal
+     - Use
+   * - Pin register
+     - ``chan_front``
+     - ``pin_data``
+     - Must hold the step right after the sampling edge
+   * - Vote pair sum
+     - ``chan_loop``
+     - ``adjacent[0:3]``
+     - Start of the phase update
+   * - Phase register
+     - ``chan_loop``
+     - ``phase``
+     - End of both latencies
+
+A case passes when the phase changes no more than 12 wclk edges (6 lclk cycles)
+after the sampling edge, and exactly two wclk edges (one lclk cycle) after the
+vote sums, which must change at an lclk edge. A case also fails when the pin
+register does not hold the step, when the phase or the vote sums move before the
+step, or when either has not changed 40 wclk cycles after it. The target passes
+only on the bench's own pass line and exit status 0.
+
+``make loop-latency-bad`` copies the RTL to build/latency/extra_stage, applies
+tests/cases/latency_extra_stage.patch and runs the same bench. The patch
+registers the phase error in ``chan_loop``, which puts one extra stage between
+the vote sums and the phase register. The target passes only when both cases
+fail on the phase update and on nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Step
+     - Pin to phase
+     - Votes to phase
+     - Result
+   * - ``make loop-latency``
+     - Early word
+     - 2.5 lclk cycles (3 lclk edges)
+     - 1 lclk cycle
+     - Pass
+   * - ``make loop-latency``
+     - Late word
+     - 2 lclk cycles (2 lclk edges)
+     - 1 lclk cycle
+     - Pass
+   * - ``make loop-latency-bad``
+     - Early word
+     - 3.5 lclk cycles (4 lclk edges)
+     - 2 lclk cycles
+     - Fails, as it must
+   * - ``make loop-latency-bad``
+     - Late word
+     - 3 lclk cycles (3 lclk edges)
+     - 2 lclk cycles
+     - Fails, as it must
+
+Both runs used Verilator 5.046 with random start values (seed 1). The figures on
+the RTL match the pipeline table of Clock and data recovery loop, section Pipeline
+and latency.
+
 What is not covered
 -------------------
 
@@ -366,3 +451,9 @@ What is not covered
   holds in these runs, and no ``CAP_DATA`` read reaches a partition while the
   answer to the previous one is still being withdrawn.
 - Scan (``scan_en``, ``test_mode``) is held low in every run.
+- One extra stage cannot break the pin-to-phase limit, because the early word
+  takes 2.5 lclk cycles and only four more lclk stages would exceed 6. The bad
+  copy therefore fails on the phase update alone, and the pin-to-phase limit has
+  not been seen to fail.
+- The latency check measures one step from the reset phase with the reset
+  ``LOOP_CFG``, on the RTL only, not on a netlist.
