@@ -6,7 +6,7 @@ read_verilog $build_dir/synth.v
 link_design cdr_chan
 read_sdc constraints/cdr_chan_func.sdc
 check_setup -verbose
-source $platform_dir/setRC.tcl
+set_flow_rc $flow_corners
 
 # OUTLINE
 initialize_floorplan -site CoreSite \

@@ -9,7 +9,7 @@ read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/cdr_chan_func.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+set_flow_rc $flow_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 set_dont_use $dont_use_cells
 

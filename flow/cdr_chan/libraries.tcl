@@ -1,3 +1,5 @@
+source flow/common/rc.tcl
+
 # KIT VIEWS
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -6,7 +6,7 @@ source $::env(PNR_HOOKS)
 read_db $build_dir/pdn.odb
 read_sdc constraints/cdr_chan_func.sdc
 check_setup -verbose
-source $platform_dir/setRC.tcl
+set_flow_rc $flow_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use $dont_use_cells
 

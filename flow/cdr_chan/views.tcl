@@ -34,10 +34,8 @@ close $target
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/$extraction_rules
-write_spef $view_dir/cdr_chan_$corner.spef
-read_spef $view_dir/cdr_chan_$corner.spef
+set_flow_rc $flow_corners
+extract_flow_parasitics $flow_corners $view_dir/cdr_chan_$corner.spef
 
 # TIMING VIEW
 write_timing_model -library_name cdr_chan_$cell_corner($corner) -cell_name cdr_chan $view_dir/cdr_chan_$corner.lib

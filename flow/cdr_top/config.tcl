@@ -72,4 +72,3 @@ set antenna_diode sg13g2_antennanp
 # DETAILED ROUTE AND FILL
 # Decap cells break rule M1.b beside some cells, so the rows get plain fill.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set extraction_rules IHP_rcx_patterns.rules

@@ -9,7 +9,7 @@ set flow_corners {slow fast}
 read_corner_libraries $flow_corners
 read_db $build_dir/place.odb
 read_sdc constraints/cdr_top_func.sdc
-source $platform_dir/setRC.tcl
+set_flow_rc $flow_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 

@@ -9,7 +9,7 @@ read_db $build_dir/route.odb
 set ::clock_tree_built 1
 read_sdc constraints/cdr_top_func.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+set_flow_rc $flow_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 
 # The first whole sign-off run of this layout left these, each fixed below on
@@ -24,7 +24,7 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 #   0.03 ns into its data inputs at the fast corner.
 # The first ECO run left the SRAM output, two strip nets 17% over their slew
 # limit at sign-off's maximum RC, and 0.003 ns of hold.
-extract_parasitics -ext_model_file $platform_dir/$extraction_rules
+extract_flow_parasitics $flow_corners $build_dir/eco_start.spef
 remove_fillers
 global_route -start_incremental
 
@@ -108,7 +108,7 @@ write_db $build_dir/eco.odb
 write_def $build_dir/eco.def
 
 # TIMING
-extract_parasitics -ext_model_file $platform_dir/$extraction_rules
+extract_flow_parasitics $flow_corners $build_dir/eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -14,7 +14,7 @@ read_liberty $chan_views/cdr_chan_slow.lib
 read_verilog $build_dir/synth.v
 link_design cdr_top
 read_sdc constraints/cdr_top_func.sdc
-source $platform_dir/setRC.tcl
+set_flow_rc slow
 
 # SCAN FLOPS
 # The scan twins are larger than the flops, so they take their place before

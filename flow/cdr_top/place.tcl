@@ -7,7 +7,7 @@ read_liberty $sram_dir/lib/${log_master}_$sram_corner(slow).lib
 read_liberty $chan_views/cdr_chan_slow.lib
 read_db $build_dir/pdn.odb
 read_sdc constraints/cdr_top_func.sdc
-source $platform_dir/setRC.tcl
+set_flow_rc slow
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 source $::env(PNR_HOOKS)

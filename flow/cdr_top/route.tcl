@@ -9,7 +9,7 @@ read_db $build_dir/grt.odb
 set ::clock_tree_built 1
 read_sdc constraints/cdr_top_func.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+set_flow_rc $flow_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 
 # GUIDES
@@ -41,9 +41,7 @@ write_def $build_dir/route.def
 
 # TIMING
 # Each corner is read with its own extraction, as sign-off does.
-extract_parasitics -ext_model_file $platform_dir/$extraction_rules
-write_spef $build_dir/route.spef
-read_spef $build_dir/route.spef
+extract_flow_parasitics $flow_corners $build_dir/route.spef
 report_clock_arrivals $flow_corners
 report_clock_skew
 report_design_area

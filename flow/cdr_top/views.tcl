@@ -42,7 +42,7 @@ close $target
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+set_flow_rc [list $corner]
 
 # A routed partition is extracted; a placed one has estimated wires.
 set routed 0
@@ -53,9 +53,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    write_spef [file join $out cdr_chan_$corner.spef]
-    read_spef [file join $out cdr_chan_$corner.spef]
+    extract_flow_parasitics [list $corner] [file join $out cdr_chan_$corner.spef]
 } else {
     estimate_parasitics -placement
 }
