@@ -143,13 +143,15 @@ signoff-chan: $(CHAN_BUILD)/final.def $(CHAN_BUILD)/final.gds
 
 # CHECKS
 check-floorplan-chan: $(CHAN_BUILD)/place.odb
-	python3 scripts/check_floorplan.py --def $(CHAN_BUILD)/place.def --config $(CHAN_FLOW)/config.tcl --pending signoff/pending
+	python3 scripts/check_floorplan.py --def $(CHAN_BUILD)/place.def --start-def $(CHAN_BUILD)/pdn.def \
+	    --config $(CHAN_FLOW)/config.tcl --pending signoff/pending
 
 # The same check on a copy of the placed DEF with the care buffer turned and a
 # pin moved to the west edge, which must fail on both (exit status 1; a crash
 # gives 2).
 check-floorplan-chan-bad: $(CHAN_BUILD)/place.odb
-	python3 scripts/check_floorplan.py --def $(CHAN_BUILD)/place.def --config $(CHAN_FLOW)/config.tcl \
+	python3 scripts/check_floorplan.py --def $(CHAN_BUILD)/place.def --start-def $(CHAN_BUILD)/pdn.def \
+	    --config $(CHAN_FLOW)/config.tcl \
 	    --spoil $(CHAN_BUILD)/place_spoiled.def > $(CHAN_BUILD)/reports/check_floorplan_spoiled.txt; \
 	    status=$$?; cat $(CHAN_BUILD)/reports/check_floorplan_spoiled.txt; \
 	    if [ $$status -eq 1 ] && grep -q '^FAIL  macro care' $(CHAN_BUILD)/reports/check_floorplan_spoiled.txt \

@@ -546,54 +546,64 @@ Floorplan
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The partition is a square at 52% utilization to start. We count utilization as
-the area of the cells and macros over the core, as the placer reports it. The core
-lies 1 um inside the outline on every side, for the ends of the supply straps.
+The partition is a square at 52% utilization at the start of placement. We count
+utilization as the area of the cells and the three SRAMs over the core, on the
+netlist that placement starts from. The scan swap at the floorplan makes every
+flop larger (``sg13g2_dfrbpq_1`` at 48.99 um2 becomes ``sg13g2_sdfrbpq_1`` at
+63.50 um2), so utilization is never read before it.
 
 .. code-block:: text
 
-   A_macros = 2 x (685.49 x 219.77) + 416.64 x 118.78
-            = 2 x 150,650.1 + 49,488.5 = 350,788.8 um2
-   core     = sqrt((A_cells + A_macros) / 0.52)
-   side     = core + 2 x 1.0
+   A_macros = 2 x (685.49 x 219.77) + 416.64 x 118.78   = 350,788.8 um2
+   A_cells  = 247,310.0 (synthesis) + 34,415.2 (scan)   = 281,725.2 um2
+   core     = (A_cells + A_macros) / 0.52               = 1,216,373 um2
+            = 1,102.9 um square
 
-``A_cells`` is the cell area of the first synthesis run of ``cdr_chan``, taken from
-the run table when that run exists, plus 14.51 um2 for every flop that the scan
-swap enlarges (``sg13g2_dfrbpq_1`` at 48.99 um2 becomes ``sg13g2_sdfrbpq_1`` at
-63.50 um2). Until then we estimate it from the plan's count with the kit's cell
-sizes, taking one cell in four to be a flop and the rest at a mean of 10 um2
-(``sg13g2_nand2_1`` is 7.26 um2 and ``sg13g2_xor2_1`` 14.52 um2).
+``A_cells`` is the frozen netlist's synthesis (16,034 cells, of which 2,371 are
+registers) with the scan swap, as the floorplan stage reports it. The core keeps
+three sites (1.44 um) from the west and east edges and one row (3.78 um) from the
+south edge for the ends of the supply straps, and holds whole sites and rows, so
+a core of that area needs a side of about 1,110 um. The side and a channel of at
+most 30 um must also make a partition pitch of whole strap pitches (60 um,
+below), which 1,110 um does with a 30 um channel.
 
 .. code-block:: text
 
-   A_cells  = 4,000 x 63.50 + 12,000 x 10.0 = 374,016 um2   (estimate)
-   core     = sqrt(724,805 / 0.52) = 1,180.6 um
+   side          = 1,110.00 um
+   core          = 2,306 sites x 291 rows = 1,106.88 x 1,099.98 um = 1,217,546 um2
+   utilization   = 632,514 / 1,217,546 = 51.9%
+   pitch         = 1,110 + 30 = 1,140 um = 19 x 60 um
 
-The floorplan uses a side of 1,180.08 um, which is 52.2% of its 1,178.08 um core
-with the estimate. The clock tree and timing repair typically add 15 to 20% to the
-cell area after placement.
-
-The first synthesis replaces the estimate. Its side is then rounded up to the next
-value that keeps the partition pitch a whole multiple of the strap pitch (below),
-which can only lower the starting utilization.
+The floorplan check holds the start utilization within one point of 52% on the
+placement's input database, and fails on the first layout's 1,179.36 um outline
+(45.8% with the same netlist). The clock tree, timing repair and hold buffers add
+about 4% to the cell area after placement (54% at global route, chan-grt-8).
 
 Partition contents
 ~~~~~~~~~~~~~~~~~~
 
 - The expected buffer stands in the northwest corner of the core, R0, with its
   pins facing south.
-- The care buffer stands in the southeast corner and the capture buffer in the
-  southwest corner, both MX, with their pins facing north.
-- The comparator pins lie on the south edge in the gap between the two southern
-  macros, with the front end above them.
-- The loop, sampler, aligner and compare fill the middle band between the
-  macros' pin edges.
-- The register slice and the feed registers sit under the north pins.
+- The care buffer stands under it in the southwest corner, MX, with its pins
+  facing north. The aligner and compare sit in the band between the two pin
+  edges, where both buffers are read at the same address.
+- The capture buffer stands at the east end of the band, halfway up its height,
+  MX with its pins facing north. It is never turned a quarter: its Metal4 supply
+  pins must run under the Metal5 straps to be joined. With its halos it is
+  440.64 um wide, wider than the 411.07 um column east of the western macros'
+  halos, so its west halo reaches 7.25 um past the western macros' east edge,
+  at a height where the band is free.
+- The comparator pins lie on the south edge east of the care buffer, with the
+  front end above them. The loop and sampler lie between the front end and the
+  band.
+- The register slice and the feed registers sit under the north pins, east of
+  the expected buffer.
 - The west and east edges carry no pins.
 
 Every signal pin of these SRAMs lies on Metal2 along one long edge, so facing the
-pin edges into the middle band puts the buffers' address and data wires inside
-the logic. Each macro keeps a 12 um halo free of cells.
+pin edges into the logic keeps the buffers' address and data wires inside it.
+Each macro keeps a 12 um halo free of cells. The band between the western
+macros' halos runs from y = 235.55 to 871.99 um (636.44 um).
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -601,8 +611,8 @@ Partition pins
 The north pins lie at least 820 um from the partition's west edge. A fail log
 macro (784.48 um) placed 10 um east of a partition's west edge, with its 20 um
 halo, ends at 10 + 784.48 + 20 = 814.48 um, so it fits over the pin-free span. The
-north segment runs from 830 um to 1,170.08 um (10 um short of the northeast
-corner), 340.08 um in all.
+north segment runs from 830 um to 1,100 um (10 um short of the northeast corner),
+270 um in all, clear of the expected buffer's halo (698.93 um).
 
 .. list-table::
    :header-rows: 1
@@ -627,45 +637,47 @@ corner), 340.08 um in all.
      - 235
 
 Pins on the north and south edges use the vertical layers Metal2 and Metal4,
-whose track pitch is 0.48 um. The north segment holds 340.08 / 0.48 = 708 tracks
-a layer, or 1,416 on both, and its 235 pins take 17% of them (one pin every
-1.45 um). The clock pins follow the feed group, about 928 um from the west edge.
+whose track pitch is 0.48 um. The north segment holds 270 / 0.48 = 562 tracks a
+layer, or 1,124 on both, and its 235 pins take 21% of them (one pin every
+1.15 um). The clock pins follow the feed group, about 906 to 913 um from the west
+edge.
 
-The south gap between the capture buffer and the care buffer is
-1,178.08 - 416.64 - 685.49 = 75.95 um. Keeping 4 um clear of each macro leaves
-67.95 um, or 141 tracks a layer, for the 33 comparator pins (``cmp_data[31:0]`` and
-``cmp_valid``), one every 2.06 um.
+The comparator pins lie on the south edge from 4 um east of the care buffer to
+4 um short of the core's east edge, 690.93 to 1,104.32 um, which is 413.39 um or
+861 tracks a layer for the 33 pins (``cmp_data[31:0]`` and ``cmp_valid``).
 
 Top outline
 ~~~~~~~~~~~
 
 The four partitions stand in a row along the south edge, all R0, at the partition
-pitch of 1,200 um (below), which leaves 19.92 um channels. The margin to the die
+pitch of 1,140 um (below), which leaves 30 um channels. The margin to the die
 edge is 40.32 um, a multiple of both track pitches (0.48 and 0.42 um), so that the
 partitions' pins stay on the top's tracks. A north strip of 320 um holds the top's
-logic.
+logic. The floorplan script reads the partition's size and strap pitch from its
+abstract and derives the rest.
 
 .. code-block:: text
 
-   width  = 2 x 40.32 + 3 x 1,200 + 1,180.08 = 4,860.72 um
-   height = 40.32 + 1,180.08 + 320 = 1,540.40 um
-   u_chan n origin = (40.32 + 1,200 n, 40.32)
+   width  = 2 x 40.32 + 3 x 1,140 + 1,110 = 4,610.64 um
+   height = 40.32 + 1,110 + 320 = 1,470.32 um
+   u_chan n origin = (40.32 + 1,140 n, 40.32)
 
 - The two fail log macros sit at the strip's south side, 20 um above the
   partitions, MX with their pins facing north to the fail log writer, over the
   pin-free western parts of ``u_chan1`` and ``u_chan2``. ``u_log_low`` spans
-  x = 1,250.32 to 2,034.80 um and ``u_log_high`` x = 2,450.32 to 3,234.80 um.
+  x = 1,190.32 to 1,974.80 um and ``u_log_high`` x = 2,330.32 to 3,114.80 um;
+  with their halos they end 5.52 um short of the partitions' north pins.
 - The AHB slave and registers sit at the east end of the strip.
-- The clock hub sits at the centre of the partitions' clock pins,
-  x = 40.32 + 1.5 x 1,200 + 928 = 2,768 um. That lies over ``u_log_high``, so the
-  hub stands north of the macro's halo, at about y = 1,452 um.
+- Each partition's clock leaf stands beside its clock pins, about 908 um east of
+  the partition's west edge. The clock hub sits at the centre of the four,
+  x = 40.32 + 1.5 x 1,140 + 908 = 2,658 um. That lies over ``u_log_high``, so the
+  hub stands north of the macro's halo, at y = 1,381.66 um.
 - Each feed skid stage, flag driver and record queue sits above its own
   partition's pin segment.
 
-The strip has 4,860.72 x 320 = 1,555,430 um2, of which the two macros with their
-halos take 381,470 um2. At the partition's mean cell size (23.4 um2), the top's
-13,000 cells need about 304,000 um2, about a quarter of what is left. The strip is
-sized by the macros and the wiring, not by the cells.
+The strip has 4,610.64 x 320 = 1,475,405 um2, of which the two macros with their
+halos take 2 x 824.48 x 231.34 = 381,470 um2. The strip is sized by the macros and
+the wiring more than by the cells.
 
 .. list-table::
    :header-rows: 1
@@ -676,9 +688,9 @@ sized by the macros and the wiring, not by the cells.
      - Space
    * - South
      - ``cmp_data[127:0]``, ``cmp_valid[3:0]``, in four groups of 33 below each
-       partition's gap
+       partition's comparator pins
      - 132
-     - 67.95 um a group
+     - 413.39 um a group
    * - West, near the southwest corner
      - ``wclk``
      - 1
@@ -716,22 +728,20 @@ a strap pitch of 60 um.
 .. code-block:: text
 
    strap pitch       p = 60 um
-   partition pitch   P = 20 x 60 = 1,200 um
-   channel             = 1,200 - 1,180.08 = 19.92 um   (at most 30)
+   partition pitch   P = 19 x 60 = 1,140 um
+   channel             = 1,140 - 1,110 = 30 um   (at most 30)
 
 In each partition the VDD straps stand at 15 + 60 k um from the west edge
-(k = 0 to 19) and the VSS straps half a pitch later, at 45 + 60 k um. The
-twentieth VSS position (1,185 um) falls in the channel, so a partition has 20 VDD
-and 19 VSS straps, and the top's strap there carries VSS past it. In the top the
-straps continue at the same pitch, with VDD at 55.32 um and VSS at 85.32 um from
-the die's west edge. Partition n's VDD straps are then at 55.32 + 60 (20 n + k) um,
-so every one of them has a top strap over it. The straps are 2.2 um wide to start,
-and the first IR run sets the final width.
+(k = 0 to 18) and the VSS straps half a pitch later, at 45 + 60 k um (k = 0 to
+17). The nineteenth VSS position (1,125 um) falls in the channel, so a partition
+has 19 VDD and 18 VSS straps, and the top's strap there carries VSS past it. In
+the top the straps continue at the same pitch, with VDD at 55.32 um and VSS at
+85.32 um from the die's west edge. Partition n's VDD straps are then at
+55.32 + 60 (19 n + k) um, so every one of them has a top strap over it. The
+straps are 2.2 um wide.
 
-If the first synthesis moves the side, the channel must stay at most 30 um, so the
-side must lie within 30 um below a multiple of 60 um. A side that does not is
-raised to the next such value, by at most 30 um, which lowers the starting
-utilization from 52% to about 49.5% at worst.
+The partition side is chosen with the pitch, as the partition outline above
+derives: the side must lie within 30 um below a multiple of 60 um.
 
 Static IR drop is at most 3% a rail, shared as 1.5% in the partition (from its
 TopMetal1 pins to its cells and macros) and 1.5% at the top (from the top's
@@ -758,6 +768,10 @@ integration notes give the insertion delay at each clock pin.
      - Left inside the block (ns)
    * - ``cmp_data``, ``cmp_valid``
      - wclk
+Two 2P buffers and the comparator pins no longer fit on one edge of a 1,110 um
+square (685.49 + 416.64 um of macros, two halos and the pin segment), so the
+macros stand as follows.
+
      - 2.6
      -
      - 5.71 - 2.6 - 0.17 = 2.94
@@ -769,6 +783,36 @@ integration notes give the insertion delay at each clock pin.
    * - ``flag_*``
      - lclk_out
      -
+The capture buffer was first placed right under the expected buffer's halo. The
+north part of the east column, with all 235 north pins, the register slice and
+the feed registers, then reached the rest of the partition only through the
+24 um between the two halos, and the trial global route at placement overflowed
+by 1,333 tracks there (chan-place-6). Halfway up the band, each part of the east
+column opens to the band over about 246 um, and the same placement routed with
+no overflow (chan-place-7). Its pins face north because the front end, the
+partition's densest wclk logic, lies south of it, and the register slice, which
+reads it, and the passage to the compare, which writes it, lie north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left (um)
+     - Upper right (um)
+   * - Expected buffer
+     - R0
+     - 1.44, 883.99
+     - 686.93, 1,103.76
+   * - Care buffer
+     - MX
+     - 1.44, 3.78
+     - 686.93, 223.55
+   * - Capture buffer
+     - MX
+     - 691.68, 495.18
+     - 1,108.32, 613.96
+
      - 5.7
      - 11.43 - 5.7 - 0.34 = 5.39
    * - AHB-Lite, ``hresetn``

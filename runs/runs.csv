@@ -39,3 +39,10 @@ top-eco-1,cdr_top,eco,0.66,0.00,0.10,0,0,,release_1.rst
 top-eco-2,cdr_top,eco,0.66,0.00,0.10,0,0,,release_1.rst
 top-signoff-7,cdr_top,sign-off,0.06,0.00,0.00,0,0,,release_1.rst
 top-signoff-8,cdr_top,sign-off,0.06,0.00,0.00,0,0,,release_1.rst
+chan-place-6,cdr_chan,placement,,,,1333,,646356,cdr_chan_floorplan_2.rst
+chan-place-7,cdr_chan,placement,1.49,0.00,-0.61,0,,646226,cdr_chan_floorplan_2.rst
+chan-grt-7,cdr_chan,global route,1.22,0.00,0.10,0,,658544,cdr_chan_floorplan_2.rst
+chan-route-7,cdr_chan,detailed route,1.33,0.00,-0.02,0,0,658549,cdr_chan_floorplan_2.rst
+chan-grt-8,cdr_chan,global route,0.92,0.00,0.20,0,,668479,cdr_chan_floorplan_2.rst
+chan-route-8,cdr_chan,detailed route,0.95,0.00,0.11,0,0,668479,cdr_chan_floorplan_2.rst
+chan-signoff-9,cdr_chan,sign-off,0.96,0.00,0.11,0,0,668479,cdr_chan_floorplan_2.rst

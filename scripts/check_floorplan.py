@@ -12,12 +12,16 @@ LEFS = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 NORTH_PIN_CLEARANCE = 820.0
-# The outline starts at 52% (cells and macros over the core). Placement adds
-# buffers, and an outline that leaves the placed partition below 45% is
-# oversized, one above 60% is hard to route.
+# The outline starts at 52% (cells after the scan swap and macros over the
+# core), read on the netlist that placement starts from, within one point.
+# Placement adds buffers, and an outline that leaves the placed partition
+# below 45% is oversized, one above 60% is hard to route.
 UTILIZATION_START = 0.52
+UTILIZATION_START_TOLERANCE = 0.01
 UTILIZATION_PLACED = (0.45, 0.60)
 TOLERANCE = 0.01
+# The outline of the first layout, which the start check must reject.
+OLD_SIDE = 1179.36
 
 
 # SETTINGS AND VIEWS
@@ -172,28 +176,39 @@ def check(design, settings, report):
         boxes[entry["name"]] = (entry["x"], entry["y"], entry["x"] + width, entry["y"] + height)
     macros = [entry for entry in placed if entry["master"].startswith("RM_IHPSG13")]
 
-    plan = {"expected": ("N", "northwest"), "care": ("FS", "southeast"), "capture": ("FS", "southwest")}
+    # Expected buffer northwest (R0), care buffer southwest (MX), capture buffer
+    # at the east end of the band between their halos, R0 or MX, never turned.
+    halo = settings["macro_halo"]
+    plan = {"expected": ("N",), "care": ("FS",), "capture": ("N", "FS")}
     found = {}
-    for role, (orientation, corner) in plan.items():
+    for role, orientations in plan.items():
         matches = [entry for entry in macros if entry["master"] == settings[f"{role}_master"]
                    and fnmatch.fnmatchcase(entry["name"], settings[f"{role}_pattern"])]
         if len(matches) != 1:
             report.check(f"macro {role}", False, f"{len(matches)} instances of {settings[f'{role}_master']} "
                          f"match {settings[f'{role}_pattern']}")
             continue
-        entry = matches[0]
-        found[role] = boxes[entry["name"]]
-        box = found[role]
-        at_corner = {"northwest": abs(box[0] - core[0]) < TOLERANCE and abs(box[3] - core[3]) < TOLERANCE,
-                     "southeast": abs(box[2] - core[2]) < TOLERANCE and abs(box[1] - core[1]) < TOLERANCE,
-                     "southwest": abs(box[0] - core[0]) < TOLERANCE and abs(box[1] - core[1]) < TOLERANCE}[corner]
-        report.check(f"macro {role}", entry["orientation"] == orientation and at_corner,
+        found[role] = (matches[0], boxes[matches[0]["name"]])
+    wanted = {
+        "expected": ("in the northwest corner of the core",
+                     lambda box: abs(box[0] - core[0]) < TOLERANCE and abs(box[3] - core[3]) < TOLERANCE),
+        "care": ("in the southwest corner of the core",
+                 lambda box: abs(box[0] - core[0]) < TOLERANCE and abs(box[1] - core[1]) < TOLERANCE),
+    }
+    if {"expected", "care"} <= found.keys():
+        band = (found["care"][1][3] + halo, found["expected"][1][1] - halo)
+        wanted["capture"] = (f"at the core's east edge within the band {band[0]:.2f} to {band[1]:.2f} um, halo included",
+                             lambda box: abs(box[2] - core[2]) < TOLERANCE
+                             and box[1] - halo >= band[0] - TOLERANCE and box[3] + halo <= band[1] + TOLERANCE)
+    for role, (entry, box) in found.items():
+        where, placed_well = wanted.get(role, ("beside the band", lambda box: False))
+        report.check(f"macro {role}", entry["orientation"] in plan[role] and placed_well(box),
                      f"{entry['name']} {entry['orientation']} at ({box[0]:.2f}, {box[1]:.2f}); "
-                     f"wanted {orientation} in the {corner} corner of the core")
+                     f"wanted {' or '.join(plan[role])} {where}")
+    found = {role: box for role, (entry, box) in found.items()}
     report.check("macro count", len(macros) == len(plan), f"{len(macros)} macros, {len(plan)} planned")
 
     # Keep-outs: no standard cell within the halo of a macro.
-    halo = settings["macro_halo"]
     intruders = []
     for macro in macros:
         box = boxes[macro["name"]]
@@ -223,9 +238,9 @@ def check(design, settings, report):
             if layer not in SIGNAL_LAYERS:
                 wrong_layer.append(f"{pin['name']} on {layer}")
             if pin["name"].startswith("cmp_"):
-                gap = (found["capture"][2], found["care"][0]) if {"capture", "care"} <= found.keys() else (east, west)
-                good = abs(box[1] - south) < TOLERANCE and box[0] >= gap[0] and box[2] <= gap[1]
-                where = "south gap"
+                segment = (found["care"][2], core[2]) if "care" in found else (east, west)
+                good = abs(box[1] - south) < TOLERANCE and box[0] >= segment[0] and box[2] <= segment[1]
+                where = "south edge east of the care buffer"
             else:
                 good = abs(box[3] - north) < TOLERANCE and box[0] - west >= NORTH_PIN_CLEARANCE
                 where = f"north edge, {NORTH_PIN_CLEARANCE:.0f} um or more from the west edge"
@@ -233,7 +248,7 @@ def check(design, settings, report):
                 misplaced.append(f"{pin['name']} at ({box[0]:.2f}, {box[1]:.2f}) not on the {where}")
     report.check("pin sides", not misplaced,
                  f"{len(signal_pins)} signal pins" + (f", {len(misplaced)} misplaced: {'; '.join(misplaced[:4])}" if misplaced else
-                                                      ", comparator pins in the south gap, others north"))
+                                                      ", comparator pins south, east of the care buffer, others north"))
     west_east = [pin["name"] for pin in signal_pins for _, box in pin["shapes"]
                  if box[0] < west + TOLERANCE or box[2] > east - TOLERANCE]
     report.check("west and east edges", not west_east, f"{len(west_east)} pins" + (f": {west_east[:4]}" if west_east else ""))
@@ -266,6 +281,43 @@ def check(design, settings, report):
                  f"VSS half a pitch east" + (f"; off the pitch: {strays[:4]}" if strays else ""))
 
 
+def check_start(design, settings, report):
+    """Utilization of the netlist that placement starts from, over the core."""
+    sizes = lef_sizes()
+    row_boxes = [(x / units, y / units, (x + count_x * step_x) / units, (y + count_y * step_y) / units)
+                 for x, y, count_x, count_y, step_x, step_y, units in design["rows"]]
+    row_height = sizes["sg13g2_inv_1"][1]
+    core = (min(box[0] for box in row_boxes), min(box[1] for box in row_boxes),
+            max(box[2] for box in row_boxes), max(box[1] for box in row_boxes) + row_height)
+    scan_flops = sum(1 for entry in design["components"] if entry["master"].startswith("sg13g2_sdf"))
+    plain_flops = sum(1 for entry in design["components"] if entry["master"].startswith("sg13g2_dfrbp"))
+    used = sum(sizes[entry["master"]][0] * sizes[entry["master"]][1] for entry in design["components"])
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = used / core_area
+    report.check("scan swap", scan_flops > 0 and plain_flops == 0,
+                 f"{scan_flops} scan flops and {plain_flops} plain flops at the start of placement")
+    report.check("start utilization", abs(utilization - UTILIZATION_START) <= UTILIZATION_START_TOLERANCE,
+                 f"{100 * utilization:.1f}% ({used:,.0f} um2 of cells and macros over a "
+                 f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core; target "
+                 f"{100 * UTILIZATION_START:.0f}% within {100 * UTILIZATION_START_TOLERANCE:.0f} point)")
+
+
+def spoil_outline(text, side):
+    """A copy of the start DEF with the outline and core of the first layout's square."""
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    size = round(side * units)
+    text = re.sub(r"DIEAREA\s*\([^)]*\)\s*\([^)]*\)", f"DIEAREA ( 0 0 ) ( {size} {size} )", text, count=1)
+    row = re.search(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+\d+\s+BY\s+\d+\s+STEP\s+(\d+)\s+(\d+)",
+                    text, re.MULTILINE)
+    site, x, y, step = row.group(1), int(row.group(2)), int(row.group(3)), int(row.group(4))
+    height = round(lef_sizes()["sg13g2_inv_1"][1] * units)
+    count = (size - 2 * x) // step
+    top = y + ((size - 2 * y) // height - 1) * height
+    rows = "".join(f"ROW ROW_OLD_{index} {site} {x} {row_y} N DO {count} BY 1 STEP {step} 0 ;\n"
+                   for index, row_y in enumerate((y, top)))
+    return re.sub(r"^(ROW\s)", rows + r"\1", text, count=1, flags=re.MULTILINE)
+
+
 def spoil(text, settings):
     """A copy with the care buffer unmirrored and a north pin moved to the west edge."""
     pattern = settings["care_pattern"].replace("*", "")
@@ -278,6 +330,7 @@ def spoil(text, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the partition")
+    parser.add_argument("--start-def", help="DEF that placement starts from, for the start utilization")
     parser.add_argument("--config", required=True, help="the flow's configuration (config.tcl)")
     parser.add_argument("--spoil", metavar="DEF", help="write a spoiled copy here and check that instead")
     parser.add_argument("--pending", help="pending list whose rows floorplan_NAME_ITEM mark listed misses")
@@ -292,6 +345,13 @@ def main():
         print(f"checking a spoiled copy, {args.spoil}")
     report = Report(listed_misses(args.pending, f"floorplan_{args.name}") if not args.spoil else {})
     check(read_def(text), settings, report)
+    if args.start_def:
+        start = Path(args.start_def).read_text()
+        if args.spoil:
+            start = spoil_outline(start, OLD_SIDE)
+            Path(args.spoil).with_suffix(".start.def").write_text(start)
+            print(f"start utilization read on a copy with the {OLD_SIDE:.2f} um outline")
+        check_start(read_def(start), settings, report)
     print(f"{report.failed} failed, {report.missed} listed misses")
     sys.exit(1 if report.failed else 0)
 

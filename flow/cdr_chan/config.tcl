@@ -1,10 +1,10 @@
 # FLOORPLAN
-# The outline is the smallest square of whole 30.24 um steps (rows and sites
-# fit exactly) that holds the capture and care buffers side by side on the
-# south edge with the comparator pin gap between them; runs/ holds the
-# derivation. The core keeps three sites and one row from the edge, for the
-# ends of the supply straps.
-set partition_side 1179.36
+# The outline is the square that gives 52% utilization at the start of
+# placement (cells after the scan swap, and the three SRAMs, over the core),
+# taken at the side that makes a partition pitch of whole strap pitches at
+# the top with a 30 um channel. The core keeps three sites and one row from
+# the edge, for the ends of the supply straps.
+set partition_side 1110.0
 set core_margin_x 1.44
 set core_margin_y 3.78
 set macro_halo 12.0
@@ -62,9 +62,11 @@ set clock_mean_aim 0.05
 set clock_mean_tolerance 0.04
 
 # TIMING REPAIR
-# Hold into the SRAMs needs about 0.1 ns of margin to survive extraction.
+# Hold into the SRAMs' data inputs lost 0.12 ns from the global-route
+# estimate to the extracted routes at the fast corner with minimum RC
+# (chan-route-7), so hold is repaired to 0.2 ns.
 set setup_margin 0.0
-set hold_margin 0.1
+set hold_margin 0.2
 
 # GLOBAL ROUTE
 # Metal2 and Metal3 keep room for pin access and the rails' vias.

@@ -49,16 +49,32 @@ set capture [find_macro $capture_master $capture_pattern]
 proc width_um {inst} { expr {[[$inst getMaster] getWidth] / double($::dbu)} }
 proc height_um {inst} { expr {[[$inst getMaster] getHeight] / double($::dbu)} }
 
-# Expected buffer in the northwest corner with its pins facing south, care and
-# capture buffers in the southern corners mirrored so that their pins face north.
+# Expected buffer in the northwest corner with its pins facing south, care
+# buffer under it in the southwest corner, mirrored so that its pins face
+# north. The compare sits in the band between their pin edges.
 set core [[ord::get_db_block] getCoreArea]
 set core_west [expr {[$core xMin] / double($dbu)}]
 set core_south [expr {[$core yMin] / double($dbu)}]
 set core_east [expr {[$core xMax] / double($dbu)}]
 set core_north [expr {[$core yMax] / double($dbu)}]
-place_at $expected $core_west [expr {$core_north - [height_um $expected]}] R0
-place_at $care [expr {$core_east - [width_um $care]}] $core_south MX
-place_at $capture $core_west $core_south MX
+set expected_south [expr {$core_north - [height_um $expected]}]
+place_at $expected $core_west $expected_south R0
+place_at $care $core_west $core_south MX
+
+# The capture buffer with its halo is wider than the column east of the two
+# western macros, so it stands at the east end of the band, halfway up. Each
+# part of the east column then opens to the band over about 250 um; right
+# under the expected buffer's halo, the north part and its pins had only the
+# 24 um between the two halos and overflowed there. The buffer is never
+# turned a quarter, since its Metal4 supply pins must cross the Metal5
+# straps. Mirrored, its pins face north, away from the front end and toward
+# the register slice and the passage to the compare.
+set band_south [expr {$core_south + [height_um $care] + $macro_halo}]
+set band_north [expr {$expected_south - $macro_halo}]
+set row_height 3.78
+set capture_south [expr {$core_south + $row_height * round((($band_south + $band_north - [height_um $capture]) / 2 \
+    - $core_south) / $row_height)}]
+place_at $capture [expr {$core_east - [width_um $capture]}] $capture_south MX
 foreach inst [list $expected $care $capture] {
     set box [$inst getBBox]
     puts [format "macro %s %s at %.3f %.3f to %.3f %.3f" [$inst getName] [$inst getOrient] \
@@ -70,10 +86,10 @@ foreach inst [list $expected $care $capture] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Comparator pins lie in the south gap between the capture and care buffers.
-set gap_west [expr {$core_west + [width_um $capture] + $south_pin_margin}]
-set gap_east [expr {$core_east - [width_um $care] - $south_pin_margin}]
-set_io_pin_constraint -pin_names [get_ports {cmp_data[*] cmp_valid}] -region bottom:$gap_west-$gap_east
+# Comparator pins lie on the south edge east of the care buffer, under the front end.
+set south_west [expr {$core_west + [width_um $care] + $south_pin_margin}]
+set south_east [expr {$core_east - $south_pin_margin}]
+set_io_pin_constraint -pin_names [get_ports {cmp_data[*] cmp_valid}] -region bottom:$south_west-$south_east
 
 # The remaining signal pins go to the north edge east of north_pin_start, in
 # groups from west to east: feed, clocks and resets, flags and fail records,
