@@ -576,7 +576,7 @@ below), which 1,110 um does with a 30 um channel.
 
 The floorplan check holds the start utilization within one point of 52% on the
 placement's input database, and fails on the first layout's 1,179.36 um outline
-(45.8% with the same netlist). The clock tree, timing repair and hold buffers add
+(45.9% with the same netlist). The clock tree, timing repair and hold buffers add
 about 4% to the cell area after placement (54% at global route, chan-grt-8).
 
 Partition contents

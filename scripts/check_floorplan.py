@@ -302,14 +302,16 @@ def check_start(design, settings, report):
                  f"{100 * UTILIZATION_START:.0f}% within {100 * UTILIZATION_START_TOLERANCE:.0f} point)")
 
 
-def spoil_outline(text, side):
+def spoil_outline(text, side, settings):
     """A copy of the start DEF with the outline and core of the first layout's square."""
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     size = round(side * units)
     text = re.sub(r"DIEAREA\s*\([^)]*\)\s*\([^)]*\)", f"DIEAREA ( 0 0 ) ( {size} {size} )", text, count=1)
-    row = re.search(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+\d+\s+BY\s+\d+\s+STEP\s+(\d+)\s+(\d+)",
+    row = re.search(r"^ROW\s+\S+\s+(\S+)\s+-?\d+\s+-?\d+\s+\S+\s+DO\s+\d+\s+BY\s+\d+\s+STEP\s+(\d+)\s+\d+",
                     text, re.MULTILINE)
-    site, x, y, step = row.group(1), int(row.group(2)), int(row.group(3)), int(row.group(4))
+    site, step = row.group(1), int(row.group(2))
+    x = round(settings["core_margin_x"] * units)
+    y = round(settings["core_margin_y"] * units)
     height = round(lef_sizes()["sg13g2_inv_1"][1] * units)
     count = (size - 2 * x) // step
     top = y + ((size - 2 * y) // height - 1) * height
@@ -348,7 +350,7 @@ def main():
     if args.start_def:
         start = Path(args.start_def).read_text()
         if args.spoil:
-            start = spoil_outline(start, OLD_SIDE)
+            start = spoil_outline(start, OLD_SIDE, settings)
             Path(args.spoil).with_suffix(".start.def").write_text(start)
             print(f"start utilization read on a copy with the {OLD_SIDE:.2f} um outline")
         check_start(read_def(start), settings, report)
