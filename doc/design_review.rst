@@ -246,6 +246,50 @@ Findings
        ``func``, all of them in ``shift``), the scan shift simulation (which also
        checks ``scan_out`` at 0 with ``scan_en`` low) and the flat timing script.
 
+Amended partition floorplan
+---------------------------
+
+The first layouts showed that the planned partition floorplan could not reach
+52% start utilization: two macros and the comparator pins on the south edge bound
+the side at 1,179.36 um (43.3%). The amended floorplan puts the care buffer under
+the expected buffer on the west side, the capture buffer to the east and the
+comparator pins on the south edge east of the care buffer, in a square of at most
+1,110 um. It was reviewed in the same way, by a reviewer who had only the
+requirements and the amended plan, with the measured cell and macro sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 25 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R11
+     - To face its pins west, the capture buffer would be turned to R270. Its
+       Metal4 supply pins would then run horizontally, parallel to every Metal5
+       strap, with no crossing and no via site, so its supplies stay
+       unconnected. Unturned with its halo it is 440.64 um wide, more than the
+       column east of the western macros' halos.
+     - serious
+     - The capture buffer stays R0 or MX and stands at the east end of the band
+       between the two western macros, within the band's height, with its pin
+       edge facing the logic. It stands halfway up the band, MX
+       (chan-place-7).
+     - The floorplan check's macro orientation and band items, the grid check at
+       the floorplan, and sign-off's grid and LVS checks.
+   * - R12
+     - The 43.3% of the first layout was read on the netlist before the scan
+       swap. At 1,110 um the same reading gives 48.9%, three points short, while
+       the count with the scan flops gives 51.7%.
+     - moderate
+     - Utilization is read from the netlist that placement starts from, after
+       the scan swap at the floorplan.
+     - The floorplan check's start utilization item on the placement's input
+       database, 51.9% within one point of 52%, which fails at 45.9% on a copy
+       with the 1,179.36 um outline.
+
 Found sound
 -----------
 
@@ -284,8 +328,9 @@ commit in Verilator.
      - pass on the stitched partition, fail on a copy with two scan inputs
        swapped; the top's chains are checked by the stitch's read-back only
    * - Floorplan checks of both levels
-     - R2, R9
-     - pass on both placed levels, and fail on spoiled copies
+     - R2, R9, R11, R12
+     - pass on both placed levels, and fail on spoiled copies; the partition's
+       start utilization is 51.9% on the 1,110 um outline
    * - Flat timing script
      - R1, R10, S7, S8
      - run on both routed levels: insertion delay 4.71 ns, every setup and hold

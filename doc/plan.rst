@@ -8,8 +8,9 @@ interval. Two words make one ``lclk`` cycle of 64 samples, or 16 bits at
 1.4 Gb/s, and the compare consumes 16 bits per channel per ``lclk`` cycle.
 
 The block is built in IHP SG13G2 as the top ``cdr_top`` with four copies of one
-hardened partition ``cdr_chan`` and 14 SRAM macros. About 77,000 cells are
-placed in all (16,000 in each partition and 13,000 at the top).
+hardened partition ``cdr_chan`` and 14 SRAM macros. About 77,000 cells were
+planned in all (16,000 in each partition and 13,000 at the top). The top's
+synthesis has 18,986, for the reasons given under Top size after synthesis.
 
 What is seen at the ports and registers is specified in the Hamamelis-CDR
 interface note. The loop's gains and ``LOOP_CFG`` fields are in the loop section
@@ -114,8 +115,9 @@ and sends a fail record to the top for each failing half-word.
      - all three
      - 400
 
-The units add up to 16,000 cells a partition and 12,900 at the top. The
-alignment search compares the received stream with the expected stream at
+The estimates add up to 16,000 cells a partition and 12,900 at the top, and the
+top's synthesis has 18,986 (Top size after synthesis, below). The alignment
+search compares the received stream with the expected stream at
 ``ALIGN_OFFSETS`` offsets in parallel, so it is the unit that the parameter
 scales. The first synthesis counts the cells, and the parameter's default is
 then set within 16 to 48 to come nearest 16,000 cells a partition. The top
@@ -135,6 +137,183 @@ rate must stay at or below 16 UI per lclk cycle at every instant, with the
 300 ppm offset and the SSC profile (5,000 ppm down-spread, 30 to 33 kHz) inside
 that range. The alignment section derives the buffer depth from the worst
 profile in the range, SSC off included.
+
+
+Top size after synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's synthesis of the frozen RTL (``make synth-top``) has 18,986 standard
+cells with 357,594.7 um2, beside the four partitions and the two fail log
+macros. The plan had 12,900 cells. We correct the top's estimates with that
+count, unit by unit, and keep the planned figures beside it.
+
+The netlist names only the registers, clock gates and macros by their unit, so
+``python3 scripts/unit_counts.py --out DIR`` counts the units in two ways.
+
+- It splits the flat netlist by connection. A logic cell goes to the unit whose
+  registers drive it, or else to the unit whose registers it drives. The split
+  gives the corrected figures, which add up to the whole netlist.
+- It synthesizes each unit alone with the top's synthesis script, at the top's
+  clock periods and with its ports timed as registers, and counts it once for
+  every copy. This checks the split.
+
+The script reads the top's netlist from ``build/cdr_top/synth.v`` and writes the
+units' runs into DIR. It fails when a unit's synthesis fails or when the
+registers of a row differ between the two counts, and ``--spoil`` drops one
+register to show that failure. Areas come from the kit's LEF cell sizes. Logic
+includes the two tie cells.
+
+.. list-table:: Top units, planned and synthesized
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - Registers
+     - Logic
+     - Buffers
+     - Area (um2)
+     - Planned (corrected)
+     - Alone
+   * - AHB-Lite slave, global registers, register bus master
+     - 3,500
+     - 147
+     - 779
+     - 83
+     - 15,079.5
+     - 1,009
+     - 946
+   * - Four feed skid stages and flag drivers
+     - 3,000
+     - 800
+     - 1,370
+     - 253
+     - 53,401.4
+     - 2,423
+     - 2,164
+   * - Four record queues, fail log writer, timestamp, macro interface
+     - 6,000
+     - 3,705
+     - 9,955
+     - 1,680
+     - 284,757.4
+     - 15,340
+     - 14,768
+   * - Clock hub, six clock leaves, reset registers
+     - 400
+     - 52
+     - 91
+     - 23
+     - 3,928.2
+     - 166
+     - 138
+   * - Scan gates of ``cdr_top``, cells between units
+     -
+     - 0
+     - 38
+     - 10
+     - 428.2
+     - 48
+     -
+   * - Top
+     - 12,900
+     - 4,704
+     - 12,233
+     - 2,049
+     - 357,594.7
+     - 18,986
+     - 18,016
+
+The register counts match the RTL's declarations.
+
+.. list-table:: Registers of the top's units
+   :header-rows: 1
+
+   * - Module
+     - Copies
+     - Registers a copy
+     - Held in them
+   * - ``top_fail_queue``
+     - 4
+     - 844
+     - Eight entries of 104 bits (72-bit record, 32-bit stamp) 832, write and
+       read pointers 6, count 4, ``record_valid`` and ``fail_ready`` 2
+   * - ``top_fail_log``
+     - 1
+     - 329
+     - Record to write 104 and its channel 2, macro outputs 2 x 64,
+       ``TIMESTAMP`` 32, ``LOG_LOST`` 32, ``LOG_COUNT`` 10, macro address 9,
+       port and read control 12
+   * - ``top_feed_slice``
+     - 4
+     - 200
+     - Head, skid entry and partition copy 3 x 64, count 2, handshake 3,
+       flags 3
+   * - ``top_ahb``
+     - 1
+     - 147
+     - ``hrdata`` 32, ``reg_wdata`` 32, ``SCRATCH`` 32, access address 14, log
+       address 11, ``reg_addr`` 8, ``reg_sel`` 4, state 3, bus channel 2,
+       control 9
+   * - ``top_clock_hub``
+     - 1
+     - 10
+     - Divider 2, enables 2, edge copies 2, first edges 2, reset holds 2
+   * - ``top_clock_leaf``
+     - 6
+     - 2
+     - lclk and hclk enables
+   * - ``top_resets``
+     - 1
+     - 30
+     - Port registers 3, divider reset and its count 3, partition copies
+       4 x 3, top copies 2, forcing registers 10
+
+The differences from the plan come from what each unit stores.
+
+- Record queues and fail log, 15,340 cells against 6,000. A queue entry holds
+  the partition's 72-bit record and the 32-bit ``TIMESTAMP`` taken when the
+  record enters, so the four queues keep 4 x 8 x 104 = 3,328 bits in registers,
+  1,024 of them stamps. The kit has no flop with a load enable, so every entry
+  bit needs a select that holds it, and each queue reads its entries through an
+  eight-way select of 104 bits. Alone, a queue has 3,351 cells for its 832 bits,
+  about four a bit: 844 registers, 1,518 cells of hold selects, 520 of read
+  select, 82 for the pointers, the count and the throttle, and 387 buffers that
+  carry the decoded enables and selects to 104 bits each. In proportion to their
+  bits the stamps take about 4,100 of the four queues' 13,404 cells. The writer
+  has 1,364 cells alone, for the registers above, the four-way channel select of
+  the record, the ``TIMESTAMP`` and ``LOG_LOST`` counters and the read answer
+  select.
+- Feed skid stages and flag drivers, 2,423 against 3,000. A slice keeps three
+  64-bit registers, of which the head and the skid entry need load-enable
+  selects and the partition copy needs none. A slice alone has 541 cells.
+- AHB slave and registers, 1,009 against 3,500. Of the global registers only
+  ``SCRATCH`` and ``LOG_CTRL`` bit 0 are held in the slave. ``ID`` is a constant,
+  and ``GSTATUS``, ``LOG_COUNT``, ``LOG_LOST`` and ``TIMESTAMP`` are read from the
+  fail log and the flag registers. The channel registers are in the partitions'
+  register slices, so the register bus master holds one access only.
+- Clock hub, leaves and resets, 166 against 400. They have 52 registers, the 18
+  clock gates of the six leaves and the reset and hold logic of the registers.
+- Scan gates and cells between units, 48, which the plan did not count. The top
+  gates the 16 partition chains with ``scan_en`` at their inputs and outputs
+  (32 AND gates, with 6 buffers on ``scan_en``), and 4 buffers drive
+  ``scan_out[19:16]`` low until the top's own chains are stitched. Between units
+  lie the 5 gates that qualify ``feed_ready[3:0]`` and ``hreadyout`` with the
+  reset copies and forcing registers, and one tie cell.
+
+The units alone add up to 18,016 cells and 357,930.3 um2, with the same
+registers in every row, which the script checks. The flat netlist has 970 cells
+more, 48 of them outside the units, and 335.6 um2 less. Alone, 840 of the hold
+selects are two-input multiplexer cells (146 in each queue, 64 in each feed
+slice). The flat netlist has none, and has 592 more inverters, 425 more NAND2
+and 323 more OAI21 cells. It also merges the queues' eight-way read selects and
+the writer's four-way channel select into one 32-way select a bit (1,664 AOI22
+cells, 16 a bit), whose select lines decode both the read pointers and the
+grant, so the queues and the writer are counted as one row.
+
+The top is therefore planned at 18,986 cells, up from 12,900, because the four
+record queues with their stamps take 13,404 of them alone, where the plan had
+6,000 for the queues and the writer together. The AHB slave, the feed slices
+and the clocks come out below their estimates.
 
 
 Pattern feed
@@ -582,6 +761,10 @@ about 4% to the cell area after placement (54% at global route, chan-grt-8).
 Partition contents
 ~~~~~~~~~~~~~~~~~~
 
+Two 2P buffers and the comparator pins no longer fit on one edge of a 1,110 um
+square (685.49 + 416.64 um of macros, two halos and the pin segment), so the
+macros stand as follows.
+
 - The expected buffer stands in the northwest corner of the core, R0, with its
   pins facing south.
 - The care buffer stands under it in the southwest corner, MX, with its pins
@@ -599,6 +782,36 @@ Partition contents
 - The register slice and the feed registers sit under the north pins, east of
   the expected buffer.
 - The west and east edges carry no pins.
+
+The capture buffer was first placed right under the expected buffer's halo. The
+north part of the east column, with all 235 north pins, the register slice and
+the feed registers, then reached the rest of the partition only through the
+24 um between the two halos, and the trial global route at placement overflowed
+by 1,333 tracks there (chan-place-6). Halfway up the band, each part of the east
+column opens to the band over about 246 um, and the same placement routed with
+no overflow (chan-place-7). Its pins face north because the front end, the
+partition's densest wclk logic, lies south of it, and the register slice, which
+reads it, and the passage to the compare, which writes it, lie north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left (um)
+     - Upper right (um)
+   * - Expected buffer
+     - R0
+     - 1.44, 883.99
+     - 686.93, 1,103.76
+   * - Care buffer
+     - MX
+     - 1.44, 3.78
+     - 686.93, 223.55
+   * - Capture buffer
+     - MX
+     - 691.68, 495.18
+     - 1,108.32, 613.96
 
 Every signal pin of these SRAMs lies on Metal2 along one long edge, so facing the
 pin edges into the logic keeps the buffers' address and data wires inside it.
@@ -768,10 +981,6 @@ integration notes give the insertion delay at each clock pin.
      - Left inside the block (ns)
    * - ``cmp_data``, ``cmp_valid``
      - wclk
-Two 2P buffers and the comparator pins no longer fit on one edge of a 1,110 um
-square (685.49 + 416.64 um of macros, two halos and the pin segment), so the
-macros stand as follows.
-
      - 2.6
      -
      - 5.71 - 2.6 - 0.17 = 2.94
@@ -783,36 +992,6 @@ macros stand as follows.
    * - ``flag_*``
      - lclk_out
      -
-The capture buffer was first placed right under the expected buffer's halo. The
-north part of the east column, with all 235 north pins, the register slice and
-the feed registers, then reached the rest of the partition only through the
-24 um between the two halos, and the trial global route at placement overflowed
-by 1,333 tracks there (chan-place-6). Halfway up the band, each part of the east
-column opens to the band over about 246 um, and the same placement routed with
-no overflow (chan-place-7). Its pins face north because the front end, the
-partition's densest wclk logic, lies south of it, and the register slice, which
-reads it, and the passage to the compare, which writes it, lie north.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Macro
-     - Orientation
-     - Lower left (um)
-     - Upper right (um)
-   * - Expected buffer
-     - R0
-     - 1.44, 883.99
-     - 686.93, 1,103.76
-   * - Care buffer
-     - MX
-     - 1.44, 3.78
-     - 686.93, 223.55
-   * - Capture buffer
-     - MX
-     - 691.68, 495.18
-     - 1,108.32, 613.96
-
      - 5.7
      - 11.43 - 5.7 - 0.34 = 5.39
    * - AHB-Lite, ``hresetn``
