@@ -147,7 +147,8 @@ check-floorplan-chan: $(CHAN_BUILD)/place.odb
 	    --config $(CHAN_FLOW)/config.tcl --pending signoff/pending
 
 # The same check on a copy of the placed DEF with the care buffer turned and a
-# pin moved to the west edge, which must fail on both (exit status 1; a crash
+# pin moved to the west edge, and on a copy of the start DEF with the first
+# layout's outline, which must fail on all three (exit status 1; a crash
 # gives 2).
 check-floorplan-chan-bad: $(CHAN_BUILD)/place.odb
 	python3 scripts/check_floorplan.py --def $(CHAN_BUILD)/place.def --start-def $(CHAN_BUILD)/pdn.def \
@@ -155,7 +156,8 @@ check-floorplan-chan-bad: $(CHAN_BUILD)/place.odb
 	    --spoil $(CHAN_BUILD)/place_spoiled.def > $(CHAN_BUILD)/reports/check_floorplan_spoiled.txt; \
 	    status=$$?; cat $(CHAN_BUILD)/reports/check_floorplan_spoiled.txt; \
 	    if [ $$status -eq 1 ] && grep -q '^FAIL  macro care' $(CHAN_BUILD)/reports/check_floorplan_spoiled.txt \
-	        && grep -q '^FAIL  west and east edges' $(CHAN_BUILD)/reports/check_floorplan_spoiled.txt; \
+	        && grep -q '^FAIL  west and east edges' $(CHAN_BUILD)/reports/check_floorplan_spoiled.txt \
+	        && grep -q '^FAIL  start utilization' $(CHAN_BUILD)/reports/check_floorplan_spoiled.txt; \
 	    then echo "spoiled floorplan failed as it must"; else echo "spoiled floorplan was not caught"; exit 1; fi
 
 early-chan: $(CHAN_BUILD)/place.odb
@@ -176,11 +178,11 @@ include tools/equivalence.mk
 
 # FLAT TIMING ACROSS THE HIERARCHY
 include scripts/flat_timing.mk
+include tests/unit/latency/latency.mk
 
 # CONTINUOUS INTEGRATION
 # The top's constraints are held to its limits on the synthesized netlist, so
 # that CI need not place the top.
-include tests/unit/latency/latency.mk
 .PHONY: early-top-synth ci
 early-top-synth: $(TOP_BUILD)/synth.v $(TOP_VIEW_FILES)
 	$(SIGNOFF) run signoff/cdr_top.toml --early $(TOP_BUILD)/synth.v --out $(TOP_BUILD)/signoff_early_synth \
