@@ -30,7 +30,15 @@ set signal_layer_min Metal2
 set signal_layer_max TopMetal1
 
 # PLACEMENT
+# Strip wires longer than max_wire_length get repeaters at placement. A
+# millimetre of Metal3 at sign-off's maximum RC (1.54 kohm, 0.19 pF) behind a
+# sg13g2_buf_8 rises in about 0.4 ns, against slew limits of 2.5 ns, while the
+# 3.5 mm net of the first routed top rose in 2.54 ns. Later stages repair slew
+# and load alone: cut again by length on global routes, 1,364 more repeaters
+# piled up at the northeast corner of the low fail log macro, and detailed
+# routing ended with 869 shorts and spacing faults there (top-route-3).
 set place_density 0.55
+set max_wire_length 1000.0
 
 # CLOCK TREE
 # The trunk and the H-tree are strings of strong buffers no more than

@@ -84,6 +84,13 @@ global_route -start_incremental
 # by 7 fF and 17 ps.
 repair_design -slew_margin 10 -cap_margin 15 {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
+
+# Setup repair rebuffers long strip nets with small inverters and leaves
+# their wires unsplit: one record select net of 0.82 pF behind a
+# sg13g2_inv_2 rose in 2.1 ns and cost 0.79 ns of setup (top-grt-3). A second
+# round of design repair and setup repair mends those nets.
+repair_design -slew_margin 10 -cap_margin 15 {*}[tool_options repair_design]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

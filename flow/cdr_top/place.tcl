@@ -48,7 +48,7 @@ estimate_parasitics -placement
 # Margins keep the fail log SRAMs' 64 fF output limit and the long strip
 # wires inside their limits after routing, which the first routed top broke
 # by 7 fF and 17 ps.
-repair_design -slew_margin 10 -cap_margin 15 {*}[tool_options repair_design]
+repair_design -slew_margin 10 -cap_margin 15 -max_wire_length $max_wire_length {*}[tool_options repair_design]
 repair_timing -setup
 
 # DETAILED PLACEMENT
