@@ -4,7 +4,7 @@ include tools/fourstate.mk
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-chan floorplan-chan pdn-chan place-chan cts-chan grt-chan route-chan \
     final-chan gds-chan views-chan pictures-chan signoff-chan check-floorplan-chan \
-    check-floorplan-chan-bad early-chan ci-chan clean-chan
+    check-floorplan-chan-bad early-chan ci-chan clean-chan check-abstract-antennas-bad
 
 # A stage runs again only when the content of its inputs changes. Each stage
 # keeps a list of checksums of its inputs, which is rewritten (and so becomes
@@ -103,7 +103,8 @@ $(CHAN_BUILD)/gds.sums: FORCE
 	$(call content_sums,$(CHAN_BUILD)/final.def $(CHAN_FLOW)/stream_gds.py)
 
 $(CHAN_BUILD)/views/views.sums: FORCE
-	$(call content_sums,$(CHAN_BUILD)/route.def $(CHAN_SETUP) $(CHAN_SDC) $(CHAN_FLOW)/views.tcl)
+	$(call content_sums,$(CHAN_BUILD)/route.def $(CHAN_SETUP) $(CHAN_SDC) $(CHAN_FLOW)/views.tcl \
+	    $(CHAN_FLOW)/abstract_antennas.tcl)
 
 $(CHAN_BUILD)/final.sums: $(CHAN_BUILD)/route.odb
 $(CHAN_BUILD)/gds.sums: $(CHAN_BUILD)/final.def
@@ -125,6 +126,13 @@ $(CHAN_BUILD)/views/cdr_chan_%.lib: $(CHAN_BUILD)/views/views.sums
 	    || { tail -30 $(CHAN_BUILD)/logs/views_$*.log; exit 1; }
 
 $(CHAN_BUILD)/views/cdr_chan.lef: $(CHAN_BUILD)/views/cdr_chan_slow.lib
+
+# The antenna figures of the abstract are checked against the database when
+# the view is written. A copy with one gate area doubled must stop that check.
+check-abstract-antennas-bad: $(CHAN_BUILD)/views/cdr_chan.lef
+	$(PNR) $(CHAN_FLOW)/abstract_antennas_spoiled.tcl > $(CHAN_BUILD)/logs/abstract_antennas_spoiled.log 2>&1 \
+	    || { tail -20 $(CHAN_BUILD)/logs/abstract_antennas_spoiled.log; exit 1; }
+	grep 'stopped the check as it must' $(CHAN_BUILD)/logs/abstract_antennas_spoiled.log
 
 # PICTURES
 doc/figures/cdr_chan_placed.png: $(CHAN_BUILD)/place.def $(CHAN_FLOW)/picture.tcl

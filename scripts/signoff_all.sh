@@ -39,6 +39,7 @@ verdict() {
 step build-chan make gds-chan views-chan pictures-chan FLOW_THREADS="$threads"
 step signoff-chan verdict chan
 step floorplan-check-chan make check-floorplan-chan check-floorplan-chan-bad FLOW_THREADS="$threads"
+step abstract-antennas-chan make check-abstract-antennas-bad FLOW_THREADS="$threads"
 step scan-chan make scan-chan scan-chan-bad FLOW_THREADS="$threads"
 
 # TOP

@@ -13,6 +13,42 @@ set_flow_rc $flow_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 set_dont_use $dont_use_cells
 
+# INPUT DIODES
+# Every switching input gets a diode beside its first gate, which the abstract
+# states as diffusion on the pin. The wire inside is short on every input, but
+# the top's wire can run for millimetres onto a gate of 0.11 um2. Clock inputs
+# get none, since the top drives them from gates beside the pins and a diode
+# would add to the insertion delay that it balances.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set input_diodes {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [$bterm getBBox]
+    set first ""
+    set nearest 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+        if {$first eq "" || $distance < $nearest} {
+            set first [$iterm getInst]
+            set nearest $distance
+        }
+    }
+    if {$first eq ""} continue
+    set diode [odb::dbInst_create $block $diode_master input_diode_[dict size $input_diodes]]
+    [$diode findITerm A] connect $net
+    $diode setOrient [$first getOrient]
+    $diode setLocation {*}[$first getLocation]
+    $diode setPlacementStatus PLACED
+    dict set input_diodes $diode $net
+}
+detailed_placement
+global_connect
+puts "input diodes: [dict size $input_diodes]"
+
 # GLOBAL ROUTE
 # Without -allow_congestion the stage stops on any overflow.
 foreach {layer adjustment} $layer_adjustments {
@@ -35,6 +71,14 @@ detailed_placement
 global_route -end_incremental
 
 # ANTENNAS
+# Timing repair may put a buffer between a port and its loads, which would
+# leave the input diode off the port's net.
+dict for {diode net} $input_diodes {
+    if {[[$diode findITerm A] getNet] ne $net} {
+        error "[$diode getName] is no longer on the net of its input [$net getName]"
+    }
+}
+
 # Diodes go on the nets that the global routes show to break the ratio, with
 # a margin for the detailed routes to come.
 repair_antennas $antenna_diode -ratio_margin 10

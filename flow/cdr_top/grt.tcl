@@ -17,30 +17,21 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 source flow/cdr_top/cells.tcl
 
 # PARTITION ANTENNAS
-# The checker sees only the partition's abstract, while the layout under it
-# adds metal to every net that crosses its edge. A diode stands beside each
-# input of a partition and beside each gate input that a partition drives.
+# Each partition input has a diode of its own inside, which the partition's
+# abstract states as diffusion on the pin. Here a diode stands beside each
+# gate input of the top that a partition drives.
 set diodes 0
 foreach chan [$block getInsts] {
     if {[[$chan getMaster] getName] ne "cdr_chan"} continue
     foreach iterm [$chan getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {[$iterm isInputSignal]} {
-            set targets [list $iterm]
-        } else {
-            set targets [input_loads $net]
-        }
-        foreach target $targets {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$iterm isInputSignal]} continue
+        foreach target [input_loads $net] {
+            if {[[[$target getInst] getMaster] getName] eq "cdr_chan"} continue
             set box [[$target getMTerm] getBBox]
             lassign [[$target getInst] getLocation] x y
             set pin_x [um [expr {$x + ([$box xMin] + [$box xMax]) / 2}]]
             set pin_y [um [expr {$y + ([$box yMin] + [$box yMax]) / 2}]]
-            if {[[$target getInst] getName] eq [$chan getName]} {
-                set box [$target getBBox]
-                set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-                set pin_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-            }
             set diode [odb::dbInst_create $block [$db findMaster $antenna_diode] partition_diode_$diodes]
             [$diode findITerm A] connect $net
             place_cell $diode $pin_x $pin_y
@@ -102,6 +93,7 @@ global_route -end_incremental
 repair_antennas $antenna_diode -ratio_margin 20
 check_placement
 global_connect
+puts "antenna violations after repair: [check_antennas]"
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -23,6 +23,14 @@ file mkdir $build_dir/reports
 detailed_route -output_drc $build_dir/reports/route_drc.rpt \
     -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
 
+# ANTENNAS
+# The router's own repair keeps no margin, and sign-off's checker read two nets
+# at partition pins 6 and 10% above the router's figures, so the routed nets
+# get a second repair here with a margin.
+repair_antennas $antenna_diode -ratio_margin 15
+detailed_placement
+detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
+
 # FILL
 filler_placement $fill_cells
 global_connect

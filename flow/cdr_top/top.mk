@@ -23,7 +23,8 @@ export TOP_VIEWS
 views-top: $(TOP_VIEW_FILES)
 
 $(TOP_VIEWS)/views.sums: FORCE
-	$(call content_sums,$(CHAN_VIEW_SOURCE) $(CHAN_SDC) $(TOP_FLOW)/views.tcl $(TOP_SETUP))
+	$(call content_sums,$(CHAN_VIEW_SOURCE) $(CHAN_SDC) $(TOP_FLOW)/views.tcl flow/cdr_chan/abstract_antennas.tcl \
+	    $(TOP_SETUP))
 
 $(TOP_VIEWS)/cdr_chan_%.lib: $(TOP_VIEWS)/views.sums
 	@mkdir -p $(TOP_BUILD)/logs

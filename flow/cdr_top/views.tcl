@@ -87,4 +87,7 @@ if {$corner eq "slow"} {
         }
     }
     close $target
+
+    source flow/cdr_chan/abstract_antennas.tcl
+    annotate_abstract_antennas $view
 }
