@@ -46,3 +46,5 @@ chan-route-7,cdr_chan,detailed route,1.33,0.00,-0.02,0,0,658549,cdr_chan_floorpl
 chan-grt-8,cdr_chan,global route,0.92,0.00,0.20,0,,668479,cdr_chan_floorplan_2.rst
 chan-route-8,cdr_chan,detailed route,0.95,0.00,0.11,0,0,668479,cdr_chan_floorplan_2.rst
 chan-signoff-9,cdr_chan,sign-off,0.96,0.00,0.11,0,0,668479,cdr_chan_floorplan_2.rst
+top-antenna-1,cdr_top,sign-off (antenna only),,,,,,,cdr_top_antenna_1.rst
+top-antenna-2,cdr_top,sign-off (antenna only),0.80,,0.10,,,,cdr_top_antenna_1.rst
