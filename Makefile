@@ -1,6 +1,11 @@
 include tools/tools.mk
 include tools/fourstate.mk
 
+# The layout stages run at FLOW_THREADS (tools/tools.mk), which stays pinned,
+# since the placer and the router can give another layout at another count.
+# Sign-off's own jobs are free.
+SIGNOFF_JOBS ?= $(FLOW_THREADS)
+
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-chan floorplan-chan pdn-chan place-chan cts-chan grt-chan route-chan \
     final-chan gds-chan views-chan pictures-chan signoff-chan check-floorplan-chan \
@@ -147,7 +152,7 @@ doc/figures/cdr_chan_routed.png: $(CHAN_BUILD)/final.def $(CHAN_FLOW)/picture.tc
 
 # SIGN-OFF
 signoff-chan: $(CHAN_BUILD)/final.def $(CHAN_BUILD)/final.gds
-	$(SIGNOFF) run signoff/cdr_chan.toml --out $(CHAN_BUILD)/signoff_full -j $(FLOW_THREADS)
+	$(SIGNOFF) run signoff/cdr_chan.toml --out $(CHAN_BUILD)/signoff_full -j $(SIGNOFF_JOBS)
 
 # CHECKS
 check-floorplan-chan: $(CHAN_BUILD)/place.odb
@@ -170,7 +175,7 @@ check-floorplan-chan-bad: $(CHAN_BUILD)/place.odb
 
 early-chan: $(CHAN_BUILD)/place.odb
 	$(SIGNOFF) run signoff/cdr_chan.toml --early $(CHAN_BUILD)/place.def --out $(CHAN_BUILD)/signoff_early \
-	    -j $(FLOW_THREADS)
+	    -j $(SIGNOFF_JOBS)
 
 ci-chan: check-floorplan-chan check-floorplan-chan-bad early-chan
 
@@ -194,7 +199,7 @@ include tests/unit/latency/latency.mk
 .PHONY: early-top-synth ci
 early-top-synth: $(TOP_BUILD)/synth.v $(TOP_VIEW_FILES)
 	$(SIGNOFF) run signoff/cdr_top.toml --early $(TOP_BUILD)/synth.v --out $(TOP_BUILD)/signoff_early_synth \
-	    -j $(FLOW_THREADS)
+	    -j $(SIGNOFF_JOBS)
 
 ci:
 	bash scripts/ci.sh

@@ -4,7 +4,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${SIGNOFF_THREADS:-12}
+# The layout keeps its pinned thread count; sign-off runs its own jobs.
+jobs=${SIGNOFF_JOBS:-12}
 logs=build/signoff_all
 mkdir -p "$logs"
 passed=0
@@ -30,23 +31,23 @@ step() {
 # The sign-off command exits 0 for an open run too, so its verdict line is read.
 verdict() {
     local level=$1
-    make "signoff-$level" FLOW_THREADS="$threads"
+    make "signoff-$level" SIGNOFF_JOBS="$jobs"
     tail -1 "build/cdr_$level/signoff_full/report.json" > /dev/null || return 1
     grep -q '"verdict": *"PASS"' "build/cdr_$level/signoff_full/report.json"
 }
 
 # PARTITION
-step build-chan make gds-chan views-chan pictures-chan FLOW_THREADS="$threads"
+step build-chan make gds-chan views-chan pictures-chan
 step signoff-chan verdict chan
-step floorplan-check-chan make check-floorplan-chan check-floorplan-chan-bad FLOW_THREADS="$threads"
-step abstract-antennas-chan make check-abstract-antennas-bad FLOW_THREADS="$threads"
-step scan-chan make scan-chan scan-chan-bad FLOW_THREADS="$threads"
+step floorplan-check-chan make check-floorplan-chan check-floorplan-chan-bad
+step abstract-antennas-chan make check-abstract-antennas-bad
+step scan-chan make scan-chan scan-chan-bad
 
 # TOP
-step build-top make gds-top pictures-top FLOW_THREADS="$threads"
+step build-top make gds-top pictures-top
 step signoff-top verdict top
-step floorplan-check-top make check-floorplan-top check-floorplan-top-bad FLOW_THREADS="$threads"
-step scan-top make scan-top scan-top-bad FLOW_THREADS="$threads"
+step floorplan-check-top make check-floorplan-top check-floorplan-top-bad
+step scan-top make scan-top scan-top-bad
 
 # ACROSS THE HIERARCHY
 step flat-timing make flat-timing

@@ -128,11 +128,11 @@ doc/figures/cdr_top_routed.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
 
 # SIGN-OFF
 signoff-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
-	$(SIGNOFF) run signoff/cdr_top.toml --out $(TOP_BUILD)/signoff_full -j $(FLOW_THREADS)
+	$(SIGNOFF) run signoff/cdr_top.toml --out $(TOP_BUILD)/signoff_full -j $(SIGNOFF_JOBS)
 
 early-top: $(TOP_BUILD)/place.odb
 	$(SIGNOFF) run signoff/cdr_top.toml --early $(TOP_BUILD)/place.def --out $(TOP_BUILD)/signoff_early \
-	    -j $(FLOW_THREADS)
+	    -j $(SIGNOFF_JOBS)
 
 # FLOORPLAN CHECK
 check-floorplan-top: $(TOP_BUILD)/floorplan.odb
