@@ -48,3 +48,4 @@ chan-route-8,cdr_chan,detailed route,0.95,0.00,0.11,0,0,668479,cdr_chan_floorpla
 chan-signoff-9,cdr_chan,sign-off,0.96,0.00,0.11,0,0,668479,cdr_chan_floorplan_2.rst
 top-antenna-1,cdr_top,sign-off (antenna only),,,,,,,cdr_top_antenna_1.rst
 top-antenna-2,cdr_top,sign-off (antenna only),0.80,,0.10,,,,cdr_top_antenna_1.rst
+chan-signoff-10,cdr_chan,sign-off (PASS),0.95,0.00,0.11,0,0,669297,cdr_chan_floorplan_2.rst

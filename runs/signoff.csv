@@ -1,18 +1,18 @@
 name,figure,value
 cdr_chan,bench_compared_bits_per_cycle,16
 cdr_chan,bench_cycles,4475
-cdr_chan,cell_area_um2,309119
-cdr_chan,core_area_um2,1.3786e+06
-cdr_chan,die_area_um2,1.39089e+06
+cdr_chan,cell_area_um2,318509
+cdr_chan,core_area_um2,1.21755e+06
+cdr_chan,die_area_um2,1.2321e+06
 cdr_chan,excepted_endpoints,0
 cdr_chan,exceptions,4
-cdr_chan,hold_slack_ns,0.044775
+cdr_chan,hold_slack_ns,0.109076
 cdr_chan,period_ns,5.71427
-cdr_chan,power_mw,20.2643
-cdr_chan,setup_slack_ns,1.30599
+cdr_chan,power_mw,19.5426
+cdr_chan,setup_slack_ns,0.95359
 cdr_chan,synth_cells,16034
 cdr_chan,timed_endpoints,10012
-cdr_chan,wire_length_um,1.03752e+06
+cdr_chan,wire_length_um,960886
 cdr_top,bench_compared_bits_per_cycle,16
 cdr_top,bench_cycles,4475
 cdr_top,cell_area_um2,512053
