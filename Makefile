@@ -225,17 +225,23 @@ scan-chan-bad: $(CHAN_BUILD)/final.def
 	    --chains $(CHAN_BUILD)/scan_chains.tsv --reference $(CHAN_BUILD)/synth.v \
 	    --build $(CHAN_BUILD)/scan_sim_spoiled --spoil --threads $(FLOW_THREADS)
 
-# The top's own chains, with the partitions and the SRAMs as black boxes whose
-# outputs are held low; the partitions' chains are simulated at their level.
+# Through all 20 chains of the routed top, with the routed partition's netlist
+# in each of u_chan0 to u_chan3 and the SRAMs held quiet. Chain 4n+k passes
+# chain k of u_chan n. The bad run puts a copy of the partition with two scan
+# inputs swapped in u_chan2, which must fail on chain 8.
 .PHONY: scan-top scan-top-bad
-scan-top: $(TOP_BUILD)/final.def
+scan-top: $(TOP_BUILD)/final.def $(CHAN_BUILD)/final.def
 	python3 tests/scan/scan_sim.py --top cdr_top --netlist $(TOP_BUILD)/final.v \
 	    --chains $(TOP_BUILD)/scan_chains.tsv --reference $(TOP_BUILD)/synth.v \
-	    --black-box cdr_chan,RM_IHPSG13_1P_512x64_c2_bm_bist --black-box-ports $(TOP_VIEWS)/cdr_chan_slow.lib \
-	    --chains-only 16,17,18,19 --build $(TOP_BUILD)/scan_sim --threads $(FLOW_THREADS)
+	    --partition cdr_chan --partition-netlist $(CHAN_BUILD)/final.v \
+	    --partition-chains $(CHAN_BUILD)/scan_chains.tsv --partition-reference $(CHAN_BUILD)/synth.v \
+	    --partition-instances u_chan0,u_chan1,u_chan2,u_chan3 \
+	    --build $(TOP_BUILD)/scan_sim --threads $(FLOW_THREADS)
 
-scan-top-bad: $(TOP_BUILD)/final.def
+scan-top-bad: $(TOP_BUILD)/final.def $(CHAN_BUILD)/final.def
 	python3 tests/scan/scan_sim.py --top cdr_top --netlist $(TOP_BUILD)/final.v \
 	    --chains $(TOP_BUILD)/scan_chains.tsv --reference $(TOP_BUILD)/synth.v \
-	    --black-box cdr_chan,RM_IHPSG13_1P_512x64_c2_bm_bist --black-box-ports $(TOP_VIEWS)/cdr_chan_slow.lib \
-	    --chains-only 16,17,18,19 --build $(TOP_BUILD)/scan_sim_spoiled --spoil --threads $(FLOW_THREADS)
+	    --partition cdr_chan --partition-netlist $(CHAN_BUILD)/final.v \
+	    --partition-chains $(CHAN_BUILD)/scan_chains.tsv --partition-reference $(CHAN_BUILD)/synth.v \
+	    --partition-instances u_chan0,u_chan1,u_chan2,u_chan3 \
+	    --build $(TOP_BUILD)/scan_sim_spoiled --spoil --spoil-instance u_chan2 --threads $(FLOW_THREADS)

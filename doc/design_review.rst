@@ -325,8 +325,9 @@ commit in Verilator.
      - hold in every testbench run; one fired on a broken release
    * - Scan shift simulation and the stitch's own checks
      - R5, S8
-     - pass on the stitched partition, fail on a copy with two scan inputs
-       swapped; the top's chains are checked by the stitch's read-back only
+     - pass on the stitched partition and through all 20 chains of the
+       stitched top with the partitions' netlists in place; fail on copies with
+       two scan inputs swapped, in the partition alone and in ``u_chan2``
    * - Floorplan checks of both levels
      - R2, R9, R11, R12
      - pass on both placed levels, and fail on spoiled copies; the partition's

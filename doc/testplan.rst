@@ -430,6 +430,78 @@ Both runs used Verilator 5.046 with random start values (seed 1). The figures on
 the RTL match the pipeline table of Clock and data recovery loop, section Pipeline
 and latency.
 
+Scan shift simulation
+---------------------
+
+The scan shift simulation (tests/scan/scan_sim.py) runs a stitched netlist in
+Verilator beside its own synthesized netlist, which serves as the reference. The
+cells come from the kit's slow Liberty file, the clock gate from its cell model,
+and the SRAMs are held quiet with every output low. Every clock port takes the
+scan clock, ``test_mode`` is high, and every other input holds a random constant
+(seed 1) that both netlists share. All chains are shifted at once.
+
+1. Flush. Random bits, twice the longest chain in number, are shifted through,
+   and each must reach ``scan_out`` after exactly the length of its chain.
+2. Load. A random pattern is shifted in, with the last flop of every chain at 1,
+   and the same pattern is written into the reference's flops.
+3. Capture. ``scan_en`` falls and every ``scan_out`` must read 0. One clock edge
+   at both netlists then captures the functional next state.
+4. Unload. The chains are shifted out, and every bit must equal the value that
+   the matching reference flop captured.
+
+A run passes only on its pass line with no mismatch and exit status 0. A build
+or run that fails, or a chain whose flops are missing from the reference, fails
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Netlist
+     - Chains
+     - Flops
+   * - ``make scan-chan``
+     - Routed ``cdr_chan``
+     - 0 to 3
+     - 2,371
+   * - ``make scan-top``
+     - Routed ``cdr_top``, with the routed ``cdr_chan`` in ``u_chan0`` to
+       ``u_chan3``
+     - 0 to 19
+     - 14,188
+
+At the top, chains 16 to 19 are the top's own. Chain 4n+k runs from
+``scan_in[4n+k]`` through the top's AND gate with ``scan_en``, through chain k of
+``u_chan`` n between the partition's own port gates, and through the top's second
+gate to ``scan_out[4n+k]``. Each instance's reference is the partition's
+synthesized netlist with flop indices of its own, and the top's run fails unless
+the chains cover every bit of ``scan_in``.
+
+Each target has a spoiled copy that must fail. ``make scan-chan-bad`` swaps the
+scan data inputs of two flops in the middle of chain 0 of the partition.
+``make scan-top-bad`` makes the same swap in a copy of the partition's netlist
+that is placed in ``u_chan2`` alone, which breaks chain 8 of the top. Each bad
+target passes only when the run fails with mismatches on the broken chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mismatches
+     - Result
+   * - ``make scan-top``
+     - 0. The capture changed 3,257 flops, and ``scan_out`` read 0 on all 20
+       chains with ``scan_en`` low
+     - Pass
+   * - ``make scan-top-bad``
+     - 1,124, of which 1,118 on chain 8 and 6 on chain 9 (the wrong load
+       changes what ``u_chan2`` captures)
+     - Fails, as it must
+
+Both top runs used Verilator 5.046 on the routed netlists of a build of both
+levels from commit c155e99. Each took about 5 minutes with 4 build jobs, almost
+all of it in building the model.
+
 What is not covered
 -------------------
 
@@ -451,6 +523,10 @@ What is not covered
   holds in these runs, and no ``CAP_DATA`` read reaches a partition while the
   answer to the previous one is still being withdrawn.
 - Scan (``scan_en``, ``test_mode``) is held low in every run.
+- The scan shift simulation has no delays, so shift timing, the lockup latches
+  and the hold delays at the chain inputs rest on the timing in mode ``shift``.
+  It captures one pattern with one set of input values and does not measure
+  fault coverage. The SRAMs are held quiet, so no capture takes SRAM read data.
 - One extra stage cannot break the pin-to-phase limit, because the early word
   takes 2.5 lclk cycles and only four more lclk stages would exceed 6. The bad
   copy therefore fails on the phase update alone, and the pin-to-phase limit has

@@ -106,35 +106,66 @@ def black_box_stubs(build, names, sources):
     return path
 
 
-def reference_netlist(source):
+def reference_netlist(source, based=False):
     """The synthesized netlist with its module renamed and each flop given an
-    index into the deposit package."""
+    index into the deposit package. A based netlist takes a port scan_base
+    that its flops add to their index, so that each instance of it has its own
+    range of the package while Verilator builds the module once."""
     names = []
+    base = "scan_base" if based else "0"
 
     def number(match):
         indent, master, name = match.groups()
         if not FLOP.match(master):
             return match.group(0)
         names.append(plain(name))
-        return f"{indent}{master} #(.INDEX({len(names) - 1})) {name}("
+        return f"{indent}{master} #(.INDEX({len(names) - 1})) {name}(.BASE({base}), "
 
     text = INSTANCE.sub(number, Path(source).read_text())
     text = re.sub(r"^module\s+(\w+)", r"module \1_reference", text, flags=re.M)
+    if based:
+        if len(re.findall(r"^module\s", text, re.M)) != 1:
+            sys.exit(f"{source} must hold exactly one module")
+        header = re.search(r"^module\s+\w+\s*\((.*?)\);", text, re.S | re.M)
+        text = (text[:header.start(1)] + "scan_base, " + header.group(1) + ");\n  input int scan_base;"
+                + text[header.end():])
     return text, {name: index for index, name in enumerate(names)}
 
 
+PARTITION_INSTANCE = r"^(\s*)%s\s+(\\\S+\s|[\w$]+)\s*\("
+
+
+def instances_of(text, module):
+    return [plain(name) for _, name in re.findall(PARTITION_INSTANCE % module, text, re.M)]
+
+
+def rename_instances(text, module, replacements):
+    """Give each instance of module named in replacements a new master and
+    any connections to put first."""
+    def replace(match):
+        indent, name = match.groups()
+        if plain(name) not in replacements:
+            return match.group(0)
+        master, connections = replacements[plain(name)]
+        return f"{indent}{master} {name}({connections}"
+
+    return re.sub(PARTITION_INSTANCE % module, replace, text, flags=re.M)
+
+
 REFERENCE_FLOP = """
-module {master} #(parameter int INDEX = 0) ({ports});
+module {master} #(parameter int INDEX = 0) ({ports}, BASE);
   input CLK, D, RESET_B;
+  input int BASE;
   output Q;{extra_declaration}
   reg state = 1'b0;
   always @(posedge CLK or posedge scan_state::deposit)
-    if (scan_state::deposit)
-      state <= scan_state::loaded[INDEX];
-    else
+    if (scan_state::deposit) begin
+      state <= scan_state::loaded[BASE + INDEX];
+      scan_state::reference[BASE + INDEX] = scan_state::loaded[BASE + INDEX];
+    end else begin
       state <= D;
-  always @(state)
-    scan_state::reference[INDEX] = state;
+      scan_state::reference[BASE + INDEX] = D;
+    end
   assign Q = state;{extra_assign}
 endmodule
 """
@@ -206,6 +237,7 @@ def testbench(top, port_list, chains, indices, clocks, seed):
     lines.append(f"  int length [{len(chain_ids)}];")
     lines.append(f"  int index [{len(chain_ids)}][{longest}];")
     lines.append(f"  int port [{len(chain_ids)}];")
+    lines.append(f"  int chain_failures [{len(chain_ids)}];")
     lines.append("  initial begin")
     for slot, chain in enumerate(chain_ids):
         lines.append(f"    length[{slot}] = {len(chains[chain])};")
@@ -237,6 +269,7 @@ def testbench(top, port_list, chains, indices, clocks, seed):
           if (failures < 10) $display("FAIL flush chain %0d cycle %0d: %b, expected %b", port[slot], cycle,
                                       scan_out[port[slot]], flush[slot][cycle - length[slot]]);
           failures++;
+          chain_failures[slot]++;
         end
       end
       pulse();
@@ -260,6 +293,7 @@ def testbench(top, port_list, chains, indices, clocks, seed):
         if (failures < 10) $display("FAIL load chain %0d last flop: %b, expected %b", port[slot],
                                     scan_out[port[slot]], pattern[slot][length[slot] - 1]);
         failures++;
+        chain_failures[slot]++;
       end
     scan_state::deposit = 1'b1;
     #1 scan_state::deposit = 1'b0;
@@ -271,6 +305,7 @@ def testbench(top, port_list, chains, indices, clocks, seed):
         if (failures < 10) $display("FAIL chain %0d: scan_out is %b with scan_en low", port[slot],
                                     scan_out[port[slot]]);
         failures++;
+        chain_failures[slot]++;
       end
     end
     #9 scan_clock = 1'b1;
@@ -291,6 +326,7 @@ def testbench(top, port_list, chains, indices, clocks, seed):
           if (failures < 10) $display("FAIL capture chain %0d position %0d: %b, expected %b", port[slot], position,
                                       scan_out[port[slot]], scan_state::reference[index[slot][position]]);
           failures++;
+          chain_failures[slot]++;
         end
       end
       pulse();
@@ -302,6 +338,8 @@ def testbench(top, port_list, chains, indices, clocks, seed):
         if (scan_state::reference[index[slot][position]] != pattern[slot][position]) changed++;
     $display("SCAN chains %0d, longest %0d, flops changed by the capture %0d, mismatches %0d", CHAINS, LONGEST,
              changed, failures);
+    for (int slot = 0; slot < CHAINS; slot++)
+      if (chain_failures[slot] > 0) $display("SCAN chain %0d: %0d mismatches", port[slot], chain_failures[slot]);
     $display("SCAN scan_out held low by scan_en on %0d of %0d chains, each over a last flop at 1", gated, CHAINS);
     if (failures == 0) $display("SCAN PASS");
     else $display("SCAN FAIL");
@@ -313,9 +351,9 @@ endmodule
 
 
 # SPOILED COPY
-def spoil(netlist, chains, out):
-    """Swap the scan data inputs of two flops in the middle of the first chain."""
-    members = chains[sorted(chains)[0]]
+def spoil(netlist, members, out, module=None):
+    """Swap the scan data inputs of two flops in the middle of a chain. With
+    module, the copy's module is renamed to it."""
     first, second = members[len(members) // 2], members[len(members) // 2 + 2]
     text = Path(netlist).read_text()
     found = {}
@@ -323,6 +361,8 @@ def spoil(netlist, chains, out):
         name = plain(match.group(1))
         if name in (first, second):
             found[name] = match
+    if len(found) != 2:
+        sys.exit(f"spoil: {first} or {second} not found in {netlist}")
     scan_data = {name: re.search(r"\.SCD\(([^)]*)\)", match.group(2)) for name, match in found.items()}
     edits = []
     for name, other in ((first, second), (second, first)):
@@ -331,6 +371,8 @@ def spoil(netlist, chains, out):
         edits.append((start, start + len(scan_data[name].group(1)), scan_data[other].group(1)))
     for start, end, replacement in sorted(edits, reverse=True):
         text = text[:start] + replacement + text[end:]
+    if module:
+        text = re.sub(r"^module\s+\w+", f"module {module}", text, count=1, flags=re.M)
     Path(out).write_text(text)
     return first, second
 
@@ -348,6 +390,13 @@ def main():
     parser.add_argument("--black-box", default="", help="modules simulated as their ports alone, outputs low")
     parser.add_argument("--black-box-ports", action="append", default=[],
                         help="netlist or Liberty view that declares the ports of a black box")
+    parser.add_argument("--partition", default="", help="module of a hardened partition simulated in place")
+    parser.add_argument("--partition-netlist", help="stitched netlist of the partition")
+    parser.add_argument("--partition-chains", help="chain order written by the partition's stitch")
+    parser.add_argument("--partition-reference", help="synthesized netlist of the partition before scan")
+    parser.add_argument("--partition-instances", default="",
+                        help="instances in chain order: chain k of the n-th is chain n * (its chain count) + k")
+    parser.add_argument("--spoil-instance", default="", help="with --spoil, spoil the first chain of this instance")
     parser.add_argument("--chains-only", default="", help="chain indices to shift, all in the chain file if empty")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -355,33 +404,112 @@ def main():
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
     chains = read_chains(args.chains)
+    own_chains = set(chains)
+    netlist = Path(args.netlist)
+    netlist_text = netlist.read_text()
+    reference_text, indices = reference_netlist(args.reference)
+    dut_files = [netlist]
+    reference_files = [args.reference]
+
+    # PARTITIONS IN PLACE
+    # Every instance of the partition runs the partition's stitched netlist.
+    # The reference holds the partition's synthesized netlist as one module,
+    # and each instance indexes its flops from a base of its own.
+    instances = [name for name in args.partition_instances.split(",") if name]
+    partition_chains = {}
+    if args.partition:
+        if not (args.partition_netlist and args.partition_chains and args.partition_reference and instances):
+            sys.exit("--partition needs --partition-netlist, --partition-chains, --partition-reference "
+                     "and --partition-instances")
+        for label, text in (("netlist", netlist_text), ("reference", reference_text)):
+            found = instances_of(text, args.partition)
+            if sorted(found) != sorted(instances):
+                sys.exit(f"the {label} has the {args.partition} instances {found}, not {instances}")
+        partition_chains = read_chains(args.partition_chains)
+        chain_count = len(partition_chains)
+        if sorted(partition_chains) != list(range(chain_count)):
+            sys.exit(f"the chains of {args.partition_chains} are not numbered from 0")
+        partition_text, partition_indices = reference_netlist(args.partition_reference, based=True)
+        partition_path = build / "partition_reference.v"
+        partition_path.write_text(partition_text)
+        bases = {}
+        for slot, instance in enumerate(instances):
+            bases[instance] = len(indices)
+            for name, index in partition_indices.items():
+                indices[f"{instance}/{name}"] = bases[instance] + index
+            for chain, members in partition_chains.items():
+                number = slot * chain_count + chain
+                if number in chains:
+                    sys.exit(f"chain {number} is in {args.chains} and also passes {instance}")
+                chains[number] = [f"{instance}/{name}" for name in members]
+        reference_text = rename_instances(reference_text, args.partition,
+                                          {name: (f"{args.partition}_reference", f".scan_base({base}), ")
+                                           for name, base in bases.items()})
+        dut_files.append(Path(args.partition_netlist))
+        reference_files.append(args.partition_reference)
+        print(f"{args.partition} in place as {', '.join(instances)}: {chain_count} chains and "
+              f"{len(partition_indices)} flops each")
+
+    # CHAINS
     if args.chains_only:
         wanted = [int(index) for index in args.chains_only.split(",")]
         missing = [index for index in wanted if index not in chains]
         if missing:
             sys.exit(f"chains {missing} are not in {args.chains}")
         chains = {index: chains[index] for index in wanted}
-    netlist = args.netlist
-    if args.spoil:
-        netlist = build / "spoiled.v"
-        first, second = spoil(args.netlist, chains, netlist)
-        print(f"spoiled copy {netlist}: SCD of {first} and {second} swapped")
+    else:
+        width = next((int(re.match(r"\[(\d+):", width).group(1)) + 1 if width else 1
+                      for direction, width, name in ports(netlist, args.top) if name == "scan_in"), 0)
+        if sorted(chains) != list(range(width)):
+            sys.exit(f"chains {sorted(chains)} do not cover scan_in[{width - 1}:0]")
+    for chain, members in chains.items():
+        unknown = [name for name in members if name not in indices]
+        if unknown:
+            sys.exit(f"chain {chain}: {len(unknown)} flops not in the reference, first {unknown[0]}")
 
-    text, indices = reference_netlist(args.reference)
+    # SPOILED COPY
+    if args.spoil and args.spoil_instance:
+        if args.spoil_instance not in instances:
+            sys.exit(f"--spoil-instance {args.spoil_instance} is not one of {instances}")
+        spoiled_module = f"{args.partition}_spoiled"
+        spoiled_partition = build / "spoiled_partition.v"
+        first, second = spoil(args.partition_netlist, partition_chains[0], spoiled_partition, spoiled_module)
+        netlist = build / "spoiled.v"
+        netlist.write_text(rename_instances(netlist_text, args.partition, {args.spoil_instance: (spoiled_module, "")}))
+        dut_files = [netlist, Path(args.partition_netlist), spoiled_partition]
+        spoiled_chain = instances.index(args.spoil_instance) * len(partition_chains)
+        if spoiled_chain not in chains:
+            sys.exit(f"chain {spoiled_chain}, which the spoiled copy breaks, is not shifted")
+        print(f"spoiled copy {spoiled_partition} as {args.spoil_instance}: SCD of {first} and {second} swapped "
+              f"(chain {spoiled_chain})")
+    elif args.spoil:
+        own = [chain for chain in sorted(chains) if chain in own_chains]
+        if not own:
+            sys.exit("--spoil needs a chain of this level, or --spoil-instance")
+        spoiled_chain = own[0]
+        netlist = build / "spoiled.v"
+        first, second = spoil(args.netlist, chains[spoiled_chain], netlist)
+        dut_files[0] = netlist
+        print(f"spoiled copy {netlist}: SCD of {first} and {second} swapped (chain {spoiled_chain})")
+
+    # REFERENCE AND MODELS
     reference_path = build / "reference.v"
-    reference_path.write_text(text)
-    reference_masters = set(match.group(2) for match in INSTANCE.finditer(Path(args.reference).read_text())
-                            if FLOP.match(match.group(2)))
+    reference_path.write_text(reference_text)
+    reference_paths = [reference_path] + ([partition_path] if args.partition else [])
+    reference_masters = set()
+    for path in reference_files:
+        reference_masters |= set(match.group(2) for match in INSTANCE.finditer(Path(path).read_text())
+                                 if FLOP.match(match.group(2)))
     flop_models = build / "reference_flops.v"
     flop_models.write_text(reference_flops(reference_masters))
     masters = set()
-    for path in (netlist, reference_path):
+    for path in dut_files + reference_files:
         masters |= set(match.group(2) for match in INSTANCE.finditer(Path(path).read_text()))
     srams = sram_stubs(build, [master for master in masters if master.startswith("RM_IHPSG13")])
     stubs = [srams]
     black_boxes = [name for name in args.black_box.split(",") if name]
     for name in black_boxes:
-        counts = [len(re.findall(r"^\s*%s\s" % name, Path(path).read_text(), re.M)) for path in (netlist, reference_path)]
+        counts = [len(re.findall(r"^\s*%s\s" % name, text, re.M)) for text in (netlist_text, reference_text)]
         print(f"black box {name}: {counts[0]} instances in the netlist, {counts[1]} in the reference")
 
     # The SRAMs are already held quiet above, with the ports of the kit's models.
@@ -393,12 +521,16 @@ def main():
     bench = build / "scan_tb.sv"
     bench.write_text(testbench(args.top, ports(netlist, args.top), chains, indices, set(args.clocks.split()), args.seed))
 
+    # The run itself takes seconds, so the C++ is compiled without optimization,
+    # which cut the build of two partitions in place from 9 to 3 CPU minutes.
     obj = build / "obj"
     if obj.exists():
         shutil.rmtree(obj)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
                "--top-module", "scan_tb", "--Mdir", str(obj), "--build-jobs", str(args.threads), "-O1",
-               str(bench), str(flop_models), str(cells), *map(str, stubs), str(reference_path), str(netlist)]
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+               str(bench), str(flop_models), str(cells), *map(str, stubs),
+               *map(str, reference_paths), *map(str, dut_files)]
     if CLOCK_GATE_MODEL.exists():
         command.append(str(CLOCK_GATE_MODEL))
     build_log = build / "verilator.log"
@@ -411,8 +543,8 @@ def main():
     print(run.stdout.strip())
     passed = run.returncode == 0 and "SCAN PASS" in run.stdout
     if args.spoil:
-        if passed or "SCAN FAIL" not in run.stdout:
-            print("spoiled netlist was not caught")
+        if passed or "SCAN FAIL" not in run.stdout or f"SCAN chain {spoiled_chain}:" not in run.stdout:
+            print(f"spoiled netlist was not caught on chain {spoiled_chain}")
             sys.exit(1)
         print("spoiled netlist failed as it must")
         sys.exit(0)
