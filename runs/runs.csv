@@ -49,3 +49,11 @@ chan-signoff-9,cdr_chan,sign-off,0.96,0.00,0.11,0,0,668479,cdr_chan_floorplan_2.
 top-antenna-1,cdr_top,sign-off (antenna only),,,,,,,cdr_top_antenna_1.rst
 top-antenna-2,cdr_top,sign-off (antenna only),0.80,,0.10,,,,cdr_top_antenna_1.rst
 chan-signoff-10,cdr_chan,sign-off (PASS),0.95,0.00,0.11,0,0,669297,cdr_chan_floorplan_2.rst
+top-place-3,cdr_top,placement,0.74,0.00,-0.58,,,5702459,cdr_top_closure_1.rst
+top-grt-3,cdr_top,global route,-0.79,-1.35,0.10,12971,,,cdr_top_closure_1.rst
+top-grt-4,cdr_top,global route,-0.04,-0.04,0.09,,,,cdr_top_closure_1.rst
+top-route-3,cdr_top,detailed route (stopped),,,,,869,,cdr_top_closure_1.rst
+top-grt-5,cdr_top,global route,0.96,0.00,0.09,14136,,,cdr_top_closure_1.rst
+top-route-4,cdr_top,detailed route,0.64,0.00,0.03,,0,,cdr_top_closure_1.rst
+top-eco-3,cdr_top,eco,0.63,0.00,0.10,,0,,cdr_top_closure_1.rst
+top-signoff-9,cdr_top,sign-off (PASS),0.61,0.00,0.09,,0,,cdr_top_closure_1.rst

@@ -15,16 +15,16 @@ cdr_chan,timed_endpoints,10012
 cdr_chan,wire_length_um,960886
 cdr_top,bench_compared_bits_per_cycle,16
 cdr_top,bench_cycles,4475
-cdr_top,cell_area_um2,512053
-cdr_top,core_area_um2,7.33613e+06
-cdr_top,die_area_um2,7.48284e+06
+cdr_top,cell_area_um2,507179
+cdr_top,core_area_um2,6.64547e+06
+cdr_top,die_area_um2,6.77912e+06
 cdr_top,excepted_endpoints,10
 cdr_top,exceptions,8
-cdr_top,hold_slack_ns,0.001857
+cdr_top,hold_slack_ns,0.089858
 cdr_top,multicycles,10
 cdr_top,period_ns,5.71427
-cdr_top,power_mw,114.51
-cdr_top,setup_slack_ns,0.060592
-cdr_top,synth_cells,19017
+cdr_top,power_mw,110.145
+cdr_top,setup_slack_ns,0.61335
+cdr_top,synth_cells,19023
 cdr_top,timed_endpoints,20414
-cdr_top,wire_length_um,4.22673e+06
+cdr_top,wire_length_um,3.78311e+06
