@@ -10,7 +10,7 @@ interval. Two words make one ``lclk`` cycle of 64 samples, or 16 bits at
 The block is built in IHP SG13G2 as the top ``cdr_top`` with four copies of one
 hardened partition ``cdr_chan`` and 14 SRAM macros. About 77,000 cells were
 planned in all (16,000 in each partition and 13,000 at the top). The top's
-synthesis has 18,986, for the reasons given under Top size after synthesis.
+synthesis has 19,023, for the reasons given under Top size after synthesis.
 
 What is seen at the ports and registers is specified in the Hamamelis-CDR
 interface note. The loop's gains and ``LOOP_CFG`` fields are in the loop section
@@ -116,7 +116,7 @@ and sends a fail record to the top for each failing half-word.
      - 400
 
 The estimates add up to 16,000 cells a partition and 12,900 at the top, and the
-top's synthesis has 18,986 (Top size after synthesis, below). The alignment
+top's synthesis has 19,023 (Top size after synthesis, below). The alignment
 search compares the received stream with the expected stream at
 ``ALIGN_OFFSETS`` offsets in parallel, so it is the unit that the parameter
 scales. The first synthesis counts the cells, and the parameter's default is
@@ -142,10 +142,11 @@ profile in the range, SSC off included.
 Top size after synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's synthesis of the frozen RTL (``make synth-top``) has 18,986 standard
-cells with 357,594.7 um2, beside the four partitions and the two fail log
-macros. The plan had 12,900 cells. We correct the top's estimates with that
-count, unit by unit, and keep the planned figures beside it.
+The top's synthesis of the frozen RTL (``make synth-top``, on the views of the
+1,110 um partition) has 19,023 standard cells with 359,329.2 um2, beside the
+four partitions and the two fail log macros. The plan had 12,900 cells. We
+correct the top's estimates with that count, unit by unit, and keep the planned
+figures beside it.
 
 The netlist names only the registers, clock gates and macros by their unit, so
 ``python3 scripts/unit_counts.py --out DIR`` counts the units in two ways.
@@ -177,33 +178,33 @@ includes the two tie cells.
    * - AHB-Lite slave, global registers, register bus master
      - 3,500
      - 147
-     - 779
-     - 83
-     - 15,079.5
-     - 1,009
+     - 784
+     - 76
+     - 15,059.5
+     - 1,007
      - 946
    * - Four feed skid stages and flag drivers
      - 3,000
      - 800
-     - 1,370
-     - 253
-     - 53,401.4
-     - 2,423
+     - 1,393
+     - 244
+     - 53,582.9
+     - 2,437
      - 2,164
    * - Four record queues, fail log writer, timestamp, macro interface
      - 6,000
      - 3,705
-     - 9,955
-     - 1,680
-     - 284,757.4
-     - 15,340
+     - 9,930
+     - 1,729
+     - 286,314.1
+     - 15,365
      - 14,768
    * - Clock hub, six clock leaves, reset registers
      - 400
      - 52
-     - 91
-     - 23
-     - 3,928.2
+     - 90
+     - 24
+     - 3,931.8
      - 166
      - 138
    * - Scan gates of ``cdr_top``, cells between units
@@ -211,16 +212,16 @@ includes the two tie cells.
      - 0
      - 38
      - 10
-     - 428.2
+     - 440.9
      - 48
      -
    * - Top
      - 12,900
      - 4,704
-     - 12,233
-     - 2,049
-     - 357,594.7
-     - 18,986
+     - 12,234
+     - 2,083
+     - 359,329.2
+     - 19,023
      - 18,016
 
 The register counts match the RTL's declarations.
@@ -270,7 +271,7 @@ The register counts match the RTL's declarations.
 
 The differences from the plan come from what each unit stores.
 
-- Record queues and fail log, 15,340 cells against 6,000. A queue entry holds
+- Record queues and fail log, 15,365 cells against 6,000. A queue entry holds
   the partition's 72-bit record and the 32-bit ``TIMESTAMP`` taken when the
   record enters, so the four queues keep 4 x 8 x 104 = 3,328 bits in registers,
   1,024 of them stamps. The kit has no flop with a load enable, so every entry
@@ -283,10 +284,10 @@ The differences from the plan come from what each unit stores.
   has 1,364 cells alone, for the registers above, the four-way channel select of
   the record, the ``TIMESTAMP`` and ``LOG_LOST`` counters and the read answer
   select.
-- Feed skid stages and flag drivers, 2,423 against 3,000. A slice keeps three
+- Feed skid stages and flag drivers, 2,437 against 3,000. A slice keeps three
   64-bit registers, of which the head and the skid entry need load-enable
   selects and the partition copy needs none. A slice alone has 541 cells.
-- AHB slave and registers, 1,009 against 3,500. Of the global registers only
+- AHB slave and registers, 1,007 against 3,500. Of the global registers only
   ``SCRATCH`` and ``LOG_CTRL`` bit 0 are held in the slave. ``ID`` is a constant,
   and ``GSTATUS``, ``LOG_COUNT``, ``LOG_LOST`` and ``TIMESTAMP`` are read from the
   fail log and the flag registers. The channel registers are in the partitions'
@@ -301,8 +302,8 @@ The differences from the plan come from what each unit stores.
   reset copies and forcing registers, and one tie cell.
 
 The units alone add up to 18,016 cells and 357,930.3 um2, with the same
-registers in every row, which the script checks. The flat netlist has 970 cells
-more, 48 of them outside the units, and 335.6 um2 less. Alone, 840 of the hold
+registers in every row, which the script checks. The flat netlist has 1,007 cells
+more, 48 of them outside the units, and 1,398.9 um2 more. Alone, 840 of the hold
 selects are two-input multiplexer cells (146 in each queue, 64 in each feed
 slice). The flat netlist has none, and has 592 more inverters, 425 more NAND2
 and 323 more OAI21 cells. It also merges the queues' eight-way read selects and
@@ -310,7 +311,7 @@ the writer's four-way channel select into one 32-way select a bit (1,664 AOI22
 cells, 16 a bit), whose select lines decode both the read pointers and the
 grant, so the queues and the writer are counted as one row.
 
-The top is therefore planned at 18,986 cells, up from 12,900, because the four
+The top is therefore planned at 19,023 cells, up from 12,900, because the four
 record queues with their stamps take 13,404 of them alone, where the plan had
 6,000 for the queues and the writer together. The AHB slave, the feed slices
 and the clocks come out below their estimates.
@@ -652,8 +653,19 @@ partition's 0.2 ns. Both still close.
      - 0.1 + 0.1 + 0.1
      - 0.56
 
-The project's own flat timing script measures every line of both tables at the
-slow corner. Its figures are left for that run.
+The project's own flat timing script measures the skew on the flat netlist and
+parasitics of both levels, at the slow and the fast corner. A register's clock
+latency is its clock pin arrival less the ideal time of the clock edge, so a
+divided clock's path from the wclk pin to its leaf gate counts like any other
+part of the tree. For a pair of registers the setup view is the late launch
+latency less the early capture latency, and the hold view the late capture
+latency less the early launch latency. Both views take off the common-path
+credit at the last driver that the two clock paths share. Every endpoint that a
+timed path reaches is paired with every register of the launch clock in its
+fan-in, and the script reports the worst pair of each clock pair and level pair.
+An enable register against the clock pin of its own leaf gate is reported
+apart and not held to the limit, because the gate belongs to the tree and its
+own setup and hold checks time that path. Its figures are kept with the runs.
 
 
 Resets
