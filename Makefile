@@ -192,6 +192,7 @@ include tools/equivalence.mk
 # FLAT TIMING ACROSS THE HIERARCHY
 include scripts/flat_timing.mk
 include tests/unit/latency/latency.mk
+include flow/handoff/handoff.mk
 
 # CONTINUOUS INTEGRATION
 # The top's constraints are held to its limits on the synthesized netlist, so
