@@ -57,3 +57,4 @@ top-grt-5,cdr_top,global route,0.96,0.00,0.09,14136,,,cdr_top_closure_1.rst
 top-route-4,cdr_top,detailed route,0.64,0.00,0.03,,0,,cdr_top_closure_1.rst
 top-eco-3,cdr_top,eco,0.63,0.00,0.10,,0,,cdr_top_closure_1.rst
 top-signoff-9,cdr_top,sign-off (PASS),0.61,0.00,0.09,,0,,cdr_top_closure_1.rst
+flat-timing-3,both,flat timing (PASS),0.62,,0.29,,,,flat_timing_2.rst

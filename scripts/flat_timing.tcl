@@ -189,8 +189,10 @@ set tree_built [expr {[llength $untreed] == 0}]
 # removal are set here again, so that the skew below never rests on the SDC.
 set ::clock_tree_built $tree_built
 if {[catch {read_sdc $sdc_file} message]} { give_up "constraints" $message }
-set_timing_derate -early -cell_delay -net_delay 0.95
-set_timing_derate -late -cell_delay -net_delay 1.05
+set early_derate 0.95
+set late_derate 1.05
+set_timing_derate -early -cell_delay -net_delay $early_derate
+set_timing_derate -late -cell_delay -net_delay $late_derate
 set ::sta_crpr_enabled 1
 if {$tree_built} {
     set_propagated_clock [all_clocks]
@@ -245,9 +247,9 @@ if {!$tree_built} {
     foreach target {"insertion delay" "skew within wclk" "skew within lclk" "skew within hclk" "skew between clocks"} {
         judge "NOT JUDGED" $target "no clock tree in [join $untreed {, }]"
     }
-    set crossing [open $out_dir/crossing_skew_$corner.txt w]
-    puts $crossing "Inter-clock skew at the crossing endpoints, $corner corner: not judged, no clock tree in [join $untreed {, }]."
-    close $crossing
+    set skew_report [open $out_dir/skew_report_$corner.rst w]
+    puts $skew_report "Inter-clock skew at the crossing endpoints, $corner corner: not judged, no clock tree in [join $untreed {, }]."
+    close $skew_report
     say "FLAT TIMING FAIL ($corner)"
     close $report
     exit 1
@@ -313,106 +315,515 @@ if {$corner ne "slow"} {
     judge [expr {$late <= $insertion_limit ? "PASS" : "FAIL"}] "insertion delay at most $insertion_limit ns" $detail
 }
 
-# SKEW WITHIN EACH CLOCK
-# From here the clock uncertainty is set to zero, so that the timer's skew
-# holds only latencies and the common-path credit.
+# SKEW AT THE REGISTERS
+# The skew of a path is taken from its two registers' clock latencies, each
+# the arrival at the clock pin less the ideal time of that clock edge, so it
+# holds the divided clocks' path from the wclk pin as well. The timer's own
+# path skew leaves a generated clock's source latency out of the launch side
+# and keeps it on the capture side, so it is not used. The clock uncertainty
+# is set to zero, so that a path's required time holds only the capture
+# latency and the common-path credit, which are read back against ours.
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
-foreach view {setup hold} {
-    set text [captured { report_clock_skew -$view -digits 3 }]
-    puts $report $text
-    foreach clock $clocks {
-        if {[regexp "Clock $clock\\n(?:\[^\\n\]*\\n)*?\\s*(-?\[0-9.\]+) $view skew" $text -> value]} {
-            set path_skew($clock,$view) $value
-        }
+set agreement 0.001
+
+# Clock pins from the clock's source port down to a pin: the driver of each
+# net, and through a cell its one clock input.
+proc clock_chain {pin} {
+    set name [get_full_name $pin]
+    if {[info exists ::chain($name)]} { return $::chain($name) }
+    set drivers {}
+    set others [$pin connected_pin_iterator]
+    while {[$others has_next]} {
+        set other [$others next]
+        if {[$other is_driver] && ([$other is_top_level_port] || [$other is_leaf])} { lappend drivers $other }
     }
-}
-foreach clock $clocks {
-    set worst 0.0
-    set detail [format "spread %.3f ns" $spread($clock,all)]
-    foreach view {setup hold} {
-        if {![info exists path_skew($clock,$view)]} {
-            append detail ", $view: no paths"
-            continue
+    $others finish
+    if {[llength $drivers] != 1} { error "clock net at $name has [llength $drivers] drivers" }
+    set driver [lindex $drivers 0]
+    if {[$driver is_top_level_port]} {
+        set chain [list [get_full_name $driver]]
+    } else {
+        set inputs {}
+        foreach input [get_pins -of_objects [$driver instance] -filter "direction==input"] {
+            if {[sta::is_clock $input]} { lappend inputs $input }
         }
-        append detail [format ", worst path %s view %.3f ns" $view $path_skew($clock,$view)]
-        set worst [expr {max($worst, abs($path_skew($clock,$view)))}]
+        if {[llength $inputs] != 1} { error "[get_full_name $driver] has [llength $inputs] clock inputs" }
+        set chain [concat [clock_chain [lindex $inputs 0]] [list [get_full_name $driver]]]
     }
-    set worst [expr {max($worst, $spread($clock,all))}]
-    judge [expr {$worst <= $skew_limit ? "PASS" : "FAIL"}] "skew within $clock at most $skew_limit ns" $detail
+    set ::chain($name) $chain
+    return $chain
 }
 
-# SKEW BETWEEN CLOCKS
-# Every path that crosses between two of the clocks, up to paths_per_endpoint
-# of them to each endpoint. The skew is the capture clock's latency less the
-# launch clock's, after the common-path credit: in the setup view launch is
-# late and capture early, in the hold view the other way round.
-set paths_per_endpoint 10
-set rows {}
-foreach launch $clocks {
-    foreach capture $clocks {
-        if {$launch eq $capture} continue
-        foreach {delay view} {max setup min hold} {
-            set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay \
-                -group_path_count 1000000 -endpoint_path_count $paths_per_endpoint -unique_paths_to_endpoint]
-            foreach end $ends {
-                # register to register only: ports have no clock path of their own
-                if {![$end is_check] || [[get_property $end startpoint] is_top_level_port]} continue
-                set from [get_full_name [get_property $end startpoint]]
-                set to [get_full_name [get_property $end endpoint]]
-                set skew [expr {-[$end clk_skew] * 1e9}]
-                lappend rows [list $launch $capture $view $skew [location $from] [location $to] $from $to]
+proc arrival_text {name} {
+    if {![info exists ::arrival_text($name)]} {
+        set object [get_pins -quiet $name]
+        if {![llength $object]} { set object [get_ports $name] }
+        set ::arrival_text($name) [captured { report_arrival -digits 6 $object }]
+    }
+    return $::arrival_text($name)
+}
+
+# {early late} latency of one clock edge at a pin, or {} where that clock
+# does not arrive. Every cell of the clock network passes an edge unchanged.
+proc latency {name clock transition} {
+    set key "$name $clock $transition"
+    if {[info exists ::latency_of($key)]} { return $::latency_of($key) }
+    set symbol [expr {$transition eq "rise" ? "\\^" : "v"}]
+    if {![regexp "\\($clock $symbol\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" [arrival_text $name] -> rise_early rise_late fall_early fall_late]} {
+        return [set ::latency_of($key) {}]
+    }
+    lassign [expr {$transition eq "rise" ? [list $rise_early $rise_late] : [list $fall_early $fall_late]}] early late
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        error "no $transition arrival of $clock at $name"
+    }
+    set edge [expr {[lindex [[get_clocks $clock] waveform] [expr {$transition eq "rise" ? 0 : 1}]] * 1e9}]
+    set ::latency_of($key) [list [expr {$early - $edge}] [expr {$late - $edge}]]
+}
+
+# Above a divided clock's gate only its master arrives.
+proc common_latency {name clock transition} {
+    set found [latency $name $clock $transition]
+    if {[llength $found]} { return $found }
+    set present [lsort -unique [lmap {whole other} [regexp -all -inline {\((\S+) [\^v]\)} [arrival_text $name]] { set other }]]
+    if {[llength $present] != 1} { error "$name carries the clocks {$present}, none of them $clock" }
+    set found [latency $name [lindex $present 0] $transition]
+    if {![llength $found]} { error "no $transition arrival of [lindex $present 0] at $name" }
+    return $found
+}
+
+# Setup view: late launch less early capture. Hold view: late capture less
+# early launch. Both less the credit at the last driver the two clock paths
+# share, which is the smaller late-early difference there of the two edges.
+proc register_skew {launch_pin launch_clock launch_edge capture_pin capture_clock capture_edge} {
+    set launch_chain [clock_chain [get_pins $launch_pin]]
+    set capture_chain [clock_chain [get_pins $capture_pin]]
+    set common ""
+    foreach launch_node $launch_chain capture_node $capture_chain {
+        if {$launch_node ne $capture_node} break
+        set common $launch_node
+    }
+    lassign [latency $launch_pin $launch_clock $launch_edge] launch_early launch_late
+    lassign [latency $capture_pin $capture_clock $capture_edge] capture_early capture_late
+    if {$launch_early eq ""} { error "no $launch_clock arrival at $launch_pin" }
+    if {$capture_early eq ""} { error "no $capture_clock arrival at $capture_pin" }
+    set credit 0.0
+    if {$common ne ""} {
+        lassign [common_latency $common $launch_clock $launch_edge] early late
+        set credit [expr {$late - $early}]
+        lassign [common_latency $common $capture_clock $capture_edge] early late
+        set credit [expr {min($credit, $late - $early)}]
+    }
+    dict create setup [expr {$launch_late - $capture_early - $credit}] hold [expr {$capture_late - $launch_early - $credit}] \
+        credit $credit common $common launch [list $launch_early $launch_late] capture [list $capture_early $capture_late]
+}
+
+# Launch register clock pin, clock and edge of a path end. The clock path
+# ends at the last pin that carries a clock.
+proc launch_of {end} {
+    set path [$end path]
+    set clock_pin ""
+    foreach pin [lreverse [$path pins]] {
+        if {![sta::is_clock $pin]} break
+        set clock_pin $pin
+    }
+    if {$clock_pin eq ""} { error "no launch clock pin on the path to [get_full_name [$end pin]]" }
+    if {![regexp {^\d+ \S+ [\^v](?:min|max) (\S+) ([\^v]) } [$path tag] -> clock symbol]} {
+        error "launch clock of the path to [get_full_name [$end pin]] not read from its tag '[$path tag]'"
+    }
+    list [get_full_name $clock_pin] $clock [expr {$symbol eq "^" ? "rise" : "fall"}]
+}
+
+# The timer's credit on a path end, from its required time: the capture edge
+# is the one of the capture clock's edges nearest to the remainder.
+proc timer_credit {end delay} {
+    set edge [$end target_clk_edge]
+    set period [expr {[[$edge clock] period] * 1e9}]
+    set arrival [expr {[[$end target_clk_path] arrival] * 1e9}]
+    set required [expr {[$end data_required_time] * 1e9}]
+    set margin [expr {[$end margin] * 1e9}]
+    if {$delay eq "max"} {
+        set rest [expr {$required + $margin - $arrival}]
+        return [expr {$rest - round($rest / $period) * $period}]
+    }
+    set rest [expr {$required - $margin - $arrival}]
+    expr {round($rest / $period) * $period - $rest}
+}
+
+proc level_pair {launch capture} {
+    set from [location $launch]
+    set to [location $capture]
+    if {$from eq "cdr_top" && $to eq "cdr_top"} { return "top>top" }
+    if {$from eq "cdr_top"} { return "top>partition" }
+    if {$to eq "cdr_top"} { return "partition>top" }
+    expr {$from eq $to ? "one partition" : "partition>partition"}
+}
+
+# A gate of the clock tree checks its enable against its own clock pin.
+proc is_clock_gate {pin} {
+    foreach output [get_pins -of_objects [[get_pins $pin] instance] -filter "direction==output"] {
+        if {[sta::is_clock $output]} { return 1 }
+    }
+    return 0
+}
+
+# The worst register-to-register path from one clock to each endpoint of
+# another, in the setup and the hold search. The path ends are read out
+# before any arrival report, because a report frees them.
+proc register_paths {launch capture} {
+    set found {}
+    foreach delay {max min} {
+        set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay \
+            -group_path_count 10000000 -endpoint_path_count 1]
+        foreach end $ends {
+            if {![$end is_check] || [[get_property $end startpoint] is_top_level_port]} continue
+            set target [$end target_clk_path]
+            set edge [$end target_clk_edge]
+            lappend found [concat [launch_of $end] [list [get_full_name [$target pin]] [get_name [$edge clock]] \
+                [expr {[$edge transition] eq "^" ? "rise" : "fall"}] $delay [timer_credit $end $delay] \
+                [expr {([$target arrival] - [$edge time]) * 1e9}] [get_full_name [$end pin]]]]
+        }
+    }
+    return $found
+}
+
+proc add_pair {launch_pin launch_clock launch_edge capture_pin capture_clock capture_edge} {
+    set key [list $launch_pin $launch_edge $capture_pin $capture_edge]
+    if {[dict exists $::pairs $key]} return
+    set skew [register_skew $launch_pin $launch_clock $launch_edge $capture_pin $capture_clock $capture_edge]
+    dict set skew clocks "$launch_clock>$capture_clock"
+    dict set skew levels [level_pair $launch_pin $capture_pin]
+    dict set skew gate [is_clock_gate $capture_pin]
+    dict set ::pairs $key $skew
+}
+
+# Skews of every register pair between the clocks, keyed by the two clock
+# pins and edges. Each endpoint that a path reaches is paired with every
+# register in its fan-in at which the launch clock arrives, on the edge that
+# launches there. The timer's capture arrival and credit on each path must
+# agree with ours.
+proc measure {clock_pairs} {
+    set launch_edges [dict create]
+    foreach edge {rise fall} {
+        foreach pin [all_registers -${edge}_clock [all_clocks] -clock_pins] {
+            dict set launch_edges [get_full_name $pin] $edge 1
+        }
+    }
+    set ::pairs [dict create]
+    set paths 0
+    set endpoints 0
+    set disagreements {}
+    foreach {launch capture} $clock_pairs {
+        set found [register_paths $launch $capture]
+        set captures [dict create]
+        foreach record $found {
+            incr paths
+            lassign $record launch_pin launch_clock launch_edge capture_pin capture_clock capture_edge delay \
+                timer_credit timer_arrival endpoint
+            add_pair $launch_pin $launch_clock $launch_edge $capture_pin $capture_clock $capture_edge
+            dict set captures $endpoint [list $capture_pin $capture_clock $capture_edge]
+            lassign [latency $capture_pin $capture_clock $capture_edge] early late
+            set arrival [expr {$delay eq "max" ? $early : $late}]
+            set credit [dict get $::pairs [list $launch_pin $launch_edge $capture_pin $capture_edge] credit]
+            if {abs($arrival - $timer_arrival) > $::agreement || abs($credit - $timer_credit) > $::agreement} {
+                lappend disagreements [format "%s > %s (%s): capture %.4f against the timer's %.4f, credit %.4f against %.4f" \
+                    $launch_pin $capture_pin $delay $arrival $timer_arrival $credit $timer_credit]
+            }
+        }
+        dict for {endpoint capture_side} $captures {
+            incr endpoints
+            foreach start [get_fanin -to [get_pins $endpoint] -flat -startpoints_only -trace_arcs enabled] {
+                set start_name [get_full_name $start]
+                if {![dict exists $launch_edges $start_name]} continue
+                foreach edge [dict keys [dict get $launch_edges $start_name]] {
+                    if {[llength [latency $start_name $launch $edge]]} { add_pair $start_name $launch $edge {*}$capture_side }
+                }
             }
         }
     }
+    dict create pairs $::pairs paths $paths endpoints $endpoints disagreements $disagreements
 }
 
-set crossing [open $out_dir/crossing_skew_$corner.txt w]
+# A pair is a crossing, a pair within one clock, or an enable register and
+# its clock gate.
+proc pair_class {skew} {
+    lassign [split [dict get $skew clocks] >] launch capture
+    if {$launch ne $capture} { return crossing }
+    expr {[dict get $skew gate] ? "gate" : "within"}
+}
+
+# Worst setup and hold view, and pair count, of each clock pair and level pair.
+proc skew_rows {pairs which} {
+    set rows [dict create]
+    dict for {key skew} $pairs {
+        if {[pair_class $skew] ne $which} continue
+        set row [list [dict get $skew clocks] [dict get $skew levels]]
+        if {![dict exists $rows $row]} { dict set rows $row [dict create count 0 setup -1e9 hold -1e9] }
+        dict with rows $row {
+            incr count
+            set setup [expr {max($setup, [dict get $skew setup])}]
+            set hold [expr {max($hold, [dict get $skew hold])}]
+        }
+    }
+    return $rows
+}
+
+proc rows_worst {rows} {
+    set worst -1e9
+    dict for {row values} $rows { set worst [expr {max($worst, [dict get $values setup], [dict get $values hold])}] }
+    return $worst
+}
+
+proc table_lines {rows} {
+    set rule [format "%-11s %-19s %6s %10s %10s" =========== =================== ====== ========== ==========]
+    set lines [list $rule [format "%-11s %-19s %6s %10s %10s" Clocks Levels Paths "Setup (ns)" "Hold (ns)"] $rule]
+    foreach row [lsort -index 0 [lsort -index 1 [dict keys $rows]]] {
+        set values [dict get $rows $row]
+        lappend lines [format "%-11s %-19s %6d %10.3f %10.3f" [lindex $row 0] [lindex $row 1] \
+            [dict get $values count] [dict get $values setup] [dict get $values hold]]
+    }
+    lappend lines $rule
+}
+
+proc worst_pairs {pairs count which} {
+    set ranked {}
+    dict for {key skew} $pairs {
+        if {[pair_class $skew] ne $which} continue
+        foreach view {setup hold} {
+            lappend ranked [list [dict get $skew $view] $view [dict get $skew clocks] [lindex $key 0] [lindex $key 2] \
+                [dict get $skew common] {*}[dict get $skew launch] {*}[dict get $skew capture] [dict get $skew credit]]
+        }
+    }
+    lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$count - 1}]
+}
+
+set clock_pairs {}
+foreach launch $clocks {
+    foreach capture $clocks { lappend clock_pairs $launch $capture }
+}
+set started [clock seconds]
+if {[catch {measure $clock_pairs} measured]} {
+    give_up "skew measurement" $measured
+}
+set pairs [dict get $measured pairs]
+set disagreements [dict get $measured disagreements]
+say ""
+say [format "Skew measured on %d register pairs at %d endpoints, %d paths read back, in %d s" \
+    [dict size $pairs] [dict get $measured endpoints] [dict get $measured paths] [expr {[clock seconds] - $started}]]
+if {[llength $disagreements]} {
+    judge FAIL "skew measurement against the timer's paths" "[llength $disagreements] paths disagree: [lindex $disagreements 0]"
+} else {
+    judge PASS "skew measurement against the timer's paths" \
+        "capture arrival and common-path credit within [expr {$agreement * 1000}] ps on every path"
+}
+
+# SKEW WITHIN EACH CLOCK
+set within [skew_rows $pairs within]
+set gates [skew_rows $pairs gate]
+foreach clock $clocks {
+    set rows [dict filter $within script {row values} { string equal [lindex $row 0] "$clock>$clock" }]
+    if {![dict size $rows]} {
+        judge FAIL "skew within $clock at most $skew_limit ns" "no register pairs found"
+        continue
+    }
+    set worst [rows_worst $rows]
+    judge [expr {$worst <= $skew_limit ? "PASS" : "FAIL"}] "skew within $clock at most $skew_limit ns" \
+        [format "worst %.3f ns over %d register pairs, spread %.3f ns" $worst \
+            [tcl::mathop::+ {*}[lmap values [dict values $rows] { dict get $values count }]] $spread($clock,all)]
+}
+
+# SKEW BETWEEN CLOCKS
+set crossings [skew_rows $pairs crossing]
+set crossing_worst [rows_worst $crossings]
+set skew_report [open $out_dir/skew_report_$corner.rst w]
 proc both {text} {
-    puts $::crossing $text
+    puts $::skew_report $text
     puts $::report $text
 }
-both "Inter-clock skew at the crossing endpoints, $corner corner"
-both "Skew is the capture clock's arrival less the launch clock's at the two registers of a path, with"
-both "5% derates early and late and common-path pessimism removed. Limit [format %.1f $skew_limit] ns either way."
+set title "Inter-clock skew at the crossing endpoints, $corner corner"
+both $title
+both [string repeat = [string length $title]]
 both ""
-both [format "%-12s %-9s %-9s %6s %9s %9s %9s" "clocks" "launch" "capture" "paths" "setup" "hold" "worst"]
-foreach row $rows {
-    lassign $row launch capture view skew from_level to_level
-    set key "$launch $capture $from_level $to_level"
-    if {![info exists group($key)]} { set group($key) [dict create setup {} hold {} count 0] }
-    dict lappend group($key) $view $skew
-    dict incr group($key) count
+# The commit names the source of the layouts whose netlists and parasitics are read.
+if {[catch {exec git rev-parse --short HEAD} commit]} {
+    set commit "unknown (no git checkout)"
+} elseif {[catch {exec git status --porcelain --untracked-files=no} changes] || $changes ne ""} {
+    append commit ", with uncommitted changes"
 }
-set crossing_worst 0.0
-foreach key [lsort [array names group]] {
-    lassign $key launch capture from_level to_level
-    set setup [dict get $group($key) setup]
-    set hold [dict get $group($key) hold]
-    set setup_worst [expr {[llength $setup] ? [tcl::mathfunc::min {*}$setup] : 0.0}]
-    set hold_worst [expr {[llength $hold] ? [tcl::mathfunc::max {*}$hold] : 0.0}]
-    set worst [expr {max(abs($setup_worst), abs($hold_worst))}]
-    set crossing_worst [expr {max($crossing_worst, $worst)}]
-    both [format "%-12s %-9s %-9s %6d %9.3f %9.3f %9.3f" "$launch>$capture" $from_level $to_level \
-        [expr {[llength $setup] + [llength $hold]}] $setup_worst $hold_worst $worst]
+both "Commit $commit."
+both ""
+both "Written by the flat timing script (make flat-timing) from the flat netlist and"
+both "parasitics of both levels at $cell_corner($corner), with 5% derates early and late"
+both "and common-path pessimism removed. The skew of a path is the difference of its"
+both "two registers' clock latencies from the wclk pin, each the arrival less the"
+both "ideal time of its clock edge. The setup view is the late launch latency less the"
+both "early capture latency, the hold view the late capture latency less the early"
+both "launch latency, both less the common-path credit. Paths counts the register"
+both "pairs: every endpoint that a timed path reaches from the launch clock, with every"
+both "register of that clock in its fan-in. The limit is $skew_limit ns in either view."
+both ""
+foreach line [table_lines $crossings] { both $line }
+set absent {}
+foreach levels {top>top top>partition partition>top "one partition" partition>partition} {
+    if {![llength [dict filter $crossings script {row values} { string equal [lindex $row 1] $levels }]]} { lappend absent $levels }
 }
 both ""
-both "Worst crossing paths (ns)"
-both [format "%-12s %-5s %7s  %s" "clocks" "view" "skew" "launch register > capture register"]
-foreach row [lrange [lsort -decreasing -command {apply {{a b} {
-        set x [expr {abs([lindex $a 3])}]
-        set y [expr {abs([lindex $b 3])}]
-        expr {$x < $y ? -1 : $x > $y ? 1 : 0}}}} $rows] 0 19] {
-    lassign $row launch capture view skew from_level to_level from to
-    both [format "%-12s %-5s %7.3f  %s > %s" "$launch>$capture" $view $skew $from $to]
+if {[dict size $crossings]} {
+    both [format "The worst crossing reads %.3f ns, %s the limit." $crossing_worst \
+        [expr {$crossing_worst <= $skew_limit ? "within" : "above"}]]
+} else {
+    both "No crossing register pairs were found, which fails the check."
 }
-close $crossing
+if {[llength $absent]} {
+    both "No crossing register pair at the levels [join $absent {, }]."
+}
+both ""
+both "Skew within each clock, on the same register pairs and in the same way:"
+both ""
+foreach line [table_lines $within] { both $line }
+if {[dict size $gates]} {
+    both ""
+    both "Enable registers against the clock pin of their own clock gate, which are not"
+    both "held to the limit:"
+    both ""
+    foreach line [table_lines $gates] { both $line }
+}
+close $skew_report
 
-if {![llength $rows]} {
-    judge FAIL "skew between clocks at most $skew_limit ns" "no crossing paths found"
+puts $report ""
+puts $report "Worst register pairs (ns): latency early and late of launch and capture, credit at the common driver"
+foreach which {crossing within gate} {
+    foreach worst [worst_pairs $pairs 10 $which] {
+        lassign $worst skew view clock_pair from to common launch_early launch_late capture_early capture_late credit
+        puts $report [format "%-8s %-11s %-5s %7.3f  %s (%.3f %.3f) > %s (%.3f %.3f), %.3f at %s" $which $clock_pair $view $skew \
+            $from $launch_early $launch_late $to $capture_early $capture_late $credit $common]
+    }
+}
+if {[llength $disagreements]} {
+    puts $report ""
+    puts $report "Paths that disagree with the timer"
+    foreach line [lrange $disagreements 0 49] { puts $report $line }
+}
+
+if {![dict size $crossings]} {
+    judge FAIL "skew between clocks at most $skew_limit ns" "no crossing register pairs found"
 } else {
     judge [expr {$crossing_worst <= $skew_limit ? "PASS" : "FAIL"}] "skew between clocks at most $skew_limit ns" \
-        [format "worst %.3f ns over %d crossing paths, table in crossing_skew_%s.txt" $crossing_worst [llength $rows] $corner]
+        [format "worst %.3f ns over %d register pairs, table in skew_report_%s.rst" $crossing_worst \
+            [tcl::mathop::+ {*}[lmap values [dict values $crossings] { dict get $values count }]] $corner]
+}
+
+# PLANTED DELAY
+# FLAT_PLANT names a partition instance and one or more delays (ns). Each
+# delay in turn is added to the net from that partition's lclk gate, and the
+# crossings are measured again. A pair's skew must move by exactly the delay,
+# late-derated on the side whose late latency counts and early-derated on
+# the other, and nothing else may move. The largest delay must fail the limit.
+if {[info exists ::env(FLAT_PLANT)] && [llength $::env(FLAT_PLANT)]} {
+    set plant_tolerance 0.0001
+    set plant_verdicts {}
+    proc plant_judge {status target detail} {
+        lappend ::plant_verdicts $status
+        judge $status $target $detail
+    }
+    set delays [lassign $::env(FLAT_PLANT) plant_partition]
+    if {![llength $delays]} { give_up "planted delay" "no delay given in FLAT_PLANT" }
+
+    # The gate is the one lclk source on the clock path to the partition's
+    # lclk pin.
+    set partition_pin [get_pins -quiet $plant_partition/lclk]
+    if {[llength $partition_pin] != 1} { give_up "planted delay" "no pin $plant_partition/lclk" }
+    set lclk_sources [lmap source [get_property [get_clocks lclk] sources] { get_full_name $source }]
+    set gates {}
+    foreach node [clock_chain $partition_pin] {
+        if {$node in $lclk_sources} { lappend gates $node }
+    }
+    if {[llength $gates] != 1 || [get_property [[get_pins [lindex $gates 0]] instance] ref_name] ne "sg13g2_slgcp_1"} {
+        give_up "planted delay" "no single lclk gate on the clock path to $plant_partition/lclk: $gates"
+    }
+    set gate_name [lindex $gates 0]
+    set gate_output [get_pins $gate_name]
+    set loads {}
+    set others [$gate_output connected_pin_iterator]
+    while {[$others has_next]} {
+        set other [$others next]
+        if {[$other is_leaf] && [$other is_load]} { lappend loads $other }
+    }
+    $others finish
+    say ""
+    say "planted delay on the net from $gate_name to [llength $loads] loads: [join [lmap load $loads { get_full_name $load }] {, }]"
+
+    # Wire delays as extracted, per load and edge.
+    set scene [lindex [sta::scenes] 0]
+    set extracted {}
+    foreach load $loads {
+        set edge [lindex [get_timing_edges -from $gate_output -to $load] 0]
+        if {$edge eq ""} { give_up "planted delay" "no wire arc to [get_full_name $load]" }
+        foreach arc [$edge timing_arcs] {
+            lappend extracted $load [$arc to_edge_name] [expr {[$edge arc_delay $arc $scene max] * 1e9}]
+        }
+    }
+
+    set crossing_pairs {}
+    foreach {launch capture} $clock_pairs {
+        if {$launch ne $capture} { lappend crossing_pairs $launch $capture }
+    }
+    set baseline [dict filter $pairs script {key skew} { string equal [pair_class $skew] crossing }]
+    foreach delay $delays {
+        foreach {load transition wire} $extracted {
+            set_assigned_delay -net -$transition -from $gate_output -to $load [expr {$wire + $delay}]
+        }
+        array unset ::arrival_text
+        array unset ::latency_of
+        if {[catch {measure $crossing_pairs} planted]} { give_up "planted delay" $planted }
+        set moved [dict get $planted pairs]
+        set affected 0
+        set missing 0
+        set wrong {}
+        dict for {key skew} $baseline {
+            if {![dict exists $moved $key]} {
+                incr missing
+                continue
+            }
+            set launch_chain [clock_chain [get_pins [lindex $key 0]]]
+            set capture_chain [clock_chain [get_pins [lindex $key 2]]]
+            set launch_below [expr {$gate_name in $launch_chain && $gate_name ni $capture_chain}]
+            set capture_below [expr {$gate_name in $capture_chain && $gate_name ni $launch_chain}]
+            if {$launch_below || $capture_below} { incr affected }
+            set expected(setup) [expr {($launch_below ? $late_derate * $delay : 0) - ($capture_below ? $early_derate * $delay : 0)}]
+            set expected(hold) [expr {($capture_below ? $late_derate * $delay : 0) - ($launch_below ? $early_derate * $delay : 0)}]
+            foreach view {setup hold} {
+                set change [expr {[dict get $moved $key $view] - [dict get $skew $view]}]
+                if {abs($change - $expected($view)) > $plant_tolerance} {
+                    lappend wrong [format "%s > %s %s view moved %.5f ns, expected %.5f ns" \
+                        [lindex $key 0] [lindex $key 2] $view $change $expected($view)]
+                }
+            }
+        }
+        set planted_crossings [skew_rows $moved crossing]
+        set planted_worst [rows_worst $planted_crossings]
+        say ""
+        say "crossings with $delay ns planted"
+        foreach line [table_lines $planted_crossings] { say $line }
+        foreach line [lrange $wrong 0 19] { say $line }
+        if {[llength [dict get $planted disagreements]]} {
+            plant_judge FAIL "planted $delay ns: measurement against the timer" \
+                "[llength [dict get $planted disagreements]] paths disagree: [lindex [dict get $planted disagreements] 0]"
+        }
+        set detail [format "%d of %d crossing pairs below the gate, %d views off by more than %.1f ps, %d pairs lost, %d new" \
+            $affected [dict size $baseline] [llength $wrong] [expr {$plant_tolerance * 1000}] $missing \
+            [expr {[dict size $moved] - [dict size $baseline] + $missing}]]
+        plant_judge [expr {$affected && ![llength $wrong] && !$missing && [dict size $moved] == [dict size $baseline] ? "PASS" : "FAIL"}] \
+            "planted $delay ns: skew moves by the delay" $detail
+        if {$delay == [tcl::mathfunc::max {*}$delays]} {
+            plant_judge [expr {$planted_worst > $skew_limit ? "PASS" : "FAIL"}] "planted $delay ns: limit fails" \
+                [format "worst crossing %.3f ns against %.1f ns" $planted_worst $skew_limit]
+        }
+    }
+    set failed [expr {[lsearch -exact $plant_verdicts FAIL] >= 0}]
+    say "PLANTED DELAY [expr {$failed ? "FAIL" : "PASS"}] ($corner)"
+    close $report
+    exit $failed
 }
 
 # VERDICT

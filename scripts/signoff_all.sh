@@ -51,7 +51,9 @@ step scan-top make scan-top scan-top-bad
 
 # ACROSS THE HIERARCHY
 step flat-timing make flat-timing
+step flat-timing-planted make flat-timing-planted
 step fourstate make fourstate
+step loop-latency make loop-latency loop-latency-bad
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
