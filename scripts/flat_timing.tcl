@@ -281,6 +281,7 @@ foreach sink $sinks {
     if {!$found} { incr unclocked }
 }
 
+set sink_rows {}
 say ""
 say "Clock arrival at the sinks, late (ns)"
 say [format "%-6s %-8s %7s %8s %8s %8s %8s" clock level sinks min mean max spread]
@@ -301,6 +302,7 @@ foreach clock $clocks {
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         say [format "%-6s %-8s %7d %8.3f %8.3f %8.3f %8.3f" $clock $level [llength $times] $low $mean $high [expr {$high - $low}]]
         set spread($clock,$level) [expr {$high - $low}]
+        lappend sink_rows [list $clock $level [llength $times] $low $mean $high]
     }
 }
 say ""
@@ -314,6 +316,69 @@ if {$corner ne "slow"} {
 } else {
     judge [expr {$late <= $insertion_limit ? "PASS" : "FAIL"}] "insertion delay at most $insertion_limit ns" $detail
 }
+
+# CLOCK INSERTION REPORT
+# For the hand-off: the arrival from the wclk pin at each partition's clock
+# pins, at the sinks of each clock and level, and at the forwarded clock ports.
+# A pin or port that no clock reaches stops the report.
+proc edge_arrival {object clock} {
+    set text [captured { report_arrival -digits 6 $object }]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        give_up "clock insertion report" "no $clock arrival at [get_full_name $object]"
+    }
+    list $early $late
+}
+if {[catch {exec git rev-parse --short HEAD} commit]} {
+    set commit "unknown (no git checkout)"
+} elseif {[catch {exec git status --porcelain --untracked-files=no} changes] || $changes ne ""} {
+    append commit ", with uncommitted changes"
+}
+set clock_report [open $out_dir/clock_report_$corner.rst w]
+set title "Clock insertion delay, $corner corner"
+puts $clock_report "$title\n[string repeat = [string length $title]]\n"
+puts $clock_report "Commit $commit.\n"
+puts $clock_report "Written by the flat timing script (make flat-timing) from the flat netlist and"
+puts $clock_report "parasitics of both levels at $cell_corner($corner), with 5% derates early and late."
+puts $clock_report "Every figure is the arrival of the clock's rising edge from the wclk pin, early"
+puts $clock_report "and late, in ns; lclk and hclk include the path to their leaf gates.\n"
+puts $clock_report "At the partitions' clock pins (the root buffer behind each pin):\n"
+puts $clock_report [format "%-9s %-6s %8s %8s" ========= ====== ======== ========]
+puts $clock_report [format "%-9s %-6s %8s %8s" Partition Clock Early Late]
+puts $clock_report [format "%-9s %-6s %8s %8s" ========= ====== ======== ========]
+# A partition's clock pin is hierarchical in the flat netlist, so its arrival
+# is read at the pin that the net behind it reaches first, the root buffer of
+# the partition's tree.
+foreach instance $chan_instances {
+    foreach clock $clocks {
+        set loads [get_pins -quiet -of_objects [get_nets -quiet $instance/$clock] -filter "direction == input"]
+        if {[llength $loads] != 1} {
+            give_up "clock insertion report" "[llength $loads] loads behind $instance/$clock, one expected"
+        }
+        lassign [edge_arrival $loads $clock] early late
+        puts $clock_report [format "%-9s %-6s %8.3f %8.3f" $instance $clock $early $late]
+    }
+}
+puts $clock_report [format "%-9s %-6s %8s %8s\n" ========= ====== ======== ========]
+puts $clock_report "At the registers and SRAMs, late:\n"
+puts $clock_report [format "%-6s %-8s %6s %8s %8s %8s" ====== ======== ====== ======== ======== ========]
+puts $clock_report [format "%-6s %-8s %6s %8s %8s %8s" Clock Level Sinks Min Mean Max]
+puts $clock_report [format "%-6s %-8s %6s %8s %8s %8s" ====== ======== ====== ======== ======== ========]
+foreach row $sink_rows {
+    puts $clock_report [format "%-6s %-8s %6d %8.3f %8.3f %8.3f" {*}$row]
+}
+puts $clock_report [format "%-6s %-8s %6s %8s %8s %8s\n" ====== ======== ====== ======== ======== ========]
+puts $clock_report "At the forwarded clock ports:\n"
+puts $clock_report [format "%-9s %-8s %8s %8s" ========= ======== ======== ========]
+puts $clock_report [format "%-9s %-8s %8s %8s" Port Clock Early Late]
+puts $clock_report [format "%-9s %-8s %8s %8s" ========= ======== ======== ========]
+# Each forwarded clock is a generated clock of its own port's name.
+foreach port {lclk_out hclk_out} {
+    lassign [edge_arrival [get_ports $port] $port] early late
+    puts $clock_report [format "%-9s %-8s %8.3f %8.3f" $port $port $early $late]
+}
+puts $clock_report [format "%-9s %-8s %8s %8s" ========= ======== ======== ========]
+close $clock_report
+say "clock insertion report in clock_report_$corner.rst"
 
 # SKEW AT THE REGISTERS
 # The skew of a path is taken from its two registers' clock latencies, each

@@ -159,3 +159,33 @@ handoff-check-bad: handoff
 	$(HANDOFF_CHECK) --level cdr_top --views $(TOP_HANDOFF) --partition-views $(CHAN_HANDOFF) \
 	    --out $(HANDOFF)/check_spoiled/cdr_top --spoil || status=1; \
 	exit $$status
+
+# REPORTS
+# Delivered with the views: the inter-clock skew at the crossing endpoints and
+# the clock insertion delay at both corners, as the flat timing wrote them, and
+# the static IR drop of each level and in all. The bad target gives the IR
+# report a copy of the top's sign-off report without its VSS item, which must
+# stop it.
+HANDOFF_REPORTS := $(HANDOFF)/reports
+.PHONY: handoff-reports handoff-reports-bad
+
+handoff-reports:
+	@mkdir -p $(HANDOFF_REPORTS)
+	@for corner in $(FLAT_CORNERS); do \
+	    for report in skew_report clock_report; do \
+	        test -s $(FLAT_BUILD)/$${report}_$$corner.rst \
+	            || { echo "$(FLAT_BUILD)/$${report}_$$corner.rst is missing; run make flat-timing first"; exit 1; }; \
+	        cp $(FLAT_BUILD)/$${report}_$$corner.rst $(HANDOFF_REPORTS)/; \
+	    done; \
+	done
+	python3 scripts/ir_report.py --report cdr_chan=$(CHAN_BUILD)/signoff_full/report.json \
+	    --report cdr_top=$(TOP_BUILD)/signoff_full/report.json --out $(HANDOFF_REPORTS)/ir_report.rst
+
+handoff-reports-bad:
+	@mkdir -p $(HANDOFF)/work
+	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); \
+	    data["checks"]["ir"]["items"] = [item for item in data["checks"]["ir"]["items"] if item["name"] != "drop/VSS"]; \
+	    json.dump(data, open(sys.argv[2], "w"))' $(TOP_BUILD)/signoff_full/report.json $(HANDOFF)/work/report_spoiled.json
+	@if python3 scripts/ir_report.py --report cdr_chan=$(CHAN_BUILD)/signoff_full/report.json \
+	    --report cdr_top=$(HANDOFF)/work/report_spoiled.json --out $(HANDOFF)/work/ir_report_spoiled.rst; \
+	then echo "spoiled sign-off report was not caught"; exit 1; else echo "spoiled sign-off report failed as it must"; fi
