@@ -58,3 +58,5 @@ top-route-4,cdr_top,detailed route,0.64,0.00,0.03,,0,,cdr_top_closure_1.rst
 top-eco-3,cdr_top,eco,0.63,0.00,0.10,,0,,cdr_top_closure_1.rst
 top-signoff-9,cdr_top,sign-off (PASS),0.61,0.00,0.09,,0,,cdr_top_closure_1.rst
 flat-timing-3,both,flat timing (PASS),0.62,,0.29,,,,flat_timing_2.rst
+release-2,both,make signoff (clean checkout),0.61,0.00,0.09,,0,,release_2.rst
+flat-timing-4,both,flat timing and hand-off reports,0.62,,0.29,,,,release_2.rst

@@ -17,8 +17,9 @@ SRAM macros in all.
 Both levels are signed off: the installed sign-off command gives `SIGNOFF PASS`
 for the partition `cdr_chan` (run chan-signoff-10) and for the top `cdr_top`
 (run top-signoff-9), on the layouts that the flow builds from commit
-e6139d0. Release 1.0 is that commit; its `make signoff` from a clean
-checkout is recorded in `runs/release_2.rst`. The RTL is frozen at commit
+e6139d0. Release 1.0 is that commit (tag `v1.0`); its `make signoff` from a clean
+checkout passed all 13 steps and is recorded in `runs/release_2.rst`, with the
+hand-off views' checks and the reports delivered with them (`runs/reports/`). The RTL is frozen at commit
 e9fb3d8. `runs/` holds the table of runs and a record of each run that decided
 something.
 
