@@ -334,12 +334,13 @@ commit in Verilator.
        start utilization is 51.9% on the 1,110 um outline
    * - Flat timing script
      - R1, R10, S7, S8
-     - run on both routed levels: insertion delay 4.71 ns, every setup and hold
-       check met at both corners, ``cmp_*`` hold +0.12 ns at the fast corner (R10);
-       path skew reads up to 3.24 ns on crossings against 0.6 ns, which is open
-       for R1 and in doubt as a measurement (see the flat timing run record)
+     - run on both routed levels (release-2): insertion delay 4.44 ns, every
+       setup and hold check met at both corners, ``cmp_*`` hold +0.114 ns at the
+       fast corner (R10); skew between clocks at the crossing endpoints 0.457 ns
+       at the slow corner and 0.211 ns at the fast one, measured from the
+       registers' clock latencies with the 5% derates (R1), and a planted delay
+       moves it exactly
    * - Sign-off timing, port budgets and grid check
      - R1, R3, R9, R10, S7
      - both levels' whole runs meet every slack, clock, port-skew, grid and IR
-       item; the partition signs off, the top is open on two antenna nets and
-       one slew pin
+       item, and both sign off (release-2)
