@@ -116,8 +116,9 @@ Findings
        TopMetal2 is not there to join them.
      - moderate
      - The partition pitch is a whole multiple of the strap pitch. The strap pitch
-       is 60 um, so the 1,200 um pitch holds 20 of them and leaves 19.92 um
-       channels.
+       is 60 um, so the 1,200 um pitch of the first layouts held 20 of them with
+       19.92 um channels, and the 1,140 um pitch of the 1,110 um partition holds
+       19 with 30 um channels.
      - Sign-off grid check and ``check_power_grid`` at the top, and the floorplan
        check in CI that the pitch divides evenly.
    * - R10
