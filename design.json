@@ -92,7 +92,8 @@
     "config": "flow/cdr_top/config.tcl",
     "sdc": [
       "constraints/cdr_top_func.sdc",
-      "constraints/cdr_top_shift.sdc"
+      "constraints/cdr_top_shift.sdc",
+      "constraints/cdr_top_capture.sdc"
     ]
   },
   "goal": null,

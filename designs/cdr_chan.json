@@ -96,7 +96,8 @@
     "config": "flow/cdr_chan/config.tcl",
     "sdc": [
       "constraints/cdr_chan_func.sdc",
-      "constraints/cdr_chan_shift.sdc"
+      "constraints/cdr_chan_shift.sdc",
+      "constraints/cdr_chan_capture.sdc"
     ]
   },
   "goal": null,

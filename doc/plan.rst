@@ -32,7 +32,10 @@ scripts use them.
    * - Clocks in mode ``func``
      - ``wclk`` (port), ``lclk`` and ``hclk`` (generated), ``lclk_out`` and
        ``hclk_out`` (forwarded)
-   * - Clock in mode ``shift``
+   * - Modes
+     - ``func``, ``shift``, and ``capture`` (``test_mode`` 1, ``scan_en`` 0,
+       one scan clock pulse)
+   * - Clock in modes ``shift`` and ``capture``
      - ``scan_clk``, on the ``wclk`` port at the top and on the three clock
        ports of a partition
    * - Sizing parameter
@@ -710,9 +713,17 @@ without, and so may data registers that a valid bit qualifies.
 Modes and scan
 --------------
 
-The modes are ``func`` and ``shift``. In ``shift`` the scan clock (25 MHz) enters
-on the wclk pin, and ``test_mode`` drives the SCE pin of every leaf gate, so all
-gates are open and every flop sees the scan clock undivided.
+The modes are ``func``, ``shift`` and ``capture``. In ``shift`` the scan clock
+(25 MHz) enters on the wclk pin, and ``test_mode`` drives the SCE pin of every leaf
+gate, so all gates are open and every flop sees the scan clock undivided.
+``capture`` is the cycle between a load and an unload, with ``test_mode`` high,
+``scan_en`` low and one scan clock pulse. It uses the clock paths of ``shift``, so
+every functional path of the three domains is timed on the scan clock alone, at
+40 ns. The functional mode's multicycle paths from the forcing registers to
+``feed_ready`` and ``hreadyout`` (Hamamelis-CDR design review, S7) do not hold
+there, because the scan load sets those registers to any value and the open gates
+give the forwarded clocks an edge at every scan clock edge. ``capture`` has no
+multicycle or false path.
 
 Every flop is a scan flop. Reset is synchronous, so the flop's own reset pin is
 tied off. ``scan_en`` and ``test_mode`` reach the flops through buffer trees from
@@ -1026,6 +1037,11 @@ integration notes give the insertion delay at each clock pin.
      - half a period
      - half a period
      - 18.8
+   * - every data port in ``capture``
+     - scan_clk, ``lclk_out`` at the north edge, ``hclk_out`` at the east edge
+     - half a period
+     - half a period
+     - 18.8
 
 The partition's budgets are derived from the top's. The top keeps 60% of each
 period for its part of every boundary path (its launching register, the wire
@@ -1055,7 +1071,7 @@ data port of the partition is registered at the pin, so 40% is ample inside it.
      - 22.857
      - 13.71
      - 9.14 - 0.69 = 8.45
-   * - every data port in ``shift``
+   * - every data port in ``shift`` and ``capture``
      - scan_clk
      - 40.0
      - 24.0

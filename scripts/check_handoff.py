@@ -14,7 +14,7 @@ from pathlib import Path
 import klayout.db as db
 
 CORNERS = ["slow", "typ", "fast"]
-MODES = ["func", "shift"]
+MODES = ["func", "shift", "capture"]
 PLATFORM = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2"
 CHAN_SRAMS = {"RM_IHPSG13_2P_512x32_c2_bm_bist": 2, "RM_IHPSG13_1P_256x32_c2_bm_bist": 1}
 TOP_SRAMS = {"RM_IHPSG13_1P_512x64_c2_bm_bist": 2}
@@ -24,8 +24,16 @@ CHIP_LAYERS = ["TopMetal2", "TopVia2"]
 CLOCKS = {
     ("cdr_chan", "func"): {"wclk", "lclk", "hclk"},
     ("cdr_chan", "shift"): {"scan_clk"},
+    ("cdr_chan", "capture"): {"scan_clk"},
     ("cdr_top", "func"): {"wclk", "lclk", "hclk", "lclk_out", "hclk_out"},
     ("cdr_top", "shift"): {"scan_clk", "lclk_out", "hclk_out"},
+    ("cdr_top", "capture"): {"scan_clk", "lclk_out", "hclk_out"},
+}
+# The test controls of each mode, which tell shift and capture apart
+CASES = {
+    "func": {"scan_en": "0", "test_mode": "0"},
+    "shift": {"scan_en": "1", "test_mode": "1"},
+    "capture": {"scan_en": "0", "test_mode": "1"},
 }
 # A figure of the Liberty and the layout's own figure for the same port agree
 # when they differ by at most 50 ps. Both rest on the same parasitics and
@@ -344,8 +352,8 @@ def sdc_commands(path):
 
 
 def sdc_contents(path):
-    """Ports with input or output delays, case analysis or loads, and ports that carry a generated clock."""
-    contents = {"inputs": set(), "outputs": set(), "cases": set(), "loads": {}, "forwarded": set()}
+    """Ports with input or output delays, case values or loads, and ports that carry a generated clock."""
+    contents = {"inputs": set(), "outputs": set(), "cases": {}, "loads": {}, "forwarded": set()}
     for line in sdc_commands(path):
         port = re.search(r"\[get_ports \{([^}]*)\}\]\s*$", line)
         command = line.split()[0] if line.split() else ""
@@ -354,7 +362,7 @@ def sdc_contents(path):
         elif command == "set_output_delay" and port:
             contents["outputs"].add(port.group(1))
         elif command == "set_case_analysis" and port:
-            contents["cases"].add(port.group(1))
+            contents["cases"][port.group(1)] = line.split()[1]
         elif command == "set_load" and port:
             contents["loads"][port.group(1)] = float(line.split()[2])
         elif command == "create_generated_clock" and port:
@@ -421,6 +429,12 @@ def spoil(views, folder):
     match = re.search(r"\[get_ports \{(\w+)\}\]", text)
     constraints.write_text(text.replace(match.group(0), f"[get_ports {{{match.group(1)}_spoiled}}]", 1))
     spoiled["sdc"] = (constraints, "sdc func (slow)", f"port {match.group(1)} misnamed once")
+
+    capture = copy(views.sdc["capture"])
+    text = capture.read_text()
+    capture.write_text(text.replace("set_case_analysis 0 [get_ports {scan_en}]",
+                                    "set_case_analysis 1 [get_ports {scan_en}]", 1))
+    spoiled["capture"] = (capture, "sdc capture (fast)", "scan_en held high")
 
     abstract = copy(views.lef)
     text = abstract.read_text()
@@ -558,12 +572,14 @@ def check_sdc(report, session, views, mode, corner, ports):
     sources = {words[0] for words in session.values("CLOCK_SOURCE", "sdc")}
     contents = sdc_contents(views.sdc[mode])
     inputs, outputs = contents["inputs"], contents["outputs"]
-    free = sources | contents["cases"]
+    free = sources | set(contents["cases"])
     data_inputs = {port for port, (direction, _) in ports.items() if direction == "input" and port not in free}
     data_outputs = {port for port, (direction, _) in ports.items() if direction == "output" and port not in free}
     problems = []
     if clocks != CLOCKS[(views.level, mode)]:
         problems.append(f"clocks {sorted(clocks)}, the specification's are {sorted(CLOCKS[(views.level, mode)])}")
+    if contents["cases"] != CASES[mode]:
+        problems.append(f"case analysis {contents['cases']}, the mode's is {CASES[mode]}")
     if data_inputs - inputs:
         problems.append(f"inputs without a budget: {' '.join(sorted(data_inputs - inputs)[:5])}")
     if data_outputs - outputs:
@@ -650,10 +666,11 @@ def run_checks(views, out, arguments, kind=None):
         return report
     needs = {None: {"sta", "compare", "lef", "pg", "gds"}, "liberty": {"sta"}, "netlist": {"sta", "pg"},
              "spef": {"sta"}, "sdc": {"sta"}, "lef": {"sta", "lef"}, "gds": {"gds"},
-             "timing": {"sta", "compare"}}[kind]
-    corners = CORNERS if kind is None else ["slow"]
+             "timing": {"sta", "compare"}, "capture": {"sta"}}[kind]
+    # The capture SDC is read at the fast corner only.
+    corners = CORNERS if kind is None else ["fast" if kind == "capture" else "slow"]
     # Each SDC is read once, and each corner's Liberty and SPEF once.
-    modes = {"slow": "func", "typ": "shift", "fast": "func"}
+    modes = {"slow": "func", "typ": "shift", "fast": "capture"}
     script = Path(__file__).with_suffix(".tcl")
     layout_script = Path(__file__).with_name("check_handoff_layout.tcl")
     compare_sdc = out / "compare_func.sdc"
@@ -703,7 +720,7 @@ def run_checks(views, out, arguments, kind=None):
         if kind in (None, "spef"):
             check_spef(report, sessions[corner], corner)
     for corner in corners:
-        if kind in (None, "sdc"):
+        if kind in (None, "sdc", "capture"):
             check_sdc(report, sessions[corner], views, modes[corner], corner, ports)
     if "compare" in sessions:
         port_slacks = {}
@@ -727,6 +744,8 @@ def with_file(views, kind, path):
         copy.spef = dict(views.spef, slow=path)
     elif kind == "sdc":
         copy.sdc = dict(views.sdc, func=path)
+    elif kind == "capture":
+        copy.sdc = dict(views.sdc, capture=path)
     else:
         setattr(copy, kind, path)
     return copy
@@ -762,7 +781,7 @@ def main():
         print(f"=== {kind}: {fault} ({path})")
         report = run_checks(with_file(views, kind, path), out / kind, arguments, kind)
         summary.check(f"spoiled {kind} caught", report.failed(item), f"{item}: {fault}")
-    expected = 7 if views.level == "cdr_top" else 6
+    expected = 8 if views.level == "cdr_top" else 7
     if len(spoiled) != expected:
         summary.check("every kind spoiled", False, f"only {' '.join(spoiled)}")
     failed = sum(1 for _, passed in summary.items if not passed)

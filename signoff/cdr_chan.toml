@@ -24,6 +24,10 @@ sdc = ["constraints/cdr_chan_func.sdc"]
 name = "shift"
 sdc = ["constraints/cdr_chan_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/cdr_chan_capture.sdc"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -51,7 +55,7 @@ output_pct = [0.0, 60.0]
 
 [[timing.port]]
 name = ["cmp_*", "feed_*", "fail_*", "flag_*", "reg_*", "wrst_n", "lrst_n", "hrst_n", "scan_in*", "scan_out*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 

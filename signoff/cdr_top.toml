@@ -22,6 +22,10 @@ sdc = ["constraints/cdr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/cdr_top_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/cdr_top_capture.sdc"]
+
 # DECKS
 # The kit's extra rules are left out, as a release run leaves them out above
 # 10,000 cells; on this die they ran for over an hour without finishing.

@@ -7,7 +7,7 @@
 
 HANDOFF ?= build/handoff
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 CHAN_HANDOFF := $(HANDOFF)/cdr_chan
 TOP_HANDOFF := $(HANDOFF)/cdr_top
 CHAN_HANDOFF_WORK := $(HANDOFF)/work/cdr_chan
@@ -19,6 +19,10 @@ HANDOFF_SPEF_typ := typ_1p20V_25C
 HANDOFF_SPEF_fast := fast_1p32V_m40C
 CHAN_SIGNOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(CHAN_BUILD)/signoff_full/parasitics/$(HANDOFF_SPEF_$(corner)).spef)
 TOP_SIGNOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/signoff_full/parasitics/$(HANDOFF_SPEF_$(corner)).spef)
+
+# The layout reads no capture constraints, so each mode's file is added here.
+CHAN_HANDOFF_SDC := $(sort $(CHAN_SDC) $(HANDOFF_MODES:%=constraints/cdr_chan_%.sdc))
+TOP_HANDOFF_SDC := $(sort $(TOP_SDC) $(HANDOFF_MODES:%=constraints/cdr_top_%.sdc))
 
 # As content_sums, and a missing input stops with a plain message.
 define handoff_sums
@@ -51,7 +55,7 @@ $(CHAN_HANDOFF_WORK)/netlist.sums: FORCE
 
 $(CHAN_HANDOFF_WORK)/constraints.sums: FORCE
 	$(call handoff_sums,$(CHAN_BUILD)/route.odb $(CHAN_BUILD)/signoff_full/parasitics/$(HANDOFF_SPEF_slow).spef \
-	    $(CHAN_SDC) $(CHAN_SETUP) flow/handoff/constraints.tcl)
+	    $(CHAN_HANDOFF_SDC) $(CHAN_SETUP) flow/handoff/constraints.tcl)
 
 $(CHAN_HANDOFF)/cdr_chan.gds: $(CHAN_HANDOFF_WORK)/layout.sums
 	cp $(CHAN_BUILD)/final.gds $@
@@ -95,7 +99,7 @@ $(TOP_HANDOFF_WORK)/netlist.sums: FORCE
 
 $(TOP_HANDOFF_WORK)/constraints.sums: FORCE
 	$(call handoff_sums,$(TOP_BUILD)/eco.odb $(TOP_BUILD)/signoff_full/parasitics/$(HANDOFF_SPEF_slow).spef \
-	    $(TOP_VIEW_FILES) $(TOP_SDC) $(TOP_SETUP) flow/handoff/constraints.tcl)
+	    $(TOP_VIEW_FILES) $(TOP_HANDOFF_SDC) $(TOP_SETUP) flow/handoff/constraints.tcl)
 
 $(TOP_HANDOFF)/cdr_top.gds: $(TOP_HANDOFF_WORK)/layout.sums
 	cp $(TOP_BUILD)/final.gds $@
@@ -148,9 +152,9 @@ handoff-check: handoff
 # The same checks on spoiled copies, one kind of view at a time, each beside
 # good copies of the others: a pin renamed in the slow Liberty, an instance
 # dropped from the netlist, a loaded net dropped from the slow SPEF, a port
-# misnamed in the functional SDC, a TopMetal2 obstruction in the LEF, an SRAM
-# cell deleted from the GDS and, at the top, one setup table of the slow
-# Liberty raised by 100 ps. The script exits 0 only if every spoiled view
+# misnamed in the functional SDC, scan_en held high in the capture SDC, a
+# TopMetal2 obstruction in the LEF, an SRAM cell deleted from the GDS and, at
+# the top, one setup table of the slow Liberty raised by 100 ps. The script exits 0 only if every spoiled view
 # failed its own check (1 if one passed, 2 if it could not run).
 handoff-check-bad: handoff
 	@status=0; \

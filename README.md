@@ -58,9 +58,10 @@ plan):
   the specification matches them. The port buffer after each clock driver is
   left out of the clock balance. Sign-off's port budgets count from the pins,
   so its timing includes the offset.
-- No mode times the capture cycle of a scan test (`scan_en` low with
-  `test_mode` high). The scan shift simulation runs without delays and captures
-  one pattern.
+- The mode `capture` (the capture cycle of a scan test, `test_mode` high and
+  `scan_en` low) was added after release 1.0. Sign-off's timing checks passed
+  in it on the release layouts, but no whole sign-off run has included it yet. The scan
+  shift simulation runs without delays and captures one pattern.
 - Sign-off's DRC left out the kit's extra rules at both levels, and no run was
   made with sign-off's release bars.
 - The 6-cycle loop latency limit has not been seen to fail: the check's bad
@@ -77,7 +78,7 @@ plan):
 | `tb/` | Top-level testbench (Verilator) and the clock-gate cell model for the project's own simulations |
 | `model/` | Bit-accurate Python model of loop, aligner and compare |
 | `doc/` | Specification (`plan.rst`), interface, loop and alignment sections, top design note, review table, test plan, integration notes |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `constraints/` | SDC by level and mode (`func`, `shift`, `capture`) |
 | `flow/` | One Tcl script per layout stage and level, the RC corners shared by both, the scan scripts and the hand-off views |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
@@ -127,7 +128,7 @@ hand-off targets never run a layout stage or the sign-off command.
 | Liberty | `cdr_top_slow.lib`, `_typ.lib`, `_fast.lib` | Timing model of the routed top, written in one session per corner on that corner's sign-off parasitics |
 | Netlist | `cdr_top.v`, `cdr_top.pg.v` | Routed netlist without and with supply pins, fill cells left out |
 | SPEF | `cdr_top_slow.spef`, `_typ.spef`, `_fast.spef` | The sign-off run's extraction: maximum RC at slow, nominal at typical, minimum RC at fast |
-| SDC | `cdr_top_func.sdc`, `cdr_top_shift.sdc` | Each mode's constraints with the specification's port budgets, resolved on the routed layout |
+| SDC | `cdr_top_func.sdc`, `cdr_top_shift.sdc`, `cdr_top_capture.sdc` | Each mode's constraints with the specification's port budgets, resolved on the routed layout |
 
 The partition's folder holds the same set. Its LEF and Liberty are the views
 that the top was built and signed off on. The integration notes say how each
