@@ -30,8 +30,10 @@ endef
 CHAN_BUILD ?= build/cdr_chan
 CHAN_RTL ?= $(sort $(wildcard rtl/chan_*.sv)) rtl/cdr_chan.sv rtl/sram_2p_512x32.sv rtl/sram_1p_256x32.sv
 CHAN_FLOW := flow/cdr_chan
-CHAN_SDC := constraints/cdr_chan_func.sdc constraints/cdr_chan_shift.sdc constraints/cdr_chan_common.sdc
-CHAN_SETUP := $(CHAN_FLOW)/config.tcl $(CHAN_FLOW)/libraries.tcl flow/common/rc.tcl tools/tools.mk tools/pnr_hooks.tcl
+CHAN_SDC := constraints/cdr_chan_func.sdc constraints/cdr_chan_shift.sdc constraints/cdr_chan_capture.sdc \
+    constraints/cdr_chan_common.sdc
+CHAN_SETUP := $(CHAN_FLOW)/config.tcl $(CHAN_FLOW)/libraries.tcl flow/common/rc.tcl flow/common/modes.tcl tools/tools.mk \
+    tools/pnr_hooks.tcl
 CHAN_SCAN := flow/scan/scan_replace.tcl flow/scan/scan_stitch.tcl
 CHAN_CORNERS := slow typ fast
 export CHAN_BUILD

@@ -6,6 +6,7 @@ set build_dir $::env(CHAN_BUILD)
 source $::env(PNR_HOOKS)
 
 read_db $build_dir/place.odb
+set_mode func
 read_sdc constraints/cdr_chan_func.sdc
 set_flow_rc $flow_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
@@ -62,7 +63,10 @@ report_clock_arrivals $flow_corners
 set ::clock_tree_built 1
 read_sdc constraints/cdr_chan_func.sdc
 set_propagated_clock [all_clocks]
+add_test_modes cdr_chan $flow_corners
+set_flow_rc $flow_corners
 estimate_parasitics -placement
+report_modes
 
 # TIMING REPAIR
 repair_design {*}[tool_options repair_design]
@@ -89,6 +93,7 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_modes
 
 # RESULTS
 write_db $build_dir/cts.odb

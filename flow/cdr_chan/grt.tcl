@@ -7,8 +7,10 @@ source $::env(PNR_HOOKS)
 
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
+set_mode func
 read_sdc constraints/cdr_chan_func.sdc
 set_propagated_clock [all_clocks]
+add_test_modes cdr_chan $flow_corners
 set_flow_rc $flow_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 set_dont_use $dont_use_cells
@@ -61,6 +63,7 @@ puts "timing on global routes before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_modes
 
 # TIMING REPAIR
 global_route -start_incremental
@@ -100,6 +103,7 @@ foreach corner $flow_corners {
 }
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_modes
 
 # RESULTS
 write_db $build_dir/grt.odb

@@ -21,16 +21,20 @@ if {![info exists flow_corners]} {
 array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
-set corner_option {}
-if {[llength $flow_corners] > 1} {
-    define_corners {*}$flow_corners
-}
-foreach corner $flow_corners {
-    if {[llength $flow_corners] > 1} {
-        set corner_option [list -corner $corner]
-    }
-    read_liberty {*}$corner_option $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
+proc corner_libraries {corner} {
+    global platform_dir sram_dir sram_masters cell_corner sram_corner
+    set libraries [list $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib]
     foreach master $sram_masters {
-        read_liberty {*}$corner_option $sram_dir/lib/${master}_$sram_corner($corner).lib
+        lappend libraries $sram_dir/lib/${master}_$sram_corner($corner).lib
+    }
+    return $libraries
+}
+
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+    foreach library [corner_libraries $corner] {
+        read_liberty -corner $corner $library
     }
 }
+
+source flow/common/modes.tcl

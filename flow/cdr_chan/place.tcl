@@ -4,8 +4,10 @@ set build_dir $::env(CHAN_BUILD)
 source $::env(PNR_HOOKS)
 
 read_db $build_dir/pdn.odb
+set_mode func
 read_sdc constraints/cdr_chan_func.sdc
 check_setup -verbose
+add_test_modes cdr_chan $flow_corners
 set_flow_rc $flow_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use $dont_use_cells
@@ -61,6 +63,7 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_modes
 
 # RESULTS
 write_db $build_dir/place.odb

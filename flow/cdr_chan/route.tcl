@@ -6,8 +6,10 @@ set build_dir $::env(CHAN_BUILD)
 
 read_db $build_dir/grt.odb
 set ::clock_tree_built 1
+set_mode func
 read_sdc constraints/cdr_chan_func.sdc
 set_propagated_clock [all_clocks]
+add_test_modes cdr_chan $flow_corners
 set_flow_rc $flow_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 
@@ -53,3 +55,4 @@ foreach corner $flow_corners {
 }
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_modes

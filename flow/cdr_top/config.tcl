@@ -68,10 +68,17 @@ set clock_pad_cells {sg13g2_buf_4 0.08 sg13g2_dlygate4sd1_1 0.31 sg13g2_dlygate4
 set clock_pad_tolerance 0.05
 
 # TIMING REPAIR
-# Hold into the fail log SRAMs needs about 0.1 ns of margin to survive
-# extraction.
+# Detailed routing takes up to 0.08 ns of hold from what the global routes
+# foretell (0.100 to 0.024 ns at the fast corner into a fail queue register),
+# and sign-off's extraction read that path 0.026 ns lower again, so hold is
+# repaired to 0.15 ns ahead of routing.
 set setup_margin 0.0
-set hold_margin 0.1
+set hold_margin 0.15
+
+# ECO
+# The ECO repairs hold where the extracted routes leave less than this, which
+# covers the difference between the flow's extraction and sign-off's.
+set eco_hold_guard 0.05
 
 # GLOBAL ROUTE
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -8,6 +8,7 @@ source $::env(PNR_HOOKS)
 set flow_corners {slow fast}
 read_corner_libraries $flow_corners
 read_db $build_dir/place.odb
+set_mode func
 read_sdc constraints/cdr_top_func.sdc
 set_flow_rc $flow_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
@@ -239,15 +240,20 @@ balance_clocks cts
 report_clock_arrivals $flow_corners
 
 # PORT BUDGETS BEHIND THE TREE
+# The test modes join here, once the tree is built and balanced for the
+# functional clocks.
 set ::clock_tree_built 1
 read_sdc constraints/cdr_top_func.sdc
 set_propagated_clock [all_clocks]
+add_test_modes cdr_top $flow_corners
+set_flow_rc $flow_corners
 estimate_parasitics -placement
 report_clock_arrivals $flow_corners
 puts "timing after the tree, before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_modes
 
 # TIMING REPAIR
 # Margins keep the fail log SRAMs' 64 fF output limit and the long strip
@@ -278,6 +284,7 @@ foreach corner $flow_corners {
 }
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_modes
 
 # RESULTS
 write_db $build_dir/cts.odb

@@ -9,6 +9,7 @@ set flow_corners {slow fast}
 read_corner_libraries $flow_corners
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
+set_mode func
 read_sdc constraints/cdr_top_func.sdc
 set_propagated_clock [all_clocks]
 set_flow_rc $flow_corners
@@ -68,6 +69,13 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_clock_arrivals $flow_corners
 
+# TEST MODES
+# The test modes join once the clocks are balanced on the global routes.
+add_test_modes cdr_top $flow_corners
+set_flow_rc $flow_corners
+estimate_parasitics -global_routing
+report_modes
+
 # TIMING REPAIR
 global_route -start_incremental
 # Margins keep the fail log SRAMs' 64 fF output limit and the long strip
@@ -113,6 +121,7 @@ foreach corner $flow_corners {
 }
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_modes
 
 # RESULTS
 write_db $build_dir/grt.odb

@@ -20,15 +20,19 @@ set chan_views $::env(TOP_VIEWS)
 # CORNER LIBRARIES
 # Stages that repair hold load the slow and the fast corner together. The
 # partition enters by its view of each corner.
-proc read_corner_libraries {corners} {
+proc corner_libraries {corner} {
     global platform_dir sram_dir log_master chan_views cell_corner sram_corner
-    if {[llength $corners] > 1} {
-        define_corners {*}$corners
-    }
+    list $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib \
+        $sram_dir/lib/${log_master}_$sram_corner($corner).lib $chan_views/cdr_chan_$corner.lib
+}
+
+proc read_corner_libraries {corners} {
+    define_corners {*}$corners
     foreach corner $corners {
-        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-        read_liberty {*}$option $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
-        read_liberty {*}$option $sram_dir/lib/${log_master}_$sram_corner($corner).lib
-        read_liberty {*}$option $chan_views/cdr_chan_$corner.lib
+        foreach library [corner_libraries $corner] {
+            read_liberty -corner $corner $library
+        }
     }
 }
+
+source flow/common/modes.tcl

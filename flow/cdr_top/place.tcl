@@ -2,12 +2,13 @@ source flow/cdr_top/config.tcl
 source flow/cdr_top/libraries.tcl
 set build_dir $::env(TOP_BUILD)
 
-read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner(slow).lib
-read_liberty $sram_dir/lib/${log_master}_$sram_corner(slow).lib
-read_liberty $chan_views/cdr_chan_slow.lib
+set flow_corners {slow}
+read_corner_libraries $flow_corners
 read_db $build_dir/pdn.odb
+set_mode func
 read_sdc constraints/cdr_top_func.sdc
-set_flow_rc slow
+add_test_modes cdr_top $flow_corners
+set_flow_rc $flow_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 source $::env(PNR_HOOKS)
@@ -16,6 +17,7 @@ source $::env(PNR_HOOKS)
 # The comparator inputs are buffered in the band of rows along the south edge,
 # which is fenced for those buffers alone, so that no other logic strays there.
 buffer_ports
+
 set block [ord::get_db_block]
 set south [odb::dbRegion_create $block south_band]
 $south setRegionType EXCLUSIVE
@@ -39,6 +41,23 @@ global_placement -timing_driven -routability_driven -density $place_density
 # The top's four chains are stitched by location on the first placement, and
 # the cells are placed again from there with the chain wires in view.
 source flow/scan/scan_stitch.tcl
+
+# SCAN PORT BUFFERS
+# buffer_ports passed the scan ports by: the scan outputs are constant in
+# functional mode, and the chains of the top were not yet stitched. Each
+# scan port gets its buffer here, ahead of the placement with the chain wires.
+# Repair folds an input buffer into the scan_en gate behind it unless the
+# buffer is held.
+set port_buffer sg13g2_buf_4
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+    set net [get_nets -of_objects $port]
+    set index [regsub -all {\D} [get_name $port] ""]
+    set kind [expr {[get_property $port direction] eq "input" ? "in" : "out"}]
+    insert_buffer -net $net -buffer_cell $port_buffer \
+        -buffer_name scan_${kind}_port_buffer_$index -net_name scan_${kind}_port_$index
+    set_dont_touch [get_cells scan_${kind}_port_buffer_${index}*]
+}
+
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # ELECTRICAL AND SETUP REPAIR
@@ -70,6 +89,7 @@ foreach clock {wclk lclk hclk lclk_out hclk_out} {
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_modes
 
 # RESULTS
 write_db $build_dir/place.odb

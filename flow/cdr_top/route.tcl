@@ -7,8 +7,10 @@ set flow_corners {slow fast}
 read_corner_libraries $flow_corners
 read_db $build_dir/grt.odb
 set ::clock_tree_built 1
+set_mode func
 read_sdc constraints/cdr_top_func.sdc
 set_propagated_clock [all_clocks]
+add_test_modes cdr_top $flow_corners
 set_flow_rc $flow_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 
@@ -26,10 +28,15 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt \
 # ANTENNAS
 # The router's own repair keeps no margin, and sign-off's checker read two nets
 # at partition pins 6 and 10% above the router's figures, so the routed nets
-# get a second repair here with a margin.
-repair_antennas $antenna_diode -ratio_margin 15
-detailed_placement
-detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
+# get a second repair here with a margin. Routing the repaired nets again can
+# break the ratio on others (4 nets after one round), so the rounds go on
+# until the check is clean, three at most.
+for {set round 0} {$round < 3} {incr round} {
+    repair_antennas $antenna_diode -ratio_margin 15
+    detailed_placement
+    detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
+    if {[check_antennas] == 0} break
+}
 
 # FILL
 filler_placement $fill_cells
@@ -66,3 +73,4 @@ foreach corner $flow_corners {
 }
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_modes

@@ -22,11 +22,26 @@ set rc_layers {
 set rc_signal_wire {2.07259E-03 1.73072E-04}
 set rc_clock_wire {2.48603E-03 1.44812E-04}
 
+# A scene takes the corner that ends its name (MODE_CORNER in the test modes),
+# or the stage's only corner.
+proc scene_corner {scene corners} {
+    set corner [lindex [split $scene _] end]
+    if {$corner in $corners} {
+        return $corner
+    }
+    return [lindex $corners 0]
+}
+
+proc flow_scenes {} {
+    lmap scene [get_scenes] { get_name $scene }
+}
+
 proc set_flow_rc {corners} {
     global rc_capacitance_scale rc_cut_resistance rc_layers rc_signal_wire rc_clock_wire
-    foreach corner $corners {
-        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-        set scale [dict get $rc_capacitance_scale $corner]
+    set scenes [flow_scenes]
+    foreach scene $scenes {
+        set option [expr {[llength $scenes] > 1 ? [list -corner $scene] : {}}]
+        set scale [dict get $rc_capacitance_scale [scene_corner $scene $corners]]
         foreach {layer resistance capacitance} $rc_layers {
             set_layer_rc {*}$option -layer $layer -resistance $resistance \
                 -capacitance [expr {$capacitance * $scale}]
@@ -70,8 +85,13 @@ proc extract_flow_parasitics {corners spef} {
         close $source
         close $target
         if {!$scaled} { error "no C_UNIT line in $raw" }
-        if {[llength $corners] > 1} {
-            read_spef -corner $corner $path
+        dict set corner_spef $corner $path
+    }
+    set scenes [flow_scenes]
+    foreach scene $scenes {
+        set path [dict get $corner_spef [scene_corner $scene $corners]]
+        if {[llength $scenes] > 1} {
+            read_spef -corner $scene $path
         } else {
             read_spef $path
         }
