@@ -60,3 +60,6 @@ top-signoff-9,cdr_top,sign-off (PASS),0.61,0.00,0.09,,0,,cdr_top_closure_1.rst
 flat-timing-3,both,flat timing (PASS),0.62,,0.29,,,,flat_timing_2.rst
 release-2,both,make signoff (clean checkout),0.61,0.00,0.09,,0,,release_2.rst
 flat-timing-4,both,flat timing and hand-off reports,0.62,,0.29,,,,release_2.rst
+top-modes-1,cdr_top,eco (4 threads),0.22,0.00,0.02,,0,,cdr_top_modes_eco_1.rst
+top-modes-2,cdr_top,eco (4 threads),0.49,0.00,0.07,,0,,cdr_top_modes_eco_1.rst
+top-modes-3,cdr_top,eco (4 threads),0.31,0.00,0.08,,0,,cdr_top_modes_eco_1.rst
