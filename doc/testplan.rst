@@ -4,7 +4,9 @@ Hamamelis-CDR test plan
 The top-level testbench ``cdr_top_tb`` (tb/cdr_top_tb.sv with its runs in
 tb/cdr_top_runs.svh) drives ``cdr_top`` through its ports only and checks what the
 Hamamelis-CDR interface and the specification say is seen at the ports and
-registers. It was written from those documents, without reading the RTL. It runs
+registers. It was written from those documents, without reading the RTL. The
+phases added later against surviving mutants (see Mutants) were chosen with the
+mutated lines in view, and still check only what the documents state. It runs
 in Verilator (``--binary --timing``) as sign-off runs it, once for each plusargs
 set in design.json. The partition ``cdr_chan`` is tested where it stands, through
 the same bench (designs/cdr_chan.json, instance ``dut.u_chan0``).
@@ -120,7 +122,7 @@ records starts at the channel that the calibration's group started with.
 Runs
 ----
 
-The runs take about 13 s of simulation in all (Verilator, one thread).
+The runs take about 14 s of simulation in all (Verilator, one thread).
 
 .. list-table::
    :header-rows: 1
@@ -162,11 +164,17 @@ The runs take about 13 s of simulation in all (Verilator, one thread).
    * - ``test=align``
      - Calibration, then two starts. First: a masked 4-bit counter field at 13, a
        masked 4-word idle prefix at 13, random data at 0 with ``MIN_CARE`` 0 and
-       at 42 with ``MIN_CARE`` 255. Second: the repeated pattern at 40 and 53, a
-       counter field at 30 and a 2-word prefix at 16. Every channel aligns,
-       passes and has zero fails, and the search model gives every offset (309
-       for the pattern repeated from 53) and ``COMPARED_BITS``.
-     - R7, alignment search
+       at 42 with ``MIN_CARE`` 255. Second: the repeated pattern at 53 (channel 0,
+       which must go beyond the first block) and 40, a counter field at 30 and a
+       2-word prefix at 16. Every channel aligns, passes and has zero fails, and
+       the search model gives every offset (309 for the pattern repeated from 53)
+       and ``COMPARED_BITS``. Then three starts of random words with one cared
+       bit in every 16 (expected bit 5 of each half-word) and ``MIN_CARE`` 20, in
+       which every channel aligns at 5, 35 and 42 in turn, checked the same way.
+       Last, three starts on a word of period 16 (0x9A639A63) with 60% of the
+       comparator words invalid. Each must align at 15 and compare 64 words with
+       ``FAIL_BITS`` 0 (``UNDERFLOW`` is expected).
+     - R7, alignment search, start-of-compare drop
    * - ``test=fails``
      - Calibration (four records in one cycle, round-robin order, one stamp),
        then random patterns with planted bit errors: half-word 125 fails on all
@@ -206,9 +214,14 @@ The runs take about 13 s of simulation in all (Verilator, one thread).
        ``UNDERFLOW``, and keeps its ready high for 300 cycles while it discards
        slices. Random samples then drop its lock. Rates ramped at the slope of
        33 kHz SSC beyond 16.25 UI a cycle (channel 0) and below 15.75 (channel 2)
-       hold ``FREQ`` at 0xFFFF8000 and 0x00007FFF. Last, channel 2 aligns on
+       hold ``FREQ`` at 0xFFFF8000 and 0x00007FFF. Channel 2 then aligns on
        the repeated idle word with 30% of its words invalid and ``UNDERFLOW``.
-     - R8, S1, S2
+       Last, channel 0 searches on a word that never matches while its source
+       pauses for 60 cycles before word 508, so that its buffer holds 508 words
+       with none in flight. It takes 509 to 515 slices, and once it aligns on
+       the eight-word pattern a compare of 1,200 cycles past the held words
+       shows that no slice was lost.
+     - R8, S1, S2, feed throttle at 508 words
    * - ``test=pattern``
      - Register reset values (``LOOP_CFG`` 0x002A0022 included), field widths,
        ``LOOP_CFG`` written and read, ``CAP_ADDR`` kept across writes to other
@@ -223,8 +236,12 @@ The runs take about 13 s of simulation in all (Verilator, one thread).
        never ends and counts 16 bits a cycle, an error in the last half-word
        fails, a source with 40% gaps passes, a disabled channel takes a slice
        every cycle, and a source that pauses 150 cycles starves and then has a
-       planted error found at its own index.
-     - S5, register map
+       planted error found at its own index. Last, every device sends a
+       constant line with one edge at each of the 32 samples in turn. One edge
+       is an error of one vote whatever the phase, so ``FREQ`` must move by
+       exactly 8 for each (the locked integral gain of the reset ``LOOP_CFG``),
+       with lock held.
+     - S5, register map, edge votes one by one
    * - ``test=resets``
      - Each reset alone in mid-traffic, on the repeated idle word. ``hresetn``
        during a register read: the first access after it (in the first cycle)
@@ -253,8 +270,8 @@ The runs take about 13 s of simulation in all (Verilator, one thread).
 Results on the RTL as it stands
 -------------------------------
 
-Run on the RTL of the current tree, with the kit's SRAM models and the project's
-clock gate model, outside sign-off.
+Run on the RTL of the current tree in Verilator 5.046, built as sign-off builds
+the bench, with the same SRAM and clock gate models, outside sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -264,40 +281,165 @@ clock gate model, outside sign-off.
      - CPU time
    * - ``test=workload``
      - pass, 16.0000 compared bits a cycle on every channel
-     - 0.50 s
+     - 0.47 s
    * - ``test=ssc``
-     - pass, ``FREQ`` at most 440 from the rate's value
-     - 0.79 s
+     - pass, ``FREQ`` at most 431 from the rate's value
+     - 0.75 s
    * - ``test=range``
      - pass, ``OVERFLOW`` 500 cycles after the start of the search
-     - 4.66 s
+     - 5.04 s
    * - ``test=align``
      - pass
-     - 0.32 s
+     - 0.91 s
    * - ``test=fails``
      - pass
-     - 0.75 s
+     - 0.84 s
    * - ``test=burst``
      - pass
-     - 0.83 s
+     - 0.72 s
    * - ``test=dead``
-     - fails: channel 2 took 515 slices with its buffer full during the search,
-       and once the compare passes the held words, expected word 512 is missing
-       (the record at index 16,384 carries the expected bits of word 513), so
-       210 half-words fail
-     - 1.79 s
+     - pass, 510 slices taken by channel 0 with its buffer full
+     - 1.92 s
    * - ``test=pattern``
      - pass
-     - 0.51 s
+     - 0.53 s
    * - ``test=resets``
      - pass, ``flag_lock`` first 70 lclk cycles after a loop reset
-     - 0.89 s
+     - 0.86 s
    * - ``test=offsets``
      - pass
-     - 1.94 s
+     - 2.14 s
 
-Calibration found bit 0 136 device bits after the device position at the feed
-release in every run.
+The ten runs take 14.2 s together. Calibration found bit 0 136 device bits after
+the device position at the feed release in every run.
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control
+logic, and runs all ten runs on each. A mutant is caught when a run fails or
+hangs. The partition's configuration mutates ``u_chan0`` alone, because the
+partition is tested as ``dut.u_chan0``, and the top's configuration mutates any
+instance.
+
+The release 1.0 run left six survivors in the partition and four at the top. We
+applied each by hand to a copy of the RTL, in the same instance, and ran the
+bench on it. Each check below fails on its mutant and passes on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 36 22 28
+
+   * - Level
+     - Mutant
+     - Change
+     - Caught by
+     - Seen on the mutant
+   * - ``cdr_chan``
+     - 14
+     - ``chan_align_search``: bit 1 of candidate 5's care count stuck at 1
+       after its first seven bits
+     - ``test=align``, sparse care, start 0
+     - ``COMPARED_BITS`` 1,376 against 1,168 from the search model
+   * - ``cdr_chan``
+     - 20
+     - ``chan_align_search``: candidate 41 ignores a mismatch in received bit
+       14 of a group
+     - ``test=align``, sparse care, start 2
+     - Candidate 41 taken at a true offset of 42, ``FAIL`` set
+   * - ``cdr_chan``
+     - 21
+     - ``chan_align_search``: candidate 35 counts care bit 22 of the window
+       as cared
+     - ``test=align``, sparse care, start 1
+     - ``COMPARED_BITS`` 1,344 against 1,168
+   * - ``cdr_chan``
+     - 100
+     - ``chan_pattern_buf``: throttle case 01 read as 00, so the ready rises
+       at 508 held words when no slice arrives
+     - ``test=dead``, channel 0 pauses before word 508
+     - 515 slices taken, 1,731 failing bits
+   * - ``cdr_top``
+     - 16
+     - ``chan_front`` in ``u_chan1``: bit 0 of ``count_a`` of class 2 stuck
+       at 0
+     - ``test=pattern``, edge votes
+     - ``FREQ`` unchanged by an edge at sample 2 of channel 1
+   * - ``cdr_top``
+     - 26
+     - ``chan_elastic`` in ``u_chan0``: bit 3 of the pending skip stuck at 0
+     - ``test=align``, empty buffer, start 0
+     - ``FAIL_BITS`` 1,500
+   * - ``cdr_top``
+     - 109
+     - ``chan_aligner`` in ``u_chan0``: search groups taken while a block
+       restart is pending
+     - ``test=align``, channel 0 at 53
+     - ``ALIGN_OFFSET`` 661 against 309
+   * - ``cdr_top``
+     - 2
+     - ``chan_compare`` in ``u_chan3``: bit 10 of the saturated
+       ``COMPARED_BITS`` inverted
+     - tests/unit/counters/saturate.py, not a bench run
+     - ``COMPARED_BITS`` 0xFFFFFBFF after 2^28 half-words, then counting on
+
+Channel 0 had never gone beyond the first search block, held a full buffer
+during a search, or started a compare with fewer bits than its drop, which
+left 100, 26 and 109. With every bit cared, each candidate counts 16 cared bits
+a group, so a count that is off by one or two never moves the decision, and a
+wrong candidate always fails on some other bit (14, 20 and 21). With one cared
+bit in every 16 a count of 2 or 3 a group decides in a third or half of the
+groups, and candidate 41 below a true offset of 42 is judged on received bit 14
+alone.
+
+Three survivors have no bench test.
+
+- 8 (``cdr_chan``), ``chan_sampler``: bit 1 of the previous pair's last samples
+  ``q`` stuck at 1. This changes no port or register. The sampler reads
+  ``q[I]`` only when the phase wraps down, and I is then 2 or 3: with P at 0 or
+  more, E x 2^(12-Gp) at -1 sample or more (E at least -32 and Gp at least 0)
+  and F at -1 sample or more, T is never below -2 samples, so the new phase
+  T + 4 is at least 2 samples. ``q[0]`` and ``q[1]`` therefore never reach
+  ``bits``, and ``q`` feeds nothing else. Sign-off's proof did not finish
+  within its time, so the check still counts it.
+- 103 (``cdr_chan``), ``chan_regs``: the capture buffer is read in every lclk
+  cycle while capture has stopped, not once a request. The data and the
+  response stay the same: the read before a request uses the same
+  ``CAP_ADDR``, which changes only at a write or at the answer, and a read
+  never meets a capture write because both need capture stopped. Only the
+  answer comes one hclk cycle sooner, as every ``CAP_DATA`` read of
+  ``test=fails`` on channel 0 showed, so the bus sees one wait state fewer. The
+  interface leaves the wait states of a register read open, so no test written
+  from it can tell. This stays a miss until the interface states the latency of a
+  ``CAP_DATA`` read. All ten runs pass on it.
+- 2 (``cdr_top``) needs 2^28 compared half-words, over 3 s of device time and
+  several hours of the bench in Verilator. The unit check above counts
+  ``chan_compare`` alone to saturation of ``COMPARED_BITS`` and ``FAIL_BITS``.
+  It runs outside sign-off, so the check still counts the mutant.
+
+.. list-table:: Mutant scores
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - All modules
+     - Control logic
+   * - ``cdr_chan``
+     - release 1.0
+     - 86.7% (26 of 30)
+     - 90% (18 of 20)
+   * - ``cdr_chan``
+     - with the checks above
+     - 96.7% (29 of 30)
+     - 95% (19 of 20)
+   * - ``cdr_top``
+     - release 1.0
+     - 90% (27 of 30)
+     - 95% (19 of 20)
+   * - ``cdr_top``
+     - with the checks above
+     - 96.7% (29 of 30)
+     - 100% (20 of 20)
 
 Reset simulation
 ----------------
@@ -391,11 +533,31 @@ register does not hold the step, when the phase or the vote sums move before the
 step, or when either has not changed 40 wclk cycles after it. The target passes
 only on the bench's own pass line and exit status 0.
 
-``make loop-latency-bad`` copies the RTL to build/latency/extra_stage, applies
-tests/cases/latency_extra_stage.patch and runs the same bench. The patch
-registers the phase error in ``chan_loop``, which puts one extra stage between
-the vote sums and the phase register. The target passes only when both cases
-fail on the phase update and on nothing else.
+Two bad copies of the RTL show that each limit fails alone. Each target copies
+the RTL to its own folder under build/latency, applies a patch from tests/cases
+and runs the same bench. ``make loop-latency-bad`` runs both, and CI runs both
+with the check on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Patch
+     - Change in ``chan_loop``
+     - Passes only when
+   * - ``make loop-latency-bad-update``
+     - latency_extra_stage.patch
+     - The phase error is registered, one extra stage between the vote sums and
+       the phase register
+     - Both cases fail on the phase update, and on nothing else
+   * - ``make loop-latency-bad-pin``
+     - latency_vote_pipeline.patch
+     - The class sums and the pair valid pass five lclk registers in front of the
+       vote pair sum, and the phase update keeps its one cycle
+     - Both cases fail on the pin-to-phase limit, and on nothing else
+
+Five stages are the fewest that break the limit in both cases, because the late
+word takes 2 lclk cycles on the RTL and four stages would bring it to exactly 6.
 
 .. list-table::
    :header-rows: 1
@@ -415,20 +577,56 @@ fail on the phase update and on nothing else.
      - 2 lclk cycles (2 lclk edges)
      - 1 lclk cycle
      - Pass
-   * - ``make loop-latency-bad``
+   * - ``make loop-latency-bad-update``
      - Early word
      - 3.5 lclk cycles (4 lclk edges)
      - 2 lclk cycles
      - Fails, as it must
-   * - ``make loop-latency-bad``
+   * - ``make loop-latency-bad-update``
      - Late word
      - 3 lclk cycles (3 lclk edges)
      - 2 lclk cycles
      - Fails, as it must
+   * - ``make loop-latency-bad-pin``
+     - Early word
+     - 7.5 lclk cycles (8 lclk edges)
+     - 1 lclk cycle
+     - Fails, as it must
+   * - ``make loop-latency-bad-pin``
+     - Late word
+     - 7 lclk cycles (7 lclk edges)
+     - 1 lclk cycle
+     - Fails, as it must
 
-Both runs used Verilator 5.046 with random start values (seed 1). The figures on
+The failing lines of the two bad copies are these.
+
+.. code-block:: text
+
+   FAIL votes to phase, early word: 2.0 lclk cycles, required 1
+   FAIL votes to phase, late word: 2.0 lclk cycles, required 1
+
+   FAIL pin to phase, early word: 7.5 lclk cycles (8 lclk edges), limit 6
+   FAIL pin to phase, late word: 7.0 lclk cycles (7 lclk edges), limit 6
+
+All runs used Verilator 5.046 with random start values (seed 1). The figures on
 the RTL match the pipeline table of Clock and data recovery loop, section Pipeline
 and latency.
+
+Counter saturation
+------------------
+
+The counters saturate at their maximum, which no bench run can reach.
+tests/unit/counters/saturate.py builds ``chan_compare`` alone in Verilator with a
+small harness that compares one half-word a cycle, with all 16 cared bits
+failing and the fail log throttle low. ``COMPARED_BITS`` and ``FAIL_BITS`` grow
+by 16 a cycle, and after 2^28 half-words both must read 0xFFFFFFFF and hold
+there, while ``FAIL_CYCLES`` and ``LOST_RECORDS`` count every half-word. The
+values are checked every 2^20 cycles and in every cycle around the saturation.
+The script passes only on the harness's pass line and exit status 0.
+
+On the RTL it passes in about 80 s, most of it in the 2^28 cycles. On the copy
+with bit 10 of the saturated ``COMPARED_BITS`` inverted it fails with 0xFFFFFBFF
+at the saturation. The check is not part of sign-off or CI.
 
 Scan shift simulation
 ---------------------
@@ -513,23 +711,22 @@ What is not covered
 - A transfer taken at a divided edge at edge 1 of ``div_rst_n`` is lost, as the
   interface allows. The bench drops its own traffic at ``div_rst_n`` and does not
   check what such a transfer leaves behind.
-- The edge votes of each phase class are judged only through lock, ``FREQ``,
-  ``SLIPS`` and the compared bits, not one by one.
+- The edge votes are judged one by one only for a single edge in a constant
+  line. Words with several edges are judged through lock, ``FREQ``, ``SLIPS``
+  and the compared bits.
 - The 32-bit counters would saturate only after 2^28 lclk cycles or more, which
-  no run reaches.
+  no bench run reaches. The unit check of ``chan_compare`` alone counts
+  ``COMPARED_BITS`` and ``FAIL_BITS`` to saturation.
 - The search model covers starts at 0 ppm only. Runs with SSC, jitter, feed gaps
   or invalid words are judged by their results and status bits.
-- The elastic buffer never has a start-of-compare drop larger than the bits it
-  holds in these runs, and no ``CAP_DATA`` read reaches a partition while the
-  answer to the previous one is still being withdrawn.
+- A drop larger than the bits that the elastic buffer holds is reached at the
+  start of the compare, in the empty-buffer starts of ``test=align``, and not
+  at the start of a search block. No ``CAP_DATA`` read reaches a partition while
+  the answer to the previous one is still being withdrawn.
 - Scan (``scan_en``, ``test_mode``) is held low in every run.
 - The scan shift simulation has no delays, so shift timing, the lockup latches
   and the hold delays at the chain inputs rest on the timing in mode ``shift``.
   It captures one pattern with one set of input values and does not measure
   fault coverage. The SRAMs are held quiet, so no capture takes SRAM read data.
-- One extra stage cannot break the pin-to-phase limit, because the early word
-  takes 2.5 lclk cycles and only four more lclk stages would exceed 6. The bad
-  copy therefore fails on the phase update alone, and the pin-to-phase limit has
-  not been seen to fail.
 - The latency check measures one step from the reset phase with the reset
   ``LOOP_CFG``, on the RTL only, not on a netlist.

@@ -38,7 +38,7 @@ signoff_verdict() {
 step function-chan signoff_verdict "$logs/signoff_chan" signoff/cdr_chan.toml --only lock,design,bench,coverage,mutants
 step function-top signoff_verdict "$logs/signoff_top" signoff/cdr_top.toml --only lock,design,bench,coverage,mutants
 step fourstate make fourstate
-step loop-latency make loop-latency loop-latency-bad
+step loop-latency make loop-latency loop-latency-bad-update loop-latency-bad-pin
 
 # PARTITION FLOW THROUGH PLACEMENT
 step place-chan make place-chan FLOW_THREADS="$threads"

@@ -1,10 +1,11 @@
-.PHONY: loop-latency loop-latency-bad
+.PHONY: loop-latency loop-latency-bad loop-latency-bad-update loop-latency-bad-pin
 
 PDK_ROOT ?= /opt/pdk
 LATENCY_BUILD ?= build/latency
 LATENCY_THREADS ?= 2
 LATENCY_BENCH := tests/unit/latency/latency_tb.sv
-LATENCY_PATCH := tests/cases/latency_extra_stage.patch
+LATENCY_UPDATE_PATCH := tests/cases/latency_extra_stage.patch
+LATENCY_PIN_PATCH := tests/cases/latency_vote_pipeline.patch
 
 LATENCY_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 LATENCY_MACROS := \
@@ -36,17 +37,36 @@ loop-latency:
 	if grep -qx 'exit 0' $$log && grep -qx 'LATENCY PASS' $$log && ! grep -q -E '^(FAIL|LATENCY FAIL)' $$log; \
 	then echo "loop latency within limits"; else echo "loop latency check failed, see $$log"; exit 1; fi
 
-# CHECK ON A COPY WITH ONE EXTRA STAGE
+# BAD COPIES
+# Each copy breaks one limit and keeps the other, so each limit is seen to
+# fail alone. $(1) is the patch and $(2) the copy's build folder.
+define latency_copy
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	cp -r rtl $(2)/rtl
+	patch --batch --forward -p1 -d $(2)/rtl < $(1)
+	$(call latency_run,$(2)/rtl,$(2)/run)
+endef
+
+loop-latency-bad: loop-latency-bad-update loop-latency-bad-pin
+
 # The copy registers the phase error between the vote sums and the phase
-# register. The check must fail on it, on the phase update and nothing else.
-loop-latency-bad:
-	@rm -rf $(LATENCY_BUILD)/extra_stage
-	@mkdir -p $(LATENCY_BUILD)/extra_stage
-	cp -r rtl $(LATENCY_BUILD)/extra_stage/rtl
-	patch --batch --forward -p1 -d $(LATENCY_BUILD)/extra_stage/rtl < $(LATENCY_PATCH)
-	$(call latency_run,$(LATENCY_BUILD)/extra_stage/rtl,$(LATENCY_BUILD)/extra_stage/run)
+# register. The check must fail on the phase update and nothing else.
+loop-latency-bad-update:
+	$(call latency_copy,$(LATENCY_UPDATE_PATCH),$(LATENCY_BUILD)/extra_stage)
 	@log=$(LATENCY_BUILD)/extra_stage/run/run.log; \
 	if grep -qx 'exit 1' $$log && grep -q '^LATENCY FAIL' $$log \
 	    && grep -q '^FAIL votes to phase, early word' $$log && grep -q '^FAIL votes to phase, late word' $$log \
 	    && ! grep -q '^FAIL pin to phase' $$log && ! grep -q -E '^FAIL (early|late) word:' $$log; \
 	then echo "extra stage failed the check as it must"; else echo "extra stage was not caught"; exit 1; fi
+
+# The copy delays the class sums by five lclk registers in front of the vote
+# pair sum. The phase update keeps its one cycle, so the check must fail on
+# the pin-to-phase limit and nothing else.
+loop-latency-bad-pin:
+	$(call latency_copy,$(LATENCY_PIN_PATCH),$(LATENCY_BUILD)/vote_pipeline)
+	@log=$(LATENCY_BUILD)/vote_pipeline/run/run.log; \
+	if grep -qx 'exit 1' $$log && grep -q '^LATENCY FAIL' $$log \
+	    && grep -q '^FAIL pin to phase, early word' $$log && grep -q '^FAIL pin to phase, late word' $$log \
+	    && ! grep -q '^FAIL votes to phase' $$log && ! grep -q -E '^FAIL (early|late) word:' $$log; \
+	then echo "vote pipeline failed the check as it must"; else echo "vote pipeline was not caught"; exit 1; fi
