@@ -502,8 +502,12 @@ The top's per-channel logic (feed slice, flag driver, record queue) runs from it
 partition's leaf. The rest of the top has two leaves of its own on the same tree,
 ``u_leaf_log`` (fail log, centre north) and ``u_leaf_ahb`` (AHB slave and
 registers, east), padded to the partition leaves' latency. ``lclk_out`` is driven
-from ``u_leaf_log``'s lclk and ``hclk_out`` from ``u_leaf_ahb``'s hclk. Their
-arrival at the pins is matched to the mean register arrival of their clock.
+from ``u_leaf_log``'s lclk and ``hclk_out`` from ``u_leaf_ahb``'s hclk. Each
+must reach its pin within 0.1 ns of the mean arrival of its clock at the
+registers and SRAMs of both levels, at the slow, typical and fast corner. Both
+figures are taken midway between the early and the late arrival, so the derates
+cancel. The port buffer behind each forwarded clock's driver counts as part of
+its path.
 
 .. list-table::
    :header-rows: 1
@@ -657,8 +661,8 @@ partition's 0.2 ns. Both still close.
      - 0.56
 
 The project's own flat timing script measures the skew on the flat netlist and
-parasitics of both levels, at the slow and the fast corner. A register's clock
-latency is its clock pin arrival less the ideal time of the clock edge, so a
+parasitics of both levels, at the slow, typical and fast corner. A register's
+clock latency is its clock pin arrival less the ideal time of the clock edge, so a
 divided clock's path from the wclk pin to its leaf gate counts like any other
 part of the tree. For a pair of registers the setup view is the late launch
 latency less the early capture latency, and the hold view the late capture

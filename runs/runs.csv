@@ -63,3 +63,16 @@ flat-timing-4,both,flat timing and hand-off reports,0.62,,0.29,,,,release_2.rst
 top-modes-1,cdr_top,eco (4 threads),0.22,0.00,0.02,,0,,cdr_top_modes_eco_1.rst
 top-modes-2,cdr_top,eco (4 threads),0.49,0.00,0.07,,0,,cdr_top_modes_eco_1.rst
 top-modes-3,cdr_top,eco (4 threads),0.31,0.00,0.08,,0,,cdr_top_modes_eco_1.rst
+flat-timing-5,both,flat timing (FAIL: forwarded clocks),0.62,,0.29,,,,cdr_top_forwarded_clocks_1.rst
+top-route-5,cdr_top,detailed route,0.76,0.00,0.08,,0,,cdr_top_forwarded_clocks_1.rst
+top-eco-4,cdr_top,eco,0.99,,0.10,,0,,cdr_top_forwarded_clocks_1.rst
+top-signoff-10,cdr_top,sign-off (slack and clocks only),1.07,,0.10,,,,cdr_top_forwarded_clocks_1.rst
+flat-timing-6,both,flat timing (FAIL: lclk_out),0.77,,0.31,,,,cdr_top_forwarded_clocks_1.rst
+top-route-6,cdr_top,detailed route,-0.31,-0.31,0.04,,0,,cdr_top_forwarded_clocks_1.rst
+top-eco-5,cdr_top,eco,0.86,,0.10,,0,,cdr_top_forwarded_clocks_1.rst
+top-signoff-11,cdr_top,sign-off (slack and clocks only),0.94,,0.09,,,,cdr_top_forwarded_clocks_1.rst
+flat-timing-7,both,flat timing (FAIL: skew within lclk),0.97,,0.31,,,,cdr_top_forwarded_clocks_1.rst
+top-route-7,cdr_top,detailed route,0.62,0.00,0.05,,0,,cdr_top_forwarded_clocks_1.rst
+top-eco-6,cdr_top,eco,0.63,,0.11,,0,,cdr_top_forwarded_clocks_1.rst
+top-signoff-12,cdr_top,sign-off (slack and clocks only),0.65,,0.10,,,,cdr_top_forwarded_clocks_1.rst
+flat-timing-8,both,flat timing (PASS),0.65,,0.31,,,,cdr_top_forwarded_clocks_1.rst

@@ -2,7 +2,7 @@
 # Both levels' netlists and parasitics timed as one design in OpenSTA, one
 # corner a session. {corner} in a SPEF path stands for the corner's name.
 FLAT_BUILD ?= build/flat_timing
-FLAT_CORNERS ?= slow fast
+FLAT_CORNERS ?= slow typ fast
 FLAT_THREADS ?= 2
 # The netlists and parasitics are those that each level's sign-off run wrote
 # from its final layout, so the flat timing sees what sign-off timed.

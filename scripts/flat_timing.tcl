@@ -8,6 +8,7 @@ set chan_instances {u_chan0 u_chan1 u_chan2 u_chan3}
 set clocks {wclk lclk hclk}
 set insertion_limit 5.1
 set skew_limit 0.6
+set forwarded_limit 0.1
 set verdicts {}
 file mkdir $out_dir
 set report [open $out_dir/report_$corner.txt w]
@@ -40,8 +41,8 @@ proc give_up {target detail} {
     exit 1
 }
 
-array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
-array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 if {![info exists cell_corner($corner)]} {
     give_up "corner" "'$corner' is not one of: [array names cell_corner]"
 }
@@ -375,8 +376,29 @@ puts $clock_report [format "%-9s %-8s %8s %8s" ========= ======== ======== =====
 foreach port {lclk_out hclk_out} {
     lassign [edge_arrival [get_ports $port] $port] early late
     puts $clock_report [format "%-9s %-8s %8.3f %8.3f" $port $port $early $late]
+    set port_arrival($port) [expr {($early + $late) / 2.0}]
 }
-puts $clock_report [format "%-9s %-8s %8s %8s" ========= ======== ======== ========]
+puts $clock_report [format "%-9s %-8s %8s %8s\n" ========= ======== ======== ========]
+
+# FORWARDED CLOCKS
+# Each forwarded clock at its pin against the mean arrival of its clock at
+# every register and SRAM, both midway between early and late.
+puts $clock_report "Each forwarded clock at its pin against its clock's mean arrival at the"
+puts $clock_report "registers and SRAMs of both levels, both midway between early and late, so"
+puts $clock_report "that the derates cancel. The limit is $forwarded_limit ns either way.\n"
+puts $clock_report [format "%-9s %-6s %8s %9s %8s" ========= ====== ======== ========= ========]
+puts $clock_report [format "%-9s %-6s %8s %9s %8s" Port Clock Pin Registers Offset]
+puts $clock_report [format "%-9s %-6s %8s %9s %8s" ========= ====== ======== ========= ========]
+foreach {port clock} {lclk_out lclk hclk_out hclk} {
+    set times [lmap key [array names arrival $clock,*] { tcl::mathop::+ {*}$arrival($key) }]
+    if {![llength $times]} { give_up "forwarded clocks" "no $clock registers" }
+    set mean [expr {[tcl::mathop::+ {*}$times] / (2.0 * [llength $times])}]
+    set offset [expr {$port_arrival($port) - $mean}]
+    puts $clock_report [format "%-9s %-6s %8.3f %9.3f %+8.3f" $port $clock $port_arrival($port) $mean $offset]
+    judge [expr {abs($offset) <= $forwarded_limit ? "PASS" : "FAIL"}] "$port within $forwarded_limit ns of mean $clock" \
+        [format "%+.3f ns, pin %.3f ns against %.3f ns over %d sinks" $offset $port_arrival($port) $mean [llength $times]]
+}
+puts $clock_report [format "%-9s %-6s %8s %9s %8s" ========= ====== ======== ========= ========]
 close $clock_report
 say "clock insertion report in clock_report_$corner.rst"
 

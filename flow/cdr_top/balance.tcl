@@ -4,7 +4,8 @@
 # pins plus the tree inside it, from its view) or one of the top's head
 # buffers with the tree below it. Delay cells go in front of a partition's
 # three clock pins alike, or in front of a head, so a whole group moves at
-# once and its own tree stays as built.
+# once and its own tree stays as built. A forwarded clock is padded, at its
+# port, to the mean arrival of its own clock.
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
@@ -47,13 +48,34 @@ proc clock_heads {} {
     return $heads
 }
 
+# A forwarded clock counts at its port, as its own generated clock, so that
+# the port buffer and its wires behind the driver are balanced too.
 proc head_arrival {name clock corner} {
+    if {[string match *_driver $name]} {
+        set port [string range $name 0 end-[string length _driver]]
+        return [clock_arrival $port [get_ports $port] $corner]
+    }
     set inst [$::block findInst $name]
-    set sinks [expr {[string match *_driver $name] ? [list [list $name X]] : [sinks_below $inst]}]
+    set sinks [sinks_below $inst]
     set times {}
     foreach sink $sinks {
         set time [clock_arrival $clock [get_pins [string map {[ \\[ ] \\]} [lindex $sink 0]]/[lindex $sink 1]] $corner]
         if {$time ne ""} { lappend times $time }
+    }
+    mean $times
+}
+
+# Mean arrival of one clock over its groups: the four partitions' registers
+# and the top's heads of that clock.
+proc clock_mean {clock heads} {
+    set times {}
+    for {set index 0} {$index < 4} {incr index} {
+        lappend times [expr {[clock_arrival $clock [get_pins u_chan$index/$clock] slow] + [internal_latency $clock slow]}]
+    }
+    dict for {name head_clock} $heads {
+        if {$head_clock eq $clock && ![string match *_driver $name]} {
+            lappend times [head_arrival $name $clock slow]
+        }
     }
     mean $times
 }
@@ -71,7 +93,7 @@ proc pad_cell_for {gap} {
 }
 
 # One round at the slow corner: pads the partitions first, then each head, up
-# to the latest group. Returns the aim.
+# to the latest group, then the forwarded clocks. Returns the aim.
 proc balance_clocks {tag} {
     set heads [clock_heads]
     set arrivals {}
@@ -81,9 +103,11 @@ proc balance_clocks {tag} {
     dict for {name clock} $heads {
         dict set arrivals $name [head_arrival $name $clock slow]
     }
-    set aim [tcl::mathfunc::max {*}[dict values $arrivals]]
+    # The forwarded clocks follow the registers and never set the aim.
+    set registers [dict filter $arrivals key chan* *_registers *_top]
+    set aim [tcl::mathfunc::max {*}[dict values $registers]]
     puts [format "clock balance %s: aim %.3f ns, set by %s" $tag $aim \
-        [lindex [lsort -stride 2 -index 1 -real -decreasing $arrivals] 0]]
+        [lindex [lsort -stride 2 -index 1 -real -decreasing $registers] 0]]
 
     for {set index 0} {$index < 4} {incr index} {
         for {set pad 0} {$pad < 3} {incr pad} {
@@ -104,15 +128,30 @@ proc balance_clocks {tag} {
         }
     }
 
-    dict for {name clock} $heads {
+    # The forwarded clocks go last, each to the mean arrival of its clock's
+    # groups once those are padded. A forwarded clock's driver on the same
+    # gate as a head moves behind that head's delay cells too, so that both
+    # pass the same cells. On a chain of its own, the forwarded clock read
+    # 0.08 ns later on global routes than extracted, while the registers'
+    # trees read 0.02 to 0.04 ns earlier.
+    set forwarded [dict filter $heads key *_driver]
+    dict for {name clock} [dict merge [dict remove $heads {*}[dict keys $forwarded]] $forwarded] {
+        set target [expr {[dict exists $forwarded $name] ? [clock_mean $clock $heads] : $aim}]
         for {set pad 0} {$pad < 4} {incr pad} {
-            set gap [expr {$aim - [head_arrival $name $clock slow]}]
+            set gap [expr {$target - [head_arrival $name $clock slow]}]
             set cell [expr {$gap > $::clock_pad_tolerance ? [pad_cell_for $gap] : ""}]
             if {$cell eq ""} break
             set head [$::block findInst $name]
             lassign [extent [list $head]] x y
-            drive_loads $cell ${name}_pad_${tag}$pad $x $y [list [$head findITerm A]]
-            puts [format "clock balance %s: %s %.3f ns early, %s added" $tag $name $gap $cell]
+            set loads [list [$head findITerm A]]
+            if {![dict exists $forwarded $name]} {
+                foreach iterm [input_loads [[$head findITerm A] getNet]] {
+                    if {[dict exists $forwarded [[$iterm getInst] getName]]} { lappend loads $iterm }
+                }
+            }
+            drive_loads $cell ${name}_pad_${tag}$pad $x $y $loads
+            puts [format "clock balance %s: %s %.3f ns early, %s added%s" $tag $name $gap $cell \
+                [expr {[llength $loads] > 1 ? " ahead of [[[lindex $loads 1] getInst] getName] too" : ""}]]
             detailed_placement
             estimate_parasitics {*}$::parasitics_source
         }
@@ -123,11 +162,20 @@ proc balance_clocks {tag} {
     dict for {name clock} $heads {
         puts [format "clock balance %s: %s at %.3f ns" $tag $name [head_arrival $name $clock slow]]
     }
+    dict for {name clock} $forwarded {
+        puts [format "clock balance %s: %s mean %.3f ns" $tag $clock [clock_mean $clock $heads]]
+    }
 
-    # Heads and delay cells stay as they are from here on.
+    # Heads, delay cells and the forwarded clocks' port buffers stay as they
+    # are from here on.
     foreach inst [$::block getInsts] {
         if {[dict exists $heads [$inst getName]] || [string match *_pad* [$inst getName]]} {
             $inst setDoNotTouch 1
+        }
+    }
+    foreach port {lclk_out hclk_out} {
+        foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+            [$iterm getInst] setDoNotTouch 1
         }
     }
     return $aim

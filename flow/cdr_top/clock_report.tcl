@@ -54,7 +54,8 @@ proc top_sinks {clock} {
 
 # Insertion delay from the wclk pin and spread of every clock at each corner,
 # for the top's registers and for the partitions' registers (the arrival at
-# the partition's clock pin plus the tree inside it). Returns
+# the partition's clock pin plus the tree inside it), and the forwarded clocks'
+# arrival at their pins against those means. Returns
 # {corner {clock {top_mean chan_mean}}}.
 proc report_clock_arrivals {corners} {
     set result {}
@@ -86,6 +87,18 @@ proc report_clock_arrivals {corners} {
                 $top_mean $chan_pins [tcl::mathfunc::min {*}$chan_times] [tcl::mathfunc::max {*}$chan_times] \
                 $chan_mean $low $high [expr {$high - $low}]]
             dict set result $corner $clock [list $top_mean $chan_mean]
+        }
+
+        # Forwarded clocks at their pins
+        foreach {port clock} {lclk_out lclk hclk_out hclk} {
+            set time [clock_arrival $port [get_ports $port] $corner]
+            if {$time eq "" || ![dict exists $result $corner $clock]} {
+                puts [format "forwarded %-8s %-4s no propagated arrival" $port $corner]
+                continue
+            }
+            lassign [dict get $result $corner $clock] top_mean chan_mean
+            puts [format "forwarded %-8s %-4s at its pin %.3f ns | %+.3f ns from the mean of the top's %s sinks, %+.3f ns from the partitions'" \
+                $port $corner $time [expr {$time - $top_mean}] $clock [expr {$time - $chan_mean}]]
         }
     }
     return $result
