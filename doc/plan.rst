@@ -892,14 +892,14 @@ Top outline
 The four partitions stand in a row along the south edge, all R0, at the partition
 pitch of 1,140 um (below), which leaves 30 um channels. The margin to the die
 edge is 40.32 um, a multiple of both track pitches (0.48 and 0.42 um), so that the
-partitions' pins stay on the top's tracks. A north strip of 320 um holds the top's
+partitions' pins stay on the top's tracks. A north strip of 480 um holds the top's
 logic. The floorplan script reads the partition's size and strap pitch from its
 abstract and derives the rest.
 
 .. code-block:: text
 
    width  = 2 x 40.32 + 3 x 1,140 + 1,110 = 4,610.64 um
-   height = 40.32 + 1,110 + 320 = 1,470.32 um
+   height = 40.32 + 1,110 + 480 = 1,630.32 um
    u_chan n origin = (40.32 + 1,140 n, 40.32)
 
 - The two fail log macros sit at the strip's south side, 20 um above the
@@ -907,17 +907,104 @@ abstract and derives the rest.
   pin-free western parts of ``u_chan1`` and ``u_chan2``. ``u_log_low`` spans
   x = 1,190.32 to 1,974.80 um and ``u_log_high`` x = 2,330.32 to 3,114.80 um;
   with their halos they end 5.52 um short of the partitions' north pins.
-- The AHB slave and registers sit at the east end of the strip.
+- North of each macro a band of 60 um, its halo included, has no rows, so it
+  carries wires only.
+- The AHB slave and registers sit at the east end of the strip, fenced in along
+  the core's north edge, 50 um high.
 - Each partition's clock leaf stands beside its clock pins, about 908 um east of
   the partition's west edge. The clock hub sits at the centre of the four,
   x = 40.32 + 1.5 x 1,140 + 908 = 2,658 um. That lies over ``u_log_high``, so the
-  hub stands north of the macro's halo, at y = 1,381.66 um.
-- Each feed skid stage, flag driver and record queue sits above its own
-  partition's pin segment.
+  hub stands north of the band, at y = 1,421.66 um.
+- Each feed skid stage and flag driver is fenced in above its own partition's pin
+  segment, 290 x 100 um for 231 cells (12,700 um2). The record queues are not
+  fenced. They gather round the fail log writer north of the macros, because
+  synthesis merges their read selects with the writer's channel select.
 
-The strip has 4,610.64 x 320 = 1,475,405 um2, of which the two macros with their
-halos take 2 x 824.48 x 231.34 = 381,470 um2. The strip is sized by the macros and
-the wiring more than by the cells.
+Strip height
+~~~~~~~~~~~~
+
+The strip is sized by the wires that pass the fail log macros, not by the cells.
+The macros block Metal1 to Metal4, so over ``u_chan1`` and ``u_chan2`` an east-west
+wire runs either over a macro on Metal5 or north of it on Metal3 and Metal5. The
+wires that do so are the queues' entries into the writer's select, the partitions'
+fail records, the writer's macro data and the register read data on its way to the
+AHB slave at the east end. Over a macro the strip is stacked as follows:
+
+.. code-block:: text
+
+   south halo                        20.00 um
+   fail log macro                   191.34 um
+   band without rows                 60.00 um
+   rows round the writer            198.58 um
+   core margin                       10.08 um
+   strip                            480.00 um
+
+The band north of each macro has no rows, hence no rails and no supply via
+stacks. Elsewhere in the strip every rail meets each TopMetal1 strap with a stack
+from Metal1 up, one stack every 7.56 um under every strap. These take Metal3 and
+Metal5 tracks, about 3 of the 22 east-west tracks of a gcell under a strap. The
+rows north of the band hold the writer, the four queues and the repair buffers
+at the placement density of 45%, while the strip's ends stay nearly empty.
+
+The top keeps less of its routing layers in hand for global routing than the
+partition does: 0.3 of Metal3 and 0.1 of Metal4 to TopMetal1 (Metal2 stays at
+0.65). The partition's values cut detailed routing time in rows full of cells,
+while the top's detailed routing takes seconds.
+
+We measured the height at global route, on the same netlist. The overflow counts
+tracks over the adjusted capacity after the first global route of the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Feed fences
+     - Band north of the macros
+     - Placement density
+     - Overflow (tracks)
+   * - 320 um
+     - 240 um
+     - 20 um (halo)
+     - 55%
+     - 18,065
+   * - 380 um
+     - 100 um
+     - 20 um (halo)
+     - 55%
+     - 789
+   * - 400 um
+     - 100 um
+     - 20 um (halo)
+     - 55%
+     - 314
+   * - 440 um
+     - 100 um
+     - 20 um (halo)
+     - 55%
+     - 89
+   * - 480 um
+     - 100 um
+     - 20 um (halo)
+     - 55%
+     - 33
+   * - 480 um
+     - 100 um
+     - 60 um
+     - 55%
+     - 22
+   * - 480 um
+     - 100 um
+     - 60 um
+     - 45%
+     - 11
+   * - 480 um, the top's layer adjustments
+     - 100 um
+     - 60 um
+     - 45%
+     - 0
+
+The strip has 4,610.64 x 480 = 2,213,107 um2, of which the two macros with their
+south halos and bands take 2 x 824.48 x 271.34 = 447,428 um2.
 
 .. list-table::
    :header-rows: 1
@@ -944,12 +1031,12 @@ the wiring more than by the cells.
    * - East, along the strip
      - AHB-Lite, ``hresetn``, ``hclk_out``
      - 92
-     - 290 um, 690 Metal3 tracks
+     - 450 um, 1,071 Metal3 tracks
    * - West, along the strip
      - ``div_rst_n``, ``wrst_n``, ``scan_in[19:0]``, ``scan_out[19:0]``,
        ``scan_en``, ``test_mode``
      - 44
-     - 290 um, 690 Metal3 tracks
+     - 450 um, 1,071 Metal3 tracks
 
 Power grid and strap pitch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

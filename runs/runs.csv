@@ -76,3 +76,18 @@ top-route-7,cdr_top,detailed route,0.62,0.00,0.05,,0,,cdr_top_forwarded_clocks_1
 top-eco-6,cdr_top,eco,0.63,,0.11,,0,,cdr_top_forwarded_clocks_1.rst
 top-signoff-12,cdr_top,sign-off (slack and clocks only),0.65,,0.10,,,,cdr_top_forwarded_clocks_1.rst
 flat-timing-8,both,flat timing (PASS),0.65,,0.31,,,,cdr_top_forwarded_clocks_1.rst
+top-grt-6,cdr_top,global route (release 1.0 database),0.96,0.00,0.09,16679,,,cdr_top_congestion_1.rst
+top-grt-7,cdr_top,global route,0.86,0.00,0.10,770,,,cdr_top_congestion_1.rst
+top-grt-8,cdr_top,global route,1.10,0.00,0.10,301,,,cdr_top_congestion_1.rst
+top-grt-9,cdr_top,global route,1.12,0.00,0.11,72,,,cdr_top_congestion_1.rst
+top-grt-10,cdr_top,global route,1.02,0.00,0.10,28,,,cdr_top_congestion_1.rst
+top-grt-11,cdr_top,global route,0.70,0.00,0.10,11,,,cdr_top_congestion_1.rst
+top-grt-12,cdr_top,global route,0.95,0.00,0.10,5,,,cdr_top_congestion_1.rst
+top-route-8,cdr_top,detailed route,1.20,0.00,0.03,9,0,,cdr_top_congestion_1.rst
+top-grt-13,cdr_top,global route,0.52,0.00,0.10,3,,,cdr_top_congestion_1.rst
+top-grt-14,cdr_top,global route,1.18,0.00,0.10,0,,,cdr_top_congestion_1.rst
+top-route-9,cdr_top,detailed route,1.30,0.00,0.02,1,0,,cdr_top_congestion_1.rst
+top-grt-15,cdr_top,global route,1.03,0.00,0.10,0,,,cdr_top_congestion_1.rst
+top-route-10,cdr_top,detailed route,1.19,0.00,0.03,0,0,,cdr_top_congestion_1.rst
+top-eco-7,cdr_top,eco,1.13,0.00,0.11,,0,,cdr_top_congestion_1.rst
+top-signoff-13,cdr_top,sign-off (partial),1.10,0.00,0.11,,0,,cdr_top_congestion_1.rst

@@ -9,13 +9,22 @@ set die_margin 40.32
 
 # NORTH STRIP
 # The strip holds the top's logic, with the fail log macros at its south side.
-set strip_height 320.0
+# The macros block Metal1 to Metal4, so the strip's east-west wires pass them
+# on Metal5 over them or on Metal3 and Metal5 north of them. At 320 um, with 79
+# um of rows north of the halos, global route was 18,065 tracks over, 74% of it
+# on Metal3 and most of that north of the macros (top-grt-6).
+set strip_height 480.0
 set core_margin 10.08
 set log_halo 20.0
+set log_channel 60.0
 set south_halo 5.0
 set log_inset 10.0
 set chan_pin_clear 820.0
-set fence_height 240.0
+# The feed slice fences hold 231 cells (12,700 um2) each. At 240 um high they
+# took 83% of the rows over each pin segment and filled them to 18%, and the
+# record queues of u_chan1 and u_chan2 were placed up to 2 mm away.
+set fence_height 100.0
+set ahb_fence_height 50.0
 
 # GRID
 set rail_width 0.44
@@ -37,7 +46,9 @@ set signal_layer_max TopMetal1
 # and load alone: cut again by length on global routes, 1,364 more repeaters
 # piled up at the northeast corner of the low fail log macro, and detailed
 # routing ended with 869 shorts and spacing faults there (top-route-3).
-set place_density 0.55
+# At a density of 0.55 the rows round the fail log writer filled to 60% while
+# the strip's ends stayed empty, and the last overflow lay there (top-grt-11).
+set place_density 0.45
 set max_wire_length 1000.0
 
 # CLOCK TREE
@@ -81,7 +92,11 @@ set hold_margin 0.15
 set eco_hold_guard 0.05
 
 # GLOBAL ROUTE
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The partition's adjustments (Metal3 0.5, 0.15 above) left a few tracks over
+# in the gcells under the TopMetal1 straps, whose via stacks already take 3 of
+# 22 east-west tracks there (top-grt-12). Detailed routing of the top takes
+# seconds, so Metal3 and the upper layers keep less in hand.
+set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set antenna_diode sg13g2_antennanp
 
 # DETAILED ROUTE AND FILL

@@ -114,6 +114,8 @@ set log_north [expr {$log_y + $log_height}]
 # KEEP-OUTS
 # Cells stay in the north strip, out of the fail log halos. The strip starts one
 # halo above the partitions, whose channels and side margins carry only wires.
+# No rows stand within log_channel north of the macros, so that the strip's
+# east-west wires pass them in a band without cells, rails or via stacks.
 # A band of rows along the south edge holds the comparator input buffers.
 set row_orient {}
 foreach row [$block getRows] {
@@ -126,6 +128,41 @@ cut_rows -halo_width_x $log_halo -halo_width_y $log_halo
 set strip_south [expr {$chan_north + $log_halo}]
 foreach row [$block getRows] {
     if {[lindex [$row getOrigin] 1] < [dbu $strip_south]} { odb::dbRow_destroy $row }
+}
+
+# Rows north of the macros stop short of the band
+set site_dbu [$site getWidth]
+set band_north [dbu [expr {$log_north + $log_channel}]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [dbu $log_north] || [$box yMin] >= $band_north} continue
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach log $logs {
+        set west [expr {[[$log getBBox] xMin] - [dbu $log_halo]}]
+        set east [expr {[[$log getBBox] xMax] + [dbu $log_halo]}]
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece start end
+            if {$west > $start} { lappend kept [list $start [expr {min($end, $west)}]] }
+            if {$east < $end} { lappend kept [list [expr {max($start, $east)}] $end] }
+        }
+        set pieces $kept
+    }
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [lindex [$row getOrigin] 1]
+    set origin [$box xMin]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+        lassign $piece start end
+        set start [expr {$origin + int(ceil(($start - $origin) / double($site_dbu))) * $site_dbu}]
+        set sites [expr {($end - $start) / $site_dbu}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_$index $site $start $y $orient HORIZONTAL $sites $site_dbu
+        }
+        incr index
+    }
 }
 
 set sites [expr {[$core dx] / [$site getWidth]}]
@@ -208,10 +245,10 @@ foreach chan $chans x $chan_west index {0 1 2 3} {
     puts [format "fence channel%d: %d cells over %.2f to %.2f" $index [llength $members] $west $east]
 }
 
-# The AHB slave and the global registers are fenced in at the east end, north
-# of the last channel's fence and next to the AHB pins.
+# The AHB slave and the global registers are fenced in at the east end, along
+# the north edge of the core and next to the AHB pins.
 set ahb_west [expr {[lindex $chan_west 3] + $chan_pin_clear}]
-set ahb_south [expr {$strip_south + $fence_height}]
+set ahb_south [expr {[um [$core yMax]] - $ahb_fence_height}]
 set region [odb::dbRegion_create $block ahb]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region [dbu $ahb_west] [dbu $ahb_south] [$core xMax] [$core yMax]
@@ -280,15 +317,15 @@ foreach x $chan_west index {0 1 2 3} {
     dict set leaf_sites u_leaf$index [list [expr {$x + [clock_pins_x $chan_master]}] $strip_south]
 }
 set log_centre [expr {([lindex $chan_west 1] + [lindex $chan_west 2]) / 2 + $log_inset + $log_width / 2}]
-dict set leaf_sites u_leaf_log [list $log_centre [expr {$log_north + $log_halo}]]
+dict set leaf_sites u_leaf_log [list $log_centre [expr {$log_north + $log_channel}]]
 dict set leaf_sites u_leaf_ahb [list [expr {$die_width - $core_margin - 60.0}] \
-    [expr {($strip_south + $fence_height + $die_height) / 2}]]
+    [expr {($ahb_south + $die_height) / 2}]]
 set hub_x [expr {[tcl::mathop::+ {*}$chan_west] / 4 + [clock_pins_x $chan_master]}]
 set hub_y $strip_south
 foreach log $logs {
     set box [$log getBBox]
     if {$hub_x > [um [$box xMin]] - $log_halo && $hub_x < [um [$box xMax]] + $log_halo} {
-        set hub_y [expr {$log_north + $log_halo}]
+        set hub_y [expr {$log_north + $log_channel}]
     }
 }
 dict set leaf_sites u_hub [list $hub_x $hub_y]
