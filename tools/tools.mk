@@ -15,10 +15,12 @@ PNR := laypnr -threads $(FLOW_THREADS) -exit
 export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Messages that stop the flow although the tools only warn: a constraint that
-# matches nothing, and the gaps that check_setup finds (unconstrained
-# endpoints, ports without delays, unclocked registers).
+# matches nothing, the gaps that check_setup finds (unconstrained endpoints,
+# ports without delays, unclocked registers), and global routes over capacity
+# (GRT-9010), which the router reports and goes on from while free tracks
+# remain.
 SYNTH_LOG_FAILURES := 'SDC-002'
-PNR_LOG_FAILURES := 'STA-036[0-9]\]|STA-0471\]|^Warning: There (is|are) '
+PNR_LOG_FAILURES := 'STA-036[0-9]\]|STA-0471\]|^Warning: There (is|are) |GRT-9010'
 
 # Pictures and DEF reading for the checks.
 LAYOUT_VIEWER := openroad -threads $(FLOW_THREADS) -exit
