@@ -52,7 +52,7 @@ global_connect
 puts "input diodes: [dict size $input_diodes]"
 
 # GLOBAL ROUTE
-# Without -allow_congestion the stage stops on any overflow.
+# Any overflow stops the stage, through the check of its log.
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
