@@ -153,8 +153,11 @@ doc/figures/cdr_chan_routed.png: $(CHAN_BUILD)/final.def $(CHAN_FLOW)/picture.tc
 	    $(LAYOUT_VIEWER) $(CHAN_FLOW)/picture.tcl > $(CHAN_BUILD)/logs/picture_routed.log 2>&1
 
 # SIGN-OFF
+# SIGNOFF_FLAGS takes --release for a release run, which holds the same
+# checks to the release bars.
+SIGNOFF_FLAGS ?=
 signoff-chan: $(CHAN_BUILD)/final.def $(CHAN_BUILD)/final.gds
-	$(SIGNOFF) run signoff/cdr_chan.toml --out $(CHAN_BUILD)/signoff_full -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cdr_chan.toml --out $(CHAN_BUILD)/signoff_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # CHECKS
 check-floorplan-chan: $(CHAN_BUILD)/place.odb

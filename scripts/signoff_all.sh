@@ -29,11 +29,13 @@ step() {
 }
 
 # The sign-off command exits 0 for an open run too, so its verdict line is read.
+# Both levels are signed off at the release bars, with nothing pending.
 verdict() {
     local level=$1
-    make "signoff-$level" SIGNOFF_JOBS="$jobs"
+    make "signoff-$level" SIGNOFF_JOBS="$jobs" SIGNOFF_FLAGS=--release
     tail -1 "build/cdr_$level/signoff_full/report.json" > /dev/null || return 1
     grep -q '"verdict": *"PASS"' "build/cdr_$level/signoff_full/report.json"
+    grep -q '"release": *true' "build/cdr_$level/signoff_full/report.json"
 }
 
 # PARTITION

@@ -129,7 +129,7 @@ doc/figures/cdr_top_routed.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
 
 # SIGN-OFF
 signoff-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
-	$(SIGNOFF) run signoff/cdr_top.toml --out $(TOP_BUILD)/signoff_full -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cdr_top.toml --out $(TOP_BUILD)/signoff_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 early-top: $(TOP_BUILD)/place.odb
 	$(SIGNOFF) run signoff/cdr_top.toml --early $(TOP_BUILD)/place.def --out $(TOP_BUILD)/signoff_early \
