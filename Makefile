@@ -197,6 +197,7 @@ include tools/equivalence.mk
 # FLAT TIMING ACROSS THE HIERARCHY
 include scripts/flat_timing.mk
 include tests/unit/latency/latency.mk
+include tests/unit/counters/counters.mk
 include flow/handoff/handoff.mk
 
 # CONTINUOUS INTEGRATION

@@ -261,8 +261,11 @@ Register bus
 The top raises ``reg_sel`` for exactly one ``hclk`` cycle with ``reg_write``,
 ``reg_addr`` (a word address) and ``reg_wdata``. The partition answers with
 ``reg_ready`` high for exactly one ``hclk`` cycle, with ``reg_rdata`` and
-``reg_error``, some cycles later. At most one request is outstanding. A write
-answers with ``reg_rdata`` at zero.
+``reg_error``. ``reg_ready`` follows ``reg_sel`` by four ``hclk`` cycles for a
+``CAP_DATA`` read once capture has stopped, by three for a ``CAP_DATA`` read
+before then, and by two for every other access. At most one request is
+outstanding, and the top raises ``reg_sel`` again no earlier than the second
+cycle after ``reg_ready``. A write answers with ``reg_rdata`` at zero.
 
 Behaviour
 ---------
@@ -440,8 +443,57 @@ AHB-Lite slave
 
 Only 32-bit accesses (``hsize`` = 2) are supported. A byte or halfword access, an
 access to an unmapped address, and a write to a read-only register get a two-cycle
-ERROR response. Reads of registers take a few wait states; writes are accepted
-without wait states unless a previous access is still in progress.
+ERROR response with no wait state before it.
+
+The wait states of an access are the cycles of its data phase in which
+``hreadyout`` is low before the response. The first cycle of a two-cycle ERROR
+response is not counted. An access that finds no earlier access in progress has
+the wait states below, whatever the channel and the traffic. Fail log writes due
+in the same cycle never delay a read of the log.
+
+.. list-table:: Access timing
+   :header-rows: 1
+
+   * - Access
+     - Wait states
+     - Response
+   * - Global register read
+     - 1
+     - OKAY
+   * - Channel register read, other than ``CAP_DATA``
+     - 3
+     - OKAY
+   * - ``CAP_DATA`` read after capture has stopped
+     - 5
+     - OKAY
+   * - ``CAP_DATA`` read before capture has stopped
+     - 4
+     - ERROR
+   * - Fail log read
+     - 3
+     - OKAY
+   * - Write
+     - 0
+     - OKAY
+
+Back-to-back accesses, each address phase in the data phase of the access before,
+keep these figures, except behind a posted write or a fail log read. In the rules
+below, d is the number of hclk cycles from the end of the earlier access's
+address phase to the end of the later one's.
+
+- The register bus carries one access at a time. A channel access with d from 1
+  to 4 behind a channel write waits for the bus and gets 5 - d more wait states.
+  Behind a channel write that was itself held, d counts from the end of the cycle
+  before its last wait state.
+- A ``LOG_CTRL`` write with bit 1 set takes the fail log's port for its clear. A
+  fail log read or a ``LOG_CTRL`` write with d from 1 to 4 behind it gets 5 - d
+  more wait states, and a global register read with d from 1 to 3 gets 4 - d more.
+- A fail log read right behind any other ``LOG_CTRL`` write (d = 1), and a fail
+  log read or a ``LOG_CTRL`` write whose address phase is in the last cycle of a
+  fail log read, get one more wait state.
+
+Accesses behind a ``LOG_CTRL`` write that was itself held, and a ``LOG_CTRL``
+write right behind one without bit 1, are not timed here.
 
 .. list-table:: Address map
    :header-rows: 1

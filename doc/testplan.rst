@@ -39,8 +39,14 @@ so a transfer is judged on the values seen before the edge that takes it.
   is held until taken. Random gaps can be switched on after the first eight
   words, and a source can pause before a given word or stop after a given count.
 - AHB-Lite master on hclk_out, with ``hready`` tied to ``hreadyout``. It overlaps a
-  new address phase with the data phase that ends, counts wait states, checks that
-  ERROR takes two cycles, and gives up an access when ``hresetn`` falls.
+  new address phase with the data phase that ends, checks that ERROR takes two
+  cycles, and gives up an access when ``hresetn`` falls.
+- Wait states, every access. The master counts the wait states of each access
+  and holds them to the access timing of the interface, with the extra wait
+  states behind a channel write, a ``LOG_CTRL`` write and a fail log read. It
+  leaves out an access within 64 wclk cycles of ``div_rst_n``, ``lrst_n`` or
+  ``hresetn``, and the fail log accesses that the interface does not time. Each
+  run prints how many accesses of each kind were checked.
 - Monitors, every cycle. lclk_out and hclk_out rise only with wclk, every second
   and fourth edge, and are low while wclk is low. ``flag_pass`` and ``flag_fail``
   are never high together, ``flag_fail`` rises only on a channel that the run lets
@@ -187,7 +193,9 @@ The runs take about 14 s of simulation in all (Verilator, one thread).
        zero or the record, a record at ``LOG_COUNT`` reading zero, ``CAP_DATA``
        before the stop giving ERROR and zero, and the capture buffer around the
        first fail read back to back (``FIRST``, ``NEXT``, every entry,
-       ``CAP_ADDR`` after the reads). A log read, a ``LOG_COUNT`` read and a
+       ``CAP_ADDR`` after the reads). Every ``CAP_DATA`` read after the stop
+       takes 5 wait states, and the first of each channel, two cycles behind
+       the ``CAP_ADDR`` write, takes 8. A log read, a ``LOG_COUNT`` read and a
        ``LOG_CTRL`` write right behind a posted clear see the cleared log.
      - Fail log and capture order, S6 (CAP_DATA)
    * - ``test=burst``
@@ -359,6 +367,13 @@ bench on it. Each check below fails on its mutant and passes on the RTL.
        at 508 held words when no slice arrives
      - ``test=dead``, channel 0 pauses before word 508
      - 515 slices taken, 1,731 failing bits
+   * - ``cdr_chan``
+     - 103
+     - ``chan_regs``: the capture buffer is read in every lclk cycle while
+       capture has stopped, not once a request
+     - ``test=fails``, wait states of the ``CAP_DATA`` reads
+     - 13 ``CAP_DATA`` reads of channel 0 with 4 wait states against 5, the
+       first with 7 against 8
    * - ``cdr_top``
      - 16
      - ``chan_front`` in ``u_chan1``: bit 0 of ``count_a`` of class 2 stuck
@@ -380,7 +395,7 @@ bench on it. Each check below fails on its mutant and passes on the RTL.
      - 2
      - ``chan_compare`` in ``u_chan3``: bit 10 of the saturated
        ``COMPARED_BITS`` inverted
-     - tests/unit/counters/saturate.py, not a bench run
+     - ``make counter-saturation``, not a bench run
      - ``COMPARED_BITS`` 0xFFFFFBFF after 2^28 half-words, then counting on
 
 Channel 0 had never gone beyond the first search block, held a full buffer
@@ -392,7 +407,13 @@ bit in every 16 a count of 2 or 3 a group decides in a third or half of the
 groups, and candidate 41 below a true offset of 42 is judged on received bit 14
 alone.
 
-Three survivors have no bench test.
+Mutant 103 changes no data or response. The read before a request uses the same
+``CAP_ADDR``, which changes only at a write or at the answer, and a read never
+meets a capture write because both need capture stopped. Only the answer comes
+one hclk cycle sooner. The interface gives the wait states of every register
+read, and the bench holds every access to them.
+
+Two survivors have no bench test.
 
 - 8 (``cdr_chan``), ``chan_sampler``: bit 1 of the previous pair's last samples
   ``q`` stuck at 1. This changes no port or register. The sampler reads
@@ -402,20 +423,11 @@ Three survivors have no bench test.
   T + 4 is at least 2 samples. ``q[0]`` and ``q[1]`` therefore never reach
   ``bits``, and ``q`` feeds nothing else. Sign-off's proof did not finish
   within its time, so the check still counts it.
-- 103 (``cdr_chan``), ``chan_regs``: the capture buffer is read in every lclk
-  cycle while capture has stopped, not once a request. The data and the
-  response stay the same: the read before a request uses the same
-  ``CAP_ADDR``, which changes only at a write or at the answer, and a read
-  never meets a capture write because both need capture stopped. Only the
-  answer comes one hclk cycle sooner, as every ``CAP_DATA`` read of
-  ``test=fails`` on channel 0 showed, so the bus sees one wait state fewer. The
-  interface leaves the wait states of a register read open, so no test written
-  from it can tell. This stays a miss until the interface states the latency of a
-  ``CAP_DATA`` read. All ten runs pass on it.
 - 2 (``cdr_top``) needs 2^28 compared half-words, over 3 s of device time and
   several hours of the bench in Verilator. The unit check above counts
   ``chan_compare`` alone to saturation of ``COMPARED_BITS`` and ``FAIL_BITS``.
-  It runs outside sign-off, so the check still counts the mutant.
+  It runs in CI and in ``make signoff``, but outside sign-off's mutant check,
+  which still counts the mutant.
 
 .. list-table:: Mutant scores
    :header-rows: 1
@@ -431,7 +443,7 @@ Three survivors have no bench test.
    * - ``cdr_chan``
      - with the checks above
      - 96.7% (29 of 30)
-     - 95% (19 of 20)
+     - 100% (20 of 20)
    * - ``cdr_top``
      - release 1.0
      - 90% (27 of 30)
@@ -624,9 +636,30 @@ there, while ``FAIL_CYCLES`` and ``LOST_RECORDS`` count every half-word. The
 values are checked every 2^20 cycles and in every cycle around the saturation.
 The script passes only on the harness's pass line and exit status 0.
 
-On the RTL it passes in about 80 s, most of it in the 2^28 cycles. On the copy
-with bit 10 of the saturated ``COMPARED_BITS`` inverted it fails with 0xFFFFFBFF
-at the saturation. The check is not part of sign-off or CI.
+``make counter-saturation`` runs the script on the RTL. ``make
+counter-saturation-bad`` runs it on a copy patched with
+tests/cases/saturation_bit10.patch, which inverts bit 10 of the saturated
+``COMPARED_BITS`` as mutant 2 of the top does. That target passes only when the
+run exits with status 1, its first failing line is the one at the saturation,
+and ``FAIL_CYCLES`` and ``LOST_RECORDS`` never fail. CI and ``make signoff`` run
+both targets in one step with two make jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make counter-saturation``
+     - pass, every counter right after 268,435,519 half-words
+   * - ``make counter-saturation-bad``
+     - fails as it must, 64 failing checks from the saturation on
+
+The two ran together (``make -j 2``, Verilator 5.046) in 76 s of wall time,
+most of it in the 2^28 cycles. The first failing line of the bad copy is this.
+
+.. code-block:: text
+
+   FAIL after 268435456 half-words: COMPARED_BITS 0xfffffbff, FAIL_BITS 0xffffffff, expected 0xffffffff
 
 Scan shift simulation
 ---------------------
@@ -717,6 +750,11 @@ What is not covered
 - The 32-bit counters would saturate only after 2^28 lclk cycles or more, which
   no bench run reaches. The unit check of ``chan_compare`` alone counts
   ``COMPARED_BITS`` and ``FAIL_BITS`` to saturation.
+- The wait states of an access near a reset, and of a fail log access behind a
+  held ``LOG_CTRL`` write, are not checked, because the interface does not time
+  them. The ten runs do not reach every case of the rules behind a channel
+  write or a ``LOG_CTRL`` write. Each case was seen to hold on the RTL in a
+  directed run of the bench that is not one of the ten.
 - The search model covers starts at 0 ppm only. Runs with SSC, jitter, feed gaps
   or invalid words are judged by their results and status bits.
 - A drop larger than the bits that the elastic buffer holds is reached at the

@@ -39,6 +39,7 @@ step function-chan signoff_verdict "$logs/signoff_chan" signoff/cdr_chan.toml --
 step function-top signoff_verdict "$logs/signoff_top" signoff/cdr_top.toml --only lock,design,bench,coverage,mutants
 step fourstate make fourstate
 step loop-latency make loop-latency loop-latency-bad-update loop-latency-bad-pin
+step counter-saturation make -j 2 counter-saturation counter-saturation-bad
 
 # PARTITION FLOW THROUGH PLACEMENT
 step place-chan make place-chan FLOW_THREADS="$threads"
