@@ -116,6 +116,22 @@ def check(design, view, settings, report):
                  f"{len(macros)} macros with a {halo:.0f} um halo against {len(view['pins']) * len(chans)} partition pins"
                  + (f", {len(blocked)} blocked: {'; '.join(blocked[:3])}" if blocked else ""))
 
+    # A band without rows north of each fail log macro carries the strip's
+    # east-west wires past it, since the macro blocks Metal1 to Metal4.
+    band = settings["log_channel"]
+    row_height = sizes["sg13g2_inv_1"][1]
+    rows = [(x / units, y / units, (x + count_x * step_x) / units, y / units + row_height)
+            for x, y, count_x, count_y, step_x, step_y, units in design["rows"]]
+    crossing = []
+    for macro in macros:
+        macro_width, macro_height = sizes[macro["master"]]
+        keep_out = (macro["x"] - halo, macro["y"] + macro_height, macro["x"] + macro_width + halo,
+                    macro["y"] + macro_height + band - TOLERANCE)
+        crossing += [f"row at y = {row[1]:.2f} over {macro['name']}" for row in rows if overlaps(row, keep_out)]
+    report.check("wire band north of the fail log macros", bool(macros) and not crossing,
+                 f"{len(macros)} macros, {band:.0f} um above each without rows"
+                 + (f", {len(crossing)} rows inside: {'; '.join(crossing[:3])}" if crossing else ""))
+
     # Top pins on their planned edges.
     signal_pins = [pin for pin in design["pins"] if pin["use"] not in ("POWER", "GROUND")]
     misplaced, unplanned = [], []

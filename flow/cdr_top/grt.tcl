@@ -49,7 +49,10 @@ puts "partition antennas: $diodes diodes"
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# A route without overflow writes no congestion report, so an older one is
+# removed first.
 file mkdir $build_dir/reports
+file delete $build_dir/reports/grt_congestion.rpt
 global_route -congestion_report_file $build_dir/reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "timing on global routes before repair"
