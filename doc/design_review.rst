@@ -291,6 +291,112 @@ requirements and the amended plan, with the measured cell and macro sizes.
        database, 51.9% within one point of 52%, which fails at 45.9% on a copy
        with the 1,179.36 um outline.
 
+Top floorplan for a global route without overflow
+-------------------------------------------------
+
+The top of release 1.0 routed globally with 18,065 tracks over capacity. The
+amended floorplan grows the north strip from 320 to 480 um, lowers the feed
+slice fences to 100 um, keeps a band of 60 um without rows north of the fail log
+macros, moves the AHB fence to the north edge, and places at a density of 0.45
+(runs/cdr_top_congestion_1.rst). It was reviewed in the same way, by a reviewer
+who had only the requirements and the amended plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 25 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R13
+     - The feed fences are sized to the slice's 200 registers (12,700 um2). The
+       whole slice with its logic is about 16,300 um2, 56% of the fence, above
+       the placement density, so the plan's "each feed skid stage is fenced in"
+       cannot hold for the whole slice. The partition's clock leaf stands inside
+       the fence's span without being a member.
+     - moderate
+     - The fence holds the slice's registers and the clock padding cells; their
+       logic is placed by timing next to them. The plan says so. The leaf cells
+       are placed fixed by the floorplan script at the partition's clock pins,
+       so the fence does not move them.
+     - Sign-off's placement check and the flat timing's skew items.
+   * - R14
+     - The floorplan check holds none of the new settings: the band without
+       rows, the density and the layer adjustments. Global route also passed
+       with overflow as long as free tracks remained, and a clean route left an
+       older congestion report in place.
+     - moderate
+     - The floorplan check holds the band north of each macro (it fails with
+       rows inside). Any global-route overflow now stops the stage through the
+       log check, and the stage removes the old report first. Density and
+       layer adjustments are flow settings with their reasons in the
+       configuration, not floorplan targets.
+     - ``make check-floorplan-top``, and every layout stage's log check.
+   * - R15
+     - At 0.45 the writer and the four queues need about 756,000 um2 of rows, so
+       they spread over about 3.8 mm of the strip, not only round the writer, and
+       the queue of ``u_chan3`` stands about 2.1 mm from its pins. The plan's
+       reason for the fail record budget ("a few hundred micrometres") is
+       wrong, although at 0.3 to 0.4 ns/mm the path still closes.
+     - minor
+     - The plan states the spread and the real distance. The 6.86 ns budget
+       holds.
+     - Sign-off's port budget items in ``func``.
+   * - R16
+     - The plan's insertion delay derivation keeps the old hub position and a
+       1,800 um leg, against 1,710 um on the 1,140 um pitch. Recomputed on the
+       new floorplan the trunk and leg give about 4.1 ns with the late derate,
+       against 5.1 ns.
+     - minor
+     - The figures are taken from the floorplan; the limit holds.
+     - Flat timing's insertion delay item.
+   * - R17
+     - The AHB fence has a height of 50 um but no width in the plan, so its
+       fill cannot be checked.
+     - minor
+     - The fence spans from 820 um east of ``u_chan3``'s west edge to the core's
+       east edge (320 um, 206 cells); the plan gives the width.
+     - Sign-off's placement check.
+   * - R18
+     - Some floorplan figures do not check exactly: the gap from the macro halo
+       to the partition pins, the stack of rows north of the band (198.58 um,
+       not whole rows), and the fail log macros' x origin 0.40 um off the
+       0.48 um track grid.
+     - minor
+     - The text is corrected where it is wrong. Routing and DRC are clean with
+       the macros where they stand, so they are not moved.
+     - Sign-off's routing and DRC checks.
+   * - R19
+     - The 480 um strip was found with the partition's layer adjustments; no
+       smaller strip was tried with the final band, density and adjustments, so
+       the height is a choice, not a derived minimum. Each 40 um costs 2.5% of
+       the die.
+     - minor
+     - None in this release: the top's outline has no area target. The plan
+       states the height as chosen.
+     - runs/cdr_top_congestion_1.rst
+   * - R20
+     - The integration notes still showed the release 1.0 die and clock
+       insertion delays.
+     - minor
+     - The notes are written again from the release 1.1 layouts.
+     - The hand-off reports of release 1.1.
+   * - R21
+     - The plan's clocking section says there are no multicycle paths, while
+       its modes section relies on the two functional multicycle paths to
+       ``feed_ready`` and ``hreadyout`` (S7).
+     - minor
+     - The clocking section names them and their assertions.
+     - The ready-release assertions in ``top_resets`` (S7).
+
+The review also recomputed these on the amended floorplan and found no fault:
+the strip stack and areas, the macros' halos and read paths, the channels, the
+pin counts on every edge, the north and east port budgets, the longest strip
+nets (``div_rst_n`` is the tightest, at about 1 ns of slack), the skew split, and
+the power grid and IR drop of the taller strip.
+
 Found sound
 -----------
 

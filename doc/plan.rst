@@ -539,11 +539,19 @@ its path.
      - on the wclk pin, through open gates
 
 All paths among wclk, lclk and hclk are single-cycle synchronous paths in the
-faster clock of the two. There are no multicycle paths, no false paths and no
-clock groups among them. A value that crosses from a faster domain into a slower
-one is held long enough in RTL (an lclk pulse meant for hclk is held two lclk
-cycles, or sent as a level or a toggle). A partition knows the hclk phase only by
-sampling an hclk-domain toggle in lclk.
+faster clock of the two, except two multicycle paths in mode ``func``. The
+forcing registers of ``top_resets`` (Resets, below) launch in wclk into
+``feed_ready`` and ``hreadyout``, and clear only in a wclk cycle that ends with an
+edge of the port's own clock. The path to ``feed_ready`` therefore gets two wclk
+cycles and the path to ``hreadyout`` four, with the hold check at the launching
+edge. The assertions ``release_at_lclk_edge`` and ``release_at_hclk_edge`` in
+``top_resets`` check that condition at every release. There are no other
+multicycle paths, no false paths and no clock groups among the three clocks.
+
+A value that crosses from a faster domain into a slower one is held long enough
+in RTL (an lclk pulse meant for hclk is held two lclk cycles, or sent as a level
+or a toggle). A partition knows the hclk phase only by sampling an hclk-domain
+toggle in lclk.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -561,7 +569,7 @@ the path of the clock.
      - Budget (ns)
    * - Trunk
      - wclk pin to the hub
-     - about 4.2 mm
+     - about 4.1 mm
      - 1.3
    * - H-tree and leaf
      - hub to a gate output, gate included
@@ -580,12 +588,17 @@ the path of the clock.
      -
      - 4.1
 
-This leaves 1.0 ns of the 5.1 ns. The trunk runs from the corner to the hub at
-about (2,768, 1,452) um, and each H-tree leg runs 1.5 partition pitches
-(1,800 um) across and about 210 um down to its leaf. Both budgets therefore ask
-for about 0.3 to 0.4 ns a millimetre of repeated clock wire, which the first top
-clock tree run must show. The partition's tree latency is what its Liberty view
-gives at the clock pins, and the top's tree is balanced to it.
+The lengths are taken from the floorplan. The wclk pin is at (0, 20.16) um and
+the floorplan script sets the hub at (2,659.60, 1,421.66) um (Top outline,
+below). The trunk therefore runs about 2,660 um east and 1,400 um north, 4.1 mm
+in all.
+Each H-tree leg runs 1.5 partition pitches (1.5 x 1,140 = 1,710 um) across and
+about 250 um down to its leaf at y = 1,170.32 um, 1,960 um in all. With these
+lengths the sum stays at 4.1 ns with the derate, which leaves 1.0 ns of the
+5.1 ns. Both budgets ask for about 0.3 to 0.4 ns a millimetre of repeated clock
+wire, which the first top clock tree run must show. The partition's tree latency
+is what its Liberty view gives at the clock pins, and the top's tree is balanced
+to it.
 
 Skew
 ~~~~
@@ -701,8 +714,8 @@ only when the internal reset of the port's domain has ended (lclk for
 ``feed_ready``, hclk for ``hreadyout``). Without it, a ready left high when the
 clocks stopped would accept a transfer at the first edge after release, while the
 logic behind it is still in reset. Note that this register launches in wclk into
-outputs timed against ``lclk_out`` and ``hclk_out``. The Hamamelis-CDR design
-review (S7) keeps the timing of that path as an open finding.
+outputs timed against ``lclk_out`` and ``hclk_out``. Its paths to them are the
+two multicycle paths given under Clocks (Hamamelis-CDR design review, S7).
 
 A reset may also meet an AHB read that waits for the lclk side (a fail log record
 or ``CAP_DATA``). ``lrst_n`` ends such a read, outstanding or new, with an AHB
@@ -892,9 +905,10 @@ Top outline
 The four partitions stand in a row along the south edge, all R0, at the partition
 pitch of 1,140 um (below), which leaves 30 um channels. The margin to the die
 edge is 40.32 um, a multiple of both track pitches (0.48 and 0.42 um), so that the
-partitions' pins stay on the top's tracks. A north strip of 480 um holds the top's
-logic. The floorplan script reads the partition's size and strap pitch from its
-abstract and derives the rest.
+partitions' pins stay on the top's tracks. A north strip of 480 um, chosen from
+trial global routes (Strip height, below), holds the top's logic. The floorplan
+script reads the partition's size and strap pitch from its abstract and derives
+the rest.
 
 .. code-block:: text
 
@@ -905,54 +919,76 @@ abstract and derives the rest.
 - The two fail log macros sit at the strip's south side, 20 um above the
   partitions, MX with their pins facing north to the fail log writer, over the
   pin-free western parts of ``u_chan1`` and ``u_chan2``. ``u_log_low`` spans
-  x = 1,190.32 to 1,974.80 um and ``u_log_high`` x = 2,330.32 to 3,114.80 um;
-  with their halos they end 5.52 um short of the partitions' north pins.
+  x = 1,190.32 to 1,974.80 um and ``u_log_high`` x = 2,330.32 to 3,114.80 um.
+  The halo of ``u_log_low`` ends at x = 1,994.80 um, 5.52 um short of the
+  820 um pin-free limit of ``u_chan1`` (x = 2,000.32 um) and 15.52 um short of
+  its north pin segment, which starts at x = 2,010.32 um. ``u_log_high`` stands
+  over ``u_chan2`` in the same way.
 - North of each macro a band of 60 um, its halo included, has no rows, so it
   carries wires only.
 - The AHB slave and registers sit at the east end of the strip, fenced in along
-  the core's north edge, 50 um high.
-- Each partition's clock leaf stands beside its clock pins, about 908 um east of
-  the partition's west edge. The clock hub sits at the centre of the four,
-  x = 40.32 + 1.5 x 1,140 + 908 = 2,658 um. That lies over ``u_log_high``, so the
-  hub stands north of the band, at y = 1,421.66 um.
-- Each feed skid stage and flag driver is fenced in above its own partition's pin
-  segment, 290 x 100 um for 231 cells (12,700 um2). The record queues are not
-  fenced. They gather round the fail log writer north of the macros, because
-  synthesis merges their read selects with the writer's channel select.
+  the core's north edge. The fence runs from 820 um east of ``u_chan3``'s west
+  edge to the core's east edge (x = 4,280.32 to 4,600.32 um, 320 um) and is
+  50 um high (y = 1,567.84 to 1,617.84 um). At the floorplan its 206 cells
+  (9,765 um2, 147 of them registers) fill 61% of it.
+- Each partition's clock leaf stands beside its clock pins, at their mean of
+  909.28 um east of the partition's west edge. The floorplan script places the
+  leaf's five cells fixed in the strip's first rows there, inside the span of
+  the feed fence (below) but not in it, and the fence does not move fixed cells.
+  The clock hub sits at the centre of the four leaves,
+  x = 40.32 + 1.5 x 1,140 + 909.28 = 2,659.60 um. That lies over ``u_log_high``,
+  so the hub stands north of the band, at y = 1,421.66 um.
+- Each channel has a fence of 290 x 100 um above its own partition's pin
+  segment, from 820 um east of the partition's west edge. It holds the slice's
+  200 registers (12,700 um2, 44% of the fence), the 29 to 32 buffers and gates
+  that they alone drive, and the padding cells that the clock tree adds in front
+  of the registers. The slice's other logic (the slice has about 16,300 um2 in
+  all) is not fenced and is placed by timing beside the fence.
+- The record queues are not fenced, because synthesis merges their read selects
+  with the writer's channel select. At the placement density of 0.45 the
+  writer and the four queues need about 756,000 um2 of rows, so they spread
+  over about 3.7 mm of the strip (their registers lie from x = 580 to 4,250 um),
+  not only round the writer. The queue of ``u_chan3`` stands up to about 2.1 mm
+  from its partition's fail record pins.
 
 Strip height
 ~~~~~~~~~~~~
 
-The strip is sized by the wires that pass the fail log macros, not by the cells.
-The macros block Metal1 to Metal4, so over ``u_chan1`` and ``u_chan2`` an east-west
-wire runs either over a macro on Metal5 or north of it on Metal3 and Metal5. The
-wires that do so are the queues' entries into the writer's select, the partitions'
-fail records, the writer's macro data and the register read data on its way to the
-AHB slave at the east end. Over a macro the strip is stacked as follows:
+The strip is limited by the wires that pass the fail log macros, not by the
+cells. The macros block Metal1 to Metal4, so over ``u_chan1`` and ``u_chan2`` an
+east-west wire runs either over a macro on Metal5 or north of it on Metal3 and
+Metal5. The wires that do so are the queues' entries into the writer's select,
+the partitions' fail records, the writer's macro data and the register read
+data on its way to the AHB slave at the east end. Over a macro the strip is
+stacked as follows:
 
 .. code-block:: text
 
-   south halo                        20.00 um
-   fail log macro                   191.34 um
-   band without rows                 60.00 um
-   rows round the writer            198.58 um
-   core margin                       10.08 um
+   south halo                        20.00 um    y = 1,150.32 to 1,170.32
+   fail log macro                   191.34 um    to 1,361.66
+   band without rows, halo included  60.00 um    to 1,421.66
+   up to the row grid                 3.40 um    to 1,425.06
+   51 rows of 3.78 um               192.78 um    to 1,617.84, the core's edge
+   core margin                       12.48 um    to 1,630.32, the die's edge
    strip                            480.00 um
 
 The band north of each macro has no rows, hence no rails and no supply via
 stacks. Elsewhere in the strip every rail meets each TopMetal1 strap with a stack
 from Metal1 up, one stack every 7.56 um under every strap. These take Metal3 and
 Metal5 tracks, about 3 of the 22 east-west tracks of a gcell under a strap. The
-rows north of the band hold the writer, the four queues and the repair buffers
-at the placement density of 45%, while the strip's ends stay nearly empty.
+rows sit on a grid of 3.78 um from y = 11.34 um, where the floorplan snaps the
+core's south edge. The last row therefore ends 12.48 um short of the die's north
+edge, not at the 10.08 um core margin. The rows north of the band hold most of
+the writer, the four queues and the repair buffers (Top outline, above).
 
 The top keeps less of its routing layers in hand for global routing than the
 partition does: 0.3 of Metal3 and 0.1 of Metal4 to TopMetal1 (Metal2 stays at
 0.65). The partition's values cut detailed routing time in rows full of cells,
 while the top's detailed routing takes seconds.
 
-We measured the height at global route, on the same netlist. The overflow counts
-tracks over the adjusted capacity after the first global route of the stage:
+We chose the height from trial global routes on the same netlist, recorded in
+the run record Global-route overflow of the top. The overflow counts tracks over
+the adjusted capacity after the first global route of the stage:
 
 .. list-table::
    :header-rows: 1
@@ -1002,6 +1038,13 @@ tracks over the adjusted capacity after the first global route of the stage:
      - 60 um
      - 45%
      - 0
+
+The height of 480 um is a choice from these trials, not a derived minimum. It
+was reached with the partition's layer adjustments, and no smaller strip was
+tried together with the 60 um band, the density of 0.45 and the top's
+adjustments. The strip may therefore be taller than it needs to be. Every
+40 um of strip costs about 2.5% of the die's area, and the top's outline has no
+area target.
 
 The strip has 4,610.64 x 480 = 2,213,107 um2, of which the two macros with their
 south halos and bands take 2 x 824.48 x 271.34 = 447,428 um2.
@@ -1170,9 +1213,12 @@ data port of the partition is registered at the pin, so 40% is ample inside it.
 
 The top's share covers its own part. For ``cmp_*`` the 3.43 ns hold the 2.6 ns
 outside the block and leave 0.83 ns for the 40.32 um from the south pins to the
-partition. For the feed, flags and records the top launches or captures in a
-register above the partition's pin segment, a few hundred micrometres from the
-pins, so 6.86 ns is ample.
+partition. For the feed and flags the top launches or captures in the fenced
+registers above the partition's pin segment, a few hundred micrometres from the
+pins. The fail records go to the channel's record queue, which spreads with the
+writer over the strip, and the queue of ``u_chan3`` stands up to about 2.1 mm
+from its pins (Top outline). At 0.3 to 0.4 ns a millimetre of repeated wire that
+distance costs about 0.6 to 0.8 ns, which the 6.86 ns budget still covers.
 
 
 Decisions on open questions
