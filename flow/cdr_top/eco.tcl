@@ -21,13 +21,28 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 extract_flow_parasitics $flow_corners $build_dir/eco_start.spef
 report_modes
 
+# A pin counts as an electrical fault within the repair's margin of its limit
+# (slew 10%, capacitance 15%), since sign-off's extraction read a slew 6% above
+# the flow's on a fail log SRAM mask pin (top-signoff-14).
 proc electrical_faults {} {
+    set margins {max_slew 0.10 max_capacitance 0.15}
     set count 0
     foreach scene [get_scenes] {
-        with_output_to_variable faults {
-            report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -violators
+        dict for {kind margin} $margins {
+            with_output_to_variable report {
+                report_check_types -scenes $scene -$kind -max_count 2000 -digits 4
+            }
+            foreach line [split $report "\n"] {
+                if {[regexp {^\S+\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> limit value slack]
+                        && $limit > 0 && $slack < $margin * $limit} {
+                    incr count
+                }
+            }
         }
-        incr count [regexp -all {\(VIOLATED\)} $faults]
+        with_output_to_variable report {
+            report_check_types -scenes $scene -max_fanout -violators
+        }
+        incr count [regexp -all {\(VIOLATED\)} $report]
     }
     return $count
 }

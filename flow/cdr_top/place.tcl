@@ -58,6 +58,16 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
     set_dont_touch [get_cells scan_${kind}_port_buffer_${index}*]
 }
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole top, and design
+# repair then builds a buffer tree on each constant net for fanout. The flow's
+# timer takes such a net as constant and sees no slew on it, while sign-off
+# read 0.63 ns against a limit of 0.60 ns at a fail log mask pin behind a
+# sg13g2_buf_1 of that tree (top-signoff-14). Each load gets a tie cell of its
+# own beside it instead.
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # ELECTRICAL AND SETUP REPAIR
