@@ -64,7 +64,34 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 # timer takes such a net as constant and sees no slew on it, while sign-off
 # read 0.63 ns against a limit of 0.60 ns at a fail log mask pin behind a
 # sg13g2_buf_1 of that tree (top-signoff-14). Each load gets a tie cell of its
-# own beside it instead.
+# own beside it instead. The buffers that synthesis put on those nets go
+# first, so that the tie cells reach the loads themselves.
+set tie_buffers {}
+set tie_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend tie_nets [$iterm getNet]
+            }
+        }
+    }
+}
+while {[llength $tie_nets]} {
+    set net [lindex $tie_nets 0]
+    set tie_nets [lrange $tie_nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend tie_buffers [$inst getName]
+            lappend tie_nets [[$inst findITerm X] getNet]
+        }
+    }
+}
+puts "buffers on tie nets: [llength $tie_buffers]"
+if {[llength $tie_buffers]} {
+    remove_buffers {*}$tie_buffers
+}
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 
