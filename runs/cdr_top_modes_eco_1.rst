@@ -98,6 +98,30 @@ global routing stages repair in all three modes now, and its routed layout
 reads setup +0.920 ns and hold +0.104 ns in every mode in the flow's
 extraction.
 
+Integrated build and the tie-high tree
+-------------------------------------
+
+The first build at eight threads with every change of this release (the
+floorplan for a global route without overflow and the forwarded clocks'
+balance included) passed every sign-off check but one (top-signoff-14):
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 1 pins over;
+     worst u_fail_log.u_log_high.u_macro/A_BM[31] 0.6332 ns (at most 0.5952)
+
+The pin hangs on a ``sg13g2_buf_1`` that drives 74 fF: the last of nine
+buffers between the top's one ``sg13g2_tiehi`` and its loads. Timing-driven
+global placement had built that tree for fanout. The flow's timer takes the
+whole tree as constant and reported a slew of 0.013 ns on the pin, so neither
+repair nor the ECO saw the fault, and counting faults within the repair's
+margins in the ECO changed nothing (top-signoff-15 read 0.689 ns on the
+rebuilt tree). Placement now removes the buffers on tie nets (1,036) and gives
+each load its own tie cell (4,855 high, 306 low). The next layout passed
+sign-off's slack, electrical, antenna and placement checks in all three modes,
+with setup +1.054 ns and hold +0.100 ns (top-signoff-16), and its ECO again
+changed nothing.
+
 Not checked here
 ----------------
 
