@@ -91,7 +91,7 @@ top-grt-15,cdr_top,global route,1.03,0.00,0.10,0,,,cdr_top_congestion_1.rst
 top-route-10,cdr_top,detailed route,1.19,0.00,0.03,0,0,,cdr_top_congestion_1.rst
 top-eco-7,cdr_top,eco,1.13,0.00,0.11,,0,,cdr_top_congestion_1.rst
 top-signoff-13,cdr_top,sign-off (partial),1.10,0.00,0.11,,0,,cdr_top_congestion_1.rst
-chan-signoff-11,cdr_chan,sign-off (PASS, record written),0.93,0.00,0.10,,0,,cdr_top_modes_eco_1.rst
+chan-signoff-11,cdr_chan,"sign-off (PASS, record written)",0.93,0.00,0.10,,0,,cdr_top_modes_eco_1.rst
 top-signoff-14,cdr_top,sign-off (FAIL: one slew pin),1.00,0.00,0.11,0,0,,cdr_top_modes_eco_1.rst
 top-signoff-15,cdr_top,sign-off (FAIL: one slew pin),0.98,0.00,0.02,0,0,,cdr_top_modes_eco_1.rst
 top-signoff-16,cdr_top,"sign-off (slack, electrical, antenna, placement: PASS)",1.05,0.00,0.10,0,,,cdr_top_modes_eco_1.rst
