@@ -29,17 +29,12 @@ step() {
 }
 
 # The sign-off command exits 0 for an open run too, so its verdict line is read.
-# Both levels are signed off at the release bars, with nothing pending. With
-# SIGNOFF_RECORD=1 the runs write their figures to runs/signoff.csv, for a
-# release whose figures become the new record, instead of comparing them.
-signoff_flags=--release
-if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-    signoff_flags="--release --record"
-fi
-
+# Both levels are signed off at the release bars, with nothing pending. A
+# release run compares the figures with runs/signoff.csv, which a sign-off run
+# of its own with --record writes beforehand.
 verdict() {
     local level=$1
-    make "signoff-$level" SIGNOFF_JOBS="$jobs" SIGNOFF_FLAGS="$signoff_flags"
+    make "signoff-$level" SIGNOFF_JOBS="$jobs" SIGNOFF_FLAGS=--release
     tail -1 "build/cdr_$level/signoff_full/report.json" > /dev/null || return 1
     grep -q '"verdict": *"PASS"' "build/cdr_$level/signoff_full/report.json"
     grep -q '"release": *true' "build/cdr_$level/signoff_full/report.json"
