@@ -95,3 +95,10 @@ chan-signoff-11,cdr_chan,"sign-off (PASS, record written)",0.93,0.00,0.10,,0,,cd
 top-signoff-14,cdr_top,sign-off (FAIL: one slew pin),1.00,0.00,0.11,0,0,,cdr_top_modes_eco_1.rst
 top-signoff-15,cdr_top,sign-off (FAIL: one slew pin),0.98,0.00,0.02,0,0,,cdr_top_modes_eco_1.rst
 top-signoff-16,cdr_top,"sign-off (slack, electrical, antenna, placement: PASS)",1.05,0.00,0.10,0,,,cdr_top_modes_eco_1.rst
+top-signoff-17,cdr_top,"sign-off (PASS, record written)",1.05,0.00,0.10,0,0,,release_3.rst
+flat-timing-9,both,flat timing at three corners (PASS),1.12,,0.09,,,,release_3.rst
+release-3a,both,make signoff (stopped: record and release refused together),,,,,,,release_3.rst
+chan-signoff-12,cdr_chan,sign-off at the release bars (PASS),0.93,0.00,0.10,,0,,release_3.rst
+top-signoff-18,cdr_top,sign-off at the release bars (PASS),1.05,0.00,0.10,0,0,,release_3.rst
+flat-timing-10,both,flat timing at three corners (PASS),1.12,,0.09,,,,release_3.rst
+release-3,both,make signoff (clean checkout),1.05,0.00,0.10,0,0,,release_3.rst

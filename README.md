@@ -10,65 +10,75 @@ copies of the hardened channel partition `cdr_chan`, the AHB-Lite registers,
 the pattern-feed distributor, the clock hub and leaves, and a fail log, with 14
 SRAM macros in all.
 
-![Routed top level, 4,610.64 x 1,470.32 um: four partitions along the south edge, the top's logic and the two fail log SRAMs in the north strip](doc/figures/cdr_top_routed.png)
+![Routed top level, 4,610.64 x 1,630.32 um: four partitions along the south edge, the top's logic and the two fail log SRAMs in the north strip](doc/figures/cdr_top_routed.png)
 
 ## Status
 
-Both levels are signed off: the installed sign-off command gives `SIGNOFF PASS`
-for the partition `cdr_chan` (run chan-signoff-10) and for the top `cdr_top`
-(run top-signoff-9), on the layouts that the flow builds from commit
-e6139d0. Release 1.0 is that commit (tag `v1.0`); its `make signoff` from a clean
-checkout passed all 13 steps and is recorded in `runs/release_2.rst`, with the
-hand-off views' checks and the reports delivered with them (`runs/reports/`). The RTL is frozen at commit
-e9fb3d8. `runs/` holds the table of runs and a record of each run that decided
-something.
+Release 1.1 is commit 604c3e1; the commits after it add only records and
+documents. Its `make signoff` from a clean checkout
+rebuilt both levels and gave `SIGNOFF PASS` at sign-off's release bars for the
+partition `cdr_chan` and for the top `cdr_top`, in the modes `func`, `shift`
+and `capture`, and every check of the project passed (`runs/release_3.rst`). The
+figures below are those of that run (chan-signoff-12, top-signoff-18 and
+flat-timing-10), whose layouts are byte for byte those of the runs that wrote
+`runs/signoff.csv` (chan-signoff-11, top-signoff-17). The RTL has been frozen since commit e9fb3d8. `runs/` holds the
+table of runs and a record of each run that decided something.
+
+| Release | Commit | What it brought |
+|---|---|---|
+| 1.0 | e6139d0 | Both levels signed off in `func` and `shift` on the 52% partition outline |
+| 1.1 | 604c3e1 | The capture mode; repair in all three modes and an ECO that changes only what extraction shows; a top that routes globally without overflow; the forwarded clocks balanced at their pins; tests for the surviving mutants; sign-off at the release bars |
+
+Release 1.0 builds from its own commit, but its sign-off lock check now reports
+the later limits of the capture mode, which it predates.
 
 | Target (specification) | Limit | Partition `cdr_chan` | Top `cdr_top` |
 |---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS` | PASS | PASS |
-| Setup slack, slow corner, 5% OCV, every mode | >= 0 | +0.954 ns | +0.613 ns |
-| Hold slack, every corner | >= 0 | +0.109 ns | +0.090 ns |
-| Clock insertion delay, wclk pin to any sink (flat, slow) | 5.1 ns | 1.00 ns (own tree) | 4.44 ns |
-| Skew within each clock (flat, slow corner) | 0.6 ns | 0.10 ns (sign-off's own) | 0.46, 0.46, 0.38 ns (wclk, lclk, hclk) |
-| Skew between clocks at the crossing endpoints (flat) | 0.6 ns | | 0.46 ns slow, 0.21 ns fast |
-| Static IR drop per level (throughput workload) | 1.5% | 0.068% | 0.20% |
-| Static IR drop in all, each rail | 3% | | 0.26% |
-| DRC, LVS (kit decks, no extra rules) | clean | clean | clean |
+| Sign-off verdict, release bars, modes `func`, `shift`, `capture` | `SIGNOFF PASS` | PASS | PASS |
+| Setup slack, slow corner, 5% OCV, every mode | >= 0 | +0.927 ns | +1.054 ns |
+| Hold slack, every corner and mode | >= 0 | +0.101 ns | +0.100 ns |
+| Clock insertion delay, wclk pin to any sink (flat, slow) | 5.1 ns | | 4.10 ns |
+| Skew within each clock (flat, slow corner) | 0.6 ns | | 0.48, 0.39, 0.30 ns (wclk, lclk, hclk) |
+| Skew between clocks at the crossing endpoints (flat) | 0.6 ns | | 0.40 ns slow, 0.20 ns fast |
+| Forwarded clocks at their pins against their clock's mean register arrival (flat) | 0.1 ns at each corner | | +0.030 and -0.019 ns slow, -0.011 and -0.023 typical, -0.027 and -0.029 fast (`lclk_out`, `hclk_out`) |
+| Static IR drop per level (throughput workload) | 1.5% | 0.059% | 0.216% |
+| Static IR drop in all, each rail | 3% | | 0.26% (VDD), 0.28% (VSS) |
+| DRC, LVS (kit decks; the extra rules are left out above 10,000 cells, as at a release) | clean | clean | clean |
 | Antennas | none | none | none |
 | Slew, capacitance, fanout | Liberty and SDC | clean | clean |
+| Global-route overflow before detailed routing | none | 0 | 0 |
+| Cells changed by the ECO stage | only what extraction shows | no ECO stage | 0 |
 | Throughput (testbench workload) | 16 bits a cycle | 16.0 | 16.0 |
 | Line and branch coverage | 90% | 98.9%, 97.2% | 99.1%, 98.0% |
-| Mutants caught (all, control) | 85%, 70% | 86.7%, 90.0% | 90.0%, 95.0% |
-| Outline | square at 52% start utilization, side at most 1,110 um | 1,110 um, 51.9% at the start of placement | 4,610.64 x 1,470.32 um, 30 um channels |
-| Cells at first synthesis | about 16,000 and 13,000 | 16,034 | 19,023 (corrected plan, see the specification) |
-| Placed cells, all levels | about 77,000 | 20,163 each | 75,882 in all |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | 96.7%, 100% |
+| Outline | square at 52% start utilization, side at most 1,110 um | 1,110 um, 51.9% at the start of placement | 4,610.64 x 1,630.32 um, 30 um channels |
+| Cells at first synthesis | about 16,000 and 13,000 | 16,034 | 19,037 (corrected plan, see the specification) |
+| Placed cells, all levels | about 77,000 | 20,204 each | 75,925 in all |
 | Loop latency (RTL) | 6 lclk cycles, and 1 from votes to phase | 2.5 and 1 | |
 | Scan shift, all chains (stitched netlists) | pass | pass, 4 chains | pass, 20 chains |
-
-The partition's figures come from chan-signoff-10 and the top's from
-top-signoff-9, both on the layout of commit 9feecaf, and the flat timing from
-flat-timing-3 on both. The release run reproduced them (`runs/release_2.rst`).
 
 What is open or not covered (each also in the integration notes and the test
 plan):
 
 - `signoff/pending` is empty: no check of sign-off or of the project is open.
-- The forwarded clocks `lclk_out` and `hclk_out` reach their pins 0.27 and
-  0.23 ns after the mean arrival of their registers at the slow corner, where
-  the specification matches them. The port buffer after each clock driver is
-  left out of the clock balance. Sign-off's port budgets count from the pins,
-  so its timing includes the offset.
-- The mode `capture` (the capture cycle of a scan test, `test_mode` high and
-  `scan_en` low) was added after release 1.0. Sign-off's timing checks passed
-  in it on the release layouts, but no whole sign-off run has included it yet. The scan
-  shift simulation runs without delays and captures one pattern.
-- Sign-off's DRC left out the kit's extra rules at both levels, and no run was
-  made with sign-off's release bars.
-- The 6-cycle loop latency limit has not been seen to fail: the check's bad
-  copy adds one stage, which breaks only the one-cycle phase update.
-- Mutant survivors are listed by sign-off's mutant check (the sampler's tail,
-  care-window bits, the feed throttle constant, the capture read enable); the
-  test plan lists the coverage gaps.
+- Sign-off's DRC runs without the kit's extra rules at both levels, as its
+  release bars leave them out above 10,000 cells.
+- The scan shift simulation runs without delays and captures one pattern. The
+  capture cycle is timed in the mode `capture`, not simulated with delays.
+- One mutant of each level survives sign-off's draw: the partition's sampler
+  tail bit, which no port or register can show (the test plan gives the
+  argument), and the top's compare counter saturation bit, which only the
+  counter saturation harness reaches (about 2^28 compared half-words, too long
+  for the testbench).
+- The router's own final check of the top reports two spacing faults where
+  nets `_00450_` (Metal2) and `_00455_` (Metal4) meet the abstract of
+  `u_chan3` at its north edge (x = 4,534 and 4,546 um), which its rounds did not
+  close. Sign-off's routing and DRC checks, the latter on the GDS with the
+  partition's own layout merged in, find no fault there. The cause in the
+  abstract is not yet found.
+- The top's 480 um strip is a choice from the global-route trials, not a
+  derived minimum; no smaller strip was tried with the final band, density and
+  layer settings.
 
 ## Repository
 
@@ -137,10 +147,10 @@ view is meant to be used.
 
 `make handoff-reports` gathers the reports delivered with the views in
 `build/handoff/reports/`: the inter-clock skew at the crossing endpoints and the
-clock insertion delay at the slow and fast corners, from `make flat-timing`, and
+clock insertion delay and the forwarded clocks at their pins at the slow, typical and fast corners, from `make flat-timing`, and
 the static IR drop of each level and in all against 3% a rail
 (`scripts/ir_report.py`). Each names the commit it was written from. The
-release record (`runs/release_2.rst`) holds excerpts of all three.
+release record (`runs/release_3.rst`) holds excerpts of them.
 
 `make handoff-check` reads every view back. OpenSTA reads each Liberty,
 netlist, SPEF and SDC, and fails on any warning, on a port without its
