@@ -42,7 +42,7 @@ the later limits of the capture mode, which it predates.
 | Skew between clocks at the crossing endpoints (flat) | 0.6 ns | | 0.40 ns slow, 0.20 ns fast |
 | Forwarded clocks at their pins against their clock's mean register arrival (flat) | 0.1 ns at each corner | | +0.030 and -0.019 ns slow, -0.011 and -0.023 typical, -0.027 and -0.029 fast (`lclk_out`, `hclk_out`) |
 | Static IR drop per level (throughput workload) | 1.5% | 0.059% | 0.216% |
-| Static IR drop in all, each rail | 3% | | 0.26% (VDD), 0.28% (VSS) |
+| Static IR drop in all, each rail | 3% | | 0.262% (VDD), 0.275% (VSS) |
 | DRC, LVS (kit decks; the extra rules are left out above 10,000 cells, as at a release) | clean | clean | clean |
 | Antennas | none | none | none |
 | Slew, capacitance, fanout | Liberty and SDC | clean | clean |
