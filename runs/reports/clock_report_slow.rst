@@ -1,7 +1,7 @@
 Clock insertion delay, slow corner
 ==================================
 
-Commit f00a73b.
+Commit 604c3e1.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at slow_1p08V_125C, with 5% derates early and late.
@@ -13,18 +13,18 @@ At the partitions' clock pins (the root buffer behind each pin):
 ========= ====== ======== ========
 Partition Clock     Early     Late
 ========= ====== ======== ========
-u_chan0   wclk      2.973    3.286
-u_chan0   lclk      2.886    3.190
-u_chan0   hclk      2.852    3.152
-u_chan1   wclk      2.963    3.275
-u_chan1   lclk      2.868    3.170
-u_chan1   hclk      2.872    3.174
-u_chan2   wclk      2.917    3.224
-u_chan2   lclk      2.844    3.144
-u_chan2   hclk      2.838    3.137
-u_chan3   wclk      3.024    3.343
-u_chan3   lclk      2.743    3.031
-u_chan3   hclk      2.739    3.028
+u_chan0   wclk      2.625    2.901
+u_chan0   lclk      2.658    2.938
+u_chan0   hclk      2.637    2.914
+u_chan1   wclk      2.642    2.920
+u_chan1   lclk      2.651    2.930
+u_chan1   hclk      2.659    2.939
+u_chan2   wclk      2.666    2.947
+u_chan2   lclk      2.651    2.930
+u_chan2   hclk      2.678    2.960
+u_chan3   wclk      2.619    2.894
+u_chan3   lclk      2.593    2.866
+u_chan3   hclk      2.608    2.882
 ========= ====== ======== ========
 
 At the registers and SRAMs, late:
@@ -32,24 +32,24 @@ At the registers and SRAMs, late:
 ====== ======== ====== ======== ======== ========
 Clock  Level     Sinks      Min     Mean      Max
 ====== ======== ====== ======== ======== ========
-wclk   cdr_top      46    4.129    4.214    4.330
-wclk   u_chan0     133    4.153    4.177    4.185
-wclk   u_chan1     133    4.141    4.165    4.173
-wclk   u_chan2     133    4.088    4.112    4.120
-wclk   u_chan3     133    4.332    4.357    4.365
-wclk   all         578    4.088    4.204    4.365
-lclk   cdr_top    4518    4.168    4.253    4.439
-lclk   u_chan0    2070    4.071    4.182    4.240
-lclk   u_chan1    2070    4.049    4.160    4.218
-lclk   u_chan2    2070    4.023    4.134    4.191
-lclk   u_chan3    2070    3.962    4.074    4.131
-lclk   all       12798    3.962    4.178    4.439
-hclk   cdr_top     157    4.148    4.160    4.262
-hclk   u_chan0     175    4.175    4.179    4.184
-hclk   u_chan1     175    4.198    4.202    4.207
-hclk   u_chan2     175    4.160    4.164    4.169
-hclk   u_chan3     175    4.103    4.108    4.113
-hclk   all         857    4.103    4.163    4.262
+wclk   cdr_top      46    3.844    3.954    4.098
+wclk   u_chan0     133    3.853    3.867    3.895
+wclk   u_chan1     133    3.876    3.890    3.918
+wclk   u_chan2     133    3.902    3.916    3.944
+wclk   u_chan3     133    3.850    3.864    3.892
+wclk   all         578    3.844    3.890    4.098
+lclk   cdr_top    4518    3.848    3.959    4.078
+lclk   u_chan0    2070    3.851    3.964    3.999
+lclk   u_chan1    2070    3.842    3.955    3.990
+lclk   u_chan2    2070    3.843    3.956    3.990
+lclk   u_chan3    2070    3.780    3.893    3.928
+lclk   all       12798    3.780    3.948    4.078
+hclk   cdr_top     157    3.888    3.972    4.047
+hclk   u_chan0     175    3.960    3.965    3.968
+hclk   u_chan1     175    3.985    3.990    3.993
+hclk   u_chan2     175    4.006    4.012    4.014
+hclk   u_chan3     175    3.929    3.934    3.937
+hclk   all         857    3.888    3.975    4.047
 ====== ======== ====== ======== ======== ========
 
 At the forwarded clock ports:
@@ -57,6 +57,17 @@ At the forwarded clock ports:
 ========= ======== ======== ========
 Port      Clock       Early     Late
 ========= ======== ======== ========
-lclk_out  lclk_out    4.101    4.533
-hclk_out  hclk_out    3.985    4.405
+lclk_out  lclk_out    3.601    3.980
+hclk_out  hclk_out    3.578    3.954
 ========= ======== ======== ========
+
+Each forwarded clock at its pin against its clock's mean arrival at the
+registers and SRAMs of both levels, both midway between early and late, so
+that the derates cancel. The limit is 0.1 ns either way.
+
+========= ====== ======== ========= ========
+Port      Clock       Pin Registers   Offset
+========= ====== ======== ========= ========
+lclk_out  lclk      3.790     3.760   +0.030
+hclk_out  hclk      3.766     3.785   -0.019
+========= ====== ======== ========= ========

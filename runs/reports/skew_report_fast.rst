@@ -1,7 +1,7 @@
 Inter-clock skew at the crossing endpoints, fast corner
 =======================================================
 
-Commit f00a73b.
+Commit 604c3e1.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at fast_1p32V_m40C, with 5% derates early and late
@@ -16,20 +16,20 @@ register of that clock in its fan-in. The limit is 0.6 ns in either view.
 =========== =================== ====== ========== ==========
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
-hclk>lclk   one partition          352      0.107      0.097
-hclk>lclk   top>top                124      0.068      0.208
-hclk>wclk   top>top                  4      0.121      0.079
-lclk>hclk   one partition         1568      0.105      0.088
-lclk>hclk   top>top                368      0.211      0.086
-lclk>wclk   one partition            4      0.101      0.111
-lclk>wclk   top>top                 10      0.157      0.093
-wclk>hclk   one partition            4      0.148      0.103
-wclk>hclk   top>top                  3      0.127      0.129
-wclk>lclk   one partition         1416      0.147      0.119
-wclk>lclk   top>top                  3      0.093      0.172
+hclk>lclk   one partition          352      0.125      0.075
+hclk>lclk   top>top                124      0.131      0.101
+hclk>wclk   top>top                  4      0.126      0.113
+lclk>hclk   one partition         1568      0.077      0.104
+lclk>hclk   top>top                368      0.171      0.133
+lclk>wclk   one partition            4      0.102      0.056
+lclk>wclk   top>top                 10      0.144      0.110
+wclk>hclk   one partition            4      0.076      0.087
+wclk>hclk   top>top                  2      0.105      0.194
+wclk>lclk   one partition         1416      0.089      0.113
+wclk>lclk   top>top                  4      0.202      0.168
 =========== =================== ====== ========== ==========
 
-The worst crossing reads 0.211 ns, within the limit.
+The worst crossing reads 0.202 ns, within the limit.
 No crossing register pair at the levels top>partition, partition>top, partition>partition.
 
 Skew within each clock, on the same register pairs and in the same way:
@@ -37,17 +37,17 @@ Skew within each clock, on the same register pairs and in the same way:
 =========== =================== ====== ========== ==========
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
-hclk>hclk   one partition         7792      0.018      0.018
-hclk>hclk   partition>top          292      0.140      0.114
-hclk>hclk   top>partition          172      0.118      0.139
-hclk>hclk   top>top               2207      0.157      0.158
-lclk>lclk   one partition       448020      0.086      0.066
-lclk>lclk   partition>top         5684      0.062      0.228
-lclk>lclk   top>partition          268      0.195      0.060
-lclk>lclk   top>top              34063      0.224      0.219
-wclk>wclk   one partition         1884      0.036      0.033
-wclk>wclk   top>partition            4      0.159      0.064
-wclk>wclk   top>top                130      0.194      0.219
+hclk>hclk   one partition         7796      0.019      0.019
+hclk>hclk   partition>top          292      0.134      0.109
+hclk>hclk   top>partition          172      0.111      0.133
+hclk>hclk   top>top               2210      0.136      0.128
+lclk>lclk   one partition       448100      0.079      0.075
+lclk>lclk   partition>top         5684      0.080      0.131
+lclk>lclk   top>partition          268      0.126      0.089
+lclk>lclk   top>top              34048      0.207      0.207
+wclk>wclk   one partition         1868      0.028      0.037
+wclk>wclk   top>partition            4      0.127      0.046
+wclk>wclk   top>top                131      0.180      0.244
 =========== =================== ====== ========== ==========
 
 Enable registers against the clock pin of their own clock gate, which are not
@@ -56,5 +56,5 @@ held to the limit:
 =========== =================== ====== ========== ==========
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
-wclk>wclk   top>top                 12      1.050     -0.720
+wclk>wclk   top>top                 12      0.925     -0.615
 =========== =================== ====== ========== ==========

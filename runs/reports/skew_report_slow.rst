@@ -1,7 +1,7 @@
 Inter-clock skew at the crossing endpoints, slow corner
 =======================================================
 
-Commit f00a73b.
+Commit 604c3e1.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at slow_1p08V_125C, with 5% derates early and late
@@ -16,20 +16,20 @@ register of that clock in its fan-in. The limit is 0.6 ns in either view.
 =========== =================== ====== ========== ==========
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
-hclk>lclk   one partition          352      0.259      0.224
-hclk>lclk   top>top                124      0.192      0.367
-hclk>wclk   top>top                  4      0.287      0.170
-lclk>hclk   one partition         1568      0.225      0.234
-lclk>hclk   top>top                368      0.457      0.223
-lclk>wclk   one partition            4      0.153      0.414
-lclk>wclk   top>top                 10      0.351      0.217
-wclk>hclk   one partition            4      0.414      0.260
-wclk>hclk   top>top                  3      0.285      0.294
-wclk>lclk   one partition         1416      0.454      0.228
-wclk>lclk   top>top                  3      0.253      0.383
+hclk>lclk   one partition          352      0.273      0.192
+hclk>lclk   top>top                124      0.316      0.246
+hclk>wclk   top>top                  4      0.272      0.269
+lclk>hclk   one partition         1568      0.184      0.232
+lclk>hclk   top>top                368      0.317      0.297
+lclk>wclk   one partition            4      0.223      0.153
+lclk>wclk   top>top                 10      0.249      0.249
+wclk>hclk   one partition            4      0.123      0.255
+wclk>hclk   top>top                  2      0.224      0.376
+wclk>lclk   one partition         1416      0.178      0.286
+wclk>lclk   top>top                  4      0.397      0.350
 =========== =================== ====== ========== ==========
 
-The worst crossing reads 0.457 ns, within the limit.
+The worst crossing reads 0.397 ns, within the limit.
 No crossing register pair at the levels top>partition, partition>top, partition>partition.
 
 Skew within each clock, on the same register pairs and in the same way:
@@ -37,17 +37,17 @@ Skew within each clock, on the same register pairs and in the same way:
 =========== =================== ====== ========== ==========
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
-hclk>hclk   one partition         7792      0.038      0.038
-hclk>hclk   partition>top          292      0.314      0.252
-hclk>hclk   top>partition          172      0.252      0.316
-hclk>hclk   top>top               2207      0.384      0.330
-lclk>lclk   one partition       448020      0.222      0.157
-lclk>lclk   partition>top         5684      0.188      0.463
-lclk>lclk   top>partition          268      0.383      0.159
-lclk>lclk   top>top              34063      0.418      0.448
-wclk>wclk   one partition         1884      0.067      0.064
-wclk>wclk   top>partition            4      0.333      0.277
-wclk>wclk   top>top                130      0.423      0.458
+hclk>hclk   one partition         7796      0.035      0.034
+hclk>hclk   partition>top          292      0.268      0.258
+hclk>hclk   top>partition          172      0.255      0.271
+hclk>hclk   top>top               2210      0.298      0.299
+lclk>lclk   one partition       448100      0.205      0.170
+lclk>lclk   partition>top         5684      0.216      0.262
+lclk>lclk   top>partition          268      0.279      0.240
+lclk>lclk   top>top              34048      0.394      0.374
+wclk>wclk   one partition         1868      0.058      0.068
+wclk>wclk   top>partition            4      0.336      0.088
+wclk>wclk   top>top                131      0.347      0.478
 =========== =================== ====== ========== ==========
 
 Enable registers against the clock pin of their own clock gate, which are not
@@ -56,5 +56,5 @@ held to the limit:
 =========== =================== ====== ========== ==========
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
-wclk>wclk   top>top                 12      2.459     -1.673
+wclk>wclk   top>top                 12      2.170     -1.433
 =========== =================== ====== ========== ==========
