@@ -164,9 +164,9 @@ Not covered by this run
 -----------------------
 
 - The DRC ran without the kit's extra rules.
-- The router's own final check of the top reports two spacing faults between
-  the nets ``_00450_`` (Metal2) and ``_00455_`` (Metal4) and the abstract of
-  ``u_chan3`` at its north edge, which its rounds did not close ("2 violations
+- The router's own final check of the top reports two spacing faults where
+  the nets ``_00450_`` and ``_00455_`` land on the pins ``reg_rdata[25]``
+  (Metal2) and ``reg_rdata[30]`` (Metal4) of ``u_chan3``'s abstract, which its rounds did not close ("2 violations
   are left after 4 rounds"). Sign-off's routing and DRC checks pass there; the
   cause in the abstract is not yet found.
 - The scan shift simulation runs without delays and captures one pattern.

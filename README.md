@@ -71,9 +71,9 @@ plan):
   counter saturation harness reaches (about 2^28 compared half-words, too long
   for the testbench).
 - The router's own final check of the top reports two spacing faults where
-  nets `_00450_` (Metal2) and `_00455_` (Metal4) meet the abstract of
-  `u_chan3` at its north edge (x = 4,534 and 4,546 um), which its rounds did not
-  close. Sign-off's routing and DRC checks, the latter on the GDS with the
+  nets `_00450_` and `_00455_` land on the pins `reg_rdata[25]` (Metal2) and
+  `reg_rdata[30]` (Metal4) of `u_chan3`'s abstract, at its north edge, which its
+  rounds did not close. Sign-off's routing and DRC checks, the latter on the GDS with the
   partition's own layout merged in, find no fault there. The cause in the
   abstract is not yet found.
 - The top's 480 um strip is a choice from the global-route trials, not a
