@@ -167,8 +167,9 @@ Not covered by this run
 - The router's own final check of the top reports two spacing faults where
   the nets ``_00450_`` and ``_00455_`` land on the pins ``reg_rdata[25]``
   (Metal2) and ``reg_rdata[30]`` (Metal4) of ``u_chan3``'s abstract, which its rounds did not close ("2 violations
-  are left after 4 rounds"). Sign-off's routing and DRC checks pass there; the
-  cause in the abstract is not yet found.
+  are left after 4 rounds"). Sign-off's routing check reports no fault there,
+  and its DRC takes the partition as a macro, so no DRC has been seen to run on
+  the shapes of both levels together at that edge. The cause is not yet found.
 - The scan shift simulation runs without delays and captures one pattern.
 - The counter saturation harness runs outside sign-off's mutant check, so the
   top's survivor 2 stays counted there.

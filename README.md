@@ -73,9 +73,9 @@ plan):
 - The router's own final check of the top reports two spacing faults where
   nets `_00450_` and `_00455_` land on the pins `reg_rdata[25]` (Metal2) and
   `reg_rdata[30]` (Metal4) of `u_chan3`'s abstract, at its north edge, which its
-  rounds did not close. Sign-off's routing and DRC checks, the latter on the GDS with the
-  partition's own layout merged in, find no fault there. The cause in the
-  abstract is not yet found.
+  rounds did not close. Sign-off's routing check reports no fault there, and its
+  DRC takes the partition as a macro, so no DRC has been seen to run on the
+  shapes of both levels together at that edge. The cause is not yet found.
 - The top's 480 um strip is a choice from the global-route trials, not a
   derived minimum; no smaller strip was tried with the final band, density and
   layer settings.
