@@ -21,16 +21,16 @@ partition `cdr_chan` and for the top `cdr_top`, in the modes `func`, `shift`
 and `capture`, and every check of the project passed (`runs/release_3.rst`). The
 figures below are those of that run (chan-signoff-12, top-signoff-18 and
 flat-timing-10), whose layouts are byte for byte those of the runs that wrote
-`runs/signoff.csv` (chan-signoff-11, top-signoff-17). The RTL has been frozen since commit e9fb3d8. `runs/` holds the
-table of runs and a record of each run that decided something.
+`runs/signoff.csv` (chan-signoff-11, top-signoff-17). The RTL has been frozen
+since commit e9fb3d8. `runs/` holds the table of runs and a record of each run
+that decided something.
 
 | Release | Commit | What it brought |
 |---|---|---|
 | 1.0 | e6139d0 | Both levels signed off in `func` and `shift` on the 52% partition outline |
 | 1.1 | 604c3e1 | The capture mode; repair in all three modes and an ECO that changes only what extraction shows; a top that routes globally without overflow; the forwarded clocks balanced at their pins; tests for the surviving mutants; sign-off at the release bars |
 
-Release 1.0 builds from its own commit, but its sign-off lock check now reports
-the later limits of the capture mode, which it predates.
+Release 1.0 builds from its own commit; its limits predate the capture mode.
 
 | Target (specification) | Limit | Partition `cdr_chan` | Top `cdr_top` |
 |---|---|---|---|
