@@ -169,7 +169,12 @@ Not covered by this run
   (Metal2) and ``reg_rdata[30]`` (Metal4) of ``u_chan3``'s abstract, which its rounds did not close ("2 violations
   are left after 4 rounds"). Sign-off's routing check reports no fault there,
   and its DRC takes the partition as a macro, so no DRC has been seen to run on
-  the shapes of both levels together at that edge. The cause is not yet found.
+  the shapes of both levels together at that edge. The abstract is the likely
+  cause: its obstructions hold the partition's own wire into each pin (a
+  Metal2 rectangle up to 0.54 um into ``reg_rdata[25]``), which the router takes
+  as a foreign shape beside the top's wire on the pin, while in the layout both
+  are the same net. Trimming the obstructions at the pins needs a new abstract
+  and a new top layout, and was not done.
 - The scan shift simulation runs without delays and captures one pattern.
 - The counter saturation harness runs outside sign-off's mutant check, so the
   top's survivor 2 stays counted there.

@@ -75,7 +75,12 @@ plan):
   `reg_rdata[30]` (Metal4) of `u_chan3`'s abstract, at its north edge, which its
   rounds did not close. Sign-off's routing check reports no fault there, and its
   DRC takes the partition as a macro, so no DRC has been seen to run on the
-  shapes of both levels together at that edge. The cause is not yet found.
+  shapes of both levels together at that edge. The abstract is the likely
+  cause: its obstructions hold the partition's own wire into each pin (a
+  Metal2 rectangle up to 0.54 um into `reg_rdata[25]`), which the router takes
+  as a foreign shape beside the top's wire on the pin, while in the layout both
+  are the same net. Trimming the obstructions at the pins needs a new abstract
+  and a new top layout, and was not done.
 - The top's 480 um strip is a choice from the global-route trials, not a
   derived minimum; no smaller strip was tried with the final band, density and
   layer settings.
