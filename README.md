@@ -77,7 +77,7 @@ plan):
   DRC takes the partition as a macro, so no DRC has been seen to run on the
   shapes of both levels together at that edge. The abstract is the likely
   cause: its obstructions hold the partition's own wire into each pin (a
-  Metal2 rectangle up to 0.54 um into `reg_rdata[25]`), which the router takes
+  Metal2 rectangle reaching 0.46 um into `reg_rdata[25]`), which the router takes
   as a foreign shape beside the top's wire on the pin, while in the layout both
   are the same net. Trimming the obstructions at the pins needs a new abstract
   and a new top layout, and was not done.
