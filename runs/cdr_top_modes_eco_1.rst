@@ -1,5 +1,5 @@
 Repair in all three modes, and an ECO that follows extraction (top-modes-1 to top-modes-3)
-=========================================================================================
+==========================================================================================
 
 Release 1.0 left the top's ECO stage with work that belongs to the flow: it
 added buffers to the scan ports, to the fail log read data and to the scan
@@ -99,7 +99,7 @@ reads setup +0.920 ns and hold +0.104 ns in every mode in the flow's
 extraction.
 
 Integrated build and the tie-high tree
--------------------------------------
+--------------------------------------
 
 The first build at eight threads with every change of this release (the
 floorplan for a global route without overflow and the forwarded clocks'
