@@ -24,7 +24,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-# The partition is built on its own and enters as its placed view.
+# The partition is built on its own and enters as its placed view. Each fail
+# queue is kept whole, so that its read select stays inside it and only the
+# head record leaves. Flat, the select merged with the writer's channel select
+# and all eight entries of every queue ran to the writer.
+set_keep_hierarchy top_fail_queue
 read_rtl -top $top -blackbox cdr_chan {*}$rtl_files
 link_design $top
 
@@ -37,7 +41,7 @@ synthesize -effort medium
 
 # RESULTS
 file mkdir $out_dir/reports
-write_netlist $out_dir/synth.v
+write_netlist -flat -paths $out_dir/synth.v
 report_cell_usage > $out_dir/reports/synth_cells.txt
 report_design_area > $out_dir/reports/synth_area.txt
 report_checks -path_count 10 > $out_dir/reports/synth_checks.txt
