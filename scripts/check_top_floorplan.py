@@ -21,6 +21,7 @@ EDGES = {
              "hrdata*", "hreadyout", "hresp"],
     "west": ["div_rst_n", "wrst_n", "scan_in*", "scan_out*", "scan_en", "test_mode", "wclk"],
 }
+RECORD_PINS = ("fail_data", "fail_valid", "fail_ready")
 # wclk enters at the southwest corner: on the west edge, below the partitions' north edge.
 CORNER_PINS = ["wclk"]
 
@@ -132,6 +133,30 @@ def check(design, view, settings, report):
                  f"{len(macros)} macros, {band:.0f} um above each without rows"
                  + (f", {len(crossing)} rows inside: {'; '.join(crossing[:3])}" if crossing else ""))
 
+    # Each record queue fenced over its own partition's fail record pins, and
+    # nowhere outside that partition's span.
+    fail_pins = [box for pin, shapes in view["pins"].items() if pin.split("[")[0] in RECORD_PINS
+                 for _, box in shapes]
+    fail_span = (min(box[0] for box in fail_pins), max(box[2] for box in fail_pins)) if fail_pins else None
+    astray = []
+    for index, chan in enumerate(chans):
+        boxes = design["regions"].get(f"queue{index}", [])
+        if not boxes or not fail_span:
+            astray.append(f"queue{index} has no fence")
+            continue
+        outside = [box for box in boxes if box[0] < chan["x"] - TOLERANCE or box[2] > chan["x"] + width + TOLERANCE
+                   or box[1] < chan["y"] + height - TOLERANCE]
+        over_pins = any(box[0] <= chan["x"] + fail_span[0] + TOLERANCE and box[2] >= chan["x"] + fail_span[1] - TOLERANCE
+                        for box in boxes)
+        if outside:
+            astray.append(f"queue{index} fence reaches beyond {chan['name']}")
+        if not over_pins:
+            astray.append(f"queue{index} fence not over the fail record pins of {chan['name']}")
+    report.check("record queues over their partitions", len(chans) == PARTITIONS and not astray,
+                 (f"fail record pins {fail_span[0]:.2f} to {fail_span[1]:.2f} um from each partition's west edge"
+                  if fail_span else "no fail record pins in the abstract")
+                 + (f"; {'; '.join(astray[:3])}" if astray else ", each queue fenced over its own"))
+
     # Top pins on their planned edges.
     signal_pins = [pin for pin in design["pins"] if pin["use"] not in ("POWER", "GROUND")]
     misplaced, unplanned = [], []
@@ -166,6 +191,28 @@ def check(design, view, settings, report):
                  + (f"; supply wires on {', '.join(sorted(design['special_layers']))}" if design["special_layers"] else ""))
 
 
+def read_regions(text):
+    """Boxes of each region of the DEF, in microns."""
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.MULTILINE | re.DOTALL)
+    regions = {}
+    for match in re.finditer(r"^\s*- (\S+)((?:\s*\( -?\d+ -?\d+ \))+)", section.group(1) if section else "", re.MULTILINE):
+        points = [int(value) / units for value in re.findall(r"-?\d+", match.group(2))]
+        regions[match.group(1)] = [tuple(points[at:at + 4]) for at in range(0, len(points), 4)]
+    return regions
+
+
+def spoil_queue(text):
+    """A copy with the record queue of u_chan1 fenced over u_chan2 instead."""
+    section = re.search(r"^REGIONS \d+ ;.*?^END REGIONS", text, re.MULTILINE | re.DOTALL)
+    if not section:
+        return text
+    moved = re.sub(r"^(\s*- queue1 )(.*?);", lambda match: match.group(1) + re.sub(
+        r"\( (-?\d+) (-?\d+) \)", lambda point: f"( {int(point.group(1)) + 1140000} {point.group(2)} )",
+        match.group(2)) + ";", section.group(0), count=1, flags=re.MULTILINE | re.DOTALL)
+    return text.replace(section.group(0), moved)
+
+
 def spoil(text):
     """A copy with the low fail log macro moved east over u_chan1's north pins."""
     def move(match):
@@ -179,6 +226,8 @@ def main():
     parser.add_argument("--lef", required=True, help="abstract of the partition")
     parser.add_argument("--config", required=True, help="the flow's configuration (config.tcl)")
     parser.add_argument("--spoil", metavar="DEF", help="write a spoiled copy here and check that instead")
+    parser.add_argument("--spoil-queue", metavar="DEF",
+                        help="write a copy with a record queue fenced over the wrong partition, and check that")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -190,7 +239,15 @@ def main():
         text = spoiled
         Path(args.spoil).write_text(text)
         print(f"checking a spoiled copy, {args.spoil}")
+    if args.spoil_queue:
+        spoiled = spoil_queue(text)
+        if spoiled == text:
+            raise ValueError("no record queue fence to move in the DEF")
+        text = spoiled
+        Path(args.spoil_queue).write_text(text)
+        print(f"checking a spoiled copy, {args.spoil_queue}")
     design = read_def(text)
+    design["regions"] = read_regions(text)
     special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.MULTILINE | re.DOTALL)
     design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", special.group(1))) if special else set()
     report = Report()

@@ -54,7 +54,7 @@ step equiv-chan make equiv-chan FLOW_THREADS="$threads"
 # placed partition.
 placed_views=CHAN_VIEW_SOURCE=build/cdr_chan/place.odb
 step early-top make early-top-synth "$placed_views" FLOW_THREADS="$threads"
-step floorplan-check-top make check-floorplan-top check-floorplan-top-bad "$placed_views" FLOW_THREADS="$threads"
+step floorplan-check-top make check-floorplan-top check-floorplan-top-bad check-floorplan-top-bad-queue "$placed_views" FLOW_THREADS="$threads"
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -50,7 +50,7 @@ step scan-chan make scan-chan scan-chan-bad
 # TOP
 step build-top make gds-top pictures-top
 step signoff-top verdict top
-step floorplan-check-top make check-floorplan-top check-floorplan-top-bad
+step floorplan-check-top make check-floorplan-top check-floorplan-top-bad check-floorplan-top-bad-queue
 step scan-top make scan-top scan-top-bad
 
 # ACROSS THE HIERARCHY

@@ -90,3 +90,36 @@ proc extent {insts} {
         [um [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]] \
         [um [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]]
 }
+
+# FENCE MEMBERSHIP
+# Buffers, inverters and tie cells that the tree builder and repair add join no
+# fence, so the legaliser puts those that serve a fence's cells outside it, and
+# their wires cross the fence's edge by the hundred (the scan enable and clock
+# buffers of a record queue, top-grt-20). Before each legalisation such a cell
+# joins the group that holds all of its loads.
+proc join_load_groups {} {
+    set joined 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$::block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} continue
+            if {![regexp {^sg13g2_(buf|inv|dlygate|tie)} [[$inst getMaster] getName]]} continue
+            set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+            if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} continue
+            set net [[lindex $outputs 0] getNet]
+            if {[llength [$net getBTerms]]} continue
+            set groups {}
+            foreach load [input_loads $net] {
+                set group [[$load getInst] getGroup]
+                dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] 1
+            }
+            if {[dict size $groups] != 1 || [lindex [dict keys $groups] 0] eq ""} continue
+            [$::block findGroup [lindex [dict keys $groups] 0]] addInst $inst
+            incr joined
+            set changed 1
+        }
+    }
+    puts "cells joined to the fences of their loads: $joined"
+    return $joined
+}

@@ -24,7 +24,12 @@ set chan_pin_clear 820.0
 # took 83% of the rows over each pin segment and filled them to 18%, and the
 # record queues of u_chan1 and u_chan2 were placed up to 2 mm away.
 set fence_height 100.0
-set ahb_fence_height 50.0
+set ahb_fill 0.6
+# Each record queue is fenced over its own partition's fail record pins. Its
+# fence holds the queue's cells at queue_fill, which leaves room for the
+# repair and clock buffers that join it.
+set queue_fill 0.75
+set feed_clearance 10.0
 
 # GRID
 set rail_width 0.44

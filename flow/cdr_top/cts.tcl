@@ -222,6 +222,7 @@ foreach leaf $leaves {
         }
     }
 }
+join_load_groups
 detailed_placement
 
 # The tree builder makes the trees below the heads alone.
@@ -229,6 +230,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $top_nets -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers \
     -root_buf $cts_root_buffer -apply_ndr none {*}[tool_options clock_tree_synthesis]
 set_propagated_clock [all_clocks]
+join_load_groups
 detailed_placement
 estimate_parasitics -placement
 report_tree $flow_corners
@@ -262,6 +264,7 @@ report_modes
 repair_design -slew_margin 10 -cap_margin 15 {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_load_groups
 detailed_placement
 check_placement
 global_connect

@@ -6,6 +6,7 @@ source $::env(PNR_HOOKS)
 set flow_corners {slow fast}
 read_corner_libraries $flow_corners
 read_db $build_dir/route.odb
+source flow/cdr_top/cells.tcl
 set ::clock_tree_built 1
 set_mode func
 read_sdc constraints/cdr_top_func.sdc
@@ -79,11 +80,13 @@ if {[tcl::mathop::+ {*}[dict values $faults]] > 0} {
     if {[dict get $faults hold]} {
         repair_timing -hold -hold_margin [expr {2 * $eco_hold_guard}]
     }
+    join_load_groups
     detailed_placement
     global_route -end_incremental
     detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
     for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
         repair_antennas $antenna_diode -ratio_margin 15
+        join_load_groups
         detailed_placement
         detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
     }

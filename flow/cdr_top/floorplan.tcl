@@ -245,17 +245,84 @@ foreach chan $chans x $chan_west index {0 1 2 3} {
     puts [format "fence channel%d: %d cells over %.2f to %.2f" $index [llength $members] $west $east]
 }
 
+# FEED CORRIDORS
+# Each feed slice's data comes in at the north edge straight over its
+# partition's feed pins and runs down to its fence. No other fence covers the
+# feed pins' span up to feed_clearance east of the last one, so that the feed's
+# port buffers and gates stand in that corridor. Fences over it pushed them
+# out over the fail log macro and past the AHB fence, and their wires
+# overflowed the fences' west edges (top-grt-21, top-grt-28).
+set feed_east 0.0
+foreach mterm [$chan_master getMTerms] {
+    if {[regexp {^feed_} [$mterm getName]]} {
+        set feed_east [expr {max($feed_east, [lindex [pin_centre $chan_master [$mterm getName]] 0])}]
+    }
+}
+set corridor_east [expr {$feed_east + $feed_clearance}]
+
+# AHB
 # The AHB slave and the global registers are fenced in at the east end, along
-# the north edge of the core and next to the AHB pins.
-set ahb_west [expr {[lindex $chan_west 3] + $chan_pin_clear}]
-set ahb_south [expr {[um [$core yMax]] - $ahb_fence_height}]
+# the north edge of the core and next to the AHB pins, east of u_chan3's feed
+# corridor. The fence is as high as its cells need at ahb_fill.
+set ahb_west [expr {[lindex $chan_west 3] + $corridor_east}]
+set members [fence_members {u_ahb.*} $drivers]
+set area 0.0
+foreach inst $members {
+    set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+}
+set ahb_south [expr {[um [$core yMax]] - $area / $ahb_fill / ([um [$core xMax]] - $ahb_west)}]
 set region [odb::dbRegion_create $block ahb]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region [dbu $ahb_west] [dbu $ahb_south] [$core xMax] [$core yMax]
 set group [odb::dbGroup_create $region ahb]
-set members [fence_members {u_ahb.*} $drivers]
 foreach inst $members { $group addInst $inst }
-puts [format "fence ahb: %d cells east of %.2f and north of %.2f" [llength $members] $ahb_west $ahb_south]
+puts [format "fence ahb: %d cells, %.0f um2, east of %.2f and north of %.2f" [llength $members] $area $ahb_west $ahb_south]
+
+# RECORD QUEUES
+# Each record queue is fenced over its own partition's fail record pins, north
+# of the feed slice fence, in a column from the feed corridor to the
+# partition's east edge and up to the core's north edge, or to the AHB fence
+# over u_chan3. The fence's area is the queue's cell area at queue_fill. What
+# the column lacks is added west of the corridor, over u_chan1 and u_chan2
+# north of the band without rows.
+set queue_south [expr {$strip_south + $fence_height}]
+set core_north [um [$core yMax]]
+set band_top [expr {$log_north + $log_channel}]
+foreach chan $chans x $chan_west index {0 1 2 3} {
+    set members {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[string match "u_queue$index.*" [$inst getName]]} {
+            lappend members $inst
+            set master [$inst getMaster]
+            set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    set need [expr {$area / $queue_fill}]
+    set east [expr {$x + $chan_width}]
+    set north [expr {$index == 3 ? $ahb_south : $core_north}]
+    set column_west [expr {$x + $corridor_east}]
+    set column [expr {($east - $column_west) * ($north - $queue_south)}]
+    set boxes [list [list $column_west $queue_south $east $north]]
+    if {$need > $column} {
+        set extension_south [expr {$index == 1 || $index == 2 ? $band_top : $queue_south}]
+        set extension_east [expr {$x + $chan_pin_clear}]
+        set extension [expr {($need - $column) / ($core_north - $extension_south)}]
+        if {$extension_east - $extension < $x} { error "queue$index needs a taller strip for [format %.0f $need] um2" }
+        lappend boxes [list [expr {$extension_east - $extension}] $extension_south $extension_east $core_north]
+    }
+    set region [odb::dbRegion_create $block "queue$index"]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+        lassign $box west south box_east box_north
+        odb::dbBox_create $region [dbu $west] [dbu $south] [dbu $box_east] [dbu $box_north]
+    }
+    set group [odb::dbGroup_create $region "queue$index"]
+    foreach inst $members { $group addInst $inst }
+    puts [format "fence queue%d: %d cells, %.0f um2, fence %.0f um2 in %s" $index [llength $members] $area $need \
+        [join [lmap box $boxes {format "(%.2f %.2f %.2f %.2f)" {*}$box}] " "]]
+}
+
 
 # PINS
 # Each top pin lies straight across the margin or strip from the partition pin

@@ -41,6 +41,7 @@ foreach chan [$block getInsts] {
     }
 }
 global_connect
+join_load_groups
 detailed_placement
 puts "partition antennas: $diodes diodes"
 
@@ -94,6 +95,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_design -slew_margin 10 -cap_margin 15 {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_load_groups
 detailed_placement
 global_route -end_incremental
 

@@ -108,6 +108,8 @@ repair_design -slew_margin 10 -cap_margin 15 -max_wire_length $max_wire_length {
 repair_timing -setup
 
 # DETAILED PLACEMENT
+source flow/cdr_top/cells.tcl
+join_load_groups
 detailed_placement
 optimize_mirroring
 check_placement

@@ -6,6 +6,7 @@ set build_dir $::env(TOP_BUILD)
 set flow_corners {slow fast}
 read_corner_libraries $flow_corners
 read_db $build_dir/grt.odb
+source flow/cdr_top/cells.tcl
 set ::clock_tree_built 1
 set_mode func
 read_sdc constraints/cdr_top_func.sdc
@@ -33,6 +34,7 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt \
 # until the check is clean, three at most.
 for {set round 0} {$round < 3} {incr round} {
     repair_antennas $antenna_diode -ratio_margin 15
+    join_load_groups
     detailed_placement
     detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
     if {[check_antennas] == 0} break

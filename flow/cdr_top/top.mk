@@ -1,5 +1,6 @@
 .PHONY: views-top synth-top floorplan-top pdn-top place-top cts-top grt-top route-top final-top gds-top \
-    pictures-top signoff-top early-top check-floorplan-top check-floorplan-top-bad clean-top
+    pictures-top signoff-top early-top check-floorplan-top check-floorplan-top-bad check-floorplan-top-bad-queue \
+    clean-top
 
 TOP_BUILD ?= build/cdr_top
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
@@ -115,7 +116,8 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sums
 	    > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/gds.log; exit 1; }
 
 # PICTURES
-pictures-top: doc/figures/cdr_top_placed.png doc/figures/cdr_top_routed.png
+pictures-top: doc/figures/cdr_top_placed.png doc/figures/cdr_top_routed.png doc/figures/cdr_top_strip_placed.png \
+    doc/figures/cdr_top_strip_routed.png
 
 doc/figures/cdr_top_placed.png: $(TOP_BUILD)/place.def $(TOP_FLOW)/picture.tcl
 	@mkdir -p doc/figures
@@ -126,6 +128,29 @@ doc/figures/cdr_top_routed.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
 	@mkdir -p doc/figures
 	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(LAYOUT_VIEWER) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_routed.log 2>&1
+
+# The north strip alone, from 20 um below the partitions' north edge to the die
+# edge at 0.5 um a pixel, cut at the channel nearest the middle into a west and
+# an east slice stacked one above the other. The record queues' cells are
+# orange, green, purple and blue (u_queue0 to u_queue3), other cells that a
+# fence holds are brown and the remaining cells grey. Each fence is outlined
+# over a light tint, in a dark shade of its queue's colour or else in dark blue.
+# Rows are beige and areas without rows white. The fail log macros are slate
+# with their signal pins in yellow, and the partitions light grey under a black
+# north edge, with their fail record pins in their queue's colour. Ports are
+# black marks on the die edge. The routed picture lays the signal wires over the
+# cells in translucent dark blue, darker where layers cross, and the clock nets
+# in red. Supply nets and fill cells are left out.
+STRIP_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(TOP_VIEWS)/cdr_chan.lef
+
+doc/figures/cdr_top_strip_placed.png: $(TOP_BUILD)/place.def scripts/strip_picture.py
+	@mkdir -p doc/figures
+	python3 scripts/strip_picture.py --def $(TOP_BUILD)/place.def $(addprefix --lef ,$(STRIP_LEFS)) --out $@
+
+doc/figures/cdr_top_strip_routed.png: $(TOP_BUILD)/final.def scripts/strip_picture.py
+	@mkdir -p doc/figures
+	python3 scripts/strip_picture.py --def $(TOP_BUILD)/final.def $(addprefix --lef ,$(STRIP_LEFS)) --out $@
 
 # SIGN-OFF
 signoff-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
@@ -153,6 +178,18 @@ check-floorplan-top-bad: $(TOP_BUILD)/floorplan.odb
 	    if [ $$status -eq 1 ] && grep -q '^FAIL  macro halos clear of partition pins' \
 	        $(TOP_BUILD)/reports/check_floorplan_spoiled.txt; \
 	    then echo "spoiled floorplan failed as it must"; else echo "spoiled floorplan was not caught"; exit 1; fi
+
+# The same check on a copy with the record queue of u_chan1 fenced over u_chan2,
+# which must fail on that item alone.
+check-floorplan-top-bad-queue: $(TOP_BUILD)/floorplan.odb
+	@mkdir -p $(TOP_BUILD)/reports
+	python3 scripts/check_top_floorplan.py --def $(TOP_BUILD)/floorplan.def --lef $(TOP_VIEWS)/cdr_chan.lef \
+	    --config $(TOP_FLOW)/config.tcl --spoil-queue $(TOP_BUILD)/floorplan_spoiled_queue.def \
+	    > $(TOP_BUILD)/reports/check_floorplan_spoiled_queue.txt; \
+	    status=$$?; cat $(TOP_BUILD)/reports/check_floorplan_spoiled_queue.txt; \
+	    if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $(TOP_BUILD)/reports/check_floorplan_spoiled_queue.txt) -eq 1 ] \
+	        && grep -q '^FAIL  record queues over their partitions' $(TOP_BUILD)/reports/check_floorplan_spoiled_queue.txt; \
+	    then echo "spoiled queue fence failed as it must"; else echo "spoiled queue fence was not caught"; exit 1; fi
 
 clean-top:
 	rm -rf $(TOP_BUILD)
