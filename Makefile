@@ -111,7 +111,7 @@ $(CHAN_BUILD)/gds.sums: FORCE
 
 $(CHAN_BUILD)/views/views.sums: FORCE
 	$(call content_sums,$(CHAN_BUILD)/route.def $(CHAN_SETUP) $(CHAN_SDC) $(CHAN_FLOW)/views.tcl \
-	    $(CHAN_FLOW)/abstract_antennas.tcl)
+	    $(CHAN_FLOW)/abstract_antennas.tcl flow/common/trim_obstructions.py)
 
 $(CHAN_BUILD)/final.sums: $(CHAN_BUILD)/route.odb
 $(CHAN_BUILD)/gds.sums: $(CHAN_BUILD)/final.def

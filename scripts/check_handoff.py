@@ -224,7 +224,79 @@ def check_lef(report, views, lef_session, ports):
         used.append("TopMetal1 obstruction over the partition's supply pins")
     report.check("lef chip layers free", not used and bool(lef["obstruction_layers"]),
                  f"found {', '.join(used)}" if used else detail)
+
+    problems, detail = obstruction_clearance(views.lef)
+    report.check("lef obstructions clear of pins", not problems,
+                 f"{len(problems)} faults: {'; '.join(problems[:3])}" if problems else detail)
     return lef
+
+
+def layer_spacings():
+    """Minimum spacing of each routing layer of the technology LEF, in um."""
+    text = (PLATFORM / "lef" / "sg13g2_tech.lef").read_text()
+    spacings = {}
+    for name, body in re.findall(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1\s*$", text, re.M | re.S):
+        values = [float(value) for value in re.findall(r"^\s*SPACING\s+([\d.]+)", body, re.M)]
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+([^;]*);", body)
+        if table:
+            for row in re.findall(r"WIDTH\s+[\d.]+((?:\s+[\d.]+)+)", table.group(1)):
+                values += [float(value) for value in row.split()]
+        if re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M) and values:
+            spacings[name] = min(values)
+    return spacings
+
+
+def obstruction_clearance(path):
+    """Pin shapes that an obstruction on their layer overlaps, touches or comes within spacing of."""
+    pins = {}
+    obstructions = {}
+    pin = None
+    in_obstruction = False
+    layer = None
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if re.match(r"^  PIN\s", line):
+            pin = words[1]
+        elif pin and re.match(r"^  END\s", line):
+            pin = None
+        elif re.match(r"^\s*OBS\s*$", line):
+            in_obstruction = True
+        elif in_obstruction and re.match(r"^\s*END\s*$", line):
+            in_obstruction = False
+        elif words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] in (["RECT"], ["POLYGON"]) and (pin or in_obstruction):
+            numbers = [round(float(word) * 1000) for word in words if re.match(r"^-?[\d.]+$", word)]
+            if words[1] == "MASK":
+                numbers = numbers[1:]
+            shape = db.Polygon([db.Point(x, y) for x, y in zip(numbers[0::2], numbers[1::2])])
+            if words[0] == "RECT":
+                shape = db.Polygon(db.Box(*numbers[:4]))
+            if in_obstruction:
+                obstructions.setdefault(layer, []).append(shape)
+            else:
+                pins.setdefault(layer, []).append((pin, shape))
+    spacings = layer_spacings()
+    problems = []
+    checked = 0
+    for layer, shapes in sorted(pins.items()):
+        if layer not in spacings:
+            problems.append(f"no spacing for {layer} in the technology LEF")
+            continue
+        spacing = round(spacings[layer] * 1000)
+        reach = db.Region([shape for _, shape in shapes]).sized(spacing)
+        blocked = db.Region(obstructions.get(layer, [])).interacting(reach)
+        for name, shape in shapes:
+            checked += 1
+            single = db.Region(shape)
+            close = blocked.interacting(single).count() + single.separation_check(blocked, spacing).count()
+            if close:
+                problems.append(f"{name} on {layer}")
+    if not checked:
+        problems.append("no pin shape read")
+    detail = (f"{checked} pin shapes, none within spacing of an obstruction on their layer"
+              f" ({', '.join(f'{layer} {spacings[layer]:g} um' for layer in sorted(pins) if layer in spacings)})")
+    return problems, detail
 
 
 # GDS
@@ -441,6 +513,15 @@ def spoil(views, folder):
     match = re.search(r"^(\s*OBS\s*\n)", text, re.M)
     abstract.write_text(text[:match.end()] + "    LAYER TopMetal2 ;\n     RECT  10 10 20 20 ;\n" + text[match.end():])
     spoiled["lef"] = (abstract, "lef chip layers free", "TopMetal2 obstruction added")
+
+    crowded = folder / f"{level}_obstruction.lef"
+    text = views.lef.read_text()
+    pin = re.search(r"^  PIN (\S+)\n(?:(?!^  END ).)*?^\s+LAYER (\S+) ;\n\s+RECT\s+([^;]*);", text, re.M | re.S)
+    match = re.search(r"^(\s*OBS\s*\n)", text, re.M)
+    crowded.write_text(text[:match.end()] + f"    LAYER {pin.group(2)} ;\n     RECT  {pin.group(3).strip()} ;\n"
+                       + text[match.end():])
+    spoiled["obstruction"] = (crowded, "lef obstructions clear of pins",
+                              f"obstruction over pin {pin.group(1)} on {pin.group(2)}")
 
     layout = db.Layout()
     layout.read(str(views.gds))
@@ -665,7 +746,7 @@ def run_checks(views, out, arguments, kind=None):
         report.check("views present", False, f"missing: {' '.join(missing)}")
         return report
     needs = {None: {"sta", "compare", "lef", "pg", "gds"}, "liberty": {"sta"}, "netlist": {"sta", "pg"},
-             "spef": {"sta"}, "sdc": {"sta"}, "lef": {"sta", "lef"}, "gds": {"gds"},
+             "spef": {"sta"}, "sdc": {"sta"}, "lef": {"sta", "lef"}, "obstruction": {"sta", "lef"}, "gds": {"gds"},
              "timing": {"sta", "compare"}, "capture": {"sta"}}[kind]
     # The capture SDC is read at the fast corner only.
     corners = CORNERS if kind is None else ["fast" if kind == "capture" else "slow"]
@@ -746,6 +827,8 @@ def with_file(views, kind, path):
         copy.sdc = dict(views.sdc, func=path)
     elif kind == "capture":
         copy.sdc = dict(views.sdc, capture=path)
+    elif kind == "obstruction":
+        copy.lef = path
     else:
         setattr(copy, kind, path)
     return copy
@@ -781,7 +864,7 @@ def main():
         print(f"=== {kind}: {fault} ({path})")
         report = run_checks(with_file(views, kind, path), out / kind, arguments, kind)
         summary.check(f"spoiled {kind} caught", report.failed(item), f"{item}: {fault}")
-    expected = 8 if views.level == "cdr_top" else 7
+    expected = 9 if views.level == "cdr_top" else 8
     if len(spoiled) != expected:
         summary.check("every kind spoiled", False, f"only {' '.join(spoiled)}")
     failed = sum(1 for _, passed in summary.items if not passed)

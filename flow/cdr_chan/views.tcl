@@ -43,30 +43,13 @@ write_timing_model -library_name cdr_chan_$cell_corner($corner) -cell_name cdr_c
 # LAYOUT VIEW
 # The partition's supply pins are its TopMetal1 straps, and it has no other
 # wire on that layer. The abstract keeps no TopMetal1 obstruction, so that
-# the top's straps can land on the pins.
+# the top's straps can land on the pins, and every other obstruction stops
+# one spacing short of the pins on its layer.
 if {$corner eq "slow"} {
     set view $view_dir/cdr_chan.lef
     write_abstract_lef $view
-    set source [open $view]
-    set lines [split [read $source] "\n"]
-    close $source
-    set target [open $view w]
-    set in_obstruction 0
-    set drop 0
-    foreach line $lines {
-        if {[regexp {^\s*OBS\s*$} $line]} {
-            set in_obstruction 1
-        } elseif {[regexp {^\s*END\s*$} $line]} {
-            set in_obstruction 0
-            set drop 0
-        } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-            set drop [expr {$in_obstruction && $layer eq $strap_layer}]
-        }
-        if {!$drop} {
-            puts $target $line
-        }
-    }
-    close $target
+    puts [exec python3 flow/common/trim_obstructions.py --lef $view \
+        --tech $platform_dir/lef/sg13g2_tech.lef --drop-layer $strap_layer]
 
     source flow/cdr_chan/abstract_antennas.tcl
     annotate_abstract_antennas $view

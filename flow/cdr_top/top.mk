@@ -26,7 +26,7 @@ views-top: $(TOP_VIEW_FILES)
 
 $(TOP_VIEWS)/views.sums: FORCE
 	$(call content_sums,$(CHAN_VIEW_SOURCE) $(CHAN_SDC) $(TOP_FLOW)/views.tcl flow/cdr_chan/abstract_antennas.tcl \
-	    $(TOP_SETUP))
+	    flow/common/trim_obstructions.py $(TOP_SETUP))
 
 $(TOP_VIEWS)/cdr_chan_%.lib: $(TOP_VIEWS)/views.sums
 	@mkdir -p $(TOP_BUILD)/logs
@@ -61,20 +61,26 @@ $(TOP_BUILD)/floorplan.sums: FORCE
 	$(call content_sums,$(TOP_BUILD)/synth.v $(TOP_VIEWS)/cdr_chan.lef $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/floorplan.tcl \
 	    flow/scan/scan_replace.tcl)
 
+# Each database carries the partition's abstract as the floorplan read it,
+# and a DEF does not show its obstructions, so every later stage also sums the
+# abstract itself.
+TOP_ABSTRACT := $(TOP_VIEWS)/cdr_chan.lef
+
 $(TOP_BUILD)/pdn.sums: FORCE
-	$(call content_sums,$(TOP_BUILD)/floorplan.def $(TOP_SETUP) $(TOP_FLOW)/pdn.tcl)
+	$(call content_sums,$(TOP_BUILD)/floorplan.def $(TOP_ABSTRACT) $(TOP_SETUP) $(TOP_FLOW)/pdn.tcl)
 
 $(TOP_BUILD)/place.sums: FORCE
-	$(call content_sums,$(TOP_BUILD)/pdn.def $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/place.tcl flow/scan/scan_stitch.tcl)
+	$(call content_sums,$(TOP_BUILD)/pdn.def $(TOP_ABSTRACT) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/place.tcl \
+	    flow/scan/scan_stitch.tcl)
 
 $(TOP_BUILD)/cts.sums: FORCE
-	$(call content_sums,$(TOP_BUILD)/place.def $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(TOP_LAYOUT))
+	$(call content_sums,$(TOP_BUILD)/place.def $(TOP_ABSTRACT) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(TOP_LAYOUT))
 
 $(TOP_BUILD)/grt.sums: FORCE
-	$(call content_sums,$(TOP_BUILD)/cts.def $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/grt.tcl $(TOP_LAYOUT))
+	$(call content_sums,$(TOP_BUILD)/cts.def $(TOP_ABSTRACT) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/grt.tcl $(TOP_LAYOUT))
 
 $(TOP_BUILD)/route.sums: FORCE
-	$(call content_sums,$(TOP_BUILD)/grt.def $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/route.tcl $(TOP_LAYOUT))
+	$(call content_sums,$(TOP_BUILD)/grt.def $(TOP_ABSTRACT) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/route.tcl $(TOP_LAYOUT))
 
 $(TOP_BUILD)/floorplan.sums: $(TOP_BUILD)/synth.v $(TOP_VIEW_FILES)
 $(TOP_BUILD)/pdn.sums: $(TOP_BUILD)/floorplan.odb
@@ -85,7 +91,7 @@ $(TOP_BUILD)/route.sums: $(TOP_BUILD)/grt.odb
 
 # The antenna repair on the routed wires is a stage of its own after routing.
 $(TOP_BUILD)/eco.sums: FORCE
-	$(call content_sums,$(TOP_BUILD)/route.def $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_LAYOUT))
+	$(call content_sums,$(TOP_BUILD)/route.def $(TOP_ABSTRACT) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_LAYOUT))
 
 $(TOP_BUILD)/eco.sums: $(TOP_BUILD)/route.odb
 

@@ -63,30 +63,13 @@ write_timing_model -library_name cdr_chan_$corner -cell_name cdr_chan [file join
 # LAYOUT VIEW
 # The partition holds nothing but its supply straps on TopMetal1, and those are
 # its pins. The view keeps no obstruction on that layer, so that the top's straps
-# can land on the pins.
+# can land on the pins, and every other obstruction stops one spacing short of
+# the pins on its layer.
 if {$corner eq "slow"} {
     set view [file join $out cdr_chan.lef]
     write_abstract_lef $view
-    set source [open $view]
-    set lines [split [read $source] "\n"]
-    close $source
-    set target [open $view w]
-    set in_obs 0
-    set skip 0
-    foreach line $lines {
-        if {[regexp {^\s*OBS\s*$} $line]} {
-            set in_obs 1
-        } elseif {[regexp {^\s*END\s*$} $line]} {
-            set in_obs 0
-            set skip 0
-        } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-            set skip [expr {$in_obs && $layer eq "TopMetal1"}]
-        }
-        if {!$skip} {
-            puts $target $line
-        }
-    }
-    close $target
+    puts [exec python3 flow/common/trim_obstructions.py --lef $view \
+        --tech $platform_dir/lef/sg13g2_tech.lef --drop-layer TopMetal1]
 
     source flow/cdr_chan/abstract_antennas.tcl
     annotate_abstract_antennas $view

@@ -92,7 +92,8 @@ $(TOP_HANDOFF_WORK)/layout.sums: FORCE
 
 $(TOP_HANDOFF_WORK)/views.sums: FORCE
 	$(call handoff_sums,$(TOP_BUILD)/eco.odb $(TOP_VIEW_FILES) $(TOP_SIGNOFF_SPEF) $(TOP_SDC) $(TOP_SETUP) \
-	    flow/handoff/top_views.tcl flow/handoff/merge_output_arcs.py flow/cdr_chan/abstract_antennas.tcl)
+	    flow/handoff/top_views.tcl flow/handoff/merge_output_arcs.py flow/cdr_chan/abstract_antennas.tcl \
+	    flow/common/trim_obstructions.py)
 
 $(TOP_HANDOFF_WORK)/netlist.sums: FORCE
 	$(call handoff_sums,$(TOP_BUILD)/eco.odb flow/handoff/netlist.tcl)
@@ -153,9 +154,10 @@ handoff-check: handoff
 # good copies of the others: a pin renamed in the slow Liberty, an instance
 # dropped from the netlist, a loaded net dropped from the slow SPEF, a port
 # misnamed in the functional SDC, scan_en held high in the capture SDC, a
-# TopMetal2 obstruction in the LEF, an SRAM cell deleted from the GDS and, at
-# the top, one setup table of the slow Liberty raised by 100 ps. The script exits 0 only if every spoiled view
-# failed its own check (1 if one passed, 2 if it could not run).
+# TopMetal2 obstruction in the LEF, an obstruction over a pin in another copy
+# of the LEF, an SRAM cell deleted from the GDS and, at the top, one setup
+# table of the slow Liberty raised by 100 ps. The script exits 0 only if every
+# spoiled view failed its own check (1 if one passed, 2 if it could not run).
 handoff-check-bad: handoff
 	@status=0; \
 	$(HANDOFF_CHECK) --level cdr_chan --views $(CHAN_HANDOFF) --out $(HANDOFF)/check_spoiled/cdr_chan --spoil \

@@ -45,10 +45,12 @@ write_timing_model -library_name cdr_top_$corner -cell_name cdr_top $work_dir/cd
 
 # LAYOUT VIEW
 # The block routes up to TopMetal1, so the abstract obstructs nothing above
-# it and TopMetal2 stays free for the chip.
+# it and TopMetal2 stays free for the chip. Obstructions stop one spacing
+# short of the pins on their layer, as in the partition's abstract.
 if {$corner eq "slow"} {
     set view $out_dir/cdr_top.lef
     write_abstract_lef $view
+    puts [exec python3 flow/common/trim_obstructions.py --lef $view --tech $platform_dir/lef/sg13g2_tech.lef]
 
     # The pins' gate and diffusion areas are checked against the database, as
     # for the partition's abstract.

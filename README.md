@@ -70,17 +70,21 @@ plan):
   argument), and the top's compare counter saturation bit, which only the
   counter saturation harness reaches (about 2^28 compared half-words, too long
   for the testbench).
-- The router's own final check of the top reports two spacing faults where
+- The router's own final check of the top ended with two spacing faults where
   nets `_00450_` and `_00455_` land on the pins `reg_rdata[25]` (Metal2) and
-  `reg_rdata[30]` (Metal4) of `u_chan3`'s abstract, at its north edge, which its
-  rounds did not close. Sign-off's routing check reports no fault there, and its
-  DRC takes the partition as a macro, so no DRC has been seen to run on the
-  shapes of both levels together at that edge. The abstract is the likely
-  cause: its obstructions hold the partition's own wire into each pin (a
-  Metal2 rectangle reaching 0.46 um into `reg_rdata[25]`), which the router takes
-  as a foreign shape beside the top's wire on the pin, while in the layout both
-  are the same net. Trimming the obstructions at the pins needs a new abstract
-  and a new top layout, and was not done.
+  `reg_rdata[30]` (Metal4) of `u_chan3`'s abstract, at its north edge. The
+  abstract's obstructions held the partition's own wire into each pin (a Metal2
+  rectangle reaching 0.46 um into `reg_rdata[25]`), which the router took as a
+  foreign shape beside the top's wire on the pin. Both abstracts, the
+  partition's view and the top's hand-off LEF, now stop every obstruction one
+  minimum spacing short of each pin on its layer, and the hand-off check fails
+  an abstract that does not. A route of the top on the trimmed abstract ended
+  the router's final check with no violation, and the final confirmation comes
+  with the next top layout. Sign-off's routing check reported no fault there.
+  Its DRC treats the partition as a macro of our own, whose inside counts as
+  checked by the partition's own run that passed DRC and LVS on the same GDS,
+  and checks the top's shapes against the partition's metal for spacing and
+  shorts, as it does for the kit's SRAMs.
 - The top's 480 um strip is a choice from the global-route trials, not a
   derived minimum; no smaller strip was tried with the final band, density and
   layer settings.
@@ -140,7 +144,7 @@ hand-off targets never run a layout stage or the sign-off command.
 | View | Files (top) | What it is |
 |---|---|---|
 | GDS | `cdr_top.gds` | The top's final GDS, with the four partitions' and the SRAMs' own layout merged in |
-| LEF | `cdr_top.lef` | Abstract of the routed top: outline, pins with their layers and antenna data, obstructions up to TopMetal1, nothing on TopMetal2 |
+| LEF | `cdr_top.lef` | Abstract of the routed top: outline, pins with their layers and antenna data, obstructions up to TopMetal1 that stop one minimum spacing short of the pins on their layer, nothing on TopMetal2 |
 | Liberty | `cdr_top_slow.lib`, `_typ.lib`, `_fast.lib` | Timing model of the routed top, written in one session per corner on that corner's sign-off parasitics |
 | Netlist | `cdr_top.v`, `cdr_top.pg.v` | Routed netlist without and with supply pins, fill cells left out |
 | SPEF | `cdr_top_slow.spef`, `_typ.spef`, `_fast.spef` | The sign-off run's extraction: maximum RC at slow, nominal at typical, minimum RC at fast |
@@ -161,11 +165,13 @@ release record (`runs/release_3.rst`) holds excerpts of them.
 netlist, SPEF and SDC, and fails on any warning, on a port without its
 Liberty pin, on a loaded net without parasitics and on a missing port budget.
 OpenROAD reads each LEF with the technology LEF and links the netlist with
-supply pins on the LEF views. KLayout reads each GDS and looks for the top
-cell, the partitions `u_chan0` to `u_chan3`, the 14 SRAMs and any shape on
-TopMetal2. The check also times the routed top from its hand-off netlist,
+supply pins on the LEF views. No obstruction of either LEF may overlap a pin
+shape on its layer or come within that layer's minimum spacing of it. KLayout
+reads each GDS and looks for the top cell, the partitions `u_chan0` to
+`u_chan3`, the 14 SRAMs and any shape on TopMetal2. The check also times the routed top from its hand-off netlist,
 SPEF and SDC, and holds the slow Liberty's setup, hold and output figures at
 every port to it within 50 ps. `make handoff-check-bad` runs the same checks
-on spoiled copies, one kind of view at a time, and passes only if each
-spoiled view fails. The reports are written to `build/handoff/check/` and
+on spoiled copies, one kind of view at a time (the LEF twice: once with a
+TopMetal2 obstruction, once with an obstruction over a pin), and passes only if
+each spoiled view fails. The reports are written to `build/handoff/check/` and
 `build/handoff/check_spoiled/`.
