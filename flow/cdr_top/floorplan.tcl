@@ -251,7 +251,7 @@ foreach chan $chans x $chan_west index {0 1 2 3} {
 # feed pins' span up to feed_clearance east of the last one, so that the feed's
 # port buffers and gates stand in that corridor. Fences over it pushed them
 # out over the fail log macro and past the AHB fence, and their wires
-# overflowed the fences' west edges (top-grt-21, top-grt-28).
+# overflowed the fences' west edges (top-grt-24, top-grt-33).
 set feed_east 0.0
 foreach mterm [$chan_master getMTerms] {
     if {[regexp {^feed_} [$mterm getName]]} {

@@ -61,6 +61,44 @@ add_pdn_connect -grid sram -layers [list Metal5 $strap_layer]
 
 pdngen
 
+# VIA STACK THINNING
+# Every rail met every strap of its net with a via stack from Metal1 up, one
+# every 7.56 um under each strap, and each took 3 of the 22 east-west tracks of
+# a gcell. In the fenced rows of the strip the last single tracks over capacity
+# at global route all lay in gcells under a strap (top-grt-51 to top-grt-58).
+# Each rail now keeps a stack at every second strap of its net, alternating
+# from rail to rail, so that no rail runs further than two strap pitches to a
+# stack.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set removed 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set stacks {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && ([$sbox getDX] > 3 * $dbu || [$sbox getDY] > 3 * $dbu)} continue
+            lassign [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]] x y
+            dict lappend stacks "$x $y" $sbox
+        }
+    }
+    dict for {point boxes} $stacks {
+        lassign $point x y
+        set rail_stack 0
+        foreach sbox $boxes {
+            if {![$sbox isVia]} continue
+            set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+            if {[[$via getBottomLayer] getName] eq "Metal1"} { set rail_stack 1 }
+        }
+        if {!$rail_stack} continue
+        set strap [expr {int(floor(($x / double($dbu) - $core_west - $strap_offset) / $strap_pitch + 0.25))}]
+        set rail [expr {round($y / double($dbu) / $row_height / 2.0 - 0.25)}]
+        if {($strap + $rail) % 2 == 0} continue
+        foreach sbox $boxes { odb::dbSBox_destroy $sbox }
+        incr removed
+    }
+}
+puts "via stacks removed: $removed"
+
 # PARTITION STRAPS
 # The grid generator stops the straps at the partitions and draws none over
 # their own TopMetal1 pins. Each full-height supply pin of a partition gets a
