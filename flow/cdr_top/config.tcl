@@ -95,6 +95,13 @@ set hold_margin 0.15
 # The ECO repairs hold where the extracted routes leave less than this, which
 # covers the difference between the flow's extraction and sign-off's.
 set eco_hold_guard 0.05
+# Where it repairs hold, the ECO pads to eco_hold_margin. At twice the guard it
+# padded every end of the scan modes under 0.1 ns at the fast corner, 302
+# buffers for one end under the guard, and at 0.08 ns 198, and either took its
+# incremental global route one track over capacity in the fenced rows
+# (top-eco-8, top-eco-9). At 0.06 ns it adds 111 and the route stays within
+# capacity (top-eco-10).
+set eco_hold_margin 0.06
 
 # GLOBAL ROUTE
 # The partition's adjustments (Metal3 0.5, 0.15 above) left a few tracks over

@@ -78,7 +78,7 @@ if {[tcl::mathop::+ {*}[dict values $faults]] > 0} {
         repair_timing -setup -setup_margin $setup_margin
     }
     if {[dict get $faults hold]} {
-        repair_timing -hold -hold_margin [expr {2 * $eco_hold_guard}]
+        repair_timing -hold -hold_margin $eco_hold_margin
     }
     join_load_groups
     detailed_placement
