@@ -397,6 +397,141 @@ pin counts on every edge, the north and east port budgets, the longest strip
 nets (``div_rst_n`` is the tightest, at about 1 ns of slack), the skew split, and
 the power grid and IR drop of the taller strip.
 
+Top floorplan with the record queues at their partitions
+---------------------------------------------------------
+
+Release 1.2 keeps each record queue whole through synthesis, fences it over
+its own partition's fail record pins, keeps a corridor of free rows for each
+feed slice, moves the AHB fence east of ``u_chan3``'s corridor, thins the supply
+via stacks under the straps and derives the strip's height from the wires that
+pass the fail log macros (runs/cdr_top_strip_1.rst). It was reviewed by a
+reviewer who had only the requirements and the amended plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 25 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R22
+     - The rule D / T <= 0.67 passes 460 um (911 / 1,379 = 0.66), which left a
+       track over, and its 470 um takes D from the 480 um run. D moves by a few
+       percent between runs, as much as the margin, and the last tracks lay at
+       the column of ``u_queue1``, a cut that T(h) does not count. Global route
+       alone does not show growth from the tree, hold repair and detailed
+       routing.
+     - major
+     - The plan calls 480 um the first trial height that passed, says that the
+       rule places the height only to within a trial step, and takes the
+       whole layout at 480 um as its confirmation. More placement seeds were
+       not run.
+     - The release's detailed route and the router's final check, sign-off's
+       routing, DRC and IR drop items.
+   * - R23
+     - The queue of ``u_chan1`` does not fit its column below 587 um, so its
+       second box over ``u_log_low`` and the wires between box and column make
+       the worst cut (940 against 370 nets at x = 1,600 um). Shrinking the queue
+       (gated entries instead of hold selects, narrower stamps) would need an
+       RTL change.
+     - moderate
+     - None in this release: the RTL is frozen, and the queue's area is set by
+       its 832 entry bits. The plan names these wires among those that hold
+       the strip.
+     - runs/cdr_top_strip_1.rst
+   * - R24
+     - The plan gave the second box of ``u_queue1`` alone. ``u_queue3``'s
+       column stops at the AHB fence and lacks more than the others.
+     - moderate
+     - The plan gives all four fences at the 480 um strip. ``u_queue3``'s second
+       box stands west of its corridor, over rows without a macro.
+     - The floorplan check's record queue item and its spoiled copy.
+   * - R25
+     - From the plan's average pin pitch, the corridor's end at 882.16 um would
+       leave about 20 feed pins, the clock pins and the flag pins under the
+       queue column, and the fail record pins would start at 916 um.
+     - moderate
+     - The pins are grouped, not evenly spread. The plan now gives each group's
+       span from the abstract (feed pins 830.9 to 872.2 um, flag pins 948.0 to
+       957.6 um among the fail record pins), which the floorplan script reads.
+     - The floorplan check's pin items.
+   * - R26
+     - "A via stack at every second strap" can be read as stacks on one net
+       only, and thinning the stacks in the densest rows is not held to the IR
+       limit.
+     - moderate
+     - The plan says every second strap of each net, alternating from rail to
+       rail, so every rail meets a stack of each net at least every 120 um. The
+       release's sign-off IR drop holds it.
+     - Sign-off's grid, LVS and IR drop items.
+   * - R27
+     - Nothing in CI catches a queue fence that matches no cells, a fence over
+       the corridor, or a change of D / T.
+     - moderate
+     - The floorplan check holds each queue's fence over its own partition's
+       fail record pins and within its span, and fails a copy with the fence
+       of ``u_queue1`` moved over ``u_chan2``. The floorplan log gives each
+       fence's cell count. D / T is a planning figure, given for each run in the
+       run record.
+     - ``make check-floorplan-top``, ``make check-floorplan-top-bad-queue``.
+   * - R28
+     - The cell counts of the plan's unit table add to 19,021, against 19,023
+       planned and 19,037 at the first synthesis.
+     - minor
+     - None: the table is that of the first synthesis and is kept as a record.
+       The current count, 19,076, is given where the queues are kept whole.
+     - The synthesis report.
+   * - R29
+     - The queue fence is sized at 0.75 for the queue's cells alone, and the
+       cells that join it bring it near 0.8.
+     - minor
+     - The plan says so. Placement, legalisation and routing of the fences
+       passed at 480 um.
+     - Sign-off's placement check.
+   * - R30
+     - "Within about 0.5 mm" of the fail record pins is optimistic: the far
+       corner of ``u_queue1``'s second box is about 0.7 mm away.
+     - minor
+     - The plan says 0.7 mm. At 0.3 to 0.4 ns a millimetre the fail record
+       budget of 6.86 ns holds.
+     - Sign-off's port budget items in ``func``.
+   * - R31
+     - The AHB fence's south edge (y = 1,554.54 um) and the feed fence's are off
+       the row grid, the hub's y lies in the band without rows, and the leaf
+       cells stand at the feed fence's edge.
+     - minor
+     - None: the legaliser places cells on rows inside a fence whatever its
+       edge, the floorplan script snaps the hub and leaf cells to the first
+       rows at their points, and the leaf cells are fixed outside every fence.
+     - Sign-off's placement check.
+   * - R32
+     - The plan listed the register data of ``u_chan1`` among the wires over
+       ``u_log_low``, whose register pins lie east of the macro.
+     - minor
+     - The list names ``u_chan0``'s register data only.
+     - runs/cdr_top_strip_1.rst
+   * - R33
+     - The top's four chains are about twice as long as the partition's and
+       set the shift time.
+     - minor
+     - None: the shift mode's 25 MHz clock is met with margin.
+     - Sign-off's slack items in ``shift``.
+   * - R34
+     - The choice between 460 and 480 um turns on one track in one run.
+     - minor
+     - As R22. Other placement seeds were not run.
+     - runs/cdr_top_strip_1.rst
+
+The review also recomputed these on the amended plan and found no fault: the
+outline and the partitions' origins, the macros' positions and halos, the
+strip stack, T(h) at every height and the D / T ratios of the table, the queue
+column's area and the height at which it holds the queue, the fences' areas and
+fills, the clock hub's position and the H-tree legs, the strip's share of the
+die, the pin counts on every edge, the unit counts of registers and cells, and
+the cost of the fail record path.
+
 Found sound
 -----------
 

@@ -309,10 +309,12 @@ registers in every row, which the script checks. The flat netlist has 1,007 cell
 more, 48 of them outside the units, and 1,398.9 um2 more. Alone, 840 of the hold
 selects are two-input multiplexer cells (146 in each queue, 64 in each feed
 slice). The flat netlist has none, and has 592 more inverters, 425 more NAND2
-and 323 more OAI21 cells. It also merges the queues' eight-way read selects and
-the writer's four-way channel select into one 32-way select a bit (1,664 AOI22
-cells, 16 a bit), whose select lines decode both the read pointers and the
-grant, so the queues and the writer are counted as one row.
+and 323 more OAI21 cells. Flat, synthesis also merged the queues' eight-way read
+selects and the writer's four-way channel select into one 32-way select a bit
+(1,664 AOI22 cells, 16 a bit), whose select lines decoded both the read pointers
+and the grant, so the queues and the writer are counted as one row. Synthesis
+now keeps each queue whole, and the top has 19,076 cells at synthesis instead
+of 19,037, with each queue's 3,486 to 3,513 cells under its own name.
 
 The top is therefore planned at 19,023 cells, up from 12,900, because the four
 record queues with their stamps take 13,404 of them alone, where the plan had
@@ -892,8 +894,11 @@ north segment runs from 830 um to 1,100 um (10 um short of the northeast corner)
 Pins on the north and south edges use the vertical layers Metal2 and Metal4,
 whose track pitch is 0.48 um. The north segment holds 270 / 0.48 = 562 tracks a
 layer, or 1,124 on both, and its 235 pins take 21% of them (one pin every
-1.15 um). The clock pins follow the feed group, about 906 to 913 um from the west
-edge.
+1.15 um). The pins are grouped, not spread evenly. In the partition's abstract
+the feed pins span 830.9 to 872.2 um from the west edge, the clock and reset pins
+906.7 to 912.5 um, the fail record pins 913.3 to 993.2 um with the three flag pins
+at 948.0 to 957.6 um among them, the register pins 1,001.8 to 1,087.2 um and the
+scan pins 1,089.1 to 1,093.0 um.
 
 The comparator pins lie on the south edge from 4 um east of the care buffer to
 4 um short of the core's east edge, 690.93 to 1,104.32 um, which is 413.39 um or
@@ -905,8 +910,9 @@ Top outline
 The four partitions stand in a row along the south edge, all R0, at the partition
 pitch of 1,140 um (below), which leaves 30 um channels. The margin to the die
 edge is 40.32 um, a multiple of both track pitches (0.48 and 0.42 um), so that the
-partitions' pins stay on the top's tracks. A north strip of 480 um, chosen from
-trial global routes (Strip height, below), holds the top's logic. The floorplan
+partitions' pins stay on the top's tracks. A north strip of 480 um, derived from the
+wires that pass the fail log macros and confirmed by trial global routes (Strip
+height, below), holds the top's logic. The floorplan
 script reads the partition's size and strap pitch from its abstract and derives
 the rest.
 
@@ -927,10 +933,13 @@ the rest.
 - North of each macro a band of 60 um, its halo included, has no rows, so it
   carries wires only.
 - The AHB slave and registers sit at the east end of the strip, fenced in along
-  the core's north edge. The fence runs from 820 um east of ``u_chan3``'s west
-  edge to the core's east edge (x = 4,280.32 to 4,600.32 um, 320 um) and is
-  50 um high (y = 1,567.84 to 1,617.84 um). At the floorplan its 206 cells
-  (9,765 um2, 147 of them registers) fill 61% of it.
+  the core's north edge. The fence runs from the east end of ``u_chan3``'s feed
+  corridor (below) to the core's east edge (x = 4,342.48 to 4,600.32 um, 257.84
+  um) and is as high as its 210 cells (9,792 um2, 147 of them registers) need at
+  a fill of 0.6, 63.30 um (y = 1,554.54 to 1,617.84 um at the 480 um strip).
+  The first fence, from 820 um east of ``u_chan3``'s west edge, covered the feed
+  ports of ``u_chan3``, so their input buffers stood west of the fence and their
+  wires overflowed its west edge.
 - Each partition's clock leaf stands beside its clock pins, at their mean of
   909.28 um east of the partition's west edge. The floorplan script places the
   leaf's five cells fixed in the strip's first rows there, inside the span of
@@ -944,23 +953,60 @@ the rest.
   that they alone drive, and the padding cells that the clock tree adds in front
   of the registers. The slice's other logic (the slice has about 16,300 um2 in
   all) is not fenced and is placed by timing beside the fence.
-- The record queues are not fenced, because synthesis merges their read selects
-  with the writer's channel select. At the placement density of 0.45 the
-  writer and the four queues need about 756,000 um2 of rows, so they spread
-  over about 3.7 mm of the strip (their registers lie from x = 580 to 4,250 um),
-  not only round the writer. The queue of ``u_chan3`` stands up to about 2.1 mm
-  from its partition's fail record pins.
+- Each channel's feed data enter at the north edge straight over the
+  partition's feed pins and run down to the feed fence. The rows from 820 um
+  to 882.16 um east of the partition's west edge, 10 um past the last feed pin,
+  form a corridor for the feed's port buffers and the slice's gates that are not
+  fenced. No fence covers it. A record queue fenced over the feed pins pushed
+  those cells out over the fail log macro, and their wires overflowed the
+  queue's west edge.
+- Each record queue is kept whole by synthesis, with its eight-way read
+  select inside it, so that only its head record (104 bits), its handshake and
+  ``TIMESTAMP`` cross its edge. It is fenced over its own partition's fail
+  record pins (913.34 to 993.22 um from the partition's west edge). After scan
+  replacement a queue has 3,508 cells and 77,640 um2, and its fence holds them
+  at a fill of 0.75, 103,520 um2. The clock buffers, the scan enable buffers
+  and the tie cells on its registers' reset pins join the fence in the layout.
+  The fence is a column from the corridor to the partition's east edge
+  (227.84 um) and from the feed fence to the core's north edge, over
+  ``u_chan3`` to the AHB fence. What the column lacks stands in a second box
+  west of the corridor, ending at 820 um from the partition's west edge: over
+  ``u_chan1`` and ``u_chan2`` north of the band without rows, over ``u_chan0``
+  and ``u_chan3``, which have no macro, from the feed fence's top. The
+  floorplan script sizes each fence for its own queue. At the 480 um strip
+  (x and y in um):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Queue
+       - Column
+       - Second box
+     * - ``u_queue0``
+       - 922.48 to 1,150.32, y 1,270.32 to 1,617.84
+       - 790.28 to 860.32, y 1,270.32 to 1,617.84
+     * - ``u_queue1``
+       - 2,062.48 to 2,290.32, y 1,270.32 to 1,617.84
+       - 1,877.89 to 2,000.32, y 1,421.66 to 1,617.84
+     * - ``u_queue2``
+       - 3,202.48 to 3,430.32, y 1,270.32 to 1,617.84
+       - 3,015.62 to 3,140.32, y 1,421.66 to 1,617.84
+     * - ``u_queue3``
+       - 4,342.48 to 4,570.32, y 1,270.32 to 1,554.54
+       - 4,168.69 to 4,280.32, y 1,270.32 to 1,617.84
+
+  The cells that join a fence in the layout (clock and scan enable buffers,
+  the 832 tie cells on its entry registers' reset pins, hold buffers) come on top of
+  the 0.75, so a fence ends near 0.8 full. The farthest corner of a queue's
+  fence lies about 0.7 mm from its fail record pins.
 
 Strip height
 ~~~~~~~~~~~~
 
 The strip is limited by the wires that pass the fail log macros, not by the
-cells. The macros block Metal1 to Metal4, so over ``u_chan1`` and ``u_chan2`` an
-east-west wire runs either over a macro on Metal5 or north of it on Metal3 and
-Metal5. The wires that do so are the queues' entries into the writer's select,
-the partitions' fail records, the writer's macro data and the register read
-data on its way to the AHB slave at the east end. Over a macro the strip is
-stacked as follows:
+cells in all. The macros block Metal1 to Metal4, so over ``u_chan1`` and
+``u_chan2`` an east-west wire runs either over a macro on Metal5 or beside it on
+Metal3 and Metal5. Over a macro the strip is stacked as follows:
 
 .. code-block:: text
 
@@ -972,79 +1018,98 @@ stacked as follows:
    core margin                       12.48 um    to 1,630.32, the die's edge
    strip                            480.00 um
 
-The band north of each macro has no rows, hence no rails and no supply via
-stacks. Elsewhere in the strip every rail meets each TopMetal1 strap with a stack
-from Metal1 up, one stack every 7.56 um under every strap. These take Metal3 and
-Metal5 tracks, about 3 of the 22 east-west tracks of a gcell under a strap. The
-rows sit on a grid of 3.78 um from y = 11.34 um, where the floorplan snaps the
-core's south edge. The last row therefore ends 12.48 um short of the die's north
-edge, not at the 10.08 um core margin. The rows north of the band hold most of
-the writer, the four queues and the repair buffers (Top outline, above).
+The rows sit on a grid of 3.78 um from y = 11.34 um, where the floorplan snaps
+the core's south edge, so the last row ends 12.48 um short of the die's north
+edge. The band north of each macro has no rows, hence no rails and no supply
+via stacks.
 
-The top keeps less of its routing layers in hand for global routing than the
-partition does: 0.3 of Metal3 and 0.1 of Metal4 to TopMetal1 (Metal2 stays at
-0.65). The partition's values cut detailed routing time in rows full of cells,
-while the top's detailed routing takes seconds.
+Tracks. A vertical cut over a macro at a strip height h crosses h / 0.42 Metal5
+tracks and (h - 191.34) / 0.42 Metal3 tracks, since Metal3 stops at the macro.
+The macro grid's Metal5 straps (2 um every 20 um) take about 60 of the Metal5
+tracks over the macro. The global router keeps 0.1 of Metal5 and 0.3 of Metal3
+in hand, which leaves
 
-We chose the height from trial global routes on the same netlist, recorded in
-the run record Global-route overflow of the top. The overflow counts tracks over
-the adjusted capacity after the first global route of the stage:
+.. code-block:: text
 
-.. list-table::
+   T(h) = 0.9 x (h / 0.42 - 60) + 0.7 x (h - 191.34) / 0.42 tracks
+   T(480) = 975 + 481 = 1,456    T(460) = 1,379    T(440) = 1,303
+   T(400) = 1,151                T(360) = 998
+
+Demand. Every net with pins on both sides of the cut crosses it once at least.
+The placed layout gives that count, D, by ``scripts/strip_crossings.py``. It is
+highest over the east end of ``u_log_low``, where the queue of ``u_chan1``
+stands north of the band. The wires that cross there are the record of
+``u_queue0`` and its ``TIMESTAMP`` (about 140), the register data of ``u_chan0``
+on its way to the AHB slave and the fail log read data, the writer's data to the macro's pins along its north edge, and the wires
+inside ``u_queue1`` between its column and its second box. With the queues at
+their partitions and the final settings, 370 nets cross x = 1,600 um at the
+480 um strip (585 with the queues free), and the worst cut over ``u_log_low`` is
+crossed by 940 nets at 480 um, 911 at 460 um, 999 at 440 um and 938 at 400 um. The queue's
+second box grows as the strip shrinks, because its column holds 227.84 x
+(h - 132.48) um2 and the queue needs 103,520 um2. The column alone would hold it
+from h = 587 um on.
+
+The cut's share D / T decides whether global route clears. Besides the wires
+that cross it, the cut must carry the cells' own wires in the rows that it
+crosses, and its gcells under the TopMetal1 straps lose tracks to the supply via
+stacks. We therefore plan the strip so that the worst cut needs no more than
+two thirds of its tracks:
+
+.. code-block:: text
+
+   D / T(h) <= 0.67  gives  T(h) >= 1.5 x 940 = 1,410 tracks, h >= 470 um
+
+D is read from each trial's own placement and moves by a few percent from run
+to run (911 to 999 between 400 and 480 um), so the rule places the height only
+to within a trial step, and the trials decide it. The cut at the column of
+``u_queue1`` itself, east of the macro, has all its rows and is not what
+T(h) counts, yet it is where the last single tracks of the trials lay. The
+trial global routes on the same netlist confirm the rule to within one step of
+20 um. The record of those runs is Strip height of the top (runs); the final
+settings are a queue fill of 0.75 and a via stack at every second strap.
+
+.. list-table:: Global route with the final settings, overflow of its first and last route (tracks)
    :header-rows: 1
 
    * - Strip
-     - Feed fences
-     - Band north of the macros
-     - Placement density
-     - Overflow (tracks)
-   * - 320 um
-     - 240 um
-     - 20 um (halo)
-     - 55%
-     - 18,065
-   * - 380 um
-     - 100 um
-     - 20 um (halo)
-     - 55%
-     - 789
+     - D / T at the worst cut
+     - Overflow
+     - Setup, hold after repair (ns)
    * - 400 um
-     - 100 um
-     - 20 um (halo)
-     - 55%
-     - 314
+     - 0.81
+     - 21 and 17
+     - 0.88, 0.15
    * - 440 um
-     - 100 um
-     - 20 um (halo)
-     - 55%
-     - 89
+     - 0.77
+     - 7 and 5
+     - 0.95, 0.15
+   * - 460 um
+     - 0.66
+     - 1 and 1
+     - 0.89, 0.15
    * - 480 um
-     - 100 um
-     - 20 um (halo)
-     - 55%
-     - 33
-   * - 480 um
-     - 100 um
-     - 60 um
-     - 55%
-     - 22
-   * - 480 um
-     - 100 um
-     - 60 um
-     - 45%
-     - 11
-   * - 480 um, the top's layer adjustments
-     - 100 um
-     - 60 um
-     - 45%
-     - 0
+     - 0.65
+     - 0 and 0
+     - 0.97, 0.15
 
-The height of 480 um is a choice from these trials, not a derived minimum. It
-was reached with the partition's layer adjustments, and no smaller strip was
-tried together with the 60 um band, the density of 0.45 and the top's
-adjustments. The strip may therefore be taller than it needs to be. Every
-40 um of strip costs about 2.5% of the die's area, and the top's outline has no
-area target.
+We keep 480 um, the first trial height at which both global routes ended with
+no overflow and placed timing held in every mode. Its margin over the derived
+470 um is the rest of the trial step of 20 um, kept because 460 um left a single
+track over at the column of ``u_queue1``, where the cut's share is at the limit.
+Since D scatters by about as much as that margin, the height is confirmed by
+the whole layout at 480 um (clock tree, hold repair, detailed route and
+sign-off's DRC and IR drop), not by global route alone.
+
+The rows of the strip meet the TopMetal1 straps of their net with a via stack
+at every second strap of each net, alternating from rail to rail: every rail
+reaches a VDD stack and a VSS stack at least every 120 um. A stack at every
+strap took 3 of the 22 east-west tracks of each gcell under a strap, and every
+last single track of the trials at 440 to 500 um lay in such a gcell. Sign-off's
+static IR drop of the top holds the thinned grid to the specification's 1.5%. At 400 um 21 tracks were over, and 360 um, tried only with a queue fill
+of 0.7 and a stack at every strap, overflowed by 6,669 tracks, as the second
+boxes of ``u_queue1`` and ``u_queue2`` spread over the whole macros. No smaller
+strip routes, so the 480 um of release 1.1 stand, now derived. Each 40 um of
+strip costs about 2.5% of the die's area.
 
 The strip has 4,610.64 x 480 = 2,213,107 um2, of which the two macros with their
 south halos and bands take 2 x 824.48 x 271.34 = 447,428 um2.
@@ -1215,10 +1280,10 @@ The top's share covers its own part. For ``cmp_*`` the 3.43 ns hold the 2.6 ns
 outside the block and leave 0.83 ns for the 40.32 um from the south pins to the
 partition. For the feed and flags the top launches or captures in the fenced
 registers above the partition's pin segment, a few hundred micrometres from the
-pins. The fail records go to the channel's record queue, which spreads with the
-writer over the strip, and the queue of ``u_chan3`` stands up to about 2.1 mm
-from its pins (Top outline). At 0.3 to 0.4 ns a millimetre of repeated wire that
-distance costs about 0.6 to 0.8 ns, which the 6.86 ns budget still covers.
+pins. The fail records go to the channel's record queue, which is fenced over
+the partition's fail record pins, so its registers stand within about 0.7 mm of
+them (Top outline). At 0.3 to 0.4 ns a millimetre of repeated wire that
+distance costs about 0.3 ns, which the 6.86 ns budget covers.
 
 
 Decisions on open questions
