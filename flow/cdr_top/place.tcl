@@ -114,6 +114,30 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+# TEST CONTROL TREES
+# scan_en and test_mode are constant in every mode, so their buffer trees are
+# built here for fanout alone, each buffer in the fence of its loads. Later
+# repairs moved loads between those buffers without regard to the fences, and
+# the routed top had 1,031 scan enable pins of the queues on nets that crossed
+# the strip (top-route-11). The trees are held from here on.
+set held 0
+set frontier [get_nets -of_objects [get_ports {scan_en test_mode}]]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        set_dont_touch $net
+        incr held
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {![regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} continue
+            set_dont_touch $cell
+            lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+    }
+    set frontier $next
+}
+puts "test control nets held: $held"
+
 # TIMING
 # Slow corner, ideal clocks, 5% derates and the setup uncertainty of each clock.
 estimate_parasitics -placement
