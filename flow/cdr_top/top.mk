@@ -63,24 +63,32 @@ $(TOP_BUILD)/floorplan.sums: FORCE
 
 # Each database carries the partition's abstract as the floorplan read it,
 # and a DEF does not show its obstructions, so every later stage also sums the
-# abstract itself.
+# abstract itself. A DEF does not show what a stage holds against later repair
+# either (dont_touch), so every stage also sums the scripts of the stages
+# before it.
 TOP_ABSTRACT := $(TOP_VIEWS)/cdr_chan.lef
+TOP_BEFORE_PDN := $(TOP_FLOW)/floorplan.tcl
+TOP_BEFORE_PLACE := $(TOP_BEFORE_PDN) $(TOP_FLOW)/pdn.tcl
+TOP_BEFORE_CTS := $(TOP_BEFORE_PLACE) $(TOP_FLOW)/place.tcl
+TOP_BEFORE_GRT := $(TOP_BEFORE_CTS) $(TOP_FLOW)/cts.tcl
+TOP_BEFORE_ROUTE := $(TOP_BEFORE_GRT) $(TOP_FLOW)/grt.tcl
+TOP_BEFORE_ECO := $(TOP_BEFORE_ROUTE) $(TOP_FLOW)/route.tcl
 
 $(TOP_BUILD)/pdn.sums: FORCE
-	$(call content_sums,$(TOP_BUILD)/floorplan.def $(TOP_ABSTRACT) $(TOP_SETUP) $(TOP_FLOW)/pdn.tcl)
+	$(call content_sums,$(TOP_BUILD)/floorplan.def $(TOP_ABSTRACT) $(TOP_BEFORE_PDN) $(TOP_SETUP) $(TOP_FLOW)/pdn.tcl)
 
 $(TOP_BUILD)/place.sums: FORCE
-	$(call content_sums,$(TOP_BUILD)/pdn.def $(TOP_ABSTRACT) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/place.tcl \
+	$(call content_sums,$(TOP_BUILD)/pdn.def $(TOP_ABSTRACT) $(TOP_BEFORE_PLACE) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/place.tcl \
 	    flow/scan/scan_stitch.tcl)
 
 $(TOP_BUILD)/cts.sums: FORCE
-	$(call content_sums,$(TOP_BUILD)/place.def $(TOP_ABSTRACT) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(TOP_LAYOUT))
+	$(call content_sums,$(TOP_BUILD)/place.def $(TOP_ABSTRACT) $(TOP_BEFORE_CTS) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(TOP_LAYOUT))
 
 $(TOP_BUILD)/grt.sums: FORCE
-	$(call content_sums,$(TOP_BUILD)/cts.def $(TOP_ABSTRACT) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/grt.tcl $(TOP_LAYOUT))
+	$(call content_sums,$(TOP_BUILD)/cts.def $(TOP_ABSTRACT) $(TOP_BEFORE_GRT) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/grt.tcl $(TOP_LAYOUT))
 
 $(TOP_BUILD)/route.sums: FORCE
-	$(call content_sums,$(TOP_BUILD)/grt.def $(TOP_ABSTRACT) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/route.tcl $(TOP_LAYOUT))
+	$(call content_sums,$(TOP_BUILD)/grt.def $(TOP_ABSTRACT) $(TOP_BEFORE_ROUTE) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/route.tcl $(TOP_LAYOUT))
 
 $(TOP_BUILD)/floorplan.sums: $(TOP_BUILD)/synth.v $(TOP_VIEW_FILES)
 $(TOP_BUILD)/pdn.sums: $(TOP_BUILD)/floorplan.odb
@@ -91,7 +99,7 @@ $(TOP_BUILD)/route.sums: $(TOP_BUILD)/grt.odb
 
 # The antenna repair on the routed wires is a stage of its own after routing.
 $(TOP_BUILD)/eco.sums: FORCE
-	$(call content_sums,$(TOP_BUILD)/route.def $(TOP_ABSTRACT) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_LAYOUT))
+	$(call content_sums,$(TOP_BUILD)/route.def $(TOP_ABSTRACT) $(TOP_BEFORE_ECO) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_LAYOUT))
 
 $(TOP_BUILD)/eco.sums: $(TOP_BUILD)/route.odb
 
