@@ -96,7 +96,18 @@ proc extent {insts} {
 # fence, so the legaliser puts those that serve a fence's cells outside it, and
 # their wires cross the fence's edge by the hundred (the scan enable and clock
 # buffers of a record queue, top-grt-20). Before each legalisation such a cell
-# joins the group that holds all of its loads.
+# joins the group that holds all of its loads, if it stands inside that
+# group's fence. A repeater on a long wire into a fence stays free: joined, it
+# was moved 1,666 um into the AHB fence and its wire broke the slew limit by
+# 1.9 ns (top-signoff-19).
+proc inside_region {inst region} {
+    lassign [$inst getLocation] x y
+    foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { return 1 }
+    }
+    return 0
+}
+
 proc join_load_groups {} {
     set joined 0
     set changed 1
@@ -115,7 +126,9 @@ proc join_load_groups {} {
                 dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] 1
             }
             if {[dict size $groups] != 1 || [lindex [dict keys $groups] 0] eq ""} continue
-            [$::block findGroup [lindex [dict keys $groups] 0]] addInst $inst
+            set group [$::block findGroup [lindex [dict keys $groups] 0]]
+            if {![inside_region $inst [$group getRegion]]} continue
+            $group addInst $inst
             incr joined
             set changed 1
         }

@@ -79,7 +79,7 @@ $(TOP_BUILD)/pdn.sums: FORCE
 
 $(TOP_BUILD)/place.sums: FORCE
 	$(call content_sums,$(TOP_BUILD)/pdn.def $(TOP_ABSTRACT) $(TOP_BEFORE_PLACE) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/place.tcl \
-	    flow/scan/scan_stitch.tcl)
+	    flow/scan/scan_stitch.tcl $(TOP_LAYOUT))
 
 $(TOP_BUILD)/cts.sums: FORCE
 	$(call content_sums,$(TOP_BUILD)/place.def $(TOP_ABSTRACT) $(TOP_BEFORE_CTS) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(TOP_LAYOUT))
