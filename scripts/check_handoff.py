@@ -226,28 +226,13 @@ def check_lef(report, views, lef_session, ports):
                  f"found {', '.join(used)}" if used else detail)
 
     problems, detail = obstruction_clearance(views.lef)
-    report.check("lef obstructions clear of pins", not problems,
+    report.check("lef obstructions off the pins", not problems,
                  f"{len(problems)} faults: {'; '.join(problems[:3])}" if problems else detail)
     return lef
 
 
-def layer_spacings():
-    """Minimum spacing of each routing layer of the technology LEF, in um."""
-    text = (PLATFORM / "lef" / "sg13g2_tech.lef").read_text()
-    spacings = {}
-    for name, body in re.findall(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1\s*$", text, re.M | re.S):
-        values = [float(value) for value in re.findall(r"^\s*SPACING\s+([\d.]+)", body, re.M)]
-        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+([^;]*);", body)
-        if table:
-            for row in re.findall(r"WIDTH\s+[\d.]+((?:\s+[\d.]+)+)", table.group(1)):
-                values += [float(value) for value in row.split()]
-        if re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M) and values:
-            spacings[name] = min(values)
-    return spacings
-
-
 def obstruction_clearance(path):
-    """Pin shapes that an obstruction on their layer overlaps, touches or comes within spacing of."""
+    """Pin shapes that an obstruction on their layer overlaps."""
     pins = {}
     obstructions = {}
     pin = None
@@ -276,26 +261,17 @@ def obstruction_clearance(path):
                 obstructions.setdefault(layer, []).append(shape)
             else:
                 pins.setdefault(layer, []).append((pin, shape))
-    spacings = layer_spacings()
     problems = []
     checked = 0
     for layer, shapes in sorted(pins.items()):
-        if layer not in spacings:
-            problems.append(f"no spacing for {layer} in the technology LEF")
-            continue
-        spacing = round(spacings[layer] * 1000)
-        reach = db.Region([shape for _, shape in shapes]).sized(spacing)
-        blocked = db.Region(obstructions.get(layer, [])).interacting(reach)
+        blocked = db.Region(obstructions.get(layer, []))
         for name, shape in shapes:
             checked += 1
-            single = db.Region(shape)
-            close = blocked.interacting(single).count() + single.separation_check(blocked, spacing).count()
-            if close:
+            if (blocked & db.Region(shape)).area() > 0:
                 problems.append(f"{name} on {layer}")
     if not checked:
         problems.append("no pin shape read")
-    detail = (f"{checked} pin shapes, none within spacing of an obstruction on their layer"
-              f" ({', '.join(f'{layer} {spacings[layer]:g} um' for layer in sorted(pins) if layer in spacings)})")
+    detail = f"{checked} pin shapes, none overlapped by an obstruction on their layer"
     return problems, detail
 
 
@@ -520,7 +496,7 @@ def spoil(views, folder):
     match = re.search(r"^(\s*OBS\s*\n)", text, re.M)
     crowded.write_text(text[:match.end()] + f"    LAYER {pin.group(2)} ;\n     RECT  {pin.group(3).strip()} ;\n"
                        + text[match.end():])
-    spoiled["obstruction"] = (crowded, "lef obstructions clear of pins",
+    spoiled["obstruction"] = (crowded, "lef obstructions off the pins",
                               f"obstruction over pin {pin.group(1)} on {pin.group(2)}")
 
     layout = db.Layout()

@@ -43,8 +43,8 @@ write_timing_model -library_name cdr_chan_$cell_corner($corner) -cell_name cdr_c
 # LAYOUT VIEW
 # The partition's supply pins are its TopMetal1 straps, and it has no other
 # wire on that layer. The abstract keeps no TopMetal1 obstruction, so that
-# the top's straps can land on the pins, and every other obstruction stops
-# one spacing short of the pins on its layer.
+# the top's straps can land on the pins, and no other obstruction covers a
+# pin on its layer.
 if {$corner eq "slow"} {
     set view $view_dir/cdr_chan.lef
     write_abstract_lef $view

@@ -30,6 +30,7 @@ set ahb_fill 0.6
 # repair and clock buffers that join it.
 set queue_fill 0.75
 set feed_clearance 10.0
+set queue_gap 10.0
 
 # GRID
 set rail_width 0.44

@@ -284,7 +284,10 @@ puts [format "fence ahb: %d cells, %.0f um2, east of %.2f and north of %.2f" [ll
 # partition's east edge and up to the core's north edge, or to the AHB fence
 # over u_chan3. The fence's area is the queue's cell area at queue_fill. What
 # the column lacks is added west of the corridor, over u_chan1 and u_chan2
-# north of the band without rows.
+# north of the band without rows. A lane of free rows, queue_gap wide, parts
+# that box from the corridor, where the wires of the column and the corridor
+# turn west into the band. With the box against the corridor the last track
+# over capacity lay there (top-grt-67).
 set queue_south [expr {$strip_south + $fence_height}]
 set core_north [um [$core yMax]]
 set band_top [expr {$log_north + $log_channel}]
@@ -306,7 +309,7 @@ foreach chan $chans x $chan_west index {0 1 2 3} {
     set boxes [list [list $column_west $queue_south $east $north]]
     if {$need > $column} {
         set extension_south [expr {$index == 1 || $index == 2 ? $band_top : $queue_south}]
-        set extension_east [expr {$x + $chan_pin_clear}]
+        set extension_east [expr {$x + $chan_pin_clear - $queue_gap}]
         set extension [expr {($need - $column) / ($core_north - $extension_south)}]
         if {$extension_east - $extension < $x} { error "queue$index needs a taller strip for [format %.0f $need] um2" }
         lappend boxes [list [expr {$extension_east - $extension}] $extension_south $extension_east $core_north]

@@ -63,8 +63,7 @@ write_timing_model -library_name cdr_chan_$corner -cell_name cdr_chan [file join
 # LAYOUT VIEW
 # The partition holds nothing but its supply straps on TopMetal1, and those are
 # its pins. The view keeps no obstruction on that layer, so that the top's straps
-# can land on the pins, and every other obstruction stops one spacing short of
-# the pins on its layer.
+# can land on the pins, and no other obstruction covers a pin on its layer.
 if {$corner eq "slow"} {
     set view [file join $out cdr_chan.lef]
     write_abstract_lef $view

@@ -1,4 +1,4 @@
-"""Cut an abstract's obstructions back from its pins by each layer's minimum spacing."""
+"""Cut an abstract's obstructions out of its pin shapes."""
 
 import argparse
 import re
@@ -6,25 +6,12 @@ import sys
 
 
 # TECHNOLOGY
-def layer_spacings(tech_path):
-    """Minimum spacing of each routing layer, in database units, from SPACING or SPACINGTABLE."""
-    text = open(tech_path).read()
-    database = re.search(r"DATABASE\s+MICRONS\s+([\d.]+)", text)
+def layer_units(tech_path):
+    """Database units a micron of the technology LEF."""
+    database = re.search(r"DATABASE\s+MICRONS\s+([\d.]+)", open(tech_path).read())
     if not database:
         raise ValueError(f"no DATABASE MICRONS in {tech_path}")
-    units = int(float(database.group(1)))
-    spacings = {}
-    for name, body in re.findall(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1\s*$", text, re.M | re.S):
-        if not re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M):
-            continue
-        values = [float(value) for value in re.findall(r"^\s*SPACING\s+([\d.]+)", body, re.M)]
-        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+([^;]*);", body)
-        if table:
-            for row in re.findall(r"WIDTH\s+[\d.]+((?:\s+[\d.]+)+)", table.group(1)):
-                values += [float(value) for value in row.split()]
-        if values:
-            spacings[name] = round(min(values) * units)
-    return units, spacings
+    return int(float(database.group(1)))
 
 
 # ABSTRACT
@@ -89,22 +76,17 @@ def main():
     parser.add_argument("--drop-layer", action="append", default=[], help="obstruction layer to leave out")
     arguments = parser.parse_args()
 
-    units, spacings = layer_spacings(arguments.tech)
+    units = layer_units(arguments.tech)
     lines = open(arguments.lef).read().split("\n")
     pins = read_pins(lines, units)
-    missing = sorted(layer for layer in pins if layer not in spacings)
-    if missing:
-        raise ValueError(f"no spacing in the technology LEF for pin layers {' '.join(missing)}")
 
-    # Obstructions are cut back by the layer's spacing around every pin shape,
-    # since the router above takes the block's own wire into a pin for a
-    # foreign shape beside its wire on the pin. Only that same-net wire lies in
-    # the ring, because other nets keep the spacing from the pin, so a foreign
-    # wire still cannot enter without breaking the spacing to the pin itself.
-    cutters = {}
-    for layer, shapes in pins.items():
-        grow = spacings[layer]
-        cutters[layer] = [(x1 - grow, y1 - grow, x2 + grow, y2 + grow) for x1, y1, x2, y2 in shapes]
+    # Obstructions are cut out of every pin shape on their layer, since the
+    # router above takes the block's own wire inside a pin for a foreign shape
+    # beside its wire on the pin. They are not cut back further: the block's own
+    # wire beside a pin is real metal, and with the obstructions cut back by
+    # the layer's spacing the top's router left 30 notches and spacing faults
+    # against it that sign-off's DRC found (top-signoff-20).
+    cutters = {layer: list(shapes) for layer, shapes in pins.items()}
 
     # OBSTRUCTIONS
     output = []
@@ -144,9 +126,8 @@ def main():
 
     with open(arguments.lef, "w") as target:
         target.write("\n".join(output))
-    spacing_list = " ".join(f"{name} {number(spacings[name], units)}" for name in sorted(cutters))
-    print(f"trim obstructions: {cut} rectangles cut into {pieces} at {sum(map(len, pins.values()))} pin shapes"
-          f" (spacing {spacing_list}), {dropped} rectangles dropped on {' '.join(arguments.drop_layer) or 'no layer'}")
+    print(f"trim obstructions: {cut} rectangles cut into {pieces} at {sum(map(len, pins.values()))} pin shapes,"
+          f" {dropped} rectangles dropped on {' '.join(arguments.drop_layer) or 'no layer'}")
 
 
 if __name__ == "__main__":

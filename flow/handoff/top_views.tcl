@@ -45,8 +45,8 @@ write_timing_model -library_name cdr_top_$corner -cell_name cdr_top $work_dir/cd
 
 # LAYOUT VIEW
 # The block routes up to TopMetal1, so the abstract obstructs nothing above
-# it and TopMetal2 stays free for the chip. Obstructions stop one spacing
-# short of the pins on their layer, as in the partition's abstract.
+# it and TopMetal2 stays free for the chip. No obstruction covers a pin on its
+# layer, as in the partition's abstract.
 if {$corner eq "slow"} {
     set view $out_dir/cdr_top.lef
     write_abstract_lef $view
