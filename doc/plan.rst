@@ -970,7 +970,9 @@ the rest.
   The fence is a column from the corridor to the partition's east edge
   (227.84 um) and from the feed fence to the core's north edge, over
   ``u_chan3`` to the AHB fence. What the column lacks stands in a second box
-  west of the corridor, ending at 820 um from the partition's west edge: over
+  west of the corridor, ending 10 um short of it, at 810 um from the
+  partition's west edge, so that a lane of free rows lets the wires of the
+  column and the corridor turn west into the band: over
   ``u_chan1`` and ``u_chan2`` north of the band without rows, over ``u_chan0``
   and ``u_chan3``, which have no macro, from the feed fence's top. The
   floorplan script sizes each fence for its own queue. At the 480 um strip
@@ -984,16 +986,16 @@ the rest.
        - Second box
      * - ``u_queue0``
        - 922.48 to 1,150.32, y 1,270.32 to 1,617.84
-       - 790.28 to 860.32, y 1,270.32 to 1,617.84
+       - 780.28 to 850.32, y 1,270.32 to 1,617.84
      * - ``u_queue1``
        - 2,062.48 to 2,290.32, y 1,270.32 to 1,617.84
-       - 1,877.89 to 2,000.32, y 1,421.66 to 1,617.84
+       - 1,867.89 to 1,990.32, y 1,421.66 to 1,617.84
      * - ``u_queue2``
        - 3,202.48 to 3,430.32, y 1,270.32 to 1,617.84
-       - 3,015.62 to 3,140.32, y 1,421.66 to 1,617.84
+       - 3,005.62 to 3,130.32, y 1,421.66 to 1,617.84
      * - ``u_queue3``
        - 4,342.48 to 4,570.32, y 1,270.32 to 1,554.54
-       - 4,168.69 to 4,280.32, y 1,270.32 to 1,617.84
+       - 4,158.69 to 4,270.32, y 1,270.32 to 1,617.84
 
   The cells that join a fence in the layout (clock and scan enable buffers,
   the 832 tie cells on its entry registers' reset pins, hold buffers) come on top of
@@ -1065,8 +1067,11 @@ to within a trial step, and the trials decide it. The cut at the column of
 ``u_queue1`` itself, east of the macro, has all its rows and is not what
 T(h) counts, yet it is where the last single tracks of the trials lay. The
 trial global routes on the same netlist confirm the rule to within one step of
-20 um. The record of those runs is Strip height of the top (runs); the final
-settings are a queue fill of 0.75 and a via stack at every second strap.
+20 um. The record of those runs is Strip height of the top (runs). The table
+below was taken with a queue fill of 0.75 and a via stack at every second
+strap. With the final abstract and a lane of 10 um between each queue's second
+box and the corridor, 480 and 500 um again ended with no overflow and 460 um
+with one track.
 
 .. list-table:: Global route with the final settings, overflow of its first and last route (tracks)
    :header-rows: 1

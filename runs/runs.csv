@@ -102,3 +102,75 @@ chan-signoff-12,cdr_chan,sign-off at the release bars (PASS),0.93,0.00,0.10,,0,,
 top-signoff-18,cdr_top,sign-off at the release bars (PASS),1.05,0.00,0.10,0,0,,release_3.rst
 flat-timing-10,both,flat timing at three corners (PASS),1.12,,0.09,,,,release_3.rst
 release-3,both,make signoff (clean checkout),1.05,0.00,0.10,0,0,,release_3.rst
+top-synth-2,cdr_top,synthesis (each fail queue kept whole),,,,,,,cdr_top_strip_1.rst
+top-place-4,cdr_top,"placement (trial: queue regions over whole partition spans, stopped)",-3.55,-13.74,,,,,cdr_top_strip_1.rst
+top-place-5,cdr_top,"placement (trial: as top-place-4, exclusive type, stopped)",-5.90,-97.11,,,,,cdr_top_strip_1.rst
+top-grt-16,cdr_top,"global route (trial: 480 um, queue fences at fill 0.6)",0.96,,0.15,534,,,cdr_top_strip_1.rst
+top-grt-17,cdr_top,"global route (trial: 480 um, queue fill 0.7)",,,,91,,,cdr_top_strip_1.rst
+top-grt-18,cdr_top,"global route (trial: 440 um, queue fill 0.7)",,,,338,,,cdr_top_strip_1.rst
+top-grt-19,cdr_top,"global route (trial: 400 um, queue fill 0.7)",,,,3786,,,cdr_top_strip_1.rst
+top-grt-20,cdr_top,"global route (trial: 480 um, queue fill 0.75)",,,,175,,,cdr_top_strip_1.rst
+top-grt-21,cdr_top,"global route (trial: 440 um, queue fill 0.75)",,,,426,,,cdr_top_strip_1.rst
+top-grt-22,cdr_top,"global route (trial: 440 um, queue fill 0.8)",,,,456,,,cdr_top_strip_1.rst
+top-grt-23,cdr_top,"global route (trial: 400 um, queue fill 0.8)",,,,2585,,,cdr_top_strip_1.rst
+top-grt-24,cdr_top,"global route (trial: 480 um, fill 0.7, buffers join their fences)",,,,215,,,cdr_top_strip_1.rst
+top-grt-25,cdr_top,"global route (trial: 440 um, as top-grt-24)",,,,2062,,,cdr_top_strip_1.rst
+top-grt-26,cdr_top,"global route (trial: 400 um, as top-grt-24; figures not kept)",,,,,,,cdr_top_strip_1.rst
+top-grt-27,cdr_top,"global route (trial: 360 um, as top-grt-24; figures not kept)",,,,,,,cdr_top_strip_1.rst
+top-grt-28,cdr_top,"global route (trial: 480 um, queue fill 0.7, feed corridor)",0.81,,0.15,5,,,cdr_top_strip_1.rst
+top-grt-29,cdr_top,"global route (trial: 440 um, as top-grt-28)",0.83,,0.15,82,,,cdr_top_strip_1.rst
+top-grt-30,cdr_top,"global route (trial: 400 um, as top-grt-28)",0.55,,0.14,320,,,cdr_top_strip_1.rst
+top-grt-31,cdr_top,"global route (trial: 360 um, as top-grt-28)",,,,7986,,,cdr_top_strip_1.rst
+top-grt-32,cdr_top,"global route (trial: 480 um, AHB fence 60 um high)",0.83,,0.15,6,,,cdr_top_strip_1.rst
+top-grt-33,cdr_top,"global route (trial: 500 um, as top-grt-28)",0.81,,0.15,9,,,cdr_top_strip_1.rst
+top-grt-34,cdr_top,"global route (trial: 520 um, as top-grt-28)",0.23,,0.15,9,,,cdr_top_strip_1.rst
+top-grt-35,cdr_top,"global route (trial: 480 um, AHB fence east of the corridor)",0.97,,0.15,7,,,cdr_top_strip_1.rst
+top-grt-36,cdr_top,"global route (trial: 440 um, as top-grt-35)",1.03,,0.15,16,,,cdr_top_strip_1.rst
+top-grt-37,cdr_top,"global route (trial: 400 um, as top-grt-35)",0.57,,0.15,185,,,cdr_top_strip_1.rst
+top-grt-38,cdr_top,"global route (trial: 360 um, as top-grt-35)",,,,6669,,,cdr_top_strip_1.rst
+top-grt-39,cdr_top,"global route (trial: 480 um, queue fill 0.75)",1.00,,0.15,1,,,cdr_top_strip_1.rst
+top-grt-40,cdr_top,"global route (trial: 440 um, queue fill 0.75)",1.06,,0.15,10,,,cdr_top_strip_1.rst
+top-grt-41,cdr_top,"global route (trial: 500 um, queue fill 0.7)",0.87,,0.15,1,,,cdr_top_strip_1.rst
+top-grt-42,cdr_top,"global route (trial: 520 um, queue fill 0.7)",1.05,,0.15,2,,,cdr_top_strip_1.rst
+top-grt-43,cdr_top,"global route (trial: 480 um, feed fence along the corridor (not kept))",0.61,,0.14,1387,,,cdr_top_strip_1.rst
+top-grt-44,cdr_top,"global route (trial: 440 um, as top-grt-43)",0.69,,0.15,2416,,,cdr_top_strip_1.rst
+top-grt-45,cdr_top,"global route (trial: 400 um, as top-grt-43)",,,,5836,,,cdr_top_strip_1.rst
+top-grt-46,cdr_top,"global route (trial: 440 um, as top-grt-43, fill 0.75)",0.73,,0.09,1322,,,cdr_top_strip_1.rst
+top-grt-47,cdr_top,"global route (trial: 480 um, feed fence 70 um high)",0.78,,0.15,42,,,cdr_top_strip_1.rst
+top-grt-48,cdr_top,"global route (trial: 480 um, queue fill 0.8)",0.91,,0.15,9,,,cdr_top_strip_1.rst
+top-grt-49,cdr_top,"global route (trial: 460 um, queue fill 0.75)",1.08,,0.15,9,,,cdr_top_strip_1.rst
+top-grt-50,cdr_top,"global route (trial: 500 um, queue fill 0.75)",0.57,,0.15,6,,,cdr_top_strip_1.rst
+top-grt-51,cdr_top,"global route (trial: 440 um, trimmed abstract)",1.03,,0.15,7,,,cdr_top_strip_1.rst
+top-grt-52,cdr_top,"global route (trial: 460 um, trimmed abstract)",1.09,,0.15,9,,,cdr_top_strip_1.rst
+top-grt-53,cdr_top,"global route (trial: 480 um, trimmed abstract)",0.98,,0.15,5,,,cdr_top_strip_1.rst
+top-grt-54,cdr_top,"global route (trial: 500 um, trimmed abstract)",0.97,,0.15,4,,,cdr_top_strip_1.rst
+top-grt-55,cdr_top,"global route (trial: 480 um, band of 80 um)",,,,4,,,cdr_top_strip_1.rst
+top-grt-56,cdr_top,"global route (trial: 480 um, Metal3 adjustment 0.25)",,,,4,,,cdr_top_strip_1.rst
+top-grt-57,cdr_top,"global route (trial: 480 um, corridor 10 um wider)",,,,5,,,cdr_top_strip_1.rst
+top-grt-58,cdr_top,"global route (trial: 480 um, queue fill 0.7)",,,,7,,,cdr_top_strip_1.rst
+top-grt-59,cdr_top,"global route (trial: 480 um, via stack at every second strap)",0.97,,0.15,0,,,cdr_top_strip_1.rst
+top-grt-60,cdr_top,"global route (trial: 440 um, as top-grt-59)",0.95,,0.15,7,,,cdr_top_strip_1.rst
+top-grt-61,cdr_top,"global route (trial: 400 um, as top-grt-59)",0.88,,0.15,21,,,cdr_top_strip_1.rst
+top-grt-62,cdr_top,"global route (trial: 460 um, as top-grt-59)",0.89,,0.15,1,,,cdr_top_strip_1.rst
+top-grt-63,cdr_top,"global route (trial: 440 um, as top-grt-59, queue fill 0.8)",0.93,,0.15,4,,,cdr_top_strip_1.rst
+top-grt-64,cdr_top,"global route (trial: 440 um, test control trees held)",0.53,,0.15,1,,,cdr_top_strip_1.rst
+top-grt-65,cdr_top,"global route (trial: 420 um, as top-grt-64)",0.78,,0.15,29,,,cdr_top_strip_1.rst
+top-grt-66,cdr_top,"global route (trial: 400 um, as top-grt-64)",0.87,,0.15,25,,,cdr_top_strip_1.rst
+top-route-11,cdr_top,"routing (abstract cut back by the spacing, trees not yet held)",1.15,0.00,0.04,0,0,,cdr_top_strip_1.rst
+top-eco-8,cdr_top,"ECO (stopped: one track over in its global route, 302 buffers)",1.15,,0.11,1,,,cdr_top_strip_1.rst
+top-eco-9,cdr_top,"ECO (stopped: one track over in its global route, 198 buffers)",1.15,,0.11,1,,,cdr_top_strip_1.rst
+top-eco-10,cdr_top,"ECO (hold pad 0.06 ns: 111 buffers, no overflow)",1.15,,0.11,0,0,,cdr_top_strip_1.rst
+top-route-12,cdr_top,"routing (trial: test control trees held, four threads)",1.06,0.00,0.04,0,0,,cdr_top_strip_1.rst
+top-route-13,cdr_top,"routing (test control trees held)",1.06,0.00,0.04,0,0,,cdr_top_strip_1.rst
+top-eco-11,cdr_top,"ECO (24 buffers, 8 resized; a repeater moved 1,666 um into the AHB fence)",1.06,,0.13,0,0,,cdr_top_strip_1.rst
+top-signoff-19,cdr_top,"sign-off (FAIL: slew at four pins, repeater moved into the AHB fence)",,,,0,,,cdr_top_strip_1.rst
+top-route-14,cdr_top,"routing (a cell joins its loads' fence only from inside it)",1.09,0.00,0.10,0,0,,cdr_top_strip_1.rst
+top-eco-12,cdr_top,"ECO (no fault, 0 cells changed)",1.09,,0.10,0,0,,cdr_top_strip_1.rst
+top-signoff-20,cdr_top,"sign-off (FAIL: DRC M2.b and M4.b at 30 partition pins)",1.12,0.00,0.09,0,30,,cdr_top_pin_access_1.rst
+top-grt-67,cdr_top,"global route (abstract cut out of the pins only; stopped, one track over)",,,,3,,,cdr_top_strip_1.rst
+top-grt-68,cdr_top,"global route (trial: 480 um, lane between second box and corridor)",1.13,,0.15,0,,,cdr_top_strip_1.rst
+top-grt-69,cdr_top,"global route (trial: 460 um, as top-grt-68)",0.91,,0.15,1,,,cdr_top_strip_1.rst
+top-grt-70,cdr_top,"global route (trial: 500 um, as top-grt-68)",1.01,,0.15,0,,,cdr_top_strip_1.rst
+top-grt-71,cdr_top,global route (lane between second box and corridor),1.13,0.00,0.15,0,,,cdr_top_strip_1.rst
+top-route-15,cdr_top,"routing (stopped: its own global route one track over)",,,,1,,,cdr_top_strip_1.rst
+top-signoff-21,cdr_top,"sign-off (PASS, record written)",1.13,0.00,0.08,0,0,,cdr_top_strip_1.rst

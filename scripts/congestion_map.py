@@ -18,9 +18,12 @@ FENCE_EDGE = (40, 80, 200)
 def read_floorplan(path):
     text = Path(path).read_text()
     die = [int(value) / 1000 for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
-    fences = [[int(value) / 1000 for value in match.groups()[1:]]
-              for match in re.finditer(r"- (\w+) \( (\d+) (\d+) \) \( (\d+) (\d+) \) \+ TYPE FENCE", text)
-              if match.group(1) != "south_band"]
+    fences = []
+    for match in re.finditer(r"- (\w+) ((?:\( \d+ \d+ \) \( \d+ \d+ \) )+)\+ TYPE FENCE", text):
+        if match.group(1) == "south_band":
+            continue
+        values = [int(value) / 1000 for value in re.findall(r"\d+", match.group(2))]
+        fences += [values[at:at + 4] for at in range(0, len(values), 4)]
     blocks = [(match.group(1), int(match.group(2)) / 1000, int(match.group(3)) / 1000)
               for match in re.finditer(r"- \S+ (" + "|".join(SIZES) + r") \+ FIXED \( (\d+) (\d+) \)", text)]
     cells = [(int(match.group(1)) / 1000, int(match.group(2)) / 1000)

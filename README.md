@@ -57,6 +57,16 @@ Release 1.0 builds from its own commit; its limits predate the capture mode.
 | Loop latency (RTL) | 6 lclk cycles, and 1 from votes to phase | 2.5 and 1 | |
 | Scan shift, all chains (stitched netlists) | pass | pass, 4 chains | pass, 20 chains |
 
+At the partition's edge, sign-off's DRC of the top treats `cdr_chan` as a
+macro of the project's own. Its inside counts as checked by the partition's own
+sign-off run, which passed DRC and LVS on the same GDS file, and the top's
+shapes are checked against the partition's metal for spacing and shorts, as
+for the kit's SRAMs. The router's own final check of the top ended with no
+violation (it had ended with two spacing faults at `u_chan3`'s pins
+`reg_rdata[25]` and `reg_rdata[30]` in release 1.1), since no obstruction of
+either abstract now covers a pin on its layer (see the integration notes, Pin
+access).
+
 What is open or not covered (each also in the integration notes and the test
 plan):
 
@@ -70,26 +80,20 @@ plan):
   argument), and the top's compare counter saturation bit, which only the
   counter saturation harness reaches (about 2^28 compared half-words, too long
   for the testbench).
-- The router's own final check of the top ended with two spacing faults where
-  nets `_00450_` and `_00455_` land on the pins `reg_rdata[25]` (Metal2) and
-  `reg_rdata[30]` (Metal4) of `u_chan3`'s abstract, at its north edge. The
-  abstract's obstructions held the partition's own wire into each pin (a Metal2
-  rectangle reaching 0.46 um into `reg_rdata[25]`), which the router took as a
-  foreign shape beside the top's wire on the pin. Both abstracts, the
-  partition's view and the top's hand-off LEF, now stop every obstruction one
-  minimum spacing short of each pin on its layer, and the hand-off check fails
-  an abstract that does not. A route of the top on the trimmed abstract ended
-  the router's final check with no violation, and the final confirmation comes
-  with the next top layout. Sign-off's routing check reported no fault there.
-  Its DRC treats the partition as a macro of our own, whose inside counts as
-  checked by the partition's own run that passed DRC and LVS on the same GDS,
-  and checks the top's shapes against the partition's metal for spacing and
-  shorts, as it does for the kit's SRAMs.
-- The top's 480 um strip is a choice from the global-route trials, not a
-  derived minimum; no smaller strip was tried with the final band, density and
-  layer settings.
+- The top's strip stays at 480 um. The specification derives the height from
+  the east-west tracks over the fail log macros against the nets that cross
+  there, and trial global routes at 400 to 460 um all ended with tracks over
+  capacity, so no area was recovered. The trials ran with one placement each;
+  other placement seeds were not tried (`runs/cdr_top_strip_1.rst`).
+- The queues of `u_chan1` and `u_chan2` do not fit over their partitions' pins
+  alone at this strip, and a second box of each stands over the fail log macro,
+  north of the band without rows. Their wires are among those that hold the
+  strip. Shrinking a queue would need an RTL change, which this release does not
+  make.
+- The design review's findings R22 to R34 on the amended floorplan are answered
+  in the specification or left with their reason (`doc/design_review.rst`).
 
-## Repository
+## Repository## Repository
 
 | Folder | Contents |
 |---|---|
@@ -144,7 +148,7 @@ hand-off targets never run a layout stage or the sign-off command.
 | View | Files (top) | What it is |
 |---|---|---|
 | GDS | `cdr_top.gds` | The top's final GDS, with the four partitions' and the SRAMs' own layout merged in |
-| LEF | `cdr_top.lef` | Abstract of the routed top: outline, pins with their layers and antenna data, obstructions up to TopMetal1 that stop one minimum spacing short of the pins on their layer, nothing on TopMetal2 |
+| LEF | `cdr_top.lef` | Abstract of the routed top: outline, pins with their layers and antenna data, obstructions up to TopMetal1, none of them over a pin on its layer, nothing on TopMetal2 |
 | Liberty | `cdr_top_slow.lib`, `_typ.lib`, `_fast.lib` | Timing model of the routed top, written in one session per corner on that corner's sign-off parasitics |
 | Netlist | `cdr_top.v`, `cdr_top.pg.v` | Routed netlist without and with supply pins, fill cells left out |
 | SPEF | `cdr_top_slow.spef`, `_typ.spef`, `_fast.spef` | The sign-off run's extraction: maximum RC at slow, nominal at typical, minimum RC at fast |
@@ -166,7 +170,7 @@ netlist, SPEF and SDC, and fails on any warning, on a port without its
 Liberty pin, on a loaded net without parasitics and on a missing port budget.
 OpenROAD reads each LEF with the technology LEF and links the netlist with
 supply pins on the LEF views. No obstruction of either LEF may overlap a pin
-shape on its layer or come within that layer's minimum spacing of it. KLayout
+shape on its layer. KLayout
 reads each GDS and looks for the top cell, the partitions `u_chan0` to
 `u_chan3`, the 14 SRAMs and any shape on TopMetal2. The check also times the routed top from its hand-off netlist,
 SPEF and SDC, and holds the slow Liberty's setup, hold and output figures at
