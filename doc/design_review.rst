@@ -586,3 +586,17 @@ commit in Verilator.
      - R1, R3, R9, R10, S7
      - both levels' whole runs meet every slack, clock, port-skew, grid and IR
        item, and both sign off (release-2)
+   * - Floorplan check of the top with the record queue item, and its spoiled
+       copy with the fence of ``u_queue1`` over ``u_chan2``
+     - R24, R27
+     - passes on the release 1.2 floorplan and fails the spoiled copy on that
+       item alone
+   * - Layout and sign-off of the release 1.2 top (top-route-16, top-signoff-21)
+     - R22, R26, R29, R30, R31, R33
+     - both global routes of the 480 um strip end without overflow, the
+       router's final check has no violation, and sign-off passes routing, DRC,
+       LVS, grid, placement, every slack and port budget item, and IR drop
+       (0.216% on the worst rail)
+   * - Run record Strip height of the top
+     - R23, R25, R28, R32, R34
+     - gives the trials, the nets that hold the strip and what was not tried

@@ -1042,12 +1042,13 @@ The placed layout gives that count, D, by ``scripts/strip_crossings.py``. It is
 highest over the east end of ``u_log_low``, where the queue of ``u_chan1``
 stands north of the band. The wires that cross there are the record of
 ``u_queue0`` and its ``TIMESTAMP`` (about 140), the register data of ``u_chan0``
-on its way to the AHB slave and the fail log read data, the writer's data to the macro's pins along its north edge, and the wires
-inside ``u_queue1`` between its column and its second box. With the queues at
-their partitions and the final settings, 370 nets cross x = 1,600 um at the
-480 um strip (585 with the queues free), and the worst cut over ``u_log_low`` is
-crossed by 940 nets at 480 um, 911 at 460 um, 999 at 440 um and 938 at 400 um. The queue's
-second box grows as the strip shrinks, because its column holds 227.84 x
+on its way to the AHB slave, the fail log read data, the writer's data to the
+macro's pins along its north edge, and the wires inside ``u_queue1`` between
+its column and its second box. With the queues at their partitions, about 370
+nets cross x = 1,600 um at the 480 um strip (585 with the queues free), and the
+worst cut over ``u_log_low`` is crossed by 940 nets at 480 um, 911 at 460 um,
+999 at 440 um and 938 at 400 um. The queue's second box grows as the strip
+shrinks, because its column holds 227.84 x
 (h - 132.48) um2 and the queue needs 103,520 um2. The column alone would hold it
 from h = 587 um on.
 
@@ -1073,7 +1074,7 @@ strap. With the final abstract and a lane of 10 um between each queue's second
 box and the corridor, 480 and 500 um again ended with no overflow and 460 um
 with one track.
 
-.. list-table:: Global route with the final settings, overflow of its first and last route (tracks)
+.. list-table:: Global route with a queue fill of 0.75 and the thinned via stacks, overflow of its first and last route (tracks)
    :header-rows: 1
 
    * - Strip
@@ -1103,18 +1104,20 @@ no overflow and placed timing held in every mode. Its margin over the derived
 track over at the column of ``u_queue1``, where the cut's share is at the limit.
 Since D scatters by about as much as that margin, the height is confirmed by
 the whole layout at 480 um (clock tree, hold repair, detailed route and
-sign-off's DRC and IR drop), not by global route alone.
+sign-off's DRC and IR drop), not by global route alone. At 400 um 21 tracks
+were over, and 360 um, tried only with a queue fill of 0.7 and a stack at every
+strap, overflowed by 6,669 tracks, as the second boxes of ``u_queue1`` and
+``u_queue2`` spread over the whole macros. No smaller strip routes, so the
+480 um of release 1.1 stand, now derived. Each 40 um of strip costs about 2.5%
+of the die's area.
 
 The rows of the strip meet the TopMetal1 straps of their net with a via stack
 at every second strap of each net, alternating from rail to rail: every rail
 reaches a VDD stack and a VSS stack at least every 120 um. A stack at every
 strap took 3 of the 22 east-west tracks of each gcell under a strap, and every
 last single track of the trials at 440 to 500 um lay in such a gcell. Sign-off's
-static IR drop of the top holds the thinned grid to the specification's 1.5%. At 400 um 21 tracks were over, and 360 um, tried only with a queue fill
-of 0.7 and a stack at every strap, overflowed by 6,669 tracks, as the second
-boxes of ``u_queue1`` and ``u_queue2`` spread over the whole macros. No smaller
-strip routes, so the 480 um of release 1.1 stand, now derived. Each 40 um of
-strip costs about 2.5% of the die's area.
+static IR drop of the top holds the thinned grid to the specification's 1.5%
+(0.216% on the worst rail, top-signoff-21).
 
 The strip has 4,610.64 x 480 = 2,213,107 um2, of which the two macros with their
 south halos and bands take 2 x 824.48 x 271.34 = 447,428 um2.

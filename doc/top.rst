@@ -274,7 +274,9 @@ Timing notes
 - The hub enables, the holds and the forcing registers cross the top on wclk. The
   enables reach each leaf in one wclk cycle and the leaf registers them once.
 - The queue heads, ``record_take`` and the writer's arbitration form one lclk path
-  from each queue to the log and back, about 2.4 mm each way from ``u_queue0``.
+  from each queue to the log and back. Each queue stands over its own
+  partition's fail record pins and the writer between the fail log macros, so
+  the path runs about 1.5 mm each way from ``u_queue0`` and from ``u_queue3``.
 - Signals from the lclk domain read on hclk (``log_acknowledge``, ``log_rdata``,
   the counts, ``TIMESTAMP`` and the flags) are registers whose values are stable
   for at least one lclk period before an hclk edge.

@@ -173,4 +173,6 @@ top-grt-69,cdr_top,"global route (trial: 460 um, as top-grt-68)",0.91,,0.15,1,,,
 top-grt-70,cdr_top,"global route (trial: 500 um, as top-grt-68)",1.01,,0.15,0,,,cdr_top_strip_1.rst
 top-grt-71,cdr_top,global route (lane between second box and corridor),1.13,0.00,0.15,0,,,cdr_top_strip_1.rst
 top-route-15,cdr_top,"routing (stopped: its own global route one track over)",,,,1,,,cdr_top_strip_1.rst
+top-route-16,cdr_top,"routing (guides of the global-route stage; router's final check clean)",1.14,0.00,0.10,0,0,,cdr_top_strip_1.rst
+top-eco-13,cdr_top,"ECO (no fault, 0 cells changed)",1.14,,0.10,0,0,,cdr_top_strip_1.rst
 top-signoff-21,cdr_top,"sign-off (PASS, record written)",1.13,0.00,0.08,0,0,,cdr_top_strip_1.rst
