@@ -176,3 +176,7 @@ top-route-15,cdr_top,"routing (stopped: its own global route one track over)",,,
 top-route-16,cdr_top,"routing (guides of the global-route stage; router's final check clean)",1.14,0.00,0.10,0,0,,cdr_top_strip_1.rst
 top-eco-13,cdr_top,"ECO (no fault, 0 cells changed)",1.14,,0.10,0,0,,cdr_top_strip_1.rst
 top-signoff-21,cdr_top,"sign-off (PASS, record written)",1.13,0.00,0.08,0,0,,cdr_top_strip_1.rst
+chan-signoff-13,cdr_chan,sign-off at the release bars (PASS),0.93,0.00,0.10,,0,,release_4.rst
+top-signoff-22,cdr_top,sign-off at the release bars (PASS),1.13,0.00,0.08,0,0,,release_4.rst
+flat-timing-11,both,flat timing at three corners (PASS),1.13,,0.08,,,,release_4.rst
+release-4,both,make signoff (clean checkout),1.13,0.00,0.08,0,0,,release_4.rst

@@ -1,7 +1,7 @@
 Inter-clock skew at the crossing endpoints, fast corner
 =======================================================
 
-Commit 604c3e1.
+Commit e6742bf.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at fast_1p32V_m40C, with 5% derates early and late
@@ -16,20 +16,20 @@ register of that clock in its fan-in. The limit is 0.6 ns in either view.
 =========== =================== ====== ========== ==========
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
-hclk>lclk   one partition          352      0.125      0.075
-hclk>lclk   top>top                124      0.131      0.101
-hclk>wclk   top>top                  4      0.126      0.113
-lclk>hclk   one partition         1568      0.077      0.104
-lclk>hclk   top>top                368      0.171      0.133
-lclk>wclk   one partition            4      0.102      0.056
-lclk>wclk   top>top                 10      0.144      0.110
-wclk>hclk   one partition            4      0.076      0.087
-wclk>hclk   top>top                  2      0.105      0.194
-wclk>lclk   one partition         1416      0.089      0.113
-wclk>lclk   top>top                  4      0.202      0.168
+hclk>lclk   one partition          352      0.104      0.068
+hclk>lclk   top>top                125      0.111      0.098
+hclk>wclk   top>top                  4      0.099      0.076
+lclk>hclk   one partition         1568      0.071      0.083
+lclk>hclk   top>top                368      0.141      0.123
+lclk>wclk   one partition            4      0.096      0.029
+lclk>wclk   top>top                 10      0.103      0.167
+wclk>hclk   one partition            4      0.063      0.073
+wclk>hclk   top>top                  3      0.137      0.116
+wclk>lclk   one partition         1416      0.067      0.104
+wclk>lclk   top>top                  3      0.106      0.097
 =========== =================== ====== ========== ==========
 
-The worst crossing reads 0.202 ns, within the limit.
+The worst crossing reads 0.167 ns, within the limit.
 No crossing register pair at the levels top>partition, partition>top, partition>partition.
 
 Skew within each clock, on the same register pairs and in the same way:
@@ -38,16 +38,16 @@ Skew within each clock, on the same register pairs and in the same way:
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
 hclk>hclk   one partition         7796      0.019      0.019
-hclk>hclk   partition>top          292      0.134      0.109
-hclk>hclk   top>partition          172      0.111      0.133
-hclk>hclk   top>top               2210      0.136      0.128
+hclk>hclk   partition>top          292      0.153      0.102
+hclk>hclk   top>partition          172      0.101      0.157
+hclk>hclk   top>top               2207      0.097      0.109
 lclk>lclk   one partition       448100      0.079      0.075
-lclk>lclk   partition>top         5684      0.080      0.131
-lclk>lclk   top>partition          268      0.126      0.089
-lclk>lclk   top>top              34048      0.207      0.207
+lclk>lclk   partition>top         5684      0.081      0.118
+lclk>lclk   top>partition          268      0.102      0.089
+lclk>lclk   top>top              34049      0.181      0.180
 wclk>wclk   one partition         1868      0.028      0.037
-wclk>wclk   top>partition            4      0.127      0.046
-wclk>wclk   top>top                131      0.180      0.244
+wclk>wclk   top>partition            4      0.064      0.054
+wclk>wclk   top>top                126      0.139      0.170
 =========== =================== ====== ========== ==========
 
 Enable registers against the clock pin of their own clock gate, which are not
@@ -56,5 +56,5 @@ held to the limit:
 =========== =================== ====== ========== ==========
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
-wclk>wclk   top>top                 12      0.925     -0.615
+wclk>wclk   top>top                 12      0.871     -0.545
 =========== =================== ====== ========== ==========

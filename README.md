@@ -14,46 +14,60 @@ SRAM macros in all.
 
 ## Status
 
-Release 1.1 is commit 604c3e1; the commits after it add only records and
-documents. Its `make signoff` from a clean checkout
-rebuilt both levels and gave `SIGNOFF PASS` at sign-off's release bars for the
-partition `cdr_chan` and for the top `cdr_top`, in the modes `func`, `shift`
-and `capture`, and every check of the project passed (`runs/release_3.rst`). The
-figures below are those of that run (chan-signoff-12, top-signoff-18 and
-flat-timing-10), whose layouts are byte for byte those of the runs that wrote
-`runs/signoff.csv` (chan-signoff-11, top-signoff-17). The RTL has been frozen
-since commit e9fb3d8. `runs/` holds the table of runs and a record of each run
-that decided something.
+Release 1.2 is commit e6742bf; the commits after it add only records and
+documents. Its `make signoff` from a clean checkout rebuilt both levels and
+gave `SIGNOFF PASS` at sign-off's release bars for the partition `cdr_chan`
+and for the top `cdr_top`, in the modes `func`, `shift` and `capture`, and
+every check of the project passed (`runs/release_4.rst`). The figures below are
+those of that run (chan-signoff-13, top-signoff-22 and flat-timing-11), whose layouts are byte for byte those of the
+runs that wrote `runs/signoff.csv` (chan-signoff-11, top-signoff-21). The RTL has
+been frozen since commit e9fb3d8. `runs/` holds the table of runs and a record
+of each run that decided something.
+
+Release 1.2 keeps each fail record queue whole through synthesis and fences it
+over its own partition's fail record pins, derives the strip's height from the
+wires that pass the fail log macros, and mends the abstracts so that a router
+reaches their pins without a fault (`runs/cdr_top_strip_1.rst`,
+`runs/cdr_top_pin_access_1.rst`). The derivation and the trial global routes
+kept the strip at 480 um, so the die did not shrink; the routed wire fell from
+3,164 to 2,998 mm and the nets across the strip at x = 1,600 um from 595 to 370.
+
+![The north strip of the routed top, west half above east half: the record queues in orange, green, purple and blue over their partitions' pins, the feed and AHB fences in brown, the fail log macros in slate](doc/figures/cdr_top_strip_routed.png)
 
 | Release | Commit | What it brought |
 |---|---|---|
 | 1.0 | e6139d0 | Both levels signed off in `func` and `shift` on the 52% partition outline |
 | 1.1 | 604c3e1 | The capture mode; repair in all three modes and an ECO that changes only what extraction shows; a top that routes globally without overflow; the forwarded clocks balanced at their pins; tests for the surviving mutants; sign-off at the release bars |
+| 1.2 | e6742bf | Each record queue whole and fenced over its partition; the strip's height derived from its wire demand; abstracts whose pins a router reaches without a fault; via stacks thinned under the strip's straps; the test control trees held |
 
-Release 1.0 builds from its own commit; its limits predate the capture mode.
+Releases 1.0 and 1.1 stay buildable from their own commits, which this release
+left as they were; they were not built again here. The limits of 1.0 predate
+the capture mode. The testbench now stands in the locked set beside the
+limits.
 
 | Target (specification) | Limit | Partition `cdr_chan` | Top `cdr_top` |
 |---|---|---|---|
 | Sign-off verdict, release bars, modes `func`, `shift`, `capture` | `SIGNOFF PASS` | PASS | PASS |
-| Setup slack, slow corner, 5% OCV, every mode | >= 0 | +0.927 ns | +1.054 ns |
-| Hold slack, every corner and mode | >= 0 | +0.101 ns | +0.100 ns |
-| Clock insertion delay, wclk pin to any sink (flat, slow) | 5.1 ns | | 4.10 ns |
-| Skew within each clock (flat, slow corner) | 0.6 ns | | 0.48, 0.39, 0.30 ns (wclk, lclk, hclk) |
-| Skew between clocks at the crossing endpoints (flat) | 0.6 ns | | 0.40 ns slow, 0.20 ns fast |
-| Forwarded clocks at their pins against their clock's mean register arrival (flat) | 0.1 ns at each corner | | +0.030 and -0.019 ns slow, -0.011 and -0.023 typical, -0.027 and -0.029 fast (`lclk_out`, `hclk_out`) |
-| Static IR drop per level (throughput workload) | 1.5% | 0.059% | 0.216% |
+| Setup slack, slow corner, 5% OCV, every mode | >= 0 | +0.927 ns | +1.126 ns |
+| Hold slack, every corner and mode | >= 0 | +0.101 ns | +0.079 ns |
+| Clock insertion delay, wclk pin to any sink (flat, slow) | 5.1 ns | | 3.88 ns |
+| Skew within each clock (flat, slow corner) | 0.6 ns | | 0.33, 0.41, 0.35 ns (wclk, lclk, hclk) |
+| Skew between clocks at the crossing endpoints (flat) | 0.6 ns | | 0.39 ns slow, 0.17 ns fast |
+| Forwarded clocks at their pins against their clock's mean register arrival (flat) | 0.1 ns at each corner | | -0.058 and +0.013 ns slow, -0.060 and +0.000 typical, -0.054 and -0.012 fast (`lclk_out`, `hclk_out`) |
+| Static IR drop per level (throughput workload) | 1.5% | 0.059% | 0.216% (0.205% VDD) |
 | Static IR drop in all, each rail | 3% | | 0.262% (VDD), 0.275% (VSS) |
 | DRC, LVS (kit decks; the extra rules are left out above 10,000 cells, as at a release) | clean | clean | clean |
 | Antennas | none | none | none |
 | Slew, capacitance, fanout | Liberty and SDC | clean | clean |
 | Global-route overflow before detailed routing | none | 0 | 0 |
+| Router's own final check of the routed layout | no violation | 0 | 0 |
 | Cells changed by the ECO stage | only what extraction shows | no ECO stage | 0 |
 | Throughput (testbench workload) | 16 bits a cycle | 16.0 | 16.0 |
 | Line and branch coverage | 90% | 98.9%, 97.2% | 99.1%, 98.0% |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | 96.7%, 100% |
-| Outline | square at 52% start utilization, side at most 1,110 um | 1,110 um, 51.9% at the start of placement | 4,610.64 x 1,630.32 um, 30 um channels |
-| Cells at first synthesis | about 16,000 and 13,000 | 16,034 | 19,037 (corrected plan, see the specification) |
-| Placed cells, all levels | about 77,000 | 20,204 each | 75,925 in all |
+| Outline | square at 52% start utilization, side at most 1,110 um | 1,110 um, 51.9% at the start of placement | 4,610.64 x 1,630.32 um, 30 um channels, 480 um strip derived from its wire demand |
+| Cells at synthesis (sign-off's count) | about 16,000 and 13,000 | 16,034 | 19,070 (corrected plan, see the specification) |
+| Placed cells, all levels | about 77,000 | 20,204 each (fill left out) | 75,907 in all (sign-off's count, buffers and ties aside) |
 | Loop latency (RTL) | 6 lclk cycles, and 1 from votes to phase | 2.5 and 1 | |
 | Scan shift, all chains (stitched netlists) | pass | pass, 4 chains | pass, 20 chains |
 
