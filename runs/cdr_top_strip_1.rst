@@ -375,3 +375,8 @@ Not checked
   is from its sign-off run's DEF, read at the start of this job.
 - The top's routed cell count of release 1.1 was not measured again; the
   placement counts are both from ``place.def`` by the same count.
+- None of the 628 leaf clock buffers of lclk stands inside a queue fence on the
+  release layout: the tree builder places them outside the exclusive fences,
+  and a buffer joins a fence only from inside it, so each queue's registers are
+  clocked from buffers along its fence's edges. Skew and routing met their
+  limits this way; a tree built inside each fence was not tried.
