@@ -107,7 +107,7 @@ plan):
 - The design review's findings R22 to R34 on the amended floorplan are answered
   in the specification or left with their reason (`doc/design_review.rst`).
 
-## Repository## Repository
+## Repository
 
 | Folder | Contents |
 |---|---|
@@ -142,7 +142,7 @@ Every stage reruns only when the content of its inputs changes.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command. Lock, design, bench, coverage and mutant sign-off at both levels; the four-state reset simulation; the loop latency check and its two bad copies; the counter saturation check and its bad copy; the partition flow through placement, its floorplan check and the same check on spoiled copies; early sign-off of the placed partition; equivalence of the placed partition with its RTL; early sign-off and floorplan check of the top on views of the placed partition. Ends with `N passed, N failed`. |
-| `make signoff` | Both levels from the committed files to GDS, ECO included, the sign-off command on each at its release bars, the floorplan checks, the abstract's antenna check, the scan shift simulation through all chains, the flat timing across the hierarchy with its planted-delay check, the four-state reset simulation, the loop latency check and the counter saturation check. About an hour (58 minutes for release 1.1); the layout runs at a pinned 8 threads (`FLOW_THREADS`), sign-off at `SIGNOFF_JOBS`. Sign-off compares its figures with `runs/signoff.csv`, which a run with `--record` of its own writes. Ends with `N passed, N failed`. |
+| `make signoff` | Both levels from the committed files to GDS, ECO included, the sign-off command on each at its release bars, the floorplan checks, the abstract's antenna check, the scan shift simulation through all chains, the flat timing across the hierarchy with its planted-delay check, the four-state reset simulation, the loop latency check and the counter saturation check. About an hour and a half (84 minutes for release 1.2, beside a CI run); the layout runs at a pinned 8 threads (`FLOW_THREADS`), sign-off at `SIGNOFF_JOBS`. Sign-off compares its figures with `runs/signoff.csv`, which a run with `--record` of its own writes. Ends with `N passed, N failed`. |
 | `make handoff`, `make handoff-check`, `make handoff-check-bad`, `make handoff-reports` | The hand-off views of both levels from the results of `make signoff`, their read-back check, the same check on spoiled copies, and the reports delivered with them (below) |
 | `make gds-chan`, `make gds-top` | One level to GDS (the top uses the partition's routed views) |
 | `make flat-timing`, `make flat-timing-planted` | Flat timing of both levels from their sign-off runs' netlists and parasitics: insertion delay, skew within each clock and between clocks, and the forwarded clocks at their pins, at the slow, typical and fast corners, and the inter-clock skew report (`build/flat_timing/skew_report_*.rst`); the planted-delay check of the skew measurement |
