@@ -965,8 +965,8 @@ the rest.
   ``TIMESTAMP`` cross its edge. It is fenced over its own partition's fail
   record pins (913.34 to 993.22 um from the partition's west edge). After scan
   replacement a queue has 3,508 cells and 77,640 um2, and its fence holds them
-  at a fill of 0.75, 103,520 um2. The clock buffers, the scan enable buffers
-  and the tie cells on its registers' reset pins join the fence in the layout.
+  at a fill of 0.75, 103,520 um2. A buffer, inverter or tie cell that stands
+  inside the fence and serves its cells alone joins it in the layout.
   The fence is a column from the corridor to the partition's east edge
   (227.84 um) and from the feed fence to the core's north edge, over
   ``u_chan3`` to the AHB fence. What the column lacks stands in a second box
@@ -997,10 +997,12 @@ the rest.
        - 4,342.48 to 4,570.32, y 1,270.32 to 1,554.54
        - 4,158.69 to 4,270.32, y 1,270.32 to 1,617.84
 
-  The cells that join a fence in the layout (clock and scan enable buffers,
-  the 832 tie cells on its entry registers' reset pins, hold buffers) come on top of
-  the 0.75, so a fence ends near 0.8 full. The farthest corner of a queue's
-  fence lies about 0.7 mm from its fail record pins.
+  The cells that join a fence in the layout (scan enable buffers, tie cells on
+  its entry registers' reset pins, hold buffers) come on top of the 0.75, so a
+  fence ends near 0.8 full. The clock tree's leaf buffers stand outside the
+  fences, along their edges, since the tree builder places them there. The
+  farthest corner of a queue's fence lies about 0.7 mm from its fail record
+  pins.
 
 Strip height
 ~~~~~~~~~~~~
