@@ -2,6 +2,7 @@
 module top_fail_queue (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         fail_valid,
   input  logic [71:0]  fail_data,
   output logic         fail_ready,
@@ -46,9 +47,23 @@ module top_fail_queue (
   end
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= {timestamp, fail_data};
+  // Each entry takes its clock through a gate of its own, opened only in the
+  // cycle that writes it, in place of a hold select in front of every bit.
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = push & (write_pointer == 3'(entry));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= {timestamp, fail_data};
     end
   end
 
