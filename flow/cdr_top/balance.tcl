@@ -15,13 +15,15 @@ proc partition_arrival {index corner} {
     }]
 }
 
-# Clock pins of registers and SRAMs below a cell, through the buffers of the tree.
+# Clock pins of registers and SRAMs below a cell, through the buffers of the
+# tree and the record queues' entry gates.
 proc sinks_below {inst} {
     set found {}
-    set net [[$inst findITerm X] getNet]
+    set output [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]
+    set net [[$inst findITerm $output] getNet]
     foreach iterm [input_loads $net] {
         set load [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|dlygate)} [[$load getMaster] getName]]} {
+        if {[regexp {^sg13g2_(buf|dlygate|slgcp)} [[$load getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
             lappend found {*}[sinks_below $load]
         } else {
             lappend found [list [$load getName] [[$iterm getMTerm] getName]]

@@ -222,6 +222,14 @@ foreach leaf $leaves {
         }
     }
 }
+
+# The record queues' entry gates hang on their leaf's head, and each gate's
+# entry gets a tree of its own below it.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match u_queue* [$inst getName]]} {
+        lappend top_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
 join_load_groups
 detailed_placement
 

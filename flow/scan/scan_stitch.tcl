@@ -22,6 +22,13 @@ proc is_repeater {inst} {
         && [llength [signal_iterms $inst out]] == 1}
 }
 
+# A clock gate behind another clock gate (a record queue's entry behind its
+# leaf) opens with test_mode like its leaf, so its flops shift in the leaf's
+# domain.
+proc is_clock_gate {inst} {
+    expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -39,6 +46,11 @@ proc source_of {net} {
         set driver [net_driver $net]
         if {$driver eq "NULL" || [string match *dbBTerm $driver]} { return $driver }
         set inst [$driver getInst]
+        if {[is_clock_gate $inst]} {
+            set upstream [source_of [[$inst findITerm CLK] getNet]]
+            if {[string match *dbITerm $upstream] && [is_clock_gate [$upstream getInst]]} { return $upstream }
+            return $driver
+        }
         if {![is_repeater $inst]} { return $driver }
         set net [[lindex [signal_iterms $inst in] 0] getNet]
     }
@@ -75,8 +87,8 @@ proc centre {inst} {
 proc pin_net {inst pin} { [$inst findITerm $pin] getNet }
 
 # SCAN FLOPS BY DOMAIN
-# A domain is the source of a flop's clock after any buffers: a clock port of
-# the partition, or a leaf clock gate at the top.
+# A domain is the source of a flop's clock after any buffers and entry gates:
+# a clock port of the partition, or a leaf clock gate at the top.
 set domains {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
