@@ -198,6 +198,7 @@ include tools/equivalence.mk
 include scripts/flat_timing.mk
 include tests/unit/latency/latency.mk
 include tests/unit/counters/counters.mk
+include tests/unit/queue/queue.mk
 include flow/handoff/handoff.mk
 
 # CONTINUOUS INTEGRATION

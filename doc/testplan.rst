@@ -429,6 +429,68 @@ Two survivors have no bench test.
   It runs in CI and in ``make signoff``, but outside sign-off's mutant check,
   which still counts the mutant.
 
+The record queues now write each entry through a clock gate of its own
+(``u_gate`` in ``g_entry`` of ``top_fail_queue``) in place of a hold select. On
+this RTL sign-off's check of the top draws a new set, catches 26 of 30 and 19 of
+20 in control logic, and leaves five survivors. Mutant 2 is the counter
+saturation bit above, drawn again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 36 22 28
+
+   * - Level
+     - Mutant
+     - Change
+     - Caught by
+     - Seen on the mutant
+   * - ``cdr_top``
+     - 18
+     - ``clock_gate`` of entry 6 in ``u_queue0``: the clock input of the gate
+       cell inverted
+     - ``make record-queue``, not a bench run
+     - Each head holds the record pushed before it (stamp 2 against 4)
+   * - ``cdr_top``
+     - 2
+     - ``chan_compare`` in ``u_chan3``: bit 10 of the saturated
+       ``COMPARED_BITS`` inverted
+     - ``make counter-saturation``
+     - As before
+
+In mutant 18 the entry is written at the falling edge, with the enable and the
+data that stand in the first half of the cycle. The partitions and the
+timestamp change just after the rising edge, so in the bench that falling edge
+writes the next record into its own entry half a cycle early, with the values
+that the rising edge would have taken, and before ``record_valid`` can show it.
+The unit harness changes every input just after the falling edge, which the
+queue allows because it samples its inputs at the rising edge. The falling edge
+then writes the record of the previous push into the next entry.
+
+Three survivors change no port or register, so no test can catch them. Sign-off
+names the mutated input but not which of the parallel cells takes it, and we
+read that from its mutated netlist.
+
+- 1 (``cdr_top``), ``chan_elastic`` in ``u_chan1``: bit 4 of ``remaining``
+  stuck at 0 in one comparison of ``keep_mask``, that of bit 38. Against 38 the
+  stuck bit changes the result only when ``remaining`` is 48. An enabled buffer
+  that holds 48 bits always delivers a group or drops bits, so at least 16 are
+  consumed and ``remaining`` is at most 32. It reaches 48 only in a cycle with
+  ``enable`` low, and that edge clears the level. The cleared bit 38 then lies
+  above the level and is overwritten before it can be delivered.
+- 15 (``cdr_top``), ``chan_sampler`` in ``u_chan3``: ``sample_data[54]``
+  inverted at one pick select. Each bit k of ``picked`` has a select of its own
+  over all 64 samples, addressed by 4k + I. The mutated select is that of bit 9,
+  whose address runs from 36 to 39, so it never takes sample 54. Sample 54
+  reaches ``bits`` only through bit 13 at I = 2, whose select is intact.
+- 99 (``cdr_top``, control), ``chan_aligner`` in ``u_chan3``: bit 2 of
+  ``IDLE`` inverted where ``run`` low sets the state, so the state goes to
+  finished (4) in place of idle (0). The state is read only as wait, search and
+  compare, and idle and finished act alike (see the alignment section, Channel
+  sequence). The edge that sets it also clears ``run_q``, so the next edge with
+  ``run`` high is a start, which sets wait in both.
+
+Sign-off's check still counts the three.
+
 .. list-table:: Mutant scores
    :header-rows: 1
 
@@ -452,6 +514,17 @@ Two survivors have no bench test.
      - with the checks above
      - 96.7% (29 of 30)
      - 100% (20 of 20)
+   * - ``cdr_top``
+     - entry gates, sign-off's check
+     - 86.7% (26 of 30)
+     - 95% (19 of 20)
+   * - ``cdr_top``
+     - entry gates, with the unit checks
+     - 93.3% (28 of 30)
+     - 95% (19 of 20)
+
+On the entry gates, the unit checks catch 18 and 2. Mutants 1, 15 and 99 are
+left, and 99 is the one survivor of the control draw.
 
 Reset simulation
 ----------------
@@ -660,6 +733,50 @@ most of it in the 2^28 cycles. The first failing line of the bad copy is this.
 .. code-block:: text
 
    FAIL after 268435456 half-words: COMPARED_BITS 0xfffffbff, FAIL_BITS 0xffffffff, expected 0xffffffff
+
+Record queue
+------------
+
+The bench drives the record queues only from the partitions and the timestamp,
+which change just after the rising edge. tests/unit/queue/records.py builds
+``top_fail_queue`` alone in Verilator, with the clock gate's cell model, and a
+harness that changes every input just after the falling edge and holds it
+through the rising edge that samples it. In seven phases of 2,000 cycles it
+pushes records of random data stamped with the cycle number and takes them at
+random rates. Five phases push only while a registered copy of ``fail_ready``
+is high, as a partition does, and two ignore it, so the queue fills and drops.
+Before every rising edge ``record_valid``, ``fail_ready`` and the head record
+are compared with a model of the queue: eight records in order, each with the
+stamp of the edge that took it, ``fail_ready`` high while at least four entries
+will be free, and a record that arrives at a full queue dropped. The script
+passes only on the harness's pass line and exit status 0.
+
+``make record-queue`` runs the script on the RTL. ``make record-queue-bad`` runs
+it on a copy patched with tests/cases/queue_gate_clock.patch, which inverts the
+clock input of the gate cell in ``clock_gate`` for every entry, as mutant 18 of
+the top does for entry 6. That target passes only when the run exits with
+status 1 on the records, and ``record_valid`` and ``fail_ready`` never fail. CI
+and ``make signoff`` run both targets in one step with two make jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make record-queue``
+     - pass, 4,256 records queued, 1,442 dropped at a full queue, 12,512 heads
+       checked
+   * - ``make record-queue-bad``
+     - fails as it must, all 12,512 heads wrong
+
+The two ran together (``make -j 2``, Verilator 5.046) in 20 s of wall time, most
+of it in building the models. With entry 6 alone inverted, as drawn, the harness
+finds 1,220 wrong heads. The first failing lines of the bad copy are these.
+
+.. code-block:: text
+
+   FAIL cycle 3: record stamp 2284143478, fail_data 0x4199cefa51f2a63a82, expected stamp 2, fail_data 0x48438d0a1789dadd8e
+   FAIL cycle 5: record stamp 2, fail_data 0x48438d0a1789dadd8e, expected stamp 4, fail_data 0xac54b1e187cdc1d77f
 
 Scan shift simulation
 ---------------------

@@ -40,6 +40,7 @@ step function-top signoff_verdict "$logs/signoff_top" signoff/cdr_top.toml --onl
 step fourstate make fourstate
 step loop-latency make loop-latency loop-latency-bad-update loop-latency-bad-pin
 step counter-saturation make -j 2 counter-saturation counter-saturation-bad
+step record-queue make -j 2 record-queue record-queue-bad
 
 # PARTITION FLOW THROUGH PLACEMENT
 step place-chan make place-chan FLOW_THREADS="$threads"

@@ -59,6 +59,7 @@ step flat-timing-planted make flat-timing-planted
 step fourstate make fourstate
 step loop-latency make loop-latency loop-latency-bad
 step counter-saturation make -j 2 counter-saturation counter-saturation-bad
+step record-queue make -j 2 record-queue record-queue-bad
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

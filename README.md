@@ -141,14 +141,15 @@ Every stage reruns only when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Lock, design, bench, coverage and mutant sign-off at both levels; the four-state reset simulation; the loop latency check and its two bad copies; the counter saturation check and its bad copy; the partition flow through placement, its floorplan check and the same check on spoiled copies; early sign-off of the placed partition; equivalence of the placed partition with its RTL; early sign-off and floorplan check of the top on views of the placed partition. Ends with `N passed, N failed`. |
-| `make signoff` | Both levels from the committed files to GDS, ECO included, the sign-off command on each at its release bars, the floorplan checks, the abstract's antenna check, the scan shift simulation through all chains, the flat timing across the hierarchy with its planted-delay check, the four-state reset simulation, the loop latency check and the counter saturation check. About an hour and a half (84 minutes for release 1.2, beside a CI run); the layout runs at a pinned 8 threads (`FLOW_THREADS`), sign-off at `SIGNOFF_JOBS`. Sign-off compares its figures with `runs/signoff.csv`, which a run with `--record` of its own writes. Ends with `N passed, N failed`. |
+| `make ci` | The test command. Lock, design, bench, coverage and mutant sign-off at both levels; the four-state reset simulation; the loop latency check and its two bad copies; the counter saturation check and the record queue check, each with its bad copy; the partition flow through placement, its floorplan check and the same check on spoiled copies; early sign-off of the placed partition; equivalence of the placed partition with its RTL; early sign-off and floorplan check of the top on views of the placed partition. Ends with `N passed, N failed`. |
+| `make signoff` | Both levels from the committed files to GDS, ECO included, the sign-off command on each at its release bars, the floorplan checks, the abstract's antenna check, the scan shift simulation through all chains, the flat timing across the hierarchy with its planted-delay check, the four-state reset simulation, the loop latency check, the counter saturation check and the record queue check. About an hour and a half (84 minutes for release 1.2, beside a CI run); the layout runs at a pinned 8 threads (`FLOW_THREADS`), sign-off at `SIGNOFF_JOBS`. Sign-off compares its figures with `runs/signoff.csv`, which a run with `--record` of its own writes. Ends with `N passed, N failed`. |
 | `make handoff`, `make handoff-check`, `make handoff-check-bad`, `make handoff-reports` | The hand-off views of both levels from the results of `make signoff`, their read-back check, the same check on spoiled copies, and the reports delivered with them (below) |
 | `make gds-chan`, `make gds-top` | One level to GDS (the top uses the partition's routed views) |
 | `make flat-timing`, `make flat-timing-planted` | Flat timing of both levels from their sign-off runs' netlists and parasitics: insertion delay, skew within each clock and between clocks, and the forwarded clocks at their pins, at the slow, typical and fast corners, and the inter-clock skew report (`build/flat_timing/skew_report_*.rst`); the planted-delay check of the skew measurement |
 | `make scan-chan`, `make scan-top` | Scan shift simulation of the partition's 4 chains and of the top's 20 chains, with `-bad` targets on spoiled copies |
 | `make loop-latency`, `make loop-latency-bad` | Loop latency on the RTL, and on two bad copies: one extra stage in the phase update (fails the one-cycle limit alone) and five registers ahead of the vote sum (fails the 6-cycle limit alone) |
 | `make counter-saturation`, `make counter-saturation-bad` | The channel's compare counters driven to saturation on the RTL, and on a copy with one bit of the saturated value inverted |
+| `make record-queue`, `make record-queue-bad` | A fail record queue alone with its inputs changed at the falling edge, on the RTL, and on a copy with the entry gates' clock inverted |
 | `make fourstate` | Four-state reset simulation |
 
 ## Hand-off views
