@@ -27,8 +27,11 @@ set_design_rules -same_polarity
 # The partition is built on its own and enters as its placed view. Each fail
 # queue is kept whole, so that its read select stays inside it and only the
 # head record leaves. Flat, the select merged with the writer's channel select
-# and all eight entries of every queue ran to the writer.
-set_keep_hierarchy top_fail_queue
+# and all eight entries of every queue ran to the writer. A unit synthesized
+# alone for the unit count has no queue to keep.
+if {$top eq "cdr_top"} {
+    set_keep_hierarchy top_fail_queue
+}
 read_rtl -top $top -blackbox cdr_chan {*}$rtl_files
 link_design $top
 
