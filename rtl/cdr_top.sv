@@ -247,7 +247,7 @@ module cdr_top (
   top_fail_queue u_queue0 (
     .clk          (chan_lclk[0]),
     .rst_n        (chan_lrst_n[0]),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .fail_valid   (fail_valid[0]),
     .fail_data    (fail_data[71:0]),
     .fail_ready   (fail_ready[0]),
@@ -310,7 +310,7 @@ module cdr_top (
   top_fail_queue u_queue1 (
     .clk          (chan_lclk[1]),
     .rst_n        (chan_lrst_n[1]),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .fail_valid   (fail_valid[1]),
     .fail_data    (fail_data[143:72]),
     .fail_ready   (fail_ready[1]),
@@ -373,7 +373,7 @@ module cdr_top (
   top_fail_queue u_queue2 (
     .clk          (chan_lclk[2]),
     .rst_n        (chan_lrst_n[2]),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .fail_valid   (fail_valid[2]),
     .fail_data    (fail_data[215:144]),
     .fail_ready   (fail_ready[2]),
@@ -436,7 +436,7 @@ module cdr_top (
   top_fail_queue u_queue3 (
     .clk          (chan_lclk[3]),
     .rst_n        (chan_lrst_n[3]),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .fail_valid   (fail_valid[3]),
     .fail_data    (fail_data[287:216]),
     .fail_ready   (fail_ready[3]),

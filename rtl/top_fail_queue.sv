@@ -2,7 +2,7 @@
 module top_fail_queue (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         fail_valid,
   input  logic [71:0]  fail_data,
   output logic         fail_ready,
@@ -49,6 +49,8 @@ module top_fail_queue (
   // STORAGE
   // Each entry takes its clock through a gate of its own, opened only in the
   // cycle that writes it, in place of a hold select in front of every bit.
+  // scan_en opens the gates for shifting alone, so that in a capture cycle an
+  // entry still loads only when its write enable is set.
   for (genvar entry = 0; entry < 8; entry++) begin : g_entry
     logic entry_write;
     logic entry_clk;
@@ -58,7 +60,7 @@ module top_fail_queue (
     clock_gate u_gate (
       .clk         (clk),
       .enable      (entry_write),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 

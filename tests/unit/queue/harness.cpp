@@ -29,7 +29,7 @@ int main(int argc, char** argv) {
     // RESET
     dut->clk = 0;
     dut->rst_n = 0;
-    dut->test_mode = 0;
+    dut->scan_en = 0;
     dut->fail_valid = 0;
     dut->timestamp = 0;
     dut->record_take = 0;
