@@ -458,7 +458,8 @@ dict for {index ports} $passing_ports {
 
 # The scan controls come straight from their ports through buffers alone, and
 # reach only scan enables, clock gate test pins and the port gates, so no flop
-# holds or shifts them. At the top, the RTL's own gates between the scan ports
+# holds or shifts them. A leaf gate's test pin takes test_mode and a gate
+# behind it (a record queue entry's) scan_en. At the top, the RTL's own gates between the scan ports
 # and the partitions' scan pins take scan_en as well: a two-input cell whose
 # output reaches only a partition's scan_in pin or a scan_out port.
 proc chain_gate_ends {net} {
@@ -495,6 +496,10 @@ foreach inst [$block getInsts] {
     if {[$master findMTerm SCE] eq "NULL" || [$master isBlock]} continue
     set source [source_of [pin_net $inst SCE]]
     set expected [expr {[$master findMTerm SCD] ne "NULL" ? "scan_en" : "test_mode"}]
+    if {[is_clock_gate $inst]} {
+        set upstream [source_of [pin_net $inst CLK]]
+        if {[string match *dbITerm $upstream] && [is_clock_gate [$upstream getInst]]} { set expected scan_en }
+    }
     if {[source_name $source] ne $expected} {
         error "SCE of [$inst getName] comes from [source_name $source], not from the port $expected"
     }
