@@ -57,11 +57,21 @@ def main():
     parser.add_argument("--x", type=float, nargs="+", required=True, help="lines to count at, um")
     parser.add_argument("--profile", type=float, nargs=2, metavar=("WEST", "EAST"),
                         help="also give the largest count of placed spans over this range, in 10 um steps")
+    parser.add_argument("--share", action="store_true",
+                        help="with --profile, also give the largest share D / T(h) of the east-west tracks, "
+                             "over a fail log macro and elsewhere")
     args = parser.parse_args()
+    if args.share and not args.profile:
+        sys.exit("--share needs --profile")
 
     macros = read_lef_pins(args.lef)
     text = Path(args.def_file).read_text()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not die:
+        sys.exit("no DIEAREA in the DEF")
+    die_north = int(die.group(4)) / scale
 
     components = {}
     strip_south = 0.0
@@ -128,6 +138,36 @@ def main():
             line += 10.0
         worst = max(counts, key=counts.get)
         print(f"most spans over {west:.0f} to {east:.0f} um: {counts[worst]} at x = {worst:.0f} um")
+        if args.share:
+            height = die_north - strip_south
+            # The fail log macros are the blocks in the strip taller than any cell row.
+            blocks = [(x, macros[master][0], macros[master][1]) for master, x, y, _ in components.values()
+                      if master != "cdr_chan" and master in macros and y >= strip_south
+                      and macros[master][1] > 50.0]
+            shares = {}
+            for line, count in counts.items():
+                over = [block for block in blocks if block[0] < line < block[0] + block[1]]
+                tracks = track_capacity(height, over[0][2] if over else 0.0)
+                shares[line] = (count / tracks, count, tracks, bool(over))
+            for where, wanted in (("over a fail log macro", True), ("elsewhere", False)):
+                lines = [line for line in shares if shares[line][3] == wanted]
+                if not lines:
+                    print(f"largest share {where}: no such line")
+                    continue
+                line = max(lines, key=lambda value: shares[value][0])
+                share, count, tracks, _ = shares[line]
+                print(f"largest share {where}: D / T = {count} / {tracks:.0f} = {share:.2f} at x = {line:.0f} um")
+
+
+# East-west tracks that global route offers across a vertical cut of a strip of
+# the given height: Metal3 and Metal5 at 0.42 um, less the router's adjustments
+# (0.3 and 0.1). Over a fail log macro Metal3 stops at the macro, and the
+# macro's Metal5 straps take about 60 tracks.
+def track_capacity(height, macro_height):
+    pitch = 0.42
+    if macro_height:
+        return 0.9 * (height / pitch - 60) + 0.7 * (height - macro_height) / pitch
+    return 0.9 * height / pitch + 0.7 * height / pitch
 
 
 if __name__ == "__main__":
