@@ -37,7 +37,7 @@ proc clock_heads {} {
     set heads {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        if {[regexp {^(leaf\d|leaf_log|leaf_ahb)_(w|l|h)clk_top$} $name -> leaf clock]} {
+        if {[regexp {^(leaf\d|leaf_log|leaf_ahb)_(w|l|h)clk_(top|entries)$} $name -> leaf clock]} {
             dict set heads $name ${clock}clk
         } elseif {[regexp {^(leaf\d|leaf_log|leaf_ahb|hub)_registers$} $name]} {
             dict set heads $name wclk
@@ -106,7 +106,7 @@ proc balance_clocks {tag} {
         dict set arrivals $name [head_arrival $name $clock slow]
     }
     # The forwarded clocks follow the registers and never set the aim.
-    set registers [dict filter $arrivals key chan* *_registers *_top]
+    set registers [dict filter $arrivals key chan* *_registers *_top *_entries]
     set aim [tcl::mathfunc::max {*}[dict values $registers]]
     puts [format "clock balance %s: aim %.3f ns, set by %s" $tag $aim \
         [lindex [lsort -stride 2 -index 1 -real -decreasing $registers] 0]]

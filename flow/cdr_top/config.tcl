@@ -10,11 +10,14 @@ set die_margin 40.32
 # NORTH STRIP
 # The strip holds the top's logic, with the fail log macros at its south side.
 # The macros block Metal1 to Metal4, so the strip's east-west wires pass them
-# on Metal5 over them or on Metal3 and Metal5 north of them. At 320 um, with 79
-# um of rows north of the halos, global route was 18,065 tracks over, 74% of it
-# on Metal3 and most of that north of the macros (top-grt-6).
-set strip_height 480.0
+# on Metal5 over them or on Metal3 and Metal5 north of them. Its height is
+# derived in the specification from the nets that cross the worst vertical cut
+# against the tracks there, and confirmed by trial global routes with two
+# placements (Strip height of the top, second attempt, in runs).
+set strip_height 440.0
 set core_margin 10.08
+# The partition over whose pin-free west part each half of the fail log stands
+set log_over {low 0 high 2}
 set log_halo 20.0
 set log_channel 60.0
 set south_halo 5.0
@@ -30,6 +33,7 @@ set ahb_fill 0.6
 # repair and clock buffers that join it.
 set queue_fill 0.75
 set feed_clearance 10.0
+set feed_flank 30.0
 set queue_gap 10.0
 
 # GRID
@@ -55,6 +59,9 @@ set signal_layer_max TopMetal1
 # At a density of 0.55 the rows round the fail log writer filled to 60% while
 # the strip's ends stayed empty, and the last overflow lay there (top-grt-11).
 set place_density 0.45
+# The placer's seed, which trials change to see how far a result rests on one
+# placement.
+set place_seed 1
 set max_wire_length 1000.0
 
 # CLOCK TREE

@@ -95,14 +95,24 @@ foreach leaf $leaves {
     dict set leaf_x $leaf $x
 }
 
-# The H-tree runs one row north of the hub, clear of the fail log macros. Its
-# second level stands over each partition leaf, and the AHB leaf hangs on the
-# nearest of those. The fail log's own tree is about 0.4 ns deeper than the
-# others below their leaves, so its leaf hangs on the root, ahead of the
-# H-tree's first two levels, and is padded from there.
+# The H-tree runs one row north of the hub, or one row north of the band over
+# the fail log macros where a macro lies under its span, so that none of its
+# buffers falls on a macro. Its second level stands over each partition leaf,
+# and the AHB leaf hangs on the nearest of those. The fail log's own tree is
+# about 0.4 ns deeper than the others below their leaves, so its leaf hangs on
+# the root, ahead of the H-tree's first two levels, and is padded from there.
 lassign [extent [cells_of u_hub]] hub_west hub_south hub_east hub_north
 set tree_y [expr {$hub_north + $row_height}]
 set hub_x [expr {($hub_west + $hub_east) / 2}]
+set tree_west [tcl::mathfunc::min {*}[dict values $leaf_x]]
+set tree_east [tcl::mathfunc::max {*}[dict values $leaf_x]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $log_master} continue
+    lassign [extent [list $inst]] west south east north
+    if {$east + $log_halo > $tree_west && $west - $log_halo < $tree_east && $tree_y < $north + $log_channel} {
+        set tree_y [expr {$north + $log_channel + $row_height}]
+    }
+}
 proc point {x y} { dict create x $x y $y }
 
 set level2 {}
@@ -189,7 +199,10 @@ foreach owner [concat $leaves u_hub] {
 # BELOW THE LEAF GATES
 # Each gate drives its partition's clock pin straight. The top's own sinks on
 # the gate are moved behind a head buffer, whose net gets a tree of its own,
-# and a forwarded clock port gets a driver of its own.
+# and a forwarded clock port gets a driver of its own. A record queue's entry
+# gates get a head of their own, so that the clock balance can pad the
+# registers behind them, a gate and a tree later than their neighbours, apart
+# from the others.
 foreach leaf $leaves {
     foreach clock {w l h} {
         set gate [$block findInst $leaf.u_gate_$clock.u_cell]
@@ -211,9 +224,23 @@ foreach leaf $leaves {
             dict set ports [$bterm getName] $bterm
         }
         lassign [extent [list $gate]] x y
-        if {[llength $sinks]} {
+        set entry_gates {}
+        set registers {}
+        foreach iterm $sinks {
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+                lappend entry_gates $iterm
+            } else {
+                lappend registers $iterm
+            }
+        }
+        if {[llength $registers]} {
             set name [string range $leaf 2 end]_${clock}clk_top
-            drive_loads $leaf_driver $name $x [expr {$y + $row_height}] $sinks
+            drive_loads $leaf_driver $name $x [expr {$y + $row_height}] $registers
+            lappend top_nets ${name}_net
+        }
+        if {[llength $entry_gates]} {
+            set name [string range $leaf 2 end]_${clock}clk_entries
+            drive_loads $leaf_driver $name $x [expr {$y + $row_height}] $entry_gates
             lappend top_nets ${name}_net
         }
         dict for {port load} $ports {
@@ -223,8 +250,7 @@ foreach leaf $leaves {
     }
 }
 
-# The record queues' entry gates hang on their leaf's head, and each gate's
-# entry gets a tree of its own below it.
+# Each entry gate's registers get a tree of their own below it.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match u_queue* [$inst getName]]} {
         lappend top_nets [[[$inst findITerm GCLK] getNet] getName]

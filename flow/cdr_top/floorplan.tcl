@@ -86,8 +86,8 @@ foreach chan $chans {
 set chan_north [expr {$die_margin + $chan_height}]
 
 # FAIL LOG MACROS
-# The low and high halves of the log stand over the pin-free western parts of
-# u_chan1 and u_chan2, mirrored so that their pins face north to the writer.
+# Each half of the log stands over the pin-free western part of the partition
+# that log_over names, mirrored so that its pins face north to the writer.
 set logs [instances_of $log_master]
 if {[llength $logs] != 2} { error "expected two $log_master instances, found [llength $logs]" }
 set log_by_half {}
@@ -98,7 +98,7 @@ foreach log $logs {
 set log_y [expr {$chan_north + $log_halo}]
 set log_width [um [[[lindex $logs 0] getMaster] getWidth]]
 set log_height [um [[[lindex $logs 0] getMaster] getHeight]]
-foreach {half chan_index} {low 1 high 2} {
+foreach {half chan_index} $log_over {
     set x [expr {[lindex $chan_west $chan_index] + $log_inset}]
     if {$x + $log_width + $log_halo > [lindex $chan_west $chan_index] + $chan_pin_clear} {
         error "the $half log macro and its halo reach the pins of u_chan$chan_index"
@@ -163,6 +163,12 @@ foreach row [$block getRows] {
         }
         incr index
     }
+}
+
+# A row piece narrower than a strap pitch may cross no strap of one supply
+# and so get no via stack, as west of a macro at the strip's west end.
+foreach row [$block getRows] {
+    if {[[$row getBBox] getDX] < [dbu [expr {$chan_strap_pitch + $strap_width}]]} { odb::dbRow_destroy $row }
 }
 
 set sites [expr {[$core dx] / [$site getWidth]}]
@@ -245,6 +251,18 @@ foreach chan $chans x $chan_west index {0 1 2 3} {
     puts [format "fence channel%d: %d cells over %.2f to %.2f" $index [llength $members] $west $east]
 }
 
+# FEED FLANKS
+# The feed slice's wires to its partition's feed pins converge on the west end
+# of its fence. West of a fence with no fail log macro beside it, the placer
+# stacked the corridor's port buffers against the fence's edge, and global
+# route ended a few tracks over there at every strip height tried. Rows within
+# feed_flank west of each fence hold no cells.
+foreach x $chan_west {
+    set east [expr {$x + $chan_pin_clear}]
+    odb::dbBlockage_create $block [dbu [expr {$east - $feed_flank}]] [dbu $strip_south] [dbu $east] \
+        [dbu [expr {$strip_south + $fence_height}]]
+}
+
 # FEED CORRIDORS
 # Each feed slice's data comes in at the north edge straight over its
 # partition's feed pins and runs down to its fence. No other fence covers the
@@ -262,29 +280,27 @@ set corridor_east [expr {$feed_east + $feed_clearance}]
 
 # AHB
 # The AHB slave and the global registers are fenced in at the east end, along
-# the north edge of the core and next to the AHB pins, east of u_chan3's feed
-# corridor. The fence is as high as its cells need at ahb_fill.
-set ahb_west [expr {[lindex $chan_west 3] + $corridor_east}]
+# the core's north edge, west of u_chan3's feed corridor and of its queue's
+# second box. About 184 of the slave's nets run west to the rest of the strip.
+# With the fence east of the corridor they all crossed it, beside the feed's
+# own wires, and the last tracks over capacity at every strip height from 420
+# to 480 um lay at the corridor's east edge. The 90 nets of its pins cross the
+# corridor instead. The fence is as wide as a queue's column and as high as
+# its cells need at ahb_fill.
 set members [fence_members {u_ahb.*} $drivers]
-set area 0.0
+set ahb_area 0.0
 foreach inst $members {
-    set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    set ahb_area [expr {$ahb_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
 }
-set ahb_south [expr {[um [$core yMax]] - $area / $ahb_fill / ([um [$core xMax]] - $ahb_west)}]
-set region [odb::dbRegion_create $block ahb]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [dbu $ahb_west] [dbu $ahb_south] [$core xMax] [$core yMax]
-set group [odb::dbGroup_create $region ahb]
-foreach inst $members { $group addInst $inst }
-puts [format "fence ahb: %d cells, %.0f um2, east of %.2f and north of %.2f" [llength $members] $area $ahb_west $ahb_south]
+set ahb_members $members
 
 # RECORD QUEUES
 # Each record queue is fenced over its own partition's fail record pins, north
 # of the feed slice fence, in a column from the feed corridor to the
-# partition's east edge and up to the core's north edge, or to the AHB fence
-# over u_chan3. The fence's area is the queue's cell area at queue_fill. What
-# the column lacks is added west of the corridor, over u_chan1 and u_chan2
-# north of the band without rows. A lane of free rows, queue_gap wide, parts
+# partition's east edge and up to the core's north edge. The fence's area is
+# the queue's cell area at queue_fill. What the column lacks is added west of
+# the corridor, north of the band without rows over a partition that carries a
+# fail log macro. A lane of free rows, queue_gap wide, parts
 # that box from the corridor, where the wires of the column and the corridor
 # turn west into the band. With the box against the corridor the last track
 # over capacity lay there (top-grt-67).
@@ -303,12 +319,12 @@ foreach chan $chans x $chan_west index {0 1 2 3} {
     }
     set need [expr {$area / $queue_fill}]
     set east [expr {$x + $chan_width}]
-    set north [expr {$index == 3 ? $ahb_south : $core_north}]
+    set north $core_north
     set column_west [expr {$x + $corridor_east}]
     set column [expr {($east - $column_west) * ($north - $queue_south)}]
     set boxes [list [list $column_west $queue_south $east $north]]
     if {$need > $column} {
-        set extension_south [expr {$index == 1 || $index == 2 ? $band_top : $queue_south}]
+        set extension_south [expr {$index in [dict values $log_over] ? $band_top : $queue_south}]
         set extension_east [expr {$x + $chan_pin_clear - $queue_gap}]
         set extension [expr {($need - $column) / ($core_north - $extension_south)}]
         if {$extension_east - $extension < $x} { error "queue$index needs a taller strip for [format %.0f $need] um2" }
@@ -324,7 +340,20 @@ foreach chan $chans x $chan_west index {0 1 2 3} {
     foreach inst $members { $group addInst $inst }
     puts [format "fence queue%d: %d cells, %.0f um2, fence %.0f um2 in %s" $index [llength $members] $area $need \
         [join [lmap box $boxes {format "(%.2f %.2f %.2f %.2f)" {*}$box}] " "]]
+    set queue_west($index) [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
 }
+
+set ahb_east [expr {min($queue_west(3), [lindex $chan_west 3] + $chan_pin_clear) - $queue_gap}]
+set ahb_width [expr {$chan_width - $corridor_east}]
+set ahb_west [expr {$ahb_east - $ahb_width}]
+set ahb_south [expr {$core_north - $ahb_area / $ahb_fill / $ahb_width}]
+set region [odb::dbRegion_create $block ahb]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [dbu $ahb_west] [dbu $ahb_south] [dbu $ahb_east] [$core yMax]
+set group [odb::dbGroup_create $region ahb]
+foreach inst $ahb_members { $group addInst $inst }
+puts [format "fence ahb: %d cells, %.0f um2, %.2f to %.2f and north of %.2f" [llength $ahb_members] $ahb_area \
+    $ahb_west $ahb_east $ahb_south]
 
 
 # PINS
@@ -386,10 +415,10 @@ set leaf_sites {}
 foreach x $chan_west index {0 1 2 3} {
     dict set leaf_sites u_leaf$index [list [expr {$x + [clock_pins_x $chan_master]}] $strip_south]
 }
-set log_centre [expr {([lindex $chan_west 1] + [lindex $chan_west 2]) / 2 + $log_inset + $log_width / 2}]
+set log_centre [expr {([lindex $chan_west [dict get $log_over low]] + [lindex $chan_west [dict get $log_over high]]) / 2 \
+    + $log_inset + $log_width / 2}]
 dict set leaf_sites u_leaf_log [list $log_centre [expr {$log_north + $log_channel}]]
-dict set leaf_sites u_leaf_ahb [list [expr {$die_width - $core_margin - 60.0}] \
-    [expr {($ahb_south + $die_height) / 2}]]
+dict set leaf_sites u_leaf_ahb [list [expr {($ahb_west + $ahb_east) / 2}] [expr {($ahb_south + $die_height) / 2}]]
 set hub_x [expr {[tcl::mathop::+ {*}$chan_west] / 4 + [clock_pins_x $chan_master]}]
 set hub_y $strip_south
 foreach log $logs {

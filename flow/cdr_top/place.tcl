@@ -35,7 +35,7 @@ foreach cell [get_cells -of_objects [get_nets -of_objects [get_ports {cmp_data[*
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # SCAN CHAINS
 # The top's four chains are stitched by location on the first placement, and
@@ -95,7 +95,8 @@ if {[llength $tie_buffers]} {
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density \
+    -random_seed $place_seed
 
 # ELECTRICAL AND SETUP REPAIR
 # Wires across the strip run up to 4.8 mm, so setup is repaired here already,
