@@ -214,7 +214,7 @@ def spoil_queue(text):
 
 
 def spoil(text):
-    """A copy with the low fail log macro moved east over u_chan1's north pins."""
+    """A copy with the low fail log macro moved 400 um east, over its partition's north pins."""
     def move(match):
         return f"{match.group(1)}{int(match.group(2)) + 400000} {match.group(3)}"
     return re.sub(r"(- u_fail_log\.u_log_low\.u_macro \S+ \+ \w+ \( )(-?\d+) (-?\d+)", move, text, count=1)

@@ -181,8 +181,8 @@ check-floorplan-top: $(TOP_BUILD)/floorplan.odb
 	    --config $(TOP_FLOW)/config.tcl
 
 # The same check on a copy of the floorplan DEF with the low fail log macro moved
-# east over u_chan1's north pins, which must fail (exit status 1; a crash
-# gives 2).
+# 400 um east, over its own partition's north pins, which must fail (exit status
+# 1; a crash gives 2).
 check-floorplan-top-bad: $(TOP_BUILD)/floorplan.odb
 	@mkdir -p $(TOP_BUILD)/reports
 	python3 scripts/check_top_floorplan.py --def $(TOP_BUILD)/floorplan.def --lef $(TOP_VIEWS)/cdr_chan.lef \
