@@ -52,8 +52,9 @@ module top_fail_queue (
   // scan_en opens the gates for shifting alone, so that in a capture cycle an
   // entry still loads only when its write enable is set.
   for (genvar entry = 0; entry < 8; entry++) begin : g_entry
-    logic entry_write;
-    logic entry_clk;
+    logic         entry_write;
+    logic         entry_clk;
+    logic [103:0] entry_q;
 
     assign entry_write = push & (write_pointer == 3'(entry));
 
@@ -65,8 +66,10 @@ module top_fail_queue (
     );
 
     always_ff @(posedge entry_clk) begin
-      entries[entry] <= {timestamp, fail_data};
+      entry_q <= {timestamp, fail_data};
     end
+
+    assign entries[entry] = entry_q;
   end
 
   assign record_data = entries[read_pointer];
