@@ -14,7 +14,7 @@ set die_margin 40.32
 # derived in the specification from the nets that cross the worst vertical cut
 # against the tracks there, and confirmed by trial global routes with two
 # placements (Strip height of the top, second attempt, in runs).
-set strip_height 440.0
+set strip_height 480.0
 set core_margin 10.08
 # The partition over whose pin-free west part each half of the fail log stands
 set log_over {low 0 high 2}
