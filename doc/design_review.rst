@@ -532,6 +532,110 @@ fills, the clock hub's position and the H-tree legs, the strip's share of the
 die, the pin counts on every edge, the unit counts of registers and cells, and
 the cost of the fail record path.
 
+Review of release 1.3's floorplan and gated record queues
+----------------------------------------------------------
+
+Release 1.3 writes each record queue entry through a clock gate, places the fail
+log macros over ``u_chan0`` and ``u_chan2``, keeps rows west of each feed fence
+empty, moves the AHB fence west of ``u_chan3``'s corridor and derives the strip
+again (runs/cdr_top_strip_2.rst). The amended plan was reviewed by a reviewer
+who had only the requirements and the plan, at a strip of 440 um, before the
+trials with the ``scan_en`` netlist moved the strip back to 480 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 25 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R35
+     - The registers behind an entry gate arrive a gate and a small tree after
+       their leaf's other registers, and the skew budget, already spent to
+       0.58 ns on the top-to-partition row, has no share for it. Balanced
+       instead, the gate's clock pin arrives early and its enable pin is
+       paired with ``fail_valid`` and the pointers, which the flat timing held
+       to the limit only for leaf gates.
+     - moderate
+     - Each queue's entry gates hang on a head buffer of their own, and the
+       clock balance pads every other group up to the latest, so the entries
+       are one more group. The flat timing's gate class covers every clock
+       gate, and the plan says so.
+     - Flat timing (skew within lclk and between clocks, gate pairs apart).
+   * - R36
+     - With ``test_mode`` on the entry gates' test enable, every entry loads in
+       a capture cycle, so the write decode (``push`` and the pointer) can
+       never be observed in test.
+     - minor
+     - The entry gates take ``scan_en`` (commit 78ff7a7); the leaves keep
+       ``test_mode``.
+     - Testbench and mutant check of the top, the scan stitch's own check of
+       the test pins, the scan shift simulation.
+   * - R37
+     - The wclk trunk climbs about 1.4 mm from the pin to the first row north of
+       the band with no row for a buffer, longer than the plan's repeated-wire
+       figure assumes.
+     - moderate
+     - None to the layout: the climb was as long in release 1.2, with the hub
+       north of the band then too. It is one wire driven by a
+       ``sg13g2_buf_16`` at twice the width and spacing, and the plan says so.
+     - Sign-off's slew items and the flat timing's insertion delay.
+   * - R38
+     - T(h) elsewhere leaves out the strip's Metal5 straps; at 420 um the cut
+       stands above two thirds; D moves with the height; and the rule is not
+       sufficient, since a 480 um run at 0.60 ended six tracks over. Two
+       placements understate the scatter.
+     - moderate
+     - The strip's grid has no Metal5 outside the macros, so T(h) stands. The
+       rule is called necessary, not sufficient, and the trials decide. With
+       up to four placements a height, 440 and 460 um routed in only some of
+       them, so the strip stays at 480 um, which routed in all four.
+     - runs/cdr_top_strip_2.rst (top-grt-90 to top-grt-110).
+   * - R39
+     - Moving the AHB fence west of the corridor saves fewer crossings than
+       the plan said, because ``u_chan3``'s register pins lie east of the
+       corridor: about 168 nets cross it instead of 184.
+     - minor
+     - Measured on the placed layouts: the nets that span the corridor's middle
+       fell from 968 to 680 at 480 um and from 871 to 648 at 440 um, and the
+       last tracks at its east edge went. The plan gives these counts and
+       names the register bus.
+     - runs/cdr_top_strip_2.rst.
+   * - R40
+     - The fences are drawn from the feed fence's and the band's edges, off the
+       row grid, so a queue fence holds its cells at 0.76 rather than 0.75, and
+       the AHB fence at 0.63. The area paragraph counts 414,450 um2 for the
+       macros, not 447,428 um2.
+     - minor
+     - The plan gives the fills on the row grid. The area figure counts the
+       macros' side halos and bands; the south halo runs under the whole
+       strip and is counted once with the core margin.
+     - Sign-off's placement check; ``scripts/strip_area.py``.
+   * - R41
+     - Every queue still needs a second box, and those of ``u_queue0`` and
+       ``u_queue2`` stand over their macros, so the reason for R23 remains.
+     - minor
+     - At 480 um the boxes are 7 to 13 um wide; the plan and the record say
+       that they remain.
+     - runs/cdr_top_strip_2.rst.
+   * - R42
+     - The IR-drop shares of 18 mV are taken at 1.2 V, but the targets hold at
+       the slow corner's 1.08 V, where 1.5% is 16.2 mV.
+     - minor
+     - The plan gives 16.2 mV at 1.08 V; the drops measured are a small part
+       of either.
+     - Sign-off's IR items at both levels.
+
+The review also recomputed these and found no fault: the strip stack at 440 um,
+T(h) over a macro and elsewhere at every height and the D / T ratios, the
+macros' halos against the partitions' pins, the fences' and boxes' positions and
+areas without overlap, the hub, the fail log leaf and the H-tree legs, the strap
+pitch, the queue's registers and area after scan replacement, the entry gates'
+enable timing, push and take in one cycle, reset and a push into a full queue,
+and the fail log read path with the writer over ``u_chan1``.
+
 Found sound
 -----------
 

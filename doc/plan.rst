@@ -10,7 +10,7 @@ interval. Two words make one ``lclk`` cycle of 64 samples, or 16 bits at
 The block is built in IHP SG13G2 as the top ``cdr_top`` with four copies of one
 hardened partition ``cdr_chan`` and 14 SRAM macros. About 77,000 cells were
 planned in all (16,000 in each partition and 13,000 at the top). The top's
-synthesis has 19,023, for the reasons given under Top size after synthesis.
+synthesis has 11,306, for the reasons given under Top size after synthesis.
 
 What is seen at the ports and registers is specified in the Hamamelis-CDR
 interface note. The loop's gains and ``LOOP_CFG`` fields are in the loop section
@@ -119,7 +119,7 @@ and sends a fail record to the top for each failing half-word.
      - 400
 
 The estimates add up to 16,000 cells a partition and 12,900 at the top, and the
-top's synthesis has 19,023 (Top size after synthesis, below). The alignment
+top's synthesis has 11,306 (Top size after synthesis, below). The alignment
 search compares the received stream with the expected stream at
 ``ALIGN_OFFSETS`` offsets in parallel, so it is the unit that the parameter
 scales. The first synthesis counts the cells, and the parameter's default is
@@ -145,11 +145,13 @@ profile in the range, SSC off included.
 Top size after synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's synthesis of the frozen RTL (``make synth-top``, on the views of the
-1,110 um partition) has 19,023 standard cells with 359,329.2 um2, beside the
-four partitions and the two fail log macros. The plan had 12,900 cells. We
-correct the top's estimates with that count, unit by unit, and keep the planned
-figures beside it.
+The top's synthesis (``make synth-top``, on the views of the 1,110 um
+partition) has 11,306 standard cells with 295,210.1 um2, beside the four
+partitions and the two fail log macros. The plan had 12,900 cells. The frozen
+RTL had 19,023, because every bit of the record queues' entries sat behind a
+hold select. Since release 1.3 each entry is written through a clock gate of its
+own (Record queue entries, below). We correct the top's estimates with the
+count, unit by unit, and keep the planned figures beside it.
 
 The netlist names only the registers, clock gates and macros by their unit, so
 ``python3 scripts/unit_counts.py --out DIR`` counts the units in two ways.
@@ -181,51 +183,51 @@ includes the two tie cells.
    * - AHB-Lite slave, global registers, register bus master
      - 3,500
      - 147
-     - 784
-     - 76
-     - 15,059.5
-     - 1,007
+     - 774
+     - 89
+     - 15,095.8
+     - 1,010
      - 946
    * - Four feed skid stages and flag drivers
      - 3,000
      - 800
-     - 1,393
-     - 244
-     - 53,582.9
-     - 2,437
+     - 1,370
+     - 259
+     - 53,434.1
+     - 2,429
      - 2,164
    * - Four record queues, fail log writer, timestamp, macro interface
      - 6,000
      - 3,705
-     - 9,930
-     - 1,729
-     - 286,314.1
-     - 15,365
-     - 14,768
+     - 3,195
+     - 764
+     - 222,430.9
+     - 7,664
+     - 7,656
    * - Clock hub, six clock leaves, reset registers
      - 400
      - 52
-     - 90
-     - 24
-     - 3,931.8
-     - 166
+     - 89
+     - 18
+     - 3,853.8
+     - 159
      - 138
    * - Scan gates of ``cdr_top``, cells between units
      -
      - 0
      - 38
-     - 10
-     - 440.9
-     - 48
+     - 6
+     - 395.5
+     - 44
      -
    * - Top
      - 12,900
      - 4,704
-     - 12,234
-     - 2,083
-     - 359,329.2
-     - 19,023
-     - 18,016
+     - 5,466
+     - 1,136
+     - 295,210.1
+     - 11,306
+     - 10,904
 
 The register counts match the RTL's declarations.
 
@@ -274,53 +276,78 @@ The register counts match the RTL's declarations.
 
 The differences from the plan come from what each unit stores.
 
-- Record queues and fail log, 15,365 cells against 6,000. A queue entry holds
+- Record queues and fail log, 7,664 cells against 6,000. A queue entry holds
   the partition's 72-bit record and the 32-bit ``TIMESTAMP`` taken when the
   record enters, so the four queues keep 4 x 8 x 104 = 3,328 bits in registers,
-  1,024 of them stamps. The kit has no flop with a load enable, so every entry
-  bit needs a select that holds it, and each queue reads its entries through an
-  eight-way select of 104 bits. Alone, a queue has 3,351 cells for its 832 bits,
-  about four a bit: 844 registers, 1,518 cells of hold selects, 520 of read
-  select, 82 for the pointers, the count and the throttle, and 387 buffers that
-  carry the decoded enables and selects to 104 bits each. In proportion to their
-  bits the stamps take about 4,100 of the four queues' 13,404 cells. The writer
-  has 1,364 cells alone, for the registers above, the four-way channel select of
-  the record, the ``TIMESTAMP`` and ``LOG_LOST`` counters and the read answer
-  select.
-- Feed skid stages and flag drivers, 2,437 against 3,000. A slice keeps three
+  1,024 of them stamps. Alone, a queue has 1,574 cells for its 832 bits: 844
+  registers, its eight entry gates, the eight-way read select of 104 bits and
+  the pointers, the count and the throttle. The writer has 1,364 cells alone,
+  for the registers above, the four-way channel select of the record, the
+  ``TIMESTAMP`` and ``LOG_LOST`` counters and the read answer select.
+- Feed skid stages and flag drivers, 2,429 against 3,000. A slice keeps three
   64-bit registers, of which the head and the skid entry need load-enable
   selects and the partition copy needs none. A slice alone has 541 cells.
-- AHB slave and registers, 1,007 against 3,500. Of the global registers only
+- AHB slave and registers, 1,010 against 3,500. Of the global registers only
   ``SCRATCH`` and ``LOG_CTRL`` bit 0 are held in the slave. ``ID`` is a constant,
   and ``GSTATUS``, ``LOG_COUNT``, ``LOG_LOST`` and ``TIMESTAMP`` are read from the
   fail log and the flag registers. The channel registers are in the partitions'
   register slices, so the register bus master holds one access only.
-- Clock hub, leaves and resets, 166 against 400. They have 52 registers, the 18
+- Clock hub, leaves and resets, 159 against 400. They have 52 registers, the 18
   clock gates of the six leaves and the reset and hold logic of the registers.
-- Scan gates and cells between units, 48, which the plan did not count. The top
+- Scan gates and cells between units, 44, which the plan did not count. The top
   gates the 16 partition chains with ``scan_en`` at their inputs and outputs
-  (32 AND gates, with 6 buffers on ``scan_en``), and 4 buffers drive
+  (32 AND gates, with buffers on ``scan_en``), and buffers drive
   ``scan_out[19:16]`` low until the top's own chains are stitched. Between units
-  lie the 5 gates that qualify ``feed_ready[3:0]`` and ``hreadyout`` with the
+  lie the gates that qualify ``feed_ready[3:0]`` and ``hreadyout`` with the
   reset copies and forcing registers, and one tie cell.
 
-The units alone add up to 18,016 cells and 357,930.3 um2, with the same
-registers in every row, which the script checks. The flat netlist has 1,007 cells
-more, 48 of them outside the units, and 1,398.9 um2 more. Alone, 840 of the hold
-selects are two-input multiplexer cells (146 in each queue, 64 in each feed
-slice). The flat netlist has none, and has 592 more inverters, 425 more NAND2
-and 323 more OAI21 cells. Flat, synthesis also merged the queues' eight-way read
-selects and the writer's four-way channel select into one 32-way select a bit
-(1,664 AOI22 cells, 16 a bit), whose select lines decoded both the read pointers
-and the grant, so the queues and the writer are counted as one row. Synthesis
-now keeps each queue whole, and the top has 19,076 cells at synthesis instead
-of 19,037, with each queue's 3,486 to 3,513 cells under its own name.
+The units alone add up to 10,904 cells and 293,889.3 um2, with the same
+registers in every row, which the script checks. The flat netlist has 402 cells
+more, 44 of them outside the units. Synthesis keeps each queue whole, with its
+read select inside it.
 
-The top is therefore planned at 19,023 cells, up from 12,900, because the four
-record queues with their stamps take 13,404 of them alone, where the plan had
-6,000 for the queues and the writer together. The AHB slave, the feed slices
-and the clocks come out below their estimates.
+Record queue entries
+~~~~~~~~~~~~~~~~~~~~
 
+The kit has no flop with a load enable. Up to release 1.2 every entry bit had a
+select in front of its register that held it, and a queue had 3,498 cells at
+synthesis, 2,654 of them logic and buffers for 832 bits. After scan replacement
+a queue took 77,640 um2, its fence 103,520 um2 at a fill of 0.75, and the queue
+of ``u_chan1`` needed a second box over the low fail log macro, whose wires
+crossed the strip's worst cut (review finding R23). Each entry is now written
+through the clock gate wrapper, enabled in the cycle that pushes into it, and
+``scan_en`` opens the gate while shifting (Modes and scan). The records, their order, the
+throttle and the drop rule are unchanged, and the testbench passes unchanged.
+
+.. list-table:: One record queue and the top, before and after the entry gates
+   :header-rows: 1
+
+   * - Figure
+     - Hold selects (release 1.2)
+     - Entry gates
+   * - Queue cells at synthesis
+     - 3,498
+     - 1,574
+   * - Queue area at synthesis
+     - 65,366 um2
+     - 49,086 um2
+   * - Queue after scan replacement
+     - 3,508 cells, 77,640 um2
+     - 1,566 cells, 61,287 um2
+   * - Queue fence at a fill of 0.75
+     - 103,520 um2
+     - 81,716 um2
+   * - Top cells at synthesis
+     - 19,076
+     - 11,312
+   * - Top power at the throughput workload (sign-off)
+     - 114.7 mW
+     - see Releases in the README
+
+The gated entries add eight gates to each queue's lclk tree. The tree stage
+hangs a queue's eight gates on a head buffer of their own, so that the clock
+balance pads the registers behind them, which arrive a gate and a small tree
+later than their neighbours, as a group of their own (Skew).
 
 Pattern feed
 ------------
@@ -685,9 +712,17 @@ latency less the early launch latency. Both views take off the common-path
 credit at the last driver that the two clock paths share. Every endpoint that a
 timed path reaches is paired with every register of the launch clock in its
 fan-in, and the script reports the worst pair of each clock pair and level pair.
-An enable register against the clock pin of its own leaf gate is reported
-apart and not held to the limit, because the gate belongs to the tree and its
-own setup and hold checks time that path. Its figures are kept with the runs.
+An enable register against the clock pin of its own clock gate, a leaf's or a
+record queue entry's, is reported apart and not held to the limit, because the
+gate belongs to the tree and its own setup and hold checks time that path.
+
+The registers behind a queue's entry gates arrive a gate and a small tree later
+than the registers of the same leaf without one. The tree stage puts the eight
+entry gates of each queue behind a head of their own, and the clock balance
+pads every other group of the top and the partitions up to the latest group,
+so the entries count as one more group in the share between the top and the
+partitions, not as an offset on top of it. The flat timing measures the
+result (Releases, below). Its figures are kept with the runs.
 
 
 Resets
@@ -734,7 +769,10 @@ Modes and scan
 
 The modes are ``func``, ``shift`` and ``capture``. In ``shift`` the scan clock
 (25 MHz) enters on the wclk pin, and ``test_mode`` drives the SCE pin of every leaf
-gate, so all gates are open and every flop sees the scan clock undivided.
+gate, so all gates are open and every flop sees the scan clock undivided. The
+record queues' entry gates take ``scan_en`` on their SCE pins instead, so they
+are open while shifting, and in a capture cycle an entry loads only when its
+write enable is set, which keeps the write decode observable.
 ``capture`` is the cycle between a load and an unload, with ``test_mode`` high,
 ``scan_en`` low and one scan clock pulse. It uses the clock paths of ``shift``, so
 every functional path of the three domains is timed on the scan clock alone, at
@@ -910,11 +948,12 @@ Top outline
 The four partitions stand in a row along the south edge, all R0, at the partition
 pitch of 1,140 um (below), which leaves 30 um channels. The margin to the die
 edge is 40.32 um, a multiple of both track pitches (0.48 and 0.42 um), so that the
-partitions' pins stay on the top's tracks. A north strip of 480 um, derived from the
-wires that pass the fail log macros and confirmed by trial global routes (Strip
-height, below), holds the top's logic. The floorplan
-script reads the partition's size and strap pitch from its abstract and derives
-the rest.
+partitions' pins stay on the top's tracks. A north strip of 480 um, derived from
+the nets that cross its worst vertical cut and confirmed by trial global routes
+with up to four placements at each height (Strip height, below), holds the
+top's logic. The
+floorplan script reads the partition's size and strap pitch from its abstract
+and derives the rest.
 
 .. code-block:: text
 
@@ -924,59 +963,66 @@ the rest.
 
 - The two fail log macros sit at the strip's south side, 20 um above the
   partitions, MX with their pins facing north to the fail log writer, over the
-  pin-free western parts of ``u_chan1`` and ``u_chan2``. ``u_log_low`` spans
-  x = 1,190.32 to 1,974.80 um and ``u_log_high`` x = 2,330.32 to 3,114.80 um.
-  The halo of ``u_log_low`` ends at x = 1,994.80 um, 5.52 um short of the
-  820 um pin-free limit of ``u_chan1`` (x = 2,000.32 um) and 15.52 um short of
-  its north pin segment, which starts at x = 2,010.32 um. ``u_log_high`` stands
-  over ``u_chan2`` in the same way.
+  pin-free western parts of ``u_chan0`` and ``u_chan2``. ``u_log_low`` spans
+  x = 50.32 to 834.80 um and ``u_log_high`` x = 2,330.32 to 3,114.80 um. Each
+  halo ends 5.52 um short of its partition's 820 um pin-free limit and 15.52 um
+  short of its north pin segment. Their places were chosen from four candidates
+  by the nets that cross the strip (Fail log macro placement, below).
 - North of each macro a band of 60 um, its halo included, has no rows, so it
-  carries wires only.
-- The AHB slave and registers sit at the east end of the strip, fenced in along
-  the core's north edge. The fence runs from the east end of ``u_chan3``'s feed
-  corridor (below) to the core's east edge (x = 4,342.48 to 4,600.32 um, 257.84
-  um) and is as high as its 210 cells (9,792 um2, 147 of them registers) need at
-  a fill of 0.6, 63.30 um (y = 1,554.54 to 1,617.84 um at the 480 um strip).
-  The first fence, from 820 um east of ``u_chan3``'s west edge, covered the feed
-  ports of ``u_chan3``, so their input buffers stood west of the fence and their
-  wires overflowed its west edge.
+  carries wires only. Rows west of ``u_log_low``'s halo would be 20 um long and
+  cross no supply strap, so the floorplan drops every row piece shorter than a
+  strap pitch.
 - Each partition's clock leaf stands beside its clock pins, at their mean of
   909.28 um east of the partition's west edge. The floorplan script places the
   leaf's five cells fixed in the strip's first rows there, inside the span of
   the feed fence (below) but not in it, and the fence does not move fixed cells.
   The clock hub sits at the centre of the four leaves,
   x = 40.32 + 1.5 x 1,140 + 909.28 = 2,659.60 um. That lies over ``u_log_high``,
-  so the hub stands north of the band, at y = 1,421.66 um.
+  so the hub stands north of the band, at y = 1,421.66 um. The fail log leaf
+  stands north of the band halfway between the two macros' centres
+  (x = 1,582.56 um).
+- The wclk trunk climbs the west margin at x = 14 um, 16 um west of
+  ``u_log_low``'s halo, and turns east north of the band. The margin, and now
+  the strip west of ``u_log_low``, have no rows, so the climb of about 1.47 mm
+  from the buffer at the pin to the first buffer in the strip is one
+  unrepeated wire, driven by a ``sg13g2_buf_16`` at twice the width and
+  spacing, as it was in release 1.2 with the hub north of the band. Sign-off's
+  slew check covers it. The H-tree runs one row north of the hub, which is
+  north of the bands, so no buffer of the trunk or the H-tree falls on a
+  macro. Where the hub stands on the strip's first
+  rows and a macro lies under the H-tree's span, the tree stage lifts the
+  H-tree north of the band.
 - Each channel has a fence of 290 x 100 um above its own partition's pin
   segment, from 820 um east of the partition's west edge. It holds the slice's
   200 registers (12,700 um2, 44% of the fence), the 29 to 32 buffers and gates
   that they alone drive, and the padding cells that the clock tree adds in front
   of the registers. The slice's other logic (the slice has about 16,300 um2 in
-  all) is not fenced and is placed by timing beside the fence.
+  all) is not fenced and is placed by timing beside the fence. Rows within
+  30 um west of the fence hold no cells. The slice's wires to its feed pins
+  converge on the fence's west end, and over ``u_chan1`` and ``u_chan3``, which
+  carry no macro, the placer had stacked the corridor's port buffers against
+  that edge, where global route ended a few tracks over.
 - Each channel's feed data enter at the north edge straight over the
   partition's feed pins and run down to the feed fence. The rows from 820 um
   to 882.16 um east of the partition's west edge, 10 um past the last feed pin,
   form a corridor for the feed's port buffers and the slice's gates that are not
-  fenced. No fence covers it. A record queue fenced over the feed pins pushed
-  those cells out over the fail log macro, and their wires overflowed the
-  queue's west edge.
+  fenced. No fence covers it.
 - Each record queue is kept whole by synthesis, with its eight-way read
   select inside it, so that only its head record (104 bits), its handshake and
   ``TIMESTAMP`` cross its edge. It is fenced over its own partition's fail
-  record pins (913.34 to 993.22 um from the partition's west edge). After scan
-  replacement a queue has 3,508 cells and 77,640 um2, and its fence holds them
-  at a fill of 0.75, 103,520 um2. A buffer, inverter or tie cell that stands
-  inside the fence and serves its cells alone joins it in the layout.
-  The fence is a column from the corridor to the partition's east edge
-  (227.84 um) and from the feed fence to the core's north edge, over
-  ``u_chan3`` to the AHB fence. What the column lacks stands in a second box
-  west of the corridor, ending 10 um short of it, at 810 um from the
-  partition's west edge, so that a lane of free rows lets the wires of the
-  column and the corridor turn west into the band: over
-  ``u_chan1`` and ``u_chan2`` north of the band without rows, over ``u_chan0``
-  and ``u_chan3``, which have no macro, from the feed fence's top. The
-  floorplan script sizes each fence for its own queue. At the 480 um strip
-  (x and y in um):
+  record pins (913.34 to 993.22 um from the partition's west edge). With its
+  entries behind clock gates, a queue has 1,566 to 1,574 cells and about
+  61,300 um2 after scan replacement, and its fence holds them at a fill of
+  0.75, 81,716 um2 for ``u_queue0``. A buffer,
+  inverter or tie cell that stands inside the fence and serves its cells alone
+  joins it in the layout, and the entry gates belong to it by name. The fence
+  is a column from the corridor to the partition's east edge (227.84 um) and
+  from the feed fence to the core's north edge. What the column lacks stands in
+  a second box west of the corridor, ending 10 um short of it, at 810 um from
+  the partition's west edge, so that a lane of free rows lets the wires of the
+  column and the corridor turn west: over ``u_chan0`` and ``u_chan2`` north of
+  the band, over ``u_chan1`` and ``u_chan3``, which have no macro, from the
+  feed fence's top. At the 480 um strip (x and y in um):
 
   .. list-table::
      :header-rows: 1
@@ -986,31 +1032,98 @@ the rest.
        - Second box
      * - ``u_queue0``
        - 922.48 to 1,150.32, y 1,270.32 to 1,617.84
-       - 780.28 to 850.32, y 1,270.32 to 1,617.84
+       - 837.39 to 850.32, y 1,421.66 to 1,617.84
      * - ``u_queue1``
        - 2,062.48 to 2,290.32, y 1,270.32 to 1,617.84
-       - 1,867.89 to 1,990.32, y 1,421.66 to 1,617.84
+       - 1,982.99 to 1,990.32, y 1,270.32 to 1,617.84
      * - ``u_queue2``
        - 3,202.48 to 3,430.32, y 1,270.32 to 1,617.84
-       - 3,005.62 to 3,130.32, y 1,421.66 to 1,617.84
+       - 3,117.19 to 3,130.32, y 1,421.66 to 1,617.84
      * - ``u_queue3``
-       - 4,342.48 to 4,570.32, y 1,270.32 to 1,554.54
-       - 4,158.69 to 4,270.32, y 1,270.32 to 1,617.84
+       - 4,342.48 to 4,570.32, y 1,270.32 to 1,617.84
+       - 4,262.77 to 4,270.32, y 1,270.32 to 1,617.84
 
+  Every queue still needs a second box, since its column holds 79,179 um2 at
+  480 um, but the boxes are 7 to 13 um wide, and those of ``u_queue0`` and
+  ``u_queue2`` stand over the east ends of their macros. At 440 um they were 36
+  to 70 um wide.
+  The fences are drawn from the edges of the feed fence and the band, so their
+  rows start 3.54 um (column) and 3.40 um (second box over a macro) higher on
+  the row grid, and a fence holds its cells at a fill of 0.76 rather than 0.75.
   The cells that join a fence in the layout (scan enable buffers, tie cells on
-  its entry registers' reset pins, hold buffers) come on top of the 0.75, so a
-  fence ends near 0.8 full. The clock tree's leaf buffers stand outside the
-  fences, along their edges, since the tree builder places them there. The
-  farthest corner of a queue's fence lies about 0.7 mm from its fail record
-  pins.
+  its registers' reset pins, hold buffers) come on top, so a fence ends near
+  0.83 full. The clock tree's leaf buffers stand outside the fences,
+  along their edges, since the tree builder places them there.
+- The AHB slave and registers sit at the east end of the strip, fenced in along
+  the core's north edge, west of ``u_chan3``'s corridor and of its queue's
+  second box, 10 um short of that box. The fence is as wide as a queue's column
+  (227.84 um, x = 4,024.93 to 4,252.77 um) and as high as its 210 cells
+  (9,798 um2) need at a fill of 0.6, 71.67 um (y = 1,546.17 to 1,617.84 um).
+  About 184 of the slave's nets run west to the rest of the strip. With the
+  fence east of the corridor, along the core's north-east corner, they all
+  crossed the corridor beside the feed's own wires, and the last track over at
+  every trial height from 420 to 480 um lay at the corridor's east edge. Now
+  the 92 pin nets from the east edge and the register bus of ``u_chan3``,
+  whose pins lie east of the corridor, cross it instead. The nets that span
+  the corridor's middle (x = 4,311 um) fell from 968 to 680 at 480 um and from
+  871 to 648 at 440 um.
+
+Fail log macro placement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two macros block Metal1 to Metal4 over 784.48 um each, so every east-west
+wire that passes one runs over it on Metal5 or north of it. Their place decides
+where the strip's worst cut lies. Each candidate below was floorplanned at the
+480 um strip with the clock-gated queues, placed, and routed globally, and
+``scripts/strip_crossings.py --share`` counted the nets with pins on both sides
+of every vertical cut (D) against the east-west tracks of the cut, T(h) below,
+over a macro and elsewhere. Placed setup slack is the worst of all modes.
+
+.. list-table:: Candidates at a 480 um strip, one placement each
+   :header-rows: 1
+
+   * - Macros over
+     - D / T over a macro
+     - D / T elsewhere
+     - Overflow, first and last route
+     - Placed setup (ns)
+   * - ``u_chan1``, ``u_chan2`` (release 1.2)
+     - 676 / 1,456 = 0.46
+     - 1,102 / 1,829 = 0.60
+     - 3 and 13
+     - 1.23
+   * - ``u_chan0``, ``u_chan3``
+     - 970 / 1,456 = 0.67
+     - 1,192 / 1,829 = 0.65
+     - 15 and 26
+     - 1.12
+   * - ``u_chan0``, ``u_chan2``
+     - 637 / 1,456 = 0.44
+     - 1,101 / 1,829 = 0.60
+     - 2 and 6
+     - 1.31
+   * - ``u_chan0``, ``u_chan1``
+     - 780 / 1,456 = 0.54
+     - 1,242 / 1,829 = 0.68
+     - 2 and 2
+     - 1.00
+
+At the west end no net passes west of ``u_log_low``, but a macro over
+``u_chan3`` lies under the AHB slave's wires and beside ``u_queue3``, whose
+cut carries 970 nets. Two macros side by side over ``u_chan0`` and ``u_chan1``
+bring the writer's and the read path's wires together over ``u_chan1``. With
+the macros over ``u_chan0`` and ``u_chan2`` the worst cut over a macro carries
+the fewest nets and placed setup is best. At 400 um the release's placement
+gave 0.80 over a macro and 7 and 30 tracks over, against 0.70 and 1 and 13
+for ``u_chan0`` and ``u_chan2``. We take ``u_chan0`` and ``u_chan2``. The fail
+log writer is not fenced, and the placer puts it between the macros, over
+``u_chan1``.
 
 Strip height
 ~~~~~~~~~~~~
 
-The strip is limited by the wires that pass the fail log macros, not by the
-cells in all. The macros block Metal1 to Metal4, so over ``u_chan1`` and
-``u_chan2`` an east-west wire runs either over a macro on Metal5 or beside it on
-Metal3 and Metal5. Over a macro the strip is stacked as follows:
+The strip is limited by the wires that cross it, not by the cells in all. Over
+a macro the strip is stacked as follows:
 
 .. code-block:: text
 
@@ -1024,102 +1137,118 @@ Metal3 and Metal5. Over a macro the strip is stacked as follows:
 
 The rows sit on a grid of 3.78 um from y = 11.34 um, where the floorplan snaps
 the core's south edge, so the last row ends 12.48 um short of the die's north
-edge. The band north of each macro has no rows, hence no rails and no supply
-via stacks.
+edge.
 
 Tracks. A vertical cut over a macro at a strip height h crosses h / 0.42 Metal5
 tracks and (h - 191.34) / 0.42 Metal3 tracks, since Metal3 stops at the macro.
 The macro grid's Metal5 straps (2 um every 20 um) take about 60 of the Metal5
-tracks over the macro. The global router keeps 0.1 of Metal5 and 0.3 of Metal3
-in hand, which leaves
+tracks over the macro. Elsewhere a cut crosses h / 0.42 tracks of each layer,
+since the strip's own grid has no Metal5 (Power grid and strap pitch, below). The global
+router keeps 0.1 of Metal5 and 0.3 of Metal3 in hand, which leaves
 
 .. code-block:: text
 
-   T(h) = 0.9 x (h / 0.42 - 60) + 0.7 x (h - 191.34) / 0.42 tracks
-   T(480) = 975 + 481 = 1,456    T(460) = 1,379    T(440) = 1,303
-   T(400) = 1,151                T(360) = 998
+   over a macro  T(h) = 0.9 x (h / 0.42 - 60) + 0.7 x (h - 191.34) / 0.42
+   elsewhere     T(h) = 1.6 x h / 0.42
+   T(480) = 1,456 and 1,829    T(460) = 1,379 and 1,752
+   T(440) = 1,303 and 1,676    T(420) = 1,227 and 1,600
+   T(400) = 1,151 and 1,524
 
-Demand. Every net with pins on both sides of the cut crosses it once at least.
-The placed layout gives that count, D, by ``scripts/strip_crossings.py``. It is
-highest over the east end of ``u_log_low``, where the queue of ``u_chan1``
-stands north of the band. The wires that cross there are the record of
-``u_queue0`` and its ``TIMESTAMP`` (about 140), the register data of ``u_chan0``
-on its way to the AHB slave, the fail log read data, the writer's data to the
-macro's pins along its north edge, and the wires inside ``u_queue1`` between
-its column and its second box. With the queues at their partitions, about 370
-nets cross x = 1,600 um at the 480 um strip (585 with the queues free), and the
-worst cut over ``u_log_low`` is crossed by 940 nets at 480 um, 911 at 460 um,
-999 at 440 um and 938 at 400 um. The queue's second box grows as the strip
-shrinks, because its column holds 227.84 x
-(h - 132.48) um2 and the queue needs 103,520 um2. The column alone would hold it
-from h = 587 um on.
+Demand. Every net with pins on both sides of a cut crosses it once at least.
+The placed layout gives that count, D, at every cut 10 um apart, by
+``scripts/strip_crossings.py --share``, which also divides it by T(h). The cut
+must also carry the cells' own wires in the rows that it crosses, and loses
+tracks to the supply via stacks under the straps, so we plan the strip so that
+no cut needs more than two thirds of its tracks, D / T <= 0.67. With the
+macros over ``u_chan0`` and ``u_chan2`` and the queues clock-gated, the worst
+cut over a macro lies over the east end of ``u_log_high``, beside the second
+box of ``u_queue2``, and the worst cut elsewhere at the west edge of
+``u_queue1``'s column (x = 2,070 um) or, below 460 um, at the east edge of
+``u_queue2``'s column (x = 3,420 um), which the queues' own wires, the feed
+slices and the register bus cross.
 
-The cut's share D / T decides whether global route clears. Besides the wires
-that cross it, the cut must carry the cells' own wires in the rows that it
-crosses, and its gcells under the TopMetal1 straps lose tracks to the supply via
-stacks. We therefore plan the strip so that the worst cut needs no more than
-two thirds of its tracks:
-
-.. code-block:: text
-
-   D / T(h) <= 0.67  gives  T(h) >= 1.5 x 940 = 1,410 tracks, h >= 470 um
-
-D is read from each trial's own placement and moves by a few percent from run
-to run (911 to 999 between 400 and 480 um), so the rule places the height only
-to within a trial step, and the trials decide it. The cut at the column of
-``u_queue1`` itself, east of the macro, has all its rows and is not what
-T(h) counts, yet it is where the last single tracks of the trials lay. The
-trial global routes on the same netlist confirm the rule to within one step of
-20 um. The record of those runs is Strip height of the top (runs). The table
-below was taken with a queue fill of 0.75 and a via stack at every second
-strap. With the final abstract and a lane of 10 um between each queue's second
-box and the corridor, 480 and 500 um again ended with no overflow and 460 um
-with one track.
-
-.. list-table:: Global route with a queue fill of 0.75 and the thinned via stacks, overflow of its first and last route (tracks)
+.. list-table:: The worst cuts, the worst of the placements tried at each height
    :header-rows: 1
 
    * - Strip
-     - D / T at the worst cut
-     - Overflow
-     - Setup, hold after repair (ns)
-   * - 400 um
-     - 0.81
-     - 21 and 17
-     - 0.88, 0.15
-   * - 440 um
-     - 0.77
-     - 7 and 5
-     - 0.95, 0.15
-   * - 460 um
-     - 0.66
-     - 1 and 1
-     - 0.89, 0.15
+     - D / T over a macro
+     - D / T elsewhere
    * - 480 um
-     - 0.65
-     - 0 and 0
-     - 0.97, 0.15
+     - 655 / 1,456 = 0.45
+     - 1,108 / 1,829 = 0.61
+   * - 460 um
+     - 737 / 1,379 = 0.53
+     - 1,072 / 1,752 = 0.61
+   * - 440 um
+     - 763 / 1,303 = 0.59
+     - 1,068 / 1,676 = 0.64
+   * - 420 um
+     - 775 / 1,227 = 0.63
+     - 1,068 / 1,600 = 0.67
+   * - 400 um
+     - 793 / 1,151 = 0.69
+     - 1,053 / 1,524 = 0.69
 
-We keep 480 um, the first trial height at which both global routes ended with
-no overflow and placed timing held in every mode. Its margin over the derived
-470 um is the rest of the trial step of 20 um, kept because 460 um left a single
-track over at the column of ``u_queue1``, where the cut's share is at the limit.
-Since D scatters by about as much as that margin, the height is confirmed by
-the whole layout at 480 um (clock tree, hold repair, detailed route and
-sign-off's DRC and IR drop), not by global route alone. At 400 um 21 tracks
-were over, and 360 um, tried only with a queue fill of 0.7 and a stack at every
-strap, overflowed by 6,669 tracks, as the second boxes of ``u_queue1`` and
-``u_queue2`` spread over the whole macros. No smaller strip routes, so the
-480 um of release 1.1 stand, now derived. Each 40 um of strip costs about 2.5%
-of the die's area.
+The rule gives 420 um. D scatters by about 3% from one placement to the next,
+and the gated queues and their clock trees crowd the queue columns and the
+feed fence of ``u_chan2``, so the rule is necessary but not sufficient: the
+trials decide.
+
+Area. The strip's rows must hold every fence as drawn (each sized by its cells
+at its own fill) and the free cells at the placement density of 0.45, beside
+the macros with their side halos and bands, which have no rows (the south halo
+runs under the whole strip and counts with the core margin).
+``scripts/strip_area.py`` reads these from the placed layout. The fences take
+459,081 um2 of rows and the free cells about 192,000 um2 at 0.45, the macros
+414,450 um2, so the cells alone would fit in a strip of 262 um (282 um with
+the queues of release 1.2). The wires bind, not the area: at 480 um the cells
+fill 26.3% of the strip's rows (30.2% in release 1.2).
+
+Trials. Global routes of one netlist at 480 to 360 um, with two to four
+placements (``place_seed`` 1 to 3) at 420 to 480 um, are recorded in Strip
+height of the top, second attempt (runs).
+
+.. list-table:: Placements whose global route ended with no overflow
+   :header-rows: 1
+
+   * - Strip
+     - Clean
+     - Tracks over in the others
+   * - 480 um
+     - 4 of 4
+     -
+   * - 460 um
+     - 2 of 3
+     - 2
+   * - 440 um
+     - 2 of 4
+     - 1 and 1
+   * - 420 um
+     - 1 of 2
+     - 3
+   * - 400 um
+     - 0 of 1
+     - 4
+
+At 420 to 460 um the last tracks lay in the feed fence of ``u_chan2`` near its
+east edge (x = 3,413 um), at the column edges of ``u_queue1`` and ``u_queue2``
+and, before the AHB fence moved, at ``u_chan3``'s corridor, whatever the height
+(doc/figures/cdr_top_congestion_420.png). A fill of 0.7 for the queues (0 of 3
+clean at 440 um) and second boxes east of the columns in place of west of the
+corridors (1 of 3) did not help. 460 um is the smallest height at which global
+route ended with no overflow in some placements. We take 480 um, that height
+plus one trial step of 20 um as margin, because at 460 um one placement in
+three still ended two tracks over, while at 480 um all four ended clean and
+every cut stays at 0.61 or less. Placed timing held in every mode at each
+height. The whole layout at 480 um (clock tree, hold repair, detailed route,
+ECO and sign-off's DRC and IR drop) confirms it. The die keeps its area of
+release 1.2.
 
 The rows of the strip meet the TopMetal1 straps of their net with a via stack
 at every second strap of each net, alternating from rail to rail: every rail
 reaches a VDD stack and a VSS stack at least every 120 um. A stack at every
 strap took 3 of the 22 east-west tracks of each gcell under a strap, and every
-last single track of the trials at 440 to 500 um lay in such a gcell. Sign-off's
-static IR drop of the top holds the thinned grid to the specification's 1.5%
-(0.216% on the worst rail, top-signoff-21).
+last single track of the trials of release 1.2 lay in such a gcell.
 
 The strip has 4,610.64 x 480 = 2,213,107 um2, of which the two macros with their
 south halos and bands take 2 x 824.48 x 271.34 = 447,428 um2.
@@ -1191,8 +1320,8 @@ derives: the side must lie within 30 um below a multiple of 60 um.
 Static IR drop is at most 3% a rail, shared as 1.5% in the partition (from its
 TopMetal1 pins to its cells and macros) and 1.5% at the top (from the top's
 TopMetal1 straps to the partitions' pins and the top's own cells). The two drops
-add, because each partition is fed through the top's grid. At the nominal 1.2 V
-each share is 18 mV. The currents and drops come from the workload run and the
+add, because each partition is fed through the top's grid. The targets hold at
+the slow corner's 1.08 V, so each share is 16.2 mV there. The currents and drops come from the workload run and the
 sign-off grid check and are left for those runs.
 
 
@@ -1342,3 +1471,9 @@ The RTL is frozen at commit e9fb3d8, the last change to ``rtl/`` before both
 levels were taken through a whole sign-off run. From here on a change to the RTL
 needs a reason from a report, a review or a failing test, and its commit says
 which.
+
+One such change was made for release 1.3 (commit 8a0dd54): the record queues
+write each entry through a clock gate in place of a hold select (Record queue
+entries). Its reasons are review finding R23 and the strip record of release
+1.2, where the queues' area set the second box over a fail log macro whose
+wires held the strip at 480 um.

@@ -431,9 +431,10 @@ Two survivors have no bench test.
 
 The record queues now write each entry through a clock gate of its own
 (``u_gate`` in ``g_entry`` of ``top_fail_queue``) in place of a hold select. On
-this RTL sign-off's check of the top draws a new set, catches 26 of 30 and 19 of
-20 in control logic, and leaves five survivors. Mutant 2 is the counter
-saturation bit above, drawn again.
+this RTL sign-off's check of the top draws a new set. With each entry in a
+register of its own (commit d516cb0) it catches 28 of 30 and 20 of 20 in
+control logic, proves three more equivalent to the RTL, and leaves two
+survivors. Mutant 2 is the counter saturation bit above, drawn again.
 
 .. list-table::
    :header-rows: 1
@@ -466,9 +467,11 @@ The unit harness changes every input just after the falling edge, which the
 queue allows because it samples its inputs at the rising edge. The falling edge
 then writes the record of the previous push into the next entry.
 
-Three survivors change no port or register, so no test can catch them. Sign-off
-names the mutated input but not which of the parallel cells takes it, and we
-read that from its mutated netlist.
+While the entries were still written as one array, which sign-off read as a
+memory, its check could not try its proof and counted three more survivors
+(26 of 30 and 19 of 20). They change no port or register, and the check now
+proves each equivalent. Sign-off names the mutated input but not which of the
+parallel cells takes it, and we read that from its mutated netlist.
 
 - 1 (``cdr_top``), ``chan_elastic`` in ``u_chan1``: bit 4 of ``remaining``
   stuck at 0 in one comparison of ``keep_mask``, that of bit 38. Against 38 the
@@ -488,8 +491,6 @@ read that from its mutated netlist.
   compare, and idle and finished act alike (see the alignment section, Channel
   sequence). The edge that sets it also clears ``run_q``, so the next edge with
   ``run`` high is a start, which sets wait in both.
-
-Sign-off's check still counts the three.
 
 .. list-table:: Mutant scores
    :header-rows: 1
@@ -515,16 +516,19 @@ Sign-off's check still counts the three.
      - 96.7% (29 of 30)
      - 100% (20 of 20)
    * - ``cdr_top``
-     - entry gates, sign-off's check
+     - entry gates written as one array, sign-off's check
      - 86.7% (26 of 30)
      - 95% (19 of 20)
    * - ``cdr_top``
-     - entry gates, with the unit checks
+     - entry gates, sign-off's check (three more proved equivalent)
      - 93.3% (28 of 30)
-     - 95% (19 of 20)
+     - 100% (20 of 20)
+   * - ``cdr_top``
+     - entry gates, with the unit checks
+     - 100% (30 of 30)
+     - 100% (20 of 20)
 
-On the entry gates, the unit checks catch 18 and 2. Mutants 1, 15 and 99 are
-left, and 99 is the one survivor of the control draw.
+On the entry gates, the unit checks catch 18 and 2.
 
 Reset simulation
 ----------------

@@ -180,3 +180,57 @@ chan-signoff-13,cdr_chan,sign-off at the release bars (PASS),0.93,0.00,0.10,,0,,
 top-signoff-22,cdr_top,sign-off at the release bars (PASS),1.13,0.00,0.08,0,0,,release_4.rst
 flat-timing-11,both,flat timing at three corners (PASS),1.13,,0.08,,,,release_4.rst
 release-4,both,make signoff (clean checkout),1.13,0.00,0.08,0,0,,release_4.rst
+top-synth-3,cdr_top,synthesis (record queue entries behind clock gates),,,,,,5309031,cdr_top_strip_2.rst
+top-place-6,cdr_top,"floorplan (stopped at the grid check: rows west of a macro at the strip's west end)",,,,,,,cdr_top_strip_2.rst
+top-grt-72,cdr_top,"global route (trial: 480 um, macros over u_chan1 and u_chan2)",0.91,,0.15,13,,,cdr_top_strip_2.rst
+top-grt-73,cdr_top,"global route (trial: 480 um, macros over u_chan0 and u_chan3)",0.85,,0.15,26,,,cdr_top_strip_2.rst
+top-grt-74,cdr_top,"global route (trial: 480 um, macros over u_chan0 and u_chan2)",0.84,,0.15,6,,,cdr_top_strip_2.rst
+top-grt-75,cdr_top,"global route (trial: 480 um, macros over u_chan0 and u_chan1)",0.84,,0.15,2,,,cdr_top_strip_2.rst
+top-grt-76,cdr_top,"global route (trial: 400 um, macros over u_chan1 and u_chan2)",1.00,,0.15,30,,,cdr_top_strip_2.rst
+top-grt-77,cdr_top,"global route (trial: 400 um, macros over u_chan0 and u_chan2)",0.70,,0.15,13,,,cdr_top_strip_2.rst
+top-grt-78,cdr_top,"global route (trial: 480 um, feed flanks, entry gates on a head of their own)",1.11,,0.15,1,,,cdr_top_strip_2.rst
+top-grt-79,cdr_top,"global route (trial: 400 um, as top-grt-78)",1.04,,0.15,4,,,cdr_top_strip_2.rst
+top-grt-80,cdr_top,"global route (trial: 360 um, as top-grt-78)",0.99,,0.15,262,,,cdr_top_strip_2.rst
+top-grt-81,cdr_top,"global route (trial: 440 um, as top-grt-78)",0.97,,0.15,1,,,cdr_top_strip_2.rst
+top-grt-82,cdr_top,"global route (trial: 440 um, as top-grt-78, seed 2)",0.97,,0.15,1,,,cdr_top_strip_2.rst
+top-grt-83,cdr_top,"global route (trial: 480 um, as top-grt-78, seed 2)",0.53,,0.15,1,,,cdr_top_strip_2.rst
+top-grt-84,cdr_top,"global route (trial: 420 um, as top-grt-78)",0.98,,0.15,10,,,cdr_top_strip_2.rst
+top-grt-85,cdr_top,"global route (trial: 480 um, AHB fence at a fill of 0.5)",0.84,,0.15,6,,,cdr_top_strip_2.rst
+top-grt-86,cdr_top,"global route (trial: 440 um, as top-grt-85)",0.95,,0.15,2,,,cdr_top_strip_2.rst
+top-grt-87,cdr_top,"global route (trial: 440 um, as top-grt-85, seed 2)",0.97,,0.15,6,,,cdr_top_strip_2.rst
+top-grt-88,cdr_top,"global route (trial: 420 um, as top-grt-85)",0.93,,0.15,11,,,cdr_top_strip_2.rst
+top-grt-89,cdr_top,"global route (trial: 400 um, as top-grt-85)",1.05,,0.15,6,,,cdr_top_strip_2.rst
+top-grt-90,cdr_top,"global route (trial: 480 um, AHB fence west of u_chan3's corridor)",1.12,,0.15,0,,,cdr_top_strip_2.rst
+top-grt-91,cdr_top,"global route (trial: 440 um, as top-grt-90)",0.79,,0.15,0,,,cdr_top_strip_2.rst
+top-grt-92,cdr_top,"global route (trial: 440 um, as top-grt-90, seed 2)",0.96,,0.15,0,,,cdr_top_strip_2.rst
+top-grt-93,cdr_top,"global route (trial: 420 um, as top-grt-90)",0.82,,0.15,3,,,cdr_top_strip_2.rst
+top-grt-94,cdr_top,"global route (trial: 400 um, as top-grt-90)",0.77,,0.15,4,,,cdr_top_strip_2.rst
+top-grt-95,cdr_top,"global route (trial: 420 um, as top-grt-90, seed 2)",1.01,,0.15,0,,,cdr_top_strip_2.rst
+top-grt-96,cdr_top,"global route (trial: 480 um, as top-grt-90, seed 2)",0.97,,0.15,0,,,cdr_top_strip_2.rst
+top-grt-97,cdr_top,"global route (440 um, entry gates on test_mode)",0.79,0.00,0.15,0,,,cdr_top_strip_2.rst
+top-route-17,cdr_top,"routing (440 um, entry gates on test_mode)",,,,0,0,,cdr_top_strip_2.rst
+top-eco-14,cdr_top,"ECO (440 um, entry gates on test_mode)",0.95,,0.13,0,0,,cdr_top_strip_2.rst
+top-signoff-23,cdr_top,"sign-off (stopped: the review moved the entry gates' test enable)",,,,,,,cdr_top_strip_2.rst
+top-synth-4,cdr_top,synthesis (entry gates on scan_en),,,,,,5309198,cdr_top_strip_2.rst
+top-grt-98,cdr_top,"global route (440 um, entry gates on scan_en; stopped, one track over)",0.89,,0.15,1,,,cdr_top_strip_2.rst
+top-grt-99,cdr_top,"global route (trial: 440 um, as top-grt-98, seed 3)",0.58,,0.15,1,,,cdr_top_strip_2.rst
+top-grt-100,cdr_top,"global route (trial: 460 um, as top-grt-98)",0.98,,0.15,2,,,cdr_top_strip_2.rst
+top-grt-101,cdr_top,"global route (trial: 460 um, as top-grt-98, seed 2)",0.98,,0.15,0,,,cdr_top_strip_2.rst
+top-grt-102,cdr_top,"global route (trial: 460 um, as top-grt-98, seed 3)",0.98,,0.15,0,,,cdr_top_strip_2.rst
+top-grt-103,cdr_top,"global route (trial: 440 um, queue fill 0.7)",1.06,,0.15,2,,,cdr_top_strip_2.rst
+top-grt-104,cdr_top,"global route (trial: 440 um, queue fill 0.7, seed 2)",0.93,,0.15,4,,,cdr_top_strip_2.rst
+top-grt-105,cdr_top,"global route (trial: 440 um, queue fill 0.7, seed 3)",1.13,,0.15,1,,,cdr_top_strip_2.rst
+top-grt-106,cdr_top,"global route (trial: 440 um, second boxes east of the columns)",0.92,,0.15,0,,,cdr_top_strip_2.rst
+top-grt-107,cdr_top,"global route (trial: 440 um, as top-grt-106, seed 2)",1.03,,0.15,2,,,cdr_top_strip_2.rst
+top-grt-108,cdr_top,"global route (trial: 440 um, as top-grt-106, seed 3)",0.98,,0.15,1,,,cdr_top_strip_2.rst
+top-grt-109,cdr_top,"global route (trial: 480 um, as top-grt-98)",0.90,,0.15,0,,,cdr_top_strip_2.rst
+top-grt-110,cdr_top,"global route (trial: 480 um, as top-grt-98, seed 3)",0.65,,0.15,0,,,cdr_top_strip_2.rst
+top-grt-111,cdr_top,"global route (480 um, entry gates on scan_en)",0.90,0.00,0.15,0,,,cdr_top_strip_2.rst
+top-route-18,cdr_top,"routing (480 um, entry gates on scan_en)",,,,0,0,,cdr_top_strip_2.rst
+top-eco-15,cdr_top,"ECO (480 um, entry gates on scan_en)",1.13,,0.07,0,0,,cdr_top_strip_2.rst
+top-signoff-24,cdr_top,"sign-off (stopped: the RTL check cannot model the entries read as a memory)",,,,,,,cdr_top_strip_2.rst
+top-synth-5,cdr_top,synthesis (each entry in a register of its own),,,,,,5309198,cdr_top_strip_2.rst
+top-grt-112,cdr_top,global route (release 1.3 layout),1.07,0.00,0.15,0,,,cdr_top_strip_2.rst
+top-route-19,cdr_top,routing (release 1.3 layout),,,,0,0,,cdr_top_strip_2.rst
+top-eco-16,cdr_top,ECO (release 1.3 layout),1.14,,0.05,0,0,,cdr_top_strip_2.rst
+top-signoff-25,cdr_top,"sign-off (record written; levels failed on the partition's earlier report only)",1.13,0.00,0.05,0,0,,cdr_top_strip_2.rst

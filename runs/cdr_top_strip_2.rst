@@ -1,0 +1,328 @@
+Strip height of the top, second attempt (top-synth-3 to top-signoff-25)
+=======================================================================
+
+Release 1.2 kept the strip at 480 um, because the worst vertical cut over
+``u_log_low`` was crossed by about 940 nets. This job changes the two things
+that set that demand: the record queues' entries are clock-gated, which shrinks
+the queues and their fences, and the fail log macros are placed again from the
+nets that cross the strip. The strip is then derived again and confirmed by
+trial global routes with two placements. All trials ran at three threads and
+were judged at global route; the chosen height was taken through the whole
+layout and sign-off.
+
+Record queue entries behind clock gates
+---------------------------------------
+
+Each of a queue's eight entries is now written through the clock gate wrapper,
+enabled in the cycle that pushes into it (commit 8a0dd54, for review finding
+R23). The first version took ``test_mode`` as the gates' test enable. The
+review below (R36) showed that every entry then loads in a capture cycle, so
+the write decode cannot be observed in test, and the gates take ``scan_en``
+since commit 78ff7a7. Sign-off's RTL check of the 480 um layout then stopped
+(top-signoff-24): written from eight processes, the entry array was read as a
+memory with eight write ports, which the check cannot model.
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 49 s
+           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+
+Each entry now keeps its own register in its generate block and the read
+select takes the entries through a wire array (commit d516cb0). Synthesis gives
+the same 11,312 cells, and the check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Entry gates
+   * - One queue at synthesis
+     - 3,498 cells, 65,366 um2
+     - 1,574 cells, 49,086 um2
+   * - One queue after scan replacement
+     - 3,508 cells, 77,640 um2
+     - 1,566 cells, 61,287 um2
+   * - Queue fence at a fill of 0.75
+     - 103,520 um2
+     - 81,716 um2
+   * - Top at synthesis (top-synth-5)
+     - 19,076 cells, 5,374,736 um2 with the partitions and macros
+     - 11,312 cells, 5,309,198 um2
+
+Sign-off's function checks of the top (``--only lock,design,bench,coverage,mutants``)
+passed on both versions: all ten testbench runs, coverage, and mutants at
+86.7% (26 of 30) and 95% (19 of 20 in control logic), against bars of 85% and
+70%. The test plan gives the new survivors. Survivor 18 inverts an entry gate's
+clock and is caught by a new unit check, ``make record-queue``, which drives a
+queue alone with its inputs changed at the falling edge; the three others
+change no port or register.
+
+The scan stitch passes through an entry gate to the leaf's domain, so the
+entries shift in their leaf's lclk chain segment, and its own check now wants
+``scan_en`` on an entry gate's test pin and ``test_mode`` on a leaf gate's. The
+partition, which has no clock gate, was built again from its synthesis with the
+changed stitch script: its final DEF is byte for byte that of release 1.2.
+
+Fail log macro placement
+------------------------
+
+Four placements of the two macros were floorplanned at 480 um with the gated
+queues, placed and routed globally (top-grt-72 to top-grt-75).
+``scripts/strip_crossings.py --share`` counted the nets with pins on both sides
+of every cut 10 um apart (D) and divided them by the cut's east-west tracks,
+T(h) of the specification, over a macro and elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Macros over
+     - D / T over a macro
+     - D / T elsewhere
+     - Overflow, first and last route
+     - Placed setup (ns)
+   * - top-grt-72
+     - ``u_chan1``, ``u_chan2``
+     - 676 / 1,456 = 0.46
+     - 1,102 / 1,829 = 0.60
+     - 3 and 13
+     - 1.23
+   * - top-grt-73
+     - ``u_chan0``, ``u_chan3``
+     - 970 / 1,456 = 0.67
+     - 1,192 / 1,829 = 0.65
+     - 19 and 26
+     - 1.12
+   * - top-grt-74
+     - ``u_chan0``, ``u_chan2``
+     - 637 / 1,456 = 0.44
+     - 1,101 / 1,829 = 0.60
+     - 2 and 6
+     - 1.31
+   * - top-grt-75
+     - ``u_chan0``, ``u_chan1``
+     - 780 / 1,456 = 0.54
+     - 1,242 / 1,829 = 0.68
+     - 4 and 2
+     - 1.00
+
+The macro over ``u_chan3`` lay under the AHB slave's wires and beside
+``u_queue3``: 169 of the 970 nets over its east end were the slave's, and 134
+more reached ``u_queue3``'s cells. At 400 um the release's placement gave 0.80
+over a macro and 9 and 30 tracks over (top-grt-76), ``u_chan0`` and ``u_chan2``
+0.70 and 2 and 13 (top-grt-77). We kept ``u_chan0`` and ``u_chan2``.
+
+The last tracks
+---------------
+
+None of these runs ended clean, even at 480 um, and the congestion reports
+named three places.
+
+- Every first run ended a few tracks over at the west edges of the feed
+  fences of ``u_chan1`` and ``u_chan3``, low in the strip
+  (x = 1,994 to 2,008 um and 4,277 to 4,291 um, y = 1,144 to 1,250 um), with
+  the nets ``u_feed1.head[*]`` and ``u_feed1.chan_feed_data[*]``. Where no
+  macro stands west of a feed fence the placer stacked the corridor's port
+  buffers against its edge, where the slice's wires converge on its feed pins.
+  Rows within 30 um west of each feed fence now hold no cells (top-grt-78 to
+  top-grt-80: 1 track at 480 um, 4 at 400 um).
+- From then on the last track at 440 and 480 um, and most of those at 420 um,
+  lay at x = 4,334.4 um, the east edge of ``u_chan3``'s corridor (top-grt-81
+  to top-grt-84). A fill of
+  0.5 for the AHB fence, for a longer west edge, moved the tracks down that
+  edge and added some (2 to 11, top-grt-85 to top-grt-89). The cause was the
+  fence's place: east of the corridor, every net between the slave and the rest
+  of the strip crossed it beside the feed's own wires. The fence now stands
+  west of the corridor and of ``u_queue3``'s second box, as wide as a queue's
+  column. The nets that span the corridor's middle (x = 4,311 um) fell from 871
+  to 648 at 440 um, and the tracks at x = 4,334 um went.
+- The gated queues arrive a gate and a small tree later than the leaf's other
+  registers. With the entry gates on the leaf's head, the lclk sinks of the
+  top spread over 0.97 ns after the tree stage's balance (top-grt-74). A queue's
+  eight gates now hang on a head of their own, which the balance pads as a
+  group: 0.21 ns (top-grt-78).
+
+The first floorplans with ``u_log_low`` at the west end stopped at the grid
+check:
+
+.. code-block:: text
+
+   [WARNING PSM-9098] Cut off from the main part of net VDD: 17 part(s) with 0 cell and 0 block pins.
+   The largest: (10.080, 1179.140) - (30.240, 1179.580) um
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The rows west of the macro's halo were 20 um long and crossed no strap. Row
+pieces narrower than a strap pitch are now dropped (top-place-6).
+
+Strip height
+------------
+
+With all three fixes, one netlist was routed at 480 to 400 um with seed 1
+(top-grt-90 to top-grt-94) and with seed 2 at 420 and 480 um (top-grt-95,
+top-grt-96). The layout of 440 um was then taken further (top-grt-97 to
+top-eco-14), until the review moved the entry gates' test enable to
+``scan_en``. With that netlist, 440 um ended one track over with seed 1
+(top-grt-98, x = 3,412.8 um in ``u_chan2``'s feed fence) and with seed 3
+(top-grt-99, the same gcell column), and 460 um was tried with three seeds
+(top-grt-100 to top-grt-102) and 480 um with two more (top-grt-109,
+top-grt-110).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Strip, seed
+     - D / T over a macro
+     - D / T elsewhere
+     - Overflow, first and last route
+     - Setup, hold after repair (ns)
+   * - top-grt-90
+     - 480 um, 1
+     - 644 / 1,456 = 0.44
+     - 1,108 / 1,829 = 0.61
+     - 0 and 0
+     - 1.12, 0.15
+   * - top-grt-96
+     - 480 um, 2
+     - 639 / 1,456 = 0.44
+     - 1,099 / 1,829 = 0.60
+     - 0 and 0
+     - 0.97, 0.15
+   * - top-grt-109
+     - 480 um, 1, ``scan_en``
+     - 655 / 1,456 = 0.45
+     - 1,098 / 1,829 = 0.60
+     - 0 and 0
+     - 0.90, 0.15
+   * - top-grt-110
+     - 480 um, 3, ``scan_en``
+     - 641 / 1,456 = 0.44
+     - 1,098 / 1,829 = 0.60
+     - 0 and 0
+     - 0.65, 0.15
+   * - top-grt-100
+     - 460 um, 1, ``scan_en``
+     - 737 / 1,379 = 0.53
+     - 1,072 / 1,752 = 0.61
+     - 3 and 2
+     - 0.98, 0.15
+   * - top-grt-101
+     - 460 um, 2, ``scan_en``
+     - 729 / 1,379 = 0.53
+     - 1,058 / 1,752 = 0.60
+     - 0 and 0
+     - 0.98, 0.15
+   * - top-grt-102
+     - 460 um, 3, ``scan_en``
+     - 719 / 1,379 = 0.52
+     - 1,060 / 1,752 = 0.60
+     - 0 and 0
+     - 0.98, 0.15
+   * - top-grt-91
+     - 440 um, 1
+     - 737 / 1,303 = 0.57
+     - 1,026 / 1,676 = 0.61
+     - 0 and 0
+     - 0.79, 0.15
+   * - top-grt-92
+     - 440 um, 2
+     - 753 / 1,303 = 0.58
+     - 1,061 / 1,676 = 0.63
+     - 0 and 0
+     - 0.96, 0.15
+   * - top-grt-98
+     - 440 um, 1, ``scan_en``
+     - 763 / 1,303 = 0.59
+     - 1,049 / 1,676 = 0.63
+     - 1 and 1
+     - 0.89, 0.15
+   * - top-grt-99
+     - 440 um, 3, ``scan_en``
+     - 747 / 1,303 = 0.57
+     - 1,068 / 1,676 = 0.64
+     - 1 and 1
+     - 0.58, 0.15
+   * - top-grt-93
+     - 420 um, 1
+     - 775 / 1,227 = 0.63
+     - 1,068 / 1,600 = 0.67
+     - 1 and 3
+     - 0.82, 0.15
+   * - top-grt-95
+     - 420 um, 2
+     - 766 / 1,227 = 0.62
+     - 1,055 / 1,600 = 0.66
+     - 0 and 0
+     - 1.01, 0.15
+   * - top-grt-94
+     - 400 um, 1
+     - 793 / 1,151 = 0.69
+     - 1,053 / 1,524 = 0.69
+     - 5 and 4
+     - 0.77, 0.15
+   * - top-grt-80
+     - 360 um, 1, before the AHB fence moved
+     - 829 / 999 = 0.83
+     - 1,077 / 1,371 = 0.79
+     - 223 and 262
+     - 0.99, 0.15
+
+Two more changes were tried at 440 um with the ``scan_en`` netlist and not
+kept. A queue fill of 0.7 widened the second boxes, and all three placements
+ended one to four tracks over at the west edge of ``u_queue1``'s column, where
+the boxes' wires cross ``u_chan1``'s corridor (top-grt-103 to top-grt-105). A
+second box east of each column, over the channel and the next partition's
+pin-free part, in place of west of the corridor, routed one placement of three
+(top-grt-106 to top-grt-108); the others ended one and two tracks over in
+``u_chan2``'s feed fence at x = 3,412.8 um.
+
+The rule D / T <= 0.67 of the specification gives 420 um. Below 480 um the
+last tracks do not follow the cut's share: they lie in ``u_chan2``'s feed
+fence near its east edge, at the column edges of ``u_queue1`` and
+``u_queue2``, among the queues' entry clock trees (``clknet_*_u_queue2_*``)
+and the feed slice's nets (``u_feed2.head[*]``), at 0.60 to 0.64 of the cut's
+tracks. Which placement leaves a track there is a matter of the seed.
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+     srcs: net:_03423_ ... net:clknet_leaf_14_leaf2_lclk_top_net ... net:u_feed2.head[39] ...
+     comment: capacity:25 usage:26 congestion:1
+     bbox = (3412.8000, 1209.6000) - (3420.0000, 1216.8000) on Layer -
+
+460 um is the smallest height at which global route ended with no overflow in
+some placements (two of three). We keep 480 um, one trial step above, where all
+four placements ended clean and no cut needs more than 0.61 of its tracks. The
+area alone would allow 262 um (``scripts/strip_area.py``), so the wires bind,
+and the die keeps its area. At 480 um the strip's rows are 26.3% full (30.2% in
+release 1.2).
+
+.. figure:: ../doc/figures/cdr_top_congestion_420.png
+
+   top-grt-93, the 420 um strip: its last three tracks over capacity (yellow)
+   lie at the edges of ``u_queue2``'s column. Drawn by
+   ``scripts/congestion_map.py`` from the tree stage's DEF and the global
+   route's congestion report. The 480 um strip has none to draw.
+
+The chosen layout
+-----------------
+
+FINAL_LAYOUT
+
+Before and after
+----------------
+
+BEFORE_AFTER
+
+Not checked
+-----------
+
+- Each trial height ran with one to four seeds at three threads; the chosen
+  layout ran at eight, which is another placement again. The heights between
+  the 20 um steps were not tried.
+- The cut counts are of nets that span a cut by their pins, not of routed
+  wires; the routed counts of the chosen layout are given above.
+- The test-mode version of the entry gates (commit 8a0dd54) was taken through
+  the layout but its sign-off run was stopped when the review changed the
+  test enable; its figures are not kept.
