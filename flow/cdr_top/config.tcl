@@ -90,6 +90,12 @@ set cts_root_buffer sg13g2_buf_16
 # pin. Padding stops within clock_pad_tolerance of that aim.
 set clock_pad_cells {sg13g2_buf_4 0.08 sg13g2_dlygate4sd1_1 0.31 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd3_1 0.75}
 set clock_pad_tolerance 0.05
+# Extracted, both forwarded clocks read earlier against their registers than
+# on the flow's estimates: lclk_out by 0.071 ns and hclk_out by 0.060 ns in the
+# flat timing of the first release 1.3 layout (-0.108 ns, one over the 0.1 ns
+# limit, against -0.037 ns at the tree stage). They are padded to their clock's
+# mean plus this lead.
+set forwarded_lead 0.06
 
 # TIMING REPAIR
 # Detailed routing takes up to 0.08 ns of hold from what the global routes
