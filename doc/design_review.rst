@@ -437,10 +437,11 @@ reviewer who had only the requirements and the amended plan.
        (gated entries instead of hold selects, narrower stamps) would need an
        RTL change.
      - moderate
-     - None in this release: the RTL is frozen, and the queue's area is set by
+     - None in release 1.2: the RTL is frozen, and the queue's area is set by
        its 832 entry bits. The plan names these wires among those that hold
-       the strip.
-     - runs/cdr_top_strip_1.rst
+       the strip. Release 1.3 gates the entries (commit 8a0dd54), which cut a
+       queue from 77,640 to 61,287 um2 after scan replacement (R41).
+     - runs/cdr_top_strip_1.rst, runs/cdr_top_strip_2.rst
    * - R24
      - The plan gave the second box of ``u_queue1`` alone. ``u_queue3``'s
        column stops at the AHB fence and lacks more than the others.
@@ -704,3 +705,19 @@ commit in Verilator.
    * - Run record Strip height of the top
      - R23, R25, R28, R32, R34
      - gives the trials, the nets that hold the strip and what was not tried
+   * - Run record Strip height of the top, second attempt, with the trials
+       top-grt-72 to top-grt-112
+     - R38, R39, R40, R41
+     - 480 um routed clean in four placements of four, 460 and 440 um in two
+       of three and two of four; the corridor's spanning nets fell from 968 to
+       680; every queue's second box is 7 to 13 um wide at 480 um
+   * - Sign-off of the release 1.3 top (top-signoff-25, top-signoff-26)
+     - R36, R37, R40, R42
+     - bench, mutants (93.3% and 100%, three more proved equivalent),
+       placement, slew, IR drop (0.216% on the worst rail) and every slack item
+       pass; the scan stitch's check finds ``scan_en`` on all 32 entry gates
+   * - Flat timing of release 1.3 (flat-timing-12)
+     - R35, R37
+     - insertion delay 4.075 ns (an entry register), skew within lclk 0.420 ns
+       and between clocks 0.372 ns at the slow corner, the forwarded clocks
+       within 0.082 ns of their means at every corner

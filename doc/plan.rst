@@ -341,8 +341,8 @@ throttle and the drop rule are unchanged, and the testbench passes unchanged.
      - 19,076
      - 11,312
    * - Top power at the throughput workload (sign-off)
-     - 114.7 mW
-     - see Releases in the README
+     - 114.7 mW (top-signoff-21)
+     - 97.6 mW (top-signoff-25)
 
 The gated entries add eight gates to each queue's lclk tree. The tree stage
 hangs a queue's eight gates on a head buffer of their own, so that the clock
@@ -536,7 +536,11 @@ must reach its pin within 0.1 ns of the mean arrival of its clock at the
 registers and SRAMs of both levels, at the slow, typical and fast corner. Both
 figures are taken midway between the early and the late arrival, so the derates
 cancel. The port buffer behind each forwarded clock's driver counts as part of
-its path.
+its path. The tree and global-route stages pad each forwarded clock to its
+clock's mean plus a lead, 0.075 ns for ``lclk_out`` and 0.025 ns for
+``hclk_out``, because extracted parasitics read them 0.06 to 0.09 ns and 0.02
+to 0.03 ns earlier against their registers than the global routes do (Strip
+height of the top, second attempt, in the runs).
 
 .. list-table::
    :header-rows: 1
@@ -721,8 +725,10 @@ than the registers of the same leaf without one. The tree stage puts the eight
 entry gates of each queue behind a head of their own, and the clock balance
 pads every other group of the top and the partitions up to the latest group,
 so the entries count as one more group in the share between the top and the
-partitions, not as an offset on top of it. The flat timing measures the
-result (Releases, below). Its figures are kept with the runs.
+partitions, not as an offset on top of it. In release 1.3 the flat timing
+read 0.420 ns within lclk and 0.372 ns between clocks at the slow corner,
+against 0.406 and 0.388 ns in release 1.2, and the latest sink was an entry
+register (4.075 ns from the ``wclk`` pin). Its figures are kept with the runs.
 
 
 Resets
@@ -1116,8 +1122,9 @@ the macros over ``u_chan0`` and ``u_chan2`` the worst cut over a macro carries
 the fewest nets and placed setup is best. At 400 um the release's placement
 gave 0.80 over a macro and 7 and 30 tracks over, against 0.70 and 1 and 13
 for ``u_chan0`` and ``u_chan2``. We take ``u_chan0`` and ``u_chan2``. The fail
-log writer is not fenced, and the placer puts it between the macros, over
-``u_chan1``.
+log writer is not fenced. In the release layout the placer spreads its 658
+cells north of the band from over ``u_chan1`` to over ``u_chan3``'s west part,
+half of them west of x = 2,783 um, over ``u_log_high``.
 
 Strip height
 ~~~~~~~~~~~~

@@ -275,8 +275,9 @@ Timing notes
   enables reach each leaf in one wclk cycle and the leaf registers them once.
 - The queue heads, ``record_take`` and the writer's arbitration form one lclk path
   from each queue to the log and back. Each queue stands over its own
-  partition's fail record pins and the writer between the fail log macros, so
-  the path runs about 1.5 mm each way from ``u_queue0`` and from ``u_queue3``.
+  partition's fail record pins and the writer's cells spread north of the band
+  around x = 2,800 um, over the high fail log macro, so the path runs about
+  1.8 mm each way from ``u_queue0`` and 1.7 mm from ``u_queue3``.
 - Signals from the lclk domain read on hclk (``log_acknowledge``, ``log_rdata``,
   the counts, ``TIMESTAMP`` and the flags) are registers whose values are stable
   for at least one lclk period before an hclk edge.

@@ -1,4 +1,4 @@
-Strip height of the top, second attempt (top-synth-3 to top-signoff-25)
+Strip height of the top, second attempt (top-synth-3 to top-signoff-27)
 =======================================================================
 
 Release 1.2 kept the strip at 480 um, because the worst vertical cut over
@@ -308,12 +308,141 @@ release 1.2).
 The chosen layout
 -----------------
 
-FINAL_LAYOUT
+The netlist with each entry in a register of its own (top-synth-5) was taken
+through the whole layout at 480 um with seed 1 and eight threads. Global route
+ended with no overflow in both routes (top-grt-112; setup +1.07 ns and hold
++0.15 ns after repair), the router's final check and the ECO's check with no
+violation (top-route-19, top-eco-16), and the ECO resized one cell and added
+none. Sign-off with ``--record`` (top-signoff-25) passed 29 checks, among them
+routing, DRC, LVS, antenna, grid, IR drop, every slack and port budget item,
+the RTL, equivalence and gate-level simulation. It failed one, ``levels``,
+because the partition's report was older than the changed RTL files; the
+release run signs off the partition first.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 181 s
+   PASS  ir           2 of 2 items passed, 956 s
+   PASS  drc          3 of 3 items passed, 1169 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail cdr_chan: build/cdr_chan/signoff_full/report.json says PASS, but changed since: rtl/top_fail_queue.sv, rtl/cdr_top.sv
+
+The first flat timing of this layout (flat-timing-12, slow corner, on the
+netlist and parasitics of top-signoff-25) passed every item but one:
+
+.. code-block:: text
+
+   FAIL        lclk_out within 0.1 ns of mean lclk          -0.108 ns, pin 3.686 ns against 3.794 ns over 12797 sinks
+   PASS        hclk_out within 0.1 ns of mean hclk          -0.048 ns, pin 3.759 ns against 3.807 ns over 858 sinks
+   PASS        skew within lclk at most 0.6 ns              worst 0.439 ns over 468147 register pairs, spread 0.291 ns
+   PASS        skew between clocks at most 0.6 ns           worst 0.412 ns over 3856 register pairs, table in skew_report_slow.rst
+
+The tree stage had left ``lclk_out`` 0.037 ns before the mean of its clock's
+groups, inside its tolerance of 0.05 ns, and the global-route stage, whose
+balance is the last, 0.049 ns before it; ``hclk_out`` stood 0.024 ns before its
+mean there. Extracted, both read earlier again against their registers, by
+0.059 and 0.024 ns. The release run of that commit was stopped. A lead of
+0.06 ns for both (top-grt-113 to top-eco-17) brought ``lclk_out`` to -0.011 ns
+but, with one more 0.08 ns buffer at the global-route stage, took ``hclk_out``
+to +0.102 ns (flat-timing-13):
+
+.. code-block:: text
+
+   PASS        lclk_out within 0.1 ns of mean lclk          -0.011 ns, pin 3.812 ns against 3.823 ns over 12797 sinks
+   FAIL        hclk_out within 0.1 ns of mean hclk          +0.102 ns, pin 3.927 ns against 3.825 ns over 858 sinks
+
+From global routes to extraction, ``lclk_out`` moved by -0.059 and -0.092 ns in
+the two layouts and ``hclk_out`` by -0.024 and -0.030 ns, while the padding
+stops up to 0.05 ns short of its aim or one buffer past it. Each forwarded clock
+now has a lead of its own, 0.075 ns for lclk and 0.025 ns for hclk
+(``forwarded_lead``), the middle of its two offsets, which keeps both within
+about 0.07 ns of their means after extraction (top-grt-114 to top-signoff-27).
+
+The global-route stage left ``lclk_out`` 0.139 ns and ``hclk_out`` 0.070 ns
+after their means, each one buffer past its aim, and the flat timing of the
+recorded layout (flat-timing-14, on top-signoff-27) passed at all three
+corners:
+
+.. code-block:: text
+
+   PASS        insertion delay at most 5.1 ns               4.075 ns at u_queue2.g_entry[5].entry_q[58]$_DFF_P_/CLK (lclk)
+   PASS        lclk_out within 0.1 ns of mean lclk          +0.082 ns, pin 3.897 ns against 3.816 ns over 12797 sinks
+   PASS        hclk_out within 0.1 ns of mean hclk          +0.076 ns, pin 3.907 ns against 3.831 ns over 858 sinks
+   PASS        skew within wclk at most 0.6 ns              worst 0.381 ns over 2002 register pairs, spread 0.132 ns
+   PASS        skew within lclk at most 0.6 ns              worst 0.420 ns over 468147 register pairs, spread 0.275 ns
+   PASS        skew within hclk at most 0.6 ns              worst 0.388 ns over 10470 register pairs, spread 0.143 ns
+   PASS        skew between clocks at most 0.6 ns           worst 0.372 ns over 3856 register pairs, table in skew_report_slow.rst
+   FLAT TIMING PASS (slow)
+
+At the typical and fast corners the forwarded clocks stand +0.037 and +0.043
+ns, and +0.024 and +0.029 ns, from their means, and the skew between clocks is
+0.252 and 0.157 ns. ``lclk_out`` keeps 0.018 ns to its limit at the slow
+corner: the padding's last buffer overshoots its aim by up to its own delay,
+and no finer pad cell is used.
+
+The recorded layout's ECO added 96 hold buffers and resized 25 cells, since one
+end (``wrst_n`` into ``u_resets.wrst_q``, +0.023 ns at the fast corner) lay under
+the ECO's guard and the repair pads every end to 0.06 ns; its detailed route
+ended with no violation (top-eco-18). Sign-off with ``--record``
+(top-signoff-27) passed the same 29 checks and wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 177 s
+   PASS  ir           2 of 2 items passed, 854 s
+   PASS  lvs          11 of 11 items passed, 1064 s
+   PASS  drc          3 of 3 items passed, 1117 s
+   figures: synth_cells=11306 cell_area_um2=4.9171e+05 wire_length_um=2.781e+06 power_mw=97.633 setup_slack_ns=1.0954 hold_slack_ns=0.11472
+
+The static IR drop of the top is 0.205% on VDD and 0.216% on VSS, both at
+``u_chan0``, as in release 1.2. Power falls from 114.7 to 97.6 mW at the
+throughput workload; sign-off counts each partition with the 20.96 mW of its
+own run, so the top's own share falls from about 30.9 to 13.8 mW, most of it
+the queues' entries, which no longer see every lclk edge.
 
 Before and after
 ----------------
 
-BEFORE_AFTER
+Before is release 1.2 (top-signoff-21, its placed layout for the strip's
+utilization), after is top-signoff-27. The strip's utilization is the cells'
+area over the area of the strip's rows, by ``scripts/strip_area.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Die
+     - 4,610.64 x 1,630.32 um, 7,516,793 um2
+     - the same
+   * - Strip height
+     - 480 um
+     - 480 um
+   * - Fail log macros over
+     - ``u_chan1``, ``u_chan2``
+     - ``u_chan0``, ``u_chan2``
+   * - Strip utilization (placed)
+     - 30.2%
+     - 26.3%
+   * - Strip height that the cells alone need
+     - 282 um
+     - 262 um
+   * - Global-route overflow, first and last route
+     - 0 and 0
+     - 0 and 0
+   * - Setup, hold slack (sign-off)
+     - +1.126, +0.079 ns
+     - +1.095, +0.115 ns
+   * - Routed wire
+     - 2,998 mm
+     - 2,781 mm
+   * - Cells at synthesis (sign-off's count)
+     - 19,070
+     - 11,306
+   * - Power, throughput workload
+     - 114.7 mW
+     - 97.6 mW
 
 Not checked
 -----------

@@ -233,4 +233,15 @@ top-synth-5,cdr_top,synthesis (each entry in a register of its own),,,,,,5309198
 top-grt-112,cdr_top,global route (release 1.3 layout),1.07,0.00,0.15,0,,,cdr_top_strip_2.rst
 top-route-19,cdr_top,routing (release 1.3 layout),,,,0,0,,cdr_top_strip_2.rst
 top-eco-16,cdr_top,ECO (release 1.3 layout),1.14,,0.05,0,0,,cdr_top_strip_2.rst
-top-signoff-25,cdr_top,"sign-off (record written; levels failed on the partition's earlier report only)",1.13,0.00,0.05,0,0,,cdr_top_strip_2.rst
+top-signoff-25,cdr_top,"sign-off (record written, later replaced; levels failed on the partition's earlier report only)",1.13,0.00,0.05,0,0,,cdr_top_strip_2.rst
+flat-timing-12,both,"flat timing, slow corner, of top-signoff-25 (FAIL: lclk_out -0.108 ns from its clock's mean)",,,,,,,cdr_top_strip_2.rst
+top-grt-113,cdr_top,"global route (forwarded clocks padded to their mean plus 0.06 ns)",0.86,0.00,0.15,0,,,cdr_top_strip_2.rst
+top-route-20,cdr_top,"routing (as top-grt-113)",,,,0,0,,cdr_top_strip_2.rst
+top-eco-17,cdr_top,"ECO (as top-grt-113, no change)",1.10,,0.10,0,0,,cdr_top_strip_2.rst
+top-signoff-26,cdr_top,"sign-off (stopped after the flat timing failed)",,,,,,,cdr_top_strip_2.rst
+flat-timing-13,both,"flat timing of top-signoff-26 (FAIL at slow: hclk_out +0.102 ns)",,,,,,,cdr_top_strip_2.rst
+top-grt-114,cdr_top,"global route (a lead of its own for each forwarded clock)",1.02,0.00,0.15,0,,,cdr_top_strip_2.rst
+top-route-21,cdr_top,"routing (as top-grt-114)",,,,0,0,,cdr_top_strip_2.rst
+top-eco-18,cdr_top,"ECO (96 hold buffers, 25 cells resized)",1.16,,0.12,0,0,,cdr_top_strip_2.rst
+top-signoff-27,cdr_top,"sign-off (record written; levels failed on the partition's earlier report only)",1.10,0.00,0.11,0,0,,cdr_top_strip_2.rst
+flat-timing-14,both,flat timing at three corners of top-signoff-27 (PASS),1.10,,0.11,,,,cdr_top_strip_2.rst

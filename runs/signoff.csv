@@ -15,16 +15,16 @@ cdr_chan,timed_endpoints,15014
 cdr_chan,wire_length_um,965788
 cdr_top,bench_compared_bits_per_cycle,16
 cdr_top,bench_cycles,4475
-cdr_top,cell_area_um2,490888
+cdr_top,cell_area_um2,491711
 cdr_top,core_area_um2,7.37422e+06
 cdr_top,die_area_um2,7.51682e+06
 cdr_top,excepted_endpoints,10
 cdr_top,exceptions,10
-cdr_top,hold_slack_ns,0.047041
+cdr_top,hold_slack_ns,0.114719
 cdr_top,multicycles,10
 cdr_top,period_ns,5.71427
-cdr_top,power_mw,97.6369
-cdr_top,setup_slack_ns,1.12985
+cdr_top,power_mw,97.6332
+cdr_top,setup_slack_ns,1.09541
 cdr_top,synth_cells,11306
 cdr_top,timed_endpoints,30697
-cdr_top,wire_length_um,2.779e+06
+cdr_top,wire_length_um,2.78104e+06

@@ -131,14 +131,17 @@ proc balance_clocks {tag} {
     }
 
     # The forwarded clocks go last, each to the mean arrival of its clock's
-    # groups once those are padded, plus forwarded_lead. A forwarded clock's driver on the same
-    # gate as a head moves behind that head's delay cells too, so that both
-    # pass the same cells. On a chain of its own, the forwarded clock read
+    # groups once those are padded, plus its clock's forwarded_lead. A
+    # forwarded clock's driver on the same gate as a head moves behind that
+    # head's delay cells too, so that both pass the same cells. On a chain of its own, the forwarded clock read
     # 0.08 ns later on global routes than extracted, while the registers'
     # trees read 0.02 to 0.04 ns earlier.
     set forwarded [dict filter $heads key *_driver]
     dict for {name clock} [dict merge [dict remove $heads {*}[dict keys $forwarded]] $forwarded] {
-        set target [expr {[dict exists $forwarded $name] ? [clock_mean $clock $heads] + $::forwarded_lead : $aim}]
+        set target $aim
+        if {[dict exists $forwarded $name]} {
+            set target [expr {[clock_mean $clock $heads] + [dict get $::forwarded_lead $clock]}]
+        }
         for {set pad 0} {$pad < 4} {incr pad} {
             set gap [expr {$target - [head_arrival $name $clock slow]}]
             set cell [expr {$gap > $::clock_pad_tolerance ? [pad_cell_for $gap] : ""}]

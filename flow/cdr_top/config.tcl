@@ -90,12 +90,14 @@ set cts_root_buffer sg13g2_buf_16
 # pin. Padding stops within clock_pad_tolerance of that aim.
 set clock_pad_cells {sg13g2_buf_4 0.08 sg13g2_dlygate4sd1_1 0.31 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd3_1 0.75}
 set clock_pad_tolerance 0.05
-# Extracted, both forwarded clocks read earlier against their registers than
-# on the flow's estimates: lclk_out by 0.071 ns and hclk_out by 0.060 ns in the
-# flat timing of the first release 1.3 layout (-0.108 ns, one over the 0.1 ns
-# limit, against -0.037 ns at the tree stage). They are padded to their clock's
-# mean plus this lead.
-set forwarded_lead 0.06
+# Extracted, the forwarded clocks read earlier against their registers than on
+# the global routes, where the last balance pads them: lclk_out by 0.059 and
+# 0.092 ns and hclk_out by 0.024 and 0.030 ns in the flat timing of the first
+# two release 1.3 layouts (lclk_out -0.108 ns flat with no lead, hclk_out
+# +0.102 ns with a lead of 0.06 ns for both). Each is padded to its clock's mean
+# plus its lead, so that the padding's tolerance and the offset stay inside the
+# 0.1 ns limit.
+set forwarded_lead {lclk 0.075 hclk 0.025}
 
 # TIMING REPAIR
 # Detailed routing takes up to 0.08 ns of hold from what the global routes

@@ -14,23 +14,31 @@ SRAM macros in all.
 
 ## Status
 
-Release 1.2 is commit e6742bf; the commits after it add only records and
-documents. Its `make signoff` from a clean checkout rebuilt both levels and
-gave `SIGNOFF PASS` at sign-off's release bars for the partition `cdr_chan`
-and for the top `cdr_top`, in the modes `func`, `shift` and `capture`, and
-every check of the project passed (`runs/release_4.rst`). The figures below are
-those of that run (chan-signoff-13, top-signoff-22 and flat-timing-11), whose layouts are byte for byte those of the
-runs that wrote `runs/signoff.csv` (chan-signoff-11, top-signoff-21). The RTL has
-been frozen since commit e9fb3d8. `runs/` holds the table of runs and a record
-of each run that decided something.
+Release 1.3 is commit 3de87d6. Its `make signoff` from a clean checkout
+rebuilt both levels and gave `SIGNOFF PASS` at sign-off's release bars for the
+partition `cdr_chan` and for the top `cdr_top`, in the modes `func`, `shift`
+and `capture`, and every check of the project passed (`runs/release_5.rst`).
+The figures below are those of that run (chan-signoff-14, top-signoff-28 and
+flat-timing-15), whose layouts are byte for byte those of the runs that wrote
+`runs/signoff.csv` (chan-signoff-11, top-signoff-27). The RTL was frozen at
+commit e9fb3d8; release 1.3 changed the record queues after freeze, for the
+reason that its commits give. `runs/` holds the table of runs and a record of
+each run that decided something.
 
-Release 1.2 keeps each fail record queue whole through synthesis and fences it
-over its own partition's fail record pins, derives the strip's height from the
-wires that pass the fail log macros, and mends the abstracts so that a router
-reaches their pins without a fault (`runs/cdr_top_strip_1.rst`,
-`runs/cdr_top_pin_access_1.rst`). The derivation and the trial global routes
-kept the strip at 480 um, so the die did not shrink; the routed wire fell from
-3,164 to 2,998 mm and the nets across the strip at x = 1,600 um from 595 to 370.
+Release 1.3 was the second attempt at the top's area
+(`runs/cdr_top_strip_2.rst`). Each record queue entry is now written through a
+clock gate in place of a hold select, which took the top from 19,070 to 11,306
+cells at synthesis and its power at the throughput workload from 114.7 to
+97.6 mW. The fail log macros moved from over `u_chan1` and `u_chan2` to over
+`u_chan0` and `u_chan2`, chosen from four placements by the nets that cross
+the strip, and the AHB fence moved west of `u_chan3`'s feed corridor. The strip
+was derived again and tried at 360 to 480 um with up to four placements a
+height. 440 and 460 um routed globally without overflow in only some
+placements, with the last tracks in `u_chan2`'s feed fence and at the queue
+columns, so the strip stays at 480 um and the die keeps its area: the top's
+area was tried twice, and what limits it now is the local crowding of the
+fenced queues and feed slices, not the nets that cross the strip or the cells'
+area (262 um would hold the cells).
 
 ![The north strip of the routed top, west half above east half: the record queues in orange, green, purple and blue over their partitions' pins, the feed and AHB fences in brown, the fail log macros in slate](doc/figures/cdr_top_strip_routed.png)
 
@@ -39,8 +47,9 @@ kept the strip at 480 um, so the die did not shrink; the routed wire fell from
 | 1.0 | e6139d0 | Both levels signed off in `func` and `shift` on the 52% partition outline |
 | 1.1 | 604c3e1 | The capture mode; repair in all three modes and an ECO that changes only what extraction shows; a top that routes globally without overflow; the forwarded clocks balanced at their pins; tests for the surviving mutants; sign-off at the release bars |
 | 1.2 | e6742bf | Each record queue whole and fenced over its partition; the strip's height derived from its wire demand; abstracts whose pins a router reaches without a fault; via stacks thinned under the strip's straps; the test control trees held |
+| 1.3 | 3de87d6 | Record queue entries behind clock gates (11,306 cells at the top, 97.6 mW); fail log macros over `u_chan0` and `u_chan2`; the AHB fence west of `u_chan3`'s corridor; the strip derived again and tried with up to four placements a height (480 um kept) |
 
-Releases 1.0 and 1.1 stay buildable from their own commits, which this release
+Releases 1.0 to 1.2 stay buildable from their own commits, which this release
 left as they were; they were not built again here. The limits of 1.0 predate
 the capture mode. The testbench now stands in the locked set beside the
 limits.
@@ -48,8 +57,8 @@ limits.
 | Target (specification) | Limit | Partition `cdr_chan` | Top `cdr_top` |
 |---|---|---|---|
 | Sign-off verdict, release bars, modes `func`, `shift`, `capture` | `SIGNOFF PASS` | PASS | PASS |
-| Setup slack, slow corner, 5% OCV, every mode | >= 0 | +0.927 ns | +1.126 ns |
-| Hold slack, every corner and mode | >= 0 | +0.101 ns | +0.079 ns |
+| Setup slack, slow corner, 5% OCV, every mode | >= 0 | +0.927 ns | +1.095 ns |
+| Hold slack, every corner and mode | >= 0 | +0.101 ns | +0.115 ns |
 | Clock insertion delay, wclk pin to any sink (flat, slow) | 5.1 ns | | 3.88 ns |
 | Skew within each clock (flat, slow corner) | 0.6 ns | | 0.33, 0.41, 0.35 ns (wclk, lclk, hclk) |
 | Skew between clocks at the crossing endpoints (flat) | 0.6 ns | | 0.39 ns slow, 0.17 ns fast |
@@ -61,13 +70,13 @@ limits.
 | Slew, capacitance, fanout | Liberty and SDC | clean | clean |
 | Global-route overflow before detailed routing | none | 0 | 0 |
 | Router's own final check of the routed layout | no violation | 0 | 0 |
-| Cells changed by the ECO stage | only what extraction shows | no ECO stage | 0 |
+| Cells changed by the ECO stage | only what extraction shows | no ECO stage | 96 hold buffers, 25 resized (one end under the guard, wrst_n at the fast corner) |
 | Throughput (testbench workload) | 16 bits a cycle | 16.0 | 16.0 |
 | Line and branch coverage | 90% | 98.9%, 97.2% | 99.1%, 98.0% |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | 96.7%, 100% |
-| Outline | square at 52% start utilization, side at most 1,110 um | 1,110 um, 51.9% at the start of placement | 4,610.64 x 1,630.32 um, 30 um channels, 480 um strip derived from its wire demand |
-| Cells at synthesis (sign-off's count) | about 16,000 and 13,000 | 16,034 | 19,070 (corrected plan, see the specification) |
-| Placed cells, all levels | about 77,000 | 20,204 each (fill left out) | 75,907 in all (sign-off's count, buffers and ties aside) |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | 93.3%, 100% (three more proved equivalent; the two survivors caught by unit checks) |
+| Outline | square at 52% start utilization, side at most 1,110 um | 1,110 um, 51.9% at the start of placement | 4,610.64 x 1,630.32 um, 30 um channels, 480 um strip confirmed with four placements |
+| Cells at synthesis (sign-off's count) | about 16,000 and 13,000 | 16,034 | 11,306 (corrected plan, see the specification) |
+| Placed cells, all levels | about 77,000 | 20,204 each (fill left out) | 69,112 in all (sign-off's count, buffers and ties aside) |
 | Loop latency (RTL) | 6 lclk cycles, and 1 from votes to phase | 2.5 and 1 | |
 | Scan shift, all chains (stitched netlists) | pass | pass, 4 chains | pass, 20 chains |
 
@@ -89,23 +98,28 @@ plan):
   release bars leave them out above 10,000 cells.
 - The scan shift simulation runs without delays and captures one pattern. The
   capture cycle is timed in the mode `capture`, not simulated with delays.
-- One mutant of each level survives sign-off's draw: the partition's sampler
-  tail bit, which no port or register can show (the test plan gives the
-  argument), and the top's compare counter saturation bit, which only the
-  counter saturation harness reaches (about 2^28 compared half-words, too long
-  for the testbench).
-- The top's strip stays at 480 um. The specification derives the height from
-  the east-west tracks over the fail log macros against the nets that cross
-  there, and trial global routes at 400 to 460 um all ended with tracks over
-  capacity, so no area was recovered. The trials ran with one placement each;
-  other placement seeds were not tried (`runs/cdr_top_strip_1.rst`).
-- The queues of `u_chan1` and `u_chan2` do not fit over their partitions' pins
-  alone at this strip, and a second box of each stands over the fail log macro,
-  north of the band without rows. Their wires are among those that hold the
-  strip. Shrinking a queue would need an RTL change, which this release does not
-  make.
-- The design review's findings R22 to R34 on the amended floorplan are answered
-  in the specification or left with their reason (`doc/design_review.rst`).
+- Mutants that survive sign-off's draw: the partition's sampler tail bit,
+  which no port or register can show (the test plan gives the argument), and
+  two at the top, the compare counter saturation bit, which only the counter
+  saturation harness reaches (about 2^28 compared half-words, too long for the
+  testbench), and an inverted entry gate clock, which only the record queue
+  harness shows (its inputs change at the falling edge). Sign-off's check still
+  counts them.
+- The top's area was tried twice and not reduced. The strip stays at 480 um:
+  440 and 460 um routed globally without overflow in two of four and two of
+  three placements, the last tracks lying in `u_chan2`'s feed fence and at the
+  edges of the queue columns, crowded by the fenced registers and their clock
+  trees, at 0.60 to 0.64 of a cut's tracks (`runs/cdr_top_strip_2.rst`).
+  Heights between the 20 um steps were not tried.
+- Each record queue still needs a second box west of its partition's feed
+  corridor, 7 to 13 um wide at 480 um, and those of `u_queue0` and `u_queue2`
+  stand over their fail log macros.
+- The queues' lclk leaf buffers, and now the trees below their entry gates,
+  stand outside and along the queue fences, where the tree builder places
+  them.
+- The design review's findings R35 to R42 on the amended floorplan and the
+  gated queues are answered in the specification or left with their reason
+  (`doc/design_review.rst`).
 
 ## Repository
 
