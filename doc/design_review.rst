@@ -706,17 +706,17 @@ commit in Verilator.
      - R23, R25, R28, R32, R34
      - gives the trials, the nets that hold the strip and what was not tried
    * - Run record Strip height of the top, second attempt, with the trials
-       top-grt-72 to top-grt-112
+       top-grt-72 to top-grt-114
      - R38, R39, R40, R41
      - 480 um routed clean in four placements of four, 460 and 440 um in two
        of three and two of four; the corridor's spanning nets fell from 968 to
        680; every queue's second box is 7 to 13 um wide at 480 um
-   * - Sign-off of the release 1.3 top (top-signoff-25, top-signoff-26)
+   * - Sign-off of the release 1.3 top (top-signoff-27, top-signoff-28)
      - R36, R37, R40, R42
      - bench, mutants (93.3% and 100%, three more proved equivalent),
        placement, slew, IR drop (0.216% on the worst rail) and every slack item
        pass; the scan stitch's check finds ``scan_en`` on all 32 entry gates
-   * - Flat timing of release 1.3 (flat-timing-12)
+   * - Flat timing of release 1.3 (flat-timing-14, flat-timing-15)
      - R35, R37
      - insertion delay 4.075 ns (an entry register), skew within lclk 0.420 ns
        and between clocks 0.372 ns at the slow corner, the forwarded clocks

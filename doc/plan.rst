@@ -342,7 +342,7 @@ throttle and the drop rule are unchanged, and the testbench passes unchanged.
      - 11,312
    * - Top power at the throughput workload (sign-off)
      - 114.7 mW (top-signoff-21)
-     - 97.6 mW (top-signoff-25)
+     - 97.6 mW (top-signoff-27)
 
 The gated entries add eight gates to each queue's lclk tree. The tree stage
 hangs a queue's eight gates on a head buffer of their own, so that the clock

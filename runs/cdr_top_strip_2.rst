@@ -5,10 +5,10 @@ Release 1.2 kept the strip at 480 um, because the worst vertical cut over
 ``u_log_low`` was crossed by about 940 nets. This job changes the two things
 that set that demand: the record queues' entries are clock-gated, which shrinks
 the queues and their fences, and the fail log macros are placed again from the
-nets that cross the strip. The strip is then derived again and confirmed by
-trial global routes with two placements. All trials ran at three threads and
-were judged at global route; the chosen height was taken through the whole
-layout and sign-off.
+nets that cross the strip. The strip is then derived again and tried by
+global routes with up to four placements a height. All trials ran at three
+threads and were judged at global route; the chosen height was taken through
+the whole layout and sign-off.
 
 Record queue entries behind clock gates
 ---------------------------------------
@@ -51,12 +51,14 @@ the same 11,312 cells, and the check passes.
      - 11,312 cells, 5,309,198 um2
 
 Sign-off's function checks of the top (``--only lock,design,bench,coverage,mutants``)
-passed on both versions: all ten testbench runs, coverage, and mutants at
-86.7% (26 of 30) and 95% (19 of 20 in control logic), against bars of 85% and
-70%. The test plan gives the new survivors. Survivor 18 inverts an entry gate's
+passed on every version: all ten testbench runs and coverage, and mutants at
+86.7% (26 of 30) and 95% (19 of 20 in control logic) with the entries written
+as one array, 93.3% (28 of 30) and 100% (20 of 20) with a register each, where
+the check also proved three more mutants equivalent, against bars of 85% and
+70%. The test plan gives the survivors. Survivor 18 inverts an entry gate's
 clock and is caught by a new unit check, ``make record-queue``, which drives a
-queue alone with its inputs changed at the falling edge; the three others
-change no port or register.
+queue alone with its inputs changed at the falling edge; survivor 2 is the
+counter saturation bit of release 1.1.
 
 The scan stitch passes through an entry gate to the leaf's domain, so the
 entries shift in their leaf's lclk chain segment, and its own check now wants
@@ -129,9 +131,9 @@ named three places.
   top-grt-80: 1 track at 480 um, 4 at 400 um).
 - From then on the last track at 440 and 480 um, and most of those at 420 um,
   lay at x = 4,334.4 um, the east edge of ``u_chan3``'s corridor (top-grt-81
-  to top-grt-84). A fill of
-  0.5 for the AHB fence, for a longer west edge, moved the tracks down that
-  edge and added some (2 to 11, top-grt-85 to top-grt-89). The cause was the
+  to top-grt-84). A fill of 0.5 for the AHB fence, for a longer west edge,
+  moved the tracks down that edge and added some (2 to 11, top-grt-85 to
+  top-grt-89). The cause was the
   fence's place: east of the corridor, every net between the slave and the rest
   of the strip crossed it beside the feed's own wires. The fence now stands
   west of the corridor and of ``u_queue3``'s second box, as wide as a queue's

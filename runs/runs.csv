@@ -245,3 +245,7 @@ top-route-21,cdr_top,"routing (as top-grt-114)",,,,0,0,,cdr_top_strip_2.rst
 top-eco-18,cdr_top,"ECO (96 hold buffers, 25 cells resized)",1.16,,0.12,0,0,,cdr_top_strip_2.rst
 top-signoff-27,cdr_top,"sign-off (record written; levels failed on the partition's earlier report only)",1.10,0.00,0.11,0,0,,cdr_top_strip_2.rst
 flat-timing-14,both,flat timing at three corners of top-signoff-27 (PASS),1.10,,0.11,,,,cdr_top_strip_2.rst
+chan-signoff-14,cdr_chan,sign-off at the release bars (PASS),0.93,0.00,0.10,,0,,release_5.rst
+top-signoff-28,cdr_top,sign-off at the release bars (PASS),1.10,0.00,0.11,0,0,,release_5.rst
+flat-timing-15,both,flat timing at three corners (PASS),1.10,,0.11,,,,release_5.rst
+release-5,both,make signoff (clean checkout),1.10,0.00,0.11,0,0,,release_5.rst

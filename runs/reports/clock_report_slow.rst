@@ -1,7 +1,7 @@
 Clock insertion delay, slow corner
 ==================================
 
-Commit e6742bf.
+Commit d15f326.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at slow_1p08V_125C, with 5% derates early and late.
@@ -13,18 +13,18 @@ At the partitions' clock pins (the root buffer behind each pin):
 ========= ====== ======== ========
 Partition Clock     Early     Late
 ========= ====== ======== ========
-u_chan0   wclk      2.494    2.756
-u_chan0   lclk      2.512    2.777
-u_chan0   hclk      2.508    2.772
-u_chan1   wclk      2.400    2.653
-u_chan1   lclk      2.419    2.674
-u_chan1   hclk      2.397    2.649
-u_chan2   wclk      2.488    2.750
-u_chan2   lclk      2.513    2.778
-u_chan2   hclk      2.500    2.764
-u_chan3   wclk      2.512    2.777
-u_chan3   lclk      2.546    2.814
-u_chan3   hclk      2.525    2.790
+u_chan0   wclk      2.659    2.938
+u_chan0   lclk      2.673    2.954
+u_chan0   hclk      2.639    2.917
+u_chan1   wclk      2.674    2.955
+u_chan1   lclk      2.676    2.958
+u_chan1   hclk      2.653    2.932
+u_chan2   wclk      2.643    2.921
+u_chan2   lclk      2.663    2.943
+u_chan2   hclk      2.662    2.942
+u_chan3   wclk      2.669    2.949
+u_chan3   lclk      2.672    2.953
+u_chan3   hclk      2.663    2.943
 ========= ====== ======== ========
 
 At the registers and SRAMs, late:
@@ -32,24 +32,24 @@ At the registers and SRAMs, late:
 ====== ======== ====== ======== ======== ========
 Clock  Level     Sinks      Min     Mean      Max
 ====== ======== ====== ======== ======== ========
-wclk   cdr_top      46    3.695    3.760    3.839
-wclk   u_chan0     133    3.710    3.725    3.752
-wclk   u_chan1     133    3.608    3.622    3.650
-wclk   u_chan2     133    3.704    3.718    3.746
-wclk   u_chan3     133    3.733    3.747    3.775
-wclk   all         578    3.608    3.707    3.839
-lclk   cdr_top    4518    3.570    3.791    3.867
-lclk   u_chan0    2070    3.693    3.806    3.840
-lclk   u_chan1    2070    3.589    3.702    3.737
-lclk   u_chan2    2070    3.692    3.805    3.840
-lclk   u_chan3    2070    3.730    3.843    3.877
-lclk   all       12798    3.570    3.790    3.877
-hclk   cdr_top     157    3.701    3.712    3.802
-hclk   u_chan0     175    3.819    3.824    3.827
-hclk   u_chan1     175    3.696    3.701    3.704
-hclk   u_chan2     175    3.809    3.815    3.817
-hclk   u_chan3     175    3.837    3.842    3.845
-hclk   all         857    3.696    3.780    3.845
+wclk   cdr_top      46    3.917    4.000    4.048
+wclk   u_chan0     133    3.937    3.951    3.979
+wclk   u_chan1     133    3.956    3.970    3.998
+wclk   u_chan2     133    3.918    3.932    3.960
+wclk   u_chan3     133    3.961    3.975    4.003
+wclk   all         578    3.917    3.960    4.048
+lclk   cdr_top    4517    3.799    3.968    4.075
+lclk   u_chan0    2070    3.915    4.028    4.063
+lclk   u_chan1    2070    3.920    4.033    4.068
+lclk   u_chan2    2070    3.907    4.020    4.055
+lclk   u_chan3    2070    3.916    4.029    4.064
+lclk   all       12797    3.799    4.006    4.075
+hclk   cdr_top     158    3.917    3.932    4.060
+hclk   u_chan0     175    4.018    4.023    4.026
+hclk   u_chan1     175    4.041    4.046    4.049
+hclk   u_chan2     175    4.045    4.050    4.053
+hclk   u_chan3     175    4.050    4.055    4.058
+hclk   all         858    3.917    4.023    4.060
 ====== ======== ====== ======== ======== ========
 
 At the forwarded clock ports:
@@ -57,8 +57,8 @@ At the forwarded clock ports:
 ========= ======== ======== ========
 Port      Clock       Early     Late
 ========= ======== ======== ========
-lclk_out  lclk_out    3.373    3.728
-hclk_out  hclk_out    3.432    3.793
+lclk_out  lclk_out    3.702    4.092
+hclk_out  hclk_out    3.712    4.103
 ========= ======== ======== ========
 
 Each forwarded clock at its pin against its clock's mean arrival at the
@@ -68,6 +68,6 @@ that the derates cancel. The limit is 0.1 ns either way.
 ========= ====== ======== ========= ========
 Port      Clock       Pin Registers   Offset
 ========= ====== ======== ========= ========
-lclk_out  lclk      3.551     3.609   -0.058
-hclk_out  hclk      3.613     3.600   +0.013
+lclk_out  lclk      3.897     3.816   +0.082
+hclk_out  hclk      3.907     3.831   +0.076
 ========= ====== ======== ========= ========

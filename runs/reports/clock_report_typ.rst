@@ -1,7 +1,7 @@
 Clock insertion delay, typ corner
 =================================
 
-Commit e6742bf.
+Commit d15f326.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at typ_1p20V_25C, with 5% derates early and late.
@@ -13,18 +13,18 @@ At the partitions' clock pins (the root buffer behind each pin):
 ========= ====== ======== ========
 Partition Clock     Early     Late
 ========= ====== ======== ========
-u_chan0   wclk      1.623    1.794
-u_chan0   lclk      1.635    1.807
-u_chan0   hclk      1.630    1.802
-u_chan1   wclk      1.566    1.731
-u_chan1   lclk      1.578    1.744
-u_chan1   hclk      1.563    1.728
-u_chan2   wclk      1.619    1.790
-u_chan2   lclk      1.635    1.808
-u_chan2   hclk      1.626    1.797
-u_chan3   wclk      1.634    1.806
-u_chan3   lclk      1.653    1.827
-u_chan3   hclk      1.640    1.812
+u_chan0   wclk      1.720    1.901
+u_chan0   lclk      1.729    1.911
+u_chan0   hclk      1.710    1.890
+u_chan1   wclk      1.732    1.914
+u_chan1   lclk      1.734    1.917
+u_chan1   hclk      1.722    1.903
+u_chan2   wclk      1.715    1.896
+u_chan2   lclk      1.728    1.909
+u_chan2   hclk      1.726    1.908
+u_chan3   wclk      1.730    1.912
+u_chan3   lclk      1.732    1.914
+u_chan3   hclk      1.727    1.908
 ========= ====== ======== ========
 
 At the registers and SRAMs, late:
@@ -32,24 +32,24 @@ At the registers and SRAMs, late:
 ====== ======== ====== ======== ======== ========
 Clock  Level     Sinks      Min     Mean      Max
 ====== ======== ====== ======== ======== ========
-wclk   cdr_top      46    2.382    2.417    2.471
-wclk   u_chan0     133    2.400    2.412    2.434
-wclk   u_chan1     133    2.339    2.351    2.372
-wclk   u_chan2     133    2.396    2.408    2.430
-wclk   u_chan3     133    2.413    2.425    2.447
-wclk   all         578    2.339    2.401    2.471
-lclk   cdr_top    4518    2.302    2.444    2.492
-lclk   u_chan0    2070    2.390    2.461    2.481
-lclk   u_chan1    2070    2.327    2.399    2.419
-lclk   u_chan2    2070    2.390    2.461    2.481
-lclk   u_chan3    2070    2.410    2.481    2.502
-lclk   all       12798    2.302    2.448    2.502
-hclk   cdr_top     157    2.388    2.397    2.443
-hclk   u_chan0     175    2.460    2.465    2.468
-hclk   u_chan1     175    2.386    2.391    2.394
-hclk   u_chan2     175    2.455    2.459    2.463
-hclk   u_chan3     175    2.470    2.475    2.478
-hclk   all         857    2.386    2.438    2.478
+wclk   cdr_top      46    2.527    2.568    2.600
+wclk   u_chan0     133    2.537    2.549    2.571
+wclk   u_chan1     133    2.551    2.563    2.585
+wclk   u_chan2     133    2.531    2.543    2.565
+wclk   u_chan3     133    2.554    2.566    2.587
+wclk   all         578    2.527    2.556    2.600
+lclk   cdr_top    4517    2.453    2.558    2.629
+lclk   u_chan0    2070    2.523    2.594    2.615
+lclk   u_chan1    2070    2.529    2.601    2.621
+lclk   u_chan2    2070    2.523    2.595    2.615
+lclk   u_chan3    2070    2.528    2.599    2.619
+lclk   all       12797    2.453    2.584    2.629
+hclk   cdr_top     158    2.525    2.537    2.613
+hclk   u_chan0     175    2.581    2.586    2.589
+hclk   u_chan1     175    2.599    2.603    2.606
+hclk   u_chan2     175    2.601    2.605    2.608
+hclk   u_chan3     175    2.603    2.608    2.611
+hclk   all         858    2.525    2.589    2.613
 ====== ======== ====== ======== ======== ========
 
 At the forwarded clock ports:
@@ -57,8 +57,8 @@ At the forwarded clock ports:
 ========= ======== ======== ========
 Port      Clock       Early     Late
 ========= ======== ======== ========
-lclk_out  lclk_out    2.158    2.385
-hclk_out  hclk_out    2.206    2.439
+lclk_out  lclk_out    2.372    2.622
+hclk_out  hclk_out    2.383    2.634
 ========= ======== ======== ========
 
 Each forwarded clock at its pin against its clock's mean arrival at the
@@ -68,6 +68,6 @@ that the derates cancel. The limit is 0.1 ns either way.
 ========= ====== ======== ========= ========
 Port      Clock       Pin Registers   Offset
 ========= ====== ======== ========= ========
-lclk_out  lclk      2.271     2.332   -0.060
-hclk_out  hclk      2.322     2.322   +0.000
+lclk_out  lclk      2.497     2.461   +0.037
+hclk_out  hclk      2.509     2.466   +0.043
 ========= ====== ======== ========= ========

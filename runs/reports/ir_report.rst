@@ -1,7 +1,7 @@
 Static IR drop
 ==============
 
-Commit e6742bf.
+Commit d15f326.
 
 Written by scripts/ir_report.py from the ir check of each level's sign-off run
 (build/cdr_chan/signoff_full/report.json, build/cdr_top/signoff_full/report.json), static, with the

@@ -1,7 +1,7 @@
 Inter-clock skew at the crossing endpoints, slow corner
 =======================================================
 
-Commit e6742bf.
+Commit d15f326.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at slow_1p08V_125C, with 5% derates early and late
@@ -16,20 +16,20 @@ register of that clock in its fan-in. The limit is 0.6 ns in either view.
 =========== =================== ====== ========== ==========
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
-hclk>lclk   one partition          352      0.219      0.181
-hclk>lclk   top>top                125      0.245      0.220
-hclk>wclk   top>top                  4      0.237      0.182
-lclk>hclk   one partition         1568      0.173      0.178
-lclk>hclk   top>top                368      0.323      0.253
-lclk>wclk   one partition            4      0.213      0.076
-lclk>wclk   top>top                 10      0.262      0.388
-wclk>hclk   one partition            4      0.096      0.221
-wclk>hclk   top>top                  3      0.353      0.209
-wclk>lclk   one partition         1416      0.116      0.273
-wclk>lclk   top>top                  3      0.263      0.210
+hclk>lclk   one partition          352      0.257      0.211
+hclk>lclk   top>top                124      0.246      0.303
+hclk>wclk   top>top                  5      0.279      0.180
+lclk>hclk   one partition         1568      0.202      0.216
+lclk>hclk   top>top                368      0.372      0.233
+lclk>wclk   one partition            4      0.331      0.044
+lclk>wclk   top>top                  9      0.331      0.306
+wclk>hclk   one partition            4      0.208      0.181
+wclk>hclk   top>top                  3      0.355      0.212
+wclk>lclk   one partition         1416      0.169      0.290
+wclk>lclk   top>top                  3      0.301      0.204
 =========== =================== ====== ========== ==========
 
-The worst crossing reads 0.388 ns, within the limit.
+The worst crossing reads 0.372 ns, within the limit.
 No crossing register pair at the levels top>partition, partition>top, partition>partition.
 
 Skew within each clock, on the same register pairs and in the same way:
@@ -38,16 +38,16 @@ Skew within each clock, on the same register pairs and in the same way:
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
 hclk>hclk   one partition         7796      0.035      0.034
-hclk>hclk   partition>top          292      0.344      0.237
-hclk>hclk   top>partition          172      0.237      0.346
-hclk>hclk   top>top               2207      0.233      0.243
+hclk>hclk   partition>top          292      0.370      0.169
+hclk>hclk   top>partition          172      0.171      0.367
+hclk>hclk   top>top               2210      0.213      0.388
 lclk>lclk   one partition       448100      0.205      0.170
-lclk>lclk   partition>top         5684      0.190      0.288
-lclk>lclk   top>partition          268      0.261      0.210
-lclk>lclk   top>top              34049      0.406      0.400
+lclk>lclk   partition>top         2356      0.369      0.218
+lclk>lclk   top>partition          268      0.198      0.313
+lclk>lclk   top>top              17423      0.420      0.420
 wclk>wclk   one partition         1868      0.058      0.068
-wclk>wclk   top>partition            4      0.197      0.095
-wclk>wclk   top>top                126      0.298      0.329
+wclk>wclk   top>partition            4      0.201      0.117
+wclk>wclk   top>top                130      0.381      0.354
 =========== =================== ====== ========== ==========
 
 Enable registers against the clock pin of their own clock gate, which are not
@@ -56,5 +56,7 @@ held to the limit:
 =========== =================== ====== ========== ==========
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
-wclk>wclk   top>top                 12      2.053     -1.275
+lclk>lclk   partition>top           32      1.022     -0.771
+lclk>lclk   top>top                128      1.030     -0.648
+wclk>wclk   top>top                 12      2.208     -1.540
 =========== =================== ====== ========== ==========

@@ -1,7 +1,7 @@
 Inter-clock skew at the crossing endpoints, typ corner
 ======================================================
 
-Commit e6742bf.
+Commit d15f326.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at typ_1p20V_25C, with 5% derates early and late
@@ -16,20 +16,20 @@ register of that clock in its fan-in. The limit is 0.6 ns in either view.
 =========== =================== ====== ========== ==========
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
-hclk>lclk   one partition          352      0.140      0.118
-hclk>lclk   top>top                125      0.160      0.141
-hclk>wclk   top>top                  4      0.171      0.114
-lclk>hclk   one partition         1568      0.114      0.108
-lclk>hclk   top>top                368      0.204      0.170
-lclk>wclk   one partition            4      0.165      0.020
-lclk>wclk   top>top                 10      0.160      0.221
-wclk>hclk   one partition            4      0.105      0.096
-wclk>hclk   top>top                  3      0.240      0.156
-wclk>lclk   one partition         1416      0.083      0.171
-wclk>lclk   top>top                  3      0.186      0.134
+hclk>lclk   one partition          352      0.163      0.134
+hclk>lclk   top>top                124      0.182      0.210
+hclk>wclk   top>top                  5      0.204      0.113
+lclk>hclk   one partition         1568      0.131      0.131
+lclk>hclk   top>top                368      0.234      0.141
+lclk>wclk   one partition            4      0.233      0.004
+lclk>wclk   top>top                  9      0.252      0.190
+wclk>hclk   one partition            4      0.169      0.076
+wclk>hclk   top>top                  3      0.238      0.120
+wclk>lclk   one partition         1416      0.114      0.182
+wclk>lclk   top>top                  3      0.172      0.172
 =========== =================== ====== ========== ==========
 
-The worst crossing reads 0.240 ns, within the limit.
+The worst crossing reads 0.252 ns, within the limit.
 No crossing register pair at the levels top>partition, partition>top, partition>partition.
 
 Skew within each clock, on the same register pairs and in the same way:
@@ -38,16 +38,16 @@ Skew within each clock, on the same register pairs and in the same way:
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
 hclk>hclk   one partition         7796      0.024      0.024
-hclk>hclk   partition>top          292      0.216      0.153
-hclk>hclk   top>partition          172      0.152      0.220
-hclk>hclk   top>top               2207      0.139      0.149
+hclk>hclk   partition>top          292      0.230      0.117
+hclk>hclk   top>partition          172      0.119      0.228
+hclk>hclk   top>top               2210      0.147      0.244
 lclk>lclk   one partition       448100      0.128      0.113
-lclk>lclk   partition>top         5684      0.121      0.176
-lclk>lclk   top>partition          268      0.155      0.136
-lclk>lclk   top>top              34049      0.260      0.258
+lclk>lclk   partition>top         2356      0.225      0.140
+lclk>lclk   top>partition          268      0.120      0.196
+lclk>lclk   top>top              17423      0.272      0.269
 wclk>wclk   one partition         1868      0.039      0.048
-wclk>wclk   top>partition            4      0.111      0.063
-wclk>wclk   top>top                126      0.196      0.228
+wclk>wclk   top>partition            4      0.119      0.081
+wclk>wclk   top>top                130      0.260      0.194
 =========== =================== ====== ========== ==========
 
 Enable registers against the clock pin of their own clock gate, which are not
@@ -56,5 +56,7 @@ held to the limit:
 =========== =================== ====== ========== ==========
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
-wclk>wclk   top>top                 12      1.286     -0.801
+lclk>lclk   partition>top           32      0.645     -0.487
+lclk>lclk   top>top                128      0.654     -0.413
+wclk>wclk   top>top                 12      1.385     -0.969
 =========== =================== ====== ========== ==========

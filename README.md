@@ -14,7 +14,7 @@ SRAM macros in all.
 
 ## Status
 
-Release 1.3 is commit 3de87d6. Its `make signoff` from a clean checkout
+Release 1.3 is commit d15f326. Its `make signoff` from a clean checkout
 rebuilt both levels and gave `SIGNOFF PASS` at sign-off's release bars for the
 partition `cdr_chan` and for the top `cdr_top`, in the modes `func`, `shift`
 and `capture`, and every check of the project passed (`runs/release_5.rst`).
@@ -47,7 +47,7 @@ area (262 um would hold the cells).
 | 1.0 | e6139d0 | Both levels signed off in `func` and `shift` on the 52% partition outline |
 | 1.1 | 604c3e1 | The capture mode; repair in all three modes and an ECO that changes only what extraction shows; a top that routes globally without overflow; the forwarded clocks balanced at their pins; tests for the surviving mutants; sign-off at the release bars |
 | 1.2 | e6742bf | Each record queue whole and fenced over its partition; the strip's height derived from its wire demand; abstracts whose pins a router reaches without a fault; via stacks thinned under the strip's straps; the test control trees held |
-| 1.3 | 3de87d6 | Record queue entries behind clock gates (11,306 cells at the top, 97.6 mW); fail log macros over `u_chan0` and `u_chan2`; the AHB fence west of `u_chan3`'s corridor; the strip derived again and tried with up to four placements a height (480 um kept) |
+| 1.3 | d15f326 | Record queue entries behind clock gates (11,306 cells at the top, 97.6 mW); fail log macros over `u_chan0` and `u_chan2`; the AHB fence west of `u_chan3`'s corridor; the strip derived again and tried with up to four placements a height (480 um kept) |
 
 Releases 1.0 to 1.2 stay buildable from their own commits, which this release
 left as they were; they were not built again here. The limits of 1.0 predate
@@ -59,10 +59,10 @@ limits.
 | Sign-off verdict, release bars, modes `func`, `shift`, `capture` | `SIGNOFF PASS` | PASS | PASS |
 | Setup slack, slow corner, 5% OCV, every mode | >= 0 | +0.927 ns | +1.095 ns |
 | Hold slack, every corner and mode | >= 0 | +0.101 ns | +0.115 ns |
-| Clock insertion delay, wclk pin to any sink (flat, slow) | 5.1 ns | | 3.88 ns |
-| Skew within each clock (flat, slow corner) | 0.6 ns | | 0.33, 0.41, 0.35 ns (wclk, lclk, hclk) |
-| Skew between clocks at the crossing endpoints (flat) | 0.6 ns | | 0.39 ns slow, 0.17 ns fast |
-| Forwarded clocks at their pins against their clock's mean register arrival (flat) | 0.1 ns at each corner | | -0.058 and +0.013 ns slow, -0.060 and +0.000 typical, -0.054 and -0.012 fast (`lclk_out`, `hclk_out`) |
+| Clock insertion delay, wclk pin to any sink (flat, slow) | 5.1 ns | | 4.08 ns (a record queue entry) |
+| Skew within each clock (flat, slow corner) | 0.6 ns | | 0.38, 0.42, 0.39 ns (wclk, lclk, hclk) |
+| Skew between clocks at the crossing endpoints (flat) | 0.6 ns | | 0.37 ns slow, 0.16 ns fast |
+| Forwarded clocks at their pins against their clock's mean register arrival (flat) | 0.1 ns at each corner | | +0.082 and +0.076 ns slow, +0.037 and +0.043 typical, +0.024 and +0.029 fast (`lclk_out`, `hclk_out`) |
 | Static IR drop per level (throughput workload) | 1.5% | 0.059% | 0.216% (0.205% VDD) |
 | Static IR drop in all, each rail | 3% | | 0.262% (VDD), 0.275% (VSS) |
 | DRC, LVS (kit decks; the extra rules are left out above 10,000 cells, as at a release) | clean | clean | clean |
@@ -114,6 +114,10 @@ plan):
 - Each record queue still needs a second box west of its partition's feed
   corridor, 7 to 13 um wide at 480 um, and those of `u_queue0` and `u_queue2`
   stand over their fail log macros.
+- `lclk_out` stands +0.082 ns from its clock's mean register arrival at the
+  slow corner, 0.018 ns inside the limit: the clock balance pads it on global
+  routes with a lead that two layouts measured, and its smallest pad cell is a
+  0.08 ns buffer.
 - The queues' lclk leaf buffers, and now the trees below their entry gates,
   stand outside and along the queue fences, where the tree builder places
   them.
@@ -156,7 +160,7 @@ Every stage reruns only when the content of its inputs changes.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command. Lock, design, bench, coverage and mutant sign-off at both levels; the four-state reset simulation; the loop latency check and its two bad copies; the counter saturation check and the record queue check, each with its bad copy; the partition flow through placement, its floorplan check and the same check on spoiled copies; early sign-off of the placed partition; equivalence of the placed partition with its RTL; early sign-off and floorplan check of the top on views of the placed partition. Ends with `N passed, N failed`. |
-| `make signoff` | Both levels from the committed files to GDS, ECO included, the sign-off command on each at its release bars, the floorplan checks, the abstract's antenna check, the scan shift simulation through all chains, the flat timing across the hierarchy with its planted-delay check, the four-state reset simulation, the loop latency check, the counter saturation check and the record queue check. About an hour and a half (84 minutes for release 1.2, beside a CI run); the layout runs at a pinned 8 threads (`FLOW_THREADS`), sign-off at `SIGNOFF_JOBS`. Sign-off compares its figures with `runs/signoff.csv`, which a run with `--record` of its own writes. Ends with `N passed, N failed`. |
+| `make signoff` | Both levels from the committed files to GDS, ECO included, the sign-off command on each at its release bars, the floorplan checks, the abstract's antenna check, the scan shift simulation through all chains, the flat timing across the hierarchy with its planted-delay check, the four-state reset simulation, the loop latency check, the counter saturation check and the record queue check. About an hour and a half (81 minutes for release 1.3); the layout runs at a pinned 8 threads (`FLOW_THREADS`), sign-off at `SIGNOFF_JOBS`. Sign-off compares its figures with `runs/signoff.csv`, which a run with `--record` of its own writes. Ends with `N passed, N failed`. |
 | `make handoff`, `make handoff-check`, `make handoff-check-bad`, `make handoff-reports` | The hand-off views of both levels from the results of `make signoff`, their read-back check, the same check on spoiled copies, and the reports delivered with them (below) |
 | `make gds-chan`, `make gds-top` | One level to GDS (the top uses the partition's routed views) |
 | `make flat-timing`, `make flat-timing-planted` | Flat timing of both levels from their sign-off runs' netlists and parasitics: insertion delay, skew within each clock and between clocks, and the forwarded clocks at their pins, at the slow, typical and fast corners, and the inter-clock skew report (`build/flat_timing/skew_report_*.rst`); the planted-delay check of the skew measurement |
