@@ -637,6 +637,108 @@ pitch, the queue's registers and area after scan replacement, the entry gates'
 enable timing, push and take in one cycle, reset and a push into a full queue,
 and the fail log read path with the writer over ``u_chan1``.
 
+Review of release 1.4's channel select
+--------------------------------------
+
+Release 1.4 adds a select bit a channel to ``LOG_CTRL`` as a functional ECO on
+the routed top of release 1.3. The specification change (Channel select in the
+Hamamelis-CDR interface) and the ECO's physical plan (Release 1.4 in the
+Hamamelis-CDR specification) were reviewed before the patch was written, by a
+reviewer who had only the requirements, the plan and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 25 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R43
+     - All four channels fail on every half-word and queue 0 is full. After a
+       write that deselects channel 0 the queue still holds eight records and
+       drains one every four cycles, so ``fail_ready`` stays low for about 13
+       more cycles and the partition drops and counts about 15 records. The
+       draft said a deselected queue never throttles its partition.
+     - moderate
+     - The specification now says that a queue holding records throttles its
+       partition until it has four free entries again, and never after that.
+     - Patched testbench, the select run with every channel failing
+       (``LOST_RECORDS`` and the log against the model).
+   * - R44
+     - The governed cycle rests on ``TIMESTAMP``, which the draft tied to no
+       port edge, and the fail log section stamped a record when it entered its
+       queue, one cycle later than the new section. A select that is one cycle
+       late gives the same log as a ``TIMESTAMP`` that starts one cycle early.
+     - moderate
+     - ``TIMESTAMP`` is k in the cycle that begins at the (k + 1)th
+       ``lclk_out`` edge after the first one that samples ``lrst_n`` high, a
+       read returns the value of the cycle that ends one hclk cycle before its
+       data phase ends, and both sections stamp a record with the value of the
+       cycle in which it is presented.
+     - Patched testbench: a record presented in exactly the first governed
+       cycle and in the cycle before, checked by its stamp.
+   * - R45
+     - Release 1.3's software clears the log by writing 0x03, which now
+       deselects every channel, so the log stays empty with no sign why. The
+       locked testbench reads ``LOG_CTRL`` after reset as 0x01 and writes 0x01
+       and 0x03.
+     - moderate
+     - The change asks for read-write bits reset to 1, so a write without them
+       deselects. The specification says that every write must carry the
+       select bits (0xF3 to clear with every channel logged), and the
+       testbench patch carries them in its writes and reads 0xF1 after reset.
+       The locked testbench is left as it is.
+     - Patched testbench, reset value and every run that writes ``LOG_CTRL``.
+   * - R46
+     - The cell bounds came from no count, fill put back beside a new cell adds
+       cells that the bound did not hold, and the new scan hops had no hold
+       allowance although the fanout limit spreads the registers over two leaf
+       nets.
+     - moderate
+     - Each row of the plan's table is now counted from the gates of the
+       patch (49 cells), with allowances for delay cells on the 4 select nets
+       and 5 scan hops and for one diode a new wire segment (78 at most).
+       Sign-off's frozen figures leave fill out. The ECO reads hold on every
+       path through a new net or into a new register.
+     - The ECO run's change report and sign-off's frozen figures and goals.
+   * - R47
+     - The budget's sum was 8.1 ns for 8.49, the skew term does not bound the
+       entry gates, whose clocks arrive early, and the net to ``u_queue3`` is
+       0.2 to 0.5 mm, not 0.6.
+     - minor
+     - The plan's sums and lengths are corrected, and the ECO reports the
+       measured slack at every endpoint of the select nets, gates included.
+     - The ECO run's select path report and sign-off's slack items.
+   * - R48
+     - ``hresetn`` sets the bits at H2, and the partitions disable their
+       channels later, so a deselected channel that is failing gets records
+       into the log after the reset, and the draft did not say so.
+     - minor
+     - The specification says that records presented from H2 on are logged
+       whatever the bit was. How many a channel presents before it stops is
+       the partition's own timing, which the testbench reads from the stamps.
+     - Patched testbench, ``hresetn`` alone in mid-traffic with a channel
+       deselected.
+   * - R49
+     - The held write's row named an internal state that the access timing
+       rules do not define, so a held write that those rules leave untimed had
+       no governed cycle.
+     - minor
+     - The rule is keyed on what the port shows: the slave takes the value at
+       the edge that ends the write's last wait state, or at the end of the
+       data phase for a write without wait states.
+     - Patched testbench, a held ``LOG_CTRL`` write behind a fail log read.
+
+The review also recomputed these and found no fault: the first governed cycle
+of a zero-wait and of a held write, the order of back-to-back writes, a write
+in the first cycle after ``hresetn``, the bits after each domain reset, the
+counts of dropped records, the OR into the ``hrdata[7:4]`` D pins, the repeater
+count at 800 um, the leaf nets' room for four more sinks, the select
+register's drive, the chain position without a lockup latch, the room in the
+AHB fence and the ``lclk_out`` margin, which the ECO does not touch.
+
 Found sound
 -----------
 

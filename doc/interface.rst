@@ -397,6 +397,8 @@ as it stands in every lclk cycle from a few cycles after the write.
   from 0 to 1 it starts the channel again.
 - Writing 1 to ``LOG_CTRL`` bit 1 takes the fail log's port for one cycle, as a read
   does. Records due in that cycle wait in their queues and count from zero.
+- ``LOG_CTRL`` bits 7:4 (release 1.4) govern records from the exact lclk cycle
+  given under Channel select.
 
 Resets
 ------
@@ -432,7 +434,8 @@ registers. A domain reset never stops or shifts a clock.
        error response. Channels with ``ENABLE`` set start again when it ends.
    * - ``hresetn``
      - Clears the AHB slave, every control register (so every channel is disabled)
-       and the register bus. ``hreadyout`` is low during it. A register or memory
+       and the register bus, and from release 1.4 sets the channel select bits of
+       ``LOG_CTRL`` (Channel select). ``hreadyout`` is low during it. A register or memory
        read outstanding when it starts is cancelled, and its answer is never
        delivered to a later access.
 
@@ -531,8 +534,10 @@ Global registers
    * - 0x08
      - ``LOG_CTRL``
      - rw
-     - 1
-     - Bit 0 enables the fail log. Writing 1 to bit 1 clears ``LOG_COUNT`` and ``LOG_LOST``
+     - 0xF1
+     - Bit 0 enables the fail log. Writing 1 to bit 1 clears ``LOG_COUNT`` and
+       ``LOG_LOST``. Bits 7:4 select the channels whose records are logged, bit
+       4 + n for channel n (release 1.4 and later, see Channel select)
    * - 0x0C
      - ``LOG_COUNT``
      - ro
@@ -547,7 +552,11 @@ Global registers
      - ``TIMESTAMP``
      - ro
      - 0
-     - lclk cycles since ``lrst_n`` ended
+     - lclk cycles since ``lrst_n`` ended. If L0 is the first ``lclk_out`` edge
+       that samples ``lrst_n`` high and L1, L2, ... the edges after it, the
+       count is k in the lclk cycle that begins at L(k + 1). A read returns the
+       value of the lclk cycle that ends one hclk cycle before the end of its
+       data phase
    * - 0x18
      - ``SCRATCH``
      - rw
@@ -562,8 +571,9 @@ fail log in their own order. The writer takes one record a cycle from the queues
 round-robin order, so records of several channels that fail in one cycle are
 written in channel order from the channel after the last one served. While queues
 are backlogged, records of different channels are interleaved by the round-robin
-and not by time. A record is stamped with ``TIMESTAMP`` when it enters its queue,
-and the stamps give the order across channels. When the log holds 512 records,
+and not by time. A record is stamped with the value that ``TIMESTAMP`` has in the
+lclk cycle in which its partition presents it, and the stamps give the order
+across channels. When the log holds 512 records,
 further records are counted in ``LOG_LOST`` and dropped.
 
 .. list-table:: Fail log record
@@ -591,6 +601,80 @@ further records are counted in ``LOG_LOST`` and dropped.
 The log is one single-port memory. An AHB read of the log takes the port, and a
 write due in the same cycle waits one cycle in its queue. A read of a record at or
 above ``LOG_COUNT`` returns zero. Unused bits read as zero.
+
+Channel select
+~~~~~~~~~~~~~~
+
+From release 1.4, ``LOG_CTRL`` bits 7:4 choose which channels' records are logged,
+so that one channel with many fails cannot fill the log and hide the others.
+The bit of channel n is bit 4 + n. All four are set by ``hresetn``, so the
+register resets to 0xF1 and every channel is logged as before. Release 1.4 is
+an ECO on the routed top of release 1.3, and the frozen RTL of release 1.3, from
+which its base layout is built, does not have these bits. There ``LOG_CTRL``
+resets to 0x01, bits 7:4 read as zero and writes to them are ignored.
+
+- A record of a channel whose bit is 0 is dropped at the input of its record
+  queue. It never enters the queue, is never written to the log, and is counted
+  in neither ``LOG_COUNT`` nor ``LOG_LOST``.
+- Records that are in the queue when the bit is cleared are still written.
+- The queue's ``fail_ready`` follows its occupancy as before. A queue that holds
+  records when its channel is deselected still throttles the partition until it
+  has four free entries again, and the partition drops what it presents
+  meanwhile and counts it in ``LOST_RECORDS``. From then on the queue of a
+  deselected channel stays empty and never throttles its partition.
+- Bits 0 and 1 act as before. A write sets bits 7:4 together with bit 0. A read
+  returns bits 7:4 and bit 0, and the other bits read as zero.
+- Software of release 1.3 wrote 0x01 or 0x03, which now deselects every channel.
+  Every write must carry the select bits, for example 0xF3 to clear the log with
+  every channel logged.
+
+The partition presents a record in an lclk cycle when ``fail_valid`` is high in
+that cycle. The queue takes it at the edge that ends the cycle, and stamps it
+with the value that ``TIMESTAMP`` has in that cycle. Let E be the hclk edge that
+ends the data phase of the ``LOG_CTRL`` write, and number the lclk cycles so
+that cycle 0 is the one that begins at E. The slave takes the new value at the
+edge T that ends the write's last wait state, after which ``hreadyout`` is high,
+or at E if the write has no wait state. The new value governs every record
+presented in the lclk cycle that begins at T and later, and the old value every
+record presented before.
+
+.. list-table:: First lclk cycle governed by a new select value
+   :header-rows: 1
+
+   * - Write
+     - T
+     - Old value governs up to
+     - New value governs from
+   * - Without wait states
+     - E
+     - cycle -1
+     - cycle 0
+   * - With wait states
+     - one hclk cycle before E
+     - cycle -3
+     - cycle -2
+
+A record presented in the first governed cycle is dropped if its bit is now 0,
+and enters its queue under the usual rules if its bit is now 1. Because every
+hclk edge is an lclk edge, no record is ever governed by a mixture of the two
+values.
+
+Resets act on the bits as follows.
+
+- ``hresetn`` sets every bit to 1. The reset is registered twice in the hclk
+  domain, so if H0 is the hclk edge that first samples ``hresetn`` low, the bits
+  are 1 from edge H2, and records presented in the lclk cycle that begins at H2
+  and later are logged for every channel. The queues and the writer keep running
+  through it, and records already queued are written. The same reset disables
+  every channel in its partition somewhat later, so the records that a failing
+  channel presents from H2 until it stops are logged whatever its bit was. The
+  bits stay 1 after the reset until ``LOG_CTRL`` is written.
+- ``lrst_n`` does not change the bits. It clears the queues, as before, and a
+  record presented in the first lclk cycle after it ends is governed by the bits
+  as they stand.
+- ``div_rst_n`` puts the hclk domain in reset after its release, so the bits are
+  1 once it has ended.
+- ``wrst_n`` does not change the bits.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~

@@ -1484,3 +1484,145 @@ write each entry through a clock gate in place of a hold select (Record queue
 entries). Its reasons are review finding R23 and the strip record of release
 1.2, where the queues' area set the second box over a fail log macro whose
 wires held the strip at 480 um.
+
+Release 1.4: fail log channel select
+------------------------------------
+
+Release 1.4 adds one select bit a channel to ``LOG_CTRL`` (bits 7:4), so that
+the tester's software can keep a channel with many fails out of the fail log.
+The behaviour at the registers is in the Channel select section of the
+Hamamelis-CDR interface. Release 1.3's layout has gone to the chip, so the
+change is made as a functional ECO on its routed top. Its RTL and scripts stay
+frozen, and ``make`` still rebuilds its database bit for bit. The RTL and
+testbench changes stand as patches in ``eco/``, which the build applies to
+copies, and the partition is not touched.
+
+Logic change
+~~~~~~~~~~~~
+
+The patched RTL holds the four bits in the AHB slave as ``log_select[3:0]``,
+next to ``log_enable`` and loaded on the same two write paths, and returns them
+in the ``LOG_CTRL`` read. Each record queue takes its bit as ``select`` and
+ANDs it into the push. Synthesis of the patched RTL is the reference that
+equivalence proves the ECO'd layout against.
+
+The ECO brings in only what changed, and removes no cell. Where a cone
+changes, a gate is added at its input or its output, so every start cell stays.
+
+.. list-table:: Cells that the ECO adds
+   :header-rows: 1
+
+   * - Purpose
+     - Cells
+     - Count
+   * - Select registers, scan flops with their reset pin tied high
+     - ``sg13g2_sdfrbpq_1``, ``sg13g2_tiehi``
+     - 4 + 4
+   * - Load of the select registers: a zero-wait ``LOG_CTRL`` write in its data
+       phase (``write_pending`` and word address 2, which takes a NOR of the 11
+       high address bits and a match of the 3 low ones), or a held one leaving
+       ``LOG_WAIT`` (state 5) with the fail log port free
+     - 3 NORs of the high bits, a NOR and an AND of the low bits with
+       ``write_pending``, an AND of the four, a NOR of ``log_request`` and
+       ``log_acknowledge``, an AND and a NOR-with-inverted-input for the state,
+       an OR of the two loads
+     - 10
+   * - Next state of each bit: hold or load ``hwdata[4 + n]``, 1 in reset
+     - a 2-input mux and an OR with the inverted reset copy, one inverter shared
+     - 4 + 4 + 1
+   * - Read path: ``hrdata[7:4]`` take the bits in a ``GLOBAL_READ`` (state 2)
+       of word 2 with the fail log port free
+     - a NOR and an AND of the state and word bits, an AND with the port and the
+       reset, and an AND-OR (``sg13g2_a21o_1``) at each register's D pin, which
+       keeps the old cone in front of it
+     - 3 + 4
+   * - Select gate at each queue input, between the partition's ``fail_valid``
+       and the queue's first gate
+     - ``sg13g2_and2_1``
+     - 4
+   * - A buffer at each register, and repeaters on the select nets every 800 um
+       of route (below)
+     - ``sg13g2_buf_4``
+     - 4 + 7
+   * - Hold delay where a select net or a new scan hop misses hold, two a path
+       at most (4 select nets, 5 scan hops)
+     - delay cells
+     - 18 at most
+   * - Antenna diodes, one at most on each new or rerouted net with a gate
+       beyond 800 um of wire (the 4 first segments after the register buffers
+       and the 7 after the repeaters)
+     - ``sg13g2_antennanp``
+     - 11 at most
+
+That is 49 cells, and 78 at most with every allowance. Fill is not counted: it
+is taken out only under new cells and put back in the gaps beside them, and
+sign-off's frozen figures leave fill out. The old ``hrdata[7:4]`` cones read 0
+in a ``GLOBAL_READ`` of word 2, so OR-ing the new term into their D pins is
+exact. The select gate in front of the queue's first gate turns the partition's
+record into a record of a selected channel alone, so the queue's pointers,
+count, throttle and entry gates all follow without change.
+
+Placement and clock
+~~~~~~~~~~~~~~~~~~~
+
+Every cell of the start database is locked while the new cells are legalised,
+so only new cells move. The AHB fence (228 x 71 um) has 3,384 um2 of fill,
+and the AHB cells of the patch need about 600 um2. The queue gates stand in
+their queue's fence beside the gate that they feed. Fill cells are taken out
+only where a new cell is placed, and the gaps are filled again afterwards.
+
+Each new register is clocked from the nearest hclk leaf net of the AHB fence
+that has fewer than eight sinks, so that the kit's fanout limit of eight holds.
+Leaf nets 5, 8 and 13 of the AHB leaf have five or six sinks at release 1.3.
+No other part of the tree changes. The registers join the top's scan chain 19
+right after ``u_ahb.log_enable``, in the chain's hclk part, which takes that
+chain from 1,178 to 1,182 cells and leaves its lockup latches as they are.
+
+Select nets
+~~~~~~~~~~~
+
+The select bits leave the AHB fence at the strip's east end and run to the
+input gates of the queues at x = 981, 2266, 3357 and 4425 um (y = 1285 to
+1398 um). By the Manhattan distance from the select registers at the fence's
+north side, the nets are about 3.4, 2.1, 1.0 and 0.5 mm long. Each is a new
+net, driven by a ``sg13g2_buf_4`` beside its register and repeated by
+``sg13g2_buf_4`` cells every 800 um of route in the free rows of the strip,
+outside the fences: 4, 2, 1 and 0 repeaters.
+
+A select register is launched by hclk and the queue's registers capture at the
+next lclk edge, one lclk period later (11.43 ns). From that we take the setup
+uncertainty (0.34 ns), the skew limit between clocks (0.6 ns), the select
+register's clock to output (about 0.5 ns at the slow corner) and the queue's
+own logic from its input to the pointer, count and entry gate registers (about
+1.5 ns, as on the partition's ``fail_valid`` path today). That leaves 8.49 ns,
+and the select nets, their repeaters and the input gate are given 3 ns of it.
+At about 0.4 ns a buffered millimetre they need about 1.5 ns on the longest
+net. The entry gates' clock pins arrive a gate and a small tree earlier than
+the entry registers, which the 0.6 ns term does not bound, so the ECO reports
+the measured slack at every endpoint of the select nets, gates included. For
+hold, launch and capture are the same edge, and the net to ``u_queue3`` is the
+shortest. Its 0.5 mm, the buffers and the input gate must cover the hold
+uncertainty (0.05 ns) and the skew between the AHB hclk leaf and the channel 3
+lclk leaf. The ECO reads hold on every path through the new cells at the fast
+corner, the new scan hops included, and adds delay cells on those paths only.
+
+Frozen layout and bounds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration starts from release 1.3's final database, as
+the frozen build makes it, and keeps ports, pin shapes, pin order, outline,
+placement and the clock tree. Its exceptions are the four new registers, which
+are new sinks of the clock tree. Its goals bound the change by the table above:
+at most 78 cells added, no cell removed and no start cell moved.
+
+Sign-off of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is signed off by the same function checks as the base top:
+the patched testbench on the RTL and the netlists, coverage and mutants, with
+the locked testbench left as it is. The ECO'd top is then signed off at the
+release bars in ``func``, ``shift`` and ``capture``, with the flat timing across
+the hierarchy (insertion delay, skews and the forwarded clocks, whose
+``lclk_out`` margin of 0.018 ns at release 1.3 must not be spent), static IR
+drop, the scan shift simulation with the longer chain and the four-state reset
+simulation of the patched RTL.
