@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Both levels from the committed files to GDS, then every sign-off step.
+# Both levels from the committed files to GDS, then the ECO of release 1.4 on
+# the routed top, then every sign-off step.
 # Each step runs even when an earlier one fails; the summary line counts them.
 set -u
 cd "$(dirname "$0")/.."
@@ -33,23 +34,24 @@ step() {
 # release run compares the figures with runs/signoff.csv, which a sign-off run
 # of its own with --record writes beforehand.
 verdict() {
-    local level=$1
-    make "signoff-$level" SIGNOFF_JOBS="$jobs" SIGNOFF_FLAGS=--release
-    tail -1 "build/cdr_$level/signoff_full/report.json" > /dev/null || return 1
-    grep -q '"verdict": *"PASS"' "build/cdr_$level/signoff_full/report.json"
-    grep -q '"release": *true' "build/cdr_$level/signoff_full/report.json"
+    local target=$1
+    local folder=$2
+    make "signoff-$target" SIGNOFF_JOBS="$jobs" SIGNOFF_FLAGS=--release
+    tail -1 "$folder/signoff_full/report.json" > /dev/null || return 1
+    grep -q '"verdict": *"PASS"' "$folder/signoff_full/report.json"
+    grep -q '"release": *true' "$folder/signoff_full/report.json"
 }
 
 # PARTITION
 step build-chan make gds-chan views-chan pictures-chan
-step signoff-chan verdict chan
+step signoff-chan verdict chan build/cdr_chan
 step floorplan-check-chan make check-floorplan-chan check-floorplan-chan-bad
 step abstract-antennas-chan make check-abstract-antennas-bad
 step scan-chan make scan-chan scan-chan-bad
 
 # TOP
 step build-top make gds-top pictures-top
-step signoff-top verdict top
+step signoff-top verdict top build/cdr_top
 step floorplan-check-top make check-floorplan-top check-floorplan-top-bad check-floorplan-top-bad-queue
 step scan-top make scan-top scan-top-bad
 
@@ -57,6 +59,13 @@ step scan-top make scan-top scan-top-bad
 step flat-timing make flat-timing
 step flat-timing-planted make flat-timing-planted
 step fourstate make fourstate
+
+# RELEASE 1.4 ECO ON THE ROUTED TOP
+step build-eco make gds-eco picture-eco
+step signoff-eco verdict eco build/cdr_top_eco
+step scan-eco make scan-eco scan-eco-bad
+step flat-timing-eco make flat-timing-eco
+step fourstate-eco make fourstate-eco
 step loop-latency make loop-latency loop-latency-bad
 step counter-saturation make -j 2 counter-saturation counter-saturation-bad
 step record-queue make -j 2 record-queue record-queue-bad

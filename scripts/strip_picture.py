@@ -27,6 +27,8 @@ WIRE = (10, 10, 50)
 CLOCK_WIRE = (220, 0, 0)
 WIRE_ALPHA = 0.22  # each routing layer over the same pixel darkens it further
 CLOCK_ALPHA = 0.75
+MARKED = (235, 0, 160)
+MARK_RING = 6.0  # microns of ring round a marked cell, so that a small cell shows
 FENCE_TINT = 0.12
 
 QUEUE_NAME = re.compile(r"\\?u_queue(\d+)[./]")
@@ -235,8 +237,8 @@ class Canvas:
 
 
 # WIRES
-def wire_boxes(nets, units, widths, window):
-    signal, clock = {}, []
+def wire_boxes(nets, units, widths, window, marked_nets=None):
+    signal, clock, marked = {}, [], []
     left, bottom, right, top = window
     for statement in nets.split(";"):
         if not re.search(r"\+ (?:ROUTED|FIXED|COVER) ", statement):
@@ -244,6 +246,8 @@ def wire_boxes(nets, units, widths, window):
         if re.search(r"\+ USE (?:POWER|GROUND)", statement):
             continue
         is_clock = "+ USE CLOCK" in statement
+        name = statement.split("- ", 1)[1].split(None, 1)[0] if "- " in statement else ""
+        is_marked = bool(marked_nets and marked_nets.search(name.replace("\\", "")))
         for path in re.split(r"\+ ROUTED|\+ FIXED|\+ COVER|\+ NOSHIELD|\bNEW\b", statement)[1:]:
             words = path.split(None, 1)
             if len(words) < 2 or words[0] not in widths:
@@ -269,8 +273,10 @@ def wire_boxes(nets, units, widths, window):
                     last = point
                 if box[2] < left or box[0] > right or box[3] < bottom or box[1] > top:
                     continue
+                if is_marked:
+                    marked.append(box)
                 (clock if is_clock else signal.setdefault(layer, [])).append(box)
-    return signal, clock
+    return signal, clock, marked
 
 
 # PNG
@@ -296,6 +302,8 @@ def main():
     parser.add_argument("--scale", type=float, default=0.5, help="microns a pixel")
     parser.add_argument("--slices", type=int, default=2, help="pieces of the strip, stacked from west to east")
     parser.add_argument("--margin", type=float, default=20.0, help="microns of the partitions shown below the strip")
+    parser.add_argument("--mark-cells", help="file whose lines start with the names of cells to mark")
+    parser.add_argument("--mark-nets", help="regular expression of net names whose wires are marked")
     args = parser.parse_args()
 
     masters, widths, sites = read_lef(args.lef)
@@ -388,11 +396,33 @@ def main():
     # SIGNAL WIRES
     # Supply nets stay out, since their straps would cover the strip. Each
     # layer is laid over the cells at low opacity, and clock nets on top.
-    signal, clock = wire_boxes(design["nets"], units, widths, window)
+    marked_nets = re.compile(args.mark_nets) if args.mark_nets else None
+    signal, clock, marked = wire_boxes(design["nets"], units, widths, window, marked_nets)
     for boxes in signal.values():
         canvas.tint(canvas.mask(boxes), WIRE, WIRE_ALPHA)
     if clock:
         canvas.tint(canvas.mask(clock), CLOCK_WIRE, CLOCK_ALPHA)
+
+    # MARKED CELLS AND NETS
+    # Cells named in the list are drawn in magenta with a ring round them, and
+    # the wires of the marked nets in magenta, at least two pixels wide.
+    marked_count = 0
+    if args.mark_cells:
+        names = set()
+        for line in Path(args.mark_cells).read_text().splitlines():
+            if line.strip():
+                names.add(line.split()[0].replace("\\", ""))
+        for name, master, x, y, orient in design["components"]:
+            if name.replace("\\", "") not in names:
+                continue
+            size = masters[master]["size"]
+            box = place_box((0, 0, *size), size, x / units, y / units, orient)
+            ring = canvas.mask([(box[0] - MARK_RING, box[1] - MARK_RING, box[2] + MARK_RING, box[3] + MARK_RING)])
+            canvas.outline(ring, MARKED, 2)
+            canvas.cell(box, MARKED)
+            marked_count += 1
+    if marked:
+        canvas.tint(canvas.mask(marked, 2), MARKED, 0.9)
 
     # FENCE EDGES AND PORTS
     for region, covered in region_masks.items():
@@ -430,7 +460,8 @@ def main():
             counts[queue.group(1)] = counts.get(queue.group(1), 0) + 1
     print(f"{args.out}: {image.shape[1]} x {image.shape[0]} pixels, strip {window[2] - window[0]:.2f} x "
           f"{die[3] - strip_bottom:.2f} um, {len(design['regions'])} regions, "
-          f"queue cells {', '.join(f'{key}: {value}' for key, value in sorted(counts.items())) or 'none'}")
+          f"queue cells {', '.join(f'{key}: {value}' for key, value in sorted(counts.items())) or 'none'}"
+          + (f", {marked_count} cells and {len(marked)} wire pieces marked" if args.mark_cells or marked_nets else ""))
 
 
 if __name__ == "__main__":

@@ -12,9 +12,29 @@ synth = "$eco/synth.v"
 def = "$eco/final.def"
 gds = "$eco/final.gds"
 
+# FROZEN LAYOUT
+# The ECO starts from release 1.3's routed top and keeps it but for the new
+# cells. The select registers are new sinks of the AHB's hclk leaf nets.
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ahb.log_select[0]$_SDFFE_PP1P_", "u_ahb.log_select[1]$_SDFFE_PP1P_",
+    "u_ahb.log_select[2]$_SDFFE_PP1P_", "u_ahb.log_select[3]$_SDFFE_PP1P_"]
+reason = "the four LOG_CTRL select registers that the change adds, each clocked from the nearest hclk leaf net of the AHB fence with fewer than eight sinks"
+
+# Bounds from the change, as the specification derives them: 49 cells of the
+# patch, with allowances for hold delay cells and antenna diodes.
+[[goal]]
+figure = "cells_added"
+max = 78
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[mode]]
 name = "func"

@@ -111,3 +111,13 @@ fourstate-eco: $(ECO_BUILD)/sources.done
 
 clean-eco:
 	rm -rf $(ECO_BUILD)
+
+# PICTURE
+# The strip of the ECO'd top with the cells that the ECO added and the wires of
+# its new nets in magenta.
+picture-eco: doc/figures/cdr_top_eco_strip.png
+
+doc/figures/cdr_top_eco_strip.png: $(ECO_BUILD)/final.def scripts/strip_picture.py
+	@mkdir -p doc/figures
+	python3 scripts/strip_picture.py --def $(ECO_BUILD)/final.def $(addprefix --lef ,$(STRIP_LEFS)) --out $@ \
+	    --mark-cells $(ECO_BUILD)/reports/eco_cells.txt --mark-nets '^(eco_select_|u_ahb\.log_select)'

@@ -487,7 +487,7 @@ dict for {name start} $start_cells {
     lassign $start master location
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-        lappend removed "$name $master"
+        if {![string match sg13g2_fill_* $master]} { lappend removed "$name $master" }
     } elseif {[[$inst getMaster] getName] ne $master} {
         lappend resized "$name $master [[$inst getMaster] getName]"
     } elseif {[$inst getLocation] ne $location} {
@@ -500,13 +500,20 @@ foreach inst [$block getInsts] {
         lappend added "[$inst getName] [[$inst getMaster] getName] [location_of $inst]"
     }
 }
+# Fill comes and goes beside the new cells and is counted apart.
+set fill_added [lsearch -all -inline $added "* sg13g2_fill_*"]
+set added [lsearch -all -inline -not $added "* sg13g2_fill_*"]
+set cells [open $build_dir/reports/eco_cells.txt w]
+puts $cells [join $added \n]
+close $cells
 puts $report "added [llength $added]\n[join $added \n]"
+puts $report "fill added [llength $fill_added]\nfill removed [llength $removed_fill]"
 puts $report "removed [llength $removed]\n[join $removed \n]"
 puts $report "resized [llength $resized]\n[join $resized \n]"
 puts $report "moved [llength $moved]\n[join $moved \n]"
 puts $report "rerouted nets [dict size $touched_nets]\n[join [dict keys $touched_nets] \n]"
 close $report
-puts "eco changes: added [llength $added], removed [llength $removed], resized [llength $resized], moved [llength $moved], rerouted nets [dict size $touched_nets]"
+puts "eco changes: added [llength $added], removed [llength $removed], resized [llength $resized], moved [llength $moved], rerouted nets [dict size $touched_nets], fill added [llength $fill_added] and removed [llength $removed_fill]"
 
 # CHECKS
 check_antennas
