@@ -716,9 +716,13 @@ latency less the early launch latency. Both views take off the common-path
 credit at the last driver that the two clock paths share. Every endpoint that a
 timed path reaches is paired with every register of the launch clock in its
 fan-in, and the script reports the worst pair of each clock pair and level pair.
-An enable register against the clock pin of its own clock gate, a leaf's or a
-record queue entry's, is reported apart and not held to the limit, because the
-gate belongs to the tree and its own setup and hold checks time that path.
+An enable register against the clock pin of a clock gate, a leaf's or a record
+queue entry's, is reported apart and not held to the limit, because the gate
+belongs to the tree and its own setup and hold checks time that path. From
+release 1.4 this holds for an enable launched by another clock as well: the
+hclk select registers reach the entry gates of the lclk queues through the
+push, and the gates' clock pins arrive about 0.8 ns before the registers
+behind them.
 
 The registers behind a queue's entry gates arrive a gate and a small tree later
 than the registers of the same leaf without one. The tree stage puts the eight

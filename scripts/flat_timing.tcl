@@ -631,12 +631,13 @@ proc measure {clock_pairs} {
     dict create pairs $::pairs paths $paths endpoints $endpoints disagreements $disagreements
 }
 
-# A pair is a crossing, a pair within one clock, or an enable register and
-# its clock gate.
+# A pair is an enable register and a clock gate, a crossing, or a pair within
+# one clock. A gate belongs to the tree whatever clock launches its enable, and
+# its own setup and hold checks time that path.
 proc pair_class {skew} {
+    if {[dict get $skew gate]} { return gate }
     lassign [split [dict get $skew clocks] >] launch capture
-    if {$launch ne $capture} { return crossing }
-    expr {[dict get $skew gate] ? "gate" : "within"}
+    expr {$launch ne $capture ? "crossing" : "within"}
 }
 
 # Worst setup and hold view, and pair count, of each clock pair and level pair.
@@ -770,8 +771,8 @@ both ""
 foreach line [table_lines $within] { both $line }
 if {[dict size $gates]} {
     both ""
-    both "Enable registers against the clock pin of their own clock gate, which are not"
-    both "held to the limit:"
+    both "Enable registers against the clock pin of a clock gate, of the gate's own"
+    both "clock or another, which are not held to the limit:"
     both ""
     foreach line [table_lines $gates] { both $line }
 }

@@ -9,6 +9,7 @@
 ECO_BUILD ?= build/cdr_top_eco
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_FLOW := flow/cdr_top_eco
+ECO_FLAT_BUILD := build/flat_timing_eco
 export ECO_BUILD
 
 # PATCHED SOURCES
@@ -102,7 +103,7 @@ scan-eco-bad: $(ECO_BUILD)/final.def $(CHAN_BUILD)/final.def
 
 # FLAT TIMING AND RESET SIMULATION
 flat-timing-eco:
-	$(MAKE) flat-timing FLAT_BUILD=build/flat_timing_eco \
+	$(MAKE) flat-timing FLAT_BUILD=$(ECO_FLAT_BUILD) \
 	    FLAT_TOP_NETLIST=$(ECO_BUILD)/signoff_full/layout/final.v \
 	    FLAT_TOP_SPEF='$(ECO_BUILD)/signoff_full/parasitics/{library}.spef'
 

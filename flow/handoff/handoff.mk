@@ -6,6 +6,11 @@
 .PHONY: handoff handoff-chan handoff-top handoff-check handoff-check-bad
 
 HANDOFF ?= build/handoff
+
+# From release 1.4 the top's views come from the ECO'd top, and the
+# partition's stay those of release 1.3. The reports follow the same layouts.
+TOP_HANDOFF_BUILD ?= $(ECO_BUILD)
+HANDOFF_FLAT_BUILD ?= $(ECO_FLAT_BUILD)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
 CHAN_HANDOFF := $(HANDOFF)/cdr_chan
@@ -18,7 +23,7 @@ HANDOFF_SPEF_slow := slow_1p08V_125C
 HANDOFF_SPEF_typ := typ_1p20V_25C
 HANDOFF_SPEF_fast := fast_1p32V_m40C
 CHAN_SIGNOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(CHAN_BUILD)/signoff_full/parasitics/$(HANDOFF_SPEF_$(corner)).spef)
-TOP_SIGNOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/signoff_full/parasitics/$(HANDOFF_SPEF_$(corner)).spef)
+TOP_SIGNOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF_BUILD)/signoff_full/parasitics/$(HANDOFF_SPEF_$(corner)).spef)
 
 # The layout reads no capture constraints, so each mode's file is added here.
 CHAN_HANDOFF_SDC := $(sort $(CHAN_SDC) $(HANDOFF_MODES:%=constraints/cdr_chan_%.sdc))
@@ -88,29 +93,29 @@ $(foreach mode,$(HANDOFF_MODES),$(CHAN_HANDOFF)/cdr_chan_$(mode).sdc): $(CHAN_HA
 # written here, one session a corner, on the partitions' views of the same
 # corner.
 $(TOP_HANDOFF_WORK)/layout.sums: FORCE
-	$(call handoff_sums,$(TOP_BUILD)/final.gds $(TOP_SIGNOFF_SPEF))
+	$(call handoff_sums,$(TOP_HANDOFF_BUILD)/final.gds $(TOP_SIGNOFF_SPEF))
 
 $(TOP_HANDOFF_WORK)/views.sums: FORCE
-	$(call handoff_sums,$(TOP_BUILD)/eco.odb $(TOP_VIEW_FILES) $(TOP_SIGNOFF_SPEF) $(TOP_SDC) $(TOP_SETUP) \
+	$(call handoff_sums,$(TOP_HANDOFF_BUILD)/eco.odb $(TOP_VIEW_FILES) $(TOP_SIGNOFF_SPEF) $(TOP_SDC) $(TOP_SETUP) \
 	    flow/handoff/top_views.tcl flow/handoff/merge_output_arcs.py flow/cdr_chan/abstract_antennas.tcl \
 	    flow/common/trim_obstructions.py)
 
 $(TOP_HANDOFF_WORK)/netlist.sums: FORCE
-	$(call handoff_sums,$(TOP_BUILD)/eco.odb flow/handoff/netlist.tcl)
+	$(call handoff_sums,$(TOP_HANDOFF_BUILD)/eco.odb flow/handoff/netlist.tcl)
 
 $(TOP_HANDOFF_WORK)/constraints.sums: FORCE
-	$(call handoff_sums,$(TOP_BUILD)/eco.odb $(TOP_BUILD)/signoff_full/parasitics/$(HANDOFF_SPEF_slow).spef \
+	$(call handoff_sums,$(TOP_HANDOFF_BUILD)/eco.odb $(TOP_HANDOFF_BUILD)/signoff_full/parasitics/$(HANDOFF_SPEF_slow).spef \
 	    $(TOP_VIEW_FILES) $(TOP_HANDOFF_SDC) $(TOP_SETUP) flow/handoff/constraints.tcl)
 
 $(TOP_HANDOFF)/cdr_top.gds: $(TOP_HANDOFF_WORK)/layout.sums
-	cp $(TOP_BUILD)/final.gds $@
+	cp $(TOP_HANDOFF_BUILD)/final.gds $@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/cdr_top_$(corner).spef): $(TOP_HANDOFF)/cdr_top_%.spef: $(TOP_HANDOFF_WORK)/layout.sums
-	cp $(TOP_BUILD)/signoff_full/parasitics/$(HANDOFF_SPEF_$*).spef $@
+	cp $(TOP_HANDOFF_BUILD)/signoff_full/parasitics/$(HANDOFF_SPEF_$*).spef $@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/cdr_top_$(corner).lib): $(TOP_HANDOFF)/cdr_top_%.lib: $(TOP_HANDOFF_WORK)/views.sums
-	VIEW_CORNER=$* HANDOFF_DATABASE=$(TOP_BUILD)/eco.odb HANDOFF_OUT=$(TOP_HANDOFF) HANDOFF_WORK=$(TOP_HANDOFF_WORK) \
-	    HANDOFF_SPEF=$(TOP_BUILD)/signoff_full/parasitics/$(HANDOFF_SPEF_$*).spef \
+	VIEW_CORNER=$* HANDOFF_DATABASE=$(TOP_HANDOFF_BUILD)/eco.odb HANDOFF_OUT=$(TOP_HANDOFF) HANDOFF_WORK=$(TOP_HANDOFF_WORK) \
+	    HANDOFF_SPEF=$(TOP_HANDOFF_BUILD)/signoff_full/parasitics/$(HANDOFF_SPEF_$*).spef \
 	    $(PNR) flow/handoff/top_views.tcl > $(HANDOFF)/logs/cdr_top_views_$*.log 2>&1 \
 	    || { tail -30 $(HANDOFF)/logs/cdr_top_views_$*.log; exit 1; }
 	$(call clean_log,$(HANDOFF)/logs/cdr_top_views_$*.log,$(PNR_LOG_FAILURES))
@@ -120,15 +125,15 @@ $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/cdr_top_$(corner).lib): $(TOP
 $(TOP_HANDOFF)/cdr_top.lef: $(TOP_HANDOFF)/cdr_top_slow.lib
 
 $(TOP_HANDOFF)/cdr_top.v: $(TOP_HANDOFF_WORK)/netlist.sums
-	HANDOFF_LEVEL=cdr_top HANDOFF_DATABASE=$(TOP_BUILD)/eco.odb HANDOFF_OUT=$(TOP_HANDOFF) \
+	HANDOFF_LEVEL=cdr_top HANDOFF_DATABASE=$(TOP_HANDOFF_BUILD)/eco.odb HANDOFF_OUT=$(TOP_HANDOFF) \
 	    $(PNR) flow/handoff/netlist.tcl > $(HANDOFF)/logs/cdr_top_netlist.log 2>&1 \
 	    || { tail -30 $(HANDOFF)/logs/cdr_top_netlist.log; exit 1; }
 
 $(TOP_HANDOFF)/cdr_top.pg.v: $(TOP_HANDOFF)/cdr_top.v
 
 $(foreach mode,$(HANDOFF_MODES),$(TOP_HANDOFF)/cdr_top_$(mode).sdc): $(TOP_HANDOFF)/cdr_top_%.sdc: $(TOP_HANDOFF_WORK)/constraints.sums
-	HANDOFF_LEVEL=cdr_top HANDOFF_MODE=$* HANDOFF_DATABASE=$(TOP_BUILD)/eco.odb HANDOFF_OUT=$(TOP_HANDOFF) \
-	    HANDOFF_SPEF=$(TOP_BUILD)/signoff_full/parasitics/$(HANDOFF_SPEF_slow).spef \
+	HANDOFF_LEVEL=cdr_top HANDOFF_MODE=$* HANDOFF_DATABASE=$(TOP_HANDOFF_BUILD)/eco.odb HANDOFF_OUT=$(TOP_HANDOFF) \
+	    HANDOFF_SPEF=$(TOP_HANDOFF_BUILD)/signoff_full/parasitics/$(HANDOFF_SPEF_slow).spef \
 	    $(PNR) flow/handoff/constraints.tcl > $(HANDOFF)/logs/cdr_top_sdc_$*.log 2>&1 \
 	    || { tail -30 $(HANDOFF)/logs/cdr_top_sdc_$*.log; exit 1; }
 	$(call clean_log,$(HANDOFF)/logs/cdr_top_sdc_$*.log,$(PNR_LOG_FAILURES))
@@ -179,19 +184,19 @@ handoff-reports:
 	@mkdir -p $(HANDOFF_REPORTS)
 	@for corner in $(FLAT_CORNERS); do \
 	    for report in skew_report clock_report; do \
-	        test -s $(FLAT_BUILD)/$${report}_$$corner.rst \
-	            || { echo "$(FLAT_BUILD)/$${report}_$$corner.rst is missing; run make flat-timing first"; exit 1; }; \
-	        cp $(FLAT_BUILD)/$${report}_$$corner.rst $(HANDOFF_REPORTS)/; \
+	        test -s $(HANDOFF_FLAT_BUILD)/$${report}_$$corner.rst \
+	            || { echo "$(HANDOFF_FLAT_BUILD)/$${report}_$$corner.rst is missing; run make flat-timing first"; exit 1; }; \
+	        cp $(HANDOFF_FLAT_BUILD)/$${report}_$$corner.rst $(HANDOFF_REPORTS)/; \
 	    done; \
 	done
 	python3 scripts/ir_report.py --report cdr_chan=$(CHAN_BUILD)/signoff_full/report.json \
-	    --report cdr_top=$(TOP_BUILD)/signoff_full/report.json --out $(HANDOFF_REPORTS)/ir_report.rst
+	    --report cdr_top=$(TOP_HANDOFF_BUILD)/signoff_full/report.json --out $(HANDOFF_REPORTS)/ir_report.rst
 
 handoff-reports-bad:
 	@mkdir -p $(HANDOFF)/work
 	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); \
 	    data["checks"]["ir"]["items"] = [item for item in data["checks"]["ir"]["items"] if item["name"] != "drop/VSS"]; \
-	    json.dump(data, open(sys.argv[2], "w"))' $(TOP_BUILD)/signoff_full/report.json $(HANDOFF)/work/report_spoiled.json
+	    json.dump(data, open(sys.argv[2], "w"))' $(TOP_HANDOFF_BUILD)/signoff_full/report.json $(HANDOFF)/work/report_spoiled.json
 	@if python3 scripts/ir_report.py --report cdr_chan=$(CHAN_BUILD)/signoff_full/report.json \
 	    --report cdr_top=$(HANDOFF)/work/report_spoiled.json --out $(HANDOFF)/work/ir_report_spoiled.rst; \
 	then echo "spoiled sign-off report was not caught"; exit 1; else echo "spoiled sign-off report failed as it must"; fi
