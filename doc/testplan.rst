@@ -889,3 +889,196 @@ What is not covered
   fault coverage. The SRAMs are held quiet, so no capture takes SRAM read data.
 - The latency check measures one step from the reset phase with the reset
   ``LOOP_CFG``, on the RTL only, not on a netlist.
+
+
+Channel select (release 1.4)
+----------------------------
+
+Release 1.4 adds the select bits 7:4 of ``LOG_CTRL``, one a channel, which
+reset to 1 with ``hresetn``. The testbench of release 1.3 stays as it is, and
+the patched bench is built from it by ``eco/tb.patch`` in the ECO's build folder. It
+still drives the ports alone. Sign-off runs the twelve runs of ``eco/design.json``
+on the patched RTL, on the synthesized netlist of the patched RTL and on the
+ECO'd netlist.
+
+Changes to the existing runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 software wrote 0x01, 0x02 and 0x03, which now deselect every
+channel (R45). Every ``LOG_CTRL`` write of the bench now carries bits 7:4 set
+(0xF1, 0xF2, 0xF3), so each run keeps its intent. ``test=pattern`` expects the
+reset value 0xF1 and reads it back after its writes. ``test=workload`` reads
+``LOG_CTRL`` as 0xF1 after the calibration, so the throughput of 16 bits a
+cycle is measured with every channel logged. Nothing else in the ten runs has
+changed.
+
+Stamps and the governed cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench cannot see ``fail_valid``, so it reads the cycle in which a record
+was presented from the record's stamp. It counts ``lclk_out`` edges and notes
+L0, the first edge that samples ``lrst_n`` high. A record presented in the
+cycle that begins at edge N then carries the stamp N - L0 - 1, and a
+``TIMESTAMP`` read whose data phase ends at edge E returns E - L0 - 4. The
+bench holds the first read after ``lrst_n`` to that figure exactly.
+
+For a ``LOG_CTRL`` write the bench takes E, the edge that ends the data phase,
+from its own master. A write without wait states governs from the stamp of
+the cycle that begins at E, and a held write from that of the cycle that
+begins two lclk edges (one hclk cycle) before E.
+
+A channel that fails in every half-word at 0 ppm, with no other channel
+failing, presents a record in every cycle and is never throttled. Its records
+must then carry every stamp outside the deselected windows and none inside
+them, with the index 16 higher for each stamp. That checks the record in the
+first governed cycle and the one in the cycle before, on both sides of each
+window. Failing half-words are made by inverting a span of the device's idle
+stream.
+
+Runs
+~~~~
+
+The two runs start all four channels on the repeated idle word with
+``PATTERN_WORDS`` 0, so the channels compare until they are stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``test=select``
+     - Reset value 0xF1. Writes of 0xFFFFFF5D, 0xA2, 0x03 and 0xF3 read back
+       as 0x51, 0xA0, 0x01 and 0xF1. Channel 1 fails in every half-word and is
+       deselected and selected again by writes without wait states and by
+       writes held behind a fail log read (one wait state). Every stamp on
+       both sides of both windows is checked, and ``LOG_COUNT`` must equal
+       ``FAIL_CYCLES`` less the cycles in the windows, with ``LOG_LOST`` and
+       ``LOST_RECORDS`` at zero. Channel 2 is then deselected and selected
+       again by writes held behind a log clear (four wait states). The last
+       record before and the first after must be stamped in cycles -3 and -2.
+       Next, a probe burst of three half-words on all four channels gives
+       their stamps, and a second burst is timed so that a write which
+       deselects every channel governs from the cycle right after its last
+       record, while at least 10 of its 15 records are still queued. All 15
+       must be logged, one stamp a cycle, in the round-robin order. Then all
+       four channels fail in every half-word for 450 cycles, and each bit is
+       cleared for 70 cycles and set again. No record of a deselected channel
+       is stamped inside its window, the record of the first cycle after it
+       is logged, and the other three are logged throughout. ``LOST_RECORDS``
+       may grow by 40 at most while the queue drains and then stays still.
+       The records dropped as deselected (``FAIL_CYCLES`` less those lost at
+       the partition and those logged) lie between the window less 40 and the
+       window. The records before the deselect run up to within 16 cycles of
+       it, with no wider gap, so a queue that is flushed at the deselect
+       fails. Last, the log is disabled with channels 0 and 2 selected, and
+       ``LOG_LOST`` must count their failing half-words alone.
+     - Channel select, R43, R44, R45, R49
+   * - ``test=select_resets``
+     - ``hresetn`` for 6 hclk cycles while channel 1 is deselected and fails
+       in every half-word. Its records must be logged from the stamp of the
+       cycle that begins at H2, one a cycle until the channel stops, and none
+       before. ``LOG_CTRL`` reads 0xF1 in the first cycle after the reset and
+       again later. A second ``hresetn`` is followed in its first cycle by a
+       write of 0xB3, which reads back as 0xB1 and clears the log. After a
+       restart only channel 0's records are logged, while channel 2 also
+       fails. ``lrst_n`` for 12 lclk cycles keeps 0xB1, clears ``LOG_COUNT``,
+       and the first ``TIMESTAMP`` read must match the new L0 exactly. The
+       first records of the restarted compare follow, with channel 2
+       deselected, and ``LOG_COUNT`` must equal channel 0's ``FAIL_CYCLES``.
+       ``wrst_n`` for 8 wclk cycles while channels 0 and 2 fail and only
+       channel 0 is selected keeps the bits, and the log holds channel 0's
+       failing half-words alone. ``div_rst_n`` for 12 wclk cycles leaves 0xF1
+       at the first read after it.
+     - Channel select under each reset, R48, reset requirement
+
+Results
+~~~~~~~
+
+Sign-off ran the bench on the RTL of the ECO's build folder (``--only
+lock,design,bench``), in Verilator 5.046. All twelve runs passed, and they took
+18.6 s together. The sign-off run of the ECO'd top (top-eco-signoff-2) ran them
+again on the RTL and on both netlists, four seeds each (bench 15 of 15 items,
+gatesim 24 of 24), with line and branch coverage at 99.1% and 98.0% and the
+mutants at 93.3% and 100%, the same two survivors as in release 1.3 (Mutants
+above). No mutant of that draw fell on the select logic, so the planted failure
+below stands in for one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - CPU time
+   * - ``test=workload``
+     - pass, 16.0000 compared bits a cycle with every channel selected
+     - 0.52 s
+   * - ``test=ssc`` to ``test=offsets``
+     - pass, each as in release 1.3
+     - 15.1 s together
+   * - ``test=select``
+     - pass, 18,461 lclk cycles
+     - 1.99 s
+   * - ``test=select_resets``
+     - pass, 9,619 lclk cycles
+     - 1.05 s
+
+These figures come from the runs.
+
+- Windows of 35 and 45 cycles on channel 1, each boundary on its exact stamp.
+  ``LOG_COUNT`` 199 for 281 failing half-words less 82 in the windows.
+- The write behind a clear governed from cycle -2. After that clear the log
+  held 8 records, up to cycle -3.
+- The burst had 15 records stamped in 5 cycles, and the deselect governed from
+  the next cycle with at least 10 still queued.
+- With every channel failing, ``LOST_RECORDS`` grew by 14 to 18 after each
+  deselect and then held. Between 63 and 70 of the 70 cycles of each window were
+  dropped as deselected. The last record before the deselect was 3 to 10 cycles
+  earlier, and the widest gap was 10 to 12 cycles.
+- After ``hresetn``, channel 1 logged 5 records from H2 on.
+- The first ``TIMESTAMP`` read after ``lrst_n`` returned 1.
+
+A wrong expectation was planted in a scratch copy of the patched bench, outside
+the patch. The zero-wait window was moved one cycle late and the held window
+was taken from E, as if the held write acted without its wait state.
+``test=select`` then failed with six errors, on exactly the stamps at the
+window boundaries and nowhere else.
+
+.. code-block:: text
+
+   ERROR select t=58278.9ns lclk=5093: select zero-wait and held writes ch1: no record stamped 824 while its channel was selected
+   ERROR select t=58278.9ns lclk=5093: select zero-wait and held writes ch1: record stamped 860 logged while its channel was deselected
+   ERROR select t=58278.9ns lclk=5093: select zero-wait and held writes ch1: no record stamped 904 while its channel was selected
+   ERROR select t=58278.9ns lclk=5093: select zero-wait and held writes ch1: no record stamped 905 while its channel was selected
+   ERROR select t=58278.9ns lclk=5093: select zero-wait and held writes ch1: record stamped 950 logged while its channel was deselected
+   ERROR select t=58278.9ns lclk=5093: select zero-wait and held writes ch1: record stamped 951 logged while its channel was deselected
+   BENCH FAIL (6 errors)
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+- A partition cannot present a record in the first lclk cycle after ``lrst_n``
+  ends. Its channels start again and must lock (at least 64 pairs), take eight
+  expected words and search first, so they aligned 113 cycles after L0. The
+  run checks the first records of the restarted compare instead, with the
+  channel deselected. The rule for that first cycle is checked only in the
+  sense that the bits survive the reset.
+- With every channel failing, the partition's throttle decides which cycles
+  present a record, and the bench cannot see ``fail_valid``. The records held
+  in a queue at the deselect are then judged by bounds (the gap before the
+  window, growth of ``LOST_RECORDS``, the dropped count), not one by one. The
+  burst case checks them exactly.
+- A write in the first cycle after ``hresetn`` is judged by its read-back and
+  by the later log, not by stamps, because ``hresetn`` has disabled every
+  channel by then.
+- How many records a channel presents from H2 until ``hresetn`` stops it is
+  the partition's timing. The run asks for at least one, each stamp in turn
+  from H2.
+- After ``wrst_n`` and ``div_rst_n`` the bits are checked by reads and by the
+  log's channels, not by stamps. After ``div_rst_n`` the ports do not give
+  ``TIMESTAMP`` an origin.
+- Held writes are run with one and with four wait states, not with two or
+  three. A full log with a deselected channel is not run. The disabled log
+  stands in for it in ``LOG_LOST``.
+- No mutant of sign-off's draw falls on the select logic.

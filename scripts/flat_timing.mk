@@ -14,18 +14,25 @@ FLAT_SDC ?= constraints/cdr_top_func.sdc
 
 .PHONY: flat-timing flat-timing-planted
 
-# Every corner runs, and the target fails if any of them failed.
+# The corners run side by side, each in a session of its own, and the target
+# fails if any of them failed.
 flat-timing:
 	@mkdir -p $(FLAT_BUILD)
-	@status=0; \
-	for corner in $(FLAT_CORNERS); do \
-	    FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_BUILD) FLAT_SDC=$(FLAT_SDC) FLAT_PLANT= \
+	@for corner in $(FLAT_CORNERS); do \
+	    rm -f $(FLAT_BUILD)/flat_timing_$$corner.status; \
+	    ( FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_BUILD) FLAT_SDC=$(FLAT_SDC) FLAT_PLANT= \
 	    FLAT_CHAN_NETLIST=$(FLAT_CHAN_NETLIST) FLAT_CHAN_SPEF='$(FLAT_CHAN_SPEF)' \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' \
 	    sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
-	        > $(FLAT_BUILD)/flat_timing_$$corner.log 2>&1 || status=1; \
+	        > $(FLAT_BUILD)/flat_timing_$$corner.log 2>&1; \
+	    echo $$? > $(FLAT_BUILD)/flat_timing_$$corner.status ) & \
+	done; \
+	wait; \
+	status=0; \
+	for corner in $(FLAT_CORNERS); do \
 	    grep -E '^(PASS|FAIL|NOT JUDGED) |^FLAT TIMING' $(FLAT_BUILD)/flat_timing_$$corner.log \
 	        || tail -5 $(FLAT_BUILD)/flat_timing_$$corner.log; \
+	    test "$$(cat $(FLAT_BUILD)/flat_timing_$$corner.status 2>/dev/null)" = 0 || status=1; \
 	done; \
 	exit $$status
 
