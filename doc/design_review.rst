@@ -823,3 +823,16 @@ commit in Verilator.
      - insertion delay 4.075 ns (an entry register), skew within lclk 0.420 ns
        and between clocks 0.372 ns at the slow corner, the forwarded clocks
        within 0.082 ns of their means at every corner
+   * - Patched testbench runs ``select`` and ``select_resets`` (release 1.4),
+       on the patched RTL and both netlists (select-signoff-2)
+     - R43, R44, R45, R48, R49
+     - pass; every stamp at the edges of the deselected windows checked for
+       writes without and with wait states; ``LOST_RECORDS`` grew by 14 to 18
+       after a deselect with every channel failing and then held; a planted
+       wrong expectation failed on exactly the six boundary stamps
+   * - ECO stage and sign-off of the ECO'd top (select-eco-1, select-signoff-2)
+     - R46, R47
+     - 49 cells added against the bound of 78, none removed or moved; no new
+       path under the hold guard; select nets 1.78 ns at most against 3 ns,
+       least setup slack 6.03 ns at an entry gate, least hold slack 0.454 ns
+       on the select paths; frozen, equivalence and goals pass

@@ -97,7 +97,8 @@ and sends a fail record to the top for each failing half-word.
      - ``cdr_chan``
      - hclk
      - 1,500
-   * - AHB-Lite slave, global registers, register bus master
+   * - AHB-Lite slave, global registers (with the channel select bits from
+       release 1.4), register bus master
      - ``top_ahb``
      - ``cdr_top``
      - hclk
@@ -107,7 +108,8 @@ and sends a fail record to the top for each failing half-word.
      - ``cdr_top``
      - lclk
      - 3,000
-   * - Record queues, fail log writer, timestamp, macro interface
+   * - Record queues (each with its channel's select at the input from release
+       1.4), fail log writer, timestamp, macro interface
      - ``top_fail_queue``, ``top_fail_log``
      - ``cdr_top``
      - lclk
@@ -1489,6 +1491,11 @@ entries). Its reasons are review finding R23 and the strip record of release
 1.2, where the queues' area set the second box over a fail log macro whose
 wires held the strip at 480 um.
 
+Release 1.4 leaves ``rtl/`` and ``tb/`` as release 1.3 froze them, so that the
+build still makes release 1.3's database. Its change to the function stands as
+``eco/rtl.patch`` and ``eco/tb.patch``, and reaches the layout as an ECO on the
+routed top (Release 1.4: fail log channel select, below).
+
 Release 1.4: fail log channel select
 ------------------------------------
 
@@ -1512,6 +1519,9 @@ equivalence proves the ECO'd layout against.
 
 The ECO brings in only what changed, and removes no cell. Where a cone
 changes, a gate is added at its input or its output, so every start cell stays.
+The new gates are written from the RTL patch in the kit's cells, the registers
+take the names that synthesis of the patched RTL gives them, and sign-off's
+equivalence check proves the ECO'd netlist equal to that synthesis.
 
 .. list-table:: Cells that the ECO adds
    :header-rows: 1
@@ -1601,7 +1611,9 @@ own logic from its input to the pointer, count and entry gate registers (about
 1.5 ns, as on the partition's ``fail_valid`` path today). That leaves 8.49 ns,
 and the select nets, their repeaters and the input gate are given 3 ns of it.
 At about 0.4 ns a buffered millimetre they need about 1.5 ns on the longest
-net. The entry gates' clock pins arrive a gate and a small tree earlier than
+net. Routed, they use 1.78, 1.26, 0.79 and 0.57 ns of it, from the register's
+output to the select gate's, and the least setup slack on their paths is
+6.03 ns, at an entry gate of ``u_queue0`` (``runs/cdr_top_eco_1.rst``). The entry gates' clock pins arrive a gate and a small tree earlier than
 the entry registers, which the 0.6 ns term does not bound, so the ECO reports
 the measured slack at every endpoint of the select nets, gates included. For
 hold, launch and capture are the same edge, and the net to ``u_queue3`` is the

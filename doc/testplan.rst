@@ -998,7 +998,7 @@ Results
 
 Sign-off ran the bench on the RTL of the ECO's build folder (``--only
 lock,design,bench``), in Verilator 5.046. All twelve runs passed, and they took
-18.6 s together. The sign-off run of the ECO'd top (top-eco-signoff-2) ran them
+18.6 s together. The sign-off run of the ECO'd top (select-signoff-2) ran them
 again on the RTL and on both netlists, four seeds each (bench 15 of 15 items,
 gatesim 24 of 24), with line and branch coverage at 99.1% and 98.0% and the
 mutants at 93.3% and 100%, the same two survivors as in release 1.3 (Mutants

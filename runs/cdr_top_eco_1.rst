@@ -14,14 +14,14 @@ this order.
    * - Run
      - What was run
      - Outcome
-   * - top-eco-synth-1
+   * - select-synth-1
      - Synthesis of the patched RTL, on the same partition views as the base
      - 11,345 cells by sign-off's count (11,306 in release 1.3)
-   * - top-eco-1
+   * - select-eco-1
      - ECO stage on the release 1.3 database
      - 49 cells added, none removed, resized or moved; 91 nets rerouted; the
        router's check and the antenna check clean; 40 s
-   * - top-eco-signoff-1
+   * - select-signoff-1
      - Sign-off of the ECO'd top with the testbench of release 1.3, before the
        testbench patch was written
      - FAIL: every layout, timing and equivalence check passed; the bench
@@ -33,7 +33,7 @@ this order.
    * - flat-timing-17
      - The same, with a clock gate's enable counted apart for any launch clock
      - PASS at the three corners
-   * - top-eco-signoff-2
+   * - select-signoff-2
      - Sign-off with ``--record`` and the patched testbench
      - SIGNOFF PASS, 31 checks; wrote the ``cdr_top_eco`` rows of
        ``runs/signoff.csv``
@@ -65,7 +65,7 @@ bound (78) were not used.
 The bench of release 1.3
 ------------------------
 
-top-eco-signoff-1 ran before the testbench patch existed, so the bench of
+select-signoff-1 ran before the testbench patch existed, so the bench of
 release 1.3 ran on the patched RTL and netlists. ``test=pattern`` failed on the
 reset value (0xF1 seen, 0x01 expected), and the runs that write ``LOG_CTRL``
 failed on the fail log, whose count stayed 0 after the bench's writes of 0x01
@@ -103,7 +103,7 @@ Before and after
 ----------------
 
 Release 1.3 is top-signoff-27 and flat-timing-14; release 1.4 is
-top-eco-signoff-2 and flat-timing-17. Power is at the throughput workload, at
+select-signoff-2 and flat-timing-17. Power is at the throughput workload, at
 the typical corner, and IR drop at the top alone.
 
 .. list-table::
@@ -204,7 +204,7 @@ corner, into ``u_queue2.write_pointer[0]``, on the ECO stage's own extraction.
 Sign-off of the ECO'd top
 -------------------------
 
-top-eco-signoff-2 (``signoff/cdr_top_eco.toml``, without the release bars)::
+select-signoff-2 (``signoff/cdr_top_eco.toml``, without the release bars)::
 
    PASS  frozen       7 of 7 items passed
            note: clock_tree: frozen.except allows 4 changes

@@ -249,3 +249,9 @@ chan-signoff-14,cdr_chan,sign-off at the release bars (PASS),0.93,0.00,0.10,,0,,
 top-signoff-28,cdr_top,sign-off at the release bars (PASS),1.10,0.00,0.11,0,0,,release_5.rst
 flat-timing-15,both,flat timing at three corners (PASS),1.10,,0.11,,,,release_5.rst
 release-5,both,make signoff (clean checkout),1.10,0.00,0.11,0,0,,release_5.rst
+select-synth-1,cdr_top,synthesis of the patched RTL of release 1.4 (11,345 cells by sign-off's count),,,,,,5309425.8,cdr_top_eco_1.rst
+select-eco-1,cdr_top,"functional ECO on the release 1.3 top (49 cells added, none removed or moved)",1.16,,0.12,0,0,,cdr_top_eco_1.rst
+select-signoff-1,cdr_top,"sign-off of the ECO'd top with the release 1.3 bench (FAIL: bench on LOG_CTRL, frozen on 4 new clock sinks)",1.10,0.00,0.11,0,0,,cdr_top_eco_1.rst
+flat-timing-16,both,"flat timing of the ECO'd top (FAIL: skew between clocks 1.041 ns slow at entry gates)",1.10,,0.11,,,,cdr_top_eco_1.rst
+flat-timing-17,both,flat timing of the ECO'd top at three corners (PASS),1.10,,0.11,,,,cdr_top_eco_1.rst
+select-signoff-2,cdr_top,sign-off of the ECO'd top (PASS; record written),1.10,0.00,0.11,0,0,492495.3,cdr_top_eco_1.rst
