@@ -42,6 +42,7 @@ step function-top signoff_verdict "$logs/signoff_top" signoff/cdr_top.toml --onl
 # The ECO's patches must apply exactly to the frozen RTL and testbench, and the
 # patched design passes the same function checks.
 step eco-patches make eco-sources
+step record-queue-eco make -j 2 record-queue-eco record-queue-eco-bad
 step function-eco signoff_verdict "$logs/signoff_eco" signoff/cdr_top_eco.toml --only lock,design,bench,coverage,mutants
 step fourstate make fourstate
 step loop-latency make loop-latency loop-latency-bad-update loop-latency-bad-pin

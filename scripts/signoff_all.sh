@@ -66,6 +66,7 @@ step signoff-eco verdict eco build/cdr_top_eco
 step scan-eco make scan-eco scan-eco-bad
 step flat-timing-eco make flat-timing-eco
 step fourstate-eco make fourstate-eco
+step record-queue-eco make -j 2 record-queue-eco record-queue-eco-bad
 step loop-latency make loop-latency loop-latency-bad
 step counter-saturation make -j 2 counter-saturation counter-saturation-bad
 step record-queue make -j 2 record-queue record-queue-bad

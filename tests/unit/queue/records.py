@@ -6,7 +6,7 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
 
-def build(rtl_dir, build_dir):
+def build(rtl_dir, build_dir, defines):
     command = ["verilator", "--cc", "--exe", "--build", "-j", "2", "-O3",
                "--x-assign", "unique", "--x-initial", "unique",
                "-Wno-LATCH", "-Wno-MULTIDRIVEN",
@@ -15,6 +15,8 @@ def build(rtl_dir, build_dir):
                os.path.join(rtl_dir, "top_fail_queue.sv"),
                os.path.join(rtl_dir, "clock_gate.sv"),
                os.path.join(ROOT, "tb", "cells", "sg13g2_slgcp_1.v")]
+    for define in defines:
+        command += ["-CFLAGS", f"-D{define}"]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return os.path.join(build_dir, "Vtop_fail_queue")
 
@@ -23,10 +25,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
     parser.add_argument("--build-dir", default=os.path.join(ROOT, "build", "unit", "queue"))
+    parser.add_argument("--define", action="append", default=[], help="C++ macro for the harness, such as QUEUE_SELECT")
     args = parser.parse_args()
 
     os.makedirs(args.build_dir, exist_ok=True)
-    binary = build(args.rtl, args.build_dir)
+    binary = build(args.rtl, args.build_dir, args.define)
     result = subprocess.run([binary, "+verilator+rand+reset+2", "+verilator+seed+1"],
                             capture_output=True, text=True)
     print(result.stdout, end="")
