@@ -782,6 +782,13 @@ finds 1,220 wrong heads. The first failing lines of the bad copy are these.
    FAIL cycle 3: record stamp 2284143478, fail_data 0x4199cefa51f2a63a82, expected stamp 2, fail_data 0x48438d0a1789dadd8e
    FAIL cycle 5: record stamp 2, fail_data 0x48438d0a1789dadd8e, expected stamp 4, fail_data 0xac54b1e187cdc1d77f
 
+Release 1.4's queue has a select input. ``make record-queue-eco`` runs the same
+harness on the patched queue with the select held at 1, and
+``make record-queue-eco-bad`` on a copy of it with the entry gates' clock
+inverted. The first passes with the same counts as above (4,256 records queued,
+12,512 heads checked) and the second fails on every head, as on release 1.3's
+queue. The select itself is checked by the testbench (Channel select, below).
+
 Scan shift simulation
 ---------------------
 

@@ -219,7 +219,9 @@ select-signoff-2 (``signoff/cdr_top_eco.toml``, without the release bars)::
 Equivalence proves the ECO'd netlist equal to the synthesis of the patched RTL.
 The mutants draw 93.3% and 100% with the same two survivors as release 1.3,
 the compare counter's saturation bit and an inverted entry gate clock, which
-the unit checks of those blocks catch on the release 1.3 RTL. No mutant fell on
+the unit checks of those blocks catch. The record queue check now also runs on
+the patched queue with its channel selected (``make record-queue-eco``), and
+its bad copy with the entry gates' clock inverted fails there. No mutant fell on
 the select logic in this draw; the select runs were shown to fail on a planted
 wrong expectation instead (test plan, Channel select).
 
