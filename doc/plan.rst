@@ -1579,11 +1579,13 @@ count, throttle and entry gates all follow without change.
 Placement and clock
 ~~~~~~~~~~~~~~~~~~~
 
-Every cell of the start database is locked while the new cells are legalised,
-so only new cells move. The AHB fence (228 x 71 um) has 3,384 um2 of fill,
-and the AHB cells of the patch need about 600 um2. The queue gates stand in
-their queue's fence beside the gate that they feed. Fill cells are taken out
-only where a new cell is placed, and the gaps are filled again afterwards.
+Every cell of the start database stays locked. Each new cell goes into the run
+of abutting fill cells nearest its target that is wide enough, inside the fence
+that it must join or, for a repeater, outside every fence, so no start cell
+moves. The AHB fence (228 x 71 um) has 3,384 um2 of fill, and the AHB cells of
+the patch need about 600 um2. The queue gates stand in their queue's fence
+beside the gate that they feed. Fill cells are taken out only under a new cell,
+and the gaps beside it are filled again afterwards.
 
 Each new register is clocked from the nearest hclk leaf net of the AHB fence
 that has fewer than eight sinks, so that the kit's fanout limit of eight holds.
@@ -1613,9 +1615,10 @@ and the select nets, their repeaters and the input gate are given 3 ns of it.
 At about 0.4 ns a buffered millimetre they need about 1.5 ns on the longest
 net. Routed, they use 1.78, 1.26, 0.79 and 0.57 ns of it, from the register's
 output to the select gate's, and the least setup slack on their paths is
-6.03 ns, at an entry gate of ``u_queue0`` (``runs/cdr_top_eco_1.rst``). The entry gates' clock pins arrive a gate and a small tree earlier than
-the entry registers, which the 0.6 ns term does not bound, so the ECO reports
-the measured slack at every endpoint of the select nets, gates included. For
+6.03 ns, at an entry gate of ``u_queue0`` (``runs/cdr_top_eco_1.rst``). The
+entry gates' clock pins arrive a gate and a small tree earlier than the entry
+registers, which the 0.6 ns term does not bound, so the ECO reports the
+measured slack at every endpoint of the select nets, gates included. For
 hold, launch and capture are the same edge, and the net to ``u_queue3`` is the
 shortest. Its 0.5 mm, the buffers and the input gate must cover the hold
 uncertainty (0.05 ns) and the skew between the AHB hclk leaf and the channel 3
