@@ -255,3 +255,9 @@ select-signoff-1,cdr_top,"sign-off of the ECO'd top with the release 1.3 bench (
 flat-timing-16,both,"flat timing of the ECO'd top (FAIL: skew between clocks 1.041 ns slow at entry gates)",1.10,,0.11,,,,cdr_top_eco_1.rst
 flat-timing-17,both,flat timing of the ECO'd top at three corners (PASS),1.10,,0.11,,,,cdr_top_eco_1.rst
 select-signoff-2,cdr_top,sign-off of the ECO'd top (PASS; record written),1.10,0.00,0.11,0,0,492495.3,cdr_top_eco_1.rst
+chan-signoff-15,cdr_chan,sign-off at the release bars (PASS),0.93,0.00,0.10,,0,,release_6.rst
+top-signoff-29,cdr_top,sign-off of release 1.3's top at the release bars (PASS),1.10,0.00,0.11,0,0,,release_6.rst
+flat-timing-18,both,flat timing of release 1.3's top at three corners (PASS),1.10,,0.11,,,,release_6.rst
+select-signoff-3,cdr_top,sign-off of the ECO'd top at the release bars (PASS),1.10,0.00,0.11,0,0,492495.3,release_6.rst
+flat-timing-19,both,flat timing of the ECO'd top at three corners (PASS),1.10,,0.11,,,,release_6.rst
+release-6,both,"make signoff (clean checkout, base and ECO'd top)",1.10,0.00,0.11,0,0,,release_6.rst

@@ -1,7 +1,7 @@
 Clock insertion delay, fast corner
 ==================================
 
-Commit d15f326.
+Commit 765848b.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at fast_1p32V_m40C, with 5% derates early and late.
@@ -15,7 +15,7 @@ Partition Clock     Early     Late
 ========= ====== ======== ========
 u_chan0   wclk      1.198    1.324
 u_chan0   lclk      1.203    1.329
-u_chan0   hclk      1.192    1.318
+u_chan0   hclk      1.193    1.318
 u_chan1   wclk      1.207    1.334
 u_chan1   lclk      1.209    1.336
 u_chan1   hclk      1.203    1.329
@@ -32,7 +32,7 @@ At the registers and SRAMs, late:
 ====== ======== ====== ======== ======== ========
 Clock  Level     Sinks      Min     Mean      Max
 ====== ======== ====== ======== ======== ========
-wclk   cdr_top      46    1.764    1.784    1.806
+wclk   cdr_top      46    1.766    1.784    1.806
 wclk   u_chan0     133    1.756    1.767    1.784
 wclk   u_chan1     133    1.767    1.777    1.795
 wclk   u_chan2     133    1.757    1.767    1.785
@@ -44,12 +44,12 @@ lclk   u_chan1    2070    1.751    1.794    1.807
 lclk   u_chan2    2070    1.749    1.792    1.805
 lclk   u_chan3    2070    1.750    1.793    1.806
 lclk   all       12797    1.697    1.785    1.827
-hclk   cdr_top     158    1.762    1.772    1.820
+hclk   cdr_top     162    1.762    1.773    1.820
 hclk   u_chan0     175    1.785    1.790    1.794
 hclk   u_chan1     175    1.799    1.804    1.808
 hclk   u_chan2     175    1.800    1.805    1.808
 hclk   u_chan3     175    1.801    1.806    1.810
-hclk   all         858    1.762    1.796    1.820
+hclk   all         862    1.762    1.796    1.820
 ====== ======== ====== ======== ======== ========
 
 At the forwarded clock ports:
@@ -68,6 +68,6 @@ that the derates cancel. The limit is 0.1 ns either way.
 ========= ====== ======== ========= ========
 Port      Clock       Pin Registers   Offset
 ========= ====== ======== ========= ========
-lclk_out  lclk      1.724     1.700   +0.024
+lclk_out  lclk      1.725     1.700   +0.025
 hclk_out  hclk      1.740     1.711   +0.029
 ========= ====== ======== ========= ========

@@ -1,7 +1,7 @@
 Clock insertion delay, typ corner
 =================================
 
-Commit d15f326.
+Commit 765848b.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at typ_1p20V_25C, with 5% derates early and late.
@@ -36,20 +36,20 @@ wclk   cdr_top      46    2.527    2.568    2.600
 wclk   u_chan0     133    2.537    2.549    2.571
 wclk   u_chan1     133    2.551    2.563    2.585
 wclk   u_chan2     133    2.531    2.543    2.565
-wclk   u_chan3     133    2.554    2.566    2.587
+wclk   u_chan3     133    2.554    2.566    2.588
 wclk   all         578    2.527    2.556    2.600
 lclk   cdr_top    4517    2.453    2.558    2.629
 lclk   u_chan0    2070    2.523    2.594    2.615
 lclk   u_chan1    2070    2.529    2.601    2.621
-lclk   u_chan2    2070    2.523    2.595    2.615
+lclk   u_chan2    2070    2.524    2.595    2.615
 lclk   u_chan3    2070    2.528    2.599    2.619
 lclk   all       12797    2.453    2.584    2.629
-hclk   cdr_top     158    2.525    2.537    2.613
+hclk   cdr_top     162    2.526    2.539    2.613
 hclk   u_chan0     175    2.581    2.586    2.589
 hclk   u_chan1     175    2.599    2.603    2.606
 hclk   u_chan2     175    2.601    2.605    2.608
 hclk   u_chan3     175    2.603    2.608    2.611
-hclk   all         858    2.525    2.589    2.613
+hclk   all         862    2.526    2.589    2.613
 ====== ======== ====== ======== ======== ========
 
 At the forwarded clock ports:
@@ -57,8 +57,8 @@ At the forwarded clock ports:
 ========= ======== ======== ========
 Port      Clock       Early     Late
 ========= ======== ======== ========
-lclk_out  lclk_out    2.372    2.622
-hclk_out  hclk_out    2.383    2.634
+lclk_out  lclk_out    2.373    2.622
+hclk_out  hclk_out    2.384    2.635
 ========= ======== ======== ========
 
 Each forwarded clock at its pin against its clock's mean arrival at the
