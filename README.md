@@ -10,7 +10,7 @@ copies of the hardened channel partition `cdr_chan`, the AHB-Lite registers,
 the pattern-feed distributor, the clock hub and leaves, and a fail log, with 14
 SRAM macros in all.
 
-![Routed top level, 4,610.64 x 1,630.32 um: four partitions along the south edge, the top's logic and the two fail log SRAMs in the north strip](doc/figures/cdr_top_routed.png)
+![Routed top level of release 1.3, 4,610.64 x 1,630.32 um: four partitions along the south edge, the top's logic and the two fail log SRAMs in the north strip; the ECO's cells are marked in the strip picture below](doc/figures/cdr_top_routed.png)
 
 ## Status
 
@@ -49,8 +49,6 @@ columns, so the strip stays at 480 um and the die keeps its area: the top's
 area was tried twice, and what limits it now is the local crowding of the
 fenced queues and feed slices, not the nets that cross the strip or the cells'
 area (262 um would hold the cells).
-
-![The north strip of the routed top, west half above east half: the record queues in orange, green, purple and blue over their partitions' pins, the feed and AHB fences in brown, the fail log macros in slate](doc/figures/cdr_top_strip_routed.png)
 
 | Release | Commit | What it brought |
 |---|---|---|
