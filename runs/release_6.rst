@@ -12,7 +12,9 @@ release run (release-5), and the ECO'd top's byte for byte equal to that of the
 run that recorded it (select-signoff-2), so sign-off's record checks compared
 this run's figures with ``runs/signoff.csv`` and passed. The picture that the run
 drew of the ECO'd strip is the one committed in ``doc/figures/``, byte for
-byte. The run took 95 minutes.
+byte. The run took 95 minutes. A first release run, of commit 13f6314, was
+stopped during its second step when the record queue check on the patched
+queue joined ``make signoff``; it decided nothing.
 
 .. code-block:: text
 
