@@ -194,9 +194,6 @@ include tools/equivalence.mk
 # The top's targets live in flow/cdr_top/top.mk.
 -include flow/cdr_top/top.mk
 
-# RELEASE 1.4 ECO
-include flow/cdr_top_eco/eco.mk
-
 # FLAT TIMING ACROSS THE HIERARCHY
 include scripts/flat_timing.mk
 include tests/unit/latency/latency.mk

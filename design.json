@@ -76,7 +76,9 @@
       "+test=dead",
       "+test=pattern",
       "+test=resets",
-      "+test=offsets"
+      "+test=offsets",
+      "+test=select",
+      "+test=select_resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -193,6 +193,7 @@ module cdr_top (
   logic [3:0]   record_valid;
   logic [415:0] record_data;
   logic [3:0]   record_take;
+  logic [3:0]   log_select;
 
   // CHANNEL 0
   cdr_chan u_chan0 (
@@ -248,6 +249,7 @@ module cdr_top (
     .clk          (chan_lclk[0]),
     .rst_n        (chan_lrst_n[0]),
     .scan_en      (scan_en),
+    .select       (log_select[0]),
     .fail_valid   (fail_valid[0]),
     .fail_data    (fail_data[71:0]),
     .fail_ready   (fail_ready[0]),
@@ -311,6 +313,7 @@ module cdr_top (
     .clk          (chan_lclk[1]),
     .rst_n        (chan_lrst_n[1]),
     .scan_en      (scan_en),
+    .select       (log_select[1]),
     .fail_valid   (fail_valid[1]),
     .fail_data    (fail_data[143:72]),
     .fail_ready   (fail_ready[1]),
@@ -374,6 +377,7 @@ module cdr_top (
     .clk          (chan_lclk[2]),
     .rst_n        (chan_lrst_n[2]),
     .scan_en      (scan_en),
+    .select       (log_select[2]),
     .fail_valid   (fail_valid[2]),
     .fail_data    (fail_data[215:144]),
     .fail_ready   (fail_ready[2]),
@@ -437,6 +441,7 @@ module cdr_top (
     .clk          (chan_lclk[3]),
     .rst_n        (chan_lrst_n[3]),
     .scan_en      (scan_en),
+    .select       (log_select[3]),
     .fail_valid   (fail_valid[3]),
     .fail_data    (fail_data[287:216]),
     .fail_ready   (fail_ready[3]),
@@ -500,6 +505,7 @@ module cdr_top (
     .reg_error       (reg_error),
     .reg_rdata       (reg_rdata),
     .log_enable      (log_enable),
+    .log_select      (log_select),
     .log_request     (log_request),
     .log_clear       (log_clear),
     .log_address     (log_address),

@@ -23,6 +23,7 @@ module top_ahb (
   input  logic [3:0]   reg_error,
   input  logic [127:0] reg_rdata,
   output logic         log_enable,
+  output logic [3:0]   log_select,
   output logic         log_request,
   output logic         log_clear,
   output logic [10:0]  log_address,
@@ -133,7 +134,7 @@ module top_ahb (
     case (access_word[2:0])
       3'd0:    global_rdata = BLOCK_ID;
       3'd1:    global_rdata = {15'd0, log_full, 4'd0, flag_fail, flag_pass, flag_lock};
-      3'd2:    global_rdata = {31'd0, log_enable};
+      3'd2:    global_rdata = {24'd0, log_select, 3'd0, log_enable};
       3'd3:    global_rdata = {22'd0, log_count};
       3'd4:    global_rdata = log_lost;
       3'd5:    global_rdata = timestamp;
@@ -152,6 +153,7 @@ module top_ahb (
       write_pending <= 1'b0;
       scratch       <= 32'd0;
       log_enable    <= 1'b1;
+      log_select    <= 4'hf;
       log_request   <= 1'b0;
       log_clear     <= 1'b0;
       reg_sel       <= 4'd0;
@@ -180,6 +182,7 @@ module top_ahb (
           bus_channel               <= access_word[9:8];
         end else if (pending_log_control) begin
           log_enable  <= hwdata[0];
+          log_select  <= hwdata[7:4];
           log_request <= hwdata[1];
           log_clear   <= 1'b1;
         end else begin
@@ -293,6 +296,7 @@ module top_ahb (
               state       <= IDLE;
               hreadyout_q <= 1'b1;
               log_enable  <= hwdata[0];
+              log_select  <= hwdata[7:4];
               log_request <= hwdata[1];
               log_clear   <= 1'b1;
             end else begin

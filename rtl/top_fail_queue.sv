@@ -3,6 +3,7 @@ module top_fail_queue (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         select,
   input  logic         fail_valid,
   input  logic [71:0]  fail_data,
   output logic         fail_ready,
@@ -20,8 +21,9 @@ module top_fail_queue (
   logic         push;
 
   // The partition stops at the throttle, so a push into a full queue only
-  // happens if it ignores fail_ready, and that record is dropped.
-  assign push = fail_valid & ~count[3];
+  // happens if it ignores fail_ready, and that record is dropped. A record of
+  // a channel that is not selected for the log is dropped here as well.
+  assign push = fail_valid & select & ~count[3];
 
   assign count_next = count + {3'd0, push} - {3'd0, record_take};
 

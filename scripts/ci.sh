@@ -38,12 +38,6 @@ signoff_verdict() {
 step function-chan signoff_verdict "$logs/signoff_chan" signoff/cdr_chan.toml --only lock,design,bench,coverage,mutants
 step function-top signoff_verdict "$logs/signoff_top" signoff/cdr_top.toml --only lock,design,bench,coverage,mutants
 
-# RELEASE 1.4 PATCHES
-# The ECO's patches must apply exactly to the frozen RTL and testbench, and the
-# patched design passes the same function checks.
-step eco-patches make eco-sources
-step record-queue-eco make -j 2 record-queue-eco record-queue-eco-bad
-step function-eco signoff_verdict "$logs/signoff_eco" signoff/cdr_top_eco.toml --only lock,design,bench,coverage,mutants
 step fourstate make fourstate
 step loop-latency make loop-latency loop-latency-bad-update loop-latency-bad-pin
 step counter-saturation make -j 2 counter-saturation counter-saturation-bad

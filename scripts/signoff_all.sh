@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Both levels from the committed files to GDS, then the ECO of release 1.4 on
-# the routed top, then every sign-off step.
+# Both levels from the committed files to GDS, then every sign-off step.
 # Each step runs even when an earlier one fails; the summary line counts them.
 set -u
 cd "$(dirname "$0")/.."
@@ -60,13 +59,6 @@ step flat-timing make flat-timing
 step flat-timing-planted make flat-timing-planted
 step fourstate make fourstate
 
-# RELEASE 1.4 ECO ON THE ROUTED TOP
-step build-eco make gds-eco picture-eco
-step signoff-eco verdict eco build/cdr_top_eco
-step scan-eco make scan-eco scan-eco-bad
-step flat-timing-eco make flat-timing-eco
-step fourstate-eco make fourstate-eco
-step record-queue-eco make -j 2 record-queue-eco record-queue-eco-bad
 step loop-latency make loop-latency loop-latency-bad
 step counter-saturation make -j 2 counter-saturation counter-saturation-bad
 step record-queue make -j 2 record-queue record-queue-bad

@@ -7,10 +7,8 @@
 
 HANDOFF ?= build/handoff
 
-# From release 1.4 the top's views come from the ECO'd top, and the
-# partition's stay those of release 1.3. The reports follow the same layouts.
-TOP_HANDOFF_BUILD ?= $(ECO_BUILD)
-HANDOFF_FLAT_BUILD ?= $(ECO_FLAT_BUILD)
+TOP_HANDOFF_BUILD ?= $(TOP_BUILD)
+HANDOFF_FLAT_BUILD ?= $(FLAT_BUILD)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
 CHAN_HANDOFF := $(HANDOFF)/cdr_chan

@@ -30,11 +30,9 @@ int main(int argc, char** argv) {
     dut->clk = 0;
     dut->rst_n = 0;
     dut->scan_en = 0;
-#ifdef QUEUE_SELECT
-    // Release 1.4's queue drops the records of a deselected channel at its
-    // input. This check keeps the channel selected throughout.
+    // The queue drops the records of a deselected channel at its input. This
+    // check keeps the channel selected throughout.
     dut->select = 1;
-#endif
     dut->fail_valid = 0;
     dut->timestamp = 0;
     dut->record_take = 0;

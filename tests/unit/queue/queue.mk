@@ -1,4 +1,4 @@
-.PHONY: record-queue record-queue-bad record-queue-eco record-queue-eco-bad
+.PHONY: record-queue record-queue-bad
 
 QUEUE_BUILD ?= build/queue
 QUEUE_SCRIPT := tests/unit/queue/records.py
@@ -38,25 +38,3 @@ record-queue-bad:
 	    && grep -q '^FAIL cycle [0-9]*: record stamp' $$log \
 	    && ! grep -q '^FAIL cycle [0-9]*: record_valid' $$log; \
 	then echo "inverted entry gate clock failed the check as it must"; else echo "inverted entry gate clock was not caught"; exit 1; fi
-
-# RELEASE 1.4
-# The same check and bad copy on the patched queue, with the channel selected.
-record-queue-eco: $(ECO_BUILD)/sources.done
-	@rm -rf $(QUEUE_BUILD)/eco
-	@mkdir -p $(QUEUE_BUILD)/eco
-	$(call queue_run,$(ECO_BUILD)/rtl,$(QUEUE_BUILD)/eco,QUEUE_SELECT)
-	@log=$(QUEUE_BUILD)/eco/run.log; \
-	if grep -qx 'exit 0' $$log && grep -qx 'QUEUE PASS' $$log && ! grep -q '^FAIL' $$log; \
-	then echo "patched record queue keeps its records as specified"; else echo "patched record queue check failed, see $$log"; exit 1; fi
-
-record-queue-eco-bad: $(ECO_BUILD)/sources.done
-	@rm -rf $(QUEUE_BUILD)/eco_gate_clock
-	@mkdir -p $(QUEUE_BUILD)/eco_gate_clock
-	cp -r $(ECO_BUILD)/rtl $(QUEUE_BUILD)/eco_gate_clock/rtl
-	patch --batch --forward -p1 -d $(QUEUE_BUILD)/eco_gate_clock/rtl < $(QUEUE_BAD_PATCH)
-	$(call queue_run,$(QUEUE_BUILD)/eco_gate_clock/rtl,$(QUEUE_BUILD)/eco_gate_clock,QUEUE_SELECT)
-	@log=$(QUEUE_BUILD)/eco_gate_clock/run.log; \
-	if grep -qx 'exit 1' $$log && grep -q '^QUEUE FAIL' $$log \
-	    && grep -q '^FAIL cycle [0-9]*: record stamp' $$log \
-	    && ! grep -q '^FAIL cycle [0-9]*: record_valid' $$log; \
-	then echo "inverted entry gate clock failed the check on the patched queue as it must"; else echo "inverted entry gate clock was not caught on the patched queue"; exit 1; fi

@@ -25,7 +25,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
     parser.add_argument("--build-dir", default=os.path.join(ROOT, "build", "unit", "queue"))
-    parser.add_argument("--define", action="append", default=[], help="C++ macro for the harness, such as QUEUE_SELECT")
+    parser.add_argument("--define", action="append", default=[], help="C++ macro for the harness")
     args = parser.parse_args()
 
     os.makedirs(args.build_dir, exist_ok=True)
