@@ -397,8 +397,8 @@ as it stands in every lclk cycle from a few cycles after the write.
   from 0 to 1 it starts the channel again.
 - Writing 1 to ``LOG_CTRL`` bit 1 takes the fail log's port for one cycle, as a read
   does. Records due in that cycle wait in their queues and count from zero.
-- ``LOG_CTRL`` bits 7:4 (release 1.4) govern records from the exact lclk cycle
-  given under Channel select.
+- ``LOG_CTRL`` bits 7:4 govern records from the exact lclk cycle given under
+  Channel select.
 
 Resets
 ------
@@ -434,8 +434,8 @@ registers. A domain reset never stops or shifts a clock.
        error response. Channels with ``ENABLE`` set start again when it ends.
    * - ``hresetn``
      - Clears the AHB slave, every control register (so every channel is disabled)
-       and the register bus, and from release 1.4 sets the channel select bits of
-       ``LOG_CTRL`` (Channel select). ``hreadyout`` is low during it. A register or memory
+       and the register bus, and sets the channel select bits of ``LOG_CTRL``
+       (Channel select). ``hreadyout`` is low during it. A register or memory
        read outstanding when it starts is cancelled, and its answer is never
        delivered to a later access.
 
@@ -537,7 +537,7 @@ Global registers
      - 0xF1
      - Bit 0 enables the fail log. Writing 1 to bit 1 clears ``LOG_COUNT`` and
        ``LOG_LOST``. Bits 7:4 select the channels whose records are logged, bit
-       4 + n for channel n (release 1.4 and later, see Channel select)
+       4 + n for channel n (see Channel select)
    * - 0x0C
      - ``LOG_COUNT``
      - ro
@@ -605,28 +605,25 @@ above ``LOG_COUNT`` returns zero. Unused bits read as zero.
 Channel select
 ~~~~~~~~~~~~~~
 
-From release 1.4, ``LOG_CTRL`` bits 7:4 choose which channels' records are logged,
-so that one channel with many fails cannot fill the log and hide the others.
-The bit of channel n is bit 4 + n. All four are set by ``hresetn``, so the
-register resets to 0xF1 and every channel is logged as before. Release 1.4 is
-an ECO on the routed top of release 1.3, and the frozen RTL of release 1.3, from
-which its base layout is built, does not have these bits. There ``LOG_CTRL``
-resets to 0x01, bits 7:4 read as zero and writes to them are ignored.
+``LOG_CTRL`` bits 7:4 choose which channels' records are logged, so that one
+channel with many fails cannot fill the log and hide the others. The bit of
+channel n is bit 4 + n. All four are set by ``hresetn``, so the register resets
+to 0xF1 and every channel is logged.
 
 - A record of a channel whose bit is 0 is dropped at the input of its record
   queue. It never enters the queue, is never written to the log, and is counted
   in neither ``LOG_COUNT`` nor ``LOG_LOST``.
 - Records that are in the queue when the bit is cleared are still written.
-- The queue's ``fail_ready`` follows its occupancy as before. A queue that holds
-  records when its channel is deselected still throttles the partition until it
-  has four free entries again, and the partition drops what it presents
-  meanwhile and counts it in ``LOST_RECORDS``. From then on the queue of a
-  deselected channel stays empty and never throttles its partition.
-- Bits 0 and 1 act as before. A write sets bits 7:4 together with bit 0. A read
-  returns bits 7:4 and bit 0, and the other bits read as zero.
-- Software of release 1.3 wrote 0x01 or 0x03, which now deselects every channel.
-  Every write must carry the select bits, for example 0xF3 to clear the log with
-  every channel logged.
+- The queue's ``fail_ready`` follows its occupancy, whatever the bit. A queue
+  that holds records when its channel is deselected still throttles the
+  partition until it has four free entries again, and the partition drops what
+  it presents meanwhile and counts it in ``LOST_RECORDS``. From then on the
+  queue of a deselected channel stays empty and never throttles its partition.
+- Bits 0 and 1 keep the functions given in the register table. A write sets
+  bits 7:4 together with bit 0. A read returns bits 7:4 and bit 0, and the
+  other bits read as zero.
+- Every write must therefore carry the select bits. A write of 0x01 or 0x03
+  deselects every channel, and 0xF3 clears the log with every channel logged.
 
 The partition presents a record in an lclk cycle when ``fail_valid`` is high in
 that cycle. The queue takes it at the edge that ends the cycle, and stamps it
@@ -669,7 +666,7 @@ Resets act on the bits as follows.
   every channel in its partition somewhat later, so the records that a failing
   channel presents from H2 until it stops are logged whatever its bit was. The
   bits stay 1 after the reset until ``LOG_CTRL`` is written.
-- ``lrst_n`` does not change the bits. It clears the queues, as before, and a
+- ``lrst_n`` does not change the bits. It clears the queues, and a
   record presented in the first lclk cycle after it ends is governed by the bits
   as they stand.
 - ``div_rst_n`` puts the hclk domain in reset after its release, so the bits are
@@ -783,3 +780,27 @@ unmapped and answer with an error, as does a write to a read-only register.
      - ro
      - 0
      - Bits 15:0 cycles with 15 bits, bits 31:16 cycles with 17 bits
+
+Release history
+---------------
+
+This note describes release 1.5. The channel select bits of ``LOG_CTRL`` have
+changed between releases as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``LOG_CTRL`` channel select
+   * - 1.3 and earlier
+     - No select bits. ``LOG_CTRL`` resets to 0x01, bits 7:4 read as zero and
+       writes to them are ignored
+   * - 1.4
+     - Bits 7:4 added as an ECO on the routed top of release 1.3. The RTL of
+       release 1.3, from which the base layout is built, does not have them
+   * - 1.5
+     - Bits 7:4 are part of the RTL, with the behaviour of release 1.4
+
+Software written for release 1.3 writes 0x01 or 0x03 to ``LOG_CTRL``. From
+release 1.4 that deselects every channel and leaves the fail log empty, so
+such software must be changed to carry bits 7:4.

@@ -1491,39 +1491,53 @@ entries). Its reasons are review finding R23 and the strip record of release
 1.2, where the queues' area set the second box over a fail log macro whose
 wires held the strip at 480 um.
 
-Release 1.4 leaves ``rtl/`` and ``tb/`` as release 1.3 froze them, so that the
-build still makes release 1.3's database. Its change to the function stands as
-``eco/rtl.patch`` and ``eco/tb.patch``, and reaches the layout as an ECO on the
-routed top (Release 1.4: fail log channel select, below).
+Release 1.4 left ``rtl/`` and ``tb/`` as release 1.3 froze them, so that its
+build still made release 1.3's database, and brought its change to the function
+into the layout as an ECO on the routed top (Release 1.4: fail log channel
+select, below). Release 1.4 is still built from its own commit (765848b).
+
+Release 1.5 folds that change into ``rtl/`` and ``tb/``. The reason is release
+1.4's specification change, the channel select bits of ``LOG_CTRL`` (Channel
+select in the Hamamelis-CDR interface), with its review findings R43 to R49 in
+the Hamamelis-CDR design review. The RTL is now the one that release 1.4
+synthesized as the reference for its ECO, and the testbench is release 1.4's
+patched bench with the select runs, which is now the locked testbench in place
+of release 1.3's.
 
 Release 1.4: fail log channel select
 ------------------------------------
 
-Release 1.4 adds one select bit a channel to ``LOG_CTRL`` (bits 7:4), so that
+Release 1.4 added one select bit a channel to ``LOG_CTRL`` (bits 7:4), so that
 the tester's software can keep a channel with many fails out of the fail log.
 The behaviour at the registers is in the Channel select section of the
-Hamamelis-CDR interface. Release 1.3's layout has gone to the chip, so the
-change is made as a functional ECO on its routed top. Its RTL and scripts stay
-frozen, and ``make`` still rebuilds its database bit for bit. The RTL and
-testbench changes stand as patches in ``eco/``, which the build applies to
-copies, and the partition is not touched.
+Hamamelis-CDR interface. Release 1.3's layout had gone to the chip, so the
+change was made as a functional ECO on its routed top. Release 1.3's RTL and
+scripts stayed frozen, and ``make`` still rebuilt its database bit for bit. The
+RTL and testbench changes stood as patches that the build applied to copies,
+and the partition was not touched.
+
+From release 1.5 the select logic is part of the RTL (RTL freeze, above), and
+synthesis builds it with the rest of the top. Release 1.4's functional ECO
+stage and its sign-off configuration are not part of release 1.5's build. The
+sections below record how release 1.4 made the change, and their figures are
+those of release 1.4's layout.
 
 Logic change
 ~~~~~~~~~~~~
 
-The patched RTL holds the four bits in the AHB slave as ``log_select[3:0]``,
-next to ``log_enable`` and loaded on the same two write paths, and returns them
-in the ``LOG_CTRL`` read. Each record queue takes its bit as ``select`` and
-ANDs it into the push. Synthesis of the patched RTL is the reference that
-equivalence proves the ECO'd layout against.
+The RTL holds the four bits in the AHB slave as ``log_select[3:0]``, next to
+``log_enable`` and loaded on the same two write paths, and returns them in the
+``LOG_CTRL`` read. Each record queue takes its bit as ``select`` and ANDs it
+into the push. In release 1.4 this logic stood in the patched RTL, whose
+synthesis was the reference that equivalence proved the ECO'd layout against.
 
-The ECO brings in only what changed, and removes no cell. Where a cone
-changes, a gate is added at its input or its output, so every start cell stays.
-The new gates are written from the RTL patch in the kit's cells, the registers
-take the names that synthesis of the patched RTL gives them, and sign-off's
-equivalence check proves the ECO'd netlist equal to that synthesis.
+The ECO brought in only what changed, and removed no cell. Where a cone
+changed, a gate was added at its input or its output, so every start cell
+stayed. The new gates were written from the RTL patch in the kit's cells, the
+registers took the names that synthesis of the patched RTL gave them, and
+sign-off's equivalence check proved the ECO'd netlist equal to that synthesis.
 
-.. list-table:: Cells that the ECO adds
+.. list-table:: Cells that the ECO of release 1.4 added
    :header-rows: 1
 
    * - Purpose
@@ -1568,80 +1582,82 @@ equivalence check proves the ECO'd netlist equal to that synthesis.
      - ``sg13g2_antennanp``
      - 11 at most
 
-That is 49 cells, and 78 at most with every allowance. Fill is not counted: it
-is taken out only under new cells and put back in the gaps beside them, and
-sign-off's frozen figures leave fill out. The old ``hrdata[7:4]`` cones read 0
-in a ``GLOBAL_READ`` of word 2, so OR-ing the new term into their D pins is
-exact. The select gate in front of the queue's first gate turns the partition's
-record into a record of a selected channel alone, so the queue's pointers,
-count, throttle and entry gates all follow without change.
+That was 49 cells, and 78 at most with every allowance. Fill was not counted:
+it was taken out only under new cells and put back in the gaps beside them, and
+sign-off's frozen figures left fill out. The old ``hrdata[7:4]`` cones read 0
+in a ``GLOBAL_READ`` of word 2, so OR-ing the new term into their D pins was
+exact. The select gate in front of the queue's first gate turned the
+partition's record into a record of a selected channel alone, so the queue's
+pointers, count, throttle and entry gates all followed without change.
 
 Placement and clock
 ~~~~~~~~~~~~~~~~~~~
 
-Every cell of the start database stays locked. Each new cell goes into the run
-of abutting fill cells nearest its target that is wide enough, inside the fence
-that it must join or, for a repeater, outside every fence, so no start cell
-moves. The AHB fence (228 x 71 um) has 3,384 um2 of fill, and the AHB cells of
-the patch need about 600 um2. The queue gates stand in their queue's fence
-beside the gate that they feed. Fill cells are taken out only under a new cell,
-and the gaps beside it are filled again afterwards.
+Every cell of the start database stayed locked. Each new cell went into the
+run of abutting fill cells nearest its target that was wide enough, inside the
+fence that it had to join or, for a repeater, outside every fence, so no start
+cell moved. The AHB fence (228 x 71 um) had 3,384 um2 of fill, and the AHB
+cells of the patch needed about 600 um2. The queue gates stood in their queue's
+fence beside the gate that they feed. Fill cells were taken out only under a
+new cell, and the gaps beside it were filled again afterwards.
 
-Each new register is clocked from the nearest hclk leaf net of the AHB fence
-that has fewer than eight sinks, so that the kit's fanout limit of eight holds.
-Leaf nets 5, 8 and 13 of the AHB leaf have five or six sinks at release 1.3.
-No other part of the tree changes. The registers join the top's scan chain 19
-right after ``u_ahb.log_enable``, in the chain's hclk part, which takes that
-chain from 1,178 to 1,182 cells and leaves its lockup latches as they are.
+Each new register was clocked from the nearest hclk leaf net of the AHB fence
+that had fewer than eight sinks, so that the kit's fanout limit of eight held.
+Leaf nets 5, 8 and 13 of the AHB leaf had five or six sinks at release 1.3.
+No other part of the tree changed. The registers joined the top's scan chain 19
+right after ``u_ahb.log_enable``, in the chain's hclk part, which took that
+chain from 1,178 to 1,182 cells and left its lockup latches as they were.
 
 Select nets
 ~~~~~~~~~~~
 
-The select bits leave the AHB fence at the strip's east end and run to the
-input gates of the queues at x = 981, 2266, 3357 and 4425 um (y = 1285 to
-1398 um). By the Manhattan distance from the select registers at the fence's
-north side, the nets are about 3.4, 2.1, 1.0 and 0.5 mm long. Each is a new
-net, driven by a ``sg13g2_buf_4`` beside its register and repeated by
-``sg13g2_buf_4`` cells every 800 um of route in the free rows of the strip,
-outside the fences: 4, 2, 1 and 0 repeaters.
+In release 1.4's layout the select bits left the AHB fence at the strip's east
+end and ran to the input gates of the queues at x = 981, 2266, 3357 and
+4425 um (y = 1285 to 1398 um). By the Manhattan distance from the select
+registers at the fence's north side, the nets were about 3.4, 2.1, 1.0 and
+0.5 mm long. Each was a new net, driven by a ``sg13g2_buf_4`` beside its
+register and repeated by ``sg13g2_buf_4`` cells every 800 um of route in the
+free rows of the strip, outside the fences: 4, 2, 1 and 0 repeaters.
 
 A select register is launched by hclk and the queue's registers capture at the
-next lclk edge, one lclk period later (11.43 ns). From that we take the setup
+next lclk edge, one lclk period later (11.43 ns). From that we took the setup
 uncertainty (0.34 ns), the skew limit between clocks (0.6 ns), the select
 register's clock to output (about 0.5 ns at the slow corner) and the queue's
 own logic from its input to the pointer, count and entry gate registers (about
-1.5 ns, as on the partition's ``fail_valid`` path today). That leaves 8.49 ns,
-and the select nets, their repeaters and the input gate are given 3 ns of it.
-At about 0.4 ns a buffered millimetre they need about 1.5 ns on the longest
-net. Routed, they use 1.78, 1.26, 0.79 and 0.57 ns of it, from the register's
-output to the select gate's, and the least setup slack on their paths is
-6.03 ns, at an entry gate of ``u_queue0`` (``runs/cdr_top_eco_1.rst``). The
-entry gates' clock pins arrive a gate and a small tree earlier than the entry
-registers, which the 0.6 ns term does not bound, so the ECO reports the
-measured slack at every endpoint of the select nets, gates included. For
-hold, launch and capture are the same edge, and the net to ``u_queue3`` is the
-shortest. Its 0.5 mm, the buffers and the input gate must cover the hold
-uncertainty (0.05 ns) and the skew between the AHB hclk leaf and the channel 3
-lclk leaf. The ECO reads hold on every path through the new cells at the fast
-corner, the new scan hops included, and adds delay cells on those paths only.
+1.5 ns, as on the partition's ``fail_valid`` path at release 1.3). That left
+8.49 ns, and the select nets, their repeaters and the input gate were given
+3 ns of it. At about 0.4 ns a buffered millimetre they needed about 1.5 ns on
+the longest net. Routed in release 1.4, they used 1.78, 1.26, 0.79 and 0.57 ns
+of it, from the register's output to the select gate's, and the least setup
+slack on their paths was 6.03 ns, at an entry gate of ``u_queue0`` (the run
+record of the release 1.4 ECO). The entry gates' clock pins arrive a gate and
+a small tree earlier than the entry registers, which the 0.6 ns term does not
+bound, so the ECO reported the measured slack at every endpoint of the select
+nets, gates included. For hold, launch and capture are the same edge, and the
+net to ``u_queue3`` was the shortest. Its 0.5 mm, the buffers and the input
+gate had to cover the hold uncertainty (0.05 ns) and the skew between the AHB
+hclk leaf and the channel 3 lclk leaf. The ECO read hold on every path through
+the new cells at the fast corner, the new scan hops included, and added delay
+cells on those paths only.
 
 Frozen layout and bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO's sign-off configuration starts from release 1.3's final database, as
-the frozen build makes it, and keeps ports, pin shapes, pin order, outline,
-placement and the clock tree. Its exceptions are the four new registers, which
-are new sinks of the clock tree. Its goals bound the change by the table above:
-at most 78 cells added, no cell removed and no start cell moved.
+The ECO's sign-off configuration started from release 1.3's final database, as
+the frozen build makes it, and kept ports, pin shapes, pin order, outline,
+placement and the clock tree. Its exceptions were the four new registers, which
+were new sinks of the clock tree. Its goals bounded the change by the table
+above: at most 78 cells added, no cell removed and no start cell moved.
 
 Sign-off of the change
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The patched RTL is signed off by the same function checks as the base top:
+The patched RTL was signed off by the same function checks as the base top:
 the patched testbench on the RTL and the netlists, coverage and mutants, with
-the locked testbench left as it is. The ECO'd top is then signed off at the
-release bars in ``func``, ``shift`` and ``capture``, with the flat timing across
-the hierarchy (insertion delay, skews and the forwarded clocks, whose
-``lclk_out`` margin of 0.018 ns at release 1.3 must not be spent), static IR
-drop, the scan shift simulation with the longer chain and the four-state reset
-simulation of the patched RTL.
+release 1.3's locked testbench left as it was. The ECO'd top was then signed
+off at the release bars in ``func``, ``shift`` and ``capture``, with the flat
+timing across the hierarchy (insertion delay, skews and the forwarded clocks,
+whose ``lclk_out`` margin of 0.018 ns at release 1.3 was not to be spent),
+static IR drop, the scan shift simulation with the longer chain and the
+four-state reset simulation of the patched RTL. Both passed, and the release run
+release-6 signed the ECO'd top off at the release bars.

@@ -128,7 +128,7 @@ records starts at the channel that the calibration's group started with.
 Runs
 ----
 
-The runs take about 14 s of simulation in all (Verilator, one thread).
+The twelve runs take about 19 s of simulation in all (Verilator, one thread).
 
 .. list-table::
    :header-rows: 1
@@ -274,6 +274,10 @@ The runs take about 14 s of simulation in all (Verilator, one thread).
        offset of the first block. Each start passes with zero fails, and the
        search model gives ``ALIGN_OFFSET`` and ``COMPARED_BITS``.
      - Alignment search, every candidate
+   * - ``test=select``, ``test=select_resets``
+     - The channel select bits of ``LOG_CTRL``, in traffic and under each
+       reset (Channel select, below)
+     - Channel select, R43 to R45, R48, R49
 
 Results on the RTL as it stands
 -------------------------------
@@ -319,16 +323,17 @@ the bench, with the same SRAM and clock gate models, outside sign-off.
      - 2.14 s
 
 The ten runs take 14.2 s together. Calibration found bit 0 136 device bits after
-the device position at the feed release in every run.
+the device position at the feed release in every run. The two channel select
+runs are reported under Channel select.
 
 Mutants
 -------
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in control
-logic, and runs all ten runs on each. A mutant is caught when a run fails or
-hangs. The partition's configuration mutates ``u_chan0`` alone, because the
-partition is tested as ``dut.u_chan0``, and the top's configuration mutates any
-instance.
+logic, and runs every run of the bench on each. A mutant is caught when a run
+fails or hangs. The partition's configuration mutates ``u_chan0`` alone,
+because the partition is tested as ``dut.u_chan0``, and the top's configuration
+mutates any instance.
 
 The release 1.0 run left six survivors in the partition and four at the top. We
 applied each by hand to a copy of the RTL, in the same instance, and ran the
@@ -745,7 +750,9 @@ The bench drives the record queues only from the partitions and the timestamp,
 which change just after the rising edge. tests/unit/queue/records.py builds
 ``top_fail_queue`` alone in Verilator, with the clock gate's cell model, and a
 harness that changes every input just after the falling edge and holds it
-through the rising edge that samples it. In seven phases of 2,000 cycles it
+through the rising edge that samples it. It holds the queue's ``select`` input
+at 1, so the channel stays selected, and the select itself is checked by the
+testbench (Channel select, below). In seven phases of 2,000 cycles it
 pushes records of random data stamped with the cycle number and takes them at
 random rates. Five phases push only while a registered copy of ``fail_ready``
 is high, as a partition does, and two ignore it, so the queue fills and drops.
@@ -773,21 +780,21 @@ and ``make signoff`` run both targets in one step with two make jobs.
    * - ``make record-queue-bad``
      - fails as it must, all 12,512 heads wrong
 
-The two ran together (``make -j 2``, Verilator 5.046) in 20 s of wall time, most
-of it in building the models. With entry 6 alone inverted, as drawn, the harness
-finds 1,220 wrong heads. The first failing lines of the bad copy are these.
+The figures are those of release 1.5's queue, with its ``select`` input, and
+they equal those of release 1.3's queue, which had none. The first failing
+lines of the bad copy are these. The stamp in the first line is the power-on
+content of an entry, which differs from build to build.
 
 .. code-block:: text
 
-   FAIL cycle 3: record stamp 2284143478, fail_data 0x4199cefa51f2a63a82, expected stamp 2, fail_data 0x48438d0a1789dadd8e
+   FAIL cycle 3: record stamp 2725111638, fail_data 0xd9c7742d511c54a6ab, expected stamp 2, fail_data 0x48438d0a1789dadd8e
    FAIL cycle 5: record stamp 2, fail_data 0x48438d0a1789dadd8e, expected stamp 4, fail_data 0xac54b1e187cdc1d77f
 
-Release 1.4's queue has a select input. ``make record-queue-eco`` runs the same
-harness on the patched queue with the select held at 1, and
-``make record-queue-eco-bad`` on a copy of it with the entry gates' clock
-inverted. The first passes with the same counts as above (4,256 records queued,
-12,512 heads checked) and the second fails on every head, as on release 1.3's
-queue. The select itself is checked by the testbench (Channel select, below).
+On release 1.3's queue the two targets ran together (``make -j 2``, Verilator
+5.046) in 20 s of wall time, most of it in building the models, and with entry
+6 alone inverted, as drawn, the harness found 1,220 wrong heads. Release 1.4
+kept release 1.3's queue in the RTL and ran the same harness and bad copy on
+its patched queue as targets of their own, with the same results.
 
 Scan shift simulation
 ---------------------
@@ -880,9 +887,9 @@ What is not covered
   ``COMPARED_BITS`` and ``FAIL_BITS`` to saturation.
 - The wait states of an access near a reset, and of a fail log access behind a
   held ``LOG_CTRL`` write, are not checked, because the interface does not time
-  them. The ten runs do not reach every case of the rules behind a channel
+  them. The bench runs do not reach every case of the rules behind a channel
   write or a ``LOG_CTRL`` write. Each case was seen to hold on the RTL in a
-  directed run of the bench that is not one of the ten.
+  directed run of the bench that is not one of them.
 - The search model covers starts at 0 ppm only. Runs with SSC, jitter, feed gaps
   or invalid words are judged by their results and status bits.
 - A drop larger than the bits that the elastic buffer holds is reached at the
@@ -898,26 +905,29 @@ What is not covered
   ``LOOP_CFG``, on the RTL only, not on a netlist.
 
 
-Channel select (release 1.4)
-----------------------------
+Channel select
+--------------
 
-Release 1.4 adds the select bits 7:4 of ``LOG_CTRL``, one a channel, which
-reset to 1 with ``hresetn``. The testbench of release 1.3 stays as it is, and
-the patched bench is built from it by ``eco/tb.patch`` in the ECO's build folder. It
-still drives the ports alone. Sign-off runs the twelve runs of ``eco/design.json``
-on the patched RTL, on the synthesized netlist of the patched RTL and on the
-ECO'd netlist.
+The select bits 7:4 of ``LOG_CTRL``, one a channel, reset to 1 with
+``hresetn``. Two runs of the bench, ``test=select`` and ``test=select_resets``,
+check them through the ports alone, and sign-off runs them with the others on
+the RTL and on the netlists.
 
-Changes to the existing runs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.4 added the bits as an ECO and left release 1.3's testbench as it
+was. The select runs, and the changes to the other runs below, stood in a
+patched copy of the bench, which ran on the patched RTL. From release 1.5 that
+bench is the testbench, and the RTL is the one that it ran on.
 
-Release 1.3 software wrote 0x01, 0x02 and 0x03, which now deselect every
-channel (R45). Every ``LOG_CTRL`` write of the bench now carries bits 7:4 set
-(0xF1, 0xF2, 0xF3), so each run keeps its intent. ``test=pattern`` expects the
-reset value 0xF1 and reads it back after its writes. ``test=workload`` reads
-``LOG_CTRL`` as 0xF1 after the calibration, so the throughput of 16 bits a
-cycle is measured with every channel logged. Nothing else in the ten runs has
-changed.
+Select bits in the other runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of 0x01, 0x02 or 0x03 deselects every channel (R45), so every
+``LOG_CTRL`` write of the bench carries bits 7:4 set (0xF1, 0xF2, 0xF3), and
+each run keeps its intent. ``test=pattern`` expects the reset value 0xF1 and
+reads it back after its writes. ``test=workload`` reads ``LOG_CTRL`` as 0xF1
+after the calibration, so the throughput of 16 bits a cycle is measured with
+every channel logged. Release 1.4 changed nothing else in the ten runs of
+release 1.3.
 
 Stamps and the governed cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1003,14 +1013,16 @@ The two runs start all four channels on the repeated idle word with
 Results
 ~~~~~~~
 
-Sign-off ran the bench on the RTL of the ECO's build folder (``--only
-lock,design,bench``), in Verilator 5.046. All twelve runs passed, and they took
-18.6 s together. The sign-off run of the ECO'd top (select-signoff-2) ran them
-again on the RTL and on both netlists, four seeds each (bench 15 of 15 items,
-gatesim 24 of 24), with line and branch coverage at 99.1% and 98.0% and the
-mutants at 93.3% and 100%, the same two survivors as in release 1.3 (Mutants
-above). No mutant of that draw fell on the select logic, so the planted failure
-below stands in for one.
+The results below are those of release 1.4, on its patched RTL and bench,
+which release 1.5's RTL and testbench equal. Sign-off ran the bench on that RTL
+(``--only lock,design,bench``), in Verilator 5.046. All twelve runs passed, and
+they took 18.6 s together. The sign-off run of release 1.4's ECO'd top
+(select-signoff-2) ran them again on the RTL, on its synthesized netlist and on
+the ECO'd netlist, four seeds each (bench 15 of 15 items, gatesim 24 of 24),
+with line and branch coverage at 99.1% and 98.0% and the mutants at 93.3% and
+100%, the same two survivors as in release 1.3 (Mutants above). No mutant of
+that draw fell on the select logic, so the planted failure below stands in for
+one.
 
 .. list-table::
    :header-rows: 1
@@ -1046,9 +1058,9 @@ These figures come from the runs.
 - After ``hresetn``, channel 1 logged 5 records from H2 on.
 - The first ``TIMESTAMP`` read after ``lrst_n`` returned 1.
 
-A wrong expectation was planted in a scratch copy of the patched bench, outside
-the patch. The zero-wait window was moved one cycle late and the held window
-was taken from E, as if the held write acted without its wait state.
+In release 1.4 a wrong expectation was planted in a scratch copy of the patched
+bench. The zero-wait window was moved one cycle late and the held window was
+taken from E, as if the held write acted without its wait state.
 ``test=select`` then failed with six errors, on exactly the stamps at the
 window boundaries and nowhere else.
 
@@ -1088,4 +1100,4 @@ What is not covered
 - Held writes are run with one and with four wait states, not with two or
   three. A full log with a deselected channel is not run. The disabled log
   stands in for it in ``LOG_LOST``.
-- No mutant of sign-off's draw falls on the select logic.
+- No mutant of release 1.4's sign-off draw fell on the select logic.
