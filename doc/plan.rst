@@ -1338,6 +1338,295 @@ the slow corner's 1.08 V, so each share is 16.2 mV there. The currents and drops
 sign-off grid check and are left for those runs.
 
 
+Spare cells
+-----------
+
+A block that has gone to a chip can only be changed in metal. Both levels
+therefore carry spare cells from release 1.5 on, in groups spread over the
+logic, so that a later change can be made by rewiring cells that are already
+placed. A spare takes part in nothing until a change connects it.
+
+Likely changes
+~~~~~~~~~~~~~~
+
+We size the spares for the changes that this block is likely to get, judged
+from release 1.4, which needed 49 new cells for a four-bit register field.
+
+- Register bits and their read path in the AHB fence: a few scan flops, their
+  load and read decode, and AND-OR terms at ``hrdata``.
+- A gate at the input of a record queue or a feed slice, which qualifies a
+  valid or a ready.
+- A term of a compare or counter in the partition: a flop and a few gates in
+  the compare, the fail counters or the aligner.
+- A long net across the strip, from the AHB fence to the far queues, which
+  needs repeaters every 800 um of route.
+
+Reach
+~~~~~
+
+A metal-only change adds a wire from the function's logic to a spare and one
+back. We cost both at the slow corner with the flow's signal wire
+(0.173 fF/um, times 1.12 for maximum RC, so 0.194 fF/um). The wire into the
+spare is driven by a function gate, taken as ``sg13g2_nand2_1`` (7.2 ps/fF over
+0 to 80 fF), and the wire out by the spare, taken as its weakest gate
+``sg13g2_nor2_1`` (9.4 ps/fF). The two add 16.6 ps/fF, or 3.2 ps for each um
+that the spare stands from the logic it serves.
+
+We allow a change 10% of the period of the fastest clock at its level. The
+partition's fastest logic runs on ``wclk`` (5.71 ns) and the top's on ``lclk``
+(11.43 ns), since the AHB slave in its fence runs on ``hclk`` and the top has
+no ``wclk`` logic beyond the clock hub.
+
+.. list-table:: Reach of a metal-only change
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Budget (ns)
+     - Reach (um)
+     - Cost at the reach (ns)
+   * - ``cdr_chan``
+     - ``wclk``
+     - 0.571
+     - 175
+     - 0.56
+   * - ``cdr_top``
+     - ``lclk``
+     - 1.143
+     - 350
+     - 1.12
+
+The reach is the greatest Manhattan distance allowed from any function cell to
+the nearest group that holds a spare of each kind (flop, gate and repeater).
+The partition's setup slack at release 1.4 was 0.93 ns and the top's 1.10 ns,
+so a change at the reach still meets timing on most paths. A change on a path
+with less slack than the cost takes a nearer group, or a ``sg13g2_buf_4``
+spare to drive its longer wire.
+
+Groups
+~~~~~~
+
+Each group holds flops, gates, repeaters and the tie cells for all their
+inputs. A metal-only change cannot add a tie cell, so every input of a spare is
+tied to a tie cell of its own group, and the change cuts an input from the tie
+net and joins it to the new net. Each tie cell drives at most eight inputs, the
+kit's fanout limit. The flops' data, scan data, scan enable and clock pins are
+tied low, and their reset pin high, as a function flop's is. Every other input
+is tied low. Outputs are left open.
+
+.. list-table:: Group contents
+   :header-rows: 1
+
+   * - Group
+     - Where
+     - Flops
+     - Gates
+     - Repeaters
+     - Ties
+     - Cells
+     - Area (um2)
+   * - Partition
+     - the partition's core
+     - 1 ``sdfrbpq_1``
+     - ``nand2_1``, ``nor2_1``, ``xor2_1``, ``a21oi_1``, ``inv_1``
+     - 1 ``buf_4``
+     - 2 ``tielo``, 1 ``tiehi``
+     - 10
+     - 143.4
+   * - Register
+     - the AHB fence
+     - 2 ``sdfrbpq_1``
+     - 3 ``and4_1``, 2 ``nor4_1``, 2 ``nor2_1``, 3 ``or2_1``, 2 ``mux2_1``,
+       2 ``a21o_1``, 2 ``inv_1``
+     - 2 ``buf_4``
+     - 7 ``tielo``, 1 ``tiehi``
+     - 28
+     - 393.7
+   * - Fence
+     - each feed and queue fence
+     - 1 ``sdfrbpq_1``
+     - 2 ``and2_1``, ``nand2_1``, ``nor2_1``, ``or2_1``, ``mux2_1``,
+       ``inv_1``
+     - 1 ``buf_4``
+     - 3 ``tielo``, 1 ``tiehi``
+     - 13
+     - 172.4
+   * - Strip
+     - the strip outside every fence
+     - 1 ``sdfrbpq_1``
+     - as a fence group
+     - 2 ``buf_4``
+     - 3 ``tielo``, 1 ``tiehi``
+     - 14
+     - 186.9
+
+A group's cells are named ``spare_GROUP_KIND`` with an index, such as
+``spare_core07_nor2_0`` or ``spare_ahb1_flop_1``, and its tie nets
+``spare_GROUP_low_N`` and ``spare_GROUP_high``. The groups are ``core00`` and
+up in the partition, and ``ahb0``, ``ahb1``, ``feed0`` to ``feed3``,
+``queue0`` to ``queue3`` and ``strip00`` and up at the top, so that a
+``[frozen]`` table can name a spare that a change uses, or every spare as
+``spare_*``. The feed fence's ``south_band`` of comparator port buffers gets no
+group, since the only change there would be to a port.
+
+Grid
+~~~~
+
+The groups stand on a staggered grid. Rows lie at most the reach apart, from
+one edge of the region to the other, and the groups of a row at most twice the
+reach apart, each row shifted by half that pitch from the one below. Every
+point of open ground then lies within the reach of a group. A grid point that
+falls on a macro, its halo or a band without rows moves to the nearest free
+row site outside it, and a point that lands within a third of the reach of a
+group already placed is dropped.
+
+- Partition: the core (1,106.88 x 1,099.98 um) takes 8 rows 157.1 um apart
+  and groups 276.7 um apart in a row. Points on the three macros move to their
+  edges. At release 1.4's placement this gave 36 groups and 153 um from the
+  farthest function cell to its nearest group.
+- Top: each feed fence and each queue fence holds one group at its centre,
+  and the AHB fence two, at a quarter and three quarters of its width. The
+  strip (y = 1,160 to 1,617.84 um) takes 3 rows 229 um apart and groups at
+  most 700 um apart in a row, outside every fence, the fail log macros with
+  their halos and the band without rows north of them. The strip groups also
+  give the repeaters along the strip. At release 1.4's placement a grid of
+  that kind left no function cell farther than about 320 um from a group.
+
+The placement script takes the core, the macros, the fences and the rows
+from the database by query.
+
+Sizing cases
+~~~~~~~~~~~~
+
+At the top, the spares within the AHB fence and the strip must make release
+1.4's change in metal alone. That change needs 4 scan flops with their reset
+ties, 26 gates in the AHB fence, an AND2 at each queue's input and 11
+repeaters (4 beside the registers and 7 along up to 3.5 mm of strip).
+
+.. list-table:: Release 1.4's change on the spares
+   :header-rows: 1
+
+   * - Release 1.4 used
+     - Taken from the two register groups
+     - Left
+   * - 4 ``sdfrbpq_1`` with reset tied high
+     - 4 ``sdfrbpq_1``, reset already tied high
+     - 0
+   * - 3 ``and4_1``, 2 ``and3_1``
+     - 5 ``and4_1``, the unused input of an AND3 left on ``tiehi``
+     - 1 ``and4_1``
+   * - 2 ``nor4_1``, 1 ``nor3_1``
+     - 3 ``nor4_1``, the unused input left on ``tielo``
+     - 1 ``nor4_1``
+   * - 3 ``nor2_1``, 1 ``nor2b_1``
+     - 4 ``nor2_1``, and 1 ``inv_1`` for the inverted input
+     - 0
+   * - 5 ``or2_1``
+     - 5 ``or2_1``
+     - 1
+   * - 4 ``mux2_1``, 4 ``a21o_1``, 1 ``inv_1``
+     - 4 ``mux2_1``, 4 ``a21o_1``, 1 ``inv_1``
+     - 2 ``inv_1``
+   * - 4 ``buf_4`` beside the registers
+     - 4 ``buf_4``
+     - 0
+
+An AND3 taken from an ``and4_1`` needs a ``tiehi`` on its fourth input, which
+its group's ``tiehi`` gives (it drives two flop resets and has room). Each queue
+fence group holds two ``and2_1``, one more than the select gate needs. The 7
+repeaters along the strip come from the strip groups, whose rows are at most
+700 um apart, so a repeater stands within 350 um of every point of a net's
+path, against the 800 um step that release 1.4 used.
+
+In the partition, a new compare or counter term is one flop and up to four
+gates (an XOR for a compare bit, a NAND or an AOI for its enable, an inverter),
+which one group holds. A change that needs more takes the next group, at most
+twice the reach away.
+
+Count
+~~~~~
+
+.. list-table:: Spares against the function's cells (release 1.4 placed counts)
+   :header-rows: 1
+
+   * - Level
+     - Function cells at the end of the flow
+     - Groups
+     - Spare cells
+     - Share
+     - Spare area (um2)
+   * - ``cdr_chan``
+     - 20,204
+     - 36
+     - 360
+     - 1.8%
+     - 5,161
+   * - ``cdr_top``
+     - 25,792
+     - about 32
+     - about 470
+     - about 1.8%
+     - about 6,300
+
+The partition stays on its 1,110 um outline. Its start utilization is 51.9%
+without the spares, as before, and 52.4% with them (632,514 + 5,161 um2 over
+1,217,546 um2). The floorplan check still reads it without them, on the
+database that placement starts from, since the spares are added after global
+placement.
+
+Placement
+~~~~~~~~~
+
+The spares are placed by a script stage inside placement, after global
+placement and, at the top, after the tie cells of the function are repaired.
+For each grid point it creates the group's cells in the nearest free rows, ties
+their inputs, adds the cells of a fenced group to its fence's region, and
+marks every spare cell and tie net as not to be touched, so that repair,
+resizing and buffering leave them alone. Detailed placement then legalizes
+them with the rest. Spares are added after the scan chains are stitched and
+have no clock net, so no chain takes a spare flop and the clock tree builder
+never sees one.
+
+Metal-only use
+~~~~~~~~~~~~~~
+
+A later change takes the spares nearest its logic, cuts their inputs from the
+tie nets and wires them in. A spare flop needs a clock, a scan hop and usually
+a reset tie.
+
+- Clock: the change joins the flop's clock pin to the nearest leaf net of its
+  clock that has fewer than eight sinks, as release 1.4's ECO did (three AHB
+  leaf nets then had five or six). Where no leaf within the reach has room, a
+  spare ``buf_4`` is driven from the net one level above a leaf and becomes a
+  new leaf for the flop. The flat timing then shows the skew that the change
+  costs.
+- Scan: the flop joins the nearest chain of its clock. The hop from one chain
+  cell to the next is cut, the first cell's output goes to the spare's scan
+  data and the spare's output to the next cell's, and the spare's scan enable
+  joins the nearest ``scan_en`` net. The scan shift simulation reads the new
+  chain order from the change's chain file.
+- Reset: the reset pin stays on its ``tiehi``, as in every function flop, and a
+  synchronous reset term is built from spare gates.
+
+The sign-off configuration of such a change starts from the release's final
+DEF and keeps ports, pins, pin order, outline, placement, the clock tree and
+the base layers (the same cells in the same places, fill included), so that
+only metal and vias may differ. Its exceptions are the spare cells that the
+change uses, by name, which become new clock tree sinks and change their
+connections. Its goals allow no cell added, removed or moved.
+
+Check
+~~~~~
+
+The floorplan check in CI holds the placed spares to this plan. It counts the
+spare cells by kind and region (partition core, AHB fence, each feed and
+queue fence, strip) against the table above, checks that each spare input is
+tied to a tie cell of its own group and that no tie net has more than eight
+loads, and measures the greatest Manhattan distance from any function cell to
+the nearest group with a flop, a gate and a repeater, against the reach. A
+spoiled copy with one fence's group removed must fail it.
+
+
 Port budgets
 ------------
 
