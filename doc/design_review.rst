@@ -739,6 +739,115 @@ count at 800 um, the leaf nets' room for four more sinks, the select
 register's drive, the chain position without a lockup latch, the room in the
 AHB fence and the ``lclk_out`` margin, which the ECO does not touch.
 
+Review of release 1.5's spare cells
+-----------------------------------
+
+Release 1.5 adds spare cells to both levels for a later metal-only change
+(Spare cells in the Hamamelis-CDR specification). The spare plan was reviewed
+before the flow changed, by a reviewer who had only the requirements, the plan
+and its spare section, and who recomputed the reach, the group areas, the tie
+fanout and the sizing case from the kit's Liberty and LEF files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 25 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R50
+     - The reach was costed from the wires' load on the drivers alone. With
+       the slower edges at the spare and at the next gate, a ``nor2_1`` spare
+       at 175 um adds 0.79 ns (0.92 ns with the spare's own delay) against a
+       budget of 0.571 ns, and a ``nor4_1`` at 350 um adds 2.1 ns.
+     - major
+     - The cost is now the path's delay with the spare at a distance less its
+       delay beside the logic, taken for every spare kind. The budget is 15%
+       of the fastest clock of the logic that a group serves (0.857 ns in the
+       partition, 1.714 ns at the top, 3.43 ns in the AHB fence), which every
+       kind meets at 175 um and 350 um, and the partition's least slack of
+       0.93 ns holds it. The grid is unchanged.
+     - Specification, Reach table
+   * - R51
+     - Release 1.4's plan allowed up to 18 delay cells and 11 antenna diodes,
+       and no group held either, so a change of that kind could not sign off
+       in metal alone.
+     - major
+     - Every group holds a ``dlygate4sd3_1`` (register groups two). Antenna
+       faults on new wires are mended by layer jumps. Release 1.4's ECO used
+       neither.
+     - Spare check on both levels (delay cells counted)
+   * - R52
+     - The CI check would see no spare if it ran before the spare stage, and
+       CI never placed the top, where the fences are, so the spoiled copy with
+       one fence's group removed could not be built. The strip's group count
+       was only approximate.
+     - major
+     - CI's partition placement runs the whole placement stage, spares
+       included, and CI now places the top on the placed partition's views.
+       The flow's settings give the exact group counts (36 in the partition,
+       19 in the strip), which the check holds.
+     - ``check-spares-chan``, ``check-spares-top`` and their spoiled copies in
+       CI
+   * - R53
+     - The spare stage inside placement moves every cell, so ``make`` no longer
+       rebuilds release 1.3's database, on which release 1.4's ECO started, and
+       the chip built from release 1.3 has no spares.
+     - major
+     - No fix: release 1.5 is a respin with a new mask set. Release 1.4's
+       change is folded into the RTL, its ECO leaves the build, and releases
+       1.3 and 1.4 build from their own commits.
+     - Release 1.5 build from a clean checkout
+   * - R54
+     - The clock rule could join a spare flop to a leaf behind a queue's entry
+       gate (832 of 844 registers of a queue fence are), the fallback buffer
+       changed the frozen tree, and no limit bounded the new clock wire or the
+       load on other nets.
+     - minor
+     - A spare flop takes a leaf of the free-running clock over at most 100 um
+       of new wire. A fallback ``buf_4`` leaf is excepted by name in the
+       change's sign-off. Every net that gains a load keeps the fanout limit
+       of eight, or takes a spare ``buf_4``.
+     - Specification, Metal-only use
+   * - R55
+     - Renaming a used spare flop to the RTL's register name would read as a
+       cell removed and one added in the change's frozen check.
+     - minor
+     - A used spare keeps its ``spare_*`` name. Sign-off's equivalence check
+       matches renamed registers by their logic.
+     - Specification, Metal-only use
+   * - R56
+     - The top also has ``wclk`` logic (the reset copies, the forcing
+       registers and the leaves' enables), where a change at 350 um costs up
+       to 1.52 ns against a ``wclk`` budget of 0.857 ns.
+     - minor
+     - Such a change drives its long wire from the group's ``buf_4``, which
+       costs 0.75 ns at 350 um.
+     - Specification, Reach
+   * - R57
+     - Unused spares could trip the unclocked-register, chain and equivalence
+       checks: their flops have a tied clock and join no chain.
+     - minor
+     - The sign-off runs of both levels with spares show which checks see
+       them. The scan shift simulation reads the chains that the flow wrote,
+       which hold no spare.
+     - Sign-off of both levels with spares (release 1.5 runs)
+   * - R58
+     - The strip repeaters' spacing was given as 700 um between rows, where
+       the rows are 229 um apart and the groups of a row 700 um, and detours to
+       a repeater were not costed.
+     - minor
+     - The text gives the grid and a detour of up to 700 um a repeater, about
+       0.28 ns a step.
+     - Specification, Sizing cases
+
+The review also recomputed these and found no fault: the group areas, the
+top's totals, the partition's start utilization with spares, the tie fanout of
+every group and the mapping of release 1.4's 26 gates onto the two register
+groups.
+
 Found sound
 -----------
 

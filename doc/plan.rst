@@ -1366,16 +1366,54 @@ Reach
 
 A metal-only change adds a wire from the function's logic to a spare and one
 back. We cost both at the slow corner with the flow's signal wire
-(0.173 fF/um, times 1.12 for maximum RC, so 0.194 fF/um). The wire into the
-spare is driven by a function gate, taken as ``sg13g2_nand2_1`` (7.2 ps/fF over
-0 to 80 fF), and the wire out by the spare, taken as its weakest gate
-``sg13g2_nor2_1`` (9.4 ps/fF). The two add 16.6 ps/fF, or 3.2 ps for each um
-that the spare stands from the logic it serves.
+(0.173 fF/um, times 1.12 for maximum RC, so 0.194 fF/um), on a path of a
+``sg13g2_nand2_1`` in the function, the wire, the spare, the wire back and a
+``sg13g2_nand2_1`` that receives it. The cost is the path's delay with the
+spare at a distance less its delay with the spare beside the logic, so it
+holds the slower edges that the wires bring as well as their load, and leaves
+out the spare's own delay, which the change needs wherever the spare stands.
 
-We allow a change 10% of the period of the fastest clock at its level. The
-partition's fastest logic runs on ``wclk`` (5.71 ns) and the top's on ``lclk``
-(11.43 ns), since the AHB slave in its fence runs on ``hclk`` and the top has
-no ``wclk`` logic beyond the clock hub.
+.. list-table:: Cost of a spare's distance at the slow corner (ns)
+   :header-rows: 1
+
+   * - Spare
+     - 125 um
+     - 175 um
+     - 250 um
+     - 350 um
+   * - ``nor4_1``
+     - 0.79
+     - 1.08
+     - 1.52
+     - 2.12
+   * - ``nor2_1``
+     - 0.57
+     - 0.79
+     - 1.10
+     - 1.52
+   * - ``a21oi_1``, ``xor2_1``
+     - 0.56
+     - 0.78
+     - 1.09
+     - 1.51
+   * - ``and2_1``, ``or2_1``, ``mux2_1``
+     - 0.38 to 0.40
+     - 0.52 to 0.54
+     - 0.72 to 0.75
+     - 0.98 to 1.01
+   * - ``buf_4``
+     - 0.28
+     - 0.39
+     - 0.55
+     - 0.75
+
+We allow a change 15% of the period of the fastest clock of the logic that a
+group serves. The partition's fastest logic runs on ``wclk`` (5.71 ns), so its
+budget is 0.857 ns, and every partition spare costs at most 0.79 ns at 175 um.
+The top's logic outside the AHB fence runs on ``lclk`` (11.43 ns, budget
+1.714 ns), where every strip and fence spare costs at most 1.52 ns at 350 um.
+The AHB fence runs on ``hclk`` (22.86 ns, budget 3.43 ns), which the register
+groups' ``nor4_1`` meets with 2.12 ns at 350 um.
 
 .. list-table:: Reach of a metal-only change
    :header-rows: 1
@@ -1384,24 +1422,25 @@ no ``wclk`` logic beyond the clock hub.
      - Clock
      - Budget (ns)
      - Reach (um)
-     - Cost at the reach (ns)
+     - Worst cost at the reach (ns)
    * - ``cdr_chan``
      - ``wclk``
-     - 0.571
+     - 0.857
      - 175
-     - 0.56
+     - 0.79
    * - ``cdr_top``
      - ``lclk``
-     - 1.143
+     - 1.714
      - 350
-     - 1.12
+     - 1.52
 
 The reach is the greatest Manhattan distance allowed from any function cell to
 the nearest group that holds a spare of each kind (flop, gate and repeater).
-The partition's setup slack at release 1.4 was 0.93 ns and the top's 1.10 ns,
-so a change at the reach still meets timing on most paths. A change on a path
-with less slack than the cost takes a nearer group, or a ``sg13g2_buf_4``
-spare to drive its longer wire.
+The partition's least setup slack at release 1.4 was 0.93 ns, so a change at
+its reach fits even there. The top's was 1.10 ns, so on the top's few paths
+with less slack than a gate's cost, and in the top's own ``wclk`` logic (the
+reset and forcing registers beside the clock hub and leaves), a change drives
+its long wire from the group's ``buf_4``, which costs 0.75 ns at 350 um.
 
 Groups
 ~~~~~~
@@ -1412,7 +1451,11 @@ tied to a tie cell of its own group, and the change cuts an input from the tie
 net and joins it to the new net. Each tie cell drives at most eight inputs, the
 kit's fanout limit. The flops' data, scan data, scan enable and clock pins are
 tied low, and their reset pin high, as a function flop's is. Every other input
-is tied low. Outputs are left open.
+is tied low. Outputs are left open. The delay cell (``sg13g2_dlygate4sd3_1``,
+about 0.26 ns at the fast corner) lets a change mend a hold miss on a new
+path, which a chain of spare gates does only poorly (about 0.06 ns a gate at
+the fast corner). A change mends an antenna fault on a new wire by a jump to a
+higher layer, which needs no cell.
 
 .. list-table:: Group contents
    :header-rows: 1
@@ -1429,36 +1472,36 @@ is tied low. Outputs are left open.
      - the partition's core
      - 1 ``sdfrbpq_1``
      - ``nand2_1``, ``nor2_1``, ``xor2_1``, ``a21oi_1``, ``inv_1``
-     - 1 ``buf_4``
+     - 1 ``buf_4``, 1 ``dlygate4sd3_1``
      - 2 ``tielo``, 1 ``tiehi``
-     - 10
-     - 143.4
+     - 11
+     - 157.9
    * - Register
      - the AHB fence
      - 2 ``sdfrbpq_1``
      - 3 ``and4_1``, 2 ``nor4_1``, 2 ``nor2_1``, 3 ``or2_1``, 2 ``mux2_1``,
        2 ``a21o_1``, 2 ``inv_1``
-     - 2 ``buf_4``
+     - 2 ``buf_4``, 2 ``dlygate4sd3_1``
      - 7 ``tielo``, 1 ``tiehi``
-     - 28
-     - 393.7
+     - 30
+     - 422.7
    * - Fence
      - each feed and queue fence
      - 1 ``sdfrbpq_1``
      - 2 ``and2_1``, ``nand2_1``, ``nor2_1``, ``or2_1``, ``mux2_1``,
        ``inv_1``
-     - 1 ``buf_4``
+     - 1 ``buf_4``, 1 ``dlygate4sd3_1``
      - 3 ``tielo``, 1 ``tiehi``
-     - 13
-     - 172.4
+     - 14
+     - 186.9
    * - Strip
      - the strip outside every fence
      - 1 ``sdfrbpq_1``
      - as a fence group
-     - 2 ``buf_4``
+     - 2 ``buf_4``, 1 ``dlygate4sd3_1``
      - 3 ``tielo``, 1 ``tiehi``
-     - 14
-     - 186.9
+     - 15
+     - 201.4
 
 A group's cells are named ``spare_GROUP_KIND`` with an index, such as
 ``spare_core07_nor2_0`` or ``spare_ahb1_flop_1``, and its tie nets
@@ -1534,9 +1577,17 @@ repeaters (4 beside the registers and 7 along up to 3.5 mm of strip).
 An AND3 taken from an ``and4_1`` needs a ``tiehi`` on its fourth input, which
 its group's ``tiehi`` gives (it drives two flop resets and has room). Each queue
 fence group holds two ``and2_1``, one more than the select gate needs. The 7
-repeaters along the strip come from the strip groups, whose rows are at most
-700 um apart, so a repeater stands within 350 um of every point of a net's
-path, against the 800 um step that release 1.4 used.
+repeaters along the strip come from the strip groups. Their rows are 229 um
+apart and the groups of a row at most 700 um apart, staggered, so a repeater
+stands within 350 um of every point of a net's path. A net that takes each
+repeater from the group nearest its path detours by up to 700 um a repeater,
+which at 0.4 ns a buffered millimetre costs up to 0.28 ns a step, and a step of
+800 um of route (release 1.4's) still holds with that detour.
+
+Release 1.4's ECO added no delay cell and no antenna diode, although its plan
+allowed 18 and 11. A metal-only change would take the delay cells of the
+groups (one a fence or strip group, two a register group) and mend antennas by
+layer jumps.
 
 In the partition, a new compare or counter term is one flop and up to four
 gates (an XOR for a compare bit, a NAND or an AOI for its enable, an inverter),
@@ -1558,18 +1609,18 @@ Count
    * - ``cdr_chan``
      - 20,204
      - 36
-     - 360
-     - 1.8%
-     - 5,161
+     - 396
+     - 2.0%
+     - 5,684
    * - ``cdr_top``
      - 25,792
-     - about 32
-     - about 470
-     - about 1.8%
-     - about 6,300
+     - 29 (2 register, 8 fence, 19 strip)
+     - 457
+     - 1.8%
+     - 6,167
 
 The partition stays on its 1,110 um outline. Its start utilization is 51.9%
-without the spares, as before, and 52.4% with them (632,514 + 5,161 um2 over
+without the spares, as before, and 52.4% with them (632,514 + 5,684 um2 over
 1,217,546 um2). The floorplan check still reads it without them, on the
 database that placement starts from, since the spares are added after global
 placement.
@@ -1596,10 +1647,17 @@ a reset tie.
 
 - Clock: the change joins the flop's clock pin to the nearest leaf net of its
   clock that has fewer than eight sinks, as release 1.4's ECO did (three AHB
-  leaf nets then had five or six). Where no leaf within the reach has room, a
+  leaf nets then had five or six), over at most 100 um of new clock wire
+  (about 20 fF, some 0.02 ns later for the leaf's other sinks). The leaf must be
+  one of the free-running clock, not one behind a clock gate (in a queue fence
+  832 of 844 registers sit behind entry gates). Where no such leaf has room, a
   spare ``buf_4`` is driven from the net one level above a leaf and becomes a
-  new leaf for the flop. The flat timing then shows the skew that the change
-  costs.
+  new leaf for the flop, and the change's sign-off excepts that buffer from
+  the frozen clock tree by name. The flat timing then shows the skew that the
+  change costs.
+- Every net that gains a load keeps the kit's fanout limit of eight. Where a
+  net (a ``scan_en`` leaf, a data net) has no room, the new load is driven
+  from a spare ``buf_4``.
 - Scan: the flop joins the nearest chain of its clock. The hop from one chain
   cell to the next is cut, the first cell's output goes to the spare's scan
   data and the spare's output to the next cell's, and the spare's scan enable
@@ -1613,14 +1671,19 @@ DEF and keeps ports, pins, pin order, outline, placement, the clock tree and
 the base layers (the same cells in the same places, fill included), so that
 only metal and vias may differ. Its exceptions are the spare cells that the
 change uses, by name, which become new clock tree sinks and change their
-connections. Its goals allow no cell added, removed or moved.
+connections. Its goals allow no cell added, removed or moved. A spare keeps
+its ``spare_*`` name when it is used, so the frozen table and the netlist
+agree, and sign-off's equivalence check matches renamed registers by their
+logic.
 
 Check
 ~~~~~
 
-The floorplan check in CI holds the placed spares to this plan. It counts the
-spare cells by kind and region (partition core, AHB fence, each feed and
-queue fence, strip) against the table above, checks that each spare input is
+The floorplan check in CI holds the placed spares to this plan, at both
+levels, since CI places the top on the placed partition's views as well. It
+counts the groups of each region against the counts that the flow's settings
+give (36 in the partition; 2, 4, 4 and the strip's count at the top), and the
+spare cells of each group by kind against the table above, checks that each spare input is
 tied to a tie cell of its own group and that no tie net has more than eight
 loads, and measures the greatest Manhattan distance from any function cell to
 the nearest group with a flop, a gate and a repeater, against the reach. A
