@@ -46,6 +46,24 @@ set place_density 0.60
 set port_buffer sg13g2_buf_2
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# SPARE CELLS
+# A metal-only change may cost 15% of the wclk period (0.857 ns) in the wire
+# into a spare and out of it. The weakest spare (sg13g2_nor2_1) costs 0.79 ns
+# at 175 um at the slow corner, so no function cell stands farther than that
+# from a group. The staggered grid over the core gives 36 groups.
+set spare_reach 175.0
+set spare_group_count 36
+set spare_group {
+    flop  {sg13g2_sdfrbpq_1 1}
+    nand2 {sg13g2_nand2_1 1}
+    nor2  {sg13g2_nor2_1 1}
+    xor2  {sg13g2_xor2_1 1}
+    a21oi {sg13g2_a21oi_1 1}
+    inv   {sg13g2_inv_1 1}
+    buf   {sg13g2_buf_4 1}
+    delay {sg13g2_dlygate4sd3_1 1}
+}
+
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the leaf clusters. The skew limit leaves
 # 0.05 ns of the partition's 0.2 ns for routing and the hold buffers after it.

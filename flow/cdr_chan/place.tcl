@@ -38,6 +38,25 @@ foreach port [get_ports {scan_out[*]}] {
     set_dont_touch [get_cells scan_out_port_buffer_${index}*]
 }
 
+# SPARE CELLS
+# On a staggered grid over the core, off the macros and their halos, after
+# the chains are stitched so that no chain takes a spare flop.
+source flow/common/spares.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set spare_points [spare_grid_points \
+    [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}] \
+    $spare_reach [spare_row_index] [spare_macro_boxes $macro_halo] {}]
+set spare_index 0
+foreach point $spare_points {
+    place_spare_group [format core%02d $spare_index] $spare_group {*}$point
+    incr spare_index
+}
+global_connect
+spare_report
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design {*}[tool_options repair_design]

@@ -99,6 +99,50 @@ set clock_pad_tolerance 0.05
 # 0.1 ns limit.
 set forwarded_lead {lclk 0.075 hclk 0.025}
 
+# SPARE CELLS
+# The top's logic outside the AHB fence runs on lclk, and a metal-only change
+# may cost 15% of its period (1.714 ns) in the wire into a spare and out of it.
+# The weakest strip and fence spare (sg13g2_nor2_1) costs 1.52 ns at 350 um at
+# the slow corner. The AHB fence holds two register groups, each feed and
+# queue fence one group, and the strip outside the fences a grid of groups
+# that also give the repeaters along it.
+set spare_reach 350.0
+set spare_strip_group_count 19
+set spare_register_group {
+    flop  {sg13g2_sdfrbpq_1 2}
+    and4  {sg13g2_and4_1 3}
+    nor4  {sg13g2_nor4_1 2}
+    nor2  {sg13g2_nor2_1 2}
+    or2   {sg13g2_or2_1 3}
+    mux2  {sg13g2_mux2_1 2}
+    a21o  {sg13g2_a21o_1 2}
+    inv   {sg13g2_inv_1 2}
+    buf   {sg13g2_buf_4 2}
+    delay {sg13g2_dlygate4sd3_1 2}
+}
+set spare_fence_group {
+    flop  {sg13g2_sdfrbpq_1 1}
+    and2  {sg13g2_and2_1 2}
+    nand2 {sg13g2_nand2_1 1}
+    nor2  {sg13g2_nor2_1 1}
+    or2   {sg13g2_or2_1 1}
+    mux2  {sg13g2_mux2_1 1}
+    inv   {sg13g2_inv_1 1}
+    buf   {sg13g2_buf_4 1}
+    delay {sg13g2_dlygate4sd3_1 1}
+}
+set spare_strip_group {
+    flop  {sg13g2_sdfrbpq_1 1}
+    and2  {sg13g2_and2_1 2}
+    nand2 {sg13g2_nand2_1 1}
+    nor2  {sg13g2_nor2_1 1}
+    or2   {sg13g2_or2_1 1}
+    mux2  {sg13g2_mux2_1 1}
+    inv   {sg13g2_inv_1 1}
+    buf   {sg13g2_buf_4 2}
+    delay {sg13g2_dlygate4sd3_1 1}
+}
+
 # TIMING REPAIR
 # Detailed routing takes up to 0.08 ns of hold from what the global routes
 # foretell (0.100 to 0.024 ns at the fast corner into a fail queue register),

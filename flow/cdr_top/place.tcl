@@ -98,6 +98,64 @@ repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 global_placement -incremental -timing_driven -routability_driven -density $place_density \
     -random_seed $place_seed
 
+# SPARE CELLS
+# Fenced groups join their fence: two in the AHB fence, one at the centre of
+# each feed fence and of each queue's column. The strip's grid then keeps out
+# of every fence, the fail log macros and their halos, and the rows' gaps.
+source flow/common/spares.tcl
+set dbu [$block getDbUnitsPerMicron]
+proc box_um {box} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }
+}
+set fenced_points {}
+set fence_boxes {}
+foreach region [$block getRegions] {
+    set name [$region getName]
+    if {$name eq "south_band"} continue
+    set largest {}
+    foreach box [$region getBoundaries] {
+        lappend fence_boxes [box_um $box]
+        lassign [box_um $box] x_min y_min x_max y_max
+        if {$largest eq "" || ($x_max - $x_min) * ($y_max - $y_min) > [lindex $largest 0]} {
+            set largest [list [expr {($x_max - $x_min) * ($y_max - $y_min)}] $x_min $y_min $x_max $y_max]
+        }
+    }
+    lassign $largest area x_min y_min x_max y_max
+    set group [lindex [$region getGroups] 0]
+    set y [expr {($y_min + $y_max) / 2.0}]
+    if {$name eq "ahb"} {
+        foreach index {0 1} share {0.25 0.75} {
+            set x [expr {$x_min + $share * ($x_max - $x_min)}]
+            place_spare_group ahb$index $spare_register_group $x $y $group
+            lappend fenced_points [list $x $y]
+        }
+    } else {
+        regsub {^channel} $name feed group_name
+        set x [expr {($x_min + $x_max) / 2.0}]
+        place_spare_group $group_name $spare_fence_group $x $y $group
+        lappend fenced_points [list $x $y]
+    }
+}
+
+set strip_south 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "cdr_chan"} {
+        set strip_south [expr {max($strip_south, [[$inst getBBox] yMax] / double($dbu))}]
+    }
+}
+set core [box_um [$block getCoreArea]]
+set blocked [concat [spare_macro_boxes $log_halo] $fence_boxes]
+set spare_points [spare_grid_points [lindex $core 0] $strip_south [lindex $core 2] [lindex $core 3] \
+    $spare_reach [spare_row_index] $blocked $fenced_points]
+set spare_index 0
+foreach point $spare_points {
+    place_spare_group [format strip%02d $spare_index] $spare_strip_group {*}$point
+    incr spare_index
+}
+global_connect
+spare_report
+
 # ELECTRICAL AND SETUP REPAIR
 # Wires across the strip run up to 4.8 mm, so setup is repaired here already,
 # on ideal clocks, ahead of the clock tree.
