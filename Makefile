@@ -73,7 +73,7 @@ $(CHAN_BUILD)/pdn.sums: FORCE
 
 $(CHAN_BUILD)/place.sums: FORCE
 	$(call content_sums,$(CHAN_BUILD)/pdn.def $(CHAN_SETUP) $(CHAN_SDC) $(CHAN_FLOW)/place.tcl \
-	    flow/scan/scan_stitch.tcl)
+	    flow/scan/scan_stitch.tcl flow/common/spares.tcl)
 
 $(CHAN_BUILD)/cts.sums: FORCE
 	$(call content_sums,$(CHAN_BUILD)/place.def $(CHAN_SETUP) $(CHAN_SDC) $(CHAN_FLOW)/cts.tcl \
@@ -142,10 +142,19 @@ check-abstract-antennas-bad: $(CHAN_BUILD)/views/cdr_chan.lef
 	grep 'stopped the check as it must' $(CHAN_BUILD)/logs/abstract_antennas_spoiled.log
 
 # PICTURES
-doc/figures/cdr_chan_placed.png: $(CHAN_BUILD)/place.def $(CHAN_FLOW)/picture.tcl
+# The placed partition at 1.26 um a pixel, so that every row is three pixels
+# tall. Rows are beige, cells grey, the SRAMs slate with their signal pins in
+# yellow and the ports black marks on the die edge. The spare cells are
+# magenta, and each group lies in a pink patch with a magenta ring.
+CHAN_PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+doc/figures/cdr_chan_placed.png: $(CHAN_BUILD)/place.def scripts/strip_picture.py
 	@mkdir -p doc/figures
-	PICTURE_DEF=$(CHAN_BUILD)/place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	    $(LAYOUT_VIEWER) $(CHAN_FLOW)/picture.tcl > $(CHAN_BUILD)/logs/picture_placed.log 2>&1
+	python3 scripts/strip_picture.py --whole --scale 1.26 --def $(CHAN_BUILD)/place.def \
+	    $(addprefix --lef ,$(CHAN_PICTURE_LEFS)) --mark-pattern 'spare_*' --out $@
 
 doc/figures/cdr_chan_routed.png: $(CHAN_BUILD)/final.def $(CHAN_FLOW)/picture.tcl
 	@mkdir -p doc/figures

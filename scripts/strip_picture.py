@@ -123,9 +123,11 @@ def read_def(path):
         if match and match.group(3):
             design["groups"].append((match.group(3), match.group(2).split()))
 
-    design["ports"] = [(int(match.group(1)), int(match.group(2)))
-                       for match in re.finditer(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)",
-                                                section(text, "PINS"))]
+    design["ports"] = []
+    for statement in section(text, "PINS").split(";"):
+        supply = bool(re.search(r"\+ USE (?:POWER|GROUND)", statement))
+        design["ports"] += [(int(match.group(1)), int(match.group(2)), supply)
+                            for match in re.finditer(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)]
     design["nets"] = section(text, "NETS")
     return design
 
@@ -294,8 +296,8 @@ def write_png(path, pixels):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="The top's north strip, above the partitions, as a PNG.")
-    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF of the top")
+    parser = argparse.ArgumentParser(description="The top's north strip, or a whole die, as a PNG.")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell, macro and partition LEF")
     parser.add_argument("--out", required=True)
     parser.add_argument("--partition", default="cdr_chan", help="master of the partitions")
@@ -303,7 +305,10 @@ def main():
     parser.add_argument("--slices", type=int, default=2, help="pieces of the strip, stacked from west to east")
     parser.add_argument("--margin", type=float, default=20.0, help="microns of the partitions shown below the strip")
     parser.add_argument("--mark-cells", help="file whose lines start with the names of cells to mark")
+    parser.add_argument("--mark-pattern", action="append", default=[], metavar="GLOB",
+                        help="pattern of cell names to mark, such as 'spare_*' (may repeat)")
     parser.add_argument("--mark-nets", help="regular expression of net names whose wires are marked")
+    parser.add_argument("--whole", action="store_true", help="draw the whole die instead of the strip")
     args = parser.parse_args()
 
     masters, widths, sites = read_lef(args.lef)
@@ -313,6 +318,24 @@ def main():
     if missing:
         sys.exit(f"{args.def_file}: no LEF for {', '.join(missing[:5])}")
 
+    # CELLS TO MARK
+    # A pattern that matches nothing stops the picture, since it is most
+    # likely a misspelt name or a DEF from before the cells were added.
+    names = set()
+    if args.mark_cells:
+        for line in Path(args.mark_cells).read_text().splitlines():
+            if line.strip():
+                names.add(line.split()[0].replace("\\", ""))
+    plain_names = [name.replace("\\", "") for name, *_ in design["components"]]
+    matched = set()
+    for pattern in args.mark_pattern:
+        found = {name for name in plain_names if fnmatchcase(name, pattern)}
+        if not found:
+            sys.exit(f"{args.def_file}: no cell matches {pattern}")
+        matched |= found
+    marked_cells = [component for component, name in zip(design["components"], plain_names)
+                    if name in names or name in matched]
+
     # STRIP WINDOW
     # The strip runs from the lowest north edge of the partitions to the die's
     # north edge, so it follows the floorplan when the strip height changes.
@@ -321,15 +344,21 @@ def main():
         if master == args.partition:
             box = place_box((0, 0, *masters[master]["size"]), masters[master]["size"], x / units, y / units, orient)
             partitions.append((name, master, x / units, y / units, orient, box))
-    if not partitions:
-        sys.exit(f"{args.def_file}: no instance of {args.partition}")
     die = [value / units for value in design["die"]]
-    strip_bottom = min(box[3] for *_, box in partitions)
-    window = (die[0], strip_bottom - args.margin, die[2], die[3])
+    if args.whole:
+        window = tuple(die)
+    elif partitions:
+        strip_bottom = min(box[3] for *_, box in partitions)
+        window = (die[0], strip_bottom - args.margin, die[2], die[3])
+    else:
+        sys.exit(f"{args.def_file}: no instance of {args.partition}")
     canvas = Canvas(window, args.scale)
 
     # BACKGROUND, ROWS AND FENCE AREAS
-    canvas.tint(canvas.mask([(x / units, y / units, (x + count * step) / units, y / units + sites[site][1])
+    # Row tops are taken in database units, so that a row edge that falls on a
+    # half pixel rounds alike for both rows and leaves no white line between.
+    canvas.tint(canvas.mask([(x / units, y / units, (x + count * step) / units,
+                              (y + round(sites[site][1] * units)) / units)
                              for site, x, y, count, step in design["rows"]]), ROWS, 1.0)
 
     # A fence that holds mostly the cells of one record queue takes that
@@ -357,7 +386,10 @@ def main():
     depth = 6 * args.scale
     for name, master, x, y, orient, box in partitions:
         canvas.fill(box, PARTITION)
-        canvas.fill((box[0], box[3] - args.scale, box[2], box[3]), EDGE, 2)
+        if args.whole:
+            canvas.outline(canvas.mask([box]), EDGE, 2)
+        else:
+            canvas.fill((box[0], box[3] - args.scale, box[2], box[3]), EDGE, 2)
         index = re.search(r"(\d+)$", name)
         for pin, rects in masters[master]["pins"].items():
             colour = PARTITION_PIN
@@ -404,41 +436,50 @@ def main():
         canvas.tint(canvas.mask(clock), CLOCK_WIRE, CLOCK_ALPHA)
 
     # MARKED CELLS AND NETS
-    # Cells named in the list are drawn in magenta with a ring round them, and
-    # the wires of the marked nets in magenta, at least two pixels wide.
-    marked_count = 0
-    if args.mark_cells:
-        names = set()
-        for line in Path(args.mark_cells).read_text().splitlines():
-            if line.strip():
-                names.add(line.split()[0].replace("\\", ""))
-        for name, master, x, y, orient in design["components"]:
-            if name.replace("\\", "") not in names:
-                continue
-            size = masters[master]["size"]
-            box = place_box((0, 0, *size), size, x / units, y / units, orient)
-            ring = canvas.mask([(box[0] - MARK_RING, box[1] - MARK_RING, box[2] + MARK_RING, box[3] + MARK_RING)])
-            canvas.outline(ring, MARKED, 2)
-            canvas.cell(box, MARKED)
-            marked_count += 1
+    # Marked cells are drawn in magenta with a ring round them, and the wires
+    # of the marked nets in magenta, at least two pixels wide. The ring keeps
+    # at least four pixels from its cell at coarse scales. On a whole die the
+    # rings merge into tinted patches, so that each group of cells shows as one.
+    margin = max(MARK_RING, 4 * args.scale)
+    marked_boxes = []
+    for name, master, x, y, orient in marked_cells:
+        size = masters[master]["size"]
+        marked_boxes.append(place_box((0, 0, *size), size, x / units, y / units, orient))
+    rings = [(left - margin, bottom - margin, right + margin, top + margin)
+             for left, bottom, right, top in marked_boxes]
+    if args.whole and rings:
+        covered = canvas.mask(rings)
+        canvas.tint(covered, MARKED, 0.3)
+        canvas.outline(covered, MARKED, 2)
+    for box, ring in zip(marked_boxes, rings):
+        if not args.whole:
+            canvas.outline(canvas.mask([ring]), MARKED, 2)
+        canvas.cell(box, MARKED)
     if marked:
         canvas.tint(canvas.mask(marked, 2), MARKED, 0.9)
 
     # FENCE EDGES AND PORTS
     for region, covered in region_masks.items():
         canvas.outline(covered, region_colour[region], 2)
-    for x, y in design["ports"]:
-        canvas.fill((x / units - 1.5 * args.scale, y / units - 3 * args.scale,
-                     x / units + 1.5 * args.scale, y / units + 3 * args.scale), EDGE)
+    for x, y, supply in design["ports"]:
+        if not args.whole:
+            canvas.fill((x / units - 1.5 * args.scale, y / units - 3 * args.scale,
+                         x / units + 1.5 * args.scale, y / units + 3 * args.scale), EDGE)
+        elif not supply:
+            half = 1.5 * args.scale
+            mark = (x / units - half, y / units - half, x / units + half, y / units + half)
+            canvas.fill(pin_mark(mark, die, depth), EDGE)
 
     # SLICES
     # The strip is cut into stacked slices at the channels between the
-    # partitions nearest to equal parts, so that no partition is cut.
+    # partitions nearest to equal parts, so that no partition is cut. A whole
+    # die is drawn as one slice.
+    slices = 1 if args.whole else args.slices
     edges = sorted((box[0], box[2]) for *_, box in partitions)
     channels = [(west[1] + east[0]) / 2 for west, east in zip(edges, edges[1:])]
     cuts = [window[0]]
-    for part in range(1, args.slices):
-        even = window[0] + part * (window[2] - window[0]) / args.slices
+    for part in range(1, slices):
+        even = window[0] + part * (window[2] - window[0]) / slices
         cuts.append(min(channels, key=lambda channel: abs(channel - even)) if channels else even)
     cuts.append(window[2])
     columns = [int(round((cut - window[0]) / args.scale)) for cut in cuts]
@@ -458,10 +499,12 @@ def main():
         queue = QUEUE_NAME.match(name)
         if queue:
             counts[queue.group(1)] = counts.get(queue.group(1), 0) + 1
-    print(f"{args.out}: {image.shape[1]} x {image.shape[0]} pixels, strip {window[2] - window[0]:.2f} x "
-          f"{die[3] - strip_bottom:.2f} um, {len(design['regions'])} regions, "
+    height = die[3] - die[1] if args.whole else die[3] - strip_bottom
+    print(f"{args.out}: {image.shape[1]} x {image.shape[0]} pixels, {'die' if args.whole else 'strip'} "
+          f"{window[2] - window[0]:.2f} x {height:.2f} um, {len(design['regions'])} regions, "
           f"queue cells {', '.join(f'{key}: {value}' for key, value in sorted(counts.items())) or 'none'}"
-          + (f", {marked_count} cells and {len(marked)} wire pieces marked" if args.mark_cells or marked_nets else ""))
+          + (f", {len(marked_cells)} cells and {len(marked)} wire pieces marked"
+             if args.mark_cells or args.mark_pattern or marked_nets else ""))
 
 
 if __name__ == "__main__":

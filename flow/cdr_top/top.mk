@@ -69,7 +69,7 @@ $(TOP_BUILD)/floorplan.sums: FORCE
 TOP_ABSTRACT := $(TOP_VIEWS)/cdr_chan.lef
 TOP_BEFORE_PDN := $(TOP_FLOW)/floorplan.tcl
 TOP_BEFORE_PLACE := $(TOP_BEFORE_PDN) $(TOP_FLOW)/pdn.tcl
-TOP_BEFORE_CTS := $(TOP_BEFORE_PLACE) $(TOP_FLOW)/place.tcl
+TOP_BEFORE_CTS := $(TOP_BEFORE_PLACE) $(TOP_FLOW)/place.tcl flow/common/spares.tcl
 TOP_BEFORE_GRT := $(TOP_BEFORE_CTS) $(TOP_FLOW)/cts.tcl
 TOP_BEFORE_ROUTE := $(TOP_BEFORE_GRT) $(TOP_FLOW)/grt.tcl
 TOP_BEFORE_ECO := $(TOP_BEFORE_ROUTE) $(TOP_FLOW)/route.tcl
@@ -79,7 +79,7 @@ $(TOP_BUILD)/pdn.sums: FORCE
 
 $(TOP_BUILD)/place.sums: FORCE
 	$(call content_sums,$(TOP_BUILD)/pdn.def $(TOP_ABSTRACT) $(TOP_BEFORE_PLACE) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/place.tcl \
-	    flow/scan/scan_stitch.tcl $(TOP_LAYOUT))
+	    flow/scan/scan_stitch.tcl flow/common/spares.tcl $(TOP_LAYOUT))
 
 $(TOP_BUILD)/cts.sums: FORCE
 	$(call content_sums,$(TOP_BUILD)/place.def $(TOP_ABSTRACT) $(TOP_BEFORE_CTS) $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(TOP_LAYOUT))
@@ -133,10 +133,12 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sums
 pictures-top: doc/figures/cdr_top_placed.png doc/figures/cdr_top_routed.png doc/figures/cdr_top_strip_placed.png \
     doc/figures/cdr_top_strip_routed.png
 
-doc/figures/cdr_top_placed.png: $(TOP_BUILD)/place.def $(TOP_FLOW)/picture.tcl
+# The whole placed top at 2.4 um a pixel, in the colours of the strip pictures
+# below, with each spare group under a light magenta patch.
+doc/figures/cdr_top_placed.png: $(TOP_BUILD)/place.def scripts/strip_picture.py
 	@mkdir -p doc/figures
-	PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	    $(LAYOUT_VIEWER) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_placed.log 2>&1
+	python3 scripts/strip_picture.py --whole --scale 2.4 --def $(TOP_BUILD)/place.def \
+	    $(addprefix --lef ,$(STRIP_LEFS)) --mark-pattern 'spare_*' --out $@
 
 doc/figures/cdr_top_routed.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
 	@mkdir -p doc/figures
@@ -154,13 +156,15 @@ doc/figures/cdr_top_routed.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
 # north edge, with their fail record pins in their queue's colour. Ports are
 # black marks on the die edge. The routed picture lays the signal wires over the
 # cells in translucent dark blue, darker where layers cross, and the clock nets
-# in red. Supply nets and fill cells are left out.
+# in red. Supply nets and fill cells are left out. The placed picture shows the
+# spare cells in magenta, each with a magenta ring.
 STRIP_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(TOP_VIEWS)/cdr_chan.lef
 
 doc/figures/cdr_top_strip_placed.png: $(TOP_BUILD)/place.def scripts/strip_picture.py
 	@mkdir -p doc/figures
-	python3 scripts/strip_picture.py --def $(TOP_BUILD)/place.def $(addprefix --lef ,$(STRIP_LEFS)) --out $@
+	python3 scripts/strip_picture.py --def $(TOP_BUILD)/place.def $(addprefix --lef ,$(STRIP_LEFS)) \
+	    --mark-pattern 'spare_*' --out $@
 
 doc/figures/cdr_top_strip_routed.png: $(TOP_BUILD)/final.def scripts/strip_picture.py
 	@mkdir -p doc/figures
