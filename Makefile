@@ -9,7 +9,8 @@ SIGNOFF_JOBS ?= $(FLOW_THREADS)
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-chan floorplan-chan pdn-chan place-chan cts-chan grt-chan route-chan \
     final-chan gds-chan views-chan pictures-chan signoff-chan check-floorplan-chan \
-    check-floorplan-chan-bad early-chan ci-chan clean-chan check-abstract-antennas-bad
+    check-floorplan-chan-bad check-spares-chan check-spares-chan-bad early-chan ci-chan clean-chan \
+    check-abstract-antennas-bad
 
 # A stage runs again only when the content of its inputs changes. Each stage
 # keeps a list of checksums of its inputs, which is rewritten (and so becomes
@@ -186,6 +187,22 @@ check-floorplan-chan-bad: $(CHAN_BUILD)/place.odb
 	        && grep -q '^FAIL  west and east edges' $(CHAN_BUILD)/reports/check_floorplan_spoiled.txt \
 	        && grep -q '^FAIL  start utilization' $(CHAN_BUILD)/reports/check_floorplan_spoiled.txt; \
 	    then echo "spoiled floorplan failed as it must"; else echo "spoiled floorplan was not caught"; exit 1; fi
+
+check-spares-chan: $(CHAN_BUILD)/place.odb
+	python3 scripts/check_spares.py --level chan --def $(CHAN_BUILD)/place.def --config $(CHAN_FLOW)/config.tcl
+
+# The same check on a copy of the placed DEF without the spare group nearest
+# the core's centre, which must fail on the group count and on the reach,
+# since the next groups stand a row or a column away (exit status 1; a crash
+# gives 2).
+check-spares-chan-bad: $(CHAN_BUILD)/place.odb
+	@mkdir -p $(CHAN_BUILD)/reports
+	python3 scripts/check_spares.py --level chan --def $(CHAN_BUILD)/place.def --config $(CHAN_FLOW)/config.tcl \
+	    --spoil $(CHAN_BUILD)/place_spares_spoiled.def > $(CHAN_BUILD)/reports/check_spares_spoiled.txt; \
+	    status=$$?; cat $(CHAN_BUILD)/reports/check_spares_spoiled.txt; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL  composition core .*missing' $(CHAN_BUILD)/reports/check_spares_spoiled.txt \
+	        && grep -q '^FAIL  reach flop' $(CHAN_BUILD)/reports/check_spares_spoiled.txt; \
+	    then echo "spoiled spares failed as they must"; else echo "spoiled spares were not caught"; exit 1; fi
 
 early-chan: $(CHAN_BUILD)/place.odb
 	$(SIGNOFF) run signoff/cdr_chan.toml --early $(CHAN_BUILD)/place.def --out $(CHAN_BUILD)/signoff_early \

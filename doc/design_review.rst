@@ -788,7 +788,7 @@ fanout and the sizing case from the kit's Liberty and LEF files.
      - CI's partition placement runs the whole placement stage, spares
        included, and CI now places the top on the placed partition's views.
        The flow's settings give the exact group counts (36 in the partition,
-       19 in the strip), which the check holds.
+       23 in the strip), which the check holds.
      - ``check-spares-chan``, ``check-spares-top`` and their spoiled copies in
        CI
    * - R53

@@ -1525,15 +1525,17 @@ group already placed is dropped.
 
 - Partition: the core (1,106.88 x 1,099.98 um) takes 8 rows 157.1 um apart
   and groups 276.7 um apart in a row. Points on the three macros move to their
-  edges. At release 1.4's placement this gave 36 groups and 153 um from the
-  farthest function cell to its nearest group.
+  edges. This gives 36 groups, and on release 1.5's placement the farthest
+  function cell stands 160.8 um from its nearest group.
 - Top: each feed fence and each queue fence holds one group at its centre,
   and the AHB fence two, at a quarter and three quarters of its width. The
-  strip (y = 1,160 to 1,617.84 um) takes 3 rows 229 um apart and groups at
-  most 700 um apart in a row, outside every fence, the fail log macros with
-  their halos and the band without rows north of them. The strip groups also
-  give the repeaters along the strip. At release 1.4's placement a grid of
-  that kind left no function cell farther than about 320 um from a group.
+  strip, from the partitions' north edge to the core's (1,150.32 to
+  1,617.84 um), takes 3 rows 233.8 um apart and groups 655.7 um apart in a
+  row, outside every fence, the fail log macros with their halos and the band
+  without rows north of them. This gives 23 strip groups, which also give the
+  repeaters along the strip. On release 1.5's placement the farthest function
+  cell stands 296.5 um from its nearest group (the comparator port buffers of
+  the south band aside, which get none).
 
 The placement script takes the core, the macros, the fences and the rows
 from the database by query.
@@ -1577,8 +1579,8 @@ repeaters (4 beside the registers and 7 along up to 3.5 mm of strip).
 An AND3 taken from an ``and4_1`` needs a ``tiehi`` on its fourth input, which
 its group's ``tiehi`` gives (it drives two flop resets and has room). Each queue
 fence group holds two ``and2_1``, one more than the select gate needs. The 7
-repeaters along the strip come from the strip groups. Their rows are 229 um
-apart and the groups of a row at most 700 um apart, staggered, so a repeater
+repeaters along the strip come from the strip groups. Their rows are 233.8 um
+apart and the groups of a row 655.7 um apart, staggered, so a repeater
 stands within 350 um of every point of a net's path. A net that takes each
 repeater from the group nearest its path detours by up to 700 um a repeater,
 which at 0.4 ns a buffered millimetre costs up to 0.28 ns a step, and a step of
@@ -1614,10 +1616,10 @@ Count
      - 5,684
    * - ``cdr_top``
      - 25,792
-     - 29 (2 register, 8 fence, 19 strip)
-     - 457
-     - 1.8%
-     - 6,167
+     - 33 (2 register, 8 fence, 23 strip)
+     - 517
+     - 2.0%
+     - 6,973
 
 The partition stays on its 1,110 um outline. Its start utilization is 51.9%
 without the spares, as before, and 52.4% with them (632,514 + 5,684 um2 over
@@ -1682,7 +1684,7 @@ Check
 The floorplan check in CI holds the placed spares to this plan, at both
 levels, since CI places the top on the placed partition's views as well. It
 counts the groups of each region against the counts that the flow's settings
-give (36 in the partition; 2, 4, 4 and the strip's count at the top), and the
+give (36 in the partition; 2, 4, 4 and 23 in the strip at the top), and the
 spare cells of each group by kind against the table above, checks that each spare input is
 tied to a tie cell of its own group and that no tie net has more than eight
 loads, and measures the greatest Manhattan distance from any function cell to

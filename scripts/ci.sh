@@ -45,7 +45,8 @@ step record-queue make -j 2 record-queue record-queue-bad
 
 # PARTITION FLOW THROUGH PLACEMENT
 step place-chan make place-chan FLOW_THREADS="$threads"
-step floorplan-check-chan make check-floorplan-chan check-floorplan-chan-bad FLOW_THREADS="$threads"
+step floorplan-check-chan make check-floorplan-chan check-floorplan-chan-bad check-spares-chan check-spares-chan-bad \
+    FLOW_THREADS="$threads"
 step early-chan make early-chan FLOW_THREADS="$threads"
 
 # PLACED PARTITION AGAINST ITS RTL
@@ -57,6 +58,10 @@ step equiv-chan make equiv-chan FLOW_THREADS="$threads"
 placed_views=CHAN_VIEW_SOURCE=build/cdr_chan/place.odb
 step early-top make early-top-synth "$placed_views" FLOW_THREADS="$threads"
 step floorplan-check-top make check-floorplan-top check-floorplan-top-bad check-floorplan-top-bad-queue "$placed_views" FLOW_THREADS="$threads"
+
+# TOP PLACEMENT AND SPARES
+# The top's spares stand in its fences and strip, so the top is placed too.
+step spares-top make check-spares-top check-spares-top-bad "$placed_views" FLOW_THREADS="$threads"
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -44,14 +44,15 @@ verdict() {
 # PARTITION
 step build-chan make gds-chan views-chan pictures-chan
 step signoff-chan verdict chan build/cdr_chan
-step floorplan-check-chan make check-floorplan-chan check-floorplan-chan-bad
+step floorplan-check-chan make check-floorplan-chan check-floorplan-chan-bad check-spares-chan check-spares-chan-bad
 step abstract-antennas-chan make check-abstract-antennas-bad
 step scan-chan make scan-chan scan-chan-bad
 
 # TOP
 step build-top make gds-top pictures-top
 step signoff-top verdict top build/cdr_top
-step floorplan-check-top make check-floorplan-top check-floorplan-top-bad check-floorplan-top-bad-queue
+step floorplan-check-top make check-floorplan-top check-floorplan-top-bad check-floorplan-top-bad-queue \
+    check-spares-top check-spares-top-bad
 step scan-top make scan-top scan-top-bad
 
 # ACROSS THE HIERARCHY

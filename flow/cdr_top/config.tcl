@@ -107,7 +107,7 @@ set forwarded_lead {lclk 0.075 hclk 0.025}
 # queue fence one group, and the strip outside the fences a grid of groups
 # that also give the repeaters along it.
 set spare_reach 350.0
-set spare_strip_group_count 19
+set spare_strip_group_count 23
 set spare_register_group {
     flop  {sg13g2_sdfrbpq_1 2}
     and4  {sg13g2_and4_1 3}

@@ -1,6 +1,6 @@
 .PHONY: views-top synth-top floorplan-top pdn-top place-top cts-top grt-top route-top final-top gds-top \
     pictures-top signoff-top early-top check-floorplan-top check-floorplan-top-bad check-floorplan-top-bad-queue \
-    clean-top
+    check-spares-top check-spares-top-bad clean-top
 
 TOP_BUILD ?= build/cdr_top
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
@@ -208,6 +208,23 @@ check-floorplan-top-bad-queue: $(TOP_BUILD)/floorplan.odb
 	    if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $(TOP_BUILD)/reports/check_floorplan_spoiled_queue.txt) -eq 1 ] \
 	        && grep -q '^FAIL  record queues over their partitions' $(TOP_BUILD)/reports/check_floorplan_spoiled_queue.txt; \
 	    then echo "spoiled queue fence failed as it must"; else echo "spoiled queue fence was not caught"; exit 1; fi
+
+# SPARE CELLS CHECK
+check-spares-top: $(TOP_BUILD)/place.odb
+	python3 scripts/check_spares.py --level top --def $(TOP_BUILD)/place.def --lef $(TOP_VIEWS)/cdr_chan.lef \
+	    --config $(TOP_FLOW)/config.tcl
+
+# The same check on a copy of the placed DEF without the spare group of the
+# feed1 fence, which must fail on that group's count (exit status 1; a crash
+# gives 2).
+check-spares-top-bad: $(TOP_BUILD)/place.odb
+	@mkdir -p $(TOP_BUILD)/reports
+	python3 scripts/check_spares.py --level top --def $(TOP_BUILD)/place.def --lef $(TOP_VIEWS)/cdr_chan.lef \
+	    --config $(TOP_FLOW)/config.tcl --spoil $(TOP_BUILD)/place_spares_spoiled.def \
+	    > $(TOP_BUILD)/reports/check_spares_spoiled.txt; \
+	    status=$$?; cat $(TOP_BUILD)/reports/check_spares_spoiled.txt; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL  composition feed1 .*feed1 missing' $(TOP_BUILD)/reports/check_spares_spoiled.txt; \
+	    then echo "spoiled spares failed as they must"; else echo "spoiled spares were not caught"; exit 1; fi
 
 clean-top:
 	rm -rf $(TOP_BUILD)
