@@ -169,6 +169,25 @@ handoff-check-bad: handoff
 	    --out $(HANDOFF)/check_spoiled/cdr_top --spoil || status=1; \
 	exit $$status
 
+# ABSTRACTS AGAINST RELEASE 1.4
+# The outline and pins of both abstracts must stay those of release 1.4, whose
+# outline and pin shapes stand in tests/cases. A copy with one pin moved by a
+# track must fail.
+.PHONY: compare-abstracts compare-abstracts-bad
+compare-abstracts: handoff
+	@status=0; \
+	for level in cdr_chan cdr_top; do \
+	    echo "$$level against release 1.4"; \
+	    python3 scripts/compare_abstracts.py --before tests/cases/$${level}_pins_1p4.lef \
+	        --after $(HANDOFF)/$$level/$$level.lef || status=1; \
+	done; \
+	exit $$status
+
+compare-abstracts-bad: handoff
+	@if python3 scripts/compare_abstracts.py --before tests/cases/cdr_chan_pins_1p4.lef \
+	    --after $(CHAN_HANDOFF)/cdr_chan.lef --spoil; \
+	then echo "moved pin was not caught"; exit 1; else echo "moved pin failed the comparison as it must"; fi
+
 # REPORTS
 # Delivered with the views: the inter-clock skew at the crossing endpoints and
 # the clock insertion delay at both corners, as the flat timing wrote them, and
