@@ -148,12 +148,15 @@ Top size after synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's synthesis (``make synth-top``, on the views of the 1,110 um
-partition) has 11,306 standard cells with 295,210.1 um2, beside the four
-partitions and the two fail log macros. The plan had 12,900 cells. The frozen
-RTL had 19,023, because every bit of the record queues' entries sat behind a
-hold select. Since release 1.3 each entry is written through a clock gate of its
-own (Record queue entries, below). We correct the top's estimates with the
-count, unit by unit, and keep the planned figures beside it.
+partition) has 11,300 standard cells with 295,507.7 um2 at release 1.5, beside
+the four partitions and the two fail log macros. The plan had 12,900 cells. The
+frozen RTL had 19,023, because every bit of the record queues' entries sat
+behind a hold select. Since release 1.3 each entry is written through a clock
+gate of its own (Record queue entries, below), and since release 1.5 the AHB
+slave holds the four channel select bits. We correct the top's estimates with
+the count, unit by unit, and keep the planned figures beside it. The spare
+cells that placement adds for metal-only changes are no part of the function
+and are counted apart (Spare cells, below).
 
 The netlist names only the registers, clock gates and macros by their unit, so
 ``python3 scripts/unit_counts.py --out DIR`` counts the units in two ways.
@@ -171,7 +174,7 @@ registers of a row differ between the two counts, and ``--spoil`` drops one
 register to show that failure. Areas come from the kit's LEF cell sizes. Logic
 includes the two tie cells.
 
-.. list-table:: Top units, planned and synthesized
+.. list-table:: Top units, planned and synthesized (release 1.5)
    :header-rows: 1
 
    * - Unit
@@ -184,52 +187,60 @@ includes the two tie cells.
      - Alone
    * - AHB-Lite slave, global registers, register bus master
      - 3,500
-     - 147
-     - 774
+     - 151
+     - 779
      - 89
-     - 15,095.8
-     - 1,010
-     - 946
+     - 15,465.9
+     - 1,019
+     - 984
    * - Four feed skid stages and flag drivers
      - 3,000
      - 800
-     - 1,370
-     - 259
-     - 53,434.1
-     - 2,429
+     - 1,367
+     - 253
+     - 53,365.1
+     - 2,420
      - 2,164
    * - Four record queues, fail log writer, timestamp, macro interface
      - 6,000
      - 3,705
-     - 3,195
-     - 764
-     - 222,430.9
-     - 7,664
+     - 3,191
+     - 761
+     - 222,427.3
+     - 7,657
      - 7,656
    * - Clock hub, six clock leaves, reset registers
      - 400
      - 52
-     - 89
-     - 18
-     - 3,853.8
+     - 90
+     - 17
+     - 3,846.5
      - 159
      - 138
    * - Scan gates of ``cdr_top``, cells between units
      -
      - 0
      - 38
-     - 6
-     - 395.5
-     - 44
+     - 7
+     - 402.8
+     - 45
      -
    * - Top
      - 12,900
-     - 4,704
-     - 5,466
-     - 1,136
-     - 295,210.1
-     - 11,306
-     - 10,904
+     - 4,708
+     - 5,465
+     - 1,127
+     - 295,507.7
+     - 11,300
+     - 10,942
+   * - Spare cells, placed for metal-only changes (not synthesized)
+     -
+     - 35
+     - 424
+     - 58
+     - 6,973
+     - 517
+     -
 
 The register counts match the RTL's declarations.
 
@@ -258,10 +269,10 @@ The register counts match the RTL's declarations.
        flags 3
    * - ``top_ahb``
      - 1
-     - 147
+     - 151
      - ``hrdata`` 32, ``reg_wdata`` 32, ``SCRATCH`` 32, access address 14, log
-       address 11, ``reg_addr`` 8, ``reg_sel`` 4, state 3, bus channel 2,
-       control 9
+       address 11, ``reg_addr`` 8, ``reg_sel`` 4, channel select 4, state 3,
+       bus channel 2, control 9
    * - ``top_clock_hub``
      - 1
      - 10
@@ -278,34 +289,34 @@ The register counts match the RTL's declarations.
 
 The differences from the plan come from what each unit stores.
 
-- Record queues and fail log, 7,664 cells against 6,000. A queue entry holds
+- Record queues and fail log, 7,657 cells against 6,000. A queue entry holds
   the partition's 72-bit record and the 32-bit ``TIMESTAMP`` taken when the
   record enters, so the four queues keep 4 x 8 x 104 = 3,328 bits in registers,
-  1,024 of them stamps. Alone, a queue has 1,574 cells for its 832 bits: 844
+  1,024 of them stamps. Alone, a queue has 1,573 cells for its 832 bits: 844
   registers, its eight entry gates, the eight-way read select of 104 bits and
   the pointers, the count and the throttle. The writer has 1,364 cells alone,
   for the registers above, the four-way channel select of the record, the
   ``TIMESTAMP`` and ``LOG_LOST`` counters and the read answer select.
-- Feed skid stages and flag drivers, 2,429 against 3,000. A slice keeps three
+- Feed skid stages and flag drivers, 2,420 against 3,000. A slice keeps three
   64-bit registers, of which the head and the skid entry need load-enable
   selects and the partition copy needs none. A slice alone has 541 cells.
-- AHB slave and registers, 1,010 against 3,500. Of the global registers only
+- AHB slave and registers, 1,019 against 3,500. Of the global registers only
   ``SCRATCH`` and ``LOG_CTRL`` bit 0 are held in the slave. ``ID`` is a constant,
   and ``GSTATUS``, ``LOG_COUNT``, ``LOG_LOST`` and ``TIMESTAMP`` are read from the
   fail log and the flag registers. The channel registers are in the partitions'
   register slices, so the register bus master holds one access only.
 - Clock hub, leaves and resets, 159 against 400. They have 52 registers, the 18
   clock gates of the six leaves and the reset and hold logic of the registers.
-- Scan gates and cells between units, 44, which the plan did not count. The top
+- Scan gates and cells between units, 45, which the plan did not count. The top
   gates the 16 partition chains with ``scan_en`` at their inputs and outputs
   (32 AND gates, with buffers on ``scan_en``), and buffers drive
   ``scan_out[19:16]`` low until the top's own chains are stitched. Between units
   lie the gates that qualify ``feed_ready[3:0]`` and ``hreadyout`` with the
   reset copies and forcing registers, and one tie cell.
 
-The units alone add up to 10,904 cells and 293,889.3 um2, with the same
-registers in every row, which the script checks. The flat netlist has 402 cells
-more, 44 of them outside the units. Synthesis keeps each queue whole, with its
+The units alone add up to 10,942 cells and 294,290.2 um2, with the same
+registers in every row, which the script checks. The flat netlist has 358 cells
+more, 45 of them outside the units. Synthesis keeps each queue whole, with its
 read select inside it.
 
 Record queue entries
@@ -844,6 +855,10 @@ below), which 1,110 um does with a 30 um channel.
    core          = 2,306 sites x 291 rows = 1,106.88 x 1,099.98 um = 1,217,546 um2
    utilization   = 632,514 / 1,217,546 = 51.9%
    pitch         = 1,110 + 30 = 1,140 um = 19 x 60 um
+
+The spare cells (Spare cells, below) are not part of the function and are
+counted apart: 396 cells with 5,684 um2, placed after global placement, so the
+start utilization is 52.4% with them and 51.9% without.
 
 The floorplan check holds the start utilization within one point of 52% on the
 placement's input database, and fails on the first layout's 1,179.36 um outline
