@@ -64,6 +64,10 @@ step loop-latency make loop-latency loop-latency-bad
 step counter-saturation make -j 2 counter-saturation counter-saturation-bad
 step record-queue make -j 2 record-queue record-queue-bad
 
+# HAND-OFF
+step handoff make handoff handoff-check handoff-check-bad handoff-reports handoff-reports-bad \
+    compare-abstracts compare-abstracts-bad
+
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
