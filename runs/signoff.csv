@@ -1,30 +1,30 @@
 name,figure,value
 cdr_chan,bench_compared_bits_per_cycle,16
-cdr_chan,bench_cycles,4475
-cdr_chan,cell_area_um2,323230
+cdr_chan,bench_cycles,4485
+cdr_chan,cell_area_um2,323342
 cdr_chan,core_area_um2,1.21755e+06
 cdr_chan,die_area_um2,1.2321e+06
 cdr_chan,excepted_endpoints,0
 cdr_chan,exceptions,6
-cdr_chan,hold_slack_ns,0.10106
+cdr_chan,hold_slack_ns,0.09786
 cdr_chan,period_ns,5.71427
-cdr_chan,power_mw,20.9577
-cdr_chan,setup_slack_ns,0.926929
+cdr_chan,power_mw,19.2663
+cdr_chan,setup_slack_ns,0.925705
 cdr_chan,synth_cells,16034
 cdr_chan,timed_endpoints,15014
-cdr_chan,wire_length_um,965788
+cdr_chan,wire_length_um,963803
 cdr_top,bench_compared_bits_per_cycle,16
-cdr_top,bench_cycles,4475
-cdr_top,cell_area_um2,491711
+cdr_top,bench_cycles,4485
+cdr_top,cell_area_um2,500852
 cdr_top,core_area_um2,7.37422e+06
 cdr_top,die_area_um2,7.51682e+06
 cdr_top,excepted_endpoints,10
 cdr_top,exceptions,10
-cdr_top,hold_slack_ns,0.114719
+cdr_top,hold_slack_ns,0.093115
 cdr_top,multicycles,10
 cdr_top,period_ns,5.71427
-cdr_top,power_mw,97.6332
-cdr_top,setup_slack_ns,1.09541
-cdr_top,synth_cells,11306
-cdr_top,timed_endpoints,30697
-cdr_top,wire_length_um,2.78104e+06
+cdr_top,power_mw,91.037
+cdr_top,setup_slack_ns,1.04953
+cdr_top,synth_cells,11300
+cdr_top,timed_endpoints,30721
+cdr_top,wire_length_um,2.81536e+06
