@@ -274,12 +274,20 @@ foreach sink $sinks {
         }
     }
 }
+# A spare flop takes no clock until a metal-only change connects it, so one
+# without a clock is counted apart. Any other sink without a clock fails.
 set unclocked 0
+set unclocked_spares 0
 foreach sink $sinks {
     set name [get_full_name $sink]
     set found 0
     foreach clock $clocks { incr found [info exists arrival($clock,$name)] }
-    if {!$found} { incr unclocked }
+    if {$found} continue
+    if {[regexp {(^|/)spare_[a-z0-9]+_flop_[0-9]+/CLK$} $name]} {
+        incr unclocked_spares
+    } else {
+        incr unclocked
+    }
 }
 
 set sink_rows {}
@@ -310,6 +318,7 @@ say ""
 lassign $latest late name clock
 set detail [format "%.3f ns at %s (%s)" $late $name $clock]
 if {$unclocked} { append detail ", $unclocked sinks without a clock" }
+if {$unclocked_spares} { append detail ", $unclocked_spares spare flops without a clock left out" }
 if {$corner ne "slow"} {
     say [format "%-11s %-44s %s" "" "insertion delay (limit at the slow corner)" $detail]
 } elseif {$unclocked} {
