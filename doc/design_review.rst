@@ -945,3 +945,20 @@ commit in Verilator.
        path under the hold guard; select nets 1.78 ns at most against 3 ns,
        least setup slack 6.03 ns at an entry gate, least hold slack 0.454 ns
        on the select paths; frozen, equivalence and goals pass
+   * - Spare check of both placed levels and its spoiled copies
+       (``check-spares-chan``, ``check-spares-top`` and their bad targets)
+     - R51, R52
+     - pass on release 1.5's placements, delay cells counted: 396 cells in 36
+       groups with the farthest function cell 160.8 um from a group (reach
+       175 um), 517 in 33 groups at the top with 296.5 um (reach 350 um); the
+       copies without ``core20`` and without ``feed1`` fail
+   * - Specification, Spare cells (Reach, Sizing cases, Metal-only use)
+     - R50, R54, R55, R56, R58
+     - derived in the specification; no metal-only change has been laid out
+       on release 1.5, so these rest on the derivation alone
+   * - Sign-off of both levels of release 1.5 with their spares
+       (chan-signoff-16, top-signoff-30)
+     - R53, R57
+     - every check of both levels passes with the spares placed, and no
+       check's notes name a spare; the scan shift simulation passes through
+       all chains of both levels, which hold no spare

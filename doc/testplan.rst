@@ -868,6 +868,63 @@ Both top runs used Verilator 5.046 on the routed netlists of a build of both
 levels from commit c155e99. Each took about 5 minutes with 4 build jobs, almost
 all of it in building the model.
 
+Spare cells
+-----------
+
+scripts/check_spares.py reads a level's placed DEF with the kit's LEFs and the
+flow's settings, and holds the placed spares to the specification (Spare
+cells). It counts the groups of each region against the settings (36 in the
+partition, two in the AHB fence, one in each feed and queue fence and 23 in the
+strip), and each group's cells by kind. A fenced group must stand in its fence
+and belong to it, and a strip group outside every fence, macro halo and the
+band without rows. Every spare input must be tied to a tie cell of its own
+group that drives at most eight loads, and every output must be open. Last, it
+takes the greatest Manhattan distance from any function cell to the nearest
+group that holds a flop, a gate and a repeater, against the reach (175 um in
+the partition, 350 um at the top, where the feed fences' south band of
+comparator port buffers is left out, since it gets no group). The check exits
+1 on any failed item and 2 if it cannot read its inputs.
+
+Each level's bad target removes one group from a copy of the placed DEF. The
+partition loses the group nearest the core's centre, which must fail the count
+and the reach, and the top loses ``feed1``, which must fail the count of that
+fence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make check-spares-chan``
+     - pass, 396 spare cells in 36 groups, 108 tie nets with at most 8 loads,
+       288 open outputs, farthest function cell 160.8 um from a group
+   * - ``make check-spares-chan-bad``
+     - fails as it must, ``core20`` missing and the farthest cell 262.3 um
+       from a group
+   * - ``make check-spares-top``
+     - pass, 517 spare cells in 33 groups, farthest function cell 296.5 um
+       from a group
+   * - ``make check-spares-top-bad``
+     - fails as it must, ``feed1`` missing and its fence without spares
+
+These are the results on the placements of release 1.5's release build. The
+check does not judge whether the spares can make a given change. The sizing
+cases of the specification are argued from the group contents and the reach,
+and no metal-only change has been laid out on release 1.5.
+
+Abstracts against release 1.4
+-----------------------------
+
+scripts/compare_abstracts.py compares a level's hand-off LEF with the outline
+and pins of release 1.4's, which stand in tests/cases (cdr_chan_pins_1p4.lef
+and cdr_top_pins_1p4.lef, written by the same script's ``--dump`` from release
+1.4's hand-off views). It compares the macro's class, size and origin, and each
+pin's direction, use, layers and rectangles, and fails on any pin that is
+missing, new or different. ``make compare-abstracts`` runs it on both levels.
+``make compare-abstracts-bad`` moves the first pin rectangle of the
+partition's LEF by one track (0.48 um) and passes only if the comparison fails.
+Antenna figures are not compared, since the new layout changes them.
+
 What is not covered
 -------------------
 
