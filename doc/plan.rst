@@ -735,7 +735,9 @@ belongs to the tree and its own setup and hold checks time that path. From
 release 1.4 this holds for an enable launched by another clock as well: the
 hclk select registers reach the entry gates of the lclk queues through the
 push, and the gates' clock pins arrive about 0.8 ns before the registers
-behind them.
+behind them. The script lists each of these pairs with the setup and hold slack
+of the gate's own enable check, as the timer reads it, and fails when it finds
+no pair, cannot read a slack or reads a negative one.
 
 The registers behind a queue's entry gates arrive a gate and a small tree later
 than the registers of the same leaf without one. The tree stage puts the eight

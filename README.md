@@ -196,12 +196,12 @@ Every stage reruns only when the content of its inputs changes.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command. Lock, design, bench, coverage and mutant sign-off at both levels; the ECO's patches applied to copies of the RTL and testbench (a patch that does not apply exactly fails), the same sign-off checks on the patched design, and the record queue check on the patched queue with its bad copy; the four-state reset simulation; the loop latency check and its two bad copies; the counter saturation check and the record queue check, each with its bad copy; the partition flow through placement, its floorplan check and the same check on spoiled copies; early sign-off of the placed partition; equivalence of the placed partition with its RTL; early sign-off and floorplan check of the top on views of the placed partition. Ends with `N passed, N failed`. |
-| `make signoff` | Both levels from the committed files to GDS, ECO included, then the release 1.4 ECO on the routed top, the sign-off command on each of the three at its release bars, the floorplan checks, the abstract's antenna check, the scan shift simulation through all chains, the flat timing across the hierarchy with its planted-delay check, the four-state reset simulation, the loop latency check, the counter saturation check and the record queue check. About two hours (95 minutes for release 1.4); the layout runs at a pinned 8 threads (`FLOW_THREADS`), sign-off at `SIGNOFF_JOBS`. Sign-off compares its figures with `runs/signoff.csv`, which a run with `--record` of its own writes. Ends with `N passed, N failed`. |
+| `make signoff` | Both levels from the committed files to GDS, ECO included, then the release 1.4 ECO on the routed top, the sign-off command on each of the three at its release bars, the floorplan checks, the abstract's antenna check, the scan shift simulation through all chains, the flat timing across the hierarchy with its planted-delay check and its run on cut select paths, the four-state reset simulation, the loop latency check, the counter saturation check and the record queue check. About two hours (95 minutes for release 1.4); the layout runs at a pinned 8 threads (`FLOW_THREADS`), sign-off at `SIGNOFF_JOBS`. Sign-off compares its figures with `runs/signoff.csv`, which a run with `--record` of its own writes. Ends with `N passed, N failed`. |
 | `make handoff`, `make handoff-check`, `make handoff-check-bad`, `make handoff-reports` | The hand-off views from the results of `make signoff` (the top's from the ECO'd top, the partition's as in release 1.3), their read-back check, the same check on spoiled copies, and the reports delivered with them (below) |
 | `make gds-chan`, `make gds-top` | One level to GDS (the top uses the partition's routed views) |
 | `make eco-sources`, `make synth-eco`, `make gds-eco`, `make signoff-eco`, `make picture-eco` | Release 1.4: the patched RTL and testbench, their synthesis, the ECO on release 1.3's routed top to GDS, its sign-off (`signoff/cdr_top_eco.toml`) and the strip picture with the ECO's cells marked |
 | `make scan-eco`, `make flat-timing-eco`, `make fourstate-eco` | The scan shift simulation, flat timing and four-state reset simulation of the ECO'd top and the patched RTL |
-| `make flat-timing`, `make flat-timing-planted` | Flat timing of both levels from their sign-off runs' netlists and parasitics: insertion delay, skew within each clock and between clocks, and the forwarded clocks at their pins, at the slow, typical and fast corners, and the inter-clock skew report (`build/flat_timing/skew_report_*.rst`); the planted-delay check of the skew measurement |
+| `make flat-timing`, `make flat-timing-planted`, `make flat-timing-gating-bad` | Flat timing of both levels from their sign-off runs' netlists and parasitics: insertion delay, skew within each clock and between clocks, the forwarded clocks at their pins, and the channel select registers against the record queues' entry gates with the gates' setup and hold slack, at the slow, typical and fast corners, and the inter-clock skew report (`build/flat_timing/skew_report_*.rst`); the planted-delay check of the skew measurement; the slow corner on constraints that cut the select paths, which must fail |
 | `make scan-chan`, `make scan-top` | Scan shift simulation of the partition's 4 chains and of the top's 20 chains, with `-bad` targets on spoiled copies |
 | `make loop-latency`, `make loop-latency-bad` | Loop latency on the RTL, and on two bad copies: one extra stage in the phase update (fails the one-cycle limit alone) and five registers ahead of the vote sum (fails the 6-cycle limit alone) |
 | `make counter-saturation`, `make counter-saturation-bad` | The channel's compare counters driven to saturation on the RTL, and on a copy with one bit of the saturated value inverted |
