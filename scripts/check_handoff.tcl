@@ -189,7 +189,10 @@ foreach line [split $text "\n"] {
     }
     set loads 0
     if {$driver ne ""} {
+        # An open output, such as a spare cell's, has no net, which the
+        # timer gives as NULL.
         foreach net $nets {
+            if {$net eq "NULL"} continue
             incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
             incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
         }
