@@ -390,16 +390,21 @@ set centre [expr {$die_width / 2}]
 place_over lclk_out [expr {$centre - 2.4}] Metal2 north
 place_over lrst_n [expr {$centre + 2.4}] Metal2 north
 
-# wclk enters at the southwest corner, on the west edge beside the first partition.
-place_pin -pin_name wclk -layer Metal3 -location [list 0 [expr {$die_margin / 2}]] -force_to_die_boundary
-
-# AHB on the east edge and test ports on the west edge, both within the strip.
-set strip_pins [format "%.2f-%.2f" $strip_south [expr {$die_height - $core_margin}]]
-set_io_pin_constraint -pin_names [get_ports {hclk_out hresetn hsel haddr[*] htrans[*] hwrite hsize[*]
-    hwdata[*] hready hrdata[*] hreadyout hresp}] -region right:$strip_pins
-set_io_pin_constraint -pin_names [get_ports {div_rst_n wrst_n scan_in[*] scan_out[*] scan_en test_mode}] \
-    -region left:$strip_pins
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1 -min_distance_in_tracks
+# The west and east pins stay where release 1.4 had them: wclk at the
+# southwest corner beside the first partition, the test ports on the west edge
+# and the AHB on the east edge, both within the strip. The table is written
+# from release 1.4's abstract, because the pin placer orders them by the
+# netlist, and on the folded RTL it moved 126 of them.
+source flow/cdr_top/edge_pins.tcl
+foreach {port layer west south east north} $edge_pins {
+    place_pin -pin_name $port -layer $layer \
+        -location [list [expr {($west + $east) / 2}] [expr {($south + $north) / 2}]] \
+        -pin_size [list [expr {$east - $west}] [expr {$north - $south}]] -force_to_die_boundary
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} { error "port [$bterm getName] has no place on the edge" }
+}
 
 # CLOCK LEAVES AND HUB
 # The leaf of each partition stands beside its clock pins, the fail log leaf

@@ -59,7 +59,7 @@ final-top: $(TOP_BUILD)/final.def
 
 $(TOP_BUILD)/floorplan.sums: FORCE
 	$(call content_sums,$(TOP_BUILD)/synth.v $(TOP_VIEWS)/cdr_chan.lef $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOW)/floorplan.tcl \
-	    flow/scan/scan_replace.tcl)
+	    $(TOP_FLOW)/edge_pins.tcl flow/scan/scan_replace.tcl)
 
 # Each database carries the partition's abstract as the floorplan read it,
 # and a DEF does not show its obstructions, so every later stage also sums the
