@@ -10,45 +10,30 @@ copies of the hardened channel partition `cdr_chan`, the AHB-Lite registers,
 the pattern-feed distributor, the clock hub and leaves, and a fail log, with 14
 SRAM macros in all.
 
-![Routed top level of release 1.3, 4,610.64 x 1,630.32 um: four partitions along the south edge, the top's logic and the two fail log SRAMs in the north strip; the ECO's cells are marked in the strip picture below](doc/figures/cdr_top_routed.png)
+![Routed top level of release 1.5, 4,610.64 x 1,630.32 um: four partitions along the south edge, the top's logic, its spare cell groups and the two fail log SRAMs in the north strip](doc/figures/cdr_top_routed.png)
 
 ## Status
 
-Release 1.4 is commit 765848b. It is release 1.3's layout with a functional
-ECO on the routed top, which adds a select bit a channel to the fail log's
-`LOG_CTRL` (bits 7:4), so that the tester's software can keep a noisy channel
-out of the log. The RTL and scripts of release 1.3 stay frozen, so `make`
-still rebuilds its database. The change stands as patches in `eco/`, applied
-to copies of `rtl/` and `tb/`, and `flow/cdr_top_eco/select.tcl` edits the
-routed top: 49 cells added in the fill nearest their targets, none removed,
-resized or moved, 96 nets rerouted. Its `make signoff` from a clean checkout
-rebuilt the partition `cdr_chan`, release 1.3's top `cdr_top` and the ECO'd top
-`cdr_top_eco`, and gave `SIGNOFF PASS` at sign-off's release bars for all
-three, in the modes `func`, `shift` and `capture`, with every check of the
-project passing (`runs/release_6.rst`). The ECO'd top keeps release 1.3's
-ports, pins, pin order, outline, placement and clock tree but for the four new
-registers, and is proved equal to the synthesis of the patched RTL. The figures
-below are those of the ECO'd top (select-signoff-2, flat-timing-17) and of the
-partition (chan-signoff-11), which the release run read again byte for byte.
-`runs/` holds the table of runs and a record of each run that decided
-something; `runs/cdr_top_eco_1.rst` is the ECO's.
+Release 1.5 is a respin of both levels. Release 1.4's channel select for the
+fail log (`LOG_CTRL` bits 7:4), which release 1.4 made as a functional ECO on
+release 1.3's routed top, now stands in `rtl/` as ordinary RTL, and the
+testbench is release 1.4's patched bench, equal to the locked one. Both
+levels carry spare cells for a later metal-only change: 396 in 36 groups over
+the partition and 517 in 33 groups at the top (two in the AHB fence, one in
+each feed and queue fence, 23 along the strip), placed by query after global
+placement on a grid derived from how far such a change may reach at each
+level's clocks (specification, Spare cells). Both levels were laid out again
+from the folded RTL on release 1.3's floorplan, and the pins and outlines of
+both abstracts are those of release 1.4 (`make compare-abstracts`).
 
-![The north strip of the ECO'd top, west half above east half: the cells that the ECO added and its select nets in magenta, the record queues in orange, green, purple and blue, the feed and AHB fences in brown, the fail log macros in slate](doc/figures/cdr_top_eco_strip.png)
+Both levels give `SIGNOFF PASS` in the modes `func`, `shift` and `capture`
+(chan-signoff-16, top-signoff-30), with equivalence proved against the folded
+RTL, and every check of the project passes on them. The release run from a
+clean checkout is recorded in `runs/release_7.rst`. The spare plan's runs are
+in `runs/spares_1.rst`, and `runs/` holds the table of runs and a record of
+each run that decided something.
 
-Release 1.3 was the second attempt at the top's area
-(`runs/cdr_top_strip_2.rst`). Each record queue entry is now written through a
-clock gate in place of a hold select, which took the top from 19,070 to 11,306
-cells at synthesis and its power at the throughput workload from 114.7 to
-97.6 mW. The fail log macros moved from over `u_chan1` and `u_chan2` to over
-`u_chan0` and `u_chan2`, chosen from four placements by the nets that cross
-the strip, and the AHB fence moved west of `u_chan3`'s feed corridor. The strip
-was derived again and tried at 360 to 480 um with up to four placements a
-height. 440 and 460 um routed globally without overflow in only some
-placements, with the last tracks in `u_chan2`'s feed fence and at the queue
-columns, so the strip stays at 480 um and the die keeps its area: the top's
-area was tried twice, and what limits it now is the local crowding of the
-fenced queues and feed slices, not the nets that cross the strip or the cells'
-area (262 um would hold the cells).
+![The north strip of release 1.5 after placement, west half above east half: the spare cell groups in magenta, the record queues in orange, green, purple and blue, the feed and AHB fences in brown, the fail log macros in slate](doc/figures/cdr_top_strip_placed.png)
 
 | Release | Commit | What it brought |
 |---|---|---|
@@ -57,65 +42,70 @@ area (262 um would hold the cells).
 | 1.2 | e6742bf | Each record queue whole and fenced over its partition; the strip's height derived from its wire demand; abstracts whose pins a router reaches without a fault; via stacks thinned under the strip's straps; the test control trees held |
 | 1.3 | d15f326 | Record queue entries behind clock gates (11,306 cells at the top, 97.6 mW); fail log macros over `u_chan0` and `u_chan2`; the AHB fence west of `u_chan3`'s corridor; the strip derived again and tried with up to four placements a height (480 um kept) |
 | 1.4 | 765848b | A per-channel select for the fail log (`LOG_CTRL` bits 7:4, reset 0xF1) as a functional ECO on release 1.3's routed top: 49 cells, no pin, outline or partition view changed |
+| 1.5 | see `runs/release_7.rst` | Release 1.4's select folded into the RTL and testbench; spare cell groups at both levels for metal-only changes; both levels laid out again on release 1.3's floorplan with release 1.4's pins and outlines |
 
-Releases 1.0 to 1.2 stay buildable from their own commits, and release 1.3 is
-built again by every `make signoff` of release 1.4 as the ECO's base; 1.0 to 1.2
-were not built again here. The limits of 1.0 predate
-the capture mode. The testbench now stands in the locked set beside the
-limits.
+Releases 1.0 to 1.4 stay buildable from their own commits. Release 1.4 was
+last built from its commit by its own release run (release-6); 1.0 to 1.3
+were not built again here. The limits of 1.0 predate the capture mode.
 
-Release 1.4's figures: the partition's from chan-signoff-11 and the top's from
-the ECO'd top (select-signoff-2, flat-timing-17), each read again by the
-release run release-6 on byte-identical layouts. Release 1.3's top is given
-where the ECO moved a figure.
+Release 1.5's figures are those of chan-signoff-16, top-signoff-30 and
+flat-timing-20, on the layouts that the release run (release-7) rebuilt byte
+for byte. Release 1.4's figures are given where they moved, from
+chan-signoff-11, select-signoff-2 and flat-timing-17.
 
-| Target (specification) | Limit | Partition `cdr_chan` | Top, release 1.4 (`cdr_top_eco`) |
+| Target (specification) | Limit | Partition `cdr_chan` | Top `cdr_top` |
 |---|---|---|---|
-| Sign-off verdict, release bars, modes `func`, `shift`, `capture` | `SIGNOFF PASS` | PASS | PASS (and PASS for release 1.3's top `cdr_top`, the ECO's base) |
-| Setup slack, slow corner, 5% OCV, every mode | >= 0 | +0.927 ns | +1.096 ns (1.3: +1.095) |
-| Hold slack, every corner and mode | >= 0 | +0.101 ns | +0.115 ns |
-| Clock insertion delay, wclk pin to any sink (flat, slow) | 5.1 ns | | 4.08 ns (a record queue entry) |
-| Skew within each clock (flat, slow corner) | 0.6 ns | | 0.38, 0.42, 0.39 ns (wclk, lclk, hclk) |
-| Skew between clocks at the crossing endpoints (flat) | 0.6 ns | | 0.37 ns slow, 0.16 ns fast |
-| Forwarded clocks at their pins against their clock's mean register arrival (flat) | 0.1 ns at each corner | | +0.082 and +0.077 ns slow, +0.037 and +0.043 typical, +0.025 and +0.029 fast (`lclk_out`, `hclk_out`) |
-| Static IR drop per level (throughput workload) | 1.5% | 0.059% | 0.216% (0.205% VDD) |
-| Static IR drop in all, each rail | 3% | | 0.262% (VDD), 0.275% (VSS) |
-| DRC, LVS (kit decks; the extra rules are left out above 10,000 cells, as at a release) | clean | clean | clean |
+| Sign-off verdict, modes `func`, `shift`, `capture` | `SIGNOFF PASS` | PASS | PASS |
+| Setup slack, slow corner, 5% OCV, every mode | >= 0 | +0.926 ns (1.4: +0.927) | +1.050 ns (1.4: +1.096) |
+| Hold slack, every corner and mode | >= 0 | +0.098 ns (1.4: +0.101) | +0.093 ns (1.4: +0.115) |
+| Clock insertion delay, wclk pin to any sink (flat, slow) | 5.1 ns | | 4.12 ns (a partition's pattern buffer register; 1.4: 4.08) |
+| Skew within each clock (flat, slow corner) | 0.6 ns | | 0.40, 0.53, 0.38 ns (wclk, lclk, hclk; 1.4: 0.38, 0.42, 0.39) |
+| Skew between clocks at the crossing endpoints (flat) | 0.6 ns | | 0.446 ns slow, 0.300 typical, 0.206 fast (1.4: 0.366, 0.253, 0.158) |
+| Forwarded clocks at their pins against their clock's mean register arrival (flat) | 0.1 ns at each corner | | +0.046 and +0.005 ns slow, +0.017 and -0.001 typical, +0.006 and -0.009 fast (`lclk_out`, `hclk_out`; 1.4: `lclk_out` +0.082 slow) |
+| Channel select registers to the record queues' entry gates (flat, gating checks) | >= 0 | | 32 pairs, least setup slack 6.12 ns, least hold slack 2.08 ns (slow) |
+| Static IR drop per level (throughput workload) | 1.5% | 0.060% | 0.199% (0.189% VDD) |
+| Static IR drop in all, each rail | 3% | | 0.248% (VDD), 0.259% (VSS) |
+| DRC, LVS (kit decks; the extra rules are left out above 10,000 cells) | clean | clean | clean |
 | Antennas | none | none | none |
 | Slew, capacitance, fanout | Liberty and SDC | clean | clean |
 | Global-route overflow before detailed routing | none | 0 | 0 |
 | Router's own final check of the routed layout | no violation | 0 | 0 |
-| Cells changed by the base top's ECO stage (hold, antennas) | only what extraction shows | no ECO stage | 96 hold buffers, 25 resized (release 1.3's layout) |
-| Functional ECO of release 1.4: cells added, removed, moved | 78, 0, 0 at most (specification) | | 49, 0, 0 (none resized); 96 nets rerouted |
-| Frozen layout against release 1.3 (ports, pins, pin order, outline, placement, clock tree) | kept, listed cells aside | | kept; the 4 select registers are the listed new clock sinks |
-| Equivalence with the synthesis of the patched RTL | proved | | proved |
-| Select nets, register to select gate (slow) | 3 ns budget | | 1.78 ns at most (3.4 mm, 5 buffers); least setup slack 6.03 ns |
+| Cells changed by the top's ECO stage (hold, antennas) | only what extraction shows | no ECO stage | none (1.4's base: 96 hold buffers, 25 resized) |
+| Pins and outline against release 1.4 | unchanged | unchanged | unchanged |
+| Equivalence with the folded RTL | proved | proved | proved |
+| Spare cells (count, groups, farthest function cell from a group) | plan; reach 175 um and 350 um | 396, 36 groups, 160.8 um | 517, 33 groups, 296.5 um |
 | Throughput (testbench workload) | 16 bits a cycle | 16.0 | 16.0 |
 | Line and branch coverage | 90% | 98.9%, 97.2% | 99.1%, 98.0% |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | 93.3%, 100% (three more proved equivalent; the two survivors caught by unit checks) |
-| Outline | square at 52% start utilization, side at most 1,110 um | 1,110 um, 51.9% at the start of placement | 4,610.64 x 1,630.32 um, 30 um channels, 480 um strip (unchanged by the ECO) |
-| Cells at synthesis (sign-off's count) | about 16,000 and 13,000 | 16,034 | 11,345 (1.3: 11,306; corrected plan, see the specification) |
-| Placed cells, all levels | about 77,000 | 20,204 each (fill left out) | 69,145 in all (sign-off's count, buffers and ties aside) |
-| Power at the throughput workload (typical) | | 21.0 mW | 97.6 mW (the partitions at their own figure) |
+| Outline | square at 52% start utilization, side at most 1,110 um | 1,110 um, 51.9% at the start of placement without spares, 52.4% with them | 4,610.64 x 1,630.32 um, 30 um channels, 480 um strip |
+| Cells at synthesis (sign-off's count) | about 16,000 and 13,000 | 16,034 | 11,300 (1.4's ECO'd top: 11,345) |
+| Placed cells, all levels | about 77,000 | 20,512 each with 396 spares (fill left out) | 69,115 in all (sign-off's count, buffers and ties aside) |
+| Cell area, spares included | | 323,342 um2 (1.4: 323,230) | 500,852 um2 (1.4: 492,495) |
+| Power at the throughput workload (typical) | | 19.3 mW (1.4: 21.0) | 91.0 mW, the partitions at their own figure (1.4: 97.6) |
 | Loop latency (RTL) | 6 lclk cycles, and 1 from votes to phase | 2.5 and 1 | |
-| Scan shift, all chains (stitched netlists) | pass | pass, 4 chains | pass, 20 chains (chain 19 four registers longer) |
+| Scan shift, all chains (stitched netlists) | pass | pass, 4 chains | pass, 20 chains |
 
 At the partition's edge, sign-off's DRC of the top treats `cdr_chan` as a
 macro of the project's own. Its inside counts as checked by the partition's own
 sign-off run, which passed DRC and LVS on the same GDS file, and the top's
 shapes are checked against the partition's metal for spacing and shorts, as
-for the kit's SRAMs. The router's own final check of the top ended with no
-violation (it had ended with two spacing faults at `u_chan3`'s pins
-`reg_rdata[25]` and `reg_rdata[30]` in release 1.1), since no obstruction of
-either abstract now covers a pin on its layer (see the integration notes, Pin
-access).
+for the kit's SRAMs.
 
 What is open or not covered (each also in the integration notes and the test
 plan):
 
 - `signoff/pending` is empty: no check of sign-off or of the project is open.
-- Sign-off's DRC runs without the kit's extra rules at both levels and on the
-  ECO'd top, as its release bars leave them out above 10,000 cells.
+- No metal-only change has been laid out on the spares. The sizing cases of
+  the specification (release 1.4's change at the top, a compare or counter
+  term in the partition) are argued from the group contents and the reach.
+  The feed fences' south band of comparator port buffers has no spare group,
+  since the only change there would be to a port.
+- The top's own `wclk` logic (the reset copies, forcing registers and the
+  leaves' enables) lies within reach of a gate only at the `lclk` budget; a
+  change there must drive its long wire from a spare `buf_4` (design review,
+  R56).
+- Sign-off's DRC runs without the kit's extra rules at both levels, as its
+  release bars leave them out above 10,000 cells.
 - The scan shift simulation runs without delays and captures one pattern. The
   capture cycle is timed in the mode `capture`, not simulated with delays.
 - Mutants that survive sign-off's draw: the partition's sampler tail bit,
@@ -124,41 +114,35 @@ plan):
   saturation harness reaches (about 2^28 compared half-words, too long for the
   testbench), and an inverted entry gate clock, which only the record queue
   harness shows (its inputs change at the falling edge). Sign-off's check still
-  counts them. The ECO'd top's draw leaves the same two; the record queue
-  harness also runs on the patched queue (`make record-queue-eco`). No
-  mutant of the draw falls on the select logic; a planted wrong expectation
-  shows that the select runs can fail instead.
-- The top's area was tried twice and not reduced. The strip stays at 480 um:
-  440 and 460 um routed globally without overflow in two of four and two of
-  three placements, the last tracks lying in `u_chan2`'s feed fence and at the
-  edges of the queue columns, crowded by the fenced registers and their clock
-  trees, at 0.60 to 0.64 of a cut's tracks (`runs/cdr_top_strip_2.rst`).
-  Heights between the 20 um steps were not tried.
+  counts them. No mutant of the top's draw falls on the select logic, so no
+  select mutant has been run; release 1.4's planted wrong expectation showed
+  that the select runs can fail.
+- The top's area was tried twice and not reduced, and release 1.5 keeps
+  release 1.3's floorplan. The strip stays at 480 um: 440 and 460 um routed
+  globally without overflow in only some placements (`runs/cdr_top_strip_2.rst`).
 - Each record queue still needs a second box west of its partition's feed
   corridor, 7 to 13 um wide at 480 um, and those of `u_queue0` and `u_queue2`
   stand over their fail log macros.
-- `lclk_out` stands +0.082 ns from its clock's mean register arrival at the
-  slow corner, 0.018 ns inside the limit: the clock balance pads it on global
-  routes with a lead that two layouts measured, and its smallest pad cell is a
-  0.08 ns buffer. The ECO adds no lclk sink and leaves it as it was.
-- The queues' lclk leaf buffers, and now the trees below their entry gates,
-  stand outside and along the queue fences, where the tree builder places
-  them.
-- The design review's findings R35 to R42 on the amended floorplan and the
-  gated queues, and R43 to R49 on the channel select and its ECO, are answered
-  in the specification or left with their reason (`doc/design_review.rst`).
+- Skew within lclk at the slow corner rose from 0.42 to 0.53 ns against 0.6 ns,
+  between top registers; the tree was not balanced again by hand.
+- `lclk_out` stands +0.046 ns from its clock's mean register arrival at the
+  slow corner (+0.082 ns in release 1.4). The clock balance pads it on global
+  routes with a lead that two layouts measured, so the margin rests on the
+  flat timing, which fails an offset over 0.1 ns.
+- The partition's power at the throughput workload fell from 21.0 to 19.3 mW.
+  The testbench's workload run changed with the fold (4,485 cycles against
+  4,475) and so did the layout; the two causes were not separated.
+- The queues' lclk leaf buffers, and the trees below their entry gates, stand
+  outside and along the queue fences, where the tree builder places them.
+- The design review's findings R50 to R58 on the spare plan are answered in
+  the specification or left with their reason (`doc/design_review.rst`).
 - Release 1.3's software writes 0x01 or 0x03 to `LOG_CTRL`, which deselects
-  every channel in release 1.4; every write must carry bits 7:4 (interface
+  every channel since release 1.4; every write must carry bits 7:4 (interface
   note, Channel select).
 - The select runs cannot present a record in the first lclk cycle after
   `lrst_n` ends (a channel must lock and align first), judge the records queued
   at a deselect with every channel failing by bounds, and run held writes with
   one and four wait states only; the test plan lists these.
-- The flat timing counts an enable against a clock gate's clock pin apart from
-  the crossings whatever clock launches it. The select registers are the first
-  hclk registers that reach lclk gates (the record queues' entry gates); those
-  32 pairs read 1.04 ns at the slow corner and are timed by sign-off's gating
-  checks, with 6.03 ns of setup slack.
 
 ## Repository
 
@@ -166,14 +150,13 @@ plan):
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Top-level testbench (Verilator) and the clock-gate cell model for the project's own simulations |
-| `eco/` | Release 1.4's change as patches to the frozen RTL and testbench, and the patched design's description for sign-off |
 | `model/` | Bit-accurate Python model of loop, aligner and compare |
 | `doc/` | Specification (`plan.rst`), interface, loop and alignment sections, top design note, review table, test plan, integration notes |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`) |
-| `flow/` | One Tcl script per layout stage and level, the RC corners shared by both, the scan scripts, the hand-off views, and the release 1.4 ECO on the routed top (`flow/cdr_top_eco/`) |
+| `flow/` | One Tcl script per layout stage and level, the RC corners shared by both, the scan scripts, the spare cell placement (`flow/common/spares.tcl`) and the hand-off views |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
-| `scripts/` | The project's own checks: floorplan, flat timing, hand-off read-back, cell and unit counts, pin map, CI and sign-off drivers |
+| `scripts/` | The project's own checks: floorplan, spare cells, flat timing, hand-off read-back, abstracts against release 1.4, cell and unit counts, pin map, CI and sign-off drivers |
 | `tests/` | Unit harnesses against the model, loop latency, four-state reset simulation, scan shift simulation; `tests/cases/` holds the project's own test inputs |
 | `runs/` | Run table (`runs.csv`) and a record of each run that decided something |
 
@@ -184,7 +167,7 @@ required. The synthesis, layout, four-state simulation and equivalence tools,
 their versions and the step each one runs are listed in `tools/README.rst`.
 The flow also uses OpenROAD and OpenSTA (pictures, flat timing, hand-off
 checks), Yosys and Verilator (testbench, scan shift simulation, loop latency),
-KLayout (GDS merge, hand-off checks), `patch` and the IHP SG13G2 kit under
+KLayout (GDS merge, hand-off checks), `patch` (the bad copies of the unit checks) and the IHP SG13G2 kit under
 `$PDK_ROOT`.
 
 ## Building and testing
@@ -195,18 +178,17 @@ Every stage reruns only when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Lock, design, bench, coverage and mutant sign-off at both levels; the ECO's patches applied to copies of the RTL and testbench (a patch that does not apply exactly fails), the same sign-off checks on the patched design, and the record queue check on the patched queue with its bad copy; the four-state reset simulation; the loop latency check and its two bad copies; the counter saturation check and the record queue check, each with its bad copy; the partition flow through placement, its floorplan check and the same check on spoiled copies; early sign-off of the placed partition; equivalence of the placed partition with its RTL; early sign-off and floorplan check of the top on views of the placed partition. Ends with `N passed, N failed`. |
-| `make signoff` | Both levels from the committed files to GDS, ECO included, then the release 1.4 ECO on the routed top, the sign-off command on each of the three at its release bars, the floorplan checks, the abstract's antenna check, the scan shift simulation through all chains, the flat timing across the hierarchy with its planted-delay check and its run on cut select paths, the four-state reset simulation, the loop latency check, the counter saturation check and the record queue check. About two hours (95 minutes for release 1.4); the layout runs at a pinned 8 threads (`FLOW_THREADS`), sign-off at `SIGNOFF_JOBS`. Sign-off compares its figures with `runs/signoff.csv`, which a run with `--record` of its own writes. Ends with `N passed, N failed`. |
-| `make handoff`, `make handoff-check`, `make handoff-check-bad`, `make handoff-reports` | The hand-off views from the results of `make signoff` (the top's from the ECO'd top, the partition's as in release 1.3), their read-back check, the same check on spoiled copies, and the reports delivered with them (below) |
+| `make ci` | The test command. Lock, design, bench, coverage and mutant sign-off at both levels; the four-state reset simulation; the loop latency check and its two bad copies; the counter saturation check and the record queue check, each with its bad copy; the partition flow through placement, spares included, its floorplan check and spare check and the same checks on spoiled copies; early sign-off of the placed partition; equivalence of the placed partition with its RTL; early sign-off and floorplan check of the top on views of the placed partition; the top placed on those views, and its spare check with a spoiled copy. Ends with `N passed, N failed`. |
+| `make signoff` | Both levels from the committed files to GDS, then the sign-off command on each at its release bars, the floorplan and spare checks, the abstract's antenna check, the scan shift simulation through all chains, the flat timing across the hierarchy with its planted-delay check and its run on cut select paths, the four-state reset simulation, the loop latency check, the counter saturation check, the record queue check, and last the hand-off views with their read-back check, reports and spoiled copies, and the comparison of both abstracts with release 1.4's. The layout runs at a pinned 8 threads (`FLOW_THREADS`), sign-off at `SIGNOFF_JOBS`. Sign-off compares its figures with `runs/signoff.csv`, which a run with `--record` of its own writes. Ends with `N passed, N failed`. |
+| `make handoff`, `make handoff-check`, `make handoff-check-bad`, `make handoff-reports` | The hand-off views from the results of `make signoff`, their read-back check, the same check on spoiled copies, and the reports delivered with them (below) |
+| `make compare-abstracts`, `make compare-abstracts-bad` | Outline and pins of both hand-off LEFs against release 1.4's (`tests/cases/*_pins_1p4.lef`), and a copy with one pin moved by a track, which must fail |
+| `make check-spares-chan`, `make check-spares-top` | The placed spares held to the specification: groups by region and kind, ties within the group, open outputs, and the farthest function cell from a group against the reach, with `-bad` targets on a copy without one group |
 | `make gds-chan`, `make gds-top` | One level to GDS (the top uses the partition's routed views) |
-| `make eco-sources`, `make synth-eco`, `make gds-eco`, `make signoff-eco`, `make picture-eco` | Release 1.4: the patched RTL and testbench, their synthesis, the ECO on release 1.3's routed top to GDS, its sign-off (`signoff/cdr_top_eco.toml`) and the strip picture with the ECO's cells marked |
-| `make scan-eco`, `make flat-timing-eco`, `make fourstate-eco` | The scan shift simulation, flat timing and four-state reset simulation of the ECO'd top and the patched RTL |
 | `make flat-timing`, `make flat-timing-planted`, `make flat-timing-gating-bad` | Flat timing of both levels from their sign-off runs' netlists and parasitics: insertion delay, skew within each clock and between clocks, the forwarded clocks at their pins, and the channel select registers against the record queues' entry gates with the gates' setup and hold slack, at the slow, typical and fast corners, and the inter-clock skew report (`build/flat_timing/skew_report_*.rst`); the planted-delay check of the skew measurement; the slow corner on constraints that cut the select paths, which must fail |
 | `make scan-chan`, `make scan-top` | Scan shift simulation of the partition's 4 chains and of the top's 20 chains, with `-bad` targets on spoiled copies |
 | `make loop-latency`, `make loop-latency-bad` | Loop latency on the RTL, and on two bad copies: one extra stage in the phase update (fails the one-cycle limit alone) and five registers ahead of the vote sum (fails the 6-cycle limit alone) |
 | `make counter-saturation`, `make counter-saturation-bad` | The channel's compare counters driven to saturation on the RTL, and on a copy with one bit of the saturated value inverted |
 | `make record-queue`, `make record-queue-bad` | A fail record queue alone with its inputs changed at the falling edge, on the RTL, and on a copy with the entry gates' clock inverted |
-| `make record-queue-eco`, `make record-queue-eco-bad` | The same on the patched queue of release 1.4, with its channel selected |
 | `make fourstate` | Four-state reset simulation |
 
 ## Hand-off views
@@ -235,7 +217,7 @@ view is meant to be used.
 clock insertion delay and the forwarded clocks at their pins at the slow, typical and fast corners, from `make flat-timing`, and
 the static IR drop of each level and in all against 3% a rail
 (`scripts/ir_report.py`). Each names the commit it was written from. The
-release record (`runs/release_3.rst`) holds excerpts of them.
+release record (`runs/release_7.rst`) holds excerpts of them.
 
 `make handoff-check` reads every view back. OpenSTA reads each Liberty,
 netlist, SPEF and SDC, and fails on any warning, on a port without its
