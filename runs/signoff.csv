@@ -15,16 +15,16 @@ cdr_chan,timed_endpoints,15014
 cdr_chan,wire_length_um,963803
 cdr_top,bench_compared_bits_per_cycle,16
 cdr_top,bench_cycles,4485
-cdr_top,cell_area_um2,500852
+cdr_top,cell_area_um2,499606
 cdr_top,core_area_um2,7.37422e+06
 cdr_top,die_area_um2,7.51682e+06
 cdr_top,excepted_endpoints,10
 cdr_top,exceptions,10
-cdr_top,hold_slack_ns,0.093115
+cdr_top,hold_slack_ns,0.065741
 cdr_top,multicycles,10
 cdr_top,period_ns,5.71427
-cdr_top,power_mw,91.037
-cdr_top,setup_slack_ns,1.04953
+cdr_top,power_mw,91.254
+cdr_top,setup_slack_ns,1.18794
 cdr_top,synth_cells,11300
 cdr_top,timed_endpoints,30721
-cdr_top,wire_length_um,2.81536e+06
+cdr_top,wire_length_um,2.82079e+06
