@@ -950,7 +950,7 @@ commit in Verilator.
      - R51, R52
      - pass on release 1.5's placements, delay cells counted: 396 cells in 36
        groups with the farthest function cell 160.8 um from a group (reach
-       175 um), 517 in 33 groups at the top with 296.5 um (reach 350 um); the
+       175 um), 517 in 33 groups at the top with 300.8 um (reach 350 um); the
        copies without ``core20`` and without ``feed1`` fail
    * - Specification, Spare cells (Reach, Sizing cases, Metal-only use)
      - R50, R54, R55, R56, R58

@@ -11,31 +11,29 @@ strip of 480 um holds the top's logic and the two fail log SRAMs. The ports and
 registers are specified in the Hamamelis-CDR interface, and the floorplan and
 clocking in the Hamamelis-CDR specification.
 
-These notes describe release 1.4, a functional ECO on the routed top of release
-1.3 (commit d15f326). The ECO adds four channel select bits to ``LOG_CTRL``
-(Release 1.4 changes, below). It changes no pin, no pin order, no outline and no
-view of the partition, which sign-off's frozen-layout check holds against
-release 1.3's layout. The partition's layout and views are those of release 1.2
-(run chan-signoff-11). The ECO'd top was recorded in run select-signoff-2, and
-the flat timing of both levels together is flat-timing-17, on its netlists and
-parasitics. Figures that name top-signoff-27 are those of release 1.3's top, on
-which the ECO kept the pins, the outline, the grid and the partitions' places;
-the sign-off of the ECO'd top read the same IR drop and, within 0.01 mW, the
-same power. Every figure below names the run that produced it, as listed in the
-run table.
+These notes describe release 1.5, a respin of both levels. The channel select
+bits of ``LOG_CTRL``, which release 1.4 added as a functional ECO on release
+1.3's routed top, are now part of the RTL, and both levels carry spare cells
+for a later metal-only change (Release 1.5 changes, below). Both levels were
+laid out again on release 1.3's floorplan. No pin and no outline moved from
+release 1.4: ``make compare-abstracts`` holds the outline and every pin
+rectangle of both hand-off LEFs to release 1.4's. The partition's layout and
+views were recorded in run chan-signoff-16, the top's in top-signoff-32, and
+the flat timing of both levels together is flat-timing-23, on their netlists
+and parasitics. Every figure below names the run that produced it, as listed
+in the run table.
 
 Release 1.3 moved the fail log macros to over ``u_chan0`` and ``u_chan2`` and
 the AHB fence west of ``u_chan3``'s feed corridor, and its record queues write
 their entries through clock gates. The outline, the strip and the supply pins
-are those of release 1.2. 128 of the west and east pins (AHB and test ports)
-stand at other places along their edges; the pin tables below give them.
+are those of release 1.2.
 
-Release 1.4 changes
+Release 1.5 changes
 -------------------
 
-``LOG_CTRL`` (0x08) gains bits 7:4, which select the channels whose fail records
-are logged. The interface note gives their timing and what each reset does to
-them (Channel select).
+``LOG_CTRL`` (0x08) bits 7:4 select the channels whose fail records are
+logged, as in release 1.4. The interface note gives their timing and what each
+reset does to them (Channel select).
 
 .. list-table::
    :header-rows: 1
@@ -47,11 +45,11 @@ them (Channel select).
    * - 0
      - rw
      - 1
-     - Fail log enable, as before
+     - Fail log enable
    * - 1
      - w
      - 0
-     - Writing 1 clears ``LOG_COUNT`` and ``LOG_LOST``, as before
+     - Writing 1 clears ``LOG_COUNT`` and ``LOG_LOST``
    * - 7:4
      - rw
      - 0xF
@@ -59,27 +57,74 @@ them (Channel select).
        at its queue's input and counted nowhere
 
 The register therefore resets to 0xF1. Software of release 1.3 wrote 0x01 or
-0x03, which now deselects every channel, so every write must carry the select
+0x03, which deselects every channel, so every write must carry the select
 bits (0xF3 clears the log with every channel logged).
 
-In the layout the ECO added 49 cells to the top (the four select registers with
-their tie cells, their load and read logic in the AHB fence, a select gate at
-each record queue's input and 11 buffers on the select nets, up to 3.4 mm long
-in the strip), removed and moved none, and rerouted 96 nets. The four registers
-are new sinks of the AHB's hclk leaf nets and join scan chain 19. Setup, hold,
-IR drop and the clock figures moved by at most 0.006 ns and 0.01 mW (run
-record of the release 1.4 ECO). The hand-off views of the top below are those
-of the ECO'd top, and the partition's are those of release 1.3.
+Spare cells
+~~~~~~~~~~~
 
-From release 1.5 the select bits are part of the RTL, and synthesis builds them
-with the rest of the top, so release 1.5 has no functional ECO. Their
-behaviour at the registers is that of release 1.4.
+Both levels hold groups of spare cells, so that a later change can be made in
+metal and vias alone. A spare takes part in nothing until a change connects
+it: every input is tied to a tie cell of its own group, every output is open,
+and the flops have no clock, join no scan chain and keep their reset pin on a
+``tiehi``, as every function flop does. The specification (Spare cells) gives
+the derivation of the counts, the grid and the reach.
 
-Release 1.5 is in progress, and no layout of it has been signed off. What is
-known is that its RTL holds the channel select change, that both levels are
-laid out again with spare cells added, and that the pins and outlines stay
-those of release 1.4. Until release 1.5 is signed off, every figure in these
-notes is that of release 1.4.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Where
+     - Cells a group
+     - Spare cells
+   * - ``cdr_chan``
+     - 36, ``core00`` to ``core35``
+     - a staggered grid over the core, off the SRAMs and their halos
+     - 11: 1 ``sdfrbpq_1``, ``nand2_1``, ``nor2_1``, ``xor2_1``,
+       ``a21oi_1``, ``inv_1``, ``buf_4``, ``dlygate4sd3_1``, 2 ``tielo``,
+       1 ``tiehi``
+     - 396 in each partition
+   * - ``cdr_top``
+     - 2, ``ahb0`` and ``ahb1``
+     - the AHB fence
+     - 30: 2 ``sdfrbpq_1``, 3 ``and4_1``, 2 ``nor4_1``, 2 ``nor2_1``,
+       3 ``or2_1``, 2 ``mux2_1``, 2 ``a21o_1``, 2 ``inv_1``, 2 ``buf_4``,
+       2 ``dlygate4sd3_1``, 7 ``tielo``, 1 ``tiehi``
+     - 60
+   * - ``cdr_top``
+     - 8, ``feed0`` to ``feed3`` and ``queue0`` to ``queue3``
+     - one at the centre of each feed and queue fence
+     - 14: 1 ``sdfrbpq_1``, 2 ``and2_1``, ``nand2_1``, ``nor2_1``,
+       ``or2_1``, ``mux2_1``, ``inv_1``, ``buf_4``, ``dlygate4sd3_1``,
+       3 ``tielo``, 1 ``tiehi``
+     - 112
+   * - ``cdr_top``
+     - 23, ``strip00`` to ``strip22``
+     - three rows along the strip, outside every fence and macro halo
+     - 15: as a fence group with a second ``buf_4``
+     - 345
+
+A spare cell is named ``spare_GROUP_KIND_N`` (for example
+``spare_core07_nor2_0`` in a partition or ``spare_ahb1_flop_1`` at the top),
+and its group's tie nets ``spare_GROUP_low_N`` and ``spare_GROUP_high``. A
+chip-level script can therefore find every spare as ``spare_*``. The spares
+are placed and fixed, and repair and resizing never touched them. No function
+cell stands farther than 175 um from a group in a partition (160.8 um at the
+farthest), or 350 um at the top (300.8 um), but for the comparator port
+buffers in the feed fences' south band, which get none.
+
+A metal-only change cuts a spare's inputs from its tie nets and joins them to
+the new logic, and routes the spare's output to its loads. A flop's clock pin
+goes to the nearest leaf net of the free-running clock with fewer than eight
+sinks, over at most 100 um of new wire; where none has room, a spare
+``buf_4`` becomes a new leaf. The flop joins the nearest scan chain of its
+clock by cutting one hop of the chain, and the scan shift simulation then
+reads the new order. A new hold miss takes the group's delay cell. The
+specification (Metal-only use) gives what the change's sign-off keeps and
+excepts. The spares change none of the block's ports, timing views or
+pins, so a chip that integrates release 1.5 sees them only as extra cells in
+the netlists and the GDS.
 
 Outline and pins
 ----------------

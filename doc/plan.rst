@@ -1551,7 +1551,7 @@ group already placed is dropped.
   row, outside every fence, the fail log macros with their halos and the band
   without rows north of them. This gives 23 strip groups, which also give the
   repeaters along the strip. On release 1.5's placement the farthest function
-  cell stands 296.5 um from its nearest group (the comparator port buffers of
+  cell stands 300.8 um from its nearest group (the comparator port buffers of
   the south band aside, which get none).
 
 The placement script takes the core, the macros, the fences and the rows

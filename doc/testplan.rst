@@ -902,7 +902,7 @@ fence.
      - fails as it must, ``core20`` missing and the farthest cell 262.3 um
        from a group
    * - ``make check-spares-top``
-     - pass, 517 spare cells in 33 groups, farthest function cell 296.5 um
+     - pass, 517 spare cells in 33 groups, farthest function cell 300.8 um
        from a group
    * - ``make check-spares-top-bad``
      - fails as it must, ``feed1`` missing and its fence without spares

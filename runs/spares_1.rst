@@ -1,5 +1,5 @@
-Release 1.5: spare cells at both levels
-=======================================
+Release 1.5: spare cells and the layout of both levels
+======================================================
 
 Release 1.5 lays both levels out again from the RTL with release 1.4's channel
 select folded in, and places spare cell groups by query after global placement
@@ -33,8 +33,32 @@ spare plan, in this order.
        views with the register, fence and strip groups
      - 396 spare cells in 36 groups at the partition, 517 in 33 groups at the
        top (2 register, 8 fence, 23 strip); the spare check passed on both
-   * - chan-signoff-16, top-signoff-30
-     - Both levels to GDS and signed off with ``--record``
+   * - chan-signoff-16
+     - The partition to GDS and signed off with ``--record``
+     - SIGNOFF PASS; setup +0.926 ns, hold +0.098 ns, 19.27 mW
+   * - top-signoff-30
+     - The top signed off beside the partition's run
+     - Stopped: its power, IR, DRC and LVS checks read the partition's report
+       before that run had written it
+   * - top-signoff-31
+     - The top signed off again with ``--record``
+     - SIGNOFF PASS; setup +1.050 ns, hold +0.093 ns, 91.04 mW
+   * - flat-timing-20
+     - Flat timing of chan-signoff-16 and top-signoff-31 at three corners
+     - FAIL at the slow corner: insertion delay, 179 sinks without a clock
+   * - flat-timing-21
+     - The slow corner again, with spare flops without a clock counted apart
+     - PASS
+   * - handoff-1
+     - Hand-off views and their read-back check
+     - FAIL: the netlist and SPEF items of both levels, on the timer's
+       warnings at the spares' open outputs
+   * - abstracts-1
+     - Both hand-off LEFs against release 1.4's outline and pins
+     - The partition equal; the top FAIL on 126 of its 137 west and east pins
+   * - top-signoff-32
+     - The top laid out again on a floorplan with release 1.4's west and
+       east pins, and signed off with ``--record``
      - Below
 
 Reach and grid
@@ -61,6 +85,48 @@ took 23.
    PASS  tie fanout             108 tie nets, at most 8 loads (limit 8)
    PASS  open outputs           288 spare outputs, all open
    PASS  reach gate             36 groups hold one; worst 160.8 um from u_aligner.u_pattern_buf.u_care_buf.u_macro_4493 at (642.7, 240.0) to core07 over 18326 function cells; reach 175 um
+
+Unclocked spare flops
+---------------------
+
+The flat timing's insertion delay check fails on any register clock pin that
+no clock reaches, and flat-timing-20 found 179 of them at the slow corner: the
+36 spare flops of each partition and the 35 of the top, whose clock pins are
+tied low. The check now counts a sink named ``spare_GROUP_flop_N`` apart and
+names the count, and still fails on any other sink without a clock.
+
+.. code-block:: text
+
+   FAIL        insertion delay at most 5.1 ns               4.124 ns at u_chan2/u_aligner.u_pattern_buf.issued_word[14]$_DFFE_PP_/CLK (lclk), 179 sinks without a clock
+   PASS        insertion delay at most 5.1 ns               4.124 ns at u_chan2/u_aligner.u_pattern_buf.issued_word[14]$_DFFE_PP_/CLK (lclk), 179 spare flops without a clock left out
+
+The hand-off check failed for a like reason (handoff-1). It counts the loads
+of every driver that the SPEF leaves without parasitics, and for a spare's
+open output the timer gives the net as ``NULL``, whose lookup raised 576
+warnings in the partition, and the check fails on any warning. An open output
+now counts no load, and both levels' checks pass.
+
+Pins of the top
+---------------
+
+The floorplan placed the top's south and north pins straight across from the
+partitions' pins, and the AHB and test ports on the east and west edges with
+the pin placer, which orders them by the netlist. On the folded RTL the placer
+put 126 of those 137 pins elsewhere than in release 1.4 (abstracts-1), while the
+partition's abstract and the top's outline and other pins stayed equal.
+
+.. code-block:: text
+
+   cdr_top against release 1.4
+   PASS  size               (4610.64, 1630.32) and (4610.64, 1630.32)
+   PASS  pin names          549 and 549; only before: [], only after: []
+   FAIL  pin shapes         1151 port rectangles, 126 pins differ ['div_rst_n', 'haddr[0]', 'haddr[10]', 'haddr[11]', 'haddr[12]']
+
+The floorplan now places the west and east pins from a table
+(``flow/cdr_top/edge_pins.tcl``) that ``scripts/edge_pins.py`` writes from
+release 1.4's outline and pins in ``tests/cases``, and stops if a port is left
+without a place. The new floorplan's abstract equalled release 1.4's in all 547
+signal pins, and the top was laid out again from it (top-signoff-32).
 
 Delay cells
 -----------

@@ -73,7 +73,7 @@ chan-signoff-11, select-signoff-2 and flat-timing-17.
 | Cells changed by the top's ECO stage (hold, antennas) | only what extraction shows | no ECO stage | none (1.4's base: 96 hold buffers, 25 resized) |
 | Pins and outline against release 1.4 | unchanged | unchanged | unchanged |
 | Equivalence with the folded RTL | proved | proved | proved |
-| Spare cells (count, groups, farthest function cell from a group) | plan; reach 175 um and 350 um | 396, 36 groups, 160.8 um | 517, 33 groups, 296.5 um |
+| Spare cells (count, groups, farthest function cell from a group) | plan; reach 175 um and 350 um | 396, 36 groups, 160.8 um | 517, 33 groups, 300.8 um |
 | Throughput (testbench workload) | 16 bits a cycle | 16.0 | 16.0 |
 | Line and branch coverage | 90% | 98.9%, 97.2% | 99.1%, 98.0% |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | 93.3%, 100% (three more proved equivalent; the two survivors caught by unit checks) |
