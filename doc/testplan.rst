@@ -1071,7 +1071,12 @@ Results
 ~~~~~~~
 
 The results below are those of release 1.4, on its patched RTL and bench,
-which release 1.5's RTL and testbench equal. Sign-off ran the bench on that RTL
+which release 1.5's RTL and testbench equal. Release 1.5's sign-off of the top
+(top-signoff-32) ran the twelve runs again on the RTL, on its synthesized
+netlist and on the routed netlist, four seeds each, and all passed (bench 15 of
+15 items, gatesim 24 of 24), with line and branch coverage at 99.1% and 98.0%
+and the mutants at 93.3% and 100%. Its draw left the same two survivors, and
+again no mutant of the draw fell on the select logic. Sign-off ran the bench on that RTL
 (``--only lock,design,bench``), in Verilator 5.046. All twelve runs passed, and
 they took 18.6 s together. The sign-off run of release 1.4's ECO'd top
 (select-signoff-2) ran them again on the RTL, on its synthesized netlist and on

@@ -249,7 +249,7 @@ chan-signoff-14,cdr_chan,sign-off at the release bars (PASS),0.93,0.00,0.10,,0,,
 top-signoff-28,cdr_top,sign-off at the release bars (PASS),1.10,0.00,0.11,0,0,,release_5.rst
 flat-timing-15,both,flat timing at three corners (PASS),1.10,,0.11,,,,release_5.rst
 release-5,both,make signoff (clean checkout),1.10,0.00,0.11,0,0,,release_5.rst
-select-synth-1,cdr_top,synthesis of the patched RTL of release 1.4 (11,345 cells by sign-off's count),,,,,,5309425.8,cdr_top_eco_1.rst
+select-synth-1,cdr_top,"synthesis of the patched RTL of release 1.4 (11,345 cells by sign-off's count)",,,,,,5309425.8,cdr_top_eco_1.rst
 select-eco-1,cdr_top,"functional ECO on the release 1.3 top (49 cells added, none removed or moved)",1.16,,0.12,0,0,,cdr_top_eco_1.rst
 select-signoff-1,cdr_top,"sign-off of the ECO'd top with the release 1.3 bench (FAIL: bench on LOG_CTRL, frozen on 4 new clock sinks)",1.10,0.00,0.11,0,0,,cdr_top_eco_1.rst
 flat-timing-16,both,"flat timing of the ECO'd top (FAIL: skew between clocks 1.041 ns slow at entry gates)",1.10,,0.11,,,,cdr_top_eco_1.rst
@@ -261,3 +261,18 @@ flat-timing-18,both,flat timing of release 1.3's top at three corners (PASS),1.1
 select-signoff-3,cdr_top,sign-off of the ECO'd top at the release bars (PASS),1.10,0.00,0.11,0,0,492495.3,release_6.rst
 flat-timing-19,both,flat timing of the ECO'd top at three corners (PASS),1.10,,0.11,,,,release_6.rst
 release-6,both,"make signoff (clean checkout, base and ECO'd top)",1.10,0.00,0.11,0,0,,release_6.rst
+spare-place-1,cdr_chan,"placement with 36 spare groups of ten cells, early sign-off and floorplan check (PASS)",,,,,,,spares_1.rst
+spare-signoff-1,cdr_chan,"sign-off of spare-place-1's layout (every check but record passed)",0.92,0.00,0.07,0,0,,spares_1.rst
+spare-review-1,both,"review of the spare plan (R50 to R58)",,,,,,,spares_1.rst
+spare-place-2,both,"placement of both levels with delay cells in every group; spare check PASS (396 and 517 spares)",,,,,,,spares_1.rst
+chan-signoff-16,cdr_chan,"sign-off of release 1.5's partition (PASS, record written)",0.93,0.00,0.10,0,0,323342,spares_1.rst
+top-signoff-30,cdr_top,"sign-off (stopped: read the partition's report before chan-signoff-16 had written it)",,,,,,,spares_1.rst
+top-signoff-31,cdr_top,"sign-off of the first release 1.5 top (PASS, record written, later replaced)",1.05,0.00,0.09,0,0,500852,spares_1.rst
+flat-timing-20,both,"flat timing of top-signoff-31 (FAIL at slow: 179 spare flops without a clock)",,,,,,,spares_1.rst
+flat-timing-21,both,"flat timing, slow corner, spare flops counted apart (PASS)",,,,,,,spares_1.rst
+flat-timing-22,both,"flat timing with the select to entry gate pairs and their gating slack, three corners and the cut-path bad run",,,,,,,spares_1.rst
+handoff-1,both,"hand-off check of top-signoff-31 (FAIL: warnings at the spares' open outputs)",,,,,,,spares_1.rst
+abstracts-1,both,"abstracts against release 1.4 (FAIL: 126 west and east pins of the top moved)",,,,,,,spares_1.rst
+top-signoff-32,cdr_top,"sign-off of the top on release 1.4's pins (PASS, record written)",1.19,0.00,0.07,0,0,499606,spares_1.rst
+flat-timing-23,both,flat timing of top-signoff-32 at three corners (PASS),,,,,,,spares_1.rst
+handoff-2,both,"hand-off views, check and bad copies, reports, abstracts against release 1.4 (PASS)",,,,,,,spares_1.rst

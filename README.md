@@ -27,7 +27,7 @@ from the folded RTL on release 1.3's floorplan, and the pins and outlines of
 both abstracts are those of release 1.4 (`make compare-abstracts`).
 
 Both levels give `SIGNOFF PASS` in the modes `func`, `shift` and `capture`
-(chan-signoff-16, top-signoff-30), with equivalence proved against the folded
+(chan-signoff-16, top-signoff-32), with equivalence proved against the folded
 RTL, and every check of the project passes on them. The release run from a
 clean checkout is recorded in `runs/release_7.rst`. The spare plan's runs are
 in `runs/spares_1.rst`, and `runs/` holds the table of runs and a record of
@@ -48,21 +48,21 @@ Releases 1.0 to 1.4 stay buildable from their own commits. Release 1.4 was
 last built from its commit by its own release run (release-6); 1.0 to 1.3
 were not built again here. The limits of 1.0 predate the capture mode.
 
-Release 1.5's figures are those of chan-signoff-16, top-signoff-30 and
-flat-timing-20, on the layouts that the release run (release-7) rebuilt byte
+Release 1.5's figures are those of chan-signoff-16, top-signoff-32 and
+flat-timing-23, on the layouts that the release run (release-7) rebuilt byte
 for byte. Release 1.4's figures are given where they moved, from
 chan-signoff-11, select-signoff-2 and flat-timing-17.
 
 | Target (specification) | Limit | Partition `cdr_chan` | Top `cdr_top` |
 |---|---|---|---|
 | Sign-off verdict, modes `func`, `shift`, `capture` | `SIGNOFF PASS` | PASS | PASS |
-| Setup slack, slow corner, 5% OCV, every mode | >= 0 | +0.926 ns (1.4: +0.927) | +1.050 ns (1.4: +1.096) |
-| Hold slack, every corner and mode | >= 0 | +0.098 ns (1.4: +0.101) | +0.093 ns (1.4: +0.115) |
-| Clock insertion delay, wclk pin to any sink (flat, slow) | 5.1 ns | | 4.12 ns (a partition's pattern buffer register; 1.4: 4.08) |
-| Skew within each clock (flat, slow corner) | 0.6 ns | | 0.40, 0.53, 0.38 ns (wclk, lclk, hclk; 1.4: 0.38, 0.42, 0.39) |
-| Skew between clocks at the crossing endpoints (flat) | 0.6 ns | | 0.446 ns slow, 0.300 typical, 0.206 fast (1.4: 0.366, 0.253, 0.158) |
-| Forwarded clocks at their pins against their clock's mean register arrival (flat) | 0.1 ns at each corner | | +0.046 and +0.005 ns slow, +0.017 and -0.001 typical, +0.006 and -0.009 fast (`lclk_out`, `hclk_out`; 1.4: `lclk_out` +0.082 slow) |
-| Channel select registers to the record queues' entry gates (flat, gating checks) | >= 0 | | 32 pairs, least setup slack 6.12 ns, least hold slack 2.08 ns (slow) |
+| Setup slack, slow corner, 5% OCV, every mode | >= 0 | +0.926 ns (1.4: +0.927) | +1.188 ns (1.4: +1.096) |
+| Hold slack, every corner and mode | >= 0 | +0.098 ns (1.4: +0.101) | +0.066 ns (1.4: +0.115) |
+| Clock insertion delay, wclk pin to any sink (flat, slow) | 5.1 ns | | 4.20 ns (a record queue entry; 1.4: 4.08) |
+| Skew within each clock (flat, slow corner) | 0.6 ns | | 0.41, 0.43, 0.39 ns (wclk, lclk, hclk; 1.4: 0.38, 0.42, 0.39) |
+| Skew between clocks at the crossing endpoints (flat) | 0.6 ns | | 0.395 ns slow, 0.270 typical, 0.164 fast (1.4: 0.366, 0.253, 0.158) |
+| Forwarded clocks at their pins against their clock's mean register arrival (flat) | 0.1 ns at each corner | | +0.077 and +0.009 ns slow, +0.033 and -0.000 typical, +0.015 and -0.008 fast (`lclk_out`, `hclk_out`; 1.4: `lclk_out` +0.082 slow) |
+| Channel select registers to the record queues' entry gates (flat, gating checks) | >= 0 | | 32 pairs, least setup slack 5.60 ns (slow), least hold slack 0.81 ns (fast) |
 | Static IR drop per level (throughput workload) | 1.5% | 0.060% | 0.199% (0.189% VDD) |
 | Static IR drop in all, each rail | 3% | | 0.248% (VDD), 0.259% (VSS) |
 | DRC, LVS (kit decks; the extra rules are left out above 10,000 cells) | clean | clean | clean |
@@ -80,8 +80,8 @@ chan-signoff-11, select-signoff-2 and flat-timing-17.
 | Outline | square at 52% start utilization, side at most 1,110 um | 1,110 um, 51.9% at the start of placement without spares, 52.4% with them | 4,610.64 x 1,630.32 um, 30 um channels, 480 um strip |
 | Cells at synthesis (sign-off's count) | about 16,000 and 13,000 | 16,034 | 11,300 (1.4's ECO'd top: 11,345) |
 | Placed cells, all levels | about 77,000 | 20,512 each with 396 spares (fill left out) | 69,115 in all (sign-off's count, buffers and ties aside) |
-| Cell area, spares included | | 323,342 um2 (1.4: 323,230) | 500,852 um2 (1.4: 492,495) |
-| Power at the throughput workload (typical) | | 19.3 mW (1.4: 21.0) | 91.0 mW, the partitions at their own figure (1.4: 97.6) |
+| Cell area, spares included | | 323,342 um2 (1.4: 323,230) | 499,606 um2 (1.4: 492,495) |
+| Power at the throughput workload (typical) | | 19.3 mW (1.4: 21.0) | 91.3 mW, the partitions at their own figure (1.4: 97.6) |
 | Loop latency (RTL) | 6 lclk cycles, and 1 from votes to phase | 2.5 and 1 | |
 | Scan shift, all chains (stitched netlists) | pass | pass, 4 chains | pass, 20 chains |
 
@@ -123,12 +123,14 @@ plan):
 - Each record queue still needs a second box west of its partition's feed
   corridor, 7 to 13 um wide at 480 um, and those of `u_queue0` and `u_queue2`
   stand over their fail log macros.
-- Skew within lclk at the slow corner rose from 0.42 to 0.53 ns against 0.6 ns,
-  between top registers; the tree was not balanced again by hand.
-- `lclk_out` stands +0.046 ns from its clock's mean register arrival at the
-  slow corner (+0.082 ns in release 1.4). The clock balance pads it on global
-  routes with a lead that two layouts measured, so the margin rests on the
-  flat timing, which fails an offset over 0.1 ns.
+- `lclk_out` stands +0.077 ns from its clock's mean register arrival at the
+  slow corner, 0.023 ns inside the limit (+0.082 ns in release 1.4). The clock
+  balance pads it on global routes with a lead that two layouts measured, so
+  the margin rests on the flat timing, which fails an offset over 0.1 ns.
+- The top's least hold slack fell from +0.115 to +0.066 ns (fast corner, a
+  fail log write register into its SRAM's data input); the layout's ECO stage
+  repairs hold only under 0.05 ns and found no such path. A metal-only change that adds a short path
+  there takes a spare delay cell.
 - The partition's power at the throughput workload fell from 21.0 to 19.3 mW.
   The testbench's workload run changed with the fold (4,485 cycles against
   4,475) and so did the layout; the two causes were not separated.
