@@ -1120,6 +1120,31 @@ These figures come from the runs.
 - After ``hresetn``, channel 1 logged 5 records from H2 on.
 - The first ``TIMESTAMP`` read after ``lrst_n`` returned 1.
 
+Since no mutant of sign-off's draw falls on the select logic, three select
+mutants were applied by hand to scratch copies of release 1.5's RTL, with the
+patches in tests/cases, and sign-off's bench check (``--only bench``) ran the
+twelve runs on each. Every one was caught, and only the select runs failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+     - Result
+   * - select_push_ignored.patch
+     - a record queue pushes whatever its ``select`` input
+     - ``test=select`` failed with 213 errors, ``test=select_resets`` with 334
+   * - select_reset_value.patch
+     - the select bits reset to 0xE
+     - ``test=select`` failed with 1 error (the reset value),
+       ``test=select_resets`` with 3
+   * - select_held_write.patch
+     - a ``LOG_CTRL`` write held behind a fail log access keeps the old
+       select bits
+     - ``test=select`` failed with 50 errors; ``test=select_resets`` passed
+
+These ran once, by hand, and are not part of CI or ``make signoff``.
+
 In release 1.4 a wrong expectation was planted in a scratch copy of the patched
 bench. The zero-wait window was moved one cycle late and the held window was
 taken from E, as if the held write acted without its wait state.

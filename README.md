@@ -114,9 +114,10 @@ plan):
   saturation harness reaches (about 2^28 compared half-words, too long for the
   testbench), and an inverted entry gate clock, which only the record queue
   harness shows (its inputs change at the falling edge). Sign-off's check still
-  counts them. No mutant of the top's draw falls on the select logic, so no
-  select mutant has been run; release 1.4's planted wrong expectation showed
-  that the select runs can fail.
+  counts them. No mutant of the top's draw falls on the select logic. Three
+  select mutants applied by hand (patches in `tests/cases`) were each caught
+  by the select runs; they ran once and are not in CI (test plan, Channel
+  select).
 - The top's area was tried twice and not reduced, and release 1.5 keeps
   release 1.3's floorplan. The strip stays at 480 um: 440 and 460 um routed
   globally without overflow in only some placements (`runs/cdr_top_strip_2.rst`).
