@@ -981,7 +981,8 @@ if {[info exists ::env(FLAT_PLANT)] && [llength $::env(FLAT_PLANT)]} {
         array unset ::arrival_text
         array unset ::latency_of
         if {[catch {measure $crossing_pairs} planted]} { give_up "planted delay" $planted }
-        set moved [dict get $planted pairs]
+        # Enable pairs of the clock gates are counted apart, as in the baseline.
+        set moved [dict filter [dict get $planted pairs] script {key skew} { string equal [pair_class $skew] crossing }]
         set affected 0
         set missing 0
         set wrong {}
