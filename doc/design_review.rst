@@ -957,7 +957,7 @@ commit in Verilator.
      - derived in the specification; no metal-only change has been laid out
        on release 1.5, so these rest on the derivation alone
    * - Sign-off of both levels of release 1.5 with their spares
-       (chan-signoff-16, top-signoff-30)
+       (chan-signoff-16, top-signoff-32)
      - R53, R57
      - every check of both levels passes with the spares placed, and no
        check's notes name a spare; the scan shift simulation passes through

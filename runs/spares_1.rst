@@ -59,7 +59,14 @@ spare plan, in this order.
    * - top-signoff-32
      - The top laid out again on a floorplan with release 1.4's west and
        east pins, and signed off with ``--record``
-     - Below
+     - SIGNOFF PASS; setup +1.188 ns, hold +0.066 ns, 91.25 mW; spare check
+       PASS with the farthest function cell 300.8 um from a group
+   * - flat-timing-23, handoff-2
+     - Flat timing of chan-signoff-16 and top-signoff-32; the hand-off views,
+       their checks and both abstracts against release 1.4's
+     - PASS at three corners (``lclk_out`` +0.077 ns at slow); hand-off
+       check 20 and 22 items; all 547 signal pins of the top and the
+       partition's 268 equal to release 1.4's
 
 Reach and grid
 --------------
