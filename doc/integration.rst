@@ -1079,17 +1079,17 @@ handoff-2 both LEFs had release 1.4's outline and every pin rectangle of it:
 the top, supply pins included. A copy of the partition's LEF with one pin
 (``cmp_data[0]``) moved failed the comparison.
 
-The reports committed in ``runs/reports/`` are those of release 1.4 (commit
-765848b) and do not describe the release 1.5 layouts.
+The reports delivered with the views are committed in ``runs/reports/``, as
+the release run release-8 wrote them, and name commit d0bd669.
 
 Checks not run and open items
 -----------------------------
 
 Both levels pass sign-off (chan-signoff-16 and top-signoff-32), and
 ``signoff/pending`` is empty. These runs were made without the release bars
-(``--release``). The release run release-7, on the same commit, runs sign-off
-on both levels at the release bars, and its result is recorded in
-``runs/release_7.rst``. The inter-clock skew at the crossing endpoints passes at
+(``--release``). The release run release-8, of commit d0bd669, rebuilt both
+layouts byte for byte and signed both levels off at the release bars in the
+three modes (``runs/release_7.rst``). The inter-clock skew at the crossing endpoints passes at
 every corner (0.395 ns at the slow corner, 0.270 ns at the typical and 0.164 ns
 at the fast one, against 0.6 ns), and the skew within wclk, lclk and hclk reads
 0.406, 0.430 and 0.391 ns at the slow corner (flat-timing-23, see the reports

@@ -276,3 +276,9 @@ abstracts-1,both,"abstracts against release 1.4 (FAIL: 126 west and east pins of
 top-signoff-32,cdr_top,"sign-off of the top on release 1.4's pins (PASS, record written)",1.19,0.00,0.07,0,0,499606,spares_1.rst
 flat-timing-23,both,flat timing of top-signoff-32 at three corners (PASS),,,,,,,spares_1.rst
 handoff-2,both,"hand-off views, check and bad copies, reports, abstracts against release 1.4 (PASS)",,,,,,,spares_1.rst
+release-7,both,"make signoff (clean checkout of a52f161; FAIL: flat-timing-planted counted the select to entry gate pairs as new crossings)",1.19,0.00,0.07,0,0,,release_7.rst
+flat-timing-24,both,"planted-delay check with crossing pairs compared alone, on top-signoff-32 (PASS)",,,,,,,release_7.rst
+chan-signoff-17,cdr_chan,sign-off at the release bars (PASS),0.93,0.00,0.10,0,0,,release_7.rst
+top-signoff-33,cdr_top,sign-off at the release bars (PASS),1.19,0.00,0.07,0,0,,release_7.rst
+flat-timing-25,both,flat timing of release-8 at three corners with its planted-delay and cut-path runs (PASS),,,,,,,release_7.rst
+release-8,both,"make signoff (clean checkout of d0bd669, 17 of 17 steps)",1.19,0.00,0.07,0,0,,release_7.rst

@@ -1,7 +1,7 @@
 Clock insertion delay, typ corner
 =================================
 
-Commit 765848b.
+Commit d0bd669.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at typ_1p20V_25C, with 5% derates early and late.
@@ -13,18 +13,18 @@ At the partitions' clock pins (the root buffer behind each pin):
 ========= ====== ======== ========
 Partition Clock     Early     Late
 ========= ====== ======== ========
-u_chan0   wclk      1.720    1.901
-u_chan0   lclk      1.729    1.911
-u_chan0   hclk      1.710    1.890
-u_chan1   wclk      1.732    1.914
-u_chan1   lclk      1.734    1.917
-u_chan1   hclk      1.722    1.903
-u_chan2   wclk      1.715    1.896
-u_chan2   lclk      1.728    1.909
-u_chan2   hclk      1.726    1.908
-u_chan3   wclk      1.730    1.912
-u_chan3   lclk      1.732    1.914
-u_chan3   hclk      1.727    1.908
+u_chan0   wclk      1.810    2.001
+u_chan0   lclk      1.777    1.964
+u_chan0   hclk      1.779    1.966
+u_chan1   wclk      1.828    2.021
+u_chan1   lclk      1.784    1.972
+u_chan1   hclk      1.781    1.969
+u_chan2   wclk      1.827    2.019
+u_chan2   lclk      1.795    1.983
+u_chan2   hclk      1.787    1.975
+u_chan3   wclk      1.833    2.026
+u_chan3   lclk      1.809    2.000
+u_chan3   hclk      1.780    1.968
 ========= ====== ======== ========
 
 At the registers and SRAMs, late:
@@ -32,24 +32,24 @@ At the registers and SRAMs, late:
 ====== ======== ====== ======== ======== ========
 Clock  Level     Sinks      Min     Mean      Max
 ====== ======== ====== ======== ======== ========
-wclk   cdr_top      46    2.527    2.568    2.600
-wclk   u_chan0     133    2.537    2.549    2.571
-wclk   u_chan1     133    2.551    2.563    2.585
-wclk   u_chan2     133    2.531    2.543    2.565
-wclk   u_chan3     133    2.554    2.566    2.588
-wclk   all         578    2.527    2.556    2.600
-lclk   cdr_top    4517    2.453    2.558    2.629
-lclk   u_chan0    2070    2.523    2.594    2.615
-lclk   u_chan1    2070    2.529    2.601    2.621
-lclk   u_chan2    2070    2.524    2.595    2.615
-lclk   u_chan3    2070    2.528    2.599    2.619
-lclk   all       12797    2.453    2.584    2.629
-hclk   cdr_top     162    2.526    2.539    2.613
-hclk   u_chan0     175    2.581    2.586    2.589
-hclk   u_chan1     175    2.599    2.603    2.606
-hclk   u_chan2     175    2.601    2.605    2.608
-hclk   u_chan3     175    2.603    2.608    2.611
-hclk   all         862    2.526    2.589    2.613
+wclk   cdr_top      46    2.548    2.600    2.638
+wclk   u_chan0     133    2.491    2.501    2.524
+wclk   u_chan1     133    2.510    2.521    2.543
+wclk   u_chan2     133    2.508    2.519    2.541
+wclk   u_chan3     133    2.517    2.527    2.549
+wclk   all         578    2.491    2.524    2.638
+lclk   cdr_top    4517    2.512    2.624    2.702
+lclk   u_chan0    2070    2.552    2.584    2.613
+lclk   u_chan1    2070    2.560    2.592    2.621
+lclk   u_chan2    2070    2.571    2.603    2.632
+lclk   u_chan3    2070    2.588    2.620    2.649
+lclk   all       12797    2.512    2.608    2.702
+hclk   cdr_top     162    2.555    2.651    2.669
+hclk   u_chan0     175    2.624    2.630    2.636
+hclk   u_chan1     175    2.627    2.633    2.639
+hclk   u_chan2     175    2.633    2.639    2.645
+hclk   u_chan3     175    2.626    2.632    2.638
+hclk   all         862    2.555    2.637    2.669
 ====== ======== ====== ======== ======== ========
 
 At the forwarded clock ports:
@@ -57,8 +57,8 @@ At the forwarded clock ports:
 ========= ======== ======== ========
 Port      Clock       Early     Late
 ========= ======== ======== ========
-lclk_out  lclk_out    2.373    2.622
-hclk_out  hclk_out    2.384    2.635
+lclk_out  lclk_out    2.392    2.643
+hclk_out  hclk_out    2.385    2.637
 ========= ======== ======== ========
 
 Each forwarded clock at its pin against its clock's mean arrival at the
@@ -68,6 +68,6 @@ that the derates cancel. The limit is 0.1 ns either way.
 ========= ====== ======== ========= ========
 Port      Clock       Pin Registers   Offset
 ========= ====== ======== ========= ========
-lclk_out  lclk      2.497     2.461   +0.037
-hclk_out  hclk      2.509     2.466   +0.043
+lclk_out  lclk      2.518     2.484   +0.033
+hclk_out  hclk      2.511     2.511   -0.000
 ========= ====== ======== ========= ========

@@ -26,10 +26,12 @@ level's clocks (specification, Spare cells). Both levels were laid out again
 from the folded RTL on release 1.3's floorplan, and the pins and outlines of
 both abstracts are those of release 1.4 (`make compare-abstracts`).
 
-Both levels give `SIGNOFF PASS` in the modes `func`, `shift` and `capture`
-(chan-signoff-16, top-signoff-32), with equivalence proved against the folded
-RTL, and every check of the project passes on them. The release run from a
-clean checkout is recorded in `runs/release_7.rst`. The spare plan's runs are
+Release 1.5 is commit d0bd669. Its `make signoff` from a clean checkout
+(release-8) rebuilt both levels byte for byte as chan-signoff-16 and
+top-signoff-32 had laid them out, and gave `SIGNOFF PASS` at sign-off's
+release bars for both, in the modes `func`, `shift` and `capture`, with the
+testbench equal to the locked one, equivalence proved against the folded RTL
+and every check of the project passing (`runs/release_7.rst`). The spare plan's runs are
 in `runs/spares_1.rst`, and `runs/` holds the table of runs and a record of
 each run that decided something.
 
@@ -42,14 +44,14 @@ each run that decided something.
 | 1.2 | e6742bf | Each record queue whole and fenced over its partition; the strip's height derived from its wire demand; abstracts whose pins a router reaches without a fault; via stacks thinned under the strip's straps; the test control trees held |
 | 1.3 | d15f326 | Record queue entries behind clock gates (11,306 cells at the top, 97.6 mW); fail log macros over `u_chan0` and `u_chan2`; the AHB fence west of `u_chan3`'s corridor; the strip derived again and tried with up to four placements a height (480 um kept) |
 | 1.4 | 765848b | A per-channel select for the fail log (`LOG_CTRL` bits 7:4, reset 0xF1) as a functional ECO on release 1.3's routed top: 49 cells, no pin, outline or partition view changed |
-| 1.5 | see `runs/release_7.rst` | Release 1.4's select folded into the RTL and testbench; spare cell groups at both levels for metal-only changes; both levels laid out again on release 1.3's floorplan with release 1.4's pins and outlines |
+| 1.5 | d0bd669 | Release 1.4's select folded into the RTL and testbench; spare cell groups at both levels for metal-only changes; both levels laid out again on release 1.3's floorplan with release 1.4's pins and outlines |
 
 Releases 1.0 to 1.4 stay buildable from their own commits. Release 1.4 was
 last built from its commit by its own release run (release-6); 1.0 to 1.3
 were not built again here. The limits of 1.0 predate the capture mode.
 
 Release 1.5's figures are those of chan-signoff-16, top-signoff-32 and
-flat-timing-23, on the layouts that the release run (release-7) rebuilt byte
+flat-timing-23, on the layouts that the release run (release-8) rebuilt byte
 for byte. Release 1.4's figures are given where they moved, from
 chan-signoff-11, select-signoff-2 and flat-timing-17.
 
