@@ -47,8 +47,8 @@ each run that decided something.
 | 1.5 | d0bd669 | Release 1.4's select folded into the RTL and testbench; spare cell groups at both levels for metal-only changes; both levels laid out again on release 1.3's floorplan with release 1.4's pins and outlines |
 
 Releases 1.0 to 1.4 stay buildable from their own commits. Release 1.4 was
-last built from its commit by its own release run (release-6); 1.0 to 1.3
-were not built again here. The limits of 1.0 predate the capture mode.
+last built from its commit by its own release run (release-6), which also
+rebuilt release 1.3's top as its base; 1.0 to 1.2 were not built again here. The limits of 1.0 predate the capture mode.
 
 Release 1.5's figures are those of chan-signoff-16, top-signoff-32 and
 flat-timing-23, on the layouts that the release run (release-8) rebuilt byte
@@ -57,7 +57,7 @@ chan-signoff-11, select-signoff-2 and flat-timing-17.
 
 | Target (specification) | Limit | Partition `cdr_chan` | Top `cdr_top` |
 |---|---|---|---|
-| Sign-off verdict, modes `func`, `shift`, `capture` | `SIGNOFF PASS` | PASS | PASS |
+| Sign-off verdict at the release bars, modes `func`, `shift`, `capture` | `SIGNOFF PASS` | PASS | PASS |
 | Setup slack, slow corner, 5% OCV, every mode | >= 0 | +0.926 ns (1.4: +0.927) | +1.188 ns (1.4: +1.096) |
 | Hold slack, every corner and mode | >= 0 | +0.098 ns (1.4: +0.101) | +0.066 ns (1.4: +0.115) |
 | Clock insertion delay, wclk pin to any sink (flat, slow) | 5.1 ns | | 4.20 ns (a record queue entry; 1.4: 4.08) |
@@ -97,6 +97,9 @@ What is open or not covered (each also in the integration notes and the test
 plan):
 
 - `signoff/pending` is empty: no check of sign-off or of the project is open.
+- `make ci` passed its 13 steps from a clean clone in 26 minutes of step time,
+  with other runs sharing the machine; the two function sign-off steps take
+  19 of them.
 - No metal-only change has been laid out on the spares. The sizing cases of
   the specification (release 1.4's change at the top, a compare or counter
   term in the partition) are argued from the group contents and the reach.
