@@ -537,7 +537,8 @@ Global registers
      - 0xF1
      - Bit 0 enables the fail log. Writing 1 to bit 1 clears ``LOG_COUNT`` and
        ``LOG_LOST``. Bits 7:4 select the channels whose records are logged, bit
-       4 + n for channel n (see Channel select)
+       4 + n for channel n, and a write with bits 7:4 all zero leaves them as
+       they are (see Channel select)
    * - 0x0C
      - ``LOG_COUNT``
      - ro
@@ -619,11 +620,11 @@ to 0xF1 and every channel is logged.
   partition until it has four free entries again, and the partition drops what
   it presents meanwhile and counts it in ``LOST_RECORDS``. From then on the
   queue of a deselected channel stays empty and never throttles its partition.
-- Bits 0 and 1 keep the functions given in the register table. A write sets
-  bits 7:4 together with bit 0. A read returns bits 7:4 and bit 0, and the
-  other bits read as zero.
-- Every write must therefore carry the select bits. A write of 0x01 or 0x03
-  deselects every channel, and 0xF3 clears the log with every channel logged.
+- A write with any of bits 7:4 set loads all four bits, at the same edge as
+  bit 0. A write with bits 7:4 all zero leaves the four bits as they are.
+  Bits 0 and 1 act on every write as the register table gives, whatever bits
+  7:4 hold.
+- A read returns bits 7:4 and bit 0, and the other bits read as zero.
 
 The partition presents a record in an lclk cycle when ``fail_valid`` is high in
 that cycle. The queue takes it at the edge that ends the cycle, and stamps it
@@ -656,6 +657,35 @@ and enters its queue under the usual rules if its bit is now 1. Because every
 hclk edge is an lclk edge, no record is ever governed by a mixture of the two
 values.
 
+Software written for release 1.3 writes 0x01 or 0x03 and so keeps every
+channel logged after ``hresetn``. Software that sets a select first keeps it
+through such writes: after 0x21, a write of 0x03 clears the log and leaves only
+channel 1 logged. The one setting that cannot be written is every channel
+deselected with the log enabled. Software clears bit 0 for that, which differs
+in what is counted. A record that finds the log disabled is counted in
+``LOG_LOST``, and a record of a deselected channel is dropped at its queue and
+counted nowhere.
+
+The zero test looks at the write's own data only, so requests that meet are
+resolved as follows.
+
+.. list-table:: LOG_CTRL writes with bits 7:4 all zero
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A record presented in the first lclk cycle that the write governs
+     - The record is governed by the select as it stood, since that value does
+       not change. Bit 0 of the write governs it as usual
+   * - The write has wait states
+     - ``hwdata`` is held through the data phase, so the bits are kept at T
+       exactly as without wait states
+   * - The write sets bit 1 (0x02 or 0x03)
+     - ``LOG_COUNT`` and ``LOG_LOST`` are cleared and the select is kept
+   * - The write follows a write that changed the select, in the next data
+       phase or later
+     - The earlier write's value is kept. Each write is judged on its own data
+
 Resets act on the bits as follows.
 
 - ``hresetn`` sets every bit to 1. The reset is registered twice in the hclk
@@ -665,7 +695,7 @@ Resets act on the bits as follows.
   through it, and records already queued are written. The same reset disables
   every channel in its partition somewhat later, so the records that a failing
   channel presents from H2 until it stops are logged whatever its bit was. The
-  bits stay 1 after the reset until ``LOG_CTRL`` is written.
+  bits stay 1 after the reset until a ``LOG_CTRL`` write with a select bit set.
 - ``lrst_n`` does not change the bits. It clears the queues, and a
   record presented in the first lclk cycle after it ends is governed by the bits
   as they stand.
@@ -784,7 +814,7 @@ unmapped and answer with an error, as does a write to a read-only register.
 Release history
 ---------------
 
-This note describes release 1.5. The channel select bits of ``LOG_CTRL`` have
+This note describes release 1.6. The channel select bits of ``LOG_CTRL`` have
 changed between releases as follows.
 
 .. list-table::
@@ -799,8 +829,17 @@ changed between releases as follows.
      - Bits 7:4 added as an ECO on the routed top of release 1.3. The RTL of
        release 1.3, from which the base layout is built, does not have them
    * - 1.5
-     - Bits 7:4 are part of the RTL, with the behaviour of release 1.4
+     - Bits 7:4 are part of the RTL, with the behaviour of release 1.4. Every
+       write loads them, so a write of 0x01 or 0x03 deselects every channel and
+       leaves the fail log empty
+   * - 1.6
+     - A write with bits 7:4 all zero leaves them as they are, made as a
+       metal-only change of release 1.5's top. A write with any select bit set
+       acts as in release 1.5, at the same edge
 
-Software written for release 1.3 writes 0x01 or 0x03 to ``LOG_CTRL``. From
-release 1.4 that deselects every channel and leaves the fail log empty, so
-such software must be changed to carry bits 7:4.
+Software written for release 1.3 writes 0x01 or 0x03 to ``LOG_CTRL``. On
+releases 1.4 and 1.5 that deselects every channel and leaves the fail log
+empty. On release 1.6 it keeps the select, so such software logs every channel
+after ``hresetn`` again. Software written for release 1.4 or 1.5 works
+unchanged on release 1.6, except that a write of 0x00 or 0x01 no longer
+deselects every channel.
