@@ -225,6 +225,7 @@ include scripts/flat_timing.mk
 include tests/unit/latency/latency.mk
 include tests/unit/counters/counters.mk
 include tests/unit/queue/queue.mk
+include tests/unit/select/select.mk
 include flow/handoff/handoff.mk
 
 # CONTINUOUS INTEGRATION
