@@ -962,3 +962,149 @@ commit in Verilator.
      - every check of both levels passes with the spares placed, and no
        check's notes name a spare; the scan shift simulation passes through
        all chains of both levels, which hold no spare
+
+Review of release 1.6's metal-only change
+-----------------------------------------
+
+Release 1.6 keeps the channel select on a ``LOG_CTRL`` write with bits 7:4 all
+zero, as a metal-only change on release 1.5's spares (Release 1.6 in the
+Hamamelis-CDR specification). The ECO plan was reviewed before the routing
+script was written, by a reviewer who had only the requirements, the
+specification's Spare cells section and the plan, and who derived each select
+bit's next state from the plan's equations and the kit's Liberty functions for
+no write, a zero write, a select write and reset. It found the logic correct.
+The findings below are on what the plan left unstated or unchecked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 25 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R59
+     - The plan had no exception in its frozen table, while the Spare cells
+       section said that a change excepts the spares it uses.
+     - major
+     - The frozen check compares cells, places, the clock tree and the held
+       layers, not a spare's connections, and passed with no exception. The
+       Spare cells section now asks for an exception only where a spare joins
+       the clock tree.
+     - Sign-off's frozen check of the ECO'd top
+   * - R60
+     - The claim that the rerouted nets used no layer above Metal3 had no
+       check. A load net with a Metal4 wire would lose it when routed again.
+     - major
+     - The ECO stage reads every wire of each net that it routes again and
+       stops on one above Metal3. None of the five had one.
+     - ECO stage; ``check-eco-def``; sign-off's frozen layers
+   * - R61
+     - Metal fill on the lower layers would meet the new wires, and fill run
+       again would change the upper layers.
+     - minor
+     - The top has no metal fill, only filler cells, and the frozen check
+       compares fill shapes on the held layers too.
+     - Sign-off's frozen check
+   * - R62
+     - A layer jump, the Spare cells section's cure for an antenna fault on a
+       new wire, is not open when Via3 and above are held. The data nets reach
+       their buffers' drains only through Metal4 and Metal5.
+     - major
+     - The antenna check runs on the whole spliced top in the ECO stage, and
+       sign-off's antenna check on the final layout. Both found no violation.
+       The Spare cells section now names the cures that keep to the lower
+       masks (an anchor on a smaller island, a spare ``buf_4`` in front).
+     - ECO stage antenna check; sign-off's antenna check
+   * - R63
+     - The data nets' fanout was not stated, and a ninth load would break the
+       kit's limit.
+     - minor
+     - The stage prints each data net's loads and stops above eight. Each has
+       four after the change.
+     - ECO stage log
+   * - R64
+     - The stage's structure check covered A2 and the load pair only, and the
+       plan named the other users of the load pair two ways.
+     - minor
+     - The stage now also requires B2 to be the register's own Q and C1 the
+       inverted hclk reset, and prints the load pair's loads before and after.
+       Only the eight A1 and B1 pins move. The plan names the users as the
+       ``log_enable`` gate and one more gate of the write.
+     - ECO stage log; sign-off's equivalence check against the patched RTL
+   * - R65
+     - Select 0000 can no longer be written, and coverage and older tests
+       that write it must change.
+     - minor
+     - The interface states it, with the way to stop logging (bit 0). Only
+       32-bit writes are served, so bits 7:4 are always those of ``hwdata``.
+       The patched testbench covers 0x01, 0x03, 0x00 and select writes, with
+       and without wait states.
+     - Patched testbench; ``unit-select``
+   * - R66
+     - The timing table is on placement estimates, the path holds two spares
+       in series, and the hold figure rests on ``hwdata``'s minimum input
+       delay.
+     - minor
+     - The plan's table compares estimates with estimates. The run record
+       gives the routed figures from sign-off at the select registers and the
+       whole top's worst slack against release 1.5. ``hwdata`` has a minimum
+       input delay of 0 in every mode.
+     - Sign-off of the ECO'd top; run record of release 1.6
+   * - R67
+     - Held wires made special in the scratch copy could lose their end
+       extensions, and the router could then build into gaps that exist only
+       there. Same-net rules between old and new shapes are not seen there.
+     - major
+     - The held shapes are taken from the database's own shape iterator, ends
+       and patches included, not from DEF paths. After the splice the router
+       checks the whole top, and a branch that breaks a rule against its own
+       net is routed again from the next pin. Sign-off's DRC and LVS run on
+       the merged GDS. No control run with an empty change was made.
+     - ECO stage router check; sign-off's routing, DRC and LVS
+   * - R68
+     - The splice could lose or repeat shapes.
+     - major
+     - ``check-eco-def`` holds every net outside the change, components,
+       pins and supply wiring to release 1.5's DEF, and each data net's old
+       shapes to be kept. A copy with one held wire moved fails it. The held
+       layers are compared shape by shape by sign-off's frozen check. No GDS
+       XOR was run.
+     - ``check-eco-def`` and its bad copy; sign-off's frozen check
+   * - R69
+     - Metal1 may not be needed, which would leave four masks.
+     - minor
+     - Sign-off's frozen check with Metal1 held fails on 12 nets (Via1
+       landings new and gone), so Metal1 is one of the five masks.
+     - Frozen check with Metal1 held (eco-masks-1)
+   * - R70
+     - The fallback anchor can be far from the spare, and the a221oi cluster
+       is crowded.
+     - minor
+     - The anchors used are written by the stage, and the run record gives
+       their routed lengths. Sign-off's routing check requires no open.
+     - ECO stage; sign-off's routing check
+   * - R71
+     - Tie nets should be read pin by pin, and a tie net that loses every load
+       was not covered.
+     - minor
+     - The stage reads each spare input's net from the database. Each of the
+       three tie nets keeps loads on other spares. The not-to-be-touched mark
+       is lifted for each edit alone and set back after it.
+     - ECO stage; spare check of the ECO'd top
+   * - R72
+     - The bound of 12 rerouted nets equals the plan's count and leaves no
+       room for a fallback that adds a net.
+     - note
+     - Kept: a change that routes more nets than the plan must fail its
+       sign-off and be planned again.
+     - Sign-off's goals
+   * - R73
+     - The change takes a ``nor4_1``, a ``nor2_1`` and an ``or2_1`` from
+       ``ahb0``, so release 1.4's sizing case no longer fits in the two
+       register groups.
+     - minor
+     - The Spare cells section gives what the register groups hold after
+       release 1.6.
+     - Specification, Spare cells; spare check of the ECO'd top

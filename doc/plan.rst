@@ -1603,6 +1603,12 @@ repeater from the group nearest its path detours by up to 700 um a repeater,
 which at 0.4 ns a buffered millimetre costs up to 0.28 ns a step, and a step of
 800 um of route (release 1.4's) still holds with that detour.
 
+Release 1.6's change (Release 1.6, below) takes ``spare_ahb0_nor4_0``,
+``spare_ahb0_nor2_1`` and ``spare_ahb0_or2_0``. The two register groups then
+hold 3 ``nor4_1``, 3 ``nor2_1`` and 5 ``or2_1``, so release 1.4's change
+(3 NOR4s or NOR3s and 4 NOR2s) would no longer fit in them alone. Its fourth
+NOR2 would come from the nearest strip group, ``strip21`` or ``strip22``.
+
 Release 1.4's ECO added no delay cell and no antenna diode, although its plan
 allowed 18 and 11. A metal-only change would take the delay cells of the
 groups (one a fence or strip group, two a register group) and mend antennas by
@@ -1688,9 +1694,12 @@ a reset tie.
 The sign-off configuration of such a change starts from the release's final
 DEF and keeps ports, pins, pin order, outline, placement, the clock tree and
 the base layers (the same cells in the same places, fill included), so that
-only metal and vias may differ. Its exceptions are the spare cells that the
-change uses, by name, which become new clock tree sinks and change their
-connections. Its goals allow no cell added, removed or moved. A spare keeps
+only metal and vias may differ. Its exceptions are the spare flops that the
+change uses, by name, which become new clock tree sinks. A spare gate keeps
+its place and joins no tree, so it needs none. Its goals allow no cell added,
+removed or moved. A change that holds the upper layers as well mends an
+antenna fault on a new wire without a layer jump, by a branch from a pin on a
+smaller island or a spare ``buf_4`` in front of the gate. A spare keeps
 its ``spare_*`` name when it is used, so the frozen table and the netlist
 agree, and sign-off's equivalence check matches renamed registers by their
 logic.
@@ -2032,3 +2041,167 @@ whose ``lclk_out`` margin of 0.018 ns at release 1.3 was not to be spent),
 static IR drop, the scan shift simulation with the longer chain and the
 four-state reset simulation of the patched RTL. Both passed, and the release run
 release-6 signed the ECO'd top off at the release bars.
+
+Release 1.6: metal-only select change
+-------------------------------------
+
+Software written for release 1.3 writes 0x01 or 0x03 to ``LOG_CTRL``, which
+deselects every channel on releases 1.4 and 1.5. Release 1.6 keeps the select
+when a write's bits 7:4 are all zero (Channel select in the Hamamelis-CDR
+interface). Release 1.5's layout is taken as having gone to the chip, so the
+change is made in metal and vias alone, on the spares of release 1.5's routed
+top. ``rtl/`` and ``tb/`` stay release 1.5's, and ``make`` still rebuilds
+release 1.5's databases from them. The RTL and testbench changes stand as
+patches in ``eco/``, which the build applies to copies, as at release 1.4. The
+partition does not change, and its views, GDS and sign-off are release 1.5's.
+
+Logic change
+~~~~~~~~~~~~
+
+Synthesis of release 1.5 built each select bit n as a ``sg13g2_a221oi_1`` and
+an inverter in front of its D pin, D = load & hwdata[4 + n] | load_n & Q |
+reset. The signals load and load_n are shared by the four bits, by the
+``log_enable`` gate and by the ``log_clear`` logic, so they cannot change. The
+change gives the four bits a load of their own that is low when bits 7:4 are
+all zero, and leaves the other registers of the write on the old pair.
+
+.. list-table:: Spares that the change takes
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Function
+     - Inputs cut from
+   * - ``spare_ahb0_nor4_0``
+     - ``sg13g2_nor4_1``
+     - zero = NOR of hwdata[7:4], after the input buffers
+     - ``spare_ahb0_low_2``
+   * - ``spare_ahb0_nor2_1``
+     - ``sg13g2_nor2_1``
+     - the new load, NOR of load_n and zero, to the four A1 pins
+     - ``spare_ahb0_low_3``
+   * - ``spare_ahb0_or2_0``
+     - ``sg13g2_or2_1``
+     - the new load_n, OR of load_n and zero, to the four B1 pins
+     - ``spare_ahb0_low_4``
+
+The ECO stage finds the four select registers by name, follows each D pin
+back through the inverter to its ``a221oi``, and stops unless A2 comes from
+``hwdata[4 + n]`` through buffers alone, B2 from the register's own Q and C1
+from the inverted hclk reset, and all four share one load pair with load_n the
+inverse of load. It then takes the nearest free spare of each kind
+to the four ``a221oi`` cells (x 4,047 to 4,056 um, y 1,531 to 1,535 um). All
+three stand in the AHB fence's group ``ahb0``. No spare flop is needed, so the
+flop path of the spare plan (clock leaf, scan hop, reset) is not exercised by
+this change, and the scan chains are those of release 1.5.
+
+.. list-table:: Nets of the change
+   :header-rows: 1
+
+   * - Net
+     - Change
+   * - ``eco_select_zero``, ``eco_select_load``, ``eco_select_load_n``
+     - new, from the spares' outputs
+   * - ``_01373_`` (load)
+     - loses the four A1 pins, routed again
+   * - ``_01374_`` (load_n)
+     - loses the four B1 pins, gains the OR and the NOR, routed again
+   * - ``spare_ahb0_low_2``, ``_3``, ``_4``
+     - tie nets that lose the spares' inputs, routed again
+   * - ``net443`` to ``net446`` (hwdata[7:4])
+     - keep their wires and gain a branch to the NOR4
+
+That is 12 nets with new wires, which bounds ``nets_rerouted`` in the
+change's sign-off. The data nets run 525 um from the input buffers at the east
+edge to the fence, on every metal up to Metal5, so they are not routed again.
+Each gets a branch from the nearest of its pins whose access the old wires
+leave free, and has four loads after the change. Each of the three tie nets
+keeps loads on other spares of ``ahb0``.
+
+Wires and delay
+~~~~~~~~~~~~~~~
+
+The plan run (``flow/cdr_top_eco/plan.tcl``) makes the netlist change on
+release 1.5's routed database and times it on placement estimates, before and
+after. Manhattan distances from each new pin to the nearest pin that its net
+already had are 61 to 95 um, 605 um in all. At 95 um every spare kind costs
+less than the 125 um column of the reach table (0.79 ns for the ``nor4_1``),
+against the AHB fence's budget of 3.43 ns at hclk.
+
+.. list-table:: Select registers on placement estimates (ns)
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup 1.5
+     - Setup 1.6
+     - Hold 1.5
+     - Hold 1.6
+   * - ``log_select[0]``
+     - 7.760
+     - 6.573
+     - 0.313
+     - 0.332
+   * - ``log_select[1]``
+     - 7.458
+     - 6.516
+     - 0.330
+     - 0.330
+   * - ``log_select[2]``
+     - 7.520
+     - 6.583
+     - 0.408
+     - 0.427
+   * - ``log_select[3]``
+     - 7.505
+     - 6.547
+     - 0.407
+     - 0.427
+
+The slowest new path runs from ``hwdata[6]`` through its input buffer, the
+NOR4, the NOR2, the ``a221oi`` and the inverter, and costs about 1 ns of the
+7.5 ns of setup slack. Every path through a spare has at least 0.50 ns of hold
+slack at the fast corner (``hwdata[4]`` to ``log_select[2]`` in shift mode,
+with the ports' minimum input delay of 0), so no spare delay cell is needed. The new paths are longer than the ones they sit
+beside, which is why no select register loses hold slack. The top's least hold
+slack, +0.066 ns on a fail log write register, lies on a path the change does
+not touch.
+
+Masks
+~~~~~
+
+Every pin of the cells is on Metal1, Metal2 runs north and south and Metal3
+east and west, so a new connection needs Metal1 (the landing of Via1), Via1,
+Metal2, Via2 and Metal3. The change is routed on those five masks alone. The
+nets routed again used no other layer before, and the data nets keep their
+Metal4 and Metal5 wires. Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1,
+TopVia2 and TopMetal2 keep every shape, and so do the base layers (the same
+cells in the same places, fill included). The top has no metal fill. The
+ECO stage stops if a net that it routes again had a wire above Metal3. A
+frozen check with Metal1 held as well fails on the new and removed Via1
+landings, so Metal1 is needed.
+
+With the upper layers held, an antenna fault on a new wire cannot be mended
+by a jump to a higher layer. The stage runs the antenna check on the whole
+top after the splice. A fault would be mended by a branch from a pin on a
+smaller island, or by a spare ``buf_4`` in front of the gate, both on the
+lower masks.
+
+Routing
+~~~~~~~
+
+The router takes up neighbours and clock trunks again when it routes a
+changed net, whatever their wire type, so the change is routed in a scratch
+copy of the top read from the rewired DEF. There every net that is not
+changed is made special, with its wires as fixed special shapes. A data net
+keeps its wires as its own fixed shapes, and only its anchor pin and the NOR4
+input stay on it, so the router draws the branch alone. Where the old via on
+an anchor pin leaves no access, or the full check below finds the branch
+breaking a rule against the net's own wires, the next pin of the net is
+taken. The changed nets' new wires are then spliced into the rewired DEF, and
+the router's own check and the antenna check run on the whole top.
+
+The change's sign-off configuration starts from release 1.5's final DEF and
+keeps ports, pins, pin order, outline, placement, the clock tree, the base
+layers and the layers from Via3 up. Its goals allow no cell added, removed,
+moved or resized, and at most 12 nets with new wires. No exception is needed,
+since the used spares keep their places and none joins the clock tree.

@@ -276,9 +276,9 @@ def check_top_regions(spares, boxes, masters, regions, def_groups, report):
                  + (f", {len(grouped)} in a DEF group: {grouped[:3]}" if grouped else ""))
 
 
-def check_ties(spares, nets, cells, report):
+def check_ties(spares, nets, cells, used, report):
     ties = {name: spare for name, spare in spares.items() if spare["master"] in (TIE_HIGH, TIE_LOW)}
-    logic = {name: spare for name, spare in spares.items() if name not in ties}
+    logic = {name: spare for name, spare in spares.items() if name not in ties and name not in used}
     pin_nets = {connection: net for net, connections in nets.items() for connection in connections}
     drivers = {}
     for net, connections in nets.items():
@@ -315,6 +315,20 @@ def check_ties(spares, nets, cells, report):
                  f"{sum(len(cells[spare['master']]['outputs']) for spare in logic.values())} spare outputs"
                  + (f", {len(driven)} connected: {driven[:4]}" if driven else ", all open"))
 
+    # A spare that a metal-only change uses drives a net and takes no tie.
+    if used:
+        wrong = [f"{name} not a spare" for name in sorted(used) if name not in spares or name in ties]
+        for name in sorted(used):
+            if name not in spares or name in ties:
+                continue
+            master = cells[spares[name]["master"]]
+            wrong += [f"{name}/{pin} open" for pin in master["outputs"] if (name, pin) not in pin_nets]
+            wrong += [f"{name}/{pin} unconnected" for pin in master["inputs"] if (name, pin) not in pin_nets]
+            wrong += [f"{name}/{pin} still on {pin_nets[(name, pin)]}" for pin in master["inputs"]
+                      if pin_nets.get((name, pin)) in drivers]
+        report.check("used spares", not wrong,
+                     f"{len(used)} used: {', '.join(sorted(used))}" + (f"; {'; '.join(wrong[:6])}" if wrong else ""))
+
 
 def check_reach(spares, boxes, masters, cells, south_band, reach, report):
     function = [(name, centre(box)) for name, box in boxes.items()
@@ -347,7 +361,7 @@ def check_reach(spares, boxes, masters, cells, south_band, reach, report):
                      + (f"; reach {reach:.0f} um" if reach is not None else "; no spare_reach in the settings"))
 
 
-def check(design, text, cells, level, dicts, settings, report):
+def check(design, text, cells, level, dicts, settings, used, report):
     boxes = {entry["name"]: cell_box(entry, cells) for entry in design["components"] if entry["status"]}
     masters = {entry["name"]: entry["master"] for entry in design["components"]}
     spares, unparsed = {}, []
@@ -367,7 +381,7 @@ def check(design, text, cells, level, dicts, settings, report):
         check_partition_regions(design, spares, boxes, masters, cells, settings, report)
     else:
         check_top_regions(spares, boxes, masters, regions, read_groups(text), report)
-    check_ties(spares, read_nets(text), cells, report)
+    check_ties(spares, read_nets(text), cells, used, report)
     check_reach(spares, boxes, masters, cells, regions.get("south_band", []) if level == "top" else [],
                 settings.get("spare_reach"), report)
 
@@ -379,6 +393,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the partition's abstract")
     parser.add_argument("--spoil", metavar="DEF", help="write a copy without one group here and check that instead")
+    parser.add_argument("--used", metavar="FILE", help="spares that a metal-only change uses, one name a line")
     args = parser.parse_args()
     report = Report()
 
@@ -440,7 +455,10 @@ def main():
         print(f"checking a spoiled copy without group {group}, {args.spoil}")
         design = read_def(text)
 
-    check(design, text, cells, args.level, dicts, settings, report)
+    used = set(Path(args.used).read_text().split()) if args.used else set()
+    if args.used and not used:
+        raise ValueError(f"{args.used} names no spare")
+    check(design, text, cells, args.level, dicts, settings, used, report)
     print(f"{report.failed} failed")
     sys.exit(1 if report.failed else 0)
 

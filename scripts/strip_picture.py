@@ -309,6 +309,9 @@ def main():
                         help="pattern of cell names to mark, such as 'spare_*' (may repeat)")
     parser.add_argument("--mark-nets", help="regular expression of net names whose wires are marked")
     parser.add_argument("--whole", action="store_true", help="draw the whole die instead of the strip")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw this box of the die, in microns, instead of the strip")
+    parser.add_argument("--mark-wires", metavar="DEF", help="DEF whose routed wires are all marked")
     args = parser.parse_args()
 
     masters, widths, sites = read_lef(args.lef)
@@ -345,7 +348,9 @@ def main():
             box = place_box((0, 0, *masters[master]["size"]), masters[master]["size"], x / units, y / units, orient)
             partitions.append((name, master, x / units, y / units, orient, box))
     die = [value / units for value in design["die"]]
-    if args.whole:
+    if args.window:
+        window = tuple(args.window)
+    elif args.whole:
         window = tuple(die)
     elif partitions:
         strip_bottom = min(box[3] for *_, box in partitions)
@@ -430,6 +435,11 @@ def main():
     # layer is laid over the cells at low opacity, and clock nets on top.
     marked_nets = re.compile(args.mark_nets) if args.mark_nets else None
     signal, clock, marked = wire_boxes(design["nets"], units, widths, window, marked_nets)
+    if args.mark_wires:
+        other = read_def(args.mark_wires)
+        marked += wire_boxes(other["nets"], other["units"], widths, window, re.compile(""))[2]
+        if not marked:
+            sys.exit(f"{args.mark_wires}: no wire inside the window")
     for boxes in signal.values():
         canvas.tint(canvas.mask(boxes), WIRE, WIRE_ALPHA)
     if clock:
@@ -474,7 +484,7 @@ def main():
     # The strip is cut into stacked slices at the channels between the
     # partitions nearest to equal parts, so that no partition is cut. A whole
     # die is drawn as one slice.
-    slices = 1 if args.whole else args.slices
+    slices = 1 if args.whole or args.window else args.slices
     edges = sorted((box[0], box[2]) for *_, box in partitions)
     channels = [(west[1] + east[0]) / 2 for west, east in zip(edges, edges[1:])]
     cuts = [window[0]]
@@ -499,12 +509,13 @@ def main():
         queue = QUEUE_NAME.match(name)
         if queue:
             counts[queue.group(1)] = counts.get(queue.group(1), 0) + 1
-    height = die[3] - die[1] if args.whole else die[3] - strip_bottom
-    print(f"{args.out}: {image.shape[1]} x {image.shape[0]} pixels, {'die' if args.whole else 'strip'} "
+    height = window[3] - window[1] if args.window else die[3] - die[1] if args.whole else die[3] - strip_bottom
+    shown = "window" if args.window else "die" if args.whole else "strip"
+    print(f"{args.out}: {image.shape[1]} x {image.shape[0]} pixels, {shown} "
           f"{window[2] - window[0]:.2f} x {height:.2f} um, {len(design['regions'])} regions, "
           f"queue cells {', '.join(f'{key}: {value}' for key, value in sorted(counts.items())) or 'none'}"
           + (f", {len(marked_cells)} cells and {len(marked)} wire pieces marked"
-             if args.mark_cells or args.mark_pattern or marked_nets else ""))
+             if args.mark_cells or args.mark_pattern or marked_nets or args.mark_wires else ""))
 
 
 if __name__ == "__main__":
