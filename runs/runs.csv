@@ -282,3 +282,5 @@ chan-signoff-17,cdr_chan,sign-off at the release bars (PASS),0.93,0.00,0.10,0,0,
 top-signoff-33,cdr_top,sign-off at the release bars (PASS),1.19,0.00,0.07,0,0,,release_7.rst
 flat-timing-25,both,flat timing of release-8 at three corners with its planted-delay and cut-path runs (PASS),,,,,,,release_7.rst
 release-8,both,"make signoff (clean checkout of d0bd669, 17 of 17 steps)",1.19,0.00,0.07,0,0,,release_7.rst
+power-split-1,cdr_chan,"power of release 1.5's partition on release 1.5's workload, control (PASS, 19.266 mW)",,,,,,,cdr_chan_power_split_1.rst
+power-split-2,cdr_chan,"power of release 1.5's partition on release 1.4's workload (PASS, 19.279 mW)",,,,,,,cdr_chan_power_split_1.rst
