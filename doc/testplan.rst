@@ -1188,3 +1188,31 @@ What is not covered
   three. A full log with a deselected channel is not run. The disabled log
   stands in for it in ``LOG_LOST``.
 - No mutant of release 1.4's sign-off draw fell on the select logic.
+
+Release 1.6 select rule
+-----------------------
+
+Release 1.6 keeps the select on a ``LOG_CTRL`` write with bits 7:4 all zero.
+The change stands as patches to the RTL and the testbench, so two checks run
+on the patched copies.
+
+Unit proof
+~~~~~~~~~~
+
+We check the load rule with a formal proof of the AHB slave alone
+(``make unit-select``). The check applies the RTL patch to a copy of the RTL
+and leaves the bus, the register bus and the fail log handshake free, with
+``hready`` tied to ``hreadyout``. A reference model of the Channel select
+rules predicts ``log_select``, ``log_enable`` and the ``LOG_CTRL`` read data in
+every cycle. A write with bits 7:4 all zero keeps the select, and any other
+write loads all four bits at T. The proof is unbounded and must pass, and a
+cover run must reach every value of bits 7:4 with every value of bits 1:0,
+with and without wait states, a write in the first cycle after reset, and
+writes right behind other accesses. ``make unit-select-bad`` leaves bit 4 out
+of the zero test and must fail on the select port. Release 1.5's RTL also
+fails the proof, on a held write of 0x01. CI runs both targets.
+
+Wait-state counts are not checked here, because the fail log handshake is
+free. If ``rst_n`` falls in the cycle right after a held write's T,
+``hreadyout`` is forced low and the ports cannot show whether T happened, so
+the proof takes either value in that cycle.

@@ -5,7 +5,7 @@
 # 1.5's routed top on its spare cells.
 .PHONY: eco-sources synth-eco eco-plan eco-top final-eco gds-eco signoff-eco scan-eco scan-eco-bad \
     flat-timing-eco fourstate-eco check-spares-eco check-spares-eco-bad check-eco-def check-eco-def-bad \
-    picture-eco handoff-eco clean-eco
+    picture-eco handoff-eco eco-paths clean-eco
 
 ECO_BUILD ?= build/cdr_top_eco
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
@@ -175,3 +175,23 @@ doc/figures/cdr_top_eco_region.png: $(ECO_BUILD)/final.def scripts/strip_picture
 
 clean-eco:
 	rm -rf $(ECO_BUILD)
+
+# CHANGED PATHS
+# Slack at the select registers and the other registers of a LOG_CTRL write,
+# on release 1.5's top and on the ECO'd top, from each one's sign-off
+# netlist and parasitics, for the run record.
+eco-paths: $(ECO_BUILD)/reports/eco_paths.txt
+
+$(ECO_BUILD)/reports/eco_paths.txt: $(ECO_BUILD)/signoff_full/report.json $(TOP_BUILD)/signoff_full/report.json \
+    scripts/eco_paths.tcl
+	@mkdir -p $(ECO_BUILD)/reports
+	@rm -f $@.new
+	@for build in $(TOP_BUILD) $(ECO_BUILD); do for corner in slow fast; do \
+	    ECO_PATHS_CORNER=$$corner ECO_PATHS_NETLIST=$$build/signoff_full/layout/final.v ECO_PATHS_VIEWS=$(TOP_VIEWS) \
+	    ECO_PATHS_SPEF="$$build/signoff_full/parasitics/{library}.spef" ECO_PATHS_OUT=$(ECO_BUILD)/reports/paths.txt \
+	    sta -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/eco_paths.tcl \
+	        > $(ECO_BUILD)/logs/eco_paths.log 2>&1 || { tail -5 $(ECO_BUILD)/logs/eco_paths.log; exit 1; }; \
+	    sed "s|^|$$(basename $$build) |" $(ECO_BUILD)/reports/paths.txt >> $@.new; \
+	done; done
+	mv $@.new $@
+	@cat $@
