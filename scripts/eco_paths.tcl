@@ -37,6 +37,12 @@ foreach mode {func} {
         puts $report [format "%-8s %-7s %-5s %-48s %s" $corner $mode [expr {$delay eq "max" ? "setup" : "hold"}] \
             $pin [expr {$slack eq "" ? "unconstrained" : [format %.3f $slack]}]]
     }
+    foreach pin [expr {[info exists ::env(ECO_PATHS_THROUGH)] ? $::env(ECO_PATHS_THROUGH) : {}}] {
+        set path [lindex [find_timing_paths -through [get_pins $pin] -path_delay $delay -group_path_count 1] 0]
+        if {$path eq ""} { puts "no path through $pin"; exit 1 }
+        puts $report [format "%-8s %-7s %-5s %-48s %.3f" $corner $mode [expr {$delay eq "max" ? "setup" : "hold"}] \
+            "through $pin" [get_property $path slack]]
+    }
     set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0]
     puts $report [format "%-8s %-7s %-5s %-48s %.3f" $corner $mode [expr {$delay eq "max" ? "setup" : "hold"}] \
         "worst of the top: [get_full_name [get_property $worst endpoint]]" [get_property $worst slack]]

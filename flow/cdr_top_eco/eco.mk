@@ -189,6 +189,7 @@ $(ECO_BUILD)/reports/eco_paths.txt: $(ECO_BUILD)/signoff_full/report.json $(TOP_
 	@for build in $(TOP_BUILD) $(ECO_BUILD); do for corner in slow fast; do \
 	    ECO_PATHS_CORNER=$$corner ECO_PATHS_NETLIST=$$build/signoff_full/layout/final.v ECO_PATHS_VIEWS=$(TOP_VIEWS) \
 	    ECO_PATHS_SPEF="$$build/signoff_full/parasitics/{library}.spef" ECO_PATHS_OUT=$(ECO_BUILD)/reports/paths.txt \
+	    ECO_PATHS_THROUGH="$$(test $$build = $(ECO_BUILD) && sed 's|$$|/*|' $(ECO_BUILD)/eco_spares.txt)" \
 	    sta -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/eco_paths.tcl \
 	        > $(ECO_BUILD)/logs/eco_paths.log 2>&1 || { tail -5 $(ECO_BUILD)/logs/eco_paths.log; exit 1; }; \
 	    sed "s|^|$$(basename $$build) |" $(ECO_BUILD)/reports/paths.txt >> $@.new; \
