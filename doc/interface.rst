@@ -676,7 +676,10 @@ resolved as follows.
      - Outcome
    * - A record presented in the first lclk cycle that the write governs
      - The record is governed by the select as it stood, since that value does
-       not change. Bit 0 of the write governs it as usual
+       not change. Bit 0 acts as on any write. A record finds the log enabled
+       or disabled when the writer takes it from its queue, a cycle or more
+       after it was presented, so bit 0 is not timed against the governed
+       cycle
    * - The write has wait states
      - ``hwdata`` is held through the data phase, so the bits are kept at T
        exactly as without wait states

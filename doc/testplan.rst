@@ -1216,3 +1216,123 @@ Wait-state counts are not checked here, because the fail log handshake is
 free. If ``rst_n`` falls in the cycle right after a held write's T,
 ``hreadyout`` is forced low and the ports cannot show whether T happened, so
 the proof takes either value in that cycle.
+
+Testbench
+~~~~~~~~~
+
+The testbench patch in ``eco/`` brings two expectations of ``test=select`` to
+the release 1.6 rule and adds the checks of writes with bits 7:4 all zero. The
+patch was written from the interface note by someone other than the RTL
+patch's author. Sign-off takes twelve bench runs at most and the bench has
+twelve, so these checks run at the end of ``test=select``, after its release
+1.4 part. They also run alone with ``+test=select_zero``. They begin with
+``hresetn`` in mid-traffic and start all four channels again on the repeated
+idle word, so both ways give the same result.
+
+Two expectations of ``test=select`` rested on release 1.5's rule:
+
+- A write of 0x03 after 0xA2 read back as 0x01. The select is now kept, so it
+  reads 0xA1.
+- The burst case deselected every channel with 0x01 to show that records
+  already queued are still written. With the log enabled no write can
+  deselect every channel any more, and on release 1.6 the old write kept all
+  four selected, so the case passed without a deselect. The second burst now
+  runs on channels 1 to 3 and is followed by 0x11, which deselects all three.
+
+No other run writes ``LOG_CTRL`` with bits 7:4 all zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Step
+     - Writes
+     - Checked
+   * - Release 1.3 enable
+     - 0x21, ``hresetn`` for 6 hclk cycles in mid-traffic, then 0x01
+     - ``LOG_CTRL`` reads 0xF1 after the reset and after 0x01. Bursts of three
+       or four failing half-words on every channel are all logged, each
+       channel's records equal to its ``FAIL_CYCLES`` rise, in round-robin
+       order, with ``LOG_LOST`` at zero
+   * - Release 1.3 clear
+     - 0x03 while channel 2 fails in every half-word
+     - Reads 0xF1. Channel 2's records after the clear carry one stamp a
+       cycle, from no later than the cycle that begins at E to the stamp
+       given by its first record and ``FAIL_CYCLES``. Later bursts of
+       channels 0, 1 and 3 are all logged
+   * - One channel, then 0x03
+     - 0x21, 0x03
+     - Reads 0x21, ``LOG_COUNT`` is 0, and bursts on every channel log
+       channel 1 alone
+   * - First governed cycle
+     - 0x00 and 0x01 without and with one wait state, then 0x01 twice with
+       the log enabled, while channels 1 and 3 fail in every half-word and
+       channel 1 alone is selected
+     - Reads 0x20 or 0x21 after each. ``LOG_COUNT`` plus ``LOG_LOST`` equals
+       channel 1's ``FAIL_CYCLES``, so every record entered its queue. Its
+       stamps have exactly two gaps, which add up to ``LOG_LOST``, and the
+       records of the first cycles governed by 0x01 with the log enabled are
+       logged. Channel 3 is counted nowhere
+   * - Log disabled
+     - 0x53, 0x00, 0x02, then 0x03 with 0x01 right behind it (four wait
+       states)
+     - Reads 0x51, 0x50, 0x50 and 0x51. Under 0x00, ``LOG_LOST`` counts the
+       failing half-words of channels 0 and 2 and ``LOG_COUNT`` stays 0.
+       0x02 clears both. After 0x01 channels 0 and 2 alone are logged
+   * - Zero write behind a select
+     - 0x83 with 0x00 right behind it (four wait states), then 0x41 with 0x01
+       right behind it
+     - Reads 0x80 and 0x41. ``LOG_LOST`` counts channel 3's failing
+       half-words, then channel 2 alone is logged and ``LOG_LOST`` keeps its
+       value
+   * - First cycle after ``hresetn``
+     - 0x03
+     - Reads 0xF1, and ``LOG_COUNT`` is 0
+
+The interface times the select against the records but not bit 0. A record
+finds the log disabled when the writer takes it, a cycle or more after it was
+presented. On the patched RTL the gaps that 0x00 left began one cycle before
+the governed cycle without a wait state and two cycles before it with one,
+and ended one to three cycles early. In a scratch run, which the bench does
+not keep, writes of 0x20 and 0x21 left the same gap on release 1.5's RTL as on
+the patched RTL. The bench therefore allows each edge of a gap to lie up to
+eight cycles before the governed cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+   * - The twelve runs, sign-off ``--only bench``
+     - patched
+     - pass, 15 of 15 items, 19.4 s together
+   * - ``test=select``
+     - patched
+     - pass, 31,929 lclk cycles, 3.37 s CPU
+   * - ``test=select_zero`` alone
+     - patched
+     - pass, 13,609 lclk cycles, 1.29 s CPU
+   * - ``test=select``
+     - release 1.5
+     - fail, 38 errors (the 0x03 read-back, then the zero-select checks)
+   * - ``test=select_zero`` alone
+     - release 1.5
+     - fail, 37 errors: every read-back after a write with bits 7:4 zero
+       shows no channel selected, and no record is logged or counted in
+       ``LOG_LOST`` after it
+   * - The other eleven runs
+     - release 1.5
+     - pass
+
+What is not covered:
+
+- The cycle at which bit 0 acts is judged within eight cycles, not exactly.
+- For a zero-select write that changes bit 0, the record of the first
+  governed cycle is judged by the count (every record entered its queue), not
+  on its own.
+- Zero-select writes were run with no wait state, one and four, not with two
+  or three.
+- The wait states of a zero-select write right behind a ``LOG_CTRL`` write
+  without bit 1 are not timed, as the interface does not time them. That case
+  is judged by the read-back and the log.
