@@ -11,10 +11,13 @@ strip of 480 um holds the top's logic and the two fail log SRAMs. The ports and
 registers are specified in the Hamamelis-CDR interface, and the floorplan and
 clocking in the Hamamelis-CDR specification.
 
-These notes describe release 1.5, a respin of both levels. The channel select
-bits of ``LOG_CTRL``, which release 1.4 added as a functional ECO on release
-1.3's routed top, are now part of the RTL, and both levels carry spare cells
-for a later metal-only change (Release 1.5 changes, below). Both levels were
+These notes describe release 1.6, a metal-only change of release 1.5's top
+(Release 1.6 change, below). Its views are those of the changed top, and the
+partition and its views are release 1.5's. Release 1.5 was a respin of both
+levels. The channel select bits of ``LOG_CTRL``, which release 1.4 added as a
+functional ECO on release 1.3's routed top, became part of the RTL, and both
+levels carry spare cells for a later metal-only change (Release 1.5 changes,
+below). Both levels were
 laid out again on release 1.3's floorplan. No pin and no outline moved from
 release 1.4: ``make compare-abstracts`` holds the outline and every pin
 rectangle of both hand-off LEFs to release 1.4's. The partition's layout and
@@ -27,6 +30,46 @@ Release 1.3 moved the fail log macros to over ``u_chan0`` and ``u_chan2`` and
 the AHB fence west of ``u_chan3``'s feed corridor, and its record queues write
 their entries through clock gates. The outline, the strip and the supply pins
 are those of release 1.2.
+
+Release 1.6 change
+------------------
+
+A ``LOG_CTRL`` write with bits 7:4 all zero now leaves the channel select as
+it is, so software written for release 1.3, which writes 0x01 or 0x03, logs
+every channel after ``hresetn`` again. A write with any select bit set loads
+all four bits as in release 1.5, at the same edge. A write cannot deselect
+every channel any more. Software that wants no records clears bit 0, and such
+records are then counted in ``LOG_LOST`` (Channel select in the interface
+note).
+
+The change was made on release 1.5's routed top with three of its spare
+gates, in metal and vias alone. No cell was added, removed, moved or resized,
+no pin or outline moved (``make compare-abstracts``), the clock tree and the
+scan chains are release 1.5's, and the partition is untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What changed
+     - Where
+   * - Masks
+     - Metal1, Via1, Metal2, Via2 and Metal3. Via3, Metal4, Via4, Metal5,
+       TopVia1, TopMetal1, TopVia2, TopMetal2 and the base layers are release
+       1.5's, shape for shape
+   * - Spares used
+     - ``spare_ahb0_nor4_0``, ``spare_ahb0_nor2_1`` and ``spare_ahb0_or2_0``
+       in the AHB fence
+   * - Nets with new wires
+     - 12: three new (``eco_select_zero``, ``eco_select_load``,
+       ``eco_select_load_n``), five routed again (the two load nets of the
+       select registers and three tie nets of ``ahb0``) and the four
+       ``hwdata[7:4]`` nets, which keep their wires and gain a branch
+
+514 spares remain unused: 57 in the AHB fence (``ahb0`` has one ``nor4_1``,
+one ``nor2_1`` and two ``or2_1`` left, ``ahb1`` is whole), 112 in the feed and
+queue fences and 345 along the strip. The spare flops, buffers and delay cells
+are all unused. The change needed no flop, so no spare has been clocked or put
+in a scan chain yet, and that part of the method below is still untried.
 
 Release 1.5 changes
 -------------------
@@ -56,9 +99,9 @@ reset does to them (Channel select).
      - Bit 4 + n selects channel n. A record of a deselected channel is dropped
        at its queue's input and counted nowhere
 
-The register therefore resets to 0xF1. Software of release 1.3 wrote 0x01 or
-0x03, which deselects every channel, so every write must carry the select
-bits (0xF3 clears the log with every channel logged).
+The register therefore resets to 0xF1. On release 1.5 a write of 0x01 or
+0x03, as release 1.3's software wrote, deselects every channel. Release 1.6
+keeps the select on such writes.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1101,9 +1144,10 @@ The least setup slack is 5.595 ns at the slow corner and the least hold slack
 0.809 ns at the fast corner. The following was not run or not covered. We list
 what touches integration first.
 
-- No metal-only change has been laid out on the spares of either level. The
-  use given under Spare cells rests on the group contents and the reach, not
-  on a trial change and its sign-off.
+- Release 1.6's change is the only metal-only change laid out on the spares.
+  It used three gates of the top's AHB fence. No spare flop, buffer or delay
+  cell and no partition spare has been used, so the clock, scan and repeater
+  steps under Spare cells rest on the derivation alone.
 - Sign-off's DRC treats the partition as a macro of our own. The partition's
   inside counts as checked by its own run, which passed DRC and LVS on the same
   GDS file, and the top's shapes are checked against the partition's metal for
@@ -1136,9 +1180,9 @@ what touches integration first.
   coverage. Every testbench run holds ``scan_en`` and ``test_mode`` low.
 - Each level's sign-off run computed its own share of the IR drop, and these
   notes add the two. No run analysed both grids as one.
-- Software written for release 1.3 writes 0x01 or 0x03 to ``LOG_CTRL``, which
-  from release 1.4 on deselects every channel and leaves the fail log empty.
-  The driver must carry bits 7:4 in every write (Release 1.5 changes).
+- On release 1.6 a ``LOG_CTRL`` write cannot deselect every channel. A driver
+  written for release 1.4 or 1.5 that wrote 0x00 or 0x01 to stop logging must
+  clear bit 0 instead, and then sees those records counted in ``LOG_LOST``.
 - A transfer taken at a divided edge at edge 1 of ``div_rst_n`` is lost, as the
   interface allows. The testbench drops its own traffic at ``div_rst_n`` and does
   not check what such a transfer leaves behind.

@@ -284,3 +284,10 @@ flat-timing-25,both,flat timing of release-8 at three corners with its planted-d
 release-8,both,"make signoff (clean checkout of d0bd669, 17 of 17 steps)",1.19,0.00,0.07,0,0,,release_7.rst
 power-split-1,cdr_chan,"power of release 1.5's partition on release 1.5's workload, control (PASS, 19.266 mW)",,,,,,,cdr_chan_power_split_1.rst
 power-split-2,cdr_chan,"power of release 1.5's partition on release 1.4's workload (PASS, 19.279 mW)",,,,,,,cdr_chan_power_split_1.rst
+eco-plan-1,cdr_top,"release 1.6 plan: netlist change on release 1.5's routed top, placement estimates before and after (select setup 7.46 to 6.52 ns at worst, new paths hold 0.50 ns at least)",,,,,,,cdr_top_metal_eco_1.rst
+eco-route-1,cdr_top,"ECO stage: 3 spares rewired, 12 nets routed on Metal1 to Metal3 in the scratch copy, two anchors moved for access and one for a rule against its own net; router check and antennas clean",,,,,0,,cdr_top_metal_eco_1.rst
+eco-signoff-1,cdr_top,"sign-off --only frozen, goals, equiv, routing of the ECO'd top (PASS but for the bench figure that goals could not read)",,,,,0,,cdr_top_metal_eco_1.rst
+eco-masks-1,cdr_top,"frozen check with Metal1, Via1 or Metal3 held as well (each FAIL, as the change needs them)",,,,,,,cdr_top_metal_eco_1.rst
+eco-signoff-2,cdr_top,"sign-off --only logic, layout, timing of the ECO'd top (21 passed)",1.19,0.00,0.07,,0,499606,cdr_top_metal_eco_1.rst
+flat-timing-26,both,"flat timing of eco-signoff-2 with release 1.5's partition (PASS, lclk_out +0.077 ns slow)",,,,,,,cdr_top_metal_eco_1.rst
+eco-signoff-3,cdr_top,"sign-off of the ECO'd top with --record and the patched testbench (SIGNOFF PASS, 31 checks)",1.19,0.00,0.07,0,0,499606,cdr_top_metal_eco_1.rst

@@ -28,3 +28,18 @@ cdr_top,setup_slack_ns,1.18794
 cdr_top,synth_cells,11300
 cdr_top,timed_endpoints,30721
 cdr_top,wire_length_um,2.82079e+06
+cdr_top_eco,bench_compared_bits_per_cycle,16
+cdr_top_eco,bench_cycles,4485
+cdr_top_eco,cell_area_um2,499606
+cdr_top_eco,core_area_um2,7.37422e+06
+cdr_top_eco,die_area_um2,7.51682e+06
+cdr_top_eco,excepted_endpoints,10
+cdr_top_eco,exceptions,10
+cdr_top_eco,hold_slack_ns,0.065741
+cdr_top_eco,multicycles,10
+cdr_top_eco,period_ns,5.71427
+cdr_top_eco,power_mw,91.2542
+cdr_top_eco,setup_slack_ns,1.18794
+cdr_top_eco,synth_cells,11327
+cdr_top_eco,timed_endpoints,30721
+cdr_top_eco,wire_length_um,2.82161e+06
