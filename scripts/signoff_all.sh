@@ -75,6 +75,7 @@ step check-eco make check-eco-def check-eco-def-bad check-spares-eco check-spare
 step signoff-eco verdict eco build/cdr_top_eco
 step scan-eco make scan-eco scan-eco-bad
 step flat-timing-eco make flat-timing-eco
+step eco-paths make eco-paths
 step fourstate-eco make fourstate-eco
 
 # HAND-OFF
