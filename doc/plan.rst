@@ -2166,6 +2166,12 @@ beside, which is why no select register loses hold slack. The top's least hold
 slack, +0.066 ns on a fail log write register, lies on a path the change does
 not touch.
 
+Routed, the new wires came to 929 um, since three branches start from pins
+about 100 um east of the NOR4. The select registers lost 1.06 to 1.29 ns of
+setup slack (6.284 ns left at the least) and no hold slack, and the paths
+through the spares have 0.609 ns of hold slack at the least (run record of
+release 1.6).
+
 Masks
 ~~~~~
 

@@ -291,3 +291,9 @@ eco-masks-1,cdr_top,"frozen check with Metal1, Via1 or Metal3 held as well (each
 eco-signoff-2,cdr_top,"sign-off --only logic, layout, timing of the ECO'd top (21 passed)",1.19,0.00,0.07,,0,499606,cdr_top_metal_eco_1.rst
 flat-timing-26,both,"flat timing of eco-signoff-2 with release 1.5's partition (PASS, lclk_out +0.077 ns slow)",,,,,,,cdr_top_metal_eco_1.rst
 eco-signoff-3,cdr_top,"sign-off of the ECO'd top with --record and the patched testbench (SIGNOFF PASS, 31 checks)",1.19,0.00,0.07,0,0,499606,cdr_top_metal_eco_1.rst
+chan-signoff-18,cdr_chan,sign-off at the release bars in release-9 (PASS),0.93,0.00,0.10,0,0,,release_9.rst
+top-signoff-34,cdr_top,release 1.5's top signed off at the release bars in release-9 (PASS),1.19,0.00,0.07,0,0,,release_9.rst
+flat-timing-27,both,flat timing of release-9's release 1.5 top with its planted-delay and cut-path runs (PASS),,,,,,,release_9.rst
+eco-signoff-4,cdr_top,the changed top signed off at the release bars in release-9 (PASS),1.19,0.00,0.07,0,0,499606,release_9.rst
+flat-timing-28,both,flat timing of eco-signoff-4 with release 1.5's partition (PASS),,,,,,,release_9.rst
+release-9,both,"make signoff (clean checkout of 0914d03, 25 of 25 steps)",1.19,0.00,0.07,0,0,,release_9.rst

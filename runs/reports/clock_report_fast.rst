@@ -1,7 +1,7 @@
 Clock insertion delay, fast corner
 ==================================
 
-Commit d0bd669.
+Commit 0914d03.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at fast_1p32V_m40C, with 5% derates early and late.

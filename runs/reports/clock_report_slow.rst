@@ -1,7 +1,7 @@
 Clock insertion delay, slow corner
 ==================================
 
-Commit d0bd669.
+Commit 0914d03.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at slow_1p08V_125C, with 5% derates early and late.

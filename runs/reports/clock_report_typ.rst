@@ -1,7 +1,7 @@
 Clock insertion delay, typ corner
 =================================
 
-Commit d0bd669.
+Commit 0914d03.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at typ_1p20V_25C, with 5% derates early and late.

@@ -1,10 +1,10 @@
 Static IR drop
 ==============
 
-Commit d0bd669.
+Commit 0914d03.
 
 Written by scripts/ir_report.py from the ir check of each level's sign-off run
-(build/cdr_chan/signoff_full/report.json, build/cdr_top/signoff_full/report.json), static, with the
+(build/cdr_chan/signoff_full/report.json, build/cdr_top_eco/signoff_full/report.json), static, with the
 activity of the testbench's throughput workload. The drops of the two levels
 add, because each partition is fed through the top's grid.
 

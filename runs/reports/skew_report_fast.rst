@@ -1,7 +1,7 @@
 Inter-clock skew at the crossing endpoints, fast corner
 =======================================================
 
-Commit d0bd669.
+Commit 0914d03.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at fast_1p32V_m40C, with 5% derates early and late
@@ -96,12 +96,12 @@ u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[4].u_gate.u_cell/GATE hclk>lcl
 u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[5].u_gate.u_cell/GATE hclk>lclk       9.743      0.878      0.455    -0.304
 u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[6].u_gate.u_cell/GATE hclk>lclk       9.779      0.858      0.455    -0.304
 u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[7].u_gate.u_cell/GATE hclk>lclk       9.652      0.953      0.455    -0.304
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[0].u_gate.u_cell/GATE hclk>lclk       9.803      0.863      0.486    -0.363
+u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[0].u_gate.u_cell/GATE hclk>lclk       9.803      0.864      0.486    -0.363
 u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[1].u_gate.u_cell/GATE hclk>lclk       9.690      0.952      0.486    -0.363
 u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[2].u_gate.u_cell/GATE hclk>lclk       9.790      0.874      0.486    -0.363
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[3].u_gate.u_cell/GATE hclk>lclk       9.643      0.970      0.487    -0.364
+u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[3].u_gate.u_cell/GATE hclk>lclk       9.643      0.971      0.487    -0.364
 u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[4].u_gate.u_cell/GATE hclk>lclk       9.803      0.863      0.486    -0.363
 u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[5].u_gate.u_cell/GATE hclk>lclk       9.681      0.955      0.486    -0.363
 u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[6].u_gate.u_cell/GATE hclk>lclk       9.780      0.877      0.487    -0.364
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[7].u_gate.u_cell/GATE hclk>lclk       9.638      0.972      0.486    -0.363
+u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[7].u_gate.u_cell/GATE hclk>lclk       9.638      0.972      0.487    -0.363
 ================================ ====================================== ========= =========== ========== ========== =========

@@ -1,7 +1,7 @@
 Inter-clock skew at the crossing endpoints, typ corner
 ======================================================
 
-Commit d0bd669.
+Commit 0914d03.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at typ_1p20V_25C, with 5% derates early and late
@@ -22,7 +22,7 @@ hclk>wclk   top>top                  4      0.270      0.086
 lclk>hclk   one partition         1568      0.121      0.176
 lclk>hclk   top>top                370      0.147      0.228
 lclk>wclk   one partition            4      0.220      0.009
-lclk>wclk   top>top                 11      0.227      0.101
+lclk>wclk   top>top                 11      0.227      0.102
 wclk>hclk   one partition            4      0.041      0.195
 wclk>hclk   top>top                  4      0.166      0.187
 wclk>lclk   one partition         1416      0.057      0.226
@@ -77,7 +77,7 @@ u_ahb.log_select[0]$_SDFFE_PP1P_ u_queue0.g_entry[1].u_gate.u_cell/GATE hclk>lcl
 u_ahb.log_select[0]$_SDFFE_PP1P_ u_queue0.g_entry[2].u_gate.u_cell/GATE hclk>lclk       7.927      2.209      0.717    -0.438
 u_ahb.log_select[0]$_SDFFE_PP1P_ u_queue0.g_entry[3].u_gate.u_cell/GATE hclk>lclk       7.794      2.278      0.717    -0.438
 u_ahb.log_select[0]$_SDFFE_PP1P_ u_queue0.g_entry[4].u_gate.u_cell/GATE hclk>lclk       7.986      2.127      0.717    -0.438
-u_ahb.log_select[0]$_SDFFE_PP1P_ u_queue0.g_entry[5].u_gate.u_cell/GATE hclk>lclk       7.846      2.259      0.717    -0.438
+u_ahb.log_select[0]$_SDFFE_PP1P_ u_queue0.g_entry[5].u_gate.u_cell/GATE hclk>lclk       7.845      2.259      0.717    -0.438
 u_ahb.log_select[0]$_SDFFE_PP1P_ u_queue0.g_entry[6].u_gate.u_cell/GATE hclk>lclk       7.923      2.211      0.717    -0.438
 u_ahb.log_select[0]$_SDFFE_PP1P_ u_queue0.g_entry[7].u_gate.u_cell/GATE hclk>lclk       7.794      2.278      0.717    -0.438
 u_ahb.log_select[1]$_SDFFE_PP1P_ u_queue1.g_entry[0].u_gate.u_cell/GATE hclk>lclk       8.183      1.995      0.708    -0.428
@@ -88,7 +88,7 @@ u_ahb.log_select[1]$_SDFFE_PP1P_ u_queue1.g_entry[4].u_gate.u_cell/GATE hclk>lcl
 u_ahb.log_select[1]$_SDFFE_PP1P_ u_queue1.g_entry[5].u_gate.u_cell/GATE hclk>lclk       8.004      2.138      0.709    -0.429
 u_ahb.log_select[1]$_SDFFE_PP1P_ u_queue1.g_entry[6].u_gate.u_cell/GATE hclk>lclk       8.079      2.092      0.708    -0.428
 u_ahb.log_select[1]$_SDFFE_PP1P_ u_queue1.g_entry[7].u_gate.u_cell/GATE hclk>lclk       7.938      2.162      0.709    -0.429
-u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[0].u_gate.u_cell/GATE hclk>lclk       9.132      1.277      0.657    -0.435
+u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[0].u_gate.u_cell/GATE hclk>lclk       9.131      1.277      0.657    -0.435
 u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[1].u_gate.u_cell/GATE hclk>lclk       9.049      1.370      0.657    -0.435
 u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[2].u_gate.u_cell/GATE hclk>lclk       9.072      1.347      0.657    -0.435
 u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[3].u_gate.u_cell/GATE hclk>lclk       8.871      1.498      0.657    -0.436
@@ -96,12 +96,12 @@ u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[4].u_gate.u_cell/GATE hclk>lcl
 u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[5].u_gate.u_cell/GATE hclk>lclk       9.007      1.382      0.657    -0.436
 u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[6].u_gate.u_cell/GATE hclk>lclk       9.071      1.347      0.657    -0.435
 u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[7].u_gate.u_cell/GATE hclk>lclk       8.877      1.495      0.657    -0.435
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[0].u_gate.u_cell/GATE hclk>lclk       9.106      1.351      0.702    -0.520
+u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[0].u_gate.u_cell/GATE hclk>lclk       9.105      1.352      0.702    -0.521
 u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[1].u_gate.u_cell/GATE hclk>lclk       8.940      1.491      0.702    -0.521
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[2].u_gate.u_cell/GATE hclk>lclk       9.075      1.366      0.703    -0.521
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[3].u_gate.u_cell/GATE hclk>lclk       8.861      1.519      0.704    -0.522
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[4].u_gate.u_cell/GATE hclk>lclk       9.106      1.350      0.702    -0.521
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[5].u_gate.u_cell/GATE hclk>lclk       8.924      1.496      0.703    -0.521
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[6].u_gate.u_cell/GATE hclk>lclk       9.056      1.371      0.703    -0.521
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[7].u_gate.u_cell/GATE hclk>lclk       8.849      1.522      0.703    -0.521
+u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[2].u_gate.u_cell/GATE hclk>lclk       9.074      1.367      0.703    -0.521
+u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[3].u_gate.u_cell/GATE hclk>lclk       8.860      1.519      0.704    -0.522
+u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[4].u_gate.u_cell/GATE hclk>lclk       9.106      1.350      0.703    -0.521
+u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[5].u_gate.u_cell/GATE hclk>lclk       8.923      1.497      0.703    -0.521
+u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[6].u_gate.u_cell/GATE hclk>lclk       9.055      1.372      0.703    -0.521
+u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[7].u_gate.u_cell/GATE hclk>lclk       8.848      1.522      0.703    -0.521
 ================================ ====================================== ========= =========== ========== ========== =========
