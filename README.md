@@ -115,9 +115,9 @@ plan):
 
 - `signoff/pending` is empty: no check of sign-off or of the project is open.
 - `make ci` runs in three lanes side by side at pinned thread counts. A clean
-  clone of 0914d03 passed its 14 steps in 875 s (14.6 minutes) of wall time,
-  with the release run sharing the machine; the top's function sign-off sets
-  that time.
+  clone of cf788e8 passed its 14 steps in 581 s (9.7 minutes) of wall time on
+  an otherwise idle machine, and one of 0914d03 in 875 s with the release run
+  sharing the machine; the top's function sign-off sets that time.
 - Release 1.6's change used three spare gates of the top. No spare flop,
   buffer or delay cell and no partition spare has been used, so clocking a
   spare flop, putting it in a scan chain and repeating a long net rest on the
