@@ -27,7 +27,8 @@ the outline are untouched. `rtl/` and `tb/` stay release 1.5's, the RTL and
 testbench changes stand as patches in `eco/`, and `flow/cdr_top_eco` makes
 the change on the routed database (specification, Release 1.6).
 
-Release 1.6 is commit 0914d03. Its `make signoff` from a clean checkout
+Release 1.6 is commit 0914d03; the commits after it change only documents
+and records. Its `make signoff` from a clean checkout
 (release-9) rebuilt release 1.5's partition and top, applied the change, and
 gave `SIGNOFF PASS` at the release bars in `func`, `shift` and `capture` for
 the partition, release 1.5's top and the changed top, with equivalence proved
