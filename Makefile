@@ -227,7 +227,6 @@ include tests/unit/counters/counters.mk
 include tests/unit/queue/queue.mk
 include tests/unit/select/select.mk
 include flow/handoff/handoff.mk
-include flow/cdr_top_eco/eco.mk
 
 # CONTINUOUS INTEGRATION
 # The top's constraints are held to its limits on the synthesized netlist, so

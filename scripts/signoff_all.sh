@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Both levels from the committed files to GDS, the metal-only change on the
-# routed top, then every sign-off step.
+# Both levels from the committed files to GDS, then every sign-off step.
 # Each step runs even when an earlier one fails; the summary line counts them.
 set -u
 cd "$(dirname "$0")/.."
@@ -65,22 +64,11 @@ step fourstate make fourstate
 step loop-latency make loop-latency loop-latency-bad
 step counter-saturation make -j 2 counter-saturation counter-saturation-bad
 step record-queue make -j 2 record-queue record-queue-bad
-
-# METAL-ONLY CHANGE OF RELEASE 1.6
-# The patched RTL and bench, the ECO stage on release 1.5's routed top, its
-# sign-off at the release bars and every check of the project on it.
 step unit-select make unit-select unit-select-bad
-step build-eco make synth-eco eco-plan eco-top gds-eco picture-eco
-step check-eco make check-eco-def check-eco-def-bad check-spares-eco check-spares-eco-bad
-step signoff-eco verdict eco build/cdr_top_eco
-step scan-eco make scan-eco scan-eco-bad
-step flat-timing-eco make flat-timing-eco
-step eco-paths make eco-paths
-step fourstate-eco make fourstate-eco
 
 # HAND-OFF
-# The top's views are those of the ECO'd top.
-step handoff make handoff-eco
+step handoff make handoff handoff-check handoff-check-bad handoff-reports handoff-reports-bad \
+    compare-abstracts compare-abstracts-bad
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

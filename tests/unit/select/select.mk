@@ -3,22 +3,17 @@
 SELECT_BUILD ?= build/unit_select
 SELECT_THREADS ?= 2
 SELECT_BUDGET_S ?= 180
-SELECT_PATCH := eco/rtl.patch
 SELECT_CHECK := tests/unit/select/select_check.sv
 SELECT_JOB := tests/unit/select/select.sby
 SELECT_TRACE := tests/unit/select/counterexample.py
 SELECT_FORMAL := sby
 
-# PATCHED COPY
-# $(1) is the copy's folder. A patch that does not apply exactly, with no
-# offset or fuzz, stops the check.
+# COPY
+# $(1) is the copy's folder.
 define select_copy
 	@rm -rf $(1)
 	@mkdir -p $(1)
 	cp -r rtl $(1)/rtl
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) < $(SELECT_PATCH) > $(1)/patch.log 2>&1 \
-	    || { cat $(1)/patch.log; echo "$(SELECT_PATCH) does not apply"; exit 1; }
-	@if grep -q 'offset\|fuzz' $(1)/patch.log; then cat $(1)/patch.log; echo "$(SELECT_PATCH) applies only with an offset"; exit 1; fi
 endef
 
 # PROOF AND COVER
@@ -42,11 +37,11 @@ define select_run
 	    cat $(2)/counterexample.txt; fi
 endef
 
-# CHECK ON THE PATCHED RTL
+# CHECK ON THE RTL
 unit-select:
-	$(call select_copy,$(SELECT_BUILD)/patched)
-	$(call select_run,$(SELECT_BUILD)/patched/rtl,$(SELECT_BUILD)/patched/run,prove cover)
-	@log=$(SELECT_BUILD)/patched/run/run.log; \
+	$(call select_copy,$(SELECT_BUILD)/rtl)
+	$(call select_run,$(SELECT_BUILD)/rtl/rtl,$(SELECT_BUILD)/rtl/run,prove cover)
+	@log=$(SELECT_BUILD)/rtl/run/run.log; \
 	if grep -qx 'exit 0' $$log && grep -q '\[select_prove\] DONE (PASS, rc=0)' $$log \
 	    && grep -q '\[select_cover\] DONE (PASS, rc=0)' $$log && ! grep -q 'failed assertion' $$log; \
 	then echo "channel select loads as specified"; else echo "channel select check failed, see $$log"; exit 1; fi
