@@ -190,8 +190,14 @@ Time-out
 ~~~~~~~~
 
 The time-out counts search cycles from 0. The channel times out in the search
-cycle in which the count equals ``ALIGN_TIMEOUT`` unless alignment is decided in
-that cycle, so a search lasts at most ``ALIGN_TIMEOUT`` + 1 cycles.
+cycle in which the count reaches or passes ``ALIGN_TIMEOUT`` unless alignment is
+decided in that cycle, so a search lasts at most ``ALIGN_TIMEOUT`` + 1 cycles. A
+value written below the count already reached ends the search in the first cycle
+that uses it.
+
+The time-out clears ``searching`` and sets ``timed_out`` at the same edge, and
+``STATUS.TIMEOUT`` and ``STATUS.FAIL`` are read from ``timed_out`` with no further
+register, so that the three bits change in the same lclk cycle.
 
 Compare feed
 ------------
@@ -253,8 +259,12 @@ it is issued. Words are read in order, and a read of word w is issued only when:
 
 - no other read is in flight, and the read register will be free when its data
   lands;
-- w has been written (w is below ``written``);
-- w is below ``PATTERN_WORDS``, or ``PATTERN_WORDS`` is zero.
+- w has been written (w is below ``written``).
+
+The prefetch does not look at ``PATTERN_WORDS``. It reads on past the end of the
+pattern while words are written, so that a length raised near the end finds the
+next word at the head, or in flight to it, when the compare needs it. Words read
+beyond the end are never compared.
 
 This sustains one half-word a cycle. In a cycle in which the consumer takes
 half-word h while the head does not hold it, the next word to read becomes

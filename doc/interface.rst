@@ -323,7 +323,9 @@ aligned at offset q when r[q + j] equals e[j] for every j with c[j] = 1.
   H is the number of received bits already consumed. The expected stream starts
   again from bit 0 for the new block.
 - If ``ALIGN_TIMEOUT`` cycles pass from the start of the search without alignment,
-  the channel sets ``TIMEOUT`` and ``flag_fail``, stops, and discards its feed.
+  the channel sets ``TIMEOUT`` and ``flag_fail``, stops, and discards its feed. A
+  value written below the cycles already spent in the search times the channel
+  out as soon as it acts.
 
 Care bits therefore decide alignment. A masked field never eliminates a candidate,
 and a masked idle prefix gives no cared bits, so no offset is chosen until the
@@ -395,6 +397,12 @@ as it stands in every lclk cycle from a few cycles after the write.
 - ``ENABLE`` written from 1 to 0 stops the channel: it discards received bits and
   feed slices, keeps ``feed_ready`` high, and its status and counters hold. Written
   from 0 to 1 it starts the channel again.
+- The stop acts at an lclk edge. A half-word compared in the cycle that ends at
+  that edge is counted in full: ``FAIL_BITS``, ``FAIL_CYCLES`` and
+  ``COMPARED_BITS``, its fail record and capture entry, and its ``FAIL``, or
+  ``DONE`` and ``PASS`` if it was the last of the pattern, with the flags. No later
+  half-word is compared. A stop one cycle earlier or later therefore leaves the
+  counters, records, status and flags consistent with each other.
 - Writing 1 to ``LOG_CTRL`` bit 1 takes the fail log's port for one cycle, as a read
   does. Records due in that cycle wait in their queues and count from zero.
 - ``LOG_CTRL`` bits 7:4 govern records from the exact lclk cycle given under
@@ -429,17 +437,28 @@ registers. A domain reset never stops or shifts a clock.
    * - ``lrst_n``
      - Clears the loops, aligners, expected buffers' pointers, compares, counters,
        status, capture, feed skid stages, record queues, fail log count and the
-       timestamp. ``feed_ready`` is low and the flags are low. An AHB read of the fail
+       timestamp. ``feed_ready`` is low (below) and the flags are low. An AHB read of the fail
        log or of ``CAP_DATA`` during it, or outstanding when it starts, ends with an
        error response. Channels with ``ENABLE`` set start again when it ends.
    * - ``hresetn``
      - Clears the AHB slave, every control register (so every channel is disabled)
        and the register bus, and sets the channel select bits of ``LOG_CTRL``
-       (Channel select). ``hreadyout`` is low during it. A register or memory
+       (Channel select). ``hreadyout`` is low (below). A register or memory
        read outstanding when it starts is cancelled, and its answer is never
        delivered to a later access.
 
-An access in the first cycle after a reset ends is served normally.
+A reset of one domain is asserted alone at any time, and takes effect when it is
+low at one rising edge of its own forwarded clock, with no minimum length. Let
+edges 0 to k - 1 be the edges that sample ``lrst_n`` (at ``lclk_out``) or
+``hresetn`` (at ``hclk_out``) low.
+
+- A transfer taken at edge 0 is lost with the reset.
+- ``feed_ready`` and ``hreadyout`` are low at edges 1 to k + 2, while the logic
+  behind the port enters and leaves reset, and rise again from edge k + 3.
+  After a one-cycle pulse the first transfer is therefore taken at edge 4.
+- A slice or access presented from edge 1 on waits, and is then served normally:
+  the first slice accepted after ``lrst_n`` is expected word 0 of every enabled
+  channel, and an AHB access gets its own wait states, data and write.
 
 AHB-Lite slave
 --------------
@@ -632,8 +651,9 @@ with the value that ``TIMESTAMP`` has in that cycle. Let E be the hclk edge that
 ends the data phase of the ``LOG_CTRL`` write, and number the lclk cycles so
 that cycle 0 is the one that begins at E. The slave takes the new value at the
 edge T that ends the write's last wait state, after which ``hreadyout`` is high,
-or at E if the write has no wait state. The new value governs every record
-presented in the lclk cycle that begins at T and later, and the old value every
+or at E if the write has no wait state. Each record queue registers the select
+on its own lclk, so the new value governs every record presented in the lclk
+cycle that begins one lclk cycle after T and later, and the old value every
 record presented before.
 
 .. list-table:: First lclk cycle governed by a new select value
@@ -645,12 +665,12 @@ record presented before.
      - New value governs from
    * - Without wait states
      - E
-     - cycle -1
      - cycle 0
+     - cycle 1
    * - With wait states
      - one hclk cycle before E
-     - cycle -3
      - cycle -2
+     - cycle -1
 
 A record presented in the first governed cycle is dropped if its bit is now 0,
 and enters its queue under the usual rules if its bit is now 1. Because every
@@ -693,8 +713,8 @@ Resets act on the bits as follows.
 
 - ``hresetn`` sets every bit to 1. The reset is registered twice in the hclk
   domain, so if H0 is the hclk edge that first samples ``hresetn`` low, the bits
-  are 1 from edge H2, and records presented in the lclk cycle that begins at H2
-  and later are logged for every channel. The queues and the writer keep running
+  are 1 from edge H2, and records presented in the lclk cycle that begins one
+  lclk cycle after H2 and later are logged for every channel. The queues and the writer keep running
   through it, and records already queued are written. The same reset disables
   every channel in its partition somewhat later, so the records that a failing
   channel presents from H2 until it stops are logged whatever its bit was. The
@@ -708,6 +728,16 @@ Resets act on the bits as follows.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
+
+The bits of ``STATUS`` that belong to one change of state change in the same lclk
+cycle, so a read never sees a state between two others.
+
+- Alignment clears ``SEARCHING`` and sets ``ALIGNED``, and ``ALIGN_OFFSET`` reads
+  the offset from that cycle.
+- A time-out clears ``SEARCHING`` and sets ``TIMEOUT`` and ``FAIL``. A read sees
+  0x003 (``LOCK``, ``SEARCHING``) up to the time-out and 0x061 from it.
+- The last half-word sets ``DONE`` with ``PASS``, or with ``FAIL`` if it or an
+  earlier one failed.
 
 Word addresses on the register bus; each is at 0x1000 + 0x400 n + 4 a on AHB.
 Status and counters are cleared by the channel start and by ``lrst_n``. They hold
@@ -732,7 +762,7 @@ unmapped and answer with an error, as does a write to a read-only register.
      - ``STATUS``
      - ro
      - 0
-     - Bit 0 ``LOCK``, 1 ``SEARCHING``, 2 ``ALIGNED``, 3 ``DONE``, 4 ``PASS``, 5 ``FAIL``, 6 ``TIMEOUT``, 7 ``OVERFLOW``, 8 ``UNDERFLOW``, 9 ``STARVE``, 10 ``LOST``, 11 ``CAP_STOPPED``
+     - Bit 0 ``LOCK``, 1 ``SEARCHING``, 2 ``ALIGNED``, 3 ``DONE``, 4 ``PASS``, 5 ``FAIL``, 6 ``TIMEOUT``, 7 ``OVERFLOW``, 8 ``UNDERFLOW``, 9 ``STARVE``, 10 ``LOST``, 11 ``CAP_STOPPED``. The bits of one change of state change in the same lclk cycle (below)
    * - 0x02
      - ``ALIGN_OFFSET``
      - ro
@@ -817,7 +847,7 @@ unmapped and answer with an error, as does a write to a read-only register.
 Release history
 ---------------
 
-This note describes release 1.6. The channel select bits of ``LOG_CTRL`` have
+This note describes release 1.7. The channel select bits of ``LOG_CTRL`` have
 changed between releases as follows.
 
 .. list-table::
@@ -839,6 +869,9 @@ changed between releases as follows.
      - A write with bits 7:4 all zero leaves them as they are, made as a
        metal-only change of release 1.5's top. A write with any select bit set
        acts as in release 1.5, at the same edge
+   * - 1.7
+     - As release 1.6, except that a new value governs records from one lclk
+       cycle later, because each record queue registers the select
 
 Software written for release 1.3 writes 0x01 or 0x03 to ``LOG_CTRL``. On
 releases 1.4 and 1.5 that deselects every channel and leaves the fail log

@@ -146,6 +146,8 @@ module cdr_top (
   logic       ahb_hrst_n;
   logic [3:0] feed_ready_block;
   logic       hready_block;
+  logic       lrst_port_n;
+  logic       hrst_port_n;
 
   top_resets u_resets (
     .chan_wclk        (chan_wclk),
@@ -168,6 +170,8 @@ module cdr_top (
     .chan_hrst_n      (chan_hrst_n),
     .log_lrst_n       (log_lrst_n),
     .ahb_hrst_n       (ahb_hrst_n),
+    .lrst_port_n      (lrst_port_n),
+    .hrst_port_n      (hrst_port_n),
     .feed_ready_block (feed_ready_block),
     .hready_block     (hready_block)
   );
@@ -230,6 +234,7 @@ module cdr_top (
   top_feed_slice u_feed0 (
     .clk             (chan_lclk[0]),
     .rst_n           (chan_lrst_n[0]),
+    .port_rst_n      (lrst_port_n),
     .ready_block     (feed_ready_block[0]),
     .feed_data       (feed_data[63:0]),
     .feed_valid      (feed_valid[0]),
@@ -294,6 +299,7 @@ module cdr_top (
   top_feed_slice u_feed1 (
     .clk             (chan_lclk[1]),
     .rst_n           (chan_lrst_n[1]),
+    .port_rst_n      (lrst_port_n),
     .ready_block     (feed_ready_block[1]),
     .feed_data       (feed_data[127:64]),
     .feed_valid      (feed_valid[1]),
@@ -358,6 +364,7 @@ module cdr_top (
   top_feed_slice u_feed2 (
     .clk             (chan_lclk[2]),
     .rst_n           (chan_lrst_n[2]),
+    .port_rst_n      (lrst_port_n),
     .ready_block     (feed_ready_block[2]),
     .feed_data       (feed_data[191:128]),
     .feed_valid      (feed_valid[2]),
@@ -422,6 +429,7 @@ module cdr_top (
   top_feed_slice u_feed3 (
     .clk             (chan_lclk[3]),
     .rst_n           (chan_lrst_n[3]),
+    .port_rst_n      (lrst_port_n),
     .ready_block     (feed_ready_block[3]),
     .feed_data       (feed_data[255:192]),
     .feed_valid      (feed_valid[3]),
@@ -486,6 +494,7 @@ module cdr_top (
   top_ahb u_ahb (
     .clk             (ahb_hclk),
     .rst_n           (ahb_hrst_n),
+    .port_rst_n      (hrst_port_n),
     .ready_block     (hready_block),
     .hsel            (hsel),
     .haddr           (haddr),

@@ -216,7 +216,7 @@ module chan_aligner #(
         SEARCH: begin
           if (decide && found) begin
             state <= COMPARE;
-          end else if (search_cycles == align_timeout) begin
+          end else if (search_cycles >= align_timeout) begin
             state <= FINISHED;
           end
         end
@@ -322,7 +322,7 @@ module chan_aligner #(
       if (pair_last) begin
         done <= 1'b1;
       end
-      if (in_search && !(decide && found) && (search_cycles == align_timeout)) begin
+      if (in_search && !(decide && found) && (search_cycles >= align_timeout)) begin
         timed_out <= 1'b1;
       end
       if (elastic_overflow) begin

@@ -117,26 +117,30 @@ module chan_compare (
     end
 
   // STICKY STATUS
+  // These follow pair_valid like the counters, with run low too, so that the
+  // pair in flight when the channel stops reaches the status with its count.
   always_ff @(posedge clk)
     if (!rst_n || start) begin
       fail_seen <= 1'b0;
       compared_seen <= 1'b0;
       lost_seen <= 1'b0;
       done_seen <= 1'b0;
-      timeout_seen <= 1'b0;
       overflow_seen <= 1'b0;
       underflow_seen <= 1'b0;
       starve_seen <= 1'b0;
-    end else if (run) begin
+    end else begin
       fail_seen <= fail_seen | (pair_valid & half_word_fail);
       compared_seen <= compared_seen | pair_valid;
       lost_seen <= lost_seen | record_lost;
       done_seen <= done_seen | done;
-      timeout_seen <= timeout_seen | timed_out;
       overflow_seen <= overflow_seen | overflow;
       underflow_seen <= underflow_seen | underflow;
       starve_seen <= starve_seen | starve;
     end
+
+  // The aligner's time-out register is sticky until the start, and it changes
+  // at the same edge as its state leaves the search, so it is used as it is.
+  assign timeout_seen = timed_out;
 
   // FLAGS
   assign error_seen = fail_seen | lost_seen | timeout_seen | overflow_seen | underflow_seen | starve_seen;

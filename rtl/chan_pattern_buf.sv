@@ -164,8 +164,9 @@ module chan_pattern_buf (
   assign slot_moves   = slot_usable && !current_keep;
   assign slot_free    = !slot_valid || slot_moves || !slot_usable;
 
-  assign target_available = is_behind(read_word, written)
-                            && ((pattern_words == 19'd0) || (read_word < pattern_words));
+  // The prefetch runs on past PATTERN_WORDS, so that a length raised near the
+  // end finds the next word already at the head.
+  assign target_available = is_behind(read_word, written);
   assign read_enable      = running && !restart && !issued && slot_free && target_available;
 
   // Both orderings come from registers, and read_enable only selects.

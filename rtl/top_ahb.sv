@@ -2,6 +2,7 @@
 module top_ahb (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         ready_block,
   input  logic         hsel,
   input  logic [15:0]  haddr,
@@ -60,9 +61,11 @@ module top_ahb (
   logic        bus_busy;
   logic [1:0]  bus_channel;
 
-  // Gated by the reset copy, so that no transfer completes at the edge that resets
-  // the slave, and by the div_rst_n forcing register while hclk is stopped.
-  assign hreadyout = hreadyout_q & rst_n & ~ready_block;
+  // Gated by the port register of hresetn and by the reset copy, so that no
+  // transfer completes from the edge after the one that samples hresetn low
+  // until the slave has been reset, and by the div_rst_n forcing register while
+  // hclk is stopped.
+  assign hreadyout = hreadyout_q & rst_n & port_rst_n & ~ready_block;
 
   // ADDRESS DECODE
   logic       transfer;

@@ -19,11 +19,24 @@ module top_fail_queue (
   logic [3:0]   count;
   logic [3:0]   count_next;
   logic         push;
+  logic         select_q;
+
+  // SELECT REGISTER
+  // The hclk select is registered on this queue's lclk before it reaches the
+  // entry gates, so that the crossing ends at a flop of the balanced tree and
+  // not at a gate's enable, which is clocked earlier.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_q <= 1'b0;
+    end else begin
+      select_q <= select;
+    end
+  end
 
   // The partition stops at the throttle, so a push into a full queue only
   // happens if it ignores fail_ready, and that record is dropped. A record of
   // a channel that is not selected for the log is dropped here as well.
-  assign push = fail_valid & select & ~count[3];
+  assign push = fail_valid & select_q & ~count[3];
 
   assign count_next = count + {3'd0, push} - {3'd0, record_take};
 

@@ -2,6 +2,7 @@
 module top_feed_slice (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        ready_block,
   input  logic [63:0] feed_data,
   input  logic        feed_valid,
@@ -32,10 +33,12 @@ module top_feed_slice (
 
   assign count_next = count + {1'b0, accept} - {1'b0, send};
 
-  // The reset copy gates the port, so that no slice is accepted at the edge that
-  // resets this stage. The forcing register from div_rst_n acts here as well,
-  // because the lclk that would clear ready_q is stopped while div_rst_n is low.
-  assign feed_ready = ready_q & rst_n & ~ready_block;
+  // The port register of lrst_n and the reset copy gate the port, so that no
+  // slice is accepted from the edge after the one that samples lrst_n low until
+  // this stage has been reset. The forcing register from div_rst_n acts here as
+  // well, because the lclk that would clear ready_q is stopped while div_rst_n
+  // is low.
+  assign feed_ready = ready_q & rst_n & port_rst_n & ~ready_block;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

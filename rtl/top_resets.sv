@@ -20,6 +20,8 @@ module top_resets (
   output logic [3:0] chan_hrst_n,
   output logic       log_lrst_n,
   output logic       ahb_hrst_n,
+  output logic       lrst_port_n,
+  output logic       hrst_port_n,
   output logic [3:0] feed_ready_block,
   output logic       hready_block
 );
@@ -85,6 +87,11 @@ module top_resets (
     assign chan_lrst_n[n] = lrst_copy;
     assign chan_hrst_n[n] = hrst_copy;
   end
+
+  // The port registers also hold the ready ports low in the cycle after the
+  // edge that samples a reset low, before the copies have fallen.
+  assign lrst_port_n = lrst_q;
+  assign hrst_port_n = hrst_q;
 
   // TOP COPIES
   always_ff @(posedge log_lclk) begin

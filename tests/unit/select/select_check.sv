@@ -45,6 +45,7 @@ module select_check (
   top_ahb dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .port_rst_n      (1'b1),
     .ready_block     (1'b0),
     .hsel            (hsel),
     .haddr           (haddr),
