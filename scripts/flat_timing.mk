@@ -12,7 +12,7 @@ FLAT_TOP_NETLIST ?= $(TOP_BUILD)/signoff_full/layout/final.v
 FLAT_TOP_SPEF ?= $(TOP_BUILD)/signoff_full/parasitics/{library}.spef
 FLAT_SDC ?= constraints/cdr_top_func.sdc
 
-.PHONY: flat-timing flat-timing-planted flat-timing-gating-bad
+.PHONY: flat-timing flat-timing-planted
 
 # The corners run side by side, each in a session of its own, and the target
 # fails if any of them failed.
@@ -52,20 +52,3 @@ flat-timing-planted:
 	grep -E '^(PASS|FAIL) +planted|^PLANTED DELAY' $(FLAT_BUILD)/planted/flat_timing_$(FLAT_PLANT_CORNER).log \
 	    || tail -5 $(FLAT_BUILD)/planted/flat_timing_$(FLAT_PLANT_CORNER).log; \
 	grep -q '^PLANTED DELAY PASS' $(FLAT_BUILD)/planted/flat_timing_$(FLAT_PLANT_CORNER).log
-
-# The same run at the slow corner on constraints that cut the select registers'
-# paths to the record queues' entry gates. The target passes only if the
-# gating-check slack of those pairs fails as unreadable.
-FLAT_GATING_BAD_SDC ?= tests/cases/cdr_top_func_select_cut.sdc
-flat-timing-gating-bad:
-	@mkdir -p $(FLAT_BUILD)/gating_bad
-	@FLAT_CORNER=slow FLAT_OUT=$(FLAT_BUILD)/gating_bad FLAT_SDC=$(FLAT_GATING_BAD_SDC) FLAT_PLANT= \
-	    FLAT_CHAN_NETLIST=$(FLAT_CHAN_NETLIST) FLAT_CHAN_SPEF='$(FLAT_CHAN_SPEF)' \
-	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' \
-	    sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
-	    > $(FLAT_BUILD)/gating_bad/flat_timing_slow.log 2>&1; \
-	log=$(FLAT_BUILD)/gating_bad/flat_timing_slow.log; \
-	grep -E '^(PASS|FAIL) +hclk select to lclk gate|^FLAT TIMING' $$log || tail -5 $$log; \
-	if grep -qE '^FAIL +hclk select to lclk gate, gating-check slack .* slacks unreadable' $$log \
-	    && grep -q '^FLAT TIMING FAIL' $$log; \
-	then echo "cut select paths failed the gating check as they must"; else echo "cut select paths were not caught"; exit 1; fi

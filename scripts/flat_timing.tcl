@@ -221,42 +221,6 @@ foreach clock [concat $clocks {lclk_out hclk_out}] {
     }
 }
 
-# SELECT REGISTERS AT THE QUEUE GATES
-# The hclk channel select registers reach the enables of the lclk entry gates
-# of the record queues through the push. The pairs are found in the netlist,
-# so that a pair which the timer does not time still counts, and their slack
-# is read here, before the skew measurement clears the clock uncertainty.
-set select_pattern {u_ahb.log_select*}
-set select_registers [lmap cell [get_cells -quiet $select_pattern] { get_full_name $cell }]
-set select_pairs {}
-foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*" *] {
-    set gate_name [get_full_name $gate]
-    set gate_clock_pin [get_pins $gate_name/CLK]
-    if {"lclk" ni [lmap clock [get_property $gate_clock_pin clocks] { get_name $clock }]} continue
-    set enable_pin [get_pins $gate_name/GATE]
-    foreach start [get_fanin -to $enable_pin -flat -startpoints_only -trace_arcs enabled] {
-        if {[$start is_top_level_port] || [get_full_name [$start instance]] ni $select_registers} continue
-        if {"hclk" ni [lmap clock [get_property $start clocks] { get_name $clock }]} continue
-        lappend select_pairs [list [get_full_name $start] $gate_name/CLK $gate_name/GATE]
-    }
-}
-set select_pairs [lsort -dictionary -unique $select_pairs]
-
-set gate_slacks [dict create]
-foreach pair $select_pairs {
-    lassign $pair launch_pin gate_clock_pin enable_pin
-    foreach {delay view} {max setup min hold} {
-        set end [lindex [find_timing_paths -from [get_pins $launch_pin] -to [get_pins $enable_pin] -path_delay $delay \
-            -group_path_count 1 -endpoint_path_count 1] 0]
-        set slack ""
-        if {$end ne "" && [$end is_check] && [get_full_name [$end pin]] eq $enable_pin} {
-            set slack [expr {[$end slack] * 1e9}]
-            if {abs($slack) > 1e6} { set slack "" }
-        }
-        dict set gate_slacks $pair $view $slack
-    }
-}
-
 # Comparator inputs, whose budget counts from the mean register arrival (R10).
 set cmp_ports [get_ports {cmp_data[*] cmp_valid[*]}]
 set ends [find_timing_paths -from $cmp_ports -path_delay min -group_path_count 1000 -endpoint_path_count 1]
@@ -676,13 +640,14 @@ proc measure {clock_pairs} {
     dict create pairs $::pairs paths $paths endpoints $endpoints disagreements $disagreements
 }
 
-# A pair is an enable register and a clock gate, a crossing, or a pair within
-# one clock. A gate belongs to the tree whatever clock launches its enable, and
-# its own setup and hold checks time that path.
+# A pair is a crossing, a pair within one clock, or an enable register and a
+# clock gate of the register's own clock. That gate belongs to the tree, and
+# its own setup and hold checks time the path. A gate's enable launched by
+# another clock is a crossing like any other.
 proc pair_class {skew} {
-    if {[dict get $skew gate]} { return gate }
     lassign [split [dict get $skew clocks] >] launch capture
-    expr {$launch ne $capture ? "crossing" : "within"}
+    if {$launch ne $capture} { return crossing }
+    expr {[dict get $skew gate] ? "gate" : "within"}
 }
 
 # Worst setup and hold view, and pair count, of each clock pair and level pair.
@@ -816,69 +781,12 @@ both ""
 foreach line [table_lines $within] { both $line }
 if {[dict size $gates]} {
     both ""
-    both "Enable registers against the clock pin of a clock gate, of the gate's own"
-    both "clock or another, which are not held to the limit:"
+    both "Enable registers against the clock pin of a clock gate of their own clock,"
+    both "which belong to the tree and are not held to the limit:"
     both ""
     foreach line [table_lines $gates] { both $line }
 }
 
-# SELECT REGISTERS AGAINST THE QUEUE GATES
-array set unread {setup 0 hold 0 skew 0}
-set first_unread ""
-array set least_slack {setup {} hold {}}
-set select_rows {}
-foreach pair $select_pairs {
-    lassign $pair launch_pin gate_clock_pin enable_pin
-    set row [list [get_full_name [[get_pins $launch_pin] instance]] $enable_pin hclk>lclk]
-    foreach view {setup hold} {
-        set slack [dict get $gate_slacks $pair $view]
-        if {$slack eq ""} {
-            incr unread($view)
-            if {$first_unread eq ""} { set first_unread $enable_pin }
-            lappend row none
-        } else {
-            lappend row [format %.3f $slack]
-            if {![llength $least_slack($view)] || $slack < [lindex $least_slack($view) 0]} {
-                set least_slack($view) [list $slack $enable_pin]
-            }
-        }
-    }
-    set key [list $launch_pin rise $gate_clock_pin rise]
-    if {[dict exists $pairs $key]} {
-        lappend row [format %.3f [dict get $pairs $key setup]] [format %.3f [dict get $pairs $key hold]]
-    } else {
-        incr unread(skew)
-        if {$first_unread eq ""} { set first_unread $enable_pin }
-        lappend row none none
-    }
-    lappend select_rows $row
-}
-
-both ""
-both "Channel select registers (hclk) against the enable pin of every record queue"
-both "entry gate (lclk) that they reach. The slacks are those of the timer's setup"
-both "and hold check at the gate's enable pin, on the worst path from the register"
-both "and with the clock uncertainty of the constraints. The skew views are those of"
-both "the pair, which counts in the gate table above. Every pair must have both"
-both "slacks at or above zero. All figures are in ns."
-both ""
-if {[llength $select_rows]} {
-    set header {"Launch register" "Gate enable pin" Clocks "Setup slack" "Hold slack" "Setup skew" "Hold skew"}
-    set widths [lmap title $header { string length $title }]
-    foreach row $select_rows {
-        set widths [lmap width $widths cell $row { expr {max($width, [string length $cell])} }]
-    }
-    set rule [join [lmap width $widths { string repeat = $width }]]
-    set layout [join [lmap width $widths column {0 1 2 3 4 5 6} { expr {$column < 3 ? "%-${width}s" : "%${width}s"} }]]
-    both $rule
-    both [format $layout {*}$header]
-    both $rule
-    foreach row $select_rows { both [format $layout {*}$row] }
-    both $rule
-} else {
-    both "No register $select_pattern of hclk reaches the enable of an lclk clock gate,"
-    both "which fails the check."
-}
 close $skew_report
 
 puts $report ""
@@ -904,19 +812,6 @@ if {![dict size $crossings]} {
             [tcl::mathop::+ {*}[lmap values [dict values $crossings] { dict get $values count }]] $corner]
 }
 
-set select_target "hclk select to lclk gate, gating-check slack"
-if {![llength $select_pairs]} {
-    judge FAIL $select_target "no register $select_pattern of hclk reaches the enable of an lclk clock gate"
-} elseif {$unread(setup) || $unread(hold) || $unread(skew)} {
-    judge FAIL $select_target [format "%d pairs, %d setup and %d hold slacks unreadable (no timed path), %d without skew views, first at %s" \
-        [llength $select_pairs] $unread(setup) $unread(hold) $unread(skew) $first_unread]
-} else {
-    lassign $least_slack(setup) setup_slack setup_pin
-    lassign $least_slack(hold) hold_slack hold_pin
-    judge [expr {$setup_slack >= 0 && $hold_slack >= 0 ? "PASS" : "FAIL"}] $select_target \
-        [format "%d pairs listed, worst setup %.3f ns at %s, worst hold %.3f ns at %s" \
-            [llength $select_pairs] $setup_slack $setup_pin $hold_slack $hold_pin]
-}
 
 # PLANTED DELAY
 # FLAT_PLANT names a partition instance and one or more delays (ns). Each

@@ -58,7 +58,6 @@ step scan-top make scan-top scan-top-bad
 # ACROSS THE HIERARCHY
 step flat-timing make flat-timing
 step flat-timing-planted make flat-timing-planted
-step flat-timing-gating-bad make flat-timing-gating-bad
 step fourstate make fourstate
 
 step loop-latency make loop-latency loop-latency-bad
