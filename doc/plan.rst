@@ -729,15 +729,15 @@ latency less the early launch latency. Both views take off the common-path
 credit at the last driver that the two clock paths share. Every endpoint that a
 timed path reaches is paired with every register of the launch clock in its
 fan-in, and the script reports the worst pair of each clock pair and level pair.
-An enable register against the clock pin of a clock gate, a leaf's or a record
-queue entry's, is reported apart and not held to the limit, because the gate
-belongs to the tree and its own setup and hold checks time that path. From
-release 1.4 this holds for an enable launched by another clock as well: the
-hclk select registers reach the entry gates of the lclk queues through the
-push, and the gates' clock pins arrive about 0.8 ns before the registers
-behind them. The script lists each of these pairs with the setup and hold slack
-of the gate's own enable check, as the timer reads it, and fails when it finds
-no pair, cannot read a slack or reads a negative one.
+An enable register against the clock pin of a clock gate of its own clock, a
+leaf's or a record queue entry's, is reported apart and not held to the limit,
+because the gate belongs to the tree and its own setup and hold checks time
+that path. An enable launched by another clock is a crossing like any other
+and is held to the limit. A gate's clock pin arrives about 0.8 ns before the
+registers behind it, so no crossing may end at a gate's enable. The hclk
+channel select therefore reaches each record queue through a register on the
+queue's lclk (``select_q``), which stands on the balanced tree ahead of the
+entry gates.
 
 The registers behind a queue's entry gates arrive a gate and a small tree later
 than the registers of the same leaf without one. The tree stage puts the eight
@@ -1884,6 +1884,12 @@ synthesized as the reference for its ECO, and the testbench is release 1.4's
 patched bench with the select runs, which is now the locked testbench in place
 of release 1.3's.
 
+Release 1.7 folds release 1.6's patches into ``rtl/`` and ``tb/`` and lays both
+levels out again (Release 1.7, below). Release 1.6 is still built from its own
+commit (0914d03), where ``make`` runs its metal-only change. The scripts,
+patches and sign-off configuration of that change stay in ``flow/cdr_top_eco``,
+``eco/`` and ``signoff/cdr_top_eco.toml``, outside the build and CI.
+
 Release 1.4: fail log channel select
 ------------------------------------
 
@@ -2211,3 +2217,54 @@ keeps ports, pins, pin order, outline, placement, the clock tree, the base
 layers and the layers from Via3 up. Its goals allow no cell added, removed,
 moved or resized, and at most 12 nets with new wires. No exception is needed,
 since the used spares keep their places and none joins the clock tree.
+
+Release 1.7: ports, status and the select crossing
+--------------------------------------------------
+
+Release 1.7 mends six faults at the ports and registers of release 1.6 and ends
+the select crossing at a flop. The rules are in the Hamamelis-CDR interface
+(Resets, Channel sequence, Register writes during traffic, Channel registers,
+Channel select) and the alignment note (Time-out, Pattern buffer). Both levels
+are laid out again from the changed RTL, since the partition's logic changes in
+three units and the top gains a register at each queue and a new term at each
+ready port.
+
+.. list-table:: RTL changes of release 1.7
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Fault that it mends
+   * - ``top_resets``, ``top_ahb``, ``top_feed_slice``
+     - ``hreadyout`` and ``feed_ready`` are also gated by the port register of
+       ``hresetn`` and ``lrst_n``
+     - The transfer taken at the edge after a one-cycle reset was reset in its
+       data phase, because the domain copy falls an edge later
+   * - ``chan_aligner``
+     - The time-out compares the search count with ``ALIGN_TIMEOUT`` by
+       "at or above"
+     - A value written below the count never matched until the 20-bit count
+       wrapped
+   * - ``chan_compare``
+     - The sticky status follows ``pair_valid`` whatever ``run`` is, and
+       ``TIMEOUT`` reads the aligner's register
+     - The pair in flight at a stop was counted without its status, and
+       ``SEARCHING`` fell a cycle before ``TIMEOUT`` rose
+   * - ``chan_pattern_buf``
+     - The prefetch no longer stops at ``PATTERN_WORDS``
+     - A length raised within the read latency of the old end starved the
+       compare
+   * - ``top_fail_queue``
+     - The select is registered on the queue's lclk
+     - The hclk to lclk crossing ended at the entry gates, 1.13 ns of skew
+       between clocks at the slow corner
+
+The new gating term of each ready port starts at the port register of its
+reset, which stands at the top's own leaf. For ``feed_ready`` that register and
+the four slices lie up to about 2.3 mm apart, the same span as the wire that
+already feeds each partition's reset copy from it. The path has the port's
+budget (11.43 ns less the 5.1 ns output delay) against a full lclk period for
+the copy, so it needs no repeaters beyond those that the copy's net has. The
+select register adds one flop to each queue (four in all) and delays a new
+select by one lclk cycle. The partition's changes add and remove a handful of
+gates and one register (``timeout_seen``).
