@@ -1108,3 +1108,78 @@ The findings below are on what the plan left unstated or unchecked.
      - The Spare cells section gives what the register groups hold after
        release 1.6.
      - Specification, Spare cells; spare check of the ECO'd top
+
+Faults of release 1.6 at its ports and registers
+------------------------------------------------
+
+Release 1.6 was driven with legal inputs that the earlier benches did not
+present: a domain reset low at one edge only, and control registers written in
+the cycles around a state change. Seven faults followed, six in the function
+and one in the skew target, whose flat timing had counted the select pairs
+apart. Release 1.7 mends each at its cause (Release 1.7 in the Hamamelis-CDR
+specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 25 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R74
+     - ``hresetn`` low at one ``hclk_out`` edge H0, and an access presented in
+       the cycle that ends at H1: ``hreadyout`` is high at H1, the slave is
+       reset at H2 in the access's data phase, and a read returns zero and a
+       write is lost.
+     - major
+     - ``hreadyout`` is also gated by the port register of ``hresetn``, so it
+       is low at edges 1 to k + 2 of a pulse of k edges.
+     - Bench, one-cycle ``hresetn`` test (test plan)
+   * - R75
+     - ``lrst_n`` low at one ``lclk_out`` edge X, and word 0 of a new pattern
+       offered from X + 1: ``feed_ready`` is high at X + 1, the skid stage is
+       cleared with word 0 in it, and word 1 becomes word 0, so every channel
+       times out.
+     - major
+     - ``feed_ready`` is also gated by the port register of ``lrst_n``.
+     - Bench, one-cycle ``lrst_n`` test (test plan)
+   * - R76
+     - ``ALIGN_TIMEOUT`` written below the search cycles already spent: the
+       equality never holds until the 20-bit count wraps, about 2^20 cycles.
+     - major
+     - The time-out compares with "at or above".
+     - Bench, lowered time-out test (test plan)
+   * - R77
+     - ``ENABLE`` cleared so that the stop acts in the cycle in which a failing
+       or last half-word's result lands: counted and recorded, but no ``FAIL``,
+       or no ``DONE`` and ``PASS``, in ``STATUS`` and the flags.
+     - major
+     - The sticky status follows ``pair_valid`` with ``run`` low too, as the
+       counters and the fail record do.
+     - Bench, stop sweep around a failing and a last half-word (test plan)
+   * - R78
+     - ``STATUS`` read as a search times out: 0x001 for a cycle, because
+       ``SEARCHING`` falls one cycle before ``TIMEOUT`` and ``FAIL`` rise.
+     - minor
+     - ``TIMEOUT`` reads the aligner's time-out register, which changes at the
+       edge at which ``SEARCHING`` falls.
+     - Bench, status read sweep around a time-out (test plan)
+   * - R79
+     - ``PATTERN_WORDS`` raised 6 or 7 half-words before the old end with
+       every word fed: the prefetch had stopped at the old end, the compare
+       starves and the pattern does not pass.
+     - major
+     - The prefetch reads every written word whatever ``PATTERN_WORDS`` is.
+     - Bench, length raise sweep (test plan)
+   * - R80
+     - The hclk select registers drive the enables of the 32 lclk record queue
+       entry gates, whose clock pins arrive about 0.8 ns before the registers
+       behind them: 1.134 ns of skew between clocks at the slow corner, which
+       the flat timing reported apart from the crossings.
+     - major
+     - Each queue registers the select on its lclk, so the crossing ends at a
+       flop of the balanced tree, and the flat timing counts a gate's enable
+       from another clock as a crossing.
+     - Flat timing at three corners
