@@ -67,7 +67,7 @@ $(CHAN_BUILD)/reports/synth_cells.txt: $(CHAN_BUILD)/synth.v scripts/cell_counts
 
 $(CHAN_BUILD)/floorplan.sums: FORCE
 	$(call content_sums,$(CHAN_BUILD)/synth.v $(CHAN_SETUP) $(CHAN_SDC) $(CHAN_FLOW)/floorplan.tcl \
-	    flow/scan/scan_replace.tcl)
+	    $(CHAN_FLOW)/pins.tcl flow/scan/scan_replace.tcl)
 
 $(CHAN_BUILD)/pdn.sums: FORCE
 	$(call content_sums,$(CHAN_BUILD)/floorplan.def $(CHAN_SETUP) $(CHAN_FLOW)/pdn.tcl)

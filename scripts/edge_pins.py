@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the top's west and east edge pins of an abstract as a Tcl table for the floorplan."""
+"""Write the west and east edge pins of an abstract, or all of its signal pins, as a Tcl table for the floorplan."""
 
 import argparse
 import re
@@ -11,6 +11,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract, or the outline and pins that compare_abstracts.py dumped")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--all-edges", action="store_true", help="keep the pins of the south and north edges too")
     args = parser.parse_args()
 
     text = Path(args.lef).read_text()
@@ -28,19 +29,19 @@ def main():
             sys.exit(f"{args.lef}: pin {name} has {len(shapes)} shapes, one expected")
         layer, corners = shapes[0]
         west, south, east, north = (float(value) for value in corners.split())
-        if east < width - 1e-3 and west > 1e-3:
+        if not args.all_edges and east < width - 1e-3 and west > 1e-3:
             continue
         rows.append((name, layer, west, south, east, north))
 
     if not rows:
-        sys.exit(f"{args.lef}: no pin on the west or east edge")
+        sys.exit(f"{args.lef}: no signal pin on the edges asked for")
     lines = [f"# Written by scripts/edge_pins.py from {args.lef}: port, layer, west, south, east, north (um).",
              "set edge_pins {"]
     for row in sorted(rows, key=lambda row: (row[2] > 0, row[3], row[0])):
         lines.append("    {{{}}} {} {:g} {:g} {:g} {:g}".format(*row))
     lines.append("}")
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print(f"{len(rows)} edge pins written to {args.out}")
+    print(f"{len(rows)} pins written to {args.out}")
     return 0
 
 

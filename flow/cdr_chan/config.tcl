@@ -17,11 +17,8 @@ set capture_pattern *capture_buf*
 
 # PINS
 # North pins keep 820 um clear from the west edge for a fail log macro above.
+# The pins themselves are placed from release 1.4's table (pins.tcl).
 set north_pin_start 830.0
-set north_pin_end_margin 10.0
-set south_pin_margin 4.0
-set pin_layers_vertical {Metal2 Metal4}
-set pin_layers_horizontal {Metal3}
 
 # ROUTING
 set signal_layer_min Metal2

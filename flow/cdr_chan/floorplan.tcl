@@ -86,33 +86,22 @@ foreach inst [list $expected $care $capture] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Comparator pins lie on the south edge east of the care buffer, under the front end.
-set south_west [expr {$core_west + [width_um $care] + $south_pin_margin}]
-set south_east [expr {$core_east - $south_pin_margin}]
-set_io_pin_constraint -pin_names [get_ports {cmp_data[*] cmp_valid}] -region bottom:$south_west-$south_east
-
-# The remaining signal pins go to the north edge east of north_pin_start, in
-# groups from west to east: feed, clocks and resets, flags and fail records,
-# register bus, scan.
-set north_groups [list \
-    [get_ports {feed_data[*] feed_valid feed_ready}] \
-    [get_ports {wclk lclk hclk wrst_n lrst_n hrst_n}] \
-    [get_ports {flag_lock flag_pass flag_fail fail_valid fail_data[*] fail_ready}] \
-    [get_ports {reg_sel reg_write reg_addr[*] reg_wdata[*] reg_ready reg_error reg_rdata[*]}] \
-    [get_ports {scan_in[*] scan_out[*] scan_en test_mode}]]
-set north_count 0
-foreach group $north_groups { incr north_count [llength $group] }
-set north_end [expr {$partition_side - $north_pin_end_margin}]
-set north_step [expr {($north_end - $north_pin_start) / $north_count}]
-set group_start $north_pin_start
-foreach group $north_groups {
-    set group_end [expr {$group_start + [llength $group] * $north_step}]
-    set_io_pin_constraint -pin_names $group -region top:$group_start-$group_end
-    set group_start $group_end
+# Every signal pin stays where release 1.4 had it: the comparator pins on the
+# south edge east of the care buffer, under the front end, and the rest on the
+# north edge in groups from west to east (feed, clocks and resets, flags and
+# fail records, register bus, scan). The table is written from release 1.4's
+# abstract, because the pin placer orders pins by the netlist, and on release
+# 1.7's RTL it moved 133 of them.
+source flow/cdr_chan/pins.tcl
+foreach {port layer west south east north} $edge_pins {
+    place_pin -pin_name $port -layer $layer \
+        -location [list [expr {($west + $east) / 2}] [expr {($south + $north) / 2}]] \
+        -pin_size [list [expr {$east - $west}] [expr {$north - $south}]] -force_to_die_boundary
 }
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-    -exclude left:* -exclude right:*
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} { error "port [$bterm getName] has no place on the edge" }
+}
 
 # SCAN FLOPS
 # The scan twins go in before the grid is built, since the swap is not
