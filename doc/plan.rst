@@ -971,6 +971,12 @@ The comparator pins lie on the south edge from 4 um east of the care buffer to
 4 um short of the core's east edge, 690.93 to 1,104.32 um, which is 413.39 um or
 861 tracks a layer for the 33 pins (``cmp_data[31:0]`` and ``cmp_valid``).
 
+The pins were first placed by the pin placer inside these segments, which
+orders them by the netlist. From release 1.7 the floorplan places every signal
+pin from a table written from release 1.4's abstract (``flow/cdr_chan/pins.tcl``),
+as the top does for its west and east pins, because on release 1.7's RTL the
+placer moved 133 of them. The spans above are those of the table.
+
 Top outline
 ~~~~~~~~~~~
 
@@ -2268,3 +2274,7 @@ the copy, so it needs no repeaters beyond those that the copy's net has. The
 select register adds one flop to each queue (four in all) and delays a new
 select by one lclk cycle. The partition's changes add and remove a handful of
 gates and one register (``timeout_seen``).
+
+Both levels keep release 1.4's pins and outlines. The partition's pins are
+placed from release 1.4's table (Partition pins, above), since the changed
+netlist moved them under the pin placer.
