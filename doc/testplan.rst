@@ -128,7 +128,8 @@ records starts at the channel that the calibration's group started with.
 Runs
 ----
 
-The twelve runs take about 19 s of simulation in all (Verilator, one thread).
+The twelve runs take about 9 s of simulation in all (Verilator, one thread,
+sign-off's figure).
 
 .. list-table::
    :header-rows: 1
@@ -224,12 +225,13 @@ The twelve runs take about 19 s of simulation in all (Verilator, one thread).
        33 kHz SSC beyond 16.25 UI a cycle (channel 0) and below 15.75 (channel 2)
        hold ``FREQ`` at 0xFFFF8000 and 0x00007FFF. Channel 2 then aligns on
        the repeated idle word with 30% of its words invalid and ``UNDERFLOW``.
-       Last, channel 0 searches on a word that never matches while its source
+       Then channel 0 searches on a word that never matches while its source
        pauses for 60 cycles before word 508, so that its buffer holds 508 words
        with none in flight. It takes 509 to 515 slices, and once it aligns on
        the eight-word pattern a compare of 1,200 cycles past the held words
-       shows that no slice was lost.
-     - R8, S1, S2, feed throttle at 508 words
+       shows that no slice was lost. Last, the lowered time-out and the status
+       reads around a time-out (below).
+     - R8, S1, S2, feed throttle at 508 words, R76, R78
    * - ``test=pattern``
      - Register reset values (``LOOP_CFG`` 0x002A0022 included), field widths,
        ``LOOP_CFG`` written and read, ``CAP_ADDR`` kept across writes to other
@@ -244,12 +246,13 @@ The twelve runs take about 19 s of simulation in all (Verilator, one thread).
        never ends and counts 16 bits a cycle, an error in the last half-word
        fails, a source with 40% gaps passes, a disabled channel takes a slice
        every cycle, and a source that pauses 150 cycles starves and then has a
-       planted error found at its own index. Last, every device sends a
+       planted error found at its own index. The stop sweeps and the length
+       raise sweep follow (below). Last, every device sends a
        constant line with one edge at each of the 32 samples in turn. One edge
        is an error of one vote whatever the phase, so ``FREQ`` must move by
        exactly 8 for each (the locked integral gain of the reset ``LOOP_CFG``),
        with lock held.
-     - S5, register map, edge votes one by one
+     - S5, register map, edge votes one by one, R77, R79
    * - ``test=resets``
      - Each reset alone in mid-traffic, on the repeated idle word. ``hresetn``
        during a register read: the first access after it (in the first cycle)
@@ -265,8 +268,9 @@ The twelve runs take about 19 s of simulation in all (Verilator, one thread).
        monitor above, with an ID read in the first cycle after (after edge 2 for
        the short pulses, because a transfer taken at edge 1 is lost). The same monitor holds at
        power-on, where ``div_rst_n`` is low from time zero. Every reset is
-       followed by a restart that aligns with zero fails.
-     - R3, R4 (clock shape only), S3, S6, reset requirement
+       followed by a restart that aligns with zero fails. Last, the one-cycle
+       ``hresetn`` and ``lrst_n`` tests (below).
+     - R3, R4 (clock shape only), S3, S6, reset requirement, R74, R75
    * - ``test=offsets``
      - Calibration, then 43 starts of 24-word random patterns, with
        ``MIN_CARE`` 32 or 200, in which channel n aligns at offset
@@ -279,11 +283,147 @@ The twelve runs take about 19 s of simulation in all (Verilator, one thread).
        reset (Channel select, below)
      - Channel select, R43 to R45, R48, R49
 
+One-cycle resets and writes around a change of state
+----------------------------------------------------
+
+A domain reset may be low at one edge of its clock only, and every control
+register may be written at any time. Six tests drive such cases at the ports,
+each as a phase of an existing run, because sign-off takes twelve runs at most.
+
+A sweep over the cycles around an event must step by one lclk cycle, but AHB
+writes fall on hclk edges, two lclk cycles apart. The bench therefore places
+the event and keeps the writes on a fixed schedule. A planted bit error moves
+by one half-word, a pattern length by one word (two cycles) and a pattern start
+by 16 bits (one cycle), and at 0 ppm each half-word follows the device by a
+fixed delay. In a start, channel n is written 10n lclk cycles after channel 0,
+each from an idle register bus, so the four channels take four steps of the
+sweep. The step is counted as the end of the write's data phase less the cycle
+in which the device has sent the half-word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Test
+     - Run
+     - What it checks
+   * - One-cycle ``hresetn``
+     - ``test=resets``
+     - ``hresetn`` is low at one hclk edge H0, changed at each of the four wclk
+       phases of hclk, and an access is presented in the cycle that ends at
+       H1: a read of fail log record 3 word 1, a read of channel 2
+       ``FAIL_BITS``, a write of ``SCRATCH`` and a write of channel 1
+       ``MIN_CARE``, 16 pulses in all. Each address phase must be taken at H4
+       exactly and answered OKAY with its own wait states (3, 3, 0 and 0). The
+       reads return the values read before the pulses, and the writes read
+       back.
+   * - One-cycle ``lrst_n``
+     - ``test=resets``
+     - After a calibration, four starts of a 200-word pattern at offsets 28,
+       30, 32 and 34. In mid-compare ``lrst_n`` is low at one lclk edge X,
+       changed at each of the four wclk phases of hclk. The source offers word
+       0 of the same pattern from the cycle that ends at X + 1 and then pauses
+       for 200 cycles before word 1, so that the loops lock again and received
+       bit 0 follows from the calibration. ``feed_ready`` must be low at X + 1
+       to X + 3 and high at X + 4, word 0 must be taken at X + 4, and every
+       channel must align at its target, pass, and show the search model's
+       ``COMPARED_BITS``. For a channel that loses word 0 the pattern lies
+       16 bits further on, outside the first block, so it never aligns.
+   * - Lowered time-out
+     - ``test=dead``
+     - Four channels search a word that never matches, with ``ALIGN_TIMEOUT``
+       60,000. After 200 or more search cycles, and 60 cycles apart,
+       ``ALIGN_TIMEOUT`` is written to 50, 0, 1 and 120. ``STATUS`` must read
+       0x003 before each write, ``flag_fail`` must rise within 16 lclk edges
+       of the end of its data phase, and ``STATUS`` must then read 0x061.
+   * - Status reads around a time-out
+     - ``test=dead``
+     - Eight rounds, in which channel n times out after 40 + 40n + r cycles of
+       search in round r. ``STATUS`` of each channel is read back to back,
+       one read every eight lclk cycles, from before its time-out until a read
+       that begins after ``flag_fail`` has risen, so the eight rounds sample
+       every cycle around each time-out. The reads must show 0x003 and then
+       0x061, and 0x001 only before the search begins.
+   * - Stop sweep, failing half-word
+     - ``test=pattern``
+     - Five starts of 100-word patterns with ``CAP_POST`` 0 and one planted
+       bit error in a half-word between 103 and 146. ``CTRL`` is written to 0
+       from 10 cycles before to 9 after that half-word is sent. The half-word
+       counts as compared when ``COMPARED_BITS``, from the search model's first
+       half-word, reaches it. ``FAIL_BITS``, ``FAIL_CYCLES``, the fail record,
+       ``STATUS.FAIL``, ``CAP_STOPPED``, ``CAP_STATUS``, the capture entry,
+       ``flag_fail`` and the ``GSTATUS`` fail bit must all agree with that.
+   * - Stop sweep, last half-word
+     - ``test=pattern``
+     - The same around the last half-word of patterns of 52 to 73 words,
+       without an error. ``DONE``, ``PASS``, ``CAP_STOPPED``, ``flag_pass``
+       and the ``GSTATUS`` pass bit must agree with whether the last
+       half-word was compared, and ``CAP_STATUS.NEXT`` with
+       ``COMPARED_BITS``.
+   * - Length raise sweep
+     - ``test=pattern``
+     - Seven starts with 400 words fed at the start and ``PATTERN_WORDS`` of
+       60 to 85, raised by 20 words from 24 cycles before to 3 after the old
+       last half-word is sent. Every channel must end with ``STATUS`` 0x81D,
+       ``flag_pass``, ``FAIL_BITS`` 0 and the ``COMPARED_BITS`` of the old or
+       the new end.
+
+Each stop sweep must see at least four stops on each side of the cycle from
+which the half-word counts, and the length raise sweep at least 20 writes in a
+row that run on to the new end before the first that ends at the old one. A
+sweep that misses the event therefore fails. The bound of 16 lclk edges for
+the lowered time-out is the bench's reading of "a few cycles" under Register
+writes during traffic.
+
+Results
+~~~~~~~
+
+Sign-off (``--only lock,design,bench``) ran the twelve runs on the RTL of
+release 1.7 and on that of release 1.6 with this bench. The run record of the
+release 1.7 bench gives the lines from the logs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Test
+     - Release 1.7
+     - Release 1.6
+   * - One-cycle ``hresetn``
+     - pass, every access taken at H4
+     - fails, every access taken at H1 and reset in its data phase
+   * - One-cycle ``lrst_n``
+     - pass, word 0 taken at X + 4, every offset on target
+     - fails, word 0 taken at X + 1 and lost, no channel aligns
+   * - Lowered time-out
+     - pass, ``flag_fail`` 8 lclk edges after the write
+     - fails, still searching
+   * - Status reads around a time-out
+     - pass, 185 reads
+     - fails, 0x001 in round 5 on all four channels
+   * - Stop sweep, failing half-word
+     - pass, counted from step 0
+     - fails at step 0, ``FAIL`` clear with the half-word counted
+   * - Stop sweep, last half-word
+     - pass, counted from step 0
+     - fails at step 0, no ``DONE`` or ``PASS`` with the half-word counted
+   * - Length raise sweep
+     - pass, old end from step 0, 24 steps before it on the new end
+     - fails at steps -3 to -1, ``STATUS`` 0xA2D
+
+``test=resets`` still fails on release 1.7, on a check that is older than
+these tests. After each one-cycle ``lrst_n``, ``flag_lock`` reads high, low,
+high and low at edges X + 1 to X + 4, and the flag monitor reports the rise at
+X + 3 as a lock within 67 cycles of a loop reset. Release 1.6 shows the same.
+The interface states when ``feed_ready`` and ``hreadyout`` are low after a
+short reset but not when the flags are, so this stays a failing check until
+the flags or the specification change.
+
 Results on the RTL as it stands
 -------------------------------
 
-Run on the RTL of the current tree in Verilator 5.046, built as sign-off builds
-the bench, with the same SRAM and clock gate models, outside sign-off.
+Sign-off (``--only lock,design,bench``, Verilator 5.046) ran the bench on the
+RTL of release 1.7. The times are CPU times of single runs, four run at once.
 
 .. list-table::
    :header-rows: 1
@@ -293,38 +433,40 @@ the bench, with the same SRAM and clock gate models, outside sign-off.
      - CPU time
    * - ``test=workload``
      - pass, 16.0000 compared bits a cycle on every channel
-     - 0.47 s
+     - 0.19 s
    * - ``test=ssc``
      - pass, ``FREQ`` at most 431 from the rate's value
-     - 0.75 s
+     - 0.36 s
    * - ``test=range``
      - pass, ``OVERFLOW`` 500 cycles after the start of the search
-     - 5.04 s
+     - 2.17 s
    * - ``test=align``
      - pass
-     - 0.91 s
+     - 0.38 s
    * - ``test=fails``
      - pass
-     - 0.84 s
+     - 0.34 s
    * - ``test=burst``
      - pass
-     - 0.72 s
+     - 0.31 s
    * - ``test=dead``
      - pass, 510 slices taken by channel 0 with its buffer full
-     - 1.92 s
+     - 0.91 s
    * - ``test=pattern``
      - pass
-     - 0.53 s
+     - 0.78 s
    * - ``test=resets``
-     - pass, ``flag_lock`` first 70 lclk cycles after a loop reset
-     - 0.86 s
+     - fails, 16 errors, all on ``flag_lock`` after the one-cycle ``lrst_n``
+       (One-cycle resets and writes around a change of state, above)
+     - 0.64 s
    * - ``test=offsets``
      - pass
-     - 2.14 s
+     - 0.86 s
 
-The ten runs take 14.2 s together. Calibration found bit 0 136 device bits after
-the device position at the feed release in every run. The two channel select
-runs are reported under Channel select.
+The ten runs take 6.9 s together, and sign-off gives 8.6 s for all twelve.
+Calibration found bit 0 136 device bits after the device position at the feed
+release in every run. The two channel select runs are reported under Channel
+select.
 
 Mutants
 -------
@@ -942,13 +1084,21 @@ What is not covered
 - The 32-bit counters would saturate only after 2^28 lclk cycles or more, which
   no bench run reaches. The unit check of ``chan_compare`` alone counts
   ``COMPARED_BITS`` and ``FAIL_BITS`` to saturation.
-- The wait states of an access near a reset, and of a fail log access behind a
-  held ``LOG_CTRL`` write, are not checked, because the interface does not time
-  them. The bench runs do not reach every case of the rules behind a channel
+- The wait states of an access near a reset are checked only for an access
+  presented in the first cycle after a one-cycle ``hresetn``. Those of a fail
+  log access behind a held ``LOG_CTRL`` write are not checked, because the
+  interface does not time them. The bench runs do not reach every case of the rules behind a channel
   write or a ``LOG_CTRL`` write. Each case was seen to hold on the RTL in a
   directed run of the bench that is not one of them.
 - The search model covers starts at 0 ppm only. Runs with SSC, jitter, feed gaps
   or invalid words are judged by their results and status bits.
+- Domain resets of two and three edges are not run, nor a one-cycle ``lrst_n``
+  while ``flag_pass`` or ``flag_fail`` is high. After a one-cycle ``lrst_n``
+  the source pauses before word 1, so that received bit 0 does not rest on the
+  lock time, and words 1 to 7 following word 0 at once are not run.
+- The stop sweeps and the length raise sweep run with the device at 0 ppm and
+  the feed ahead of the compare. ``MIN_CARE`` and ``CAP_POST`` written around
+  a change of state are not swept.
 - A drop larger than the bits that the elastic buffer holds is reached at the
   start of the compare, in the empty-buffer starts of ``test=align``, and not
   at the start of a search block. No ``CAP_DATA`` read reaches a partition while
@@ -997,9 +1147,10 @@ cycle that begins at edge N then carries the stamp N - L0 - 1, and a
 bench holds the first read after ``lrst_n`` to that figure exactly.
 
 For a ``LOG_CTRL`` write the bench takes E, the edge that ends the data phase,
-from its own master. A write without wait states governs from the stamp of
-the cycle that begins at E, and a held write from that of the cycle that
-begins two lclk edges (one hclk cycle) before E.
+from its own master. Each record queue registers the select one lclk cycle
+after the slave takes it at T, so a write without wait states governs from the
+stamp of the cycle that begins at E + 1, and a held write from that of the
+cycle that begins at E - 1.
 
 A channel that fails in every half-word at 0 ppm, with no other channel
 failing, presents a record in every cycle and is never throttled. Its records
@@ -1031,12 +1182,13 @@ The two runs start all four channels on the repeated idle word with
        ``FAIL_CYCLES`` less the cycles in the windows, with ``LOG_LOST`` and
        ``LOST_RECORDS`` at zero. Channel 2 is then deselected and selected
        again by writes held behind a log clear (four wait states). The last
-       record before and the first after must be stamped in cycles -3 and -2.
+       record before and the first after must be stamped in cycles -2 and -1.
        Next, a probe burst of three half-words on all four channels gives
-       their stamps, and a second burst is timed so that a write which
-       deselects every channel governs from the cycle right after its last
-       record, while at least 10 of its 15 records are still queued. All 15
-       must be logged, one stamp a cycle, in the round-robin order. Then all
+       their stamps, and a second burst is moved by a cycle where needed, so
+       that a write which deselects every channel governs from exactly the
+       cycle after its last record while some of its records are still
+       queued. All must be logged, one stamp a cycle, in the round-robin
+       order. Then all
        four channels fail in every half-word for 450 cycles, and each bit is
        cleared for 70 cycles and set again. No record of a deselected channel
        is stamped inside its window, the record of the first cycle after it
@@ -1052,8 +1204,8 @@ The two runs start all four channels on the repeated idle word with
    * - ``test=select_resets``
      - ``hresetn`` for 6 hclk cycles while channel 1 is deselected and fails
        in every half-word. Its records must be logged from the stamp of the
-       cycle that begins at H2, one a cycle until the channel stops, and none
-       before. ``LOG_CTRL`` reads 0xF1 in the first cycle after the reset and
+       cycle that begins one lclk cycle after H2, one a cycle until the
+       channel stops, and none before. ``LOG_CTRL`` reads 0xF1 in the first cycle after the reset and
        again later. A second ``hresetn`` is followed in its first cycle by a
        write of 0xB3, which reads back as 0xB1 and clears the log. After a
        restart only channel 0's records are logged, while channel 2 also
@@ -1270,9 +1422,10 @@ No other run writes ``LOG_CTRL`` with bits 7:4 all zero.
        channel 1 alone is selected
      - Reads 0x20 or 0x21 after each. ``LOG_COUNT`` plus ``LOG_LOST`` equals
        channel 1's ``FAIL_CYCLES``, so every record entered its queue. Its
-       stamps have exactly two gaps, which add up to ``LOG_LOST``, and the
-       records of the first cycles governed by 0x01 with the log enabled are
-       logged. Channel 3 is counted nowhere
+       stamps have exactly two gaps, which add up to ``LOG_LOST``, and for
+       each 0x01 with the log enabled the records of the cycle that begins
+       at T and of the first governed cycle are logged. Channel 3 is counted
+       nowhere
    * - Log disabled
      - 0x53, 0x00, 0x02, then 0x03 with 0x01 right behind it (four wait
        states)
@@ -1296,7 +1449,9 @@ the governed cycle without a wait state and two cycles before it with one,
 and ended one to three cycles early. In a scratch run, which the bench does
 not keep, writes of 0x20 and 0x21 left the same gap on release 1.5's RTL as on
 the patched RTL. The bench therefore allows each edge of a gap to lie up to
-eight cycles before the governed cycle.
+eight cycles before the cycle that begins at T, where the slave takes bit 0.
+Release 1.7 registers the select in the queues, which moves the governed cycle
+one lclk cycle later but not bit 0, so this bound stays at T.
 
 .. list-table::
    :header-rows: 1
@@ -1336,3 +1491,43 @@ What is not covered:
 - The wait states of a zero-select write right behind a ``LOG_CTRL`` write
   without bit 1 are not timed, as the interface does not time them. That case
   is judged by the read-back and the log.
+
+Release 1.7 select timing
+-------------------------
+
+Release 1.7 registers the select in each record queue, so a new value governs
+records from one lclk cycle later than before (Channel select in the interface
+note). Every expectation of ``test=select`` and ``test=select_resets`` that
+rests on the governed cycle moved by that one cycle and stays exact:
+
+- the windows of the zero-wait and held writes with channel 1 failing;
+- the last and first records around the writes held behind a clear, now in
+  cycles -2 and -1;
+- the write that deselects channels 1 to 3 after the burst, which now governs
+  from exactly the cycle after the burst's last record, where one cycle more
+  was allowed before;
+- the windows with every channel failing;
+- the first record logged after ``hresetn``, from the cycle that begins one
+  lclk cycle after H2;
+- for each write of 0x01 with the log enabled, the records of the cycle that
+  begins at T and of the first governed cycle.
+
+The gaps that writes of 0x00 leave are still bounded from T, because bit 0 is
+taken in the slave and did not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench before the change, release 1.7
+     - Bench after the change, release 1.7
+     - Bench after the change, release 1.6
+   * - ``test=select``
+     - fail, 57 errors
+     - pass, 31,929 lclk cycles
+     - fail, 67 errors, each at a governed cycle one lclk cycle early or
+       following from it
+   * - ``test=select_resets``
+     - fail, 4 errors
+     - pass, 9,579 lclk cycles
+     - fail, 5 errors, every record after ``hresetn`` one stamp early
