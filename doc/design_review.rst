@@ -1114,7 +1114,7 @@ Faults of release 1.6 at its ports and registers
 
 Release 1.6 was driven with legal inputs that the earlier benches did not
 present: a domain reset low at one edge only, and control registers written in
-the cycles around a state change. Seven faults followed, six in the function
+the cycles around a state change. Eight faults followed, seven in the function
 and one in the skew target, whose flat timing had counted the select pairs
 apart. Release 1.7 mends each at its cause (Release 1.7 in the Hamamelis-CDR
 specification).
@@ -1183,3 +1183,13 @@ specification).
        flop of the balanced tree, and the flat timing counts a gate's enable
        from another clock as a crossing.
      - Flat timing at three corners
+   * - R81
+     - ``lrst_n`` low at one ``lclk_out`` edge X: the feed slice clears its
+       flag registers at X + 2, and the partition clears its flag pins one
+       edge later, so ``flag_lock`` of a locked channel reads high, low, high,
+       low after X + 1 to X + 4 and rises within 67 cycles of a loop reset.
+       The bench's one-cycle ``lrst_n`` test found it on release 1.7's first
+       RTL; release 1.6 shows the same.
+     - minor
+     - The slice also clears its flags at the edge after its reset copy.
+     - Bench, one-cycle ``lrst_n`` test and the flag monitor (test plan)

@@ -459,6 +459,9 @@ edges 0 to k - 1 be the edges that sample ``lrst_n`` (at ``lclk_out``) or
 - A slice or access presented from edge 1 on waits, and is then served normally:
   the first slice accepted after ``lrst_n`` is expected word 0 of every enabled
   channel, and an AHB access gets its own wait states, data and write.
+- The flags can still show their state from before ``lrst_n`` at edges 1 and 2.
+  They are low from edge 3, and rise again only when a channel sets them after
+  the reset.
 
 AHB-Lite slave
 --------------

@@ -2260,6 +2260,11 @@ ready port.
      - The prefetch no longer stops at ``PATTERN_WORDS``
      - A length raised within the read latency of the old end starved the
        compare
+   * - ``top_feed_slice``
+     - The flag registers are also cleared at the edge after the slice's reset
+       copy, when the partition clears its flag pins
+     - After a one-cycle ``lrst_n`` the flags showed their old state again for
+       one cycle, between the slice's reset and the partition's
    * - ``top_fail_queue``
      - The select is registered on the queue's lclk
      - The hclk to lclk crossing ended at the entry gates, 1.13 ns of skew
@@ -2272,7 +2277,8 @@ already feeds each partition's reset copy from it. The path has the port's
 budget (11.43 ns less the 5.1 ns output delay) against a full lclk period for
 the copy, so it needs no repeaters beyond those that the copy's net has. The
 select register adds one flop to each queue (four in all) and delays a new
-select by one lclk cycle. The partition's changes add and remove a handful of
+select by one lclk cycle. The later flag reset adds one flop to each feed
+slice. The partition's changes add and remove a handful of
 gates and one register (``timeout_seen``).
 
 Both levels keep release 1.4's pins and outlines. The partition's pins are

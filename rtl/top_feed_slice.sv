@@ -26,6 +26,7 @@ module top_feed_slice (
   logic        chan_ready_q;
   logic        accept;
   logic        send;
+  logic        flag_rst_n;   // reset copy one edge later
 
   // HANDSHAKE
   assign accept = feed_valid & ready_q;
@@ -73,8 +74,15 @@ module top_feed_slice (
   end
 
   // FLAGS
+  // The partition clears its flag pins one edge after this stage is reset, so
+  // the flags are held clear for that edge as well. Otherwise a one-cycle
+  // lrst_n would pass the flags from before the reset for one more cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    flag_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !flag_rst_n) begin
       flag_lock <= 1'b0;
       flag_pass <= 1'b0;
       flag_fail <= 1'b0;

@@ -121,3 +121,12 @@ left failing.
 
 Only the RTL was simulated. The netlists, coverage and mutants were not run
 with this bench. Each run used one seed.
+
+The flag fault was mended in ``top_feed_slice``, which now also clears its flag
+registers at the edge after its reset copy, when the partition clears its flag
+pins. With that change (commit after 9a03257), sign-off's
+``--only lock,design,bench`` passed all twelve runs, ``test=resets`` among them.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 409 s
