@@ -411,13 +411,14 @@ release 1.7 bench gives the lines from the logs.
      - pass, old end from step 0, 24 steps before it on the new end
      - fails at steps -3 to -1, ``STATUS`` 0xA2D
 
-``test=resets`` still fails on release 1.7, on a check that is older than
-these tests. After each one-cycle ``lrst_n``, ``flag_lock`` reads high, low,
-high and low at edges X + 1 to X + 4, and the flag monitor reports the rise at
+The first RTL of release 1.7 failed ``test=resets`` on a check that is older
+than these tests. After each one-cycle ``lrst_n``, ``flag_lock`` read high, low,
+high and low at edges X + 1 to X + 4, and the flag monitor reported the rise at
 X + 3 as a lock within 67 cycles of a loop reset. Release 1.6 shows the same.
-The interface states when ``feed_ready`` and ``hreadyout`` are low after a
-short reset but not when the flags are, so this stays a failing check until
-the flags or the specification change.
+The feed slice now clears its flags for one more edge, the flag monitor sees
+no early rise, and the run passes. The interface (Resets) states that the
+flags are low from edge 3; the bench checks only that they do not rise again,
+not the edge at which they fall.
 
 Results on the RTL as it stands
 -------------------------------
@@ -456,8 +457,8 @@ RTL of release 1.7. The times are CPU times of single runs, four run at once.
      - pass
      - 0.78 s
    * - ``test=resets``
-     - fails, 16 errors, all on ``flag_lock`` after the one-cycle ``lrst_n``
-       (One-cycle resets and writes around a change of state, above)
+     - pass, after the flag mend (One-cycle resets and writes around a change
+       of state, above)
      - 0.64 s
    * - ``test=offsets``
      - pass

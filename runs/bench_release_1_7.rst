@@ -124,7 +124,7 @@ with this bench. Each run used one seed.
 
 The flag fault was mended in ``top_feed_slice``, which now also clears its flag
 registers at the edge after its reset copy, when the partition clears its flag
-pins. With that change (commit after 9a03257), sign-off's
+pins. With that change, sign-off's
 ``--only lock,design,bench`` passed all twelve runs, ``test=resets`` among them.
 
 .. code-block:: text
