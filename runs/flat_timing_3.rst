@@ -20,16 +20,20 @@ of the balanced tree, so no crossing ends at a gate's enable.
 Runs
 ----
 
-Both runs use the flat timing script of commit 54226a3 and
-constraints/cdr_top_func.sdc, which is the same at both commits.
+The three runs use the flat timing script of commit 5cede62, unchanged since,
+and constraints/cdr_top_func.sdc, which is the same at every commit named here.
 
 - flat-timing-30 is the bad input. Release 1.6 was built from a clean clone of
   a75490a (the partition, release 1.5's top and its metal-only change, at 8
   threads), and the sign-off command wrote the netlists and parasitics with
   ``--only parasitics`` for the partition and the changed top. Only those two
   sign-off groups ran on this build.
-- flat-timing-31 is release 1.7, from the sign-off runs chan-signoff-19 and
-  top-signoff-35 of 54226a3, with the planted-delay check.
+- flat-timing-31 is release 1.7's first layout, from the sign-off runs
+  chan-signoff-19 and top-signoff-35 of 54226a3, with the planted-delay check.
+- flat-timing-32 is release 1.7's final layout, with the partition's pins from
+  release 1.4's table and the flag mend, from chan-signoff-21 and
+  top-signoff-37 of 134f1ff, with the planted-delay check
+  (``runs/cdr_release_1_7.rst``).
 
 .. list-table:: hclk to lclk crossings at the top (``top>top``) and the verdict
    :header-rows: 1
@@ -58,23 +62,41 @@ constraints/cdr_top_func.sdc, which is the same at both commits.
      - 0.492
      - 0.492
      - PASS
-   * - Release 1.7 (flat-timing-31)
+   * - Release 1.7 first (flat-timing-31)
      - slow
      - 128
      - 0.321
      - 0.469
      - PASS
-   * - Release 1.7 (flat-timing-31)
+   * - Release 1.7 first (flat-timing-31)
      - typical
      - 128
      - 0.212
      - 0.273
      - PASS
-   * - Release 1.7 (flat-timing-31)
+   * - Release 1.7 first (flat-timing-31)
      - fast
      - 128
      - 0.151
      - 0.170
+     - PASS
+   * - Release 1.7 final (flat-timing-32)
+     - slow
+     - 129
+     - 0.325
+     - 0.446
+     - PASS
+   * - Release 1.7 final (flat-timing-32)
+     - typical
+     - 129
+     - 0.227
+     - 0.285
+     - PASS
+   * - Release 1.7 final (flat-timing-32)
+     - fast
+     - 129
+     - 0.138
+     - 0.187
      - PASS
 
 Release 1.6 at the slow corner, the worst pairs::
@@ -83,14 +105,14 @@ Release 1.6 at the slow corner, the worst pairs::
     FAIL        skew between clocks at most 0.6 ns           worst 1.134 ns over 3929 register pairs, table in skew_report_slow.rst
     FLAT TIMING FAIL (slow)
 
-Release 1.7 at the slow corner::
+Release 1.7's first layout at the slow corner::
 
     hclk>lclk   top>top                128      0.294      0.321
     crossing lclk>wclk   hold    0.469  u_chan1/scan_lockup_3_0/GATE_N (3.529 3.900) > u_chan1/u_recovery.u_front.pin_data[16]$_DFF_P_/CLK (3.819 4.221), 0.223 at u_leaf1_wclk/X
     PASS        skew between clocks at most 0.6 ns           worst 0.469 ns over 3865 register pairs, table in skew_report_slow.rst
     PLANTED DELAY PASS (slow)
 
-In release 1.7 the enables of gates of their own clock, reported apart, are 32
+In release 1.7's first layout the enables of gates of their own clock, reported apart, are 32
 ``partition>top`` and 160 ``top>top`` lclk pairs (setup view 0.941 ns at most)
 and 12 wclk pairs at the top (the leaves' enables).
 
@@ -99,4 +121,6 @@ What was not run
 
 The release 1.6 build was not signed off in full here: its sign-off figures
 are those of release-9. The flat timing of release 1.7 at the release bars is
-repeated by the release run.
+repeated by the release run. The planted-delay check of flat-timing-32 moved
+843 crossing pairs by the planted delay and failed the limit at 1.0 ns (1.374
+ns), as it must.

@@ -297,3 +297,12 @@ flat-timing-27,both,flat timing of release-9's release 1.5 top with its planted-
 eco-signoff-4,cdr_top,the changed top signed off at the release bars in release-9 (PASS),1.19,0.00,0.07,0,0,499606,release_9.rst
 flat-timing-28,both,flat timing of eco-signoff-4 with release 1.5's partition (PASS),,,,,,,release_9.rst
 release-9,both,"make signoff (clean checkout of 0914d03, 25 of 25 steps)",1.19,0.00,0.07,0,0,,release_9.rst
+flat-timing-30,both,"flat timing of release 1.6's layout rebuilt from a75490a, new crossing classes (FAIL as it must, 1.134 ns slow)",,,,,,,flat_timing_3.rst
+chan-signoff-19,cdr_chan,sign-off of release 1.7's first partition layout (PASS; its pins later found moved),0.78,0.00,0.08,0,0,322214,cdr_release_1_7.rst
+top-signoff-35,cdr_top,sign-off of release 1.7's first top layout (FAIL on record alone; pins moved),1.08,0.00,0.09,0,0,500475,cdr_release_1_7.rst
+flat-timing-31,both,flat timing of chan-signoff-19 and top-signoff-35 (PASS),,,,,,,flat_timing_3.rst
+chan-signoff-20,cdr_chan,partition with release 1.4's pins (layout checks pass; bench FAIL on the stale flags),0.57,0.00,0.15,0,0,326735,cdr_release_1_7.rst
+top-signoff-36,cdr_top,top on the partition of chan-signoff-20 (stopped after LVS for the flag mend),,,,,,,cdr_release_1_7.rst
+chan-signoff-21,cdr_chan,release 1.7's partition signed off with --record (PASS),0.57,0.00,0.15,0,0,326735,cdr_release_1_7.rst
+top-signoff-37,cdr_top,release 1.7's top signed off with --record (PASS),1.08,0.00,0.08,0,0,503665,cdr_release_1_7.rst
+flat-timing-32,both,flat timing of chan-signoff-21 and top-signoff-37 with its planted-delay check (PASS),,,,,,,flat_timing_3.rst
