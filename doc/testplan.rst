@@ -411,6 +411,15 @@ release 1.7 bench gives the lines from the logs.
      - pass, old end from step 0, 24 steps before it on the new end
      - fails at steps -3 to -1, ``STATUS`` 0xA2D
 
+These tests leave some cases out. The one-cycle ``lrst_n`` test pauses the
+source before word 1 and offers the running pattern's data again, so an
+expected buffer left uncleared by the reset would not be caught, and words 1 to
+7 following word 0 at once are not run. The lowered time-out test allows
+``flag_fail`` 16 lclk edges after the write, a bound of the bench's own, since
+the interface gives none. The stop sweeps check that the counters, record,
+status and flags agree and that the sweep crosses the landing cycle, not the
+exact cycle of the stop. Each test runs at 0 ppm with one seed.
+
 The first RTL of release 1.7 failed ``test=resets`` on a check that is older
 than these tests. After each one-cycle ``lrst_n``, ``flag_lock`` read high, low,
 high and low at edges X + 1 to X + 4, and the flag monitor reported the rise at
