@@ -324,7 +324,7 @@ def spoil(text, settings):
     """A copy with the care buffer unmirrored and a north pin moved to the west edge."""
     pattern = settings["care_pattern"].replace("*", "")
     text = re.sub(r"(- \S*" + re.escape(pattern) + r"\S* \S+ \+ \w+ \( -?\d+ -?\d+ \) )FS", r"\1N", text, count=1)
-    text = re.sub(r"(- reg_sel \+ NET reg_sel .*?\+ PLACED \( )(\d+) (\d+) \) \w+",
+    text = re.sub(r"(- reg_sel \+ NET reg_sel .*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+) \) \w+",
                   lambda match: f"{match.group(1)}0 {int(match.group(3)) // 2} ) E", text, count=1, flags=re.DOTALL)
     return text
 
