@@ -34,7 +34,7 @@ CHAN_FLOW := flow/cdr_chan
 CHAN_SDC := constraints/cdr_chan_func.sdc constraints/cdr_chan_shift.sdc constraints/cdr_chan_capture.sdc \
     constraints/cdr_chan_common.sdc
 CHAN_SETUP := $(CHAN_FLOW)/config.tcl $(CHAN_FLOW)/libraries.tcl flow/common/rc.tcl flow/common/modes.tcl tools/tools.mk \
-    tools/pnr_hooks.tcl
+    tools/pnr_hooks.tcl flow/scan/scan_enable_polarity.tcl
 CHAN_SCAN := flow/scan/scan_replace.tcl flow/scan/scan_stitch.tcl
 CHAN_CORNERS := slow typ fast
 export CHAN_BUILD

@@ -2,6 +2,7 @@ set flow_corners {slow fast}
 source flow/cdr_chan/config.tcl
 source flow/cdr_chan/libraries.tcl
 source flow/cdr_chan/clock_arrivals.tcl
+source flow/scan/scan_enable_polarity.tcl
 set build_dir $::env(CHAN_BUILD)
 source $::env(PNR_HOOKS)
 
@@ -72,6 +73,7 @@ report_modes
 repair_design {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+restore_scan_enable_polarity
 detailed_placement
 check_placement
 global_connect

@@ -2,6 +2,7 @@ set flow_corners {slow fast}
 source flow/cdr_chan/config.tcl
 source flow/cdr_chan/libraries.tcl
 source flow/cdr_chan/clock_arrivals.tcl
+source flow/scan/scan_enable_polarity.tcl
 set build_dir $::env(CHAN_BUILD)
 source $::env(PNR_HOOKS)
 
@@ -70,6 +71,7 @@ global_route -start_incremental
 repair_design {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+restore_scan_enable_polarity
 detailed_placement
 global_route -end_incremental
 

@@ -1,5 +1,6 @@
 source flow/cdr_top/config.tcl
 source flow/cdr_top/libraries.tcl
+source flow/scan/scan_enable_polarity.tcl
 source flow/cdr_top/clock_report.tcl
 source flow/cdr_top/balance.tcl
 set build_dir $::env(TOP_BUILD)
@@ -298,6 +299,7 @@ report_modes
 repair_design -slew_margin 10 -cap_margin 15 {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+restore_scan_enable_polarity
 join_load_groups
 detailed_placement
 check_placement

@@ -1,5 +1,6 @@
 source flow/cdr_top/config.tcl
 source flow/cdr_top/libraries.tcl
+source flow/scan/scan_enable_polarity.tcl
 set build_dir $::env(TOP_BUILD)
 source $::env(PNR_HOOKS)
 
@@ -80,6 +81,7 @@ if {[tcl::mathop::+ {*}[dict values $faults]] > 0} {
     if {[dict get $faults hold]} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }
+    restore_scan_enable_polarity
     join_load_groups
     detailed_placement
     global_route -end_incremental

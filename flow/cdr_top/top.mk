@@ -7,7 +7,7 @@ TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
 TOP_FLOW := flow/cdr_top
 TOP_SDC := constraints/cdr_top_func.sdc constraints/cdr_top_shift.sdc constraints/cdr_top_capture.sdc
 TOP_SETUP := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/libraries.tcl flow/common/rc.tcl flow/common/modes.tcl $(TOP_FLOW)/straps.tcl \
-    tools/tools.mk tools/pnr_hooks.tcl
+    tools/tools.mk tools/pnr_hooks.tcl flow/scan/scan_enable_polarity.tcl
 TOP_LAYOUT := $(TOP_FLOW)/cells.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/balance.tcl
 TOP_SCAN := flow/scan/scan_replace.tcl flow/scan/scan_stitch.tcl
 export TOP_BUILD
