@@ -51,6 +51,29 @@ puts "partition antennas: $diodes diodes"
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The row of gcells that holds the partitions' north edge lies mostly inside
+# their abstracts and has only a few horizontal tracks above the edge. Register
+# bus wires between two partitions' pins ran along it and overflowed it by one
+# track, so the horizontal layers are kept out of the strip of that row above
+# each partition. Its pins are on vertical layers and are reached from above.
+# The global router's gcells are 15 tracks of 0.48 um.
+set gcell_pitch [expr {7.2 * $dbu}]
+set edge_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"} continue
+    if {[$layer getRoutingLevel] < [[[ord::get_db_tech] findLayer $signal_layer_min] getRoutingLevel]} continue
+    if {[$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $signal_layer_max] getRoutingLevel]} continue
+    lappend edge_layers $layer
+}
+foreach chan [$block getInsts] {
+    if {[[$chan getMaster] getName] ne "cdr_chan"} continue
+    set box [$chan getBBox]
+    set row_top [expr {(int([$box yMax] / $gcell_pitch) + 1) * int($gcell_pitch)}]
+    foreach layer $edge_layers {
+        odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] $row_top
+    }
+}
+
 # A route without overflow writes no congestion report, so an older one is
 # removed first.
 file mkdir $build_dir/reports

@@ -12,7 +12,7 @@ proc scan_enable_pins {block} {
         if {[string match spare_* $name]} continue
         if {[regexp {^scan_(in|out)_gate_\d+$} $name]} {
             lappend pins [$inst findITerm B]
-        } elseif {[[$inst getMaster] findMTerm SCE] ne "NULL"} {
+        } elseif {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
             lappend pins [$inst findITerm SCE]
         }
     }
