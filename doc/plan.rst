@@ -823,6 +823,14 @@ timed the path from ``scan_in`` to the first flop of a chain across the top, and
 missed by 3.45 ns against half a wclk period. With ``scan_en`` low the gates hold
 these paths constant, and ``scan_out`` reads 0.
 
+Timing cannot see the polarity of ``scan_en``, because every mode holds it by
+case analysis. After each repair of the clock tree, global route and ECO
+stages, every ``SCE`` pin of a scan flop and the ``B`` pin of each port gate are
+traced back to the ``scan_en`` pin, and a pin behind an odd number of inverters
+is moved to the nearest net upstream with the port's polarity. In release 1.7
+the partition's repair after the clock tree had moved the eight port gates
+onto an inverted copy, which the scan shift simulation found.
+
 
 Floorplan
 ---------
@@ -2227,7 +2235,7 @@ since the used spares keep their places and none joins the clock tree.
 Release 1.7: ports, status and the select crossing
 --------------------------------------------------
 
-Release 1.7 mends six faults at the ports and registers of release 1.6 and ends
+Release 1.7 mends seven faults at the ports and registers of release 1.6 and ends
 the select crossing at a flop. The rules are in the Hamamelis-CDR interface
 (Resets, Channel sequence, Register writes during traffic, Channel registers,
 Channel select) and the alignment note (Time-out, Pattern buffer). Both levels
@@ -2280,6 +2288,11 @@ select register adds one flop to each queue (four in all) and delays a new
 select by one lclk cycle. The later flag reset adds one flop to each feed
 slice. The partition's changes add and remove a handful of
 gates and one register (``timeout_seen``).
+
+The top's global route keeps its horizontal layers out of the gcell row that
+holds each partition's north edge, which has only the tracks above the edge.
+Register bus wires between two partitions' pins had run along that row and
+overflowed it by one track.
 
 Both levels keep release 1.4's pins and outlines. The partition's pins are
 placed from release 1.4's table (Partition pins, above), since the changed
