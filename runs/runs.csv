@@ -303,6 +303,6 @@ top-signoff-35,cdr_top,sign-off of release 1.7's first top layout (FAIL on recor
 flat-timing-31,both,flat timing of chan-signoff-19 and top-signoff-35 (PASS),,,,,,,flat_timing_3.rst
 chan-signoff-20,cdr_chan,partition with release 1.4's pins (layout checks pass; bench FAIL on the stale flags),0.57,0.00,0.15,0,0,326735,cdr_release_1_7.rst
 top-signoff-36,cdr_top,top on the partition of chan-signoff-20 (stopped after LVS for the flag mend),,,,,,,cdr_release_1_7.rst
-chan-signoff-21,cdr_chan,release 1.7's partition signed off with --record (PASS),0.57,0.00,0.15,0,0,326735,cdr_release_1_7.rst
-top-signoff-37,cdr_top,release 1.7's top signed off with --record (PASS),1.08,0.00,0.08,0,0,503665,cdr_release_1_7.rst
+chan-signoff-21,cdr_chan,partition after the flag mend with --record (PASS; its scan shift simulation then failed),0.57,0.00,0.15,0,0,326735,cdr_release_1_7.rst
+top-signoff-37,cdr_top,top after the flag mend with --record (PASS; the partition's scan port gates on an inverted scan_en),1.08,0.00,0.08,0,0,503665,cdr_release_1_7.rst
 flat-timing-32,both,flat timing of chan-signoff-21 and top-signoff-37 with its planted-delay check (PASS),,,,,,,flat_timing_3.rst
