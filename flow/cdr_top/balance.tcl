@@ -82,10 +82,14 @@ proc clock_mean {clock heads} {
     mean $times
 }
 
+# A pad never takes a group more than the tolerance past the aim. A nearer
+# pad that overshot left u_chan3's registers 0.13 ns late on the routed top and
+# broke the skew within wclk.
 proc pad_cell_for {gap} {
     set pad_cell ""
     set best $gap
     dict for {cell delay} $::clock_pad_cells {
+        if {$delay > $gap + $::clock_pad_tolerance} continue
         if {abs($gap - $delay) < $best} {
             set pad_cell $cell
             set best [expr {abs($gap - $delay)}]

@@ -65,12 +65,24 @@ foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $signal_layer_max] getRoutingLevel]} continue
     lappend edge_layers $layer
 }
+# The clock pins keep the row free for 30 um on either side, since the clock
+# nets reach them on Metal5, and a detour there added 0.3 ns to one
+# partition's wclk.
+set clock_clearance [expr {30 * $dbu}]
 foreach chan [$block getInsts] {
     if {[[$chan getMaster] getName] ne "cdr_chan"} continue
     set box [$chan getBBox]
     set row_top [expr {(int([$box yMax] / $gcell_pitch) + 1) * int($gcell_pitch)}]
+    set clock_x {}
+    foreach name {wclk lclk hclk} {
+        set pin [[$chan findITerm $name] getBBox]
+        lappend clock_x [$pin xMin] [$pin xMax]
+    }
+    set gap_west [expr {[tcl::mathfunc::min {*}$clock_x] - $clock_clearance}]
+    set gap_east [expr {[tcl::mathfunc::max {*}$clock_x] + $clock_clearance}]
     foreach layer $edge_layers {
-        odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] $row_top
+        odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] $gap_west $row_top
+        odb::dbObstruction_create $block $layer $gap_east [$box yMax] [$box xMax] $row_top
     }
 }
 
