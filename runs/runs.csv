@@ -306,3 +306,9 @@ top-signoff-36,cdr_top,top on the partition of chan-signoff-20 (stopped after LV
 chan-signoff-21,cdr_chan,partition after the flag mend with --record (PASS; its scan shift simulation then failed),0.57,0.00,0.15,0,0,326735,cdr_release_1_7.rst
 top-signoff-37,cdr_top,top after the flag mend with --record (PASS; the partition's scan port gates on an inverted scan_en),1.08,0.00,0.08,0,0,503665,cdr_release_1_7.rst
 flat-timing-32,both,flat timing of chan-signoff-21 and top-signoff-37 with its planted-delay check (PASS),,,,,,,flat_timing_3.rst
+release-10,both,"make signoff of 6f3ecc5, stopped after the partition's floorplan check and scan shift simulation failed",,,,,,,cdr_release_1_7.rst
+chan-signoff-22,cdr_chan,partition with the scan enable polarity restored (PASS with --record),0.94,0.00,0.15,0,0,326757,cdr_release_1_7.rst
+top-signoff-38,cdr_top,top with the edge row kept clear (PASS with --record; its flat timing then failed),1.06,0.00,0.05,0,0,502177,cdr_release_1_7.rst
+release-11,both,"make signoff of fc7ba94, stopped after build-chan once flat-timing-33 failed",,,,,,,cdr_release_1_7.rst
+flat-timing-33,both,flat timing of chan-signoff-22 and top-signoff-38 (FAIL: 0.652 ns within wclk at the slow corner),,,,,,,cdr_release_1_7.rst
+top-signoff-39,cdr_top,release 1.7's top with balance pads that never overshoot (PASS with --record),0.96,0.00,0.12,0,0,501410,cdr_release_1_7.rst

@@ -15,19 +15,19 @@ cdr_chan,timed_endpoints,15008
 cdr_chan,wire_length_um,961426
 cdr_top,bench_compared_bits_per_cycle,16
 cdr_top,bench_cycles,4485
-cdr_top,cell_area_um2,502177
+cdr_top,cell_area_um2,501411
 cdr_top,core_area_um2,7.37422e+06
 cdr_top,die_area_um2,7.51682e+06
 cdr_top,excepted_endpoints,10
 cdr_top,exceptions,10
-cdr_top,hold_slack_ns,0.048668
+cdr_top,hold_slack_ns,0.124069
 cdr_top,multicycles,10
 cdr_top,period_ns,5.71427
-cdr_top,power_mw,94.4407
-cdr_top,setup_slack_ns,1.0649
+cdr_top,power_mw,94.4048
+cdr_top,setup_slack_ns,0.96417
 cdr_top,synth_cells,11416
 cdr_top,timed_endpoints,30769
-cdr_top,wire_length_um,2.80242e+06
+cdr_top,wire_length_um,2.80934e+06
 cdr_top_eco,bench_compared_bits_per_cycle,16
 cdr_top_eco,bench_cycles,4485
 cdr_top_eco,cell_area_um2,499606
