@@ -7,76 +7,92 @@ enter on its south edge, the pattern feed and the flags leave on its north edge,
 the AHB-Lite slave faces east, and ``wclk``, ``div_rst_n``, ``wrst_n`` and the
 test ports enter on the west edge. Four copies of the channel partition
 ``cdr_chan``, a 1,110 um square, stand in a row along the south edge, and a north
-strip of 480 um holds the top's logic and the two fail log SRAMs. The ports and
-registers are specified in the Hamamelis-CDR interface, and the floorplan and
-clocking in the Hamamelis-CDR specification.
+strip of 480 um holds the top's logic and the two fail log SRAMs, which stand
+over ``u_chan0`` and ``u_chan2``. The ports and registers are specified in the
+Hamamelis-CDR interface, and the floorplan and clocking in the Hamamelis-CDR
+specification.
 
-These notes describe release 1.6, a metal-only change of release 1.5's top
-(Release 1.6 change, below). Its views are those of the changed top, and the
-partition and its views are release 1.5's. Release 1.5 was a respin of both
-levels. The channel select bits of ``LOG_CTRL``, which release 1.4 added as a
-functional ECO on release 1.3's routed top, became part of the RTL, and both
-levels carry spare cells for a later metal-only change (Release 1.5 changes,
-below). Both levels were
-laid out again on release 1.3's floorplan. No pin and no outline moved from
-release 1.4: ``make compare-abstracts`` holds the outline and every pin
-rectangle of both hand-off LEFs to release 1.4's. The partition's layout and
-views were recorded in run chan-signoff-16, the top's in top-signoff-32, and
-the flat timing of both levels together is flat-timing-23, on their netlists
-and parasitics. Every figure below names the run that produced it, as listed
-in the run table.
+These notes describe release 1.7. It mends six faults that release 1.6 showed
+at its ports and registers and the stale flags after a one-cycle ``lrst_n``, and
+the hclk channel select now enters each record queue through a flop of that
+queue's lclk (Release 1.7 changes, below). Both levels were laid out again from
+the changed RTL on release 1.5's floorplan and outlines, and no spare cell is
+used. No pin and no outline moved from release 1.4. The partition's pins are
+placed from a table of release 1.4's pins, as the top's west and east pins are,
+and ``make compare-abstracts`` holds the outline and every pin rectangle of both
+hand-off LEFs to release 1.4's. Release 1.6 is still built from its own commit
+(0914d03).
 
-Release 1.3 moved the fail log macros to over ``u_chan0`` and ``u_chan2`` and
-the AHB fence west of ``u_chan3``'s feed corridor, and its record queues write
-their entries through clock gates. The outline, the strip and the supply pins
-are those of release 1.2.
+The partition's layout and views come from run chan-signoff-22 and the top's
+from top-signoff-39, whose inputs are those of commit b5997bc, and the flat
+timing of both levels together is flat-timing-34, on their netlists and
+parasitics. The hand-off views and reports were written from the same runs.
+Every figure below names the run that produced it, as listed in the run table.
 
-Release 1.6 change
-------------------
+Release 1.7 changes
+-------------------
 
-A ``LOG_CTRL`` write with bits 7:4 all zero now leaves the channel select as
-it is, so software written for release 1.3, which writes 0x01 or 0x03, logs
-every channel after ``hresetn`` again. A write with any select bit set loads
-all four bits as in release 1.5, at the same edge. A write cannot deselect
-every channel any more. Software that wants no records clears bit 0, and such
-records are then counted in ``LOG_LOST`` (Channel select in the interface
-note).
-
-The change was made on release 1.5's routed top with three of its spare
-gates, in metal and vias alone. No cell was added, removed, moved or resized,
-no pin or outline moved (``make compare-abstracts``), the clock tree and the
-scan chains are release 1.5's, and the partition is untouched.
+Release 1.7 changes the RTL of both levels as the table below gives, and each
+change can be seen at the ports or registers. The port list, the budgets, the
+register map and the reset values are those of release 1.6. The rules stand in
+the Hamamelis-CDR interface, in the sections named below.
 
 .. list-table::
    :header-rows: 1
 
-   * - What changed
-     - Where
-   * - Masks
-     - Metal1, Via1, Metal2, Via2 and Metal3. Via3, Metal4, Via4, Metal5,
-       TopVia1, TopMetal1, TopVia2, TopMetal2 and the base layers are release
-       1.5's, shape for shape
-   * - Spares used
-     - ``spare_ahb0_nor4_0``, ``spare_ahb0_nor2_1`` and ``spare_ahb0_or2_0``
-       in the AHB fence
-   * - Nets with new wires
-     - 12: three new (``eco_select_zero``, ``eco_select_load``,
-       ``eco_select_load_n``), five routed again (the two load nets of the
-       select registers and three tie nets of ``ahb0``) and the four
-       ``hwdata[7:4]`` nets, which keep their wires and gain a branch
+   * - Change
+     - What the chip and its software see
+     - Interface section
+   * - ``feed_ready`` and ``hreadyout`` are also gated by the port register of
+       ``lrst_n`` and of ``hresetn``
+     - After a domain reset of any length the port stays low until the logic
+       behind it has left reset, so a slice or access presented in the cycles
+       after a one-cycle reset waits and is then served (Reset sequence, below)
+     - Resets
+   * - Each feed slice also clears its flag registers at the edge after its
+       reset copy, when the partition clears its flag pins
+     - After a one-cycle ``lrst_n`` the flags no longer show their state from
+       before the reset again for one cycle. They can show it at edges 1 and 2,
+       are low from edge 3, and rise again only when a channel sets them
+       (Reset sequence, below)
+     - Resets
+   * - Each record queue registers the ``LOG_CTRL`` channel select on its own
+       lclk (``select_q``)
+     - A new select governs records from one lclk cycle later than in release
+       1.6: from cycle 1 after a write without wait states and from cycle -1
+       after one with wait states, where cycle 0 begins at the hclk edge that
+       ends the write's data phase. After ``hresetn``, every channel is logged
+       from one lclk cycle after the bits are set
+     - Channel select
+   * - ``ALIGN_TIMEOUT`` is compared "at or above"
+     - A value written below the search cycles already spent times the channel
+       out as soon as it acts
+     - Alignment search
+   * - The ``STATUS`` bits of one change of state change in the same lclk cycle
+     - A read never sees a state between two others. Around a time-out a read
+       sees 0x003 and then 0x061
+     - Channel registers
+   * - ``ENABLE`` written from 1 to 0 counts the half-word in flight in full
+     - The counters, fail record, capture entry, ``STATUS`` and flags of the
+       last half-word compared before the stop agree, whichever cycle the stop
+       falls in
+     - Register writes during traffic
+   * - The pattern buffer's prefetch no longer stops at ``PATTERN_WORDS``
+     - ``PATTERN_WORDS`` raised near the end of a pattern, with the words fed,
+       no longer starves the compare
+     - Register writes during traffic, and Pattern buffer in the Alignment and
+       compare feed note
 
-514 spares remain unused: 57 in the AHB fence (``ahb0`` has one ``nor4_1``,
-one ``nor2_1`` and two ``or2_1`` left, ``ahb1`` is whole), 112 in the feed and
-queue fences and 345 along the strip. The spare flops, buffers and delay cells
-are all unused. The change needed no flop, so no spare has been clocked or put
-in a scan chain yet, and that part of the method below is still untried.
+The select register changes no port and no budget. Its crossing from hclk now
+ends at a flop on the balanced lclk tree of each queue, and the flat timing holds
+it to the skew limit like any other crossing (Checks not run and open items).
 
-Release 1.5 changes
--------------------
+Fail log channel select
+-----------------------
 
-``LOG_CTRL`` (0x08) bits 7:4 select the channels whose fail records are
-logged, as in release 1.4. The interface note gives their timing and what each
-reset does to them (Channel select).
+``LOG_CTRL`` (0x08) bits 7:4 select the channels whose fail records are logged.
+The interface gives their timing and what each reset does to them (Channel
+select).
 
 .. list-table::
    :header-rows: 1
@@ -99,19 +115,24 @@ reset does to them (Channel select).
      - Bit 4 + n selects channel n. A record of a deselected channel is dropped
        at its queue's input and counted nowhere
 
-The register therefore resets to 0xF1. On release 1.5 a write of 0x01 or
-0x03, as release 1.3's software wrote, deselects every channel. Release 1.6
-keeps the select on such writes.
+The register resets to 0xF1. A write with any select bit set loads all four
+bits, and a write with bits 7:4 all zero leaves them as they are, so no
+``LOG_CTRL`` write deselects every channel. Software that writes 0x01 or 0x03,
+as software for release 1.3 does, therefore logs every channel after
+``hresetn``. A driver that wrote 0x00 or 0x01 to stop logging, as one for
+release 1.4 or 1.5 may, must clear bit 0 instead, and then sees those records
+counted in ``LOG_LOST``.
 
 Spare cells
-~~~~~~~~~~~
+-----------
 
 Both levels hold groups of spare cells, so that a later change can be made in
-metal and vias alone. A spare takes part in nothing until a change connects
-it: every input is tied to a tie cell of its own group, every output is open,
-and the flops have no clock, join no scan chain and keep their reset pin on a
-``tiehi``, as every function flop does. The specification (Spare cells) gives
-the derivation of the counts, the grid and the reach.
+metal and vias alone. Release 1.7 uses none of them: all 396 spares of each
+partition and all 517 of the top are unused. A spare takes part in nothing until
+a change connects it: every input is tied to a tie cell of its own group, every
+output is open, and the flops have no clock, join no scan chain and keep their
+reset pin on a ``tiehi``, as every function flop does. The specification (Spare
+cells) gives the derivation of the counts, the grid and the reach.
 
 .. list-table::
    :header-rows: 1
@@ -151,11 +172,30 @@ the derivation of the counts, the grid and the reach.
 A spare cell is named ``spare_GROUP_KIND_N`` (for example
 ``spare_core07_nor2_0`` in a partition or ``spare_ahb1_flop_1`` at the top),
 and its group's tie nets ``spare_GROUP_low_N`` and ``spare_GROUP_high``. A
-chip-level script can therefore find every spare as ``spare_*``. The spares
-are placed and fixed, and repair and resizing never touched them. No function
-cell stands farther than 175 um from a group in a partition (160.8 um at the
-farthest), or 350 um at the top (300.8 um), but for the comparator port
-buffers in the feed fences' south band, which get none.
+chip-level script can therefore find every spare as ``spare_*``. Repair and
+resizing never touch the spares, but they are not fixed in place. Between
+placement and the routed layout, 35 of a partition's spares moved by at most
+21.9 um (layout of chan-signoff-22) and 500 of the top's by at most 37.3 um
+(top-signoff-39), nearly all of the top's in the detailed placement that opens
+the global routing stage. The spare check finds no function cell farther
+than 175 um from a group in a partition, or 350 um at the top, but for the
+comparator port buffers in the feed fences' south band, which get none.
+
+.. list-table:: Farthest function cell from a spare group
+   :header-rows: 1
+
+   * - Level
+     - Reach
+     - Placed layout
+     - Routed layout
+   * - ``cdr_chan`` (chan-signoff-22)
+     - 175 um
+     - 161.6 um
+     - 161.6 um
+   * - ``cdr_top`` (top-signoff-39)
+     - 350 um
+     - 302.0 um, a repair buffer in the strip
+     - 302.4 um, a repair buffer in the strip
 
 A metal-only change cuts a spare's inputs from its tie nets and joins them to
 the new logic, and routes the spare's output to its loads. A flop's clock pin
@@ -166,13 +206,13 @@ clock by cutting one hop of the chain, and the scan shift simulation then
 reads the new order. A new hold miss takes the group's delay cell. The
 specification (Metal-only use) gives what the change's sign-off keeps and
 excepts. The spares change none of the block's ports, timing views or
-pins, so a chip that integrates release 1.5 sees them only as extra cells in
+pins, so a chip that integrates release 1.7 sees them only as extra cells in
 the netlists and the GDS.
 
 Outline and pins
 ----------------
 
-The die spans 4,610.64 x 1,630.32 um (top-signoff-32). Partition n (``u_chan0`` to
+The die spans 4,610.64 x 1,630.32 um (top-signoff-39). Partition n (``u_chan0`` to
 ``u_chan3`` from west to east) stands unturned with its origin at
 (40.32 + 1,140 n, 40.32) um. The block has 547 signal pins and the two supply
 pins VDD and VSS. Every signal pin is a rectangle of 0.20 x 0.72 um at the die
@@ -181,12 +221,19 @@ and east edges. The south and north pins stand in four groups, one over each
 partition's own pin segment.
 
 The two tables below are generated by ``scripts/pin_map.py`` from the top's DEF
-of top-signoff-32, and they come out the same as in release 1.4. To write them
+of top-signoff-39, and they come out the same as in release 1.4. To write them
 again from a build, run ``python3 scripts/pin_map.py build/cdr_top/final.def``.
 The script stops with an error on a line of the PINS section that it does not
 understand, on a pin count that differs from the section's header, and on a pin
 that does not lie on exactly one die edge. Spans are those of the pin centres
 along the edge.
+
+The west and east pins are placed from a table of release 1.4's pins. The south
+and north pins stand straight across from the partitions' own pins, which are
+placed from a table written from release 1.4's abstract of the partition
+(``flow/cdr_chan/pins.tcl``, by ``scripts/edge_pins.py --all-edges``) rather
+than by the pin placer, which orders them by the netlist. A chip floorplan made
+for release 1.4 to 1.6 therefore needs no change of pins or outline.
 
 .. Generated by scripts/pin_map.py from build/cdr_top/final.def: 4,610.64 x 1,630.32 um, 547 signal pins, supply pins VDD, VSS.
 
@@ -387,32 +434,32 @@ wire lengths below are sign-off's figures.
    :header-rows: 1
 
    * - Layer
-     - ``cdr_top`` (top-signoff-32)
-     - ``cdr_chan`` (chan-signoff-16)
+     - ``cdr_top`` (top-signoff-39)
+     - ``cdr_chan`` (chan-signoff-22)
    * - Metal1
      - supply rails of the cells, no signal wire
      - supply rails of the cells, no signal wire
    * - Metal2
-     - signals, 312,100 um, and the south and north pins
-     - signals, 233,456 um, and the pins
+     - signals, 318,724 um, and the south and north pins
+     - signals, 248,027 um, and the pins
    * - Metal3
-     - signals, 915,118 um, and the west and east pins
-     - signals, 354,511 um
+     - signals, 922,037 um, and the west and east pins
+     - signals, 316,395 um
    * - Metal4
-     - signals, 431,762 um, and the south and north pins
-     - signals, 240,617 um, and the pins
+     - signals, 415,018 um, and the south and north pins
+     - signals, 261,444 um, and the pins
    * - Metal5
-     - signals, 1,156,956 um, and supply straps over the fail log SRAMs
-     - signals, 135,219 um, and supply straps over the SRAMs
+     - signals, 1,148,094 um, and supply straps over the fail log SRAMs
+     - signals, 135,560 um, and supply straps over the SRAMs
    * - TopMetal1
-     - signals, 4,850 um, and the VDD and VSS straps (supply pins)
+     - signals, 5,467 um, and the VDD and VSS straps (supply pins)
      - VDD and VSS straps only (supply pins)
    * - TopMetal2
      - none, left to the chip
      - none
 
 Sign-off's routing check found no net above TopMetal1 at the top
-(top-signoff-32) and none above Metal5 in the partition (chan-signoff-16), and
+(top-signoff-39) and none above Metal5 in the partition (chan-signoff-22), and
 the hand-off check finds no shape on TopMetal2 or TopVia2 in either GDS (see
 Hand-off views).
 
@@ -426,9 +473,10 @@ level above takes that for a foreign shape beside its own wire on the pin. The
 obstructions are cut out of the pin shapes and no further. The block's own
 wire beside a pin is real metal and stays obstructed: with the obstructions
 cut back by the layer's spacing around each pin, the top's router put its metal
-within 0.21 um of that wire at 30 pins, which sign-off's DRC found (M2.b, M4.b).
-A router of the level above therefore lands on a pin within the pin's own
-shape and keeps its spacing from the obstructions beside it.
+within 0.21 um of that wire at 30 pins, which sign-off's DRC found (M2.b and
+M4.b, run top-signoff-20). A router of the level above therefore lands on a pin
+within the pin's own shape and keeps its spacing from the obstructions beside
+it.
 
 - Every signal pin lies at the block's edge and is reached on its own layer
   from outside the outline.
@@ -447,8 +495,8 @@ Supply pins and IR drop
 -----------------------
 
 The supply pins are the top's TopMetal1 straps, vertical and 2.2 um wide, at a
-pitch of 60 um for each net. We read them from the top's DEF of top-signoff-32
-and its LEF of handoff-2.
+pitch of 60 um for each net. We read them from the top's hand-off LEF written
+from top-signoff-39, whose supply pin shapes are those of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -494,25 +542,25 @@ throughput workload at the typical corner (1.2 V, 25 C).
      - Run
    * - Partition
      - 1.5%
-     - 0.059% (0.71 mV)
-     - 0.060% (0.72 mV)
-     - chan-signoff-16
+     - 0.061% (0.73 mV)
+     - 0.061% (0.74 mV)
+     - chan-signoff-22
    * - Top
      - 1.5%
-     - 0.189% (2.26 mV)
-     - 0.199% (2.39 mV)
-     - top-signoff-32
+     - 0.196% (2.36 mV)
+     - 0.207% (2.48 mV)
+     - top-signoff-39
    * - Block, the two added
      - 3%
-     - 0.248%
-     - 0.259%
+     - 0.257%
+     - 0.268%
      -
 
 These drops are measured from the block's own TopMetal1 pins. The chip's drop,
 from its supplies to those pins, is not part of them and adds to them. The power
-that sign-off gives for the same workload and corner is 91.25 mW for the block
-(top-signoff-32), which counts each partition at the 19.27 mW of its own run
-(chan-signoff-16).
+that sign-off gives for the same workload and corner is 94.40 mW for the block
+(top-signoff-39), which counts each partition at the 20.05 mW of its own run
+(chan-signoff-22).
 
 Clock pins and insertion delay
 ------------------------------
@@ -528,7 +576,7 @@ must be clocked by ``lclk_out``, and the AHB bridge by ``hclk_out``.
    * - Pin
      - Dir
      - Edge, layer
-     - Position (um, top-signoff-32)
+     - Position (um, top-signoff-39)
      - Clock
    * - ``wclk``
      - in
@@ -558,9 +606,9 @@ and fast corner, in mode ``func`` and with the 5% derates. It reports the arriva
 of each clock from the ``wclk`` pin at the partitions' clock pins (the root
 buffer behind each pin) and at every register and SRAM of both levels, the fail
 log SRAMs included. lclk and hclk include the path to their leaf gates. The table
-gives the late arrival, with the late derate, as flat-timing-23 reports it.
+gives the late arrival, with the late derate, as flat-timing-34 reports it.
 
-.. list-table:: Late arrival from the ``wclk`` pin in ns (flat-timing-23)
+.. list-table:: Late arrival from the ``wclk`` pin in ns (flat-timing-34)
    :header-rows: 1
 
    * - Clock
@@ -571,61 +619,61 @@ gives the late arrival, with the late derate, as flat-timing-23 reports it.
      - All sinks, count, range and mean
    * - wclk
      - slow
-     - 3.097, 3.134, 3.131, 3.145
-     - 532, 3.873 to 3.961
-     - 46, 3.965 to 4.122
-     - 578, 3.873 to 4.122, mean 3.924
+     - 3.027, 3.034, 3.045, 3.027
+     - 532, 3.946 to 3.994
+     - 46, 3.892 to 4.019
+     - 578, 3.892 to 4.019, mean 3.969
    * - lclk
      - slow
-     - 3.037, 3.053, 3.073, 3.104
-     - 8,280, 3.957 to 4.133
-     - 4,517, 3.902 to 4.197
-     - 12,797, 3.902 to 4.197, mean 4.060
+     - 2.986, 2.967, 2.996, 2.995
+     - 8,276, 3.827 to 4.027
+     - 4,525, 3.742 to 4.123
+     - 12,801, 3.742 to 4.123, mean 3.964
    * - hclk
      - slow
-     - 3.044, 3.048, 3.060, 3.047
-     - 700, 4.091 to 4.119
-     - 162, 3.973 to 4.161
-     - 862, 3.973 to 4.161, mean 4.107
+     - 2.937, 2.953, 2.949, 2.959
+     - 700, 3.963 to 3.993
+     - 162, 3.876 to 4.022
+     - 862, 3.876 to 4.022, mean 3.965
    * - wclk
      - typical
-     - 2.001, 2.021, 2.019, 2.026
-     - 532, 2.491 to 2.549
-     - 46, 2.548 to 2.638
-     - 578, 2.491 to 2.638, mean 2.524
+     - 1.957, 1.962, 1.964, 1.955
+     - 532, 2.531 to 2.564
+     - 46, 2.503 to 2.578
+     - 578, 2.503 to 2.578, mean 2.548
    * - lclk
      - typical
-     - 1.964, 1.972, 1.983, 2.000
-     - 8,280, 2.552 to 2.649
-     - 4,517, 2.512 to 2.702
-     - 12,797, 2.512 to 2.702, mean 2.608
+     - 1.934, 1.924, 1.935, 1.936
+     - 8,276, 2.469 to 2.584
+     - 4,525, 2.415 to 2.651
+     - 12,801, 2.415 to 2.651, mean 2.553
    * - hclk
      - typical
-     - 1.966, 1.969, 1.975, 1.968
-     - 700, 2.624 to 2.645
-     - 162, 2.555 to 2.669
-     - 862, 2.555 to 2.669, mean 2.637
+     - 1.903, 1.913, 1.907, 1.912
+     - 700, 2.547 to 2.562
+     - 162, 2.496 to 2.578
+     - 862, 2.496 to 2.578, mean 2.547
    * - wclk
      - fast
-     - 1.395, 1.406, 1.404, 1.409
-     - 532, 1.726 to 1.766
-     - 46, 1.769 to 1.838
-     - 578, 1.726 to 1.838, mean 1.747
+     - 1.368, 1.371, 1.367, 1.364
+     - 532, 1.751 to 1.787
+     - 46, 1.737 to 1.788
+     - 578, 1.737 to 1.788, mean 1.765
    * - lclk
      - fast
-     - 1.371, 1.376, 1.381, 1.389
-     - 8,280, 1.765 to 1.830
-     - 4,517, 1.735 to 1.864
-     - 12,797, 1.735 to 1.864, mean 1.803
+     - 1.351, 1.348, 1.348, 1.350
+     - 8,276, 1.718 to 1.789
+     - 4,525, 1.669 to 1.836
+     - 12,801, 1.669 to 1.836, mean 1.768
    * - hclk
      - fast
-     - 1.371, 1.373, 1.375, 1.371
-     - 700, 1.821 to 1.837
-     - 162, 1.776 to 1.850
-     - 862, 1.776 to 1.850, mean 1.831
+     - 1.333, 1.339, 1.332, 1.334
+     - 700, 1.768 to 1.780
+     - 162, 1.739 to 1.787
+     - 862, 1.739 to 1.787, mean 1.769
 
-The latest sink at the slow corner arrives at 4.197 ns with the late derate
-(``u_queue0.g_entry[6].entry_q[60]``, a record queue entry behind its gate, on
+The latest sink at the slow corner arrives at 4.123 ns with the late derate
+(``u_queue2.g_entry[1].entry_q[26]``, a record queue register of the top, on
 lclk), against the specification's 5.1 ns from the ``wclk`` pin to any sink.
 The 179 spare flops of both levels have no clock until a change connects one.
 The flat timing's insertion delay check counts them apart, and they are in
@@ -645,52 +693,52 @@ figures count from the ``wclk`` pin and the partition's from its own clock pins.
      - Fast
      - Run
    * - wclk
-     - 3.867
-     - 2.484
-     - 1.721
-     - top-signoff-32
+     - 3.767
+     - 2.422
+     - 1.680
+     - top-signoff-39
    * - lclk
-     - 3.887
-     - 2.499
-     - 1.726
-     - top-signoff-32
+     - 3.746
+     - 2.414
+     - 1.670
+     - top-signoff-39
    * - hclk
-     - 3.931
-     - 2.527
-     - 1.755
-     - top-signoff-32
+     - 3.713
+     - 2.392
+     - 1.665
+     - top-signoff-39
    * - scan_clk (``shift`` and ``capture``)
-     - 3.888
-     - 2.500
-     - 1.727
-     - top-signoff-32
+     - 3.745
+     - 2.413
+     - 1.670
+     - top-signoff-39
    * - partition wclk
-     - 0.844
-     - 0.535
-     - 0.360
-     - chan-signoff-16
+     - 0.998
+     - 0.627
+     - 0.419
+     - chan-signoff-22
    * - partition lclk
-     - 0.954
-     - 0.604
-     - 0.410
-     - chan-signoff-16
+     - 0.969
+     - 0.616
+     - 0.418
+     - chan-signoff-22
    * - partition hclk
-     - 1.021
-     - 0.646
-     - 0.444
-     - chan-signoff-16
+     - 1.005
+     - 0.632
+     - 0.429
+     - chan-signoff-22
    * - partition scan_clk (``shift`` and ``capture``)
-     - 0.953
-     - 0.603
-     - 0.409
-     - chan-signoff-16
+     - 0.974
+     - 0.618
+     - 0.419
+     - chan-signoff-22
 
-Sign-off's clock latency figure for the top, 3.931 ns, is the largest of these
+Sign-off's clock latency figure for the top, 3.767 ns, is the largest of these
 means. Over every mode and corner, the register on a port path farthest from its
-clock's mean lies 0.111 ns from it at the top (top-signoff-32, the wclk register
-``u_resets.g_feed_block[0].block`` in ``shift``) and 0.120 ns from it in the
-partition (chan-signoff-16, the comparator pin register
-``u_recovery.u_front.pin_data[3]`` in ``shift``), both at the slow corner.
+clock's mean lies 0.112 ns from it at the top (top-signoff-39, the port register
+of ``lrst_n``, ``u_resets.lrst_q``, in ``shift`` and ``capture``) and 0.034 ns
+from it in the partition (chan-signoff-22, the port register ``hrst_pin`` in
+``shift`` and ``capture``), both at the slow corner.
 
 The specification matches ``lclk_out`` and ``hclk_out`` at their pins to the mean
 arrival of their clock at the registers and SRAMs of both levels, within 0.1 ns
@@ -701,7 +749,7 @@ groups plus a lead (0.075 ns for ``lclk_out`` and 0.025 ns for ``hclk_out``),
 by which extraction reads it earlier than the global routes do. The flat timing
 measures the offset at every corner and fails on one over 0.1 ns.
 
-.. list-table:: Forwarded clocks at their pins against their clock's mean, in ns (flat-timing-23)
+.. list-table:: Forwarded clocks at their pins against their clock's mean, in ns (flat-timing-34)
    :header-rows: 1
 
    * - Port
@@ -711,34 +759,34 @@ measures the offset at every corner and fails on one over 0.1 ns.
      - Offset
    * - ``lclk_out``
      - slow
-     - 3.944
-     - 3.867
-     - +0.077
+     - 3.736
+     - 3.775
+     - -0.040
    * - ``lclk_out``
      - typical
-     - 2.518
-     - 2.484
-     - +0.033
+     - 2.393
+     - 2.432
+     - -0.039
    * - ``lclk_out``
      - fast
-     - 1.733
-     - 1.718
-     - +0.015
+     - 1.653
+     - 1.684
+     - -0.031
    * - ``hclk_out``
      - slow
-     - 3.921
-     - 3.911
-     - +0.009
+     - 3.824
+     - 3.776
+     - +0.048
    * - ``hclk_out``
      - typical
-     - 2.511
-     - 2.511
-     - -0.000
+     - 2.451
+     - 2.426
+     - +0.025
    * - ``hclk_out``
      - fast
-     - 1.736
-     - 1.744
-     - -0.008
+     - 1.697
+     - 1.684
+     - +0.013
 
 The north and east budgets count from the forwarded clocks at their pins, as
 sign-off timed them, so these offsets are already inside the signed-off timing.
@@ -889,11 +937,16 @@ sets the forcing registers to any value and the forwarded clocks rise at every
 scan clock edge, so these paths keep one scan clock period.
 
 Sign-off met every budget in ``func``, ``shift`` and ``capture`` at the three
-corners (top-signoff-32). In ``func`` at the slow corner the least setup slack
-of the top is 1.188 ns, from ``cmp_valid[0]`` into ``u_chan0``, and the least at
-an output 2.995 ns, at ``feed_ready[1]``. Sign-off times the partitions by their
-Liberty views. The flat timing, which times their netlists in place, reads
-1.261 ns over both levels and 2.996 ns at the outputs (flat-timing-23).
+corners (top-signoff-39). In ``func`` at the slow corner the least setup slack
+of the top, 0.964 ns, lies at an input, from ``wrst_n`` into its port register
+``u_resets.wrst_q``. The least into a partition is 1.385 ns, from
+``cmp_data[100]`` into ``u_chan3``, and the least at an output 2.433 ns, at
+``feed_ready[3]`` from the port register of ``lrst_n`` (``u_resets.lrst_q``).
+Inside the top the least is 1.069 ns, from a lockup latch of chain 16 to the
+scan input of ``u_resets.g_chan[1].hrst_copy``. Sign-off times the partitions
+by their Liberty views. The flat timing, which times their netlists in place,
+reads 0.952 ns over both levels, on the same ``wrst_n`` path, and 2.433 ns at
+the outputs (flat-timing-34).
 
 Reset sequence
 --------------
@@ -915,17 +968,28 @@ the divider alone. At power-up:
    rise. Do not count cycles, because the block holds both low until the reset
    behind them has passed through its registers.
 
-A domain reset may be asserted alone at any time, and takes effect when it is low
-at a rising edge of its own clock. It never stops or shifts a clock. ``div_rst_n``
-may also be asserted at any time. The wclk edge that samples it low is edge 0. The
-divided clocks can still rise at edge 1 and never later until the release, and
-they stay low for at least three wclk cycles after a shorter pulse begins. The
-chip's logic on ``lclk_out`` and ``hclk_out`` stops with them. ``feed_ready`` and
-``hreadyout`` fall at edge 1 and stay low until the reset of their own domain has
-ended. A transfer taken at a divided edge at edge 1 is lost in the domain reset
-that follows, so the pattern source must count its traffic as ended when it
-asserts ``div_rst_n``. What each reset clears is given in the Hamamelis-CDR
-interface, section Resets.
+A domain reset may be asserted alone at any time, with no minimum length, and
+takes effect when it is low at a rising edge of its own clock. It never stops or
+shifts a clock. Let edges 0 to k - 1 be the edges of ``lclk_out`` or ``hclk_out``
+that sample ``lrst_n`` or ``hresetn`` low. A transfer taken at edge 0 is lost
+with the reset. ``feed_ready`` or ``hreadyout`` is low at edges 1 to k + 2, while
+the logic behind the port enters and leaves reset, and rises again from edge
+k + 3. A slice or access presented from edge 1 on waits and is then served
+normally, so after a one-cycle pulse the first transfer is taken at edge 4, and
+the first slice accepted after ``lrst_n`` is expected word 0 of every enabled
+channel. The flags can still show their state from before ``lrst_n`` at edges 1
+and 2. They are low from edge 3, and rise again only when a channel sets them
+after the reset.
+
+``div_rst_n`` may also be asserted at any time. The wclk edge that samples it low
+is edge 0. The divided clocks can still rise at edge 1 and never later until the
+release, and they stay low for at least three wclk cycles after a shorter pulse
+begins. The chip's logic on ``lclk_out`` and ``hclk_out`` stops with them.
+``feed_ready`` and ``hreadyout`` fall at edge 1 and stay low until the reset of
+their own domain has ended. A transfer taken at a divided edge at edge 1 is lost
+in the domain reset that follows, so the pattern source must count its traffic
+as ended when it asserts ``div_rst_n``. What each reset clears is given in the
+Hamamelis-CDR interface, section Resets.
 
 Scan and test
 -------------
@@ -951,50 +1015,79 @@ shifts in as many cycles as it has flops.
      - chain 0 of ``u_chan0`` to ``u_chan3``
      - 593
      - 0
-     - chan-signoff-16
+     - chan-signoff-22
    * - 1, 5, 9, 13
      - chain 1 of ``u_chan0`` to ``u_chan3``
      - 593
      - 0
-     - chan-signoff-16
+     - chan-signoff-22
    * - 2, 6, 10, 14
      - chain 2 of ``u_chan0`` to ``u_chan3``
-     - 593
+     - 592
      - 0
-     - chan-signoff-16
+     - chan-signoff-22
    * - 3, 7, 11, 15
      - chain 3 of ``u_chan0`` to ``u_chan3``
      - 592
      - 2
-     - chan-signoff-16
+     - chan-signoff-22
    * - 16
      - the top
-     - 1,177
+     - 1,179
      - 5
-     - top-signoff-32
+     - top-signoff-39
    * - 17
      - the top
-     - 1,177
+     - 1,179
      - 1
-     - top-signoff-32
+     - top-signoff-39
    * - 18
      - the top
-     - 1,177
+     - 1,179
      - 7
-     - top-signoff-32
+     - top-signoff-39
    * - 19
      - the top
-     - 1,177
+     - 1,179
      - 2
-     - top-signoff-32
+     - top-signoff-39
 
-The block holds 14,192 scan flops in all, and the longest chains, 16 to 19,
-take 1,177 shift cycles. The spare flops join no chain. Every scan port passes
+The block holds 14,196 scan flops in all, and the longest chains, 16 to 19,
+take 1,179 shift cycles. The spare flops join no chain. Every scan port passes
 an AND gate with ``scan_en`` at both levels, after each ``scan_in`` and before
 each ``scan_out``. ``scan_out`` therefore reads 0 while ``scan_en`` is low, and
 the last flop of a chain appears at ``scan_out`` as soon as ``scan_en`` rises,
 before the first shift edge of an unload. In ``shift``, ``lclk_out`` and
 ``hclk_out`` carry the scan clock, so the chip's logic on them sees it too.
+
+After each repair in the clock tree, global routing and (at the top) ECO
+stages, the flow traces every scan enable pin back to ``scan_en`` and restores
+its polarity where the repair has left it behind an inverter. On an earlier
+layout of release 1.7 (chan-signoff-21) the partition's repair had moved its
+eight scan port gates onto an inverted ``scan_en``, and the scan shift
+simulation failed every chain. No timing mode shows such a fault, because each
+holds ``scan_en`` by case analysis. On the netlists of chan-signoff-22 and
+top-signoff-39 the scan shift simulation (load, one capture, unload) passes at
+both levels, and ``scan_out`` reads 0 on every chain while ``scan_en`` is low.
+
+.. list-table:: Scan shift simulation
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Longest (flops)
+     - Flops changed by the capture
+     - Mismatches
+   * - ``cdr_chan`` (chan-signoff-22)
+     - 4
+     - 593
+     - 863
+     - 0
+   * - ``cdr_top`` with its partitions (top-signoff-39)
+     - 20
+     - 1,179
+     - 3,752
+     - 0
 
 A capture cycle holds ``test_mode`` high and ``scan_en`` low for one scan clock
 pulse between a load and an unload. The mode ``capture`` times it with the
@@ -1007,12 +1100,12 @@ Hand-off views
 
 ``make handoff`` writes the views below to ``build/handoff/cdr_top/`` once
 ``make signoff`` has run. They are taken from the top's routed database of
-release 1.5 and from the parasitics that its sign-off run extracted, so they
-show the layout that was signed off (top-signoff-32). The partition's own set,
+release 1.7 and from the parasitics that its sign-off run extracted, so they
+show the layout that was signed off (top-signoff-39). The partition's own set,
 the views that the top was built on, is written to ``build/handoff/cdr_chan/``
-from the partition's database and the parasitics of chan-signoff-16. Release
-1.5 has no functional ECO, so the views of both levels come from the databases
-that release 1.5 laid out.
+from the partition's database and the parasitics of chan-signoff-22. Release
+1.7 has no functional ECO, so the views of both levels come from the databases
+that release 1.7 laid out.
 
 .. list-table::
    :header-rows: 1
@@ -1101,53 +1194,67 @@ extraction at every corner while its hand-off SPEF is the sign-off
 extraction. The check's report lists where the two differ. It also holds both
 LEF views to the rule given under Pin access.
 
-On the views of handoff-2 (the partition of chan-signoff-16 and the top of
-top-signoff-32), ``make handoff-check`` passed 22 of 22 checks of the top and 20
-of 20 of the partition, among them the SDC of each mode read back at one corner
-(``func`` at slow, ``shift`` at typical, ``capture`` at fast) and the rule that
-no obstruction covers a pin. The top's slow Liberty agreed with the routed top
+On the views written from chan-signoff-22 and top-signoff-39,
+``make handoff-check`` passed 22 of 22 checks of the top and 20 of 20 of the
+partition, among them the SDC of each mode read back at one corner (``func`` at
+slow, ``shift`` at typical, ``capture`` at fast) and the rule that no
+obstruction covers a pin. The top's slow Liberty agreed with the routed top
 within 50 ps on all 1,006 setup, hold and output figures of its 503 timed
-ports, the largest difference being +41.8 ps at the hold of ``feed_valid[0]``.
-The 18 figures that differ at the partition are those of its scan ports, which
-the Liberty times and the functional timing of the layout does not, because
-``scan_en`` is held low there. ``make handoff-check-bad`` runs the same checks
-on spoiled copies of the views, one kind of view at a time, and each of the 8
-spoiled copies of the partition and 9 of the top failed its own check. One of
-them is each level's LEF with an added obstruction over the pin
-``cmp_data[0]`` on Metal4.
+ports, the largest difference being +29.3 ps at the hold of ``haddr[0]``. At
+the partition 18 of 528 figures differ by more, all of them at its scan ports:
+the setup and hold of ``scan_en`` and ``scan_in[3:0]`` and the maximum and
+minimum output delay of ``scan_out[3:0]``, which only the Liberty has. The
+Liberty times the scan paths through the AND gates, which the functional timing
+of the layout, with ``scan_en`` held low, does not. ``make handoff-check-bad``
+runs the same checks on spoiled copies of the views, one kind of view at a
+time, and each of the 8 spoiled copies of the partition and 9 of the top failed
+its own check. One of them is each level's LEF with an added obstruction over
+the pin ``cmp_data[0]`` on Metal4.
 
-``make compare-abstracts`` holds each hand-off LEF to release 1.4's. In
-handoff-2 both LEFs had release 1.4's outline and every pin rectangle of it:
-270 pins and 305 rectangles in the partition, 549 pins and 1,151 rectangles at
-the top, supply pins included. A copy of the partition's LEF with one pin
-(``cmp_data[0]``) moved failed the comparison.
+``make compare-abstracts`` holds each hand-off LEF to release 1.4's. On the
+views of chan-signoff-22 and top-signoff-39 both LEFs had release 1.4's outline
+and every pin rectangle of it: 270 pins and 305 rectangles in the partition,
+549 pins and 1,151 rectangles at the top, supply pins included. A copy of the
+partition's LEF with one pin (``cmp_data[0]``) moved failed the comparison.
 
-The reports delivered with the views are committed in ``runs/reports/``, as
-the release run release-8 wrote them, and name commit d0bd669.
+The reports in ``runs/reports/`` are those of release 1.6, written by its
+release run release-9 from commit 0914d03. Release 1.7's reports stand in
+``build/handoff/reports/``, written by ``make handoff-reports`` from
+flat-timing-34 and from the sign-off runs chan-signoff-22 and top-signoff-39,
+and are not committed.
 
 Checks not run and open items
 -----------------------------
 
-Both levels pass sign-off (chan-signoff-16 and top-signoff-32), and
-``signoff/pending`` is empty. These runs were made without the release bars
-(``--release``). The release run release-8, of commit d0bd669, rebuilt both
-layouts byte for byte and signed both levels off at the release bars in the
-three modes (``runs/release_7.rst``). The inter-clock skew at the crossing endpoints passes at
-every corner (0.395 ns at the slow corner, 0.270 ns at the typical and 0.164 ns
-at the fast one, against 0.6 ns), and the skew within wclk, lclk and hclk reads
-0.406, 0.430 and 0.391 ns at the slow corner (flat-timing-23, see the reports
-under Hand-off views). The enables of the record queues' entry gates, which the
-select registers reach from hclk, are counted apart from the crossings, as the
-specification's Skew section gives. The flat timing holds each of the 32 pairs
-of a select register and an entry gate to the timer's gating check instead.
-The least setup slack is 5.595 ns at the slow corner and the least hold slack
-0.809 ns at the fast corner. The following was not run or not covered. We list
-what touches integration first.
+Both levels pass the sign-off command. The partition's run chan-signoff-22 and
+the top's top-signoff-39, whose inputs are those of commit b5997bc, gave
+``SIGNOFF PASS`` in ``func``, ``shift`` and ``capture`` and recorded their
+figures in ``runs/signoff.csv``. ``signoff/pending`` is empty. Both runs used
+sign-off's own bars, not the release bars (``--release``), and no figure in
+these notes comes from a release run (``make signoff`` from a clean checkout)
+of release 1.7.
 
-- Release 1.6's change is the only metal-only change laid out on the spares.
-  It used three gates of the top's AHB fence. No spare flop, buffer or delay
-  cell and no partition spare has been used, so the clock, scan and repeater
-  steps under Spare cells rest on the derivation alone.
+The flat timing passes at the three corners (flat-timing-34, see the reports
+under Hand-off views). The inter-clock skew at the crossing endpoints reads
+0.434 ns at the slow corner, 0.290 ns at the typical and 0.201 ns at the fast
+one, against 0.6 ns, and the skew within wclk, lclk and hclk reads 0.339, 0.552
+and 0.341 ns at the slow corner. The hclk channel select reaches each record
+queue through ``select_q``, so no crossing ends at a clock gate's enable, and
+the flat timing counts a gate's enable launched by another clock as a crossing.
+The 129 register pairs from hclk to lclk at the top, the select among them,
+read 0.263 ns in the setup view and 0.398 ns in the hold view at the slow
+corner. Only the enables of a gate's own clock (204 pairs) are reported apart,
+as the specification's Skew section gives. With a delay planted behind the lclk
+gate of ``u_chan2``'s leaf, 843 crossing pairs moved by that delay, and at
+1.0 ns the limit failed (1.293 ns), as it must. The following was not run or
+not covered. We list what touches integration first.
+
+- Sign-off's equivalence check compares the netlists with ``scan_en`` low
+  only and leaves ``scan_out`` out, so the scan shift simulation (Scan and
+  test) is the only run that shows what the chains shift.
+- No metal-only change has been laid out on release 1.7's spares. The gate
+  step under Spare cells was laid out once, on release 1.5's top, and the
+  clock, scan and repeater steps never, so they rest on the derivation alone.
 - Sign-off's DRC treats the partition as a macro of our own. The partition's
   inside counts as checked by its own run, which passed DRC and LVS on the same
   GDS file, and the top's shapes are checked against the partition's metal for
@@ -1157,32 +1264,35 @@ what touches integration first.
 - Sign-off's DRC left out the kit's extra rules at both levels, as sign-off's
   release bars do above 10,000 cells, and checked no density.
 - The forwarded clocks meet the 0.1 ns tolerance at every corner, at most
-  0.077 ns from their mean (``lclk_out`` at the slow corner, Clock pins and
+  0.048 ns from their mean (``hclk_out`` at the slow corner, Clock pins and
   insertion delay). The clock balance places them on global routes with a lead
-  for each, and extraction after detailed routing moved them by 0.02 to 0.09 ns
-  in the runs that set the leads, so the margin of 0.023 ns rests on the flat
-  timing, which fails an offset over 0.1 ns.
-- The top's least hold slack is 0.066 ns at the fast corner in every mode
-  (top-signoff-32), against 0.115 ns in release 1.4. It lies inside the block,
-  from ``u_fail_log.write_record[53]`` to the data input ``A_DIN[61]`` of the
-  fail log SRAM ``u_fail_log.u_log_low``. The least at an output is 0.166 ns
-  (``flag_lock[3]``). The top's own ECO stage, which repairs hold under 0.05 ns,
-  found no fault and changed no cell. The partition's least hold slack is
-  0.098 ns at the fast corner (chan-signoff-16).
+  for each, and only extraction after detailed routing gives their final
+  offset, so the margin of 0.052 ns rests on the flat timing, which fails an
+  offset over 0.1 ns.
+- The top's least hold slack is 0.124 ns at the fast corner in every mode
+  (top-signoff-39), between two entries of a record queue
+  (``u_queue1.g_entry[5].entry_q[75]`` to the scan input of
+  ``u_queue1.g_entry[7].entry_q[78]``). The least at an output is 0.190 ns
+  (``flag_fail[3]``). The top's own ECO stage, which repairs hold under
+  0.05 ns, found hold slack below that after extraction (0.023 ns at the
+  fast corner), and added 152 hold buffers and resized 42 cells. The
+  partition's least hold slack is 0.146 ns at the fast corner
+  (chan-signoff-22), from the pin register ``feed_data_pin[39]`` to the care
+  buffer's ``A_DIN[7]``.
+- The partition's least setup slack, 0.937 ns at the slow corner
+  (chan-signoff-22), lies on the comparator input path from the port
+  ``cmp_data[4]`` into its pin register ``u_recovery.u_front.pin_data[4]``,
+  with the port's budget.
 - Sign-off covers the mode ``capture`` at both levels and three corners in the
   same runs as ``func`` and ``shift``. The flat timing script times ``func``
   only.
-- The scan shift simulation passed through the 4 chains of the partition and
-  the 20 of the top. It runs without delays, so shift timing, the lockup
+- The scan shift simulation runs without delays, so shift timing, the lockup
   latches and the hold delays at the chain inputs rest on the timing in mode
   ``shift``. It captures one pattern with one set of input values, holds the
   SRAMs quiet so that no capture takes SRAM read data, and measures no fault
   coverage. Every testbench run holds ``scan_en`` and ``test_mode`` low.
 - Each level's sign-off run computed its own share of the IR drop, and these
   notes add the two. No run analysed both grids as one.
-- On release 1.6 a ``LOG_CTRL`` write cannot deselect every channel. A driver
-  written for release 1.4 or 1.5 that wrote 0x00 or 0x01 to stop logging must
-  clear bit 0 instead, and then sees those records counted in ``LOG_LOST``.
 - A transfer taken at a divided edge at edge 1 of ``div_rst_n`` is lost, as the
   interface allows. The testbench drops its own traffic at ``div_rst_n`` and does
   not check what such a transfer leaves behind.
@@ -1193,6 +1303,9 @@ rather than its integration: absolute offsets that rest on the calibration and
 the bench's own search model, the order of the fail log across backlogged
 channels, the edge votes judged only through their results, counters that only
 a unit check of the compare block drives to saturation, wait states near a
-reset that the interface does not time, the search model's starts at 0 ppm,
-elastic buffer drops and ``CAP_DATA`` reads in overlap that no run reaches, and
-the loop latency, which is measured on the RTL alone.
+reset checked only after a one-cycle ``hresetn``, domain resets of two and
+three edges and a one-cycle ``lrst_n`` while ``flag_pass`` or ``flag_fail`` is
+high, which are not run, the stop and length-raise sweeps at 0 ppm alone, the
+search model's starts at 0 ppm, elastic buffer drops and ``CAP_DATA`` reads in
+overlap that no run reaches, and the loop latency, which is measured on the RTL
+alone.

@@ -20,7 +20,7 @@ of the balanced tree, so no crossing ends at a gate's enable.
 Runs
 ----
 
-The three runs use the flat timing script of commit 5cede62, unchanged since,
+The runs use the flat timing script of commit 5cede62, unchanged since,
 and constraints/cdr_top_func.sdc, which is the same at every commit named here.
 
 - flat-timing-30 is the bad input. Release 1.6 was built from a clean clone of
@@ -30,10 +30,14 @@ and constraints/cdr_top_func.sdc, which is the same at every commit named here.
   sign-off groups ran on this build.
 - flat-timing-31 is release 1.7's first layout, from the sign-off runs
   chan-signoff-19 and top-signoff-35 of 54226a3, with the planted-delay check.
-- flat-timing-32 is release 1.7's final layout, with the partition's pins from
+- flat-timing-32 is release 1.7's layout with the partition's pins from
   release 1.4's table and the flag mend, from chan-signoff-21 and
-  top-signoff-37 of 134f1ff, with the planted-delay check
-  (``runs/cdr_release_1_7.rst``).
+  top-signoff-37 of 134f1ff, with the planted-delay check.
+- flat-timing-34 is release 1.7's final layout, with the scan enable polarity
+  restored and the top's clock balance pads held to their aim, from
+  chan-signoff-22 and top-signoff-39, whose inputs are those of b5997bc, with
+  the planted-delay check (``runs/cdr_release_1_7.rst``, which also gives
+  flat-timing-33, which failed the skew within wclk).
 
 .. list-table:: hclk to lclk crossings at the top (``top>top``) and the verdict
    :header-rows: 1
@@ -80,23 +84,41 @@ and constraints/cdr_top_func.sdc, which is the same at every commit named here.
      - 0.151
      - 0.170
      - PASS
-   * - Release 1.7 final (flat-timing-32)
+   * - Release 1.7, flag mend (flat-timing-32)
      - slow
      - 129
      - 0.325
      - 0.446
      - PASS
-   * - Release 1.7 final (flat-timing-32)
+   * - Release 1.7, flag mend (flat-timing-32)
      - typical
      - 129
      - 0.227
      - 0.285
      - PASS
-   * - Release 1.7 final (flat-timing-32)
+   * - Release 1.7, flag mend (flat-timing-32)
      - fast
      - 129
      - 0.138
      - 0.187
+     - PASS
+   * - Release 1.7 final (flat-timing-34)
+     - slow
+     - 129
+     - 0.398
+     - 0.434
+     - PASS
+   * - Release 1.7 final (flat-timing-34)
+     - typical
+     - 129
+     - 0.260
+     - 0.290
+     - PASS
+   * - Release 1.7 final (flat-timing-34)
+     - fast
+     - 129
+     - 0.180
+     - 0.201
      - PASS
 
 Release 1.6 at the slow corner, the worst pairs::
@@ -121,6 +143,6 @@ What was not run
 
 The release 1.6 build was not signed off in full here: its sign-off figures
 are those of release-9. The flat timing of release 1.7 at the release bars is
-repeated by the release run. The planted-delay check of flat-timing-32 moved
-843 crossing pairs by the planted delay and failed the limit at 1.0 ns (1.374
-ns), as it must.
+repeated by the release run. The planted-delay checks of flat-timing-32 and
+flat-timing-34 moved 843 crossing pairs by the planted delay and failed the
+limit at 1.0 ns (1.374 and 1.293 ns), as they must.

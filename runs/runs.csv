@@ -312,3 +312,4 @@ top-signoff-38,cdr_top,top with the edge row kept clear (PASS with --record; its
 release-11,both,"make signoff of fc7ba94, stopped after build-chan once flat-timing-33 failed",,,,,,,cdr_release_1_7.rst
 flat-timing-33,both,flat timing of chan-signoff-22 and top-signoff-38 (FAIL: 0.652 ns within wclk at the slow corner),,,,,,,cdr_release_1_7.rst
 top-signoff-39,cdr_top,release 1.7's top with balance pads that never overshoot (PASS with --record),0.96,0.00,0.12,0,0,501410,cdr_release_1_7.rst
+flat-timing-34,both,flat timing of chan-signoff-22 and top-signoff-39 with its planted-delay check (PASS),,,,,,,cdr_release_1_7.rst
