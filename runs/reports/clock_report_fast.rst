@@ -1,7 +1,7 @@
 Clock insertion delay, fast corner
 ==================================
 
-Commit 0914d03.
+Commit b5997bc.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at fast_1p32V_m40C, with 5% derates early and late.
@@ -13,18 +13,18 @@ At the partitions' clock pins (the root buffer behind each pin):
 ========= ====== ======== ========
 Partition Clock     Early     Late
 ========= ====== ======== ========
-u_chan0   wclk      1.262    1.395
-u_chan0   lclk      1.241    1.371
-u_chan0   hclk      1.240    1.371
-u_chan1   wclk      1.272    1.406
-u_chan1   lclk      1.245    1.376
-u_chan1   hclk      1.242    1.373
-u_chan2   wclk      1.270    1.404
-u_chan2   lclk      1.250    1.381
-u_chan2   hclk      1.244    1.375
-u_chan3   wclk      1.274    1.409
-u_chan3   lclk      1.257    1.389
-u_chan3   hclk      1.241    1.371
+u_chan0   wclk      1.238    1.368
+u_chan0   lclk      1.223    1.351
+u_chan0   hclk      1.206    1.333
+u_chan1   wclk      1.241    1.371
+u_chan1   lclk      1.219    1.348
+u_chan1   hclk      1.211    1.339
+u_chan2   wclk      1.237    1.367
+u_chan2   lclk      1.220    1.348
+u_chan2   hclk      1.205    1.332
+u_chan3   wclk      1.234    1.364
+u_chan3   lclk      1.221    1.350
+u_chan3   hclk      1.207    1.334
 ========= ====== ======== ========
 
 At the registers and SRAMs, late:
@@ -32,24 +32,24 @@ At the registers and SRAMs, late:
 ====== ======== ====== ======== ======== ========
 Clock  Level     Sinks      Min     Mean      Max
 ====== ======== ====== ======== ======== ========
-wclk   cdr_top      46    1.769    1.803    1.838
-wclk   u_chan0     133    1.726    1.735    1.753
-wclk   u_chan1     133    1.735    1.744    1.762
-wclk   u_chan2     133    1.733    1.742    1.760
-wclk   u_chan3     133    1.739    1.748    1.766
-wclk   all         578    1.726    1.747    1.838
-lclk   cdr_top    4517    1.735    1.812    1.864
-lclk   u_chan0    2070    1.765    1.791    1.812
-lclk   u_chan1    2070    1.769    1.795    1.816
-lclk   u_chan2    2070    1.775    1.800    1.822
-lclk   u_chan3    2070    1.783    1.809    1.830
-lclk   all       12797    1.735    1.803    1.864
-hclk   cdr_top     162    1.776    1.842    1.850
-hclk   u_chan0     175    1.821    1.827    1.833
-hclk   u_chan1     175    1.823    1.829    1.835
-hclk   u_chan2     175    1.826    1.832    1.837
-hclk   u_chan3     175    1.822    1.828    1.833
-hclk   all         862    1.776    1.831    1.850
+wclk   cdr_top      46    1.737    1.760    1.788
+wclk   u_chan0     133    1.757    1.768    1.785
+wclk   u_chan1     133    1.759    1.769    1.787
+wclk   u_chan2     133    1.753    1.764    1.781
+wclk   u_chan3     133    1.751    1.761    1.778
+wclk   all         578    1.737    1.765    1.788
+lclk   cdr_top    4525    1.669    1.754    1.836
+lclk   u_chan0    2069    1.721    1.779    1.789
+lclk   u_chan1    2069    1.718    1.775    1.786
+lclk   u_chan2    2069    1.718    1.775    1.786
+lclk   u_chan3    2069    1.720    1.777    1.788
+lclk   all       12801    1.669    1.768    1.836
+hclk   cdr_top     162    1.739    1.748    1.787
+hclk   u_chan0     175    1.769    1.771    1.773
+hclk   u_chan1     175    1.775    1.778    1.780
+hclk   u_chan2     175    1.768    1.771    1.773
+hclk   u_chan3     175    1.771    1.773    1.775
+hclk   all         862    1.739    1.769    1.787
 ====== ======== ====== ======== ======== ========
 
 At the forwarded clock ports:
@@ -57,8 +57,8 @@ At the forwarded clock ports:
 ========= ======== ======== ========
 Port      Clock       Early     Late
 ========= ======== ======== ========
-lclk_out  lclk_out    1.646    1.819
-hclk_out  hclk_out    1.649    1.823
+lclk_out  lclk_out    1.571    1.736
+hclk_out  hclk_out    1.612    1.782
 ========= ======== ======== ========
 
 Each forwarded clock at its pin against its clock's mean arrival at the
@@ -68,6 +68,6 @@ that the derates cancel. The limit is 0.1 ns either way.
 ========= ====== ======== ========= ========
 Port      Clock       Pin Registers   Offset
 ========= ====== ======== ========= ========
-lclk_out  lclk      1.733     1.718   +0.015
-hclk_out  hclk      1.736     1.744   -0.008
+lclk_out  lclk      1.653     1.684   -0.031
+hclk_out  hclk      1.697     1.684   +0.013
 ========= ====== ======== ========= ========

@@ -1,7 +1,7 @@
 Clock insertion delay, typ corner
 =================================
 
-Commit 0914d03.
+Commit b5997bc.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at typ_1p20V_25C, with 5% derates early and late.
@@ -13,18 +13,18 @@ At the partitions' clock pins (the root buffer behind each pin):
 ========= ====== ======== ========
 Partition Clock     Early     Late
 ========= ====== ======== ========
-u_chan0   wclk      1.810    2.001
-u_chan0   lclk      1.777    1.964
-u_chan0   hclk      1.779    1.966
-u_chan1   wclk      1.828    2.021
-u_chan1   lclk      1.784    1.972
-u_chan1   hclk      1.781    1.969
-u_chan2   wclk      1.827    2.019
-u_chan2   lclk      1.795    1.983
-u_chan2   hclk      1.787    1.975
-u_chan3   wclk      1.833    2.026
-u_chan3   lclk      1.809    2.000
-u_chan3   hclk      1.780    1.968
+u_chan0   wclk      1.771    1.957
+u_chan0   lclk      1.750    1.934
+u_chan0   hclk      1.721    1.903
+u_chan1   wclk      1.775    1.962
+u_chan1   lclk      1.741    1.924
+u_chan1   hclk      1.731    1.913
+u_chan2   wclk      1.777    1.964
+u_chan2   lclk      1.751    1.935
+u_chan2   hclk      1.725    1.907
+u_chan3   wclk      1.769    1.955
+u_chan3   lclk      1.752    1.936
+u_chan3   hclk      1.730    1.912
 ========= ====== ======== ========
 
 At the registers and SRAMs, late:
@@ -32,24 +32,24 @@ At the registers and SRAMs, late:
 ====== ======== ====== ======== ======== ========
 Clock  Level     Sinks      Min     Mean      Max
 ====== ======== ====== ======== ======== ========
-wclk   cdr_top      46    2.548    2.600    2.638
-wclk   u_chan0     133    2.491    2.501    2.524
-wclk   u_chan1     133    2.510    2.521    2.543
-wclk   u_chan2     133    2.508    2.519    2.541
-wclk   u_chan3     133    2.517    2.527    2.549
-wclk   all         578    2.491    2.524    2.638
-lclk   cdr_top    4517    2.512    2.624    2.702
-lclk   u_chan0    2070    2.552    2.584    2.613
-lclk   u_chan1    2070    2.560    2.592    2.621
-lclk   u_chan2    2070    2.571    2.603    2.632
-lclk   u_chan3    2070    2.588    2.620    2.649
-lclk   all       12797    2.512    2.608    2.702
-hclk   cdr_top     162    2.555    2.651    2.669
-hclk   u_chan0     175    2.624    2.630    2.636
-hclk   u_chan1     175    2.627    2.633    2.639
-hclk   u_chan2     175    2.633    2.639    2.645
-hclk   u_chan3     175    2.626    2.632    2.638
-hclk   all         862    2.555    2.637    2.669
+wclk   cdr_top      46    2.503    2.535    2.578
+wclk   u_chan0     133    2.535    2.548    2.560
+wclk   u_chan1     133    2.539    2.552    2.564
+wclk   u_chan2     133    2.539    2.553    2.564
+wclk   u_chan3     133    2.531    2.544    2.556
+wclk   all         578    2.503    2.548    2.578
+lclk   cdr_top    4525    2.415    2.535    2.651
+lclk   u_chan0    2069    2.478    2.565    2.582
+lclk   u_chan1    2069    2.469    2.556    2.573
+lclk   u_chan2    2069    2.480    2.566    2.584
+lclk   u_chan3    2069    2.480    2.567    2.584
+lclk   all       12801    2.415    2.553    2.651
+hclk   cdr_top     162    2.496    2.510    2.578
+hclk   u_chan0     175    2.547    2.550    2.552
+hclk   u_chan1     175    2.557    2.560    2.562
+hclk   u_chan2     175    2.551    2.554    2.556
+hclk   u_chan3     175    2.557    2.559    2.562
+hclk   all         862    2.496    2.547    2.578
 ====== ======== ====== ======== ======== ========
 
 At the forwarded clock ports:
@@ -57,8 +57,8 @@ At the forwarded clock ports:
 ========= ======== ======== ========
 Port      Clock       Early     Late
 ========= ======== ======== ========
-lclk_out  lclk_out    2.392    2.643
-hclk_out  hclk_out    2.385    2.637
+lclk_out  lclk_out    2.273    2.512
+hclk_out  hclk_out    2.328    2.573
 ========= ======== ======== ========
 
 Each forwarded clock at its pin against its clock's mean arrival at the
@@ -68,6 +68,6 @@ that the derates cancel. The limit is 0.1 ns either way.
 ========= ====== ======== ========= ========
 Port      Clock       Pin Registers   Offset
 ========= ====== ======== ========= ========
-lclk_out  lclk      2.518     2.484   +0.033
-hclk_out  hclk      2.511     2.511   -0.000
+lclk_out  lclk      2.393     2.432   -0.039
+hclk_out  hclk      2.451     2.426   +0.025
 ========= ====== ======== ========= ========

@@ -1,7 +1,7 @@
 Inter-clock skew at the crossing endpoints, fast corner
 =======================================================
 
-Commit 0914d03.
+Commit b5997bc.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at fast_1p32V_m40C, with 5% derates early and late
@@ -16,20 +16,20 @@ register of that clock in its fan-in. The limit is 0.6 ns in either view.
 =========== =================== ====== ========== ==========
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
-hclk>lclk   one partition          352      0.136      0.073
-hclk>lclk   top>top                161      0.163      0.100
-hclk>wclk   top>top                  4      0.159      0.059
-lclk>hclk   one partition         1568      0.071      0.128
-lclk>hclk   top>top                370      0.100      0.164
-lclk>wclk   one partition            4      0.141      0.009
-lclk>wclk   top>top                 11      0.140      0.085
-wclk>hclk   one partition            4      0.009      0.148
-wclk>hclk   top>top                  4      0.095      0.141
-wclk>lclk   one partition         1416      0.033      0.155
-wclk>lclk   top>top                  3      0.113      0.112
+hclk>lclk   one partition          352      0.115      0.086
+hclk>lclk   top>top                129      0.108      0.180
+hclk>wclk   top>top                  3      0.092      0.059
+lclk>hclk   one partition         1568      0.088      0.083
+lclk>hclk   top>top                370      0.201      0.116
+lclk>wclk   one partition            4      0.068      0.082
+lclk>wclk   top>top                 11      0.165      0.101
+wclk>hclk   one partition            4      0.059      0.092
+wclk>hclk   top>top                  3      0.125      0.118
+wclk>lclk   one partition         1416      0.083      0.107
+wclk>lclk   top>top                  3      0.157      0.171
 =========== =================== ====== ========== ==========
 
-The worst crossing reads 0.164 ns, within the limit.
+The worst crossing reads 0.201 ns, within the limit.
 No crossing register pair at the levels top>partition, partition>top, partition>partition.
 
 Skew within each clock, on the same register pairs and in the same way:
@@ -37,71 +37,26 @@ Skew within each clock, on the same register pairs and in the same way:
 =========== =================== ====== ========== ==========
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
-hclk>hclk   one partition         7796      0.020      0.021
-hclk>hclk   partition>top          292      0.104      0.134
-hclk>hclk   top>partition          172      0.139      0.114
-hclk>hclk   top>top               2305      0.169      0.106
-lclk>lclk   one partition       448100      0.068      0.067
-lclk>lclk   partition>top         2356      0.119      0.157
-lclk>lclk   top>partition          268      0.120      0.081
-lclk>lclk   top>top              17419      0.184      0.182
-wclk>wclk   one partition         1868      0.028      0.037
-wclk>wclk   top>partition            4      0.118      0.016
-wclk>wclk   top>top                127      0.147      0.173
+hclk>hclk   one partition         7812      0.016      0.016
+hclk>hclk   partition>top          292      0.144      0.092
+hclk>hclk   top>partition          172      0.092      0.144
+hclk>hclk   top>top               2303      0.130      0.128
+lclk>lclk   one partition       444932      0.089      0.089
+lclk>lclk   partition>top         2356      0.165      0.115
+lclk>lclk   top>partition          268      0.054      0.102
+lclk>lclk   top>top              17460      0.237      0.253
+wclk>wclk   one partition         1860      0.046      0.046
+wclk>wclk   top>partition            4      0.073      0.078
+wclk>wclk   top>top                129      0.136      0.153
 =========== =================== ====== ========== ==========
 
-Enable registers against the clock pin of a clock gate, of the gate's own
-clock or another, which are not held to the limit:
+Enable registers against the clock pin of a clock gate of their own clock,
+which belong to the tree and are not held to the limit:
 
 =========== =================== ====== ========== ==========
 Clocks      Levels               Paths Setup (ns)  Hold (ns)
 =========== =================== ====== ========== ==========
-hclk>lclk   top>top                 32      0.492     -0.295
-lclk>lclk   partition>top           32      0.443     -0.292
-lclk>lclk   top>top                128      0.465     -0.315
-wclk>wclk   top>top                 12      0.994     -0.676
+lclk>lclk   partition>top           32      0.435     -0.292
+lclk>lclk   top>top                160      0.415     -0.272
+wclk>wclk   top>top                 12      0.944     -0.662
 =========== =================== ====== ========== ==========
-
-Channel select registers (hclk) against the enable pin of every record queue
-entry gate (lclk) that they reach. The slacks are those of the timer's setup
-and hold check at the gate's enable pin, on the worst path from the register
-and with the clock uncertainty of the constraints. The skew views are those of
-the pair, which counts in the gate table above. Every pair must have both
-slacks at or above zero. All figures are in ns.
-
-================================ ====================================== ========= =========== ========== ========== =========
-Launch register                  Gate enable pin                        Clocks    Setup slack Hold slack Setup skew Hold skew
-================================ ====================================== ========= =========== ========== ========== =========
-u_ahb.log_select[0]$_SDFFE_PP1P_ u_queue0.g_entry[0].u_gate.u_cell/GATE hclk>lclk       9.158      1.324      0.492    -0.300
-u_ahb.log_select[0]$_SDFFE_PP1P_ u_queue0.g_entry[1].u_gate.u_cell/GATE hclk>lclk       9.042      1.412      0.492    -0.300
-u_ahb.log_select[0]$_SDFFE_PP1P_ u_queue0.g_entry[2].u_gate.u_cell/GATE hclk>lclk       9.094      1.383      0.492    -0.300
-u_ahb.log_select[0]$_SDFFE_PP1P_ u_queue0.g_entry[3].u_gate.u_cell/GATE hclk>lclk       9.006      1.426      0.492    -0.300
-u_ahb.log_select[0]$_SDFFE_PP1P_ u_queue0.g_entry[4].u_gate.u_cell/GATE hclk>lclk       9.139      1.329      0.492    -0.300
-u_ahb.log_select[0]$_SDFFE_PP1P_ u_queue0.g_entry[5].u_gate.u_cell/GATE hclk>lclk       9.037      1.413      0.492    -0.300
-u_ahb.log_select[0]$_SDFFE_PP1P_ u_queue0.g_entry[6].u_gate.u_cell/GATE hclk>lclk       9.092      1.384      0.492    -0.300
-u_ahb.log_select[0]$_SDFFE_PP1P_ u_queue0.g_entry[7].u_gate.u_cell/GATE hclk>lclk       9.006      1.426      0.492    -0.300
-u_ahb.log_select[1]$_SDFFE_PP1P_ u_queue1.g_entry[0].u_gate.u_cell/GATE hclk>lclk       9.265      1.240      0.487    -0.295
-u_ahb.log_select[1]$_SDFFE_PP1P_ u_queue1.g_entry[1].u_gate.u_cell/GATE hclk>lclk       9.137      1.332      0.488    -0.295
-u_ahb.log_select[1]$_SDFFE_PP1P_ u_queue1.g_entry[2].u_gate.u_cell/GATE hclk>lclk       9.204      1.299      0.488    -0.295
-u_ahb.log_select[1]$_SDFFE_PP1P_ u_queue1.g_entry[3].u_gate.u_cell/GATE hclk>lclk       9.097      1.349      0.488    -0.296
-u_ahb.log_select[1]$_SDFFE_PP1P_ u_queue1.g_entry[4].u_gate.u_cell/GATE hclk>lclk       9.269      1.239      0.487    -0.295
-u_ahb.log_select[1]$_SDFFE_PP1P_ u_queue1.g_entry[5].u_gate.u_cell/GATE hclk>lclk       9.143      1.331      0.488    -0.296
-u_ahb.log_select[1]$_SDFFE_PP1P_ u_queue1.g_entry[6].u_gate.u_cell/GATE hclk>lclk       9.197      1.302      0.488    -0.295
-u_ahb.log_select[1]$_SDFFE_PP1P_ u_queue1.g_entry[7].u_gate.u_cell/GATE hclk>lclk       9.104      1.346      0.488    -0.296
-u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[0].u_gate.u_cell/GATE hclk>lclk       9.823      0.812      0.455    -0.303
-u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[1].u_gate.u_cell/GATE hclk>lclk       9.765      0.871      0.454    -0.303
-u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[2].u_gate.u_cell/GATE hclk>lclk       9.779      0.857      0.454    -0.303
-u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[3].u_gate.u_cell/GATE hclk>lclk       9.648      0.955      0.455    -0.304
-u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[4].u_gate.u_cell/GATE hclk>lclk       9.835      0.809      0.455    -0.304
-u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[5].u_gate.u_cell/GATE hclk>lclk       9.743      0.878      0.455    -0.304
-u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[6].u_gate.u_cell/GATE hclk>lclk       9.779      0.858      0.455    -0.304
-u_ahb.log_select[2]$_SDFFE_PP1P_ u_queue2.g_entry[7].u_gate.u_cell/GATE hclk>lclk       9.652      0.953      0.455    -0.304
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[0].u_gate.u_cell/GATE hclk>lclk       9.803      0.864      0.486    -0.363
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[1].u_gate.u_cell/GATE hclk>lclk       9.690      0.952      0.486    -0.363
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[2].u_gate.u_cell/GATE hclk>lclk       9.790      0.874      0.486    -0.363
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[3].u_gate.u_cell/GATE hclk>lclk       9.643      0.971      0.487    -0.364
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[4].u_gate.u_cell/GATE hclk>lclk       9.803      0.863      0.486    -0.363
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[5].u_gate.u_cell/GATE hclk>lclk       9.681      0.955      0.486    -0.363
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[6].u_gate.u_cell/GATE hclk>lclk       9.780      0.877      0.487    -0.364
-u_ahb.log_select[3]$_SDFFE_PP1P_ u_queue3.g_entry[7].u_gate.u_cell/GATE hclk>lclk       9.638      0.972      0.487    -0.363
-================================ ====================================== ========= =========== ========== ========== =========
