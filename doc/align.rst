@@ -41,7 +41,7 @@ The first bit accepted in that cycle is received bit 0.
    * - idle (``run`` low)
      - empty, input discarded
      - discarded, ``feed_ready`` high
-     - held from the last run
+     - held from the last run, ``SEARCHING`` low
    * - wait
      - empty, input discarded
      - written
@@ -241,16 +241,18 @@ A slice that arrives with ``feed_valid`` while the channel runs is written to wo
 address ``written`` modulo 512 in both macros, where ``written`` counts the slices
 written since the start. In the wait state and the search every written word is
 held, since every block starts again from word 0. In the compare, the words held
-are ``written`` minus the word of the newest half-word that the compare has taken,
-or none when the compare is ahead of the feed. A slice that finds 512 words held is
-not written.
+are ``written`` minus the words whose high half-word the compare has taken, or
+none when the compare is ahead of the feed. A word counts as freed in the cycle in
+which the compare takes its high half-word, so the partition's ``feed_ready``,
+behind two registers, shows it two cycles later. A slice that finds 512 words held
+is not written.
 
 ``feed_ready`` is registered. It is high in the cycle after one in which, after that
-cycle's write and free, at most 508 words are held, and it is always high while the
-channel does not run. The count of held words is kept in a register that changes
-by one at most a cycle, and the throttle compares it with 507, 508 or 509 as the
-cycle writes, frees or does neither. No adder therefore lies between the elastic
-buffer's group decision and ``feed_ready``.
+cycle's write and free, at most 507 words are held (five free), and it is always
+high while the channel does not run. The count of held words is kept in a register
+that changes by one at most a cycle, and the throttle asks whether it is below 507,
+508 or 509 as the cycle writes, does neither (or both), or frees. No adder
+therefore lies between the elastic buffer's group decision and ``feed_ready``.
 
 The read port prefetches one word at a time into a read register (the first flop
 after the macro) and from there into the head word, from which the consumer takes

@@ -957,8 +957,9 @@ its own clock. The chip drives ``wrst_n`` on wclk, ``lrst_n`` on ``lclk_out`` an
 the divider alone. At power-up:
 
 1. Run ``wclk`` and hold all four resets low.
-2. Release ``div_rst_n``. ``lclk_out`` and ``hclk_out`` first rise at the third
-   wclk edge after the release, and the block holds its lclk and hclk logic in
+2. Release ``div_rst_n``. ``lclk_out`` and ``hclk_out`` first rise at the fourth
+   wclk edge after the release, the third after the first edge that samples
+   ``div_rst_n`` high, and the block holds its lclk and hclk logic in
    reset until two of their own rising edges have passed, whatever the other
    resets do.
 3. Release ``wrst_n``, ``lrst_n`` and ``hresetn`` in any order, each on its own

@@ -127,8 +127,11 @@ Slice n carries one expected word in bits 31 to 0 and its care word in bits 63 t
 time. A slice is transferred at a rising edge of ``lclk_out`` at which both
 ``feed_valid[n]`` and ``feed_ready[n]`` are high. The four slices are independent:
 each channel accepts its own slice at its own rate, so the pattern source must
-present each slice with its own valid. The first slice accepted after a channel is
-enabled is expected word 0 of that channel.
+present each slice with its own valid. The first slice that a channel keeps after
+it is enabled is expected word 0 of that channel. Slices accepted up to the second
+``lclk_out`` edge after the hclk edge that ends the ``ENABLE`` write's data phase
+may be kept or discarded, and every later one is kept, so the source sends word 0
+at the third edge or later and nothing between the write and word 0.
 
 While channel n is disabled, timed out or done, ``feed_ready[n]`` stays high and
 every accepted slice is discarded. While the channel runs, ``feed_ready[n]`` is high
@@ -139,6 +142,10 @@ Flags
 ~~~~~
 
 The flags are registered on ``lclk`` and change only when a channel's state changes.
+A flag follows the change it shows within two lclk cycles. It changes at the second
+``lclk_out`` edge after the edge at which the ``STATUS`` bit of the same name
+(``LOCK``, ``PASS`` or ``FAIL``) changes, whether the change comes from the last
+half-word, a time-out or a ``PATTERN_WORDS`` write below the current half-word.
 
 - ``flag_lock[n]`` is high while the loop of channel n reports lock.
 - ``flag_fail[n]`` is set by any failing compared bit, an elastic-buffer overflow or
@@ -267,6 +274,10 @@ before then, and by two for every other access. At most one request is
 outstanding, and the top raises ``reg_sel`` again no earlier than the second
 cycle after ``reg_ready``. A write answers with ``reg_rdata`` at zero.
 
+A read other than ``CAP_DATA`` returns the value that the register has in one lclk
+cycle, the fourth counted from the start of the hclk cycle in which ``reg_sel`` is
+high. That cycle ends at the edge at which ``reg_ready`` rises.
+
 Behaviour
 ---------
 
@@ -292,16 +303,19 @@ Channel sequence
 ~~~~~~~~~~~~~~~~
 
 A channel starts when ``CTRL.ENABLE`` is written from 0 to 1, and after ``lrst_n``
-while ``ENABLE`` is 1. The start clears the channel's status, counters, capture and
-expected buffer. The loop runs whenever words are valid, enabled or not.
+while ``ENABLE`` is 1. The start clears the channel's status, counters, the
+capture's status and write address (``CAP_STATUS``), and the expected buffer.
+Capture entries keep what an earlier run wrote until they are written again, and
+``CAP_ADDR`` is kept. The loop runs whenever words are valid, enabled or not.
 
 1. The channel waits for lock and for eight expected words (or the whole pattern,
    if shorter). Received bits are counted from the first bit delivered after both
    hold. That bit is received bit 0.
 2. The channel searches for the alignment offset and sets ``ALIGNED``.
 3. It compares received bits against the expected stream until the pattern ends.
-4. It sets ``DONE``, and ``PASS`` if ``flag_fail`` is low. It then discards received
-   bits and feed slices until it is started again.
+4. It sets ``DONE``, and ``PASS`` if at least one half-word was compared and
+   ``flag_fail`` is low. It then discards received bits and feed slices until it
+   is started again.
 
 Alignment search
 ~~~~~~~~~~~~~~~~
@@ -373,20 +387,30 @@ compared half-word, from the start of the compare. Entry bits 15 to 0 hold the
 received bits and bits 31 to 16 the expected bits. At the first failing half-word,
 ``CAP_STATUS.FIRST`` records its entry address, and capture stops after ``CAP_POST``
 further entries, or when the pattern ends (``DONE``), whichever comes first.
-``CAP_STATUS.STOPPED`` is then set, and ``CAP_STATUS.NEXT`` holds the address that
-would have been written next. Before the stop, ``NEXT`` shows the live write
-address.
+Capture also stops at ``DONE`` when no half-word failed. ``CAP_STATUS.STOPPED`` is
+then set, and ``CAP_STATUS.NEXT`` holds the address that would have been written
+next. Before the stop, ``NEXT`` shows the live write address.
 
 The capture buffer is read through ``CAP_DATA`` only after capture has stopped, so a
 read never meets a capture write. A read of ``CAP_DATA`` before then returns zero
 with an error response and leaves ``CAP_ADDR`` unchanged. A read after the stop
 returns the entry at ``CAP_ADDR`` and adds one to ``CAP_ADDR``.
 
+A read counts as after the stop when ``STOPPED`` is set in the lclk cycle that
+begins two lclk edges after the partition's pin register takes ``reg_sel``. For a
+read that does not wait for the register bus, the pin register takes it one hclk
+cycle after the end of the read's address phase. A ``CAP_DATA`` read whose request
+reaches the partition up to two lclk cycles before the stop, or later, therefore
+gets the entry, and one that reaches it earlier gets the error.
+
 Register writes during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every control register can be written at any time, and the channel uses each value
-as it stands in every lclk cycle from a few cycles after the write.
+as it stands in every lclk cycle from the one that begins at the fifth lclk edge
+after the hclk edge that ends the write's data phase. For a write that waited for
+the register bus the new value is used from the third lclk edge after that hclk
+edge.
 
 - ``MIN_CARE``, ``ALIGN_TIMEOUT`` and ``PATTERN_WORDS`` act on a search or compare
   in progress. A ``PATTERN_WORDS`` at or below the half-word being compared ends the
@@ -395,8 +419,8 @@ as it stands in every lclk cycle from a few cycles after the write.
 - ``CAP_POST`` is taken at the first failing half-word, and ``CAP_ADDR`` at the next
   ``CAP_DATA`` read.
 - ``ENABLE`` written from 1 to 0 stops the channel: it discards received bits and
-  feed slices, keeps ``feed_ready`` high, and its status and counters hold. Written
-  from 0 to 1 it starts the channel again.
+  feed slices, keeps ``feed_ready`` high, and its status and counters hold, except
+  ``SEARCHING``, which falls. Written from 0 to 1 it starts the channel again.
 - The stop acts at an lclk edge. A half-word compared in the cycle that ends at
   that edge is counted in full: ``FAIL_BITS``, ``FAIL_CYCLES`` and
   ``COMPARED_BITS``, its fail record and capture entry, and its ``FAIL``, or
@@ -432,8 +456,11 @@ registers. A domain reset never stops or shifts a clock.
        that follows, so a source must count its traffic as ended when it asserts
        ``div_rst_n``.
    * - ``wrst_n``
-     - Clears the comparator input registers and detectors. Words arriving during it
-       are invalid, so the loop holds its state and no bits are delivered.
+     - Clears the comparator input registers and detectors three wclk edges after
+       the port samples it. The words at ``cmp_data`` from the second edge after
+       the first that samples ``wrst_n`` low to the third edge after the last are
+       invalid, as if ``cmp_valid`` were low, so the loop holds its state and no
+       bits are delivered.
    * - ``lrst_n``
      - Clears the loops, aligners, expected buffers' pointers, compares, counters,
        status, capture, feed skid stages, record queues, fail log count and the
@@ -463,12 +490,15 @@ edges 0 to k - 1 be the edges that sample ``lrst_n`` (at ``lclk_out``) or
   They are low from edge 3, and rise again only when a channel sets them after
   the reset.
 
+An access at the AHB port or a slice at a feed port in the first cycle after a
+reset ends is served normally.
+
 AHB-Lite slave
 --------------
 
 Only 32-bit accesses (``hsize`` = 2) are supported. A byte or halfword access, an
-access to an unmapped address, and a write to a read-only register get a two-cycle
-ERROR response with no wait state before it.
+access to an unmapped address, and a write to a read-only register or to the fail
+log get a two-cycle ERROR response with no wait state before it.
 
 The wait states of an access are the cycles of its data phase in which
 ``hreadyout`` is low before the response. The first cycle of a two-cycle ERROR
@@ -517,15 +547,16 @@ address phase to the end of the later one's.
   log read or a ``LOG_CTRL`` write whose address phase is in the last cycle of a
   fail log read, get one more wait state.
 
-Accesses behind a ``LOG_CTRL`` write that was itself held, and a ``LOG_CTRL``
-write right behind one without bit 1, are not timed here.
+Accesses with d up to the held write's wait states plus 6 behind a ``LOG_CTRL``
+write that was itself held, and a ``LOG_CTRL`` write right behind one without bit
+1, are not timed here.
 
 .. list-table:: Address map
    :header-rows: 1
 
    * - Address
      - Contents
-   * - 0x0000 to 0x001C
+   * - 0x0000 to 0x0018
      - Global registers
    * - 0x1000 + 0x400 n + 4 a
      - Channel n register at word address a
@@ -577,7 +608,9 @@ Global registers
      - 0
      - lclk cycles since ``lrst_n`` ended. If L0 is the first ``lclk_out`` edge
        that samples ``lrst_n`` high and L1, L2, ... the edges after it, the
-       count is k in the lclk cycle that begins at L(k + 1). A read returns the
+       count is k in the lclk cycle that begins at L(k + 1). After
+       ``div_rst_n``, L0 is the third ``lclk_out`` edge after the release, or
+       the first later one that samples ``lrst_n`` high. A read returns the
        value of the lclk cycle that ends one hclk cycle before the end of its
        data phase
    * - 0x18
@@ -621,9 +654,12 @@ further records are counted in ``LOG_LOST`` and dropped.
      - 31:0
      - Time stamp
 
-The log is one single-port memory. An AHB read of the log takes the port, and a
-write due in the same cycle waits one cycle in its queue. A read of a record at or
-above ``LOG_COUNT`` returns zero. Unused bits read as zero.
+The log is one single-port memory. An AHB read of the log takes the port in the
+lclk cycle that begins seven lclk edges before the hclk edge that ends its data
+phase, which is the second lclk cycle of its data phase when it has no more than
+its own three wait states. A write due in that cycle waits one cycle in its
+queue. A read of a record at or above ``LOG_COUNT`` returns zero. Unused bits
+read as zero.
 
 Channel select
 ~~~~~~~~~~~~~~
@@ -744,9 +780,12 @@ cycle, so a read never sees a state between two others.
 
 Word addresses on the register bus; each is at 0x1000 + 0x400 n + 4 a on AHB.
 Status and counters are cleared by the channel start and by ``lrst_n``. They hold
-their values while the channel is disabled, and counters saturate at their maximum.
-``SLIPS`` counts only while ``ENABLE`` is set. Word addresses 0x12 to 0xFF are
-unmapped and answer with an error, as does a write to a read-only register.
+their values while the channel is disabled, except ``SEARCHING``, which falls, and
+counters saturate at their maximum. ``SLIPS`` counts only while ``ENABLE`` is set.
+Slips in the four lclk cycles on either side of an ``ENABLE`` change, the first
+lclk cycle that uses the new value, may or may not be counted. Word addresses 0x12
+to 0xFF are unmapped and answer with an error, as does a write to a read-only
+register.
 
 .. list-table::
    :header-rows: 1

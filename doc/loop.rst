@@ -123,15 +123,19 @@ Z = H[(I+2) mod 4] (edges on the far side of the UI). An 8-bit score then change
 - otherwise (no far votes): the score holds.
 
 ``locked`` rises with the pair whose update brings the score to L, and falls with
-the pair that brings it to 0. A pair without edges, and an invalid pair, change
-neither. A constant line therefore never locks, and random words never lock because
-their pairs have far more near votes than ``NEAR_MAX``.
+the pair that brings it to 0. A score above L, after ``LOCK_RISE`` is lowered, is
+set to L by the next pair with far votes and no more than ``NEAR_MAX`` near votes,
+and ``locked`` rises with that pair if it was low. A pair without edges, and an
+invalid pair, change neither. A constant line therefore never locks, and random
+words never lock because their pairs have far more near votes than ``NEAR_MAX``.
 
 Resets and invalid words
 ------------------------
 
-``wrst_n`` clears the valid bits of the pin register and of both word stages, so
-every word in flight or arriving during the reset is invalid and the loop holds.
+``wrst_n`` clears the valid bits of the pin register and of both word stages, and
+keeps them clear while it is low, so the loop holds. A pair that the loop takes at
+the edge at which the reset acts is still used. The words at the top's ports that
+the reset makes invalid are given in the Hamamelis-CDR interface (Resets).
 ``lrst_n`` clears the pair valid, P, F, the wrap and lock state, the score, the
 last-pair samples q and the outputs. Registers that hold samples, votes or vote sums
 have no reset, because a valid bit qualifies each of them. The loop runs whenever
@@ -191,7 +195,7 @@ Bits    Field              Reset Meaning
 22:20   ``NEAR_MAX``       2     near votes that a good pair may have
 ======= ================== ===== ================================================
 
-Bits 3, 7, 11, 15 and 31:23 are not used by the loop.
+Bits 3, 7, 11, 15 and 31:23 are not used by the loop and read back as written.
 
 The two status views are registered outputs of the loop.
 

@@ -371,9 +371,9 @@ in which the device has sent the half-word.
 Each stop sweep must see at least four stops on each side of the cycle from
 which the half-word counts, and the length raise sweep at least 20 writes in a
 row that run on to the new end before the first that ends at the old one. A
-sweep that misses the event therefore fails. The bound of 16 lclk edges for
-the lowered time-out is the bench's reading of "a few cycles" under Register
-writes during traffic.
+sweep that misses the event therefore fails. The lowered time-out must act
+within 16 lclk edges of the write, a looser bound than the five edges after
+which the interface note uses a written value (Register writes during traffic).
 
 Results
 ~~~~~~~
@@ -719,8 +719,10 @@ Every case checks the following.
   wclk is low, and every ``hclk_out`` edge is an ``lclk_out`` edge.
 - No ``lclk_out`` period is shorter than two wclk periods and no ``hclk_out``
   period shorter than four, and after the resets they are exactly two and four.
-- The divided clocks stop by the third wclk edge after ``div_rst_n`` is sampled
-  low, and first rise at the third wclk edge after the divider reset ends.
+- The divided clocks are low from the third wclk edge after ``div_rst_n`` is
+  sampled low, and first rise at the fourth wclk edge after the release, the
+  third after the first edge that samples ``div_rst_n`` high. The first rule is
+  one edge looser than the interface, whose last divided edge is edge 1.
 - ``feed_ready`` and ``hreadyout`` are a known low from the second wclk edge after
   ``div_rst_n`` is sampled low until the fourth edge of their own clock after its
   release. They are low at the second edge of their clock after ``lrst_n`` or
@@ -1120,6 +1122,12 @@ What is not covered
   fault coverage. The SRAMs are held quiet, so no capture takes SRAM read data.
 - The latency check measures one step from the reset phase with the reset
   ``LOOP_CFG``, on the RTL only, not on a netlist.
+- The interface note's timings for register reads, ``CAP_DATA`` reads near the
+  stop, the fail log read port, flags behind ``STATUS``, freed words, the
+  comparator words that ``wrst_n`` makes invalid and ``TIMESTAMP`` after
+  ``div_rst_n`` were given after the bench was written, and the bench was not
+  changed for them. Two probe simulations without a verdict showed them on the
+  RTL (``runs/doc_timing_1_7.rst``).
 
 
 Channel select

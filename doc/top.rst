@@ -73,8 +73,8 @@ rising edge named above it.
 lclk first rises at r+2 and then every second wclk edge (25% duty), hclk at r+2 and
 then every fourth (12.5% duty), so every hclk edge is an lclk edge. While the
 divider reset is low both stay low. Because ``div_rst_n`` and the enables pass
-registers, the last divided edge can come up to two wclk edges after the edge at
-which ``div_rst_n`` is sampled low. The divider reset is held for at least three
+registers, the last divided edge can come one wclk edge after the edge at which
+``div_rst_n`` is sampled low (edge 1). The divider reset is held for at least three
 wclk cycles, so that after a one-cycle ``div_rst_n`` pulse the divided clocks
 restart no sooner than one hclk period after that last edge (a one-cycle pulse
 with no minimum gave an ``hclk_out`` period of three wclk periods in the
@@ -180,7 +180,8 @@ when ``hsel``, ``htrans[1]``, ``hready`` and the slave's own ready are high.
      - the fail log answers
 
 An access other than a word access, or with ``haddr[1:0]`` not zero, an unmapped
-address and a write to a read-only register go to ``ERROR`` at once. The slave
+address and a write to a read-only register or to the fail log go to ``ERROR`` at
+once. The slave
 decodes the channel register map itself, so a bad channel access never reaches the
 register bus.
 

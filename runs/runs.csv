@@ -314,3 +314,4 @@ flat-timing-33,both,flat timing of chan-signoff-22 and top-signoff-38 (FAIL: 0.6
 top-signoff-39,cdr_top,release 1.7's top with balance pads that never overshoot (PASS with --record),0.96,0.00,0.12,0,0,501410,cdr_release_1_7.rst
 flat-timing-34,both,flat timing of chan-signoff-22 and top-signoff-39 with its planted-delay check (PASS),,,,,,,cdr_release_1_7.rst
 release-12,both,"make signoff (clean checkout of b5997bc, 17 of 17 steps)",0.96,0.00,0.12,0,0,,release_12.rst
+doc-probe-1,both,"probe simulations of the RTL of b5997bc for the interface timing (runs/probes, no verdict)",,,,,,,doc_timing_1_7.rst

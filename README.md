@@ -57,7 +57,11 @@ Release 1.7 is commit b5997bc. Its `make signoff` from a clean checkout
 `func`, `shift` and `capture` for the partition and the top, with
 `signoff/pending` empty, and passed every check of the project, 17 of 17 steps
 (`runs/release_12.rst`). The commits after b5997bc change only documents and
-records.
+records. Among them, the interface and design notes now give the port and
+register timings that they had left open, and correct six statements that the
+design does not bear out. Each figure was read from the RTL and seen in one of
+two probe simulations, which have no verdict and are not part of `make` or CI
+(`runs/doc_timing_1_7.rst`).
 
 Release 1.6 stays buildable from its own commit, 0914d03, where `make` builds
 release 1.5's layouts and applies the metal-only change. Its scripts, patches
