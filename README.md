@@ -136,10 +136,10 @@ plan):
   (`rtl`) of the partition notes that 82 of its 7,999 compare points, the
   alignment search's `cared2` registers, rest on 20,000 random cycles rather
   than a proof.
-- `make ci` runs in three lanes side by side at pinned thread counts. It was
-  not timed as one run on release 1.7: in clean clones the function sign-off
-  steps passed (the top's took 549 s, which sets CI's time) and the flow
-  lane's steps passed separately (`runs/release_12.rst`).
+- `make ci` runs in three lanes side by side at pinned thread counts. On
+  release 1.7 with later documents it passed as one run in 627 s at the
+  landing of 60ab627, and with 14 of 14 steps in 9 min 18 s from a clean clone
+  of 561250e here.
 - No spare cell is used in release 1.7. Release 1.6's change used three spare
   gates of release 1.5's top; no spare flop, buffer or delay cell and no
   partition spare has been used, so clocking a spare flop, putting it in a
