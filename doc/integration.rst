@@ -1218,11 +1218,8 @@ and every pin rectangle of it: 270 pins and 305 rectangles in the partition,
 549 pins and 1,151 rectangles at the top, supply pins included. A copy of the
 partition's LEF with one pin (``cmp_data[0]``) moved failed the comparison.
 
-The reports in ``runs/reports/`` are those of release 1.6, written by its
-release run release-9 from commit 0914d03. Release 1.7's reports stand in
-``build/handoff/reports/``, written by ``make handoff-reports`` from
-flat-timing-34 and from the sign-off runs chan-signoff-22 and top-signoff-39,
-and are not committed.
+The reports in ``runs/reports/`` are those of release 1.7, written by its
+release run release-12 from a clean checkout of commit b5997bc.
 
 Checks not run and open items
 -----------------------------
@@ -1230,10 +1227,10 @@ Checks not run and open items
 Both levels pass the sign-off command. The partition's run chan-signoff-22 and
 the top's top-signoff-39, whose inputs are those of commit b5997bc, gave
 ``SIGNOFF PASS`` in ``func``, ``shift`` and ``capture`` and recorded their
-figures in ``runs/signoff.csv``. ``signoff/pending`` is empty. Both runs used
-sign-off's own bars, not the release bars (``--release``), and no figure in
-these notes comes from a release run (``make signoff`` from a clean checkout)
-of release 1.7.
+figures in ``runs/signoff.csv``. ``signoff/pending`` is empty. The release
+run release-12 (``make signoff`` from a clean checkout of b5997bc) rebuilt both
+final DEFs byte for byte, gave ``SIGNOFF PASS`` at the release bars for both
+levels and passed every check of the project, 17 of 17 steps.
 
 The flat timing passes at the three corners (flat-timing-34, see the reports
 under Hand-off views). The inter-clock skew at the crossing endpoints reads

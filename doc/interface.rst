@@ -609,8 +609,9 @@ Global registers
      - lclk cycles since ``lrst_n`` ended. If L0 is the first ``lclk_out`` edge
        that samples ``lrst_n`` high and L1, L2, ... the edges after it, the
        count is k in the lclk cycle that begins at L(k + 1). After
-       ``div_rst_n``, L0 is the third ``lclk_out`` edge after the release, or
-       the first later one that samples ``lrst_n`` high. A read returns the
+       ``div_rst_n``, L0 is the third ``lclk_out`` edge after the divided
+       clocks start again, or the first later one that samples ``lrst_n``
+       high. A read returns the
        value of the lclk cycle that ends one hclk cycle before the end of its
        data phase
    * - 0x18

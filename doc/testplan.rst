@@ -1352,8 +1352,8 @@ What is not covered
   the partition's timing. The run asks for at least one, each stamp in turn
   from H2.
 - After ``wrst_n`` and ``div_rst_n`` the bits are checked by reads and by the
-  log's channels, not by stamps. After ``div_rst_n`` the ports do not give
-  ``TIMESTAMP`` an origin.
+  log's channels, not by stamps. The bench does not check ``TIMESTAMP``'s
+  origin after ``div_rst_n``.
 - Held writes are run with one and with four wait states, not with two or
   three. A full log with a deselected channel is not run. The disabled log
   stands in for it in ``LOG_LOST``.

@@ -125,7 +125,8 @@ Figures
      - fourth, the third after the first that samples it high
    * - ``TIMESTAMP`` L0 after ``div_rst_n``
      - not given
-     - the third ``lclk_out`` edge after the release
+     - the third ``lclk_out`` edge after the release (later corrected, see
+       below)
 
 Not run
 -------
@@ -137,7 +138,13 @@ Not run
   its clear keeps the fail log port busy for accesses with d up to its wait
   states plus 3, and the note leaves d up to its wait states plus 6 untimed.
 - ``div_rst_n`` was probed with 8-cycle pulses only, and the flags after a
-  one-cycle pulse were not probed.
+  one-cycle pulse were not probed. The ``TIMESTAMP`` rule taken from those
+  pulses fails after a one-cycle pulse whose edge 1 is an lclk edge: the
+  release comes before edge 1, ``lclk_out`` still rises there and then at
+  wclk edges 6, 8 and 10 after the release, and L0 is the edge at + 10, not
+  + 8. The interface now counts L0 from the third ``lclk_out`` edge after the
+  divided clocks start again, which holds for every pulse. That was read from
+  the divider RTL and was not simulated.
 - The bench was not changed for these figures. Its lowered time-out check
   allows 16 lclk edges, and the four-state check allows a divided edge one
   wclk edge later than the note (test plan).
