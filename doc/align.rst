@@ -134,8 +134,11 @@ block starting at received bit B, group m holds received bits B + 16m to
 B + 16m + 15. Candidate k (offset q = B + k) pairs received bit i of the group with
 expected bit 16m - k + i, so the expected window holds the current expected
 half-word and enough earlier half-words to reach bit 16m - (``ALIGN_OFFSETS`` - 1).
-Expected bits before index 0, and half-words that the buffer does not hold when
-they are read (beyond ``PATTERN_WORDS`` or not yet fed), carry no care bits.
+Expected bits before index 0 carry no care bits, and neither does a half-word
+that the search takes from the buffer's head while its word lies at or beyond
+``PATTERN_WORDS`` (nonzero) or has not been fed. The bound is applied as the
+half-word enters the window, so a half-word keeps the care it was taken with when
+``PATTERN_WORDS`` changes later in the block.
 
 Each group updates every candidate at once:
 
@@ -265,8 +268,12 @@ it is issued. Words are read in order, and a read of word w is issued only when:
 
 The prefetch does not look at ``PATTERN_WORDS``. It reads on past the end of the
 pattern while words are written, so that a length raised near the end finds the
-next word at the head, or in flight to it, when the compare needs it. Words read
-beyond the end are never compared.
+next word at the head, or in flight to it, when the compare needs it. The window
+keeps the care of every word read, for the compare, and a second bit per window
+half-word records whether it lay within ``PATTERN_WORDS`` when taken. The search
+reads the care through that bit, so words read beyond the end count as not cared
+in the search (Alignment search), and the compare stops at the end (Compare
+feed). Words read beyond the end are therefore never compared.
 
 This sustains one half-word a cycle. In a cycle in which the consumer takes
 half-word h while the head does not hold it, the next word to read becomes

@@ -1193,3 +1193,31 @@ specification).
      - minor
      - The slice also clears its flags at the edge after its reset copy.
      - Bench, one-cycle ``lrst_n`` test and the flag monitor (test plan)
+
+Fault of release 1.7 in the alignment search
+--------------------------------------------
+
+Release 1.7's prefetch reads every written word, and nothing else applied
+``PATTERN_WORDS`` before the search, so the search counted and eliminated on
+expected words beyond the end of the pattern. The source may send slices past
+the end, and ``PATTERN_WORDS`` may be written during a search, so both inputs
+below are legal. Release 1.8 mends it (Release 1.8 in the Hamamelis-CDR
+specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 25 25
+
+   * - R82
+     - ``PATTERN_WORDS`` of 1, 2 or 3 with 40 matching words sent beyond it and
+       ``MIN_CARE`` above the pattern's cared bits: the channel aligns about
+       15 lclk cycles into the search instead of timing out. ``PATTERN_WORDS``
+       lowered from 40 to 2 as a search starts, with ``MIN_CARE`` 255: the
+       channel aligns instead of timing out.
+     - major
+     - Each window half-word carries a bit that records whether its word lay
+       below ``PATTERN_WORDS`` when the search took it, and the search reads
+       the care through that bit. The compare keeps the window's own care, so
+       a length raised near the end still passes at every offset.
+     - Bench, pattern end test (test plan); the aligner's unit comparison
+       with the model, three cases of words beyond the end

@@ -343,8 +343,9 @@ aligned at offset q when r[q + j] equals e[j] for every j with c[j] = 1.
 
 Care bits therefore decide alignment. A masked field never eliminates a candidate,
 and a masked idle prefix gives no cared bits, so no offset is chosen until the
-cared part of the pattern has been checked. Expected words that have not arrived yet
-count as not cared during the search.
+cared part of the pattern has been checked. Expected words that have not arrived yet,
+and words at or beyond ``PATTERN_WORDS`` (when it is not zero), count as not cared
+during the search, even when the source has sent them.
 
 A block restart skips the received bits that were consumed while the old block was
 checked, so an offset beyond the first block is found only where the pattern
@@ -413,8 +414,9 @@ the register bus the new value is used from the third lclk edge after that hclk
 edge.
 
 - ``MIN_CARE``, ``ALIGN_TIMEOUT`` and ``PATTERN_WORDS`` act on a search or compare
-  in progress. A ``PATTERN_WORDS`` at or below the half-word being compared ends the
-  pattern at that half-word.
+  in progress. In a search, ``PATTERN_WORDS`` bounds the expected half-words taken
+  from then on, and those already taken keep their care. A ``PATTERN_WORDS`` at or
+  below the half-word being compared ends the pattern at that half-word.
 - ``LOOP_CFG`` acts from the next lclk edge, with no restart of the loop.
 - ``CAP_POST`` is taken at the first failing half-word, and ``CAP_ADDR`` at the next
   ``CAP_DATA`` read.

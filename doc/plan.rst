@@ -1899,7 +1899,8 @@ patched bench with the select runs, which is now the locked testbench in place
 of release 1.3's.
 
 Release 1.7 folds release 1.6's patches into ``rtl/`` and ``tb/`` and lays both
-levels out again (Release 1.7, below). Release 1.6 is still built from its own
+levels out again (Release 1.7, below). Release 1.8 changes the partition's RTL
+and lays both levels out again in the same way (Release 1.8, below). Release 1.6 is still built from its own
 commit (0914d03), where ``make`` runs its metal-only change. The scripts,
 patches and sign-off configuration of that change stay in ``flow/cdr_top_eco``,
 ``eco/`` and ``signoff/cdr_top_eco.toml``, outside the build and CI.
@@ -2297,3 +2298,43 @@ overflowed it by one track.
 Both levels keep release 1.4's pins and outlines. The partition's pins are
 placed from release 1.4's table (Partition pins, above), since the changed
 netlist moved them under the pin placer.
+
+Release 1.8: the search bound on ``PATTERN_WORDS``
+--------------------------------------------------
+
+Release 1.8 mends one fault of release 1.7 (R82 in the Hamamelis-CDR design
+review). Release 1.7's prefetch reads every written word, and nothing else
+applied ``PATTERN_WORDS`` before the search, so the search counted and
+eliminated on expected words beyond the end of the pattern. The rule is in the
+alignment note (Alignment search, Pattern buffer) and the Hamamelis-CDR
+interface (Alignment search, Register writes during traffic).
+
+.. list-table:: RTL change of release 1.8
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Fault that it mends
+   * - ``chan_aligner``
+     - Each window half-word carries a bit that records whether its word lay
+       below ``PATTERN_WORDS`` (or ``PATTERN_WORDS`` was zero) when the search
+       took it, and the search reads the care through that bit. The compare
+       reads the window's own care as before.
+     - Words beyond the end that the source sent, or that a lowered
+       ``PATTERN_WORDS`` left beyond it, gave cared bits to the search, which
+       could then align on them
+
+The bound is taken where the search takes a half-word, not at the prefetch or
+the head. The prefetch keeps reading past the end so that a length raised near
+the end finds its words (release 1.7), and the compare at an offset whose
+half-word comes from the window (tap above 0) still reads real care after such
+a raise. The change adds three flops, a 19-bit comparison and 48 AND gates to
+the partition, between registers of one lclk cycle.
+
+Only the partition's logic changes. Both levels are laid out again from the
+changed RTL with release 1.4's pins and outlines, the partition first and the
+top on its new views. The partition's route stage now follows the guides that
+its global-route stage saved, as the top's route stage does: a second global
+route of the new placement had ended a track over on Metal2 at the capture
+buffer's northwest corner.
+

@@ -128,7 +128,7 @@ records starts at the channel that the calibration's group started with.
 Runs
 ----
 
-The twelve runs take about 9 s of simulation in all (Verilator, one thread,
+The twelve runs take about 11 s of simulation in all (Verilator, one thread,
 sign-off's figure).
 
 .. list-table::
@@ -246,12 +246,12 @@ sign-off's figure).
        never ends and counts 16 bits a cycle, an error in the last half-word
        fails, a source with 40% gaps passes, a disabled channel takes a slice
        every cycle, and a source that pauses 150 cycles starves and then has a
-       planted error found at its own index. The stop sweeps and the length
-       raise sweep follow (below). Last, every device sends a
-       constant line with one edge at each of the 32 samples in turn. One edge
-       is an error of one vote whatever the phase, so ``FREQ`` must move by
-       exactly 8 for each (the locked integral gain of the reset ``LOOP_CFG``),
-       with lock held.
+       planted error found at its own index. The stop sweeps, the length
+       raise sweep and the search beyond the pattern follow (below). Last,
+       every device sends a constant line with one edge at each of the 32
+       samples in turn. One edge is an error of one vote whatever the phase,
+       so ``FREQ`` must move by exactly 8 for each (the locked integral gain
+       of the reset ``LOOP_CFG``), with lock held.
      - S5, register map, edge votes one by one, R77, R79
    * - ``test=resets``
      - Each reset alone in mid-traffic, on the repeated idle word. ``hresetn``
@@ -429,11 +429,80 @@ no early rise, and the run passes. The interface (Resets) states that the
 flags are low from edge 3; the bench checks only that they do not rise again,
 not the edge at which they fall.
 
+Search beyond the pattern
+-------------------------
+
+The source may send slices past the end of the pattern, and ``PATTERN_WORDS``
+may be written while a search runs. An expected half-word that lies beyond
+``PATTERN_WORDS`` when the search reads it carries no care bits, even when the
+buffer holds it (alignment note, Alignment search). Two cases check this rule
+at the end of ``test=pattern``, after the length raise sweep. Every fed word is
+random with all 32 bits cared, and the device sends every fed word, so the
+words beyond the end match at the true offset. A search that counts them
+aligns there, and one that keeps to the pattern must time out
+(``ALIGN_TIMEOUT`` 300).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - What it presents
+   * - Words beyond a short pattern
+     - Patterns of 1, 2, 3 and 1 words at offsets 13, 29, 42 and 0, each
+       followed by 40 more words, with ``MIN_CARE`` 52, 84, 116 and 33. Each
+       ``MIN_CARE`` lies above the pattern's cared bits, so no candidate can
+       reach it.
+   * - ``PATTERN_WORDS`` lowered as the search starts
+     - 40 words fed with ``PATTERN_WORDS`` 40 and ``MIN_CARE`` 255, at offsets
+       1, 14, 30 and 42. ``PATTERN_WORDS`` is written to 2 so that the new
+       value acts in search cycles 1, 3, 5 and 7.
+
+While the channels search, their ``STATUS`` is read in turn and must show
+0x001, 0x003 and then 0x061 only, so ``ALIGNED`` is never seen. Each channel
+must end with ``STATUS`` 0x061, ``flag_fail`` high, ``FAIL_BITS`` and
+``COMPARED_BITS`` at zero, ``feed_ready`` high and every slice taken.
+``flag_pass`` must never rise.
+
+A few details set the timing:
+
+- Below four words the wait before the search ends when the prefetch holds
+  word 0, three cycles after its read, and not at the last word. The bench
+  places those patterns from received bit 0 of a four-word pattern.
+- In the second case channel n's source holds word 0 for 21 + 8n cycles, so
+  its search starts 8n cycles after channel 0's, while the writes are 10
+  cycles apart from an idle register bus.
+- A time-out in search cycle 300 sets ``FAIL`` at the edge that ends that
+  cycle, and ``flag_fail`` follows two edges later. The rise of ``flag_fail``
+  therefore dates search cycle 0, and the bench checks that each write acted
+  in search cycles 0 to 8. Later than that, a search that keeps to the
+  pattern could count enough half-words read before the write to align, and
+  the case would prove nothing.
+
+Sign-off (``--only lock,design,bench``) ran the bench on the RTL of release 1.7
+and on release 1.7 with the search bound mended in ``chan_aligner``. The run
+record of the release 1.8 bench gives the lines from the logs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Case
+     - Release 1.7
+     - Mended aligner
+   * - Words beyond a short pattern
+     - fails, every channel aligns at its offset and shows ``STATUS`` 0x80D
+     - pass, every search starts 9 cycles after the feed release and times
+       out
+   * - ``PATTERN_WORDS`` lowered as the search starts
+     - fails, every channel aligns at its offset and shows ``STATUS`` 0x80D
+     - pass, the writes act in search cycles 1, 3, 5 and 7
+
 Results on the RTL as it stands
 -------------------------------
 
 Sign-off (``--only lock,design,bench``, Verilator 5.046) ran the bench on the
-RTL of release 1.7. The times are CPU times of single runs, four run at once.
+RTL of release 1.8. The times are CPU times of single runs, four run at once.
 
 .. list-table::
    :header-rows: 1
@@ -443,37 +512,37 @@ RTL of release 1.7. The times are CPU times of single runs, four run at once.
      - CPU time
    * - ``test=workload``
      - pass, 16.0000 compared bits a cycle on every channel
-     - 0.19 s
+     - 0.20 s
    * - ``test=ssc``
      - pass, ``FREQ`` at most 431 from the rate's value
-     - 0.36 s
+     - 0.38 s
    * - ``test=range``
      - pass, ``OVERFLOW`` 500 cycles after the start of the search
-     - 2.17 s
+     - 2.74 s
    * - ``test=align``
      - pass
-     - 0.38 s
+     - 0.39 s
    * - ``test=fails``
      - pass
-     - 0.34 s
+     - 0.37 s
    * - ``test=burst``
      - pass
-     - 0.31 s
+     - 0.52 s
    * - ``test=dead``
      - pass, 510 slices taken by channel 0 with its buffer full
-     - 0.91 s
+     - 1.12 s
    * - ``test=pattern``
      - pass
-     - 0.78 s
+     - 1.18 s
    * - ``test=resets``
      - pass, after the flag mend (One-cycle resets and writes around a change
        of state, above)
-     - 0.64 s
+     - 0.94 s
    * - ``test=offsets``
      - pass
-     - 0.86 s
+     - 0.91 s
 
-The ten runs take 6.9 s together, and sign-off gives 8.6 s for all twelve.
+The ten runs take 8.7 s together, and sign-off gives 10.6 s for all twelve.
 Calibration found bit 0 136 device bits after the device position at the feed
 release in every run. The two channel select runs are reported under Channel
 select.
@@ -1111,6 +1180,11 @@ What is not covered
 - The stop sweeps and the length raise sweep run with the device at 0 ppm and
   the feed ahead of the compare. ``MIN_CARE`` and ``CAP_POST`` written around
   a change of state are not swept.
+- The search beyond the pattern feeds words beyond the end that match the
+  device, so it catches a search that counts their care bits but not one that
+  only eliminates on them. Words beyond the end that mismatch are not fed.
+  The landing of the ``PATTERN_WORDS`` writes is dated from the time-out, so
+  it is checked only on a channel that times out.
 - A drop larger than the bits that the elastic buffer holds is reached at the
   start of the compare, in the empty-buffer starts of ``test=align``, and not
   at the start of a search block. No ``CAP_DATA`` read reaches a partition while

@@ -117,6 +117,7 @@ class Aligner:
         self.window_expected = 0
         self.window_care = 0
         self.window_valid = 0
+        self.window_within = 0
         self.valid1 = 0
         self.group1 = 0
         self.valid2 = 0
@@ -174,7 +175,6 @@ class Aligner:
     def _pattern_step(self, running, free_enable, restart, consume, settings, feed_valid, feed_data):
         p = self.pattern
         n = _PatternBuffer(**vars(p))
-        pattern_words = settings.pattern_words
         head_valid = self._head()[0]
 
         # occupancy and throttle, from the lead of the write count over the head word
@@ -194,7 +194,7 @@ class Aligner:
         slot_moves = slot_usable and not current_keep
         slot_free = (not p.slot_valid) or slot_moves or (not slot_usable)
         target = p.read_word
-        available = _is_behind(target, p.written) and (pattern_words == 0 or target < pattern_words)
+        available = _is_behind(target, p.written)
         read_enable = running and not restart and not p.issued and slot_free and available
         missed = consume and not head_valid
         chase = ((p.half_index >> 1) + 3) & WORD_MASK
@@ -262,11 +262,15 @@ class Aligner:
         next_group1 = group if group_valid else self.group1
         next_valid2 = 0 if flush else self.valid1
         mismatch2, cared2 = self.mismatch2, self.cared2
+        search_care = 0
+        for j in range(self.halves):
+            if (self.window_within >> j) & 1:
+                search_care |= self.window_care & (0xFFFF << (16 * j))
         if self.valid1:
             mismatch2, cared2 = [], []
             for k in range(n_off):
                 expected = (self.window_expected >> (top - k)) & 0xFFFF
-                care = (self.window_care >> (top - k)) & 0xFFFF
+                care = (search_care >> (top - k)) & 0xFFFF
                 mismatch2.append(int(((self.group1 ^ expected) & care) != 0))
                 cared2.append(_ones(care))
         survivor, reached, count_next = [], [], []
@@ -337,16 +341,19 @@ class Aligner:
         pattern_next = self._pattern_step(running, in_compare, restart, consume, settings,
                                           i.feed_valid, i.feed_data)
 
-        # window
+        # window, with the search's bound on PATTERN_WORDS taken with each half-word
         clear_window = start or (decide and not found)
+        head_within = settings.pattern_words == 0 or (head_index >> 1) < settings.pattern_words
         window_expected, window_care, window_valid = self.window_expected, self.window_care, self.window_valid
+        window_within = self.window_within
         if consume:
             window_expected = (head_expected << (self.width - 16)) | (self.window_expected >> 16)
         if clear_window:
-            window_care, window_valid = 0, 0
+            window_care, window_valid, window_within = 0, 0, 0
         elif consume:
             window_care = ((head_care if head_valid else 0) << (self.width - 16)) | (self.window_care >> 16)
             window_valid = (int(head_valid) << (self.halves - 1)) | (self.window_valid >> 1)
+            window_within = (int(head_within) << (self.halves - 1)) | (self.window_within >> 1)
 
         self._search_step(start or decide, start or block_start, settings.min_care, search_group, out_bits)
 
@@ -431,6 +438,7 @@ class Aligner:
         self.window_expected = window_expected & ((1 << self.width) - 1)
         self.window_care = window_care
         self.window_valid = window_valid
+        self.window_within = window_within
         return out
 
     def _outputs(self):

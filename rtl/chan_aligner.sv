@@ -90,6 +90,9 @@ module chan_aligner #(
   logic [Width-1:0]  window_expected;
   logic [Width-1:0]  window_care;
   logic [HALVES-1:0] window_valid;
+  logic [HALVES-1:0] window_within;   // below PATTERN_WORDS when taken
+  logic [Width-1:0]  search_care;
+  logic              head_within;
 
   assign start      = run && !run_q;
   assign in_search  = run && (state == SEARCH);
@@ -169,6 +172,25 @@ module chan_aligner #(
     end
   end
 
+  // The prefetch reads past the end of the pattern, so the search drops the
+  // care of a half-word that lies beyond PATTERN_WORDS as it is taken. The
+  // compare keeps the window's own care, which a raised length still needs.
+  assign head_within = (pattern_words == 19'd0) || (head_index[19:1] < pattern_words);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start || (decide && !found)) begin
+      window_within <= '0;
+    end else if (consume) begin
+      window_within <= {head_within, window_within[HALVES-1:1]};
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < HALVES; j++) begin
+      search_care[16*j +: 16] = window_within[j] ? window_care[16*j +: 16] : 16'd0;
+    end
+  end
+
   // SEARCH
   assign decide = in_search && !restart_pending && (found || eliminated);
   assign flush  = start || decide;
@@ -184,7 +206,7 @@ module chan_aligner #(
     .group_valid     (search_group),
     .group           (out_bits),
     .window_expected (window_expected),
-    .window_care     (window_care),
+    .window_care     (search_care),
     .found           (found),
     .found_candidate (found_candidate),
     .eliminated      (eliminated)

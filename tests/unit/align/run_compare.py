@@ -372,6 +372,17 @@ def make_cases():
                            episode_cycles=1400, flags=("starve", "done"),
                            clean=("overflow", "underflow", "timed_out"))
 
+    # words sent beyond a short pattern match the device, but carry no care in
+    # the search, so no candidate reaches MIN_CARE
+    def beyond_episode(rng):
+        return Episode(rng, random_pattern(rng, 41), 41, rng.randrange(0, 32))
+    for words in (1, 2, 3):
+        cases[f"beyond_end_{words}"] = dict(settings=Settings(min_care=32 * words + 20,
+                                                              align_timeout=300,
+                                                              pattern_words=words),
+                                            episode=beyond_episode, rate=flat, expect="timeout",
+                                            episode_cycles=500, clean=("overflow", "starve"))
+
     def fast(rng):
         return RateProfile(rng, ppm=2000.0, dither=0.1)
     cases["overflow"] = dict(settings=Settings(min_care=32, align_timeout=4000,
