@@ -315,3 +315,12 @@ top-signoff-39,cdr_top,release 1.7's top with balance pads that never overshoot 
 flat-timing-34,both,flat timing of chan-signoff-22 and top-signoff-39 with its planted-delay check (PASS),,,,,,,cdr_release_1_7.rst
 release-12,both,"make signoff (clean checkout of b5997bc, 17 of 17 steps)",0.96,0.00,0.12,0,0,,release_12.rst
 doc-probe-1,both,"probe simulations of the RTL of b5997bc for the interface timing (runs/probes, no verdict)",,,,,,,doc_timing_1_7.rst
+chan-route-9,cdr_chan,"routing of release 1.8's partition (stopped: a second global route in the route stage ended one track over, GRT-9010)",,,,1,0,,cdr_release_1_8.rst
+chan-route-10,cdr_chan,"routing of release 1.8's partition on the guides of the global-route stage (router's final check clean)",0.89,0.00,0.10,0,0,,cdr_release_1_8.rst
+chan-signoff-23,cdr_chan,"release 1.8's partition (every check passes but the record, which holds release 1.7's figures)",0.89,0.00,0.10,0,0,322228,cdr_release_1_8.rst
+top-signoff-40,cdr_top,"release 1.8's top beside chan-signoff-24 (FAIL: DRC, LVS, power, IR and levels find no partition report)",1.10,0.00,0.06,0,,502912,cdr_release_1_8.rst
+chan-signoff-24,cdr_chan,"release 1.8's partition (PASS with --record)",0.89,0.00,0.10,0,0,322228,cdr_release_1_8.rst
+top-signoff-41,cdr_top,"release 1.8's top (PASS with --record)",1.10,0.00,0.06,0,0,502912,cdr_release_1_8.rst
+flat-timing-35,both,flat timing of chan-signoff-24 and top-signoff-41 (PASS),,,,,,,cdr_release_1_8.rst
+bench-r17-1,cdr_top,"bench with the search beyond the pattern on release 1.7's RTL (FAIL, 32 errors in test=pattern)",,,,,,,bench_release_1_8.rst
+bench-r18-1,cdr_top,"bench with the search beyond the pattern on release 1.8's RTL (PASS, 12 runs)",,,,,,,bench_release_1_8.rst

@@ -14,10 +14,14 @@ set_flow_rc $flow_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 
 # GUIDES
+# Detailed routing follows the guides that the global-route stage saved with
+# its database, whose last route ended within capacity, as at the top. A
+# second global route of the same placement here had ended a track over on
+# Metal2 at the capture buffer's northwest corner. The adjustments stay set
+# for the antenna repair's own routes.
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route
 
 # DETAILED ROUTE
 file mkdir $build_dir/reports
