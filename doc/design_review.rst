@@ -1208,6 +1208,11 @@ specification).
    :header-rows: 1
    :widths: 5 37 8 25 25
 
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
    * - R82
      - ``PATTERN_WORDS`` of 1, 2 or 3 with 40 matching words sent beyond it and
        ``MIN_CARE`` above the pattern's cared bits: the channel aligns about

@@ -12,30 +12,36 @@ over ``u_chan0`` and ``u_chan2``. The ports and registers are specified in the
 Hamamelis-CDR interface, and the floorplan and clocking in the Hamamelis-CDR
 specification.
 
-These notes describe release 1.7. It mends six faults that release 1.6 showed
-at its ports and registers and the stale flags after a one-cycle ``lrst_n``, and
-the hclk channel select now enters each record queue through a flop of that
-queue's lclk (Release 1.7 changes, below). Both levels were laid out again from
-the changed RTL on release 1.5's floorplan and outlines, and no spare cell is
-used. No pin and no outline moved from release 1.4. The partition's pins are
-placed from a table of release 1.4's pins, as the top's west and east pins are,
-and ``make compare-abstracts`` holds the outline and every pin rectangle of both
-hand-off LEFs to release 1.4's. Release 1.6 is still built from its own commit
-(0914d03).
+These notes describe release 1.8. It mends one fault of release 1.7 in the
+partition's alignment search, which counted the care bits of expected words
+beyond ``PATTERN_WORDS`` (Release 1.8 changes, below). Only the partition's RTL
+changes. Both levels were laid out again on release 1.5's floorplan with
+release 1.4's pins and outlines, the top on the new partition views, and no
+spare cell is used. No pin and no outline moved from release 1.4. The
+partition's pins are placed from a table of release 1.4's pins, as the top's
+west and east pins are, and ``make compare-abstracts`` holds the outline and
+every pin rectangle of both hand-off LEFs to release 1.4's. Release 1.7 is
+built from commit b5997bc, and release 1.6 from its own commit (0914d03).
 
-The partition's layout and views come from run chan-signoff-22 and the top's
-from top-signoff-39, whose inputs are those of commit b5997bc, and the flat
-timing of both levels together is flat-timing-34, on their netlists and
-parasitics. The hand-off views and reports were written from the same runs.
-Every figure below names the run that produced it, as listed in the run table.
+The partition's layout comes from run chan-signoff-24 and the top's from
+top-signoff-41, whose inputs are those of commit ae5a533, and the flat timing
+of both levels together is flat-timing-35, on their netlists and parasitics.
+``make handoff`` writes the hand-off views and reports from the same databases
+and parasitics (Hand-off views). Every figure below names the run that produced
+it, as listed in the run table.
 
-Release 1.7 changes
+Release 1.8 changes
 -------------------
 
-Release 1.7 changes the RTL of both levels as the table below gives, and each
-change can be seen at the ports or registers. The port list, the budgets, the
-register map and the reset values are those of release 1.6. The rules stand in
-the Hamamelis-CDR interface, in the sections named below.
+Release 1.8 changes one unit of the partition, ``chan_aligner``. Each half-word
+of the expected window now carries a bit that records whether its word lay
+below ``PATTERN_WORDS`` (or ``PATTERN_WORDS`` was zero) when the search took it,
+and the search reads the care bits through that bit. The compare still reads
+the window's own care, so a length raised near the end of a pattern passes at
+every offset, as in release 1.7. The top's RTL, the port list, the budgets, the
+register map and the reset values are those of release 1.7. The rules stand in
+the Hamamelis-CDR interface, in the sections named below, and the fault is R82
+in the Hamamelis-CDR design review.
 
 .. list-table::
    :header-rows: 1
@@ -43,49 +49,54 @@ the Hamamelis-CDR interface, in the sections named below.
    * - Change
      - What the chip and its software see
      - Interface section
-   * - ``feed_ready`` and ``hreadyout`` are also gated by the port register of
-       ``lrst_n`` and of ``hresetn``
-     - After a domain reset of any length the port stays low until the logic
-       behind it has left reset, so a slice or access presented in the cycles
-       after a one-cycle reset waits and is then served (Reset sequence, below)
-     - Resets
-   * - Each feed slice also clears its flag registers at the edge after its
-       reset copy, when the partition clears its flag pins
-     - After a one-cycle ``lrst_n`` the flags no longer show their state from
-       before the reset again for one cycle. They can show it at edges 1 and 2,
-       are low from edge 3, and rise again only when a channel sets them
-       (Reset sequence, below)
-     - Resets
-   * - Each record queue registers the ``LOG_CTRL`` channel select on its own
-       lclk (``select_q``)
-     - A new select governs records from one lclk cycle later than in release
-       1.6: from cycle 1 after a write without wait states and from cycle -1
-       after one with wait states, where cycle 0 begins at the hclk edge that
-       ends the write's data phase. After ``hresetn``, every channel is logged
-       from one lclk cycle after the bits are set
-     - Channel select
-   * - ``ALIGN_TIMEOUT`` is compared "at or above"
-     - A value written below the search cycles already spent times the channel
-       out as soon as it acts
+   * - Expected words at or beyond ``PATTERN_WORDS`` carry no care in the
+       search, even when the source has sent them
+     - A channel no longer aligns on words sent past the end of the pattern.
+       With ``MIN_CARE`` above the pattern's cared bits, the search runs to
+       ``ALIGN_TIMEOUT`` and the channel shows ``STATUS`` 0x061 and
+       ``flag_fail``, where release 1.7 could show 0x80D about 15 lclk cycles
+       into the search
      - Alignment search
-   * - The ``STATUS`` bits of one change of state change in the same lclk cycle
-     - A read never sees a state between two others. Around a time-out a read
-       sees 0x003 and then 0x061
-     - Channel registers
-   * - ``ENABLE`` written from 1 to 0 counts the half-word in flight in full
-     - The counters, fail record, capture entry, ``STATUS`` and flags of the
-       last half-word compared before the stop agree, whichever cycle the stop
-       falls in
+   * - ``PATTERN_WORDS`` written during a search bounds the expected
+       half-words taken from then on
+     - Half-words already taken keep their care. Words beyond a
+       ``PATTERN_WORDS`` lowered as a search starts count no care from the
+       write on, so the search can time out where release 1.7 aligned on them
      - Register writes during traffic
-   * - The pattern buffer's prefetch no longer stops at ``PATTERN_WORDS``
-     - ``PATTERN_WORDS`` raised near the end of a pattern, with the words fed,
-       no longer starves the compare
-     - Register writes during traffic, and Pattern buffer in the Alignment and
-       compare feed note
 
-The select register changes no port and no budget. Its crossing from hclk now
-ends at a flop on the balanced lclk tree of each queue, and the flat timing holds
-it to the skew limit like any other crossing (Checks not run and open items).
+Both levels were laid out again, so every timing view, netlist and GDS is new.
+No pin, outline, budget or supply pin moved (Outline and pins, Supply pins and
+IR drop), and no spare cell is used. The partitions' own clock trees are about
+0.14 ns longer at the slow corner, and with the top's tree balanced to them the
+block's clock insertion delay rose by about 0.18 ns. The forwarded clocks moved
+with it. The port budgets on ``wclk`` and on the scan clock count from the mean
+register arrival, so a chip that balanced its comparator and scan registers to
+release 1.7's figures must balance them to those of release 1.8 (Clock pins and
+insertion delay). The chip's logic on ``lclk_out`` and ``hclk_out`` sees those
+clocks about 0.2 ns later against ``wclk`` at the slow corner than in release
+1.7.
+
+.. list-table:: Integration figures that changed
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7 (top-signoff-39, flat-timing-34)
+     - Release 1.8 (top-signoff-41, flat-timing-35)
+   * - Mean ``wclk`` arrival at the port registers, slow (ns)
+     - 3.767
+     - 3.946
+   * - Mean scan clock arrival at the port registers, slow (ns)
+     - 3.745
+     - 3.963
+   * - ``lclk_out`` and ``hclk_out`` at their pins, slow, midway (ns)
+     - 3.736, 3.824
+     - 3.934, 4.010
+   * - Latest sink, slow, late (ns)
+     - 4.123
+     - 4.264
+   * - Block power at the throughput workload, typical (mW)
+     - 94.40
+     - 88.21
 
 Fail log channel select
 -----------------------
@@ -127,7 +138,7 @@ Spare cells
 -----------
 
 Both levels hold groups of spare cells, so that a later change can be made in
-metal and vias alone. Release 1.7 uses none of them: all 396 spares of each
+metal and vias alone. Release 1.8 uses none of them: all 396 spares of each
 partition and all 517 of the top are unused. A spare takes part in nothing until
 a change connects it: every input is tied to a tie cell of its own group, every
 output is open, and the flops have no clock, join no scan chain and keep their
@@ -174,12 +185,14 @@ A spare cell is named ``spare_GROUP_KIND_N`` (for example
 and its group's tie nets ``spare_GROUP_low_N`` and ``spare_GROUP_high``. A
 chip-level script can therefore find every spare as ``spare_*``. Repair and
 resizing never touch the spares, but they are not fixed in place. Between
-placement and the routed layout, 35 of a partition's spares moved by at most
-21.9 um (layout of chan-signoff-22) and 500 of the top's by at most 37.3 um
-(top-signoff-39), nearly all of the top's in the detailed placement that opens
-the global routing stage. The spare check finds no function cell farther
-than 175 um from a group in a partition, or 350 um at the top, but for the
-comparator port buffers in the feed fences' south band, which get none.
+placement and the routed layout, 31 of a partition's spares moved by at most
+7.7 um (layout of chan-signoff-24) and 504 of the top's by at most 38.1 um
+(top-signoff-41), 497 of the top's in the detailed placement that opens the
+global routing stage, measured at the cell origins. The spare check
+(``scripts/check_spares.py``) on the placed and routed DEFs of these layouts
+finds no function cell farther than 175 um from a group in a partition, or
+350 um at the top, but for the comparator port buffers in the feed fences'
+south band, which get none.
 
 .. list-table:: Farthest function cell from a spare group
    :header-rows: 1
@@ -188,14 +201,14 @@ comparator port buffers in the feed fences' south band, which get none.
      - Reach
      - Placed layout
      - Routed layout
-   * - ``cdr_chan`` (chan-signoff-22)
+   * - ``cdr_chan`` (chan-signoff-24)
      - 175 um
-     - 161.6 um
-     - 161.6 um
-   * - ``cdr_top`` (top-signoff-39)
+     - 162.4 um
+     - 162.4 um
+   * - ``cdr_top`` (top-signoff-41)
      - 350 um
-     - 302.0 um, a repair buffer in the strip
-     - 302.4 um, a repair buffer in the strip
+     - 294.8 um, a repair buffer in the strip
+     - 285.1 um, a repair buffer in the strip
 
 A metal-only change cuts a spare's inputs from its tie nets and joins them to
 the new logic, and routes the spare's output to its loads. A flop's clock pin
@@ -206,13 +219,13 @@ clock by cutting one hop of the chain, and the scan shift simulation then
 reads the new order. A new hold miss takes the group's delay cell. The
 specification (Metal-only use) gives what the change's sign-off keeps and
 excepts. The spares change none of the block's ports, timing views or
-pins, so a chip that integrates release 1.7 sees them only as extra cells in
+pins, so a chip that integrates release 1.8 sees them only as extra cells in
 the netlists and the GDS.
 
 Outline and pins
 ----------------
 
-The die spans 4,610.64 x 1,630.32 um (top-signoff-39). Partition n (``u_chan0`` to
+The die spans 4,610.64 x 1,630.32 um (top-signoff-41). Partition n (``u_chan0`` to
 ``u_chan3`` from west to east) stands unturned with its origin at
 (40.32 + 1,140 n, 40.32) um. The block has 547 signal pins and the two supply
 pins VDD and VSS. Every signal pin is a rectangle of 0.20 x 0.72 um at the die
@@ -221,7 +234,7 @@ and east edges. The south and north pins stand in four groups, one over each
 partition's own pin segment.
 
 The two tables below are generated by ``scripts/pin_map.py`` from the top's DEF
-of top-signoff-39, and they come out the same as in release 1.4. To write them
+of top-signoff-41, and they come out the same as in release 1.4. To write them
 again from a build, run ``python3 scripts/pin_map.py build/cdr_top/final.def``.
 The script stops with an error on a line of the PINS section that it does not
 understand, on a pin count that differs from the section's header, and on a pin
@@ -233,7 +246,7 @@ and north pins stand straight across from the partitions' own pins, which are
 placed from a table written from release 1.4's abstract of the partition
 (``flow/cdr_chan/pins.tcl``, by ``scripts/edge_pins.py --all-edges``) rather
 than by the pin placer, which orders them by the netlist. A chip floorplan made
-for release 1.4 to 1.6 therefore needs no change of pins or outline.
+for release 1.4 to 1.7 therefore needs no change of pins or outline.
 
 .. Generated by scripts/pin_map.py from build/cdr_top/final.def: 4,610.64 x 1,630.32 um, 547 signal pins, supply pins VDD, VSS.
 
@@ -434,34 +447,34 @@ wire lengths below are sign-off's figures.
    :header-rows: 1
 
    * - Layer
-     - ``cdr_top`` (top-signoff-39)
-     - ``cdr_chan`` (chan-signoff-22)
+     - ``cdr_top`` (top-signoff-41)
+     - ``cdr_chan`` (chan-signoff-24)
    * - Metal1
      - supply rails of the cells, no signal wire
      - supply rails of the cells, no signal wire
    * - Metal2
-     - signals, 318,724 um, and the south and north pins
-     - signals, 248,027 um, and the pins
+     - signals, 314,546 um, and the south and north pins
+     - signals, 251,006 um, and the pins
    * - Metal3
-     - signals, 922,037 um, and the west and east pins
-     - signals, 316,395 um
+     - signals, 930,420 um, and the west and east pins
+     - signals, 309,667 um
    * - Metal4
-     - signals, 415,018 um, and the south and north pins
-     - signals, 261,444 um, and the pins
+     - signals, 424,600 um, and the south and north pins
+     - signals, 262,777 um, and the pins
    * - Metal5
-     - signals, 1,148,094 um, and supply straps over the fail log SRAMs
-     - signals, 135,560 um, and supply straps over the SRAMs
+     - signals, 1,163,175 um, and supply straps over the fail log SRAMs
+     - signals, 131,495 um, and supply straps over the SRAMs
    * - TopMetal1
-     - signals, 5,467 um, and the VDD and VSS straps (supply pins)
+     - signals, 2,424 um, and the VDD and VSS straps (supply pins)
      - VDD and VSS straps only (supply pins)
    * - TopMetal2
      - none, left to the chip
      - none
 
 Sign-off's routing check found no net above TopMetal1 at the top
-(top-signoff-39) and none above Metal5 in the partition (chan-signoff-22), and
-the hand-off check finds no shape on TopMetal2 or TopVia2 in either GDS (see
-Hand-off views).
+(top-signoff-41) and none above Metal5 in the partition (chan-signoff-24), and
+neither routed DEF has a shape on TopMetal2 or TopVia2. The hand-off check
+looks for such shapes in both GDS files (see Hand-off views).
 
 Pin access
 ----------
@@ -495,8 +508,9 @@ Supply pins and IR drop
 -----------------------
 
 The supply pins are the top's TopMetal1 straps, vertical and 2.2 um wide, at a
-pitch of 60 um for each net. We read them from the top's hand-off LEF written
-from top-signoff-39, whose supply pin shapes are those of release 1.4.
+pitch of 60 um for each net. We read them from the supply pins of the top's
+routed DEF of top-signoff-41, whose 604 shapes are release 1.4's, rectangle for
+rectangle.
 
 .. list-table::
    :header-rows: 1
@@ -542,25 +556,25 @@ throughput workload at the typical corner (1.2 V, 25 C).
      - Run
    * - Partition
      - 1.5%
-     - 0.061% (0.73 mV)
-     - 0.061% (0.74 mV)
-     - chan-signoff-22
+     - 0.052% (0.62 mV)
+     - 0.051% (0.61 mV)
+     - chan-signoff-24
    * - Top
      - 1.5%
-     - 0.196% (2.36 mV)
-     - 0.207% (2.48 mV)
-     - top-signoff-39
+     - 0.181% (2.18 mV)
+     - 0.191% (2.29 mV)
+     - top-signoff-41
    * - Block, the two added
      - 3%
-     - 0.257%
-     - 0.268%
+     - 0.233%
+     - 0.242%
      -
 
 These drops are measured from the block's own TopMetal1 pins. The chip's drop,
 from its supplies to those pins, is not part of them and adds to them. The power
-that sign-off gives for the same workload and corner is 94.40 mW for the block
-(top-signoff-39), which counts each partition at the 20.05 mW of its own run
-(chan-signoff-22).
+that sign-off gives for the same workload and corner is 88.21 mW for the block
+(top-signoff-41), which counts each partition at the 18.52 mW of its own run
+(chan-signoff-24).
 
 Clock pins and insertion delay
 ------------------------------
@@ -576,7 +590,7 @@ must be clocked by ``lclk_out``, and the AHB bridge by ``hclk_out``.
    * - Pin
      - Dir
      - Edge, layer
-     - Position (um, top-signoff-39)
+     - Position (um, top-signoff-41)
      - Clock
    * - ``wclk``
      - in
@@ -606,9 +620,9 @@ and fast corner, in mode ``func`` and with the 5% derates. It reports the arriva
 of each clock from the ``wclk`` pin at the partitions' clock pins (the root
 buffer behind each pin) and at every register and SRAM of both levels, the fail
 log SRAMs included. lclk and hclk include the path to their leaf gates. The table
-gives the late arrival, with the late derate, as flat-timing-34 reports it.
+gives the late arrival, with the late derate, as flat-timing-35 reports it.
 
-.. list-table:: Late arrival from the ``wclk`` pin in ns (flat-timing-34)
+.. list-table:: Late arrival from the ``wclk`` pin in ns (flat-timing-35)
    :header-rows: 1
 
    * - Clock
@@ -619,61 +633,61 @@ gives the late arrival, with the late derate, as flat-timing-34 reports it.
      - All sinks, count, range and mean
    * - wclk
      - slow
-     - 3.027, 3.034, 3.045, 3.027
-     - 532, 3.946 to 3.994
-     - 46, 3.892 to 4.019
-     - 578, 3.892 to 4.019, mean 3.969
+     - 2.944, 2.994, 2.910, 2.941
+     - 532, 4.091 to 4.208
+     - 46, 4.073 to 4.247
+     - 578, 4.073 to 4.247, mean 4.138
    * - lclk
      - slow
-     - 2.986, 2.967, 2.996, 2.995
-     - 8,276, 3.827 to 4.027
-     - 4,525, 3.742 to 4.123
-     - 12,801, 3.742 to 4.123, mean 3.964
+     - 3.003, 3.040, 3.009, 2.992
+     - 8,292, 4.019 to 4.196
+     - 4,525, 3.974 to 4.264
+     - 12,817, 3.974 to 4.264, mean 4.146
    * - hclk
      - slow
-     - 2.937, 2.953, 2.949, 2.959
-     - 700, 3.963 to 3.993
-     - 162, 3.876 to 4.022
-     - 862, 3.876 to 4.022, mean 3.965
+     - 2.976, 2.992, 2.957, 2.976
+     - 700, 4.165 to 4.211
+     - 162, 4.106 to 4.244
+     - 862, 4.106 to 4.244, mean 4.178
    * - wclk
      - typical
-     - 1.957, 1.962, 1.964, 1.955
-     - 532, 2.531 to 2.564
-     - 46, 2.503 to 2.578
-     - 578, 2.503 to 2.578, mean 2.548
+     - 1.906, 1.939, 1.886, 1.904
+     - 532, 2.630 to 2.705
+     - 46, 2.595 to 2.725
+     - 578, 2.595 to 2.725, mean 2.660
    * - lclk
      - typical
-     - 1.934, 1.924, 1.935, 1.936
-     - 8,276, 2.469 to 2.584
-     - 4,525, 2.415 to 2.651
-     - 12,801, 2.415 to 2.651, mean 2.553
+     - 1.944, 1.972, 1.947, 1.938
+     - 8,292, 2.596 to 2.715
+     - 4,525, 2.553 to 2.750
+     - 12,817, 2.553 to 2.750, mean 2.674
    * - hclk
      - typical
-     - 1.903, 1.913, 1.907, 1.912
-     - 700, 2.547 to 2.562
-     - 162, 2.496 to 2.578
-     - 862, 2.496 to 2.578, mean 2.547
+     - 1.927, 1.939, 1.916, 1.926
+     - 700, 2.673 to 2.706
+     - 162, 2.639 to 2.727
+     - 862, 2.639 to 2.727, mean 2.682
    * - wclk
      - fast
-     - 1.368, 1.371, 1.367, 1.364
-     - 532, 1.751 to 1.787
-     - 46, 1.737 to 1.788
-     - 578, 1.737 to 1.788, mean 1.765
+     - 1.334, 1.356, 1.322, 1.332
+     - 532, 1.813 to 1.865
+     - 46, 1.790 to 1.895
+     - 578, 1.790 to 1.895, mean 1.837
    * - lclk
      - fast
-     - 1.351, 1.348, 1.348, 1.350
-     - 8,276, 1.718 to 1.789
-     - 4,525, 1.669 to 1.836
-     - 12,801, 1.669 to 1.836, mean 1.768
+     - 1.359, 1.380, 1.360, 1.355
+     - 8,292, 1.806 to 1.890
+     - 4,525, 1.770 to 1.905
+     - 12,817, 1.770 to 1.905, mean 1.855
    * - hclk
      - fast
-     - 1.333, 1.339, 1.332, 1.334
-     - 700, 1.768 to 1.780
-     - 162, 1.739 to 1.787
-     - 862, 1.739 to 1.787, mean 1.769
+     - 1.348, 1.358, 1.341, 1.346
+     - 700, 1.856 to 1.881
+     - 162, 1.836 to 1.896
+     - 862, 1.836 to 1.896, mean 1.863
 
-The latest sink at the slow corner arrives at 4.123 ns with the late derate
-(``u_queue2.g_entry[1].entry_q[26]``, a record queue register of the top, on
+The latest sink at the slow corner arrives at 4.264 ns with the late derate
+(``u_queue1.g_entry[2].entry_q[5]``, a record queue register of the top, on
 lclk), against the specification's 5.1 ns from the ``wclk`` pin to any sink.
 The 179 spare flops of both levels have no clock until a change connects one.
 The flat timing's insertion delay check counts them apart, and they are in
@@ -693,51 +707,51 @@ figures count from the ``wclk`` pin and the partition's from its own clock pins.
      - Fast
      - Run
    * - wclk
-     - 3.767
-     - 2.422
-     - 1.680
-     - top-signoff-39
+     - 3.946
+     - 2.535
+     - 1.757
+     - top-signoff-41
    * - lclk
-     - 3.746
-     - 2.414
-     - 1.670
-     - top-signoff-39
+     - 3.964
+     - 2.550
+     - 1.763
+     - top-signoff-41
    * - hclk
-     - 3.713
-     - 2.392
-     - 1.665
-     - top-signoff-39
+     - 3.929
+     - 2.527
+     - 1.757
+     - top-signoff-41
    * - scan_clk (``shift`` and ``capture``)
-     - 3.745
-     - 2.413
-     - 1.670
-     - top-signoff-39
+     - 3.963
+     - 2.549
+     - 1.762
+     - top-signoff-41
    * - partition wclk
-     - 0.998
-     - 0.627
-     - 0.419
-     - chan-signoff-22
+     - 1.132
+     - 0.716
+     - 0.478
+     - chan-signoff-24
    * - partition lclk
-     - 0.969
-     - 0.616
-     - 0.418
-     - chan-signoff-22
+     - 1.107
+     - 0.711
+     - 0.486
+     - chan-signoff-24
    * - partition hclk
-     - 1.005
-     - 0.632
-     - 0.429
-     - chan-signoff-22
+     - 1.176
+     - 0.739
+     - 0.504
+     - chan-signoff-24
    * - partition scan_clk (``shift`` and ``capture``)
-     - 0.974
-     - 0.618
-     - 0.419
-     - chan-signoff-22
+     - 1.114
+     - 0.713
+     - 0.487
+     - chan-signoff-24
 
-Sign-off's clock latency figure for the top, 3.767 ns, is the largest of these
+Sign-off's clock latency figure for the top, 3.964 ns, is the largest of these
 means. Over every mode and corner, the register on a port path farthest from its
-clock's mean lies 0.112 ns from it at the top (top-signoff-39, the port register
-of ``lrst_n``, ``u_resets.lrst_q``, in ``shift`` and ``capture``) and 0.034 ns
-from it in the partition (chan-signoff-22, the port register ``hrst_pin`` in
+clock's mean lies 0.103 ns from it at the top (top-signoff-41, the first flop of
+chain 16, ``u_queue0.g_entry[3].entry_q[37]``, in ``shift``) and 0.066 ns from
+it in the partition (chan-signoff-24, the port register ``reg_wdata_pin[0]`` in
 ``shift`` and ``capture``), both at the slow corner.
 
 The specification matches ``lclk_out`` and ``hclk_out`` at their pins to the mean
@@ -749,7 +763,7 @@ groups plus a lead (0.075 ns for ``lclk_out`` and 0.025 ns for ``hclk_out``),
 by which extraction reads it earlier than the global routes do. The flat timing
 measures the offset at every corner and fails on one over 0.1 ns.
 
-.. list-table:: Forwarded clocks at their pins against their clock's mean, in ns (flat-timing-34)
+.. list-table:: Forwarded clocks at their pins against their clock's mean, in ns (flat-timing-35)
    :header-rows: 1
 
    * - Port
@@ -759,34 +773,34 @@ measures the offset at every corner and fails on one over 0.1 ns.
      - Offset
    * - ``lclk_out``
      - slow
-     - 3.736
-     - 3.775
-     - -0.040
+     - 3.934
+     - 3.948
+     - -0.014
    * - ``lclk_out``
      - typical
-     - 2.393
-     - 2.432
-     - -0.039
+     - 2.515
+     - 2.547
+     - -0.032
    * - ``lclk_out``
      - fast
-     - 1.653
-     - 1.684
-     - -0.031
+     - 1.734
+     - 1.767
+     - -0.032
    * - ``hclk_out``
      - slow
-     - 3.824
-     - 3.776
-     - +0.048
+     - 4.010
+     - 3.979
+     - +0.032
    * - ``hclk_out``
      - typical
-     - 2.451
-     - 2.426
-     - +0.025
+     - 2.569
+     - 2.555
+     - +0.014
    * - ``hclk_out``
      - fast
-     - 1.697
-     - 1.684
-     - +0.013
+     - 1.778
+     - 1.774
+     - +0.004
 
 The north and east budgets count from the forwarded clocks at their pins, as
 sign-off timed them, so these offsets are already inside the signed-off timing.
@@ -937,16 +951,16 @@ sets the forcing registers to any value and the forwarded clocks rise at every
 scan clock edge, so these paths keep one scan clock period.
 
 Sign-off met every budget in ``func``, ``shift`` and ``capture`` at the three
-corners (top-signoff-39). In ``func`` at the slow corner the least setup slack
-of the top, 0.964 ns, lies at an input, from ``wrst_n`` into its port register
-``u_resets.wrst_q``. The least into a partition is 1.385 ns, from
-``cmp_data[100]`` into ``u_chan3``, and the least at an output 2.433 ns, at
+corners (top-signoff-41). In ``func`` at the slow corner the least setup slack
+of the top, 1.105 ns, lies at an input, from ``div_rst_n`` into its port
+register ``u_resets.divider_reset_n``. The least into a partition is 1.279 ns,
+from ``cmp_data[69]`` into ``u_chan2``, and the least at an output 3.024 ns, at
 ``feed_ready[3]`` from the port register of ``lrst_n`` (``u_resets.lrst_q``).
-Inside the top the least is 1.069 ns, from a lockup latch of chain 16 to the
-scan input of ``u_resets.g_chan[1].hrst_copy``. Sign-off times the partitions
-by their Liberty views. The flat timing, which times their netlists in place,
-reads 0.952 ns over both levels, on the same ``wrst_n`` path, and 2.433 ns at
-the outputs (flat-timing-34).
+Inside the top the least is 1.241 ns, from ``u_resets.divider_reset_n`` to the
+enable register of the fail log leaf's lclk gate (``u_leaf_log.lclk_enable_q``).
+Sign-off times the partitions by their Liberty views. The flat timing, which
+times their netlists in place, reads 1.114 ns over both levels, on the same
+``div_rst_n`` path, and 3.024 ns at the outputs (flat-timing-35).
 
 Reset sequence
 --------------
@@ -1014,46 +1028,46 @@ shifts in as many cycles as it has flops.
      - Build of
    * - 0, 4, 8, 12
      - chain 0 of ``u_chan0`` to ``u_chan3``
-     - 593
+     - 594
      - 0
-     - chan-signoff-22
+     - chan-signoff-24
    * - 1, 5, 9, 13
      - chain 1 of ``u_chan0`` to ``u_chan3``
-     - 593
+     - 594
      - 0
-     - chan-signoff-22
+     - chan-signoff-24
    * - 2, 6, 10, 14
      - chain 2 of ``u_chan0`` to ``u_chan3``
-     - 592
+     - 593
      - 0
-     - chan-signoff-22
+     - chan-signoff-24
    * - 3, 7, 11, 15
      - chain 3 of ``u_chan0`` to ``u_chan3``
-     - 592
+     - 593
      - 2
-     - chan-signoff-22
+     - chan-signoff-24
    * - 16
      - the top
      - 1,179
      - 5
-     - top-signoff-39
+     - top-signoff-41
    * - 17
      - the top
      - 1,179
      - 1
-     - top-signoff-39
+     - top-signoff-41
    * - 18
      - the top
      - 1,179
      - 7
-     - top-signoff-39
+     - top-signoff-41
    * - 19
      - the top
      - 1,179
      - 2
-     - top-signoff-39
+     - top-signoff-41
 
-The block holds 14,196 scan flops in all, and the longest chains, 16 to 19,
+The block holds 14,212 scan flops in all, and the longest chains, 16 to 19,
 take 1,179 shift cycles. The spare flops join no chain. Every scan port passes
 an AND gate with ``scan_en`` at both levels, after each ``scan_in`` and before
 each ``scan_out``. ``scan_out`` therefore reads 0 while ``scan_en`` is low, and
@@ -1067,11 +1081,15 @@ its polarity where the repair has left it behind an inverter. On an earlier
 layout of release 1.7 (chan-signoff-21) the partition's repair had moved its
 eight scan port gates onto an inverted ``scan_en``, and the scan shift
 simulation failed every chain. No timing mode shows such a fault, because each
-holds ``scan_en`` by case analysis. On the netlists of chan-signoff-22 and
-top-signoff-39 the scan shift simulation (load, one capture, unload) passes at
-both levels, and ``scan_out`` reads 0 on every chain while ``scan_en`` is low.
+holds ``scan_en`` by case analysis. In release 1.8's partition the clock tree
+stage's repair did the same, and the flow moved the eight gates back (2,382
+pins checked, 8 moved). On the netlists of the release run release-13, which
+equal those of chan-signoff-24 and top-signoff-41, the scan shift simulation
+(load, one capture, unload) passes at both levels, and ``scan_out`` reads 0 on
+every chain while ``scan_en`` is low. The copies with two scan inputs swapped
+failed, with 553 and 1,107 mismatches.
 
-.. list-table:: Scan shift simulation
+.. list-table:: Scan shift simulation (release-13)
    :header-rows: 1
 
    * - Level
@@ -1079,15 +1097,15 @@ both levels, and ``scan_out`` reads 0 on every chain while ``scan_en`` is low.
      - Longest (flops)
      - Flops changed by the capture
      - Mismatches
-   * - ``cdr_chan`` (chan-signoff-22)
+   * - ``cdr_chan``
      - 4
-     - 593
-     - 863
+     - 594
+     - 720
      - 0
-   * - ``cdr_top`` with its partitions (top-signoff-39)
+   * - ``cdr_top`` with its partitions
      - 20
      - 1,179
-     - 3,752
+     - 3,533
      - 0
 
 A capture cycle holds ``test_mode`` high and ``scan_en`` low for one scan clock
@@ -1101,12 +1119,12 @@ Hand-off views
 
 ``make handoff`` writes the views below to ``build/handoff/cdr_top/`` once
 ``make signoff`` has run. They are taken from the top's routed database of
-release 1.7 and from the parasitics that its sign-off run extracted, so they
-show the layout that was signed off (top-signoff-39). The partition's own set,
+release 1.8 and from the parasitics that its sign-off run extracted, so they
+show the layout that was signed off (top-signoff-41). The partition's own set,
 the views that the top was built on, is written to ``build/handoff/cdr_chan/``
-from the partition's database and the parasitics of chan-signoff-22. Release
-1.7 has no functional ECO, so the views of both levels come from the databases
-that release 1.7 laid out.
+from the partition's database and the parasitics of chan-signoff-24. Release
+1.8 has no functional ECO, so the views of both levels come from the databases
+that release 1.8 laid out.
 
 .. list-table::
    :header-rows: 1
@@ -1192,95 +1210,109 @@ and loads, to the routed top timed from its hand-off netlist, SPEF and SDC,
 port by port, within 50 ps. The partition's Liberty is compared the same way
 but not judged, because it was timed on the partition's own nominal
 extraction at every corner while its hand-off SPEF is the sign-off
-extraction. The check's report lists where the two differ. It also holds both
-LEF views to the rule given under Pin access.
+extraction. The check's report lists where the two differ, and at the
+partition's scan ports they differ by design: the Liberty times the scan paths
+through the AND gates, which the functional timing of the layout, with
+``scan_en`` held low, does not. The check also holds both LEF views to the rule
+given under Pin access. ``make handoff-check-bad`` runs the same checks on
+spoiled copies of the views, one kind of view at a time, each of which must
+fail its own check.
 
-On the views written from chan-signoff-22 and top-signoff-39,
-``make handoff-check`` passed 22 of 22 checks of the top and 20 of 20 of the
-partition, among them the SDC of each mode read back at one corner (``func`` at
-slow, ``shift`` at typical, ``capture`` at fast) and the rule that no
-obstruction covers a pin. The top's slow Liberty agreed with the routed top
-within 50 ps on all 1,006 setup, hold and output figures of its 503 timed
-ports, the largest difference being +29.3 ps at the hold of ``haddr[0]``. At
-the partition 18 of 528 figures differ by more, all of them at its scan ports:
-the setup and hold of ``scan_en`` and ``scan_in[3:0]`` and the maximum and
-minimum output delay of ``scan_out[3:0]``, which only the Liberty has. The
-Liberty times the scan paths through the AND gates, which the functional timing
-of the layout, with ``scan_en`` held low, does not. ``make handoff-check-bad``
-runs the same checks on spoiled copies of the views, one kind of view at a
-time, and each of the 8 spoiled copies of the partition and 9 of the top failed
-its own check. One of them is each level's LEF with an added obstruction over
-the pin ``cmp_data[0]`` on Metal4.
+``make compare-abstracts`` holds each hand-off LEF to release 1.4's outline and
+pin rectangles, and a copy of the partition's LEF with one pin moved must fail
+it. In the release run release-13 the read-back check passed on every view of
+both levels (20 checks of the partition's views and 22 of the top's), and every
+spoiled copy failed its own check. The top's slow Liberty matched the routed
+top at all 1,006 port figures within 50 ps, the largest difference +39.6 ps
+(hold of ``feed_valid[1]``). The partition's comparison, which is not judged,
+listed 18 of its 528 figures as outside 50 ps or present in the Liberty only,
+the first at its scan ports (``scan_en``, ``scan_in[0]``). Both hand-off LEFs
+kept release 1.4's outline and every pin rectangle, and the copy with a pin
+moved failed. The partition's LEF view, which is also the one the top was built
+on, has release 1.4's 270 pins and 305 rectangles, and none of its
+obstructions covers a pin on the pin's layer; the top's LEF has 549 pins and
+1,151 pin rectangles, supply pins included.
 
-``make compare-abstracts`` holds each hand-off LEF to release 1.4's. On the
-views of chan-signoff-22 and top-signoff-39 both LEFs had release 1.4's outline
-and every pin rectangle of it: 270 pins and 305 rectangles in the partition,
-549 pins and 1,151 rectangles at the top, supply pins included. A copy of the
-partition's LEF with one pin (``cmp_data[0]``) moved failed the comparison.
-
-The reports in ``runs/reports/`` are those of release 1.7, written by its
-release run release-12 from a clean checkout of commit b5997bc.
+The reports in ``runs/reports/`` are those of release 1.8, written by its
+release run release-13 from a clean checkout of commit ae5a533.
 
 Checks not run and open items
 -----------------------------
 
-Both levels pass the sign-off command. The partition's run chan-signoff-22 and
-the top's top-signoff-39, whose inputs are those of commit b5997bc, gave
-``SIGNOFF PASS`` in ``func``, ``shift`` and ``capture`` and recorded their
-figures in ``runs/signoff.csv``. ``signoff/pending`` is empty. The release
-run release-12 (``make signoff`` from a clean checkout of b5997bc) rebuilt both
+Both levels pass the sign-off command. The partition's run chan-signoff-24 and
+the top's top-signoff-41, whose inputs are those of commit ae5a533, gave
+``SIGNOFF PASS`` in ``func``, ``shift`` and ``capture`` at sign-off's own bars
+and recorded their figures in ``runs/signoff.csv``. ``signoff/pending`` is
+empty. Both runs used release 1.7's bench, because release 1.8's two cases of
+the search beyond the pattern joined the bench while they ran. The release run
+release-13 (``make signoff`` from a clean checkout of ae5a533) rebuilt both
 final DEFs byte for byte, gave ``SIGNOFF PASS`` at the release bars for both
-levels and passed every check of the project, 17 of 17 steps.
+levels with release 1.8's bench on the RTL and the netlists, and passed every
+check of the project, the hand-off steps included, 17 of 17 steps
+(``runs/release_13.rst``).
 
-The flat timing passes at the three corners (flat-timing-34, see the reports
-under Hand-off views). The inter-clock skew at the crossing endpoints reads
-0.434 ns at the slow corner, 0.290 ns at the typical and 0.201 ns at the fast
-one, against 0.6 ns, and the skew within wclk, lclk and hclk reads 0.339, 0.552
-and 0.341 ns at the slow corner. The hclk channel select reaches each record
-queue through ``select_q``, so no crossing ends at a clock gate's enable, and
-the flat timing counts a gate's enable launched by another clock as a crossing.
-The 129 register pairs from hclk to lclk at the top, the select among them,
-read 0.263 ns in the setup view and 0.398 ns in the hold view at the slow
-corner. Only the enables of a gate's own clock (204 pairs) are reported apart,
-as the specification's Skew section gives. With a delay planted behind the lclk
-gate of ``u_chan2``'s leaf, 843 crossing pairs moved by that delay, and at
-1.0 ns the limit failed (1.293 ns), as it must. The following was not run or
-not covered. We list what touches integration first.
+The flat timing passes at the three corners (flat-timing-35). The inter-clock
+skew at the crossing endpoints reads 0.336 ns at the slow corner, 0.219 ns at
+the typical and 0.163 ns at the fast one, against 0.6 ns, and the skew within
+wclk, lclk and hclk reads 0.433, 0.420 and 0.368 ns at the slow corner. The
+hclk channel select reaches each record queue through ``select_q``, so no
+crossing ends at a clock gate's enable, and the flat timing counts a gate's
+enable launched by another clock as a crossing. The 128 register pairs from
+hclk to lclk at the top read 0.268 ns in the setup view and 0.325 ns in the
+hold view at the slow corner, the latter on the select itself
+(``u_ahb.log_select[1]`` to ``u_queue1.select_q``). Only the enables of a
+gate's own clock (204 pairs) are reported apart, as the specification's Skew
+section gives. The following was not run or not covered. We list what touches
+integration first.
 
+- The flat timing with a planted delay of 1.0 ns made the skew between
+  clocks fail, as it must, at 1.360 ns on release 1.8's databases, and moved
+  the 843 crossing pairs below the gate by the delay (release-13).
 - Sign-off's equivalence check compares the netlists with ``scan_en`` low
   only and leaves ``scan_out`` out, so the scan shift simulation (Scan and
   test) is the only run that shows what the chains shift.
-- No metal-only change has been laid out on release 1.7's spares. The gate
+- No metal-only change has been laid out on release 1.8's spares. The gate
   step under Spare cells was laid out once, on release 1.5's top, and the
   clock, scan and repeater steps never, so they rest on the derivation alone.
 - Sign-off's DRC treats the partition as a macro of our own. The partition's
   inside counts as checked by its own run, which passed DRC and LVS on the same
   GDS file, and the top's shapes are checked against the partition's metal for
-  spacing and shorts, as for the kit's SRAMs. No obstruction of either abstract
-  covers a pin (Pin access), and the router's final check of the top ended with
-  no violation.
+  spacing and shorts, as for the kit's SRAMs. No obstruction of the partition's
+  abstract covers a pin (Pin access), and the router's final check of the top
+  ended with no violation.
+- Every sign-off run leaves the kit's SRAM layouts out of DRC. The top's run
+  top-signoff-40, which found no partition report and so checked inside the
+  partitions, flagged 2,048 Metal1 pin shapes of the kit's
+  ``RM_IHPSG13_1P_256x32_c2_bm_bist`` layout in the four capture SRAMs as off
+  the 5 nm grid (``metal1_pin_Offgrid``). The hand-off GDS merges the kit's
+  SRAM layouts in, so a chip DRC that checks inside them will find these
+  shapes.
 - Sign-off's DRC left out the kit's extra rules at both levels, as sign-off's
   release bars do above 10,000 cells, and checked no density.
 - The forwarded clocks meet the 0.1 ns tolerance at every corner, at most
-  0.048 ns from their mean (``hclk_out`` at the slow corner, Clock pins and
+  0.032 ns from their mean (``hclk_out`` at the slow corner, Clock pins and
   insertion delay). The clock balance places them on global routes with a lead
   for each, and only extraction after detailed routing gives their final
-  offset, so the margin of 0.052 ns rests on the flat timing, which fails an
+  offset, so the margin of 0.068 ns rests on the flat timing, which fails an
   offset over 0.1 ns.
-- The top's least hold slack is 0.124 ns at the fast corner in every mode
-  (top-signoff-39), between two entries of a record queue
-  (``u_queue1.g_entry[5].entry_q[75]`` to the scan input of
-  ``u_queue1.g_entry[7].entry_q[78]``). The least at an output is 0.190 ns
-  (``flag_fail[3]``). The top's own ECO stage, which repairs hold under
-  0.05 ns, found hold slack below that after extraction (0.023 ns at the
-  fast corner), and added 152 hold buffers and resized 42 cells. The
-  partition's least hold slack is 0.146 ns at the fast corner
-  (chan-signoff-22), from the pin register ``feed_data_pin[39]`` to the care
-  buffer's ``A_DIN[7]``.
-- The partition's least setup slack, 0.937 ns at the slow corner
-  (chan-signoff-22), lies on the comparator input path from the port
-  ``cmp_data[4]`` into its pin register ``u_recovery.u_front.pin_data[4]``,
+- The top's least hold slack is 0.061 ns at the fast corner in ``func``
+  (top-signoff-41), at the input ``wrst_n`` into its port register
+  ``u_resets.wrst_q``, with the port's budget. It is 0.066 ns on the same
+  path in ``shift`` and ``capture``, and the flat timing reads 0.054 ns on it
+  at the fast corner (flat-timing-35). The least at an output is 0.177 ns (``feed_ready[0]``,
+  from ``u_resets.g_chan[0].lrst_copy``). The top's own ECO stage, which
+  repairs hold under 0.05 ns, found no hold slack below 0.083 ns after
+  extraction and changed no cell. The partition's least hold slack is 0.097 ns at the fast
+  corner (chan-signoff-24), from the pin register ``feed_data_pin[38]`` to the
+  care buffer's ``A_DIN[6]``.
+- The partition's least setup slack, 0.894 ns at the slow corner
+  (chan-signoff-24), lies on the comparator input path from the port
+  ``cmp_data[5]`` into its pin register ``u_recovery.u_front.pin_data[5]``,
   with the port's budget.
+- The partition's power at the throughput workload is 18.5 mW (chan-signoff-24)
+  against 20.1 mW in release 1.7, and its cell area 322,228 um2 against
+  326,757 um2, although the change adds only a few cells. Where the difference
+  went was not traced.
 - Sign-off covers the mode ``capture`` at both levels and three corners in the
   same runs as ``func`` and ``shift``. The flat timing script times ``func``
   only.
@@ -1305,5 +1337,6 @@ reset checked only after a one-cycle ``hresetn``, domain resets of two and
 three edges and a one-cycle ``lrst_n`` while ``flag_pass`` or ``flag_fail`` is
 high, which are not run, the stop and length-raise sweeps at 0 ppm alone, the
 search model's starts at 0 ppm, elastic buffer drops and ``CAP_DATA`` reads in
-overlap that no run reaches, and the loop latency, which is measured on the RTL
-alone.
+overlap that no run reaches, the search beyond the pattern, which feeds only
+words that match the device beyond the end, and the loop latency, which is
+measured on the RTL alone.

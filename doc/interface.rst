@@ -892,8 +892,11 @@ register.
 Release history
 ---------------
 
-This note describes release 1.7. The channel select bits of ``LOG_CTRL`` have
-changed between releases as follows.
+This note describes release 1.8. Release 1.8 changes no register or port of
+release 1.7. Its search no longer counts expected words at or beyond
+``PATTERN_WORDS`` (Alignment search), which release 1.7 did for words that the
+source sent past the end. The channel select bits of ``LOG_CTRL`` have changed
+between releases as follows.
 
 .. list-table::
    :header-rows: 1
@@ -917,6 +920,8 @@ changed between releases as follows.
    * - 1.7
      - As release 1.6, except that a new value governs records from one lclk
        cycle later, because each record queue registers the select
+   * - 1.8
+     - As release 1.7
 
 Software written for release 1.3 writes 0x01 or 0x03 to ``LOG_CTRL``. On
 releases 1.4 and 1.5 that deselects every channel and leaves the fail log

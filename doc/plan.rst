@@ -2329,7 +2329,9 @@ the head. The prefetch keeps reading past the end so that a length raised near
 the end finds its words (release 1.7), and the compare at an offset whose
 half-word comes from the window (tap above 0) still reads real care after such
 a raise. The change adds three flops, a 19-bit comparison and 48 AND gates to
-the partition, between registers of one lclk cycle.
+the partition's RTL, between registers of one lclk cycle. The synthesized
+partition holds 2,374 flops against release 1.7's 2,370; the fourth was not
+traced.
 
 Only the partition's logic changes. Both levels are laid out again from the
 changed RTL with release 1.4's pins and outlines, the partition first and the

@@ -1,5 +1,5 @@
 Release 1.8 layouts: the partition with the search bound, and the top on its views
-=================================================================================
+==================================================================================
 
 Release 1.8 changes one unit of the partition (``chan_aligner``: a bit per
 window half-word that bounds the search at ``PATTERN_WORDS``), so both levels

@@ -324,3 +324,4 @@ top-signoff-41,cdr_top,"release 1.8's top (PASS with --record)",1.10,0.00,0.06,0
 flat-timing-35,both,flat timing of chan-signoff-24 and top-signoff-41 (PASS),,,,,,,cdr_release_1_8.rst
 bench-r17-1,cdr_top,"bench with the search beyond the pattern on release 1.7's RTL (FAIL, 32 errors in test=pattern)",,,,,,,bench_release_1_8.rst
 bench-r18-1,cdr_top,"bench with the search beyond the pattern on release 1.8's RTL (PASS, 12 runs)",,,,,,,bench_release_1_8.rst
+release-13,both,"make signoff (clean checkout of ae5a533, 17 of 17 steps)",0.89,0.00,0.06,0,0,,release_13.rst

@@ -1,7 +1,7 @@
 Clock insertion delay, fast corner
 ==================================
 
-Commit b5997bc.
+Commit ae5a533.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at fast_1p32V_m40C, with 5% derates early and late.
@@ -13,18 +13,18 @@ At the partitions' clock pins (the root buffer behind each pin):
 ========= ====== ======== ========
 Partition Clock     Early     Late
 ========= ====== ======== ========
-u_chan0   wclk      1.238    1.368
-u_chan0   lclk      1.223    1.351
-u_chan0   hclk      1.206    1.333
-u_chan1   wclk      1.241    1.371
-u_chan1   lclk      1.219    1.348
-u_chan1   hclk      1.211    1.339
-u_chan2   wclk      1.237    1.367
-u_chan2   lclk      1.220    1.348
-u_chan2   hclk      1.205    1.332
-u_chan3   wclk      1.234    1.364
-u_chan3   lclk      1.221    1.350
-u_chan3   hclk      1.207    1.334
+u_chan0   wclk      1.207    1.334
+u_chan0   lclk      1.230    1.359
+u_chan0   hclk      1.219    1.348
+u_chan1   wclk      1.227    1.356
+u_chan1   lclk      1.248    1.380
+u_chan1   hclk      1.229    1.358
+u_chan2   wclk      1.196    1.322
+u_chan2   lclk      1.231    1.360
+u_chan2   hclk      1.213    1.341
+u_chan3   wclk      1.205    1.332
+u_chan3   lclk      1.226    1.355
+u_chan3   hclk      1.218    1.346
 ========= ====== ======== ========
 
 At the registers and SRAMs, late:
@@ -32,24 +32,24 @@ At the registers and SRAMs, late:
 ====== ======== ====== ======== ======== ========
 Clock  Level     Sinks      Min     Mean      Max
 ====== ======== ====== ======== ======== ========
-wclk   cdr_top      46    1.737    1.760    1.788
-wclk   u_chan0     133    1.757    1.768    1.785
-wclk   u_chan1     133    1.759    1.769    1.787
-wclk   u_chan2     133    1.753    1.764    1.781
-wclk   u_chan3     133    1.751    1.761    1.778
-wclk   all         578    1.737    1.765    1.788
-lclk   cdr_top    4525    1.669    1.754    1.836
-lclk   u_chan0    2069    1.721    1.779    1.789
-lclk   u_chan1    2069    1.718    1.775    1.786
-lclk   u_chan2    2069    1.718    1.775    1.786
-lclk   u_chan3    2069    1.720    1.777    1.788
-lclk   all       12801    1.669    1.768    1.836
-hclk   cdr_top     162    1.739    1.748    1.787
-hclk   u_chan0     175    1.769    1.771    1.773
-hclk   u_chan1     175    1.775    1.778    1.780
-hclk   u_chan2     175    1.768    1.771    1.773
-hclk   u_chan3     175    1.771    1.773    1.775
-hclk   all         862    1.739    1.769    1.787
+wclk   cdr_top      46    1.790    1.843    1.895
+wclk   u_chan0     133    1.826    1.835    1.843
+wclk   u_chan1     133    1.848    1.857    1.865
+wclk   u_chan2     133    1.813    1.823    1.831
+wclk   u_chan3     133    1.824    1.833    1.841
+wclk   all         578    1.790    1.837    1.895
+lclk   cdr_top    4525    1.770    1.851    1.905
+lclk   u_chan0    2073    1.810    1.852    1.869
+lclk   u_chan1    2073    1.832    1.874    1.890
+lclk   u_chan2    2073    1.812    1.854    1.871
+lclk   u_chan3    2073    1.806    1.848    1.865
+lclk   all       12817    1.770    1.855    1.905
+hclk   cdr_top     162    1.836    1.844    1.896
+hclk   u_chan0     175    1.862    1.866    1.870
+hclk   u_chan1     175    1.873    1.877    1.881
+hclk   u_chan2     175    1.856    1.860    1.864
+hclk   u_chan3     175    1.861    1.865    1.869
+hclk   all         862    1.836    1.863    1.896
 ====== ======== ====== ======== ======== ========
 
 At the forwarded clock ports:
@@ -57,8 +57,8 @@ At the forwarded clock ports:
 ========= ======== ======== ========
 Port      Clock       Early     Late
 ========= ======== ======== ========
-lclk_out  lclk_out    1.571    1.736
-hclk_out  hclk_out    1.612    1.782
+lclk_out  lclk_out    1.647    1.821
+hclk_out  hclk_out    1.689    1.867
 ========= ======== ======== ========
 
 Each forwarded clock at its pin against its clock's mean arrival at the
@@ -68,6 +68,6 @@ that the derates cancel. The limit is 0.1 ns either way.
 ========= ====== ======== ========= ========
 Port      Clock       Pin Registers   Offset
 ========= ====== ======== ========= ========
-lclk_out  lclk      1.653     1.684   -0.031
-hclk_out  hclk      1.697     1.684   +0.013
+lclk_out  lclk      1.734     1.767   -0.032
+hclk_out  hclk      1.778     1.774   +0.004
 ========= ====== ======== ========= ========

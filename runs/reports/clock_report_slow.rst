@@ -1,7 +1,7 @@
 Clock insertion delay, slow corner
 ==================================
 
-Commit b5997bc.
+Commit ae5a533.
 
 Written by the flat timing script (make flat-timing) from the flat netlist and
 parasitics of both levels at slow_1p08V_125C, with 5% derates early and late.
@@ -13,18 +13,18 @@ At the partitions' clock pins (the root buffer behind each pin):
 ========= ====== ======== ========
 Partition Clock     Early     Late
 ========= ====== ======== ========
-u_chan0   wclk      2.738    3.027
-u_chan0   lclk      2.701    2.986
-u_chan0   hclk      2.657    2.937
-u_chan1   wclk      2.745    3.034
-u_chan1   lclk      2.684    2.967
-u_chan1   hclk      2.672    2.953
-u_chan2   wclk      2.755    3.045
-u_chan2   lclk      2.710    2.996
-u_chan2   hclk      2.668    2.949
-u_chan3   wclk      2.738    3.027
-u_chan3   lclk      2.710    2.995
-u_chan3   hclk      2.677    2.959
+u_chan0   wclk      2.664    2.944
+u_chan0   lclk      2.717    3.003
+u_chan0   hclk      2.693    2.976
+u_chan1   wclk      2.709    2.994
+u_chan1   lclk      2.750    3.040
+u_chan1   hclk      2.707    2.992
+u_chan2   wclk      2.633    2.910
+u_chan2   lclk      2.722    3.009
+u_chan2   hclk      2.676    2.957
+u_chan3   wclk      2.661    2.941
+u_chan3   lclk      2.707    2.992
+u_chan3   hclk      2.692    2.976
 ========= ====== ======== ========
 
 At the registers and SRAMs, late:
@@ -32,24 +32,24 @@ At the registers and SRAMs, late:
 ====== ======== ====== ======== ======== ========
 Clock  Level     Sinks      Min     Mean      Max
 ====== ======== ====== ======== ======== ========
-wclk   cdr_top      46    3.892    3.948    4.019
-wclk   u_chan0     133    3.947    3.966    3.978
-wclk   u_chan1     133    3.953    3.972    3.984
-wclk   u_chan2     133    3.963    3.982    3.994
-wclk   u_chan3     133    3.946    3.964    3.977
-wclk   all         578    3.892    3.969    4.019
-lclk   cdr_top    4525    3.742    3.934    4.123
-lclk   u_chan0    2069    3.845    3.981    4.017
-lclk   u_chan1    2069    3.827    3.963    3.999
-lclk   u_chan2    2069    3.855    3.991    4.027
-lclk   u_chan3    2069    3.853    3.989    4.025
-lclk   all       12801    3.742    3.964    4.123
-hclk   cdr_top     162    3.876    3.898    4.022
-hclk   u_chan0     175    3.963    3.968    3.971
-hclk   u_chan1     175    3.980    3.984    3.987
-hclk   u_chan2     175    3.976    3.980    3.983
-hclk   u_chan3     175    3.986    3.991    3.993
-hclk   all         862    3.876    3.965    4.022
+wclk   cdr_top      46    4.073    4.140    4.247
+wclk   u_chan0     133    4.128    4.134    4.156
+wclk   u_chan1     133    4.179    4.186    4.208
+wclk   u_chan2     133    4.091    4.098    4.120
+wclk   u_chan3     133    4.125    4.132    4.154
+wclk   all         578    4.073    4.138    4.247
+lclk   cdr_top    4525    3.974    4.162    4.264
+lclk   u_chan0    2073    4.029    4.128    4.156
+lclk   u_chan1    2073    4.069    4.167    4.196
+lclk   u_chan2    2073    4.036    4.135    4.163
+lclk   u_chan3    2073    4.019    4.117    4.146
+lclk   all       12817    3.974    4.146    4.264
+hclk   cdr_top     162    4.106    4.124    4.244
+hclk   u_chan0     175    4.184    4.191    4.195
+hclk   u_chan1     175    4.199    4.207    4.211
+hclk   u_chan2     175    4.165    4.173    4.177
+hclk   u_chan3     175    4.184    4.191    4.195
+hclk   all         862    4.106    4.178    4.244
 ====== ======== ====== ======== ======== ========
 
 At the forwarded clock ports:
@@ -57,8 +57,8 @@ At the forwarded clock ports:
 ========= ======== ======== ========
 Port      Clock       Early     Late
 ========= ======== ======== ========
-lclk_out  lclk_out    3.549    3.922
-hclk_out  hclk_out    3.633    4.015
+lclk_out  lclk_out    3.737    4.131
+hclk_out  hclk_out    3.810    4.211
 ========= ======== ======== ========
 
 Each forwarded clock at its pin against its clock's mean arrival at the
@@ -68,6 +68,6 @@ that the derates cancel. The limit is 0.1 ns either way.
 ========= ====== ======== ========= ========
 Port      Clock       Pin Registers   Offset
 ========= ====== ======== ========= ========
-lclk_out  lclk      3.736     3.775   -0.040
-hclk_out  hclk      3.824     3.776   +0.048
+lclk_out  lclk      3.934     3.948   -0.014
+hclk_out  hclk      4.010     3.979   +0.032
 ========= ====== ======== ========= ========

@@ -1,7 +1,7 @@
 Static IR drop
 ==============
 
-Commit b5997bc.
+Commit ae5a533.
 
 Written by scripts/ir_report.py from the ir check of each level's sign-off run
 (build/cdr_chan/signoff_full/report.json, build/cdr_top/signoff_full/report.json), static, with the
@@ -11,12 +11,12 @@ add, because each partition is fed through the top's grid.
 ======== ==== ======= ====== ======= ============================
 Level    Rail Drop %  Limit  mV      Worst point
 ======== ==== ======= ====== ======= ============================
-cdr_chan VDD    0.061    1.5   0.731 clkbuf_4_1__f_wclk (870.96, 143.132)
-cdr_chan VSS    0.061    1.5   0.736 clkbuf_4_1__f_wclk (870.96, 140.249)
-cdr_top  VDD    0.196    1.5   2.360 u_chan0 (595.32, 594.165)
-cdr_top  VSS    0.207    1.5   2.480 u_chan0 (595.32, 594.01)
-in all   VDD    0.257    3.0   3.091 sum of the two levels
-in all   VSS    0.268    3.0   3.216 sum of the two levels
+cdr_chan VDD    0.051    1.5   0.618 hold5262 (864.502, 204.455)
+cdr_chan VSS    0.051    1.5   0.607 _19481_ (881.76, 208.193)
+cdr_top  VDD    0.181    1.5   2.180 u_chan0 (595.32, 594.165)
+cdr_top  VSS    0.191    1.5   2.290 u_chan0 (595.32, 594.01)
+in all   VDD    0.233    3.0   2.798 sum of the two levels
+in all   VSS    0.242    3.0   2.897 sum of the two levels
 ======== ==== ======= ====== ======= ============================
 
 cdr_chan: static, with ideal supplies: VDD over its 19 pin shapes on TopMetal1; VSS over its 18 pin shapes on TopMetal1.

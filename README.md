@@ -10,63 +10,77 @@ copies of the hardened channel partition `cdr_chan`, the AHB-Lite registers,
 the pattern-feed distributor, the clock hub and leaves, and a fail log, with 14
 SRAM macros in all.
 
-![Routed top level of release 1.7, 4,610.64 x 1,630.32 um: four partitions along the south edge, the top's logic, its spare cell groups and the two fail log SRAMs in the north strip](doc/figures/cdr_top_routed.png)
+![Routed top level of release 1.8, 4,610.64 x 1,630.32 um: four partitions along the south edge, the top's logic, its spare cell groups and the two fail log SRAMs in the north strip](doc/figures/cdr_top_routed.png)
 
 ## Status
 
-Release 1.7 mends seven faults that release 1.6 showed at its ports and
-registers, and ends the channel select crossing at a flop:
+Release 1.8 mends one fault of release 1.7 in the partition's alignment
+search. Release 1.7's prefetch reads every written word, so that a length
+raised near the end finds its words, and the search had counted the care bits
+of words beyond `PATTERN_WORDS` that the source sent or that a lowered
+`PATTERN_WORDS` left beyond the end. A channel could then align on them where
+it must time out. Each expected window half-word now carries a bit that
+records whether its word lay below `PATTERN_WORDS` when the search took it,
+and the search reads the care through that bit; the compare keeps the
+window's own care, so a raised length still passes at every offset (alignment
+note, Alignment search and Pattern buffer; design review, R82). The testbench
+has both cases at the end of `test=pattern`. They failed on release 1.7's RTL
+with 32 errors and pass on release 1.8's, with release 1.7's length raise
+sweep and every other run passing (`runs/bench_release_1_8.rst`).
 
-- `hreadyout` and `feed_ready` are low from the first edge after the one that
-  samples `hresetn` or `lrst_n` low, so an access or slice taken after a
-  one-cycle domain reset is no longer reset in its data phase (interface
-  note, Resets).
-- After a one-cycle `lrst_n` the flags no longer show their old state again
-  for a cycle. They are low from the third edge after the reset (interface
-  note, Resets).
-- `ALIGN_TIMEOUT` written below the search cycles already spent times the
-  search out at once (alignment note, Time-out).
-- A stop by `ENABLE` counts the half-word in flight with its record, status
-  and flags together, and the `STATUS` bits of one change of state change in
-  the same lclk cycle (interface note, Register writes during traffic and
-  Channel registers).
-- The pattern buffer's prefetch reads every written word whatever
-  `PATTERN_WORDS` is, so a length raised near the old end no longer starves
-  the compare (alignment note, Pattern buffer).
-- Each record queue registers the hclk channel select on its own lclk before
-  the entry gates, so the select takes effect one lclk cycle later than in
-  release 1.6 (interface note, Channel select), and the flat timing holds that
-  crossing to the 0.6 ns limit like every other.
+Only the partition's RTL changes. Both levels are laid out again from the
+RTL on release 1.5's floorplan with release 1.4's pins and outlines
+(specification, Release 1.8), the top on the new partition views. The
+partition's route stage now follows the guides that its global-route stage
+saved, as the top's does, since a second global route of the new placement
+had ended a track over (`runs/cdr_release_1_8.rst`). No spare cell is used.
 
-Release 1.6's RTL and testbench patches are folded into `rtl/` and `tb/`, and
-both levels are laid out again from the changed RTL on release 1.5's
-floorplan with release 1.4's pins and outlines (specification, Release 1.7).
-The partition's pins are now placed from release 1.4's table, since the pin
-placer had moved 133 of them on the changed netlist. The layout also restores
-the polarity of every scan enable pin after each repair, since the partition's
-repair had left its scan port gates on an inverted `scan_en`; keeps the top's
-global routes off the gcell row on the partitions' north edges; and lets no
-clock balance pad overshoot its aim (`runs/cdr_release_1_7.rst`).
-No spare cell is used. The testbench has a test for each fault, and each
-failed on release 1.6 (`runs/bench_release_1_7.rst`). The flat timing of
-release 1.6's layout fails the skew between clocks at 1.134 ns on the select
-crossing, and release 1.7's passes at 0.434 ns (`runs/flat_timing_3.rst`).
-
-Release 1.7 is commit b5997bc. Its `make signoff` from a clean checkout
-(release-12) built both levels, gave `SIGNOFF PASS` at the release bars in
+Release 1.8 is commit ae5a533. Its `make signoff` from a clean checkout
+(release-13) built both levels, gave `SIGNOFF PASS` at the release bars in
 `func`, `shift` and `capture` for the partition and the top, with
 `signoff/pending` empty, and passed every check of the project, 17 of 17 steps
-(`runs/release_12.rst`). The commits after b5997bc change only documents and
-records. Among them, the interface and design notes now give the port and
-register timings that they had left open, and correct six statements that the
-design does not bear out. Each figure was read from the RTL and seen in one of
-two probe simulations, which have no verdict and are not part of `make` or CI
-(`runs/doc_timing_1_7.rst`).
+(`runs/release_13.rst`). The figures below are those of release-13. Its final
+DEFs equal byte for byte those of the sign-off runs chan-signoff-24 and
+top-signoff-41, whose figures were recorded, and its flat timing equals
+flat-timing-35 (`runs/cdr_release_1_8.rst`). The commits after ae5a533 change
+only documents and records.
 
-Release 1.6 stays buildable from its own commit, 0914d03, where `make` builds
-release 1.5's layouts and applies the metal-only change. Its scripts, patches
-and sign-off configuration stay in `flow/cdr_top_eco`, `eco/` and
-`signoff/cdr_top_eco.toml`, outside this build and CI.
+| Target (specification) | Limit | Partition `cdr_chan` | Top `cdr_top` |
+|---|---|---|---|
+| Sign-off verdict at the release bars, modes `func`, `shift`, `capture` | `SIGNOFF PASS` | PASS | PASS |
+| Setup slack, slow corner, 5% OCV, every mode | >= 0 | +0.894 ns | +1.105 ns |
+| Hold slack, every corner and mode | >= 0 | +0.097 ns | +0.061 ns |
+| Clock insertion delay, wclk pin to any sink (flat, slow) | 5.1 ns | | 4.26 ns (a record queue entry) |
+| Skew within each clock (flat, slow corner) | 0.6 ns | | 0.43, 0.42, 0.37 ns (wclk, lclk, hclk) |
+| Skew between clocks at every crossing endpoint, select crossing included (flat) | 0.6 ns | | 0.336 ns slow, 0.219 typical, 0.163 fast |
+| Forwarded clocks at their pins against their clock's mean register arrival (flat) | 0.1 ns at each corner | | -0.014 and +0.032 ns slow, -0.032 and +0.014 typical, -0.032 and +0.004 fast (`lclk_out`, `hclk_out`) |
+| Static IR drop per level (throughput workload) | 1.5% | 0.052% | 0.191% (VSS) |
+| Static IR drop in all, each rail | 3% | | 0.233% (VDD), 0.242% (VSS) |
+| DRC, LVS (kit decks; the extra rules are left out above 10,000 cells) | clean | clean | clean |
+| Antennas | none | none | none |
+| Slew, capacitance, fanout | Liberty and SDC | clean | clean |
+| Global-route overflow before detailed routing | none | 0 | 0 |
+| Router's own final check of the routed layout | no violation | 0 | 0 |
+| Cells changed by the top's repair stage after routing (hold, antennas) | only what extraction shows | no such stage | none: its extraction showed no fault |
+| Pins and outline against release 1.4 | unchanged | unchanged | unchanged |
+| Equivalence with the RTL | proved | proved | proved |
+| Spare cells (count, groups, farthest function cell from a group) | plan; reach 175 um and 350 um | 396, 36 groups, 162.4 um | 517, 33 groups, none used, 294.8 um |
+| Throughput (testbench workload) | 16 bits a cycle | 16.0 | 16.0 |
+| Line and branch coverage | 90% | 98.9%, 97.3% | 99.2%, 98.1% |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | 93.3%, 100% (the two survivors caught by unit checks) |
+| Outline | square at 52% start utilization, side at most 1,110 um | 1,110 um | 4,610.64 x 1,630.32 um, 30 um channels, 480 um strip |
+| Cells at synthesis (sign-off's count) | about 16,000 and 13,000 | 15,924 | 11,388 |
+| Placed cells, all levels | about 77,000 | 20,393 each (sign-off's count, fill left out) | 68,697 in all (sign-off's count, buffers and ties aside) |
+| Cell area, spares included | | 322,228 um2 | 502,912 um2 |
+| Power at the throughput workload (typical) | | 18.5 mW | 88.2 mW, the partitions at their own figure |
+| Loop latency (RTL) | 6 lclk cycles, and 1 from votes to phase | 2.5 and 1 | |
+| Scan shift, all chains (stitched netlists) | pass | pass, 4 chains | pass, 20 chains |
+
+At the partition's edge, sign-off's DRC of the top treats `cdr_chan` as a
+macro of the project's own. Its inside counts as checked by the partition's own
+sign-off run, which passed DRC and LVS on the same GDS file, and the top's
+shapes are checked against the partition's metal for spacing and shorts, as
+for the kit's SRAMs.
 
 | Release | Commit | What it brought |
 |---|---|---|
@@ -78,55 +92,20 @@ and sign-off configuration stay in `flow/cdr_top_eco`, `eco/` and
 | 1.5 | d0bd669 | Release 1.4's select folded into the RTL and testbench; spare cell groups at both levels for metal-only changes; both levels laid out again on release 1.3's floorplan with release 1.4's pins and outlines |
 | 1.6 | 0914d03 | A `LOG_CTRL` write with bits 7:4 all zero keeps the select, so release 1.3's software logs every channel again: a metal-only change of release 1.5's top on three spare gates, Metal1 to Metal3 and their vias, 12 nets with new wires |
 | 1.7 | b5997bc | Ready ports held low after a one-cycle domain reset; the time-out, stop, status and prefetch mended under register writes during traffic; stale flags after a one-cycle `lrst_n` cleared; the select registered on lclk at each queue; release 1.6 folded into the RTL and both levels laid out again with release 1.4's pins |
+| 1.8 | ae5a533 | The alignment search bounded at `PATTERN_WORDS` as it takes each expected half-word; both levels laid out again with release 1.4's pins, the partition routed on its global-route stage's guides |
 
-Releases 1.0 to 1.6 stay buildable from their own commits. Release 1.6 was
-last built from its commit by release-9, and its layouts were rebuilt here from
-a75490a (its commit with later documents) for the flat timing of
-`runs/flat_timing_3.rst`. Release 1.5 was built by every release run of 1.6,
-release 1.4 by its own release run (release-6); 1.0 to 1.3 were not built
-again here. The limits of 1.0 predate the capture mode.
+Releases 1.0 to 1.7 stay buildable from their own commits. Release 1.7 was
+last built from its commit by its release run release-12 (`runs/release_12.rst`),
+release 1.6 by release-9, and its layouts were rebuilt from a75490a (its
+commit with later documents) for the flat timing of `runs/flat_timing_3.rst`.
+Release 1.5 was built by every release run of 1.6, release 1.4 by its own
+release run (release-6); 1.0 to 1.3 were not built again here. The limits of
+1.0 predate the capture mode.
 
-The figures are those of release 1.7's sign-off runs chan-signoff-22 and
-top-signoff-39, whose inputs are those of b5997bc, and of the flat timing of
-both together, flat-timing-34 (`runs/cdr_release_1_7.rst`). The release run rebuilt both final DEFs byte for byte and repeated the
-flat timing.
-
-| Target (specification) | Limit | Partition `cdr_chan` | Top `cdr_top` |
-|---|---|---|---|
-| Sign-off verdict at the release bars, modes `func`, `shift`, `capture` | `SIGNOFF PASS` | PASS | PASS |
-| Setup slack, slow corner, 5% OCV, every mode | >= 0 | +0.937 ns | +0.964 ns |
-| Hold slack, every corner and mode | >= 0 | +0.146 ns | +0.124 ns |
-| Clock insertion delay, wclk pin to any sink (flat, slow) | 5.1 ns | | 4.12 ns (a record queue entry) |
-| Skew within each clock (flat, slow corner) | 0.6 ns | | 0.34, 0.55, 0.34 ns (wclk, lclk, hclk) |
-| Skew between clocks at every crossing endpoint, select crossing included (flat) | 0.6 ns | | 0.434 ns slow, 0.290 typical, 0.201 fast; the top's hclk to lclk pairs 0.398 ns slow |
-| Forwarded clocks at their pins against their clock's mean register arrival (flat) | 0.1 ns at each corner | | -0.040 and +0.048 ns slow, -0.039 and +0.025 typical, -0.031 and +0.013 fast (`lclk_out`, `hclk_out`) |
-| Static IR drop per level (throughput workload) | 1.5% | 0.061% | 0.207% (VSS) |
-| Static IR drop in all, each rail | 3% | | 0.257% (VDD), 0.268% (VSS) |
-| DRC, LVS (kit decks; the extra rules are left out above 10,000 cells) | clean | clean | clean |
-| Antennas | none | none | none |
-| Slew, capacitance, fanout | Liberty and SDC | clean | clean |
-| Global-route overflow before detailed routing | none | 0 | 0 |
-| Router's own final check of the routed layout | no violation | 0 | 0 |
-| Cells changed by the top's repair stage after routing (hold, antennas) | only what extraction shows | no such stage | 152 buffers added and 42 cells resized, for the 3 hold endpoints that its extraction found under its margin |
-| Pins and outline against release 1.4 | unchanged | unchanged | unchanged |
-| Equivalence with the RTL | proved | proved | proved |
-| Spare cells (count, groups, farthest function cell from a group) | plan; reach 175 um and 350 um | 396, 36 groups, 161.6 um | 517, 33 groups, none used, 302.0 um |
-| Throughput (testbench workload) | 16 bits a cycle | 16.0 | 16.0 |
-| Line and branch coverage | 90% | 98.9%, 97.2% | 99.1%, 98.1% |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | 93.3%, 100% (the two survivors caught by unit checks) |
-| Outline | square at 52% start utilization, side at most 1,110 um | 1,110 um, 51.9% at the start of placement without spares | 4,610.64 x 1,630.32 um, 30 um channels, 480 um strip |
-| Cells at synthesis (sign-off's count) | about 16,000 and 13,000 | 15,997 | 11,416 |
-| Placed cells, all levels | about 77,000 | 20,621 each with 396 spares (fill left out) | 69,114 in all (sign-off's count, buffers and ties aside) |
-| Cell area, spares included | | 326,757 um2 | 501,411 um2 |
-| Power at the throughput workload (typical) | | 20.1 mW | 94.4 mW, the partitions at their own figure |
-| Loop latency (RTL) | 6 lclk cycles, and 1 from votes to phase | 2.5 and 1 | |
-| Scan shift, all chains (stitched netlists) | pass | pass, 4 chains | pass, 20 chains |
-
-At the partition's edge, sign-off's DRC of the top treats `cdr_chan` as a
-macro of the project's own. Its inside counts as checked by the partition's own
-sign-off run, which passed DRC and LVS on the same GDS file, and the top's
-shapes are checked against the partition's metal for spacing and shorts, as
-for the kit's SRAMs.
+Release 1.6 stays buildable from its own commit, 0914d03, where `make` builds
+release 1.5's layouts and applies the metal-only change. Its scripts, patches
+and sign-off configuration stay in `flow/cdr_top_eco`, `eco/` and
+`signoff/cdr_top_eco.toml`, outside this build and CI.
 
 What is open or not covered (each also in the integration notes and the test
 plan):
@@ -137,10 +116,9 @@ plan):
   alignment search's `cared2` registers, rest on 20,000 random cycles rather
   than a proof.
 - `make ci` runs in three lanes side by side at pinned thread counts. On
-  release 1.7 with later documents it passed as one run in 627 s at the
-  landing of 60ab627, and with 14 of 14 steps in 9 min 18 s from a clean clone
-  of 561250e here.
-- No spare cell is used in release 1.7. Release 1.6's change used three spare
+  release 1.8 (a clean clone of ae5a533, with an empty HOME) it passed 14 of
+  14 steps in 10 min 34 s here.
+- No spare cell is used in releases 1.7 and 1.8. Release 1.6's change used three spare
   gates of release 1.5's top; no spare flop, buffer or delay cell and no
   partition spare has been used, so clocking a spare flop, putting it in a
   scan chain and repeating a long net rest on the specification's derivation
@@ -164,20 +142,21 @@ plan):
   harness shows (its inputs change at the falling edge). Sign-off's check still
   counts them. Three select mutants applied by hand to release 1.5's RTL
   (patches in `tests/cases`) were each caught by the select runs of that
-  release; they were not applied to release 1.7 and are not in CI.
-- The top's area was tried twice and not reduced, and release 1.7 keeps
+  release; they were not applied to release 1.7 or 1.8 and are not in CI.
+- The top's area was tried twice and not reduced, and release 1.8 keeps
   release 1.3's floorplan. The strip stays at 480 um: 440 and 460 um routed
   globally without overflow in only some placements (`runs/cdr_top_strip_2.rst`).
 - Each record queue still needs a second box west of its partition's feed
   corridor, 7 to 13 um wide at 480 um, and those of `u_queue0` and `u_queue2`
   stand over their fail log macros.
-- The skew within lclk reads 0.552 ns at the slow corner, 0.048 ns inside the
-  limit, and `hclk_out` stands +0.048 ns from its clock's mean register
-  arrival. The clock balance pads the groups on global routes, so these
-  margins rest on the flat timing, which fails either limit.
-- The partition's power at the throughput workload is 20.1 mW, against 19.3 mW
-  in releases 1.5 and 1.6 (`runs/cdr_release_1_7.rst`). The rise was not
-  traced to its cause.
+- `hclk_out` stands +0.032 ns from its clock's mean register arrival at the
+  slow corner, and the skew within each clock is at most 0.433 ns (wclk).
+  The clock balance pads the groups on global routes, so these margins rest
+  on the flat timing, which fails either limit.
+- The partition's power at the throughput workload is 18.5 mW, against 20.1
+  mW in release 1.7 and 19.3 mW in releases 1.5 and 1.6, and its cell area
+  fell by 4,529 um2 while release 1.8 adds a handful of cells. Neither change
+  was traced to its cause (`runs/cdr_release_1_8.rst`).
 - The layout tool's repair was seen to move the partition's scan port gates onto an
   inverted `scan_en`, which timing cannot see because every mode holds
   `scan_en` by case analysis. The layout now restores the polarity after each
@@ -187,7 +166,8 @@ plan):
   select registers, stand outside and along the queue fences, where the tree
   builder places them.
 - The design review's findings R50 to R58 on the spare plan, R59 to R73 on
-  release 1.6's change and R74 to R81 on the faults mended in release 1.7 are answered in
+  release 1.6's change, R74 to R81 on the faults mended in release 1.7 and
+  R82 on the fault mended in release 1.8 are answered in
   the specification or left with their reason (`doc/design_review.rst`).
 - No `LOG_CTRL` write deselects every channel. A driver that wrote 0x00 or
   0x01 to stop logging must clear bit 0 instead, and the records are then
@@ -204,6 +184,13 @@ plan):
   exact cycle of the stop. After a one-cycle `lrst_n` the bench checks that the
   flags do not rise again, not the edge at which they fall. The new tests ran
   at 0 ppm with one seed (test plan).
+- The search beyond the pattern feeds words beyond the end that match the
+  device, so it catches a search that counts their care bits but not one that
+  only eliminates on them, and it dates each `PATTERN_WORDS` write from the
+  time-out, so only on a channel that times out (test plan). The aligner's
+  model still times out by equality with `ALIGN_TIMEOUT` where the RTL
+  compares by "at or above"; the unit comparison with the model
+  (`tests/unit/align`, outside make and CI) does not present that case.
 
 ## Repository
 
@@ -281,7 +268,7 @@ view is meant to be used.
 clock insertion delay and the forwarded clocks at their pins at the slow, typical and fast corners, from `make flat-timing`, and
 the static IR drop of each level and in all against 3% a rail
 (`scripts/ir_report.py`). Each names the commit it was written from. The
-release record (`runs/release_12.rst`) holds excerpts of them, and `runs/reports/` the reports of release-12.
+release record (`runs/release_13.rst`) holds excerpts of them, and `runs/reports/` the reports of release-13.
 
 `make handoff-check` reads every view back. OpenSTA reads each Liberty,
 netlist, SPEF and SDC, and fails on any warning, on a port without its
