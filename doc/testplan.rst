@@ -252,7 +252,7 @@ sign-off's figure).
        samples in turn. One edge is an error of one vote whatever the phase,
        so ``FREQ`` must move by exactly 8 for each (the locked integral gain
        of the reset ``LOOP_CFG``), with lock held.
-     - S5, register map, edge votes one by one, R77, R79
+     - S5, register map, edge votes one by one, R77, R79, R82
    * - ``test=resets``
      - Each reset alone in mid-traffic, on the repeated idle word. ``hresetn``
        during a register read: the first access after it (in the first cycle)

@@ -132,6 +132,11 @@ plan):
   R56).
 - Sign-off's DRC runs without the kit's extra rules at both levels, as its
   release bars leave them out above 10,000 cells.
+- Every sign-off run leaves the kit's SRAM layouts out of DRC. A top run that
+  found no partition report and so checked inside the partitions
+  (top-signoff-40) flagged 2,048 Metal1 pin shapes off the 5 nm grid inside
+  the kit's 256x32 capture SRAMs, which the hand-off GDS merges in
+  (`runs/cdr_release_1_8.rst`).
 - The scan shift simulation runs without delays and captures one pattern. The
   capture cycle is timed in the mode `capture`, not simulated with delays.
 - Mutants that survive sign-off's draw: the partition's sampler tail bit,
